@@ -1,0 +1,68 @@
+Bernau-DUC integration notes
+============================
+
+These notes are for the team that places `duc` in the radio chip. The
+ports and registers are in Bernau-DUC interface and the behaviour in the
+Bernau-DUC specification.
+
+Pins
+----
+
+The block's outline is a rectangle with its long side to the south. Both
+wide buses leave on the south edge, facing the digital front end, in the
+front end's own port order:
+
+==========  ==================================================
+south edge  pins, west to east
+==========  ==================================================
+west half   ``tx_data[0]`` to ``tx_data[31]``, ``tx_valid``, ``tx_sync``
+middle      ``sc_data[0]`` to ``sc_data[63]``, ``sc_valid``, ``sc_last``,
+            ``sc_ready``, ``sc_carrier[0]``, ``sc_carrier[1]``
+east half   ``tx_data[32]`` to ``tx_data[63]``
+==========  ==================================================
+
+The exact placement of every pin is in the floorplan description, and the
+pin script holds to it. The AHB-Lite slave and the scan ports are on the
+west edge. The six clocks and both resets enter at the centre of the north
+edge, between the two groups of macros.
+
+Clocks
+------
+
+Each clock must reach its pin as a clean square wave. ``smp_w`` must rise
+together with every tenth rising edge of ``core_w``, and ``smp_n`` with every
+tenth of ``core_n``, within the skew that the top allots to these pins. The
+block's own tree brings the core and sample clocks to a mean insertion delay
+of 350 ps from the pins, to match the front end's sample-clock tree. The top
+must therefore deliver ``smp_w``/``smp_n`` to the front end's sample
+registers with the same insertion as it delivers them to this block's pins,
+so that the port budgets hold. ``hclk`` is asynchronous to all other clocks.
+``scan_clk`` runs only in mode shift.
+
+Both N clocks may stop while the block is in mode W, and both W clocks while
+it is in mode N, but only after the mode switch has completed
+(``STATUS.mode_n`` shows the active mode). During the switch all four must
+run.
+
+Power
+-----
+
+The block's supply pins are its M7 straps. The top's grid runs on M8 and M9.
+We assume the top's M8 straps to be 2 um wide at a 20 um pitch, crossing the
+block's M7 straps, and the block's static IR drop (2% of the supply on each
+rail at SS, with each macro taken at 3 mW) was computed with the supply fed
+only at those crossings. A coarser top grid needs the drop to be computed
+again. The top's own drop adds to the block's, so the two together must stay
+within the chip's budget.
+
+Reset and mode switch
+---------------------
+
+Hold ``rst_n`` low for at least 100 ns and ``hresetn`` for at least 20 ns.
+``rst_n`` returns the radio to idle in mode W and clears its settings.
+``hresetn`` alone never disturbs the radio. After ``rst_n`` rises, software
+writes ``PLACE_c`` and ``CFG_c`` for every carrier it uses, waits for
+``STATUS.cfg_busy`` to clear, and sets ``CTRL.run`` (with ``CTRL.mode`` for
+mode N). To change mode while running, write ``CTRL`` with the new mode and
+``run`` still set. The front end restarts at symbol 0 when ``tx_valid`` falls,
+and the new mode's first sample follows within two symbol periods.

@@ -1,0 +1,163 @@
+Bernau-DUC interface
+====================
+
+This page gives everything that can be seen at the ports of `duc` and in its
+registers. The behaviour behind them is in the Bernau-DUC specification.
+
+Ports
+-----
+
+=================  ====  =====  ==========  ==================================================
+port               dir   width  clock       meaning
+=================  ====  =====  ==========  ==================================================
+core_w             in    1      .           core clock, mode W
+core_n             in    1      .           core clock, mode N
+smp_w              in    1      .           sample clock, mode W
+smp_n              in    1      .           sample clock, mode N
+hclk               in    1      .           AHB clock
+scan_clk           in    1      .           scan shift clock
+rst_n              in    1      async       core and sample reset, active low
+hresetn            in    1      async       AHB reset, active low
+sc_data            in    64     sample      two subcarriers, 16-bit I and Q each
+sc_valid           in    1      sample      a beat is presented
+sc_last            in    1      sample      last beat of a symbol
+sc_ready           out   1      sample      the loader takes a beat
+sc_carrier         out   2      sample      carrier whose beat is taken next
+tx_data            out   64     sample      antenna 0 in 31:0, antenna 1 in 63:32
+tx_valid           out   1      sample      tx_data holds a sample
+tx_sync            out   1      sample      first sample of a half subframe
+hsel               in    1      hclk        AHB-Lite slave select
+haddr              in    12     hclk        byte address
+htrans             in    2      hclk        transfer type
+hwrite             in    1      hclk        write
+hsize              in    3      hclk        transfer size
+hwdata             in    32     hclk        write data
+hready             in    1      hclk        bus-wide ready
+hreadyout          out   1      hclk        this slave's ready
+hrdata             out   32     hclk        read data
+hresp              out   1      hclk        always OKAY (0)
+scan_en            in    1      scan_clk    scan shift enable
+scan_mode          in    1      static      test mode, selects scan_clk on every root
+scan_in            in    8      scan_clk    chain inputs
+scan_out           out   8      scan_clk    chain outputs
+=================  ====  =====  ==========  ==================================================
+
+On ``tx_data`` each antenna carries I in its lower 16 bits and Q in its upper
+16 bits. On ``sc_data`` the lower 32 bits carry the even subcarrier of the
+beat.
+
+Subcarrier port
+~~~~~~~~~~~~~~~
+
+A beat is taken on a sample clock edge where ``sc_valid`` and ``sc_ready``
+are both high. It belongs to the carrier that ``sc_carrier`` names in that
+cycle. ``sc_ready`` never depends on ``sc_valid``, and the front end may hold
+``sc_valid`` high while ``sc_ready`` is low. ``sc_last`` is read only on a
+beat that is taken. ``sc_ready`` is low while ``rst_n`` is low, while the
+radio is idle, during a mode switch, and whenever no load is open.
+
+Sample port
+~~~~~~~~~~~
+
+While running, ``tx_valid`` is high on every sample clock from ``t = 0`` on,
+and ``tx_data`` holds the sample for ``t``. ``tx_sync`` is high with the
+sample at the start of each half subframe. ``tx_data`` is zero while
+``tx_valid`` is low.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+Only word transfers are defined. ``hsize`` is not checked, and every access
+acts on the whole word at ``haddr[11:2]``. ``hresp`` is always OKAY. Reads of
+unmapped addresses return zero and writes to them are ignored. A read has no
+wait state. A write to ``CTRL`` or to a carrier's ``CFG`` while that
+register's previous transfer into the core is still in flight is held with
+``hreadyout`` low until that transfer has ended, so every write is
+transferred, in order. ``hreadyout`` is high whenever no data phase is
+pending, and also while ``hresetn`` is low.
+
+Registers
+---------
+
+==========  =======  =====  ==============================================
+address     name     type   reset
+==========  =======  =====  ==============================================
+0x000       ID       RO     0x0DC0_0001
+0x004       CTRL     RW     0 (rst_n)
+0x008       STATUS   RO     .
+0x00C       ERROR    W1C    0 (rst_n)
+0x010       BUSY     RO     0 (rst_n)
+0x014       POINTS   RO     0 (rst_n)
+0x100+16c   PLACE_c  RW     0 (hresetn)
+0x104+16c   CFG_c    RW     0 (hresetn)
+==========  =======  =====  ==============================================
+
+CTRL
+~~~~
+
+=====  =====  ==================================================
+bits   name   meaning
+=====  =====  ==================================================
+0      run    1 starts a run, 0 stops it
+1      mode   0 for mode W, 1 for mode N
+2      snap   1 copies the engine counters into BUSY and POINTS, reads as 0
+=====  =====  ==================================================
+
+A write to ``CTRL`` is transferred into the core at once. ``CTRL`` is held
+through ``hresetn`` and cleared by ``rst_n``.
+
+STATUS
+~~~~~~
+
+=====  ===========  ==================================================
+bits   name         meaning
+=====  ===========  ==================================================
+0      running      the core is running (synchronized)
+1      mode_n       the clocks are in mode N (synchronized)
+2      ctrl_busy    a CTRL transfer is in flight
+7:4    cfg_busy     a carrier's settings transfer is in flight, one bit a carrier
+=====  ===========  ==================================================
+
+ERROR
+~~~~~
+
+=====  ==========  ==================================================
+bits   name        meaning
+=====  ==========  ==================================================
+3:0    underrun    a carrier's symbol was late, one bit a carrier
+7:4    length      a carrier's sc_last came on the wrong beat
+=====  ==========  ==================================================
+
+Writing one to a bit clears it. A flag that is set in the same cycle as it is
+cleared stays set.
+
+BUSY and POINTS
+~~~~~~~~~~~~~~~
+
+The core counts the core cycles in which the engine is busy and the points
+that it has transformed (4,096 or 2,048 at the end of each transform) since
+the run started. Writing ``CTRL`` with ``snap`` set copies both counts into
+``BUSY`` and ``POINTS`` through the configuration transfer, and
+``STATUS.ctrl_busy`` falls once the copy is readable. The counts wrap at
+2^32. Their ratio is the engine's cycles per point.
+
+PLACE_c and CFG_c
+~~~~~~~~~~~~~~~~~
+
+=========  ======  =====  ==================================================
+register   bits    name   meaning
+=========  ======  =====  ==================================================
+PLACE_c    11:0    first  first bin F
+PLACE_c    27:16   count  active subcarriers K, even, 2 to N
+CFG_c      0       en     the carrier is sent
+CFG_c      1       khz15  15 kHz spacing (mode N only, ignored in mode W)
+CFG_c      15:8    window window length W, even, 0 to 128
+=========  ======  =====  ==================================================
+
+``PLACE_c`` and ``CFG_c`` are shadow registers. A write to ``CFG_c`` transfers
+both of the carrier's registers together into the core, which applies them
+to the carrier's next symbol as the specification describes. Write
+``PLACE_c`` first and ``CFG_c`` last. ``STATUS.cfg_busy`` shows when the
+transfer has ended. Bit 0 of ``window`` and values above 128 are taken as
+the nearest lower even value up to 128. A ``count`` of zero or above ``N``
+leaves the carrier silent, as if it were disabled.

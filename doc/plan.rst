@@ -1,0 +1,255 @@
+Bernau-DUC specification
+========================
+
+Bernau-DUC is the transmit digital upconverter of a 2T2R NR small-cell radio.
+It takes each carrier's frequency-domain symbol from the digital front end,
+places it in a 4,096- or 2,048-point inverse FFT, puts raised-cosine edges on
+the cyclic extension of the result and overlap-adds the carriers of each
+antenna into one sample stream. The block is `duc`, one flat level on ASAP7,
+signed off at 1228.8 MHz at SS (0.63 V, 100 C) with hold also at FF, in the
+modes `func_w`, `func_n` and `shift`, which share one placement and one clock
+tree.
+
+The ports and registers are given in the interface description (Bernau-DUC
+interface). The engine's arithmetic is in the engine section below, the
+schedule and the transform buffer layout in Bernau-DUC schedule, and the
+integration notes in Bernau-DUC integration.
+
+.. contents::
+   :local:
+
+Rates and symbol timing
+-----------------------
+
+There are four carriers, two per antenna: carriers 0 and 1 on antenna 0,
+carriers 2 and 3 on antenna 1. In both modes the core clock runs at ten times
+the sample clock, so every figure below in samples is ten core cycles a
+sample.
+
+=====  ==========  ============  ==========  =========  ================  =================
+mode   core clock  sample clock  spacing     FFT size   prefix (first,    half subframe
+                                                        others)           (samples)
+=====  ==========  ============  ==========  =========  ================  =================
+W      1228.8 MHz  122.88 MHz    30 kHz      4,096      352, 288          61,440 (14 symbols)
+N      614.4 MHz   61.44 MHz     15 kHz      4,096      320, 288          30,720 (7 symbols)
+N      614.4 MHz   61.44 MHz     30 kHz      2,048      176, 144          30,720 (14 symbols)
+=====  ==========  ============  ==========  =========  ================  =================
+
+Output time ``t`` counts samples at the sample clock from the start of the
+output stream (see Start, stop and mode switch). Every half subframe starts
+at a multiple of the half-subframe length, and symbol ``j`` of a half subframe
+starts at the sum of the lengths of the symbols before it. The first symbol
+of every half subframe has the long prefix. A 15 kHz symbol boundary is
+always a 30 kHz symbol boundary (0, 4,416, 8,800 and so on), so mixed
+carriers realign at every 15 kHz boundary.
+
+Symbol content
+--------------
+
+A carrier's settings give its first bin ``F`` (0 to N-1), its count of
+active subcarriers ``K`` (even, 2 to N), its window length ``W`` (even, 0 to
+128) and, in mode N, its spacing. The front end sends the ``K`` subcarriers
+``s[0]`` to ``s[K-1]`` of each symbol in order, two a beat. The loader places
+them at bins
+
+    X[(F + i) mod N] = s[i],  i = 0 .. K-1
+
+and every other bin reads as zero. The engine computes the time-domain symbol
+``x[n]``, n = 0 .. N-1, as an inverse DFT with the fixed-point arithmetic of
+the engine section, so that in exact arithmetic
+
+    x[n] = G * sum over k of X[k] * exp(+j 2 pi k n / N)
+
+with the gain ``G`` of that section (1/64 for N = 4,096 and 1/32 for
+N = 2,048).
+
+Windowing and overlap-add
+-------------------------
+
+A symbol with prefix ``C`` that starts at output time ``T`` contributes to
+output times ``T - W/2`` to ``T + C + N + W/2 - 1``. For an offset ``u`` from
+``-W/2`` to ``C + N + W/2 - 1`` the contribution is
+
+    y[T + u] = window(u) * x[(u - C) mod N]
+
+so the span holds ``W/2`` extra prefix samples, the prefix, the body and
+``W/2`` suffix samples. Consecutive symbols of one carrier overlap by exactly
+``W`` samples, and their ramps add to one.
+
+The ramp is built from a 256-entry table and a step that depends on ``W``::
+
+    RC[q] = round(65536 * 0.5 * (1 - cos(pi/2 * (q + 0.5) / 256)))   q = 0 .. 255
+    S(W)  = floor(2^23 / W)
+    r(i)  = RC[((2i + 1) * S(W)) >> 16]                                i = 0 .. W/2 - 1
+    R(i)  = r(i)                 for i < W/2
+          = 65536 - r(W - 1 - i) for W/2 <= i < W
+
+``window(u)`` is ``R(u + W/2)`` for ``u < W/2``, ``R(C + N + W/2 - 1 - u)``
+for ``u >= C + N - W/2``, and 65536 elsewhere. For W = 0 the window is 65536
+everywhere and the span is ``C + N`` samples. Each of I and Q is multiplied by
+the window value and rounded as ``(v * window + 32768) >>> 16``, so a sample
+at 65536 passes unchanged.
+
+The accumulator adds every contribution of an antenna's carriers into that
+antenna's output buffer in ``IQ_BITS``-bit two's complement arithmetic that
+wraps on overflow, so the order of the additions never matters. The drain
+saturates each sum to 16 bits, sends it on ``tx_data`` and clears the
+location. A sample that no symbol covers is zero.
+
+Internal precision
+------------------
+
+``IQ_BITS`` (18 planned, 16 to 19 accepted) is the width of I and of Q inside
+the block. Subcarriers enter sign-extended to ``IQ_BITS`` without a shift.
+Every transform buffer and output buffer word holds I in bits
+``IQ_BITS-1:0`` and Q in bits ``2*IQ_BITS-1:IQ_BITS``, and the unused upper
+bits of the 39-bit word are written as zero.
+
+Subcarrier input and load order
+-------------------------------
+
+Subcarriers arrive at two a sample clock on the 64-bit bus, with the lower
+32 bits holding subcarrier ``2b`` and the upper 32 bits subcarrier ``2b + 1``
+of beat ``b``, each with I in the lower 16 bits. A symbol of ``K``
+subcarriers takes ``K/2`` beats, and the last carries ``sc_last``.
+
+``sc_carrier`` names the carrier whose beat is taken next and is valid on
+every cycle in which ``sc_ready`` is high. The front end keeps a read
+position for each carrier and presents the next beat of the carrier named.
+The loader takes whole symbols in the order of their start time ``T``, ties
+broken by the lower carrier index, over all enabled carriers, so the front
+end can compute the same order from the registers. The protocol lets the
+loader change carriers between any two beats, which a later schedule may use.
+
+A symbol takes the settings of its carrier that the core holds when its load
+starts, and keeps them through the engine, the window and the accumulator.
+Each symbol therefore carries its own copy of ``F``, ``K``, ``W``, ``N`` and
+``C``.
+
+A change of spacing from 30 kHz to 15 kHz waits for a 15 kHz symbol boundary.
+If the next 30 kHz symbol of the carrier starts between two 15 kHz
+boundaries, it is still sent at 30 kHz with the old settings, and the change
+applies to the symbol after it. A change from 15 kHz to 30 kHz, and every
+other setting, applies to the next symbol loaded.
+
+Start, stop and mode switch
+---------------------------
+
+The core and sample logic is either idle or running. ``CTRL.run`` set to one
+starts a run. The core clears both output buffers (2,048 core cycles, all six
+macros at once), then starts the timing on a sample clock edge, with output
+time ``t = -START_DELAY``, where ``START_DELAY`` is 8,192 samples. The loader
+asks for symbol 0 of every enabled carrier at once. ``tx_valid`` rises with
+the sample at ``t = 0``, and ``tx_sync`` is high with every sample at the
+start of a half subframe, so the first valid sample carries ``tx_sync``.
+
+``CTRL.run`` set to zero stops the run. The ports close on the next sample
+edge (``sc_ready`` and ``tx_valid`` low), every symbol in flight is dropped
+and the core is idle again.
+
+A write that changes ``CTRL.mode`` while running performs this sequence:
+
+1. The ports close on the next sample edge, and every symbol in flight is
+   dropped. A beat taken after the write and before the close belongs to
+   the dropped load.
+2. The core and sample logic is held in its idle state.
+3. Both clock switches change to the new mode. Each needs about two cycles of
+   each of its inputs, so about 50 ns for the sample switch.
+4. The core waits until both switches report the new clock, then clears the
+   output buffers.
+5. The run restarts on one sample clock edge at ``t = -START_DELAY``, at the
+   start of a half subframe, with symbol 0 of every enabled carrier.
+
+The front end starts again from symbol 0 when ``tx_valid`` falls. The first
+valid sample of the new mode comes ``START_DELAY`` samples plus the switch
+and clear time after the write, which is less than two symbol periods of the
+new mode. Output samples from then on are correct.
+
+Resets
+------
+
+Both resets are active low. Each asserts asynchronously and is released
+through a synchronizer in every domain that it clears. Behind the
+synchronizers every register uses a synchronous reset.
+
+=========  ============================================  ==========================
+reset      clears                                        minimum low time
+=========  ============================================  ==========================
+rst_n      core and sample logic, both clock switches    100 ns
+           (which then select mode W), the held
+           settings, ``CTRL``, the error flags
+hresetn    the AHB interface and the shadow registers    20 ns (five hclk cycles)
+=========  ============================================  ==========================
+
+``rst_n`` closes the sample ports at once: ``sc_ready`` and ``tx_valid`` are
+gated by the asserted reset, so no beat is taken and no sample is presented
+while it is low. It returns the radio to idle in mode W. While ``rst_n`` is
+low the AHB side stays usable and reports the radio as idle.
+
+``hresetn`` alone never changes the radio. The held settings and the mode
+bit keep the values last transferred, a transfer in flight completes, and the
+hclk side waits for the acknowledge to fall before it raises the next
+request. ``hreadyout`` is high while no data phase is pending, also during
+reset. An address phase accepted in the first cycle after ``hresetn`` rises
+is held by a small capture stage that ``hresetn`` clears directly, and its
+data phase is extended until the register file is out of reset.
+
+The minimum times cover the slowest clock that each reset must clear (two
+sample clocks in mode N and the switches' own synchronizers for ``rst_n``,
+five hclk cycles for ``hresetn``).
+
+Clocks
+------
+
+========  =========  ===================================================
+clock     frequency  use
+========  =========  ===================================================
+core_w    1228.8 MHz core logic and SRAM clocks in mode W
+core_n    614.4 MHz  the same in mode N
+smp_w     122.88 MHz sample ports in mode W, rising on every tenth core_w edge
+smp_n     61.44 MHz  sample ports in mode N, rising on every tenth core_n edge
+hclk      250 MHz    AHB register file, asynchronous to the others
+scan_clk  100 MHz    every root in mode shift
+========  =========  ===================================================
+
+Two `duc_clock_switch` instances select ``core_w`` or ``core_n`` for the
+core root and ``smp_w`` or ``smp_n`` for the sample root. Each synchronizes
+its select into both of its inputs' domains, so its output never carries a
+pulse shorter than half the faster input's period. ``scan_mode`` overrides
+the select in the same switch level and drives ``scan_clk`` onto all three
+roots (core, sample and hclk). The constraints pick the W or N input of each
+switch by case analysis, so a mode sees exactly one core clock and one
+sample clock.
+
+Core-to-sample and sample-to-core transfers are timed at one core period in
+both modes. The core learns of each sample edge from a flop in the sample
+domain that toggles on every sample edge. The hclk domain crosses into the
+core through a request and acknowledge handshake with held data.
+
+Memories
+--------
+
+All ten memories are fakeram7_2048x39 macros behind `duc_sram`.
+
+==================  ======  ====================================================
+memory              macros  use
+==================  ======  ====================================================
+transform buffer    4       loads, the engine's passes and the readout
+output buffer 0     3       antenna 0, interleaved by sample index modulo 3
+output buffer 1     3       antenna 1, interleaved by sample index modulo 3
+==================  ======  ====================================================
+
+The output buffer word for time ``t`` lies in macro ``t mod 3`` at word
+``(t mod 6144) div 3``. The drain reads and clears one word an antenna on
+each sample clock and has priority over the accumulator. The accumulator may
+write a location only while it lies less than 6,144 samples ahead of the
+drain, and forwards an in-flight write or clear to a read of the same
+address.
+
+Errors
+------
+
+A symbol whose samples are not all written by the time the drain reaches
+them sets the carrier's underrun flag. A load whose ``sc_last`` does not
+come on beat ``K/2`` sets the carrier's length flag, and the loader then
+counts the symbol as ``K/2`` beats. Both are sticky in ``ERROR``.
