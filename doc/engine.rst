@@ -34,8 +34,13 @@ into three steps:
 3. Row pass. For each ``b``, a 64-point inverse DFT over ``c`` gives
    ``y[N1 a + b]`` for every ``a``.
 
-Both passes read and write the transform buffer by logical index. The
-scheduler maps the indices onto the macros.
+Both passes read and write the transform buffer by logical index, and the
+scheduler maps the indices onto the macros. Both passes work in place. Pass
+0 writes column ``c`` into the words it read for that column. Pass 1 reads
+row ``b`` from the words of ``z = c + 64 b`` and names each result by its
+time index ``m``, so the word that receives ``m`` must be the one that held
+``z = (m div N1) + 64 (m mod N1)``. A buffer that wrote ``m`` into the word
+of ``z = m`` would overwrite row inputs that have not been read yet.
 
 =====  ==================================  ==================================
 pass   reads (one a cycle, no gaps)        writes

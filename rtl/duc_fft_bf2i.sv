@@ -1,0 +1,73 @@
+// Radix-2 SDF butterfly without scaling, optional +j rotation of the stored difference
+module duc_fft_bf2i #(
+  parameter int IN_BITS = 18,
+  parameter int SPAN = 32
+) (
+  input  logic                     clk,
+  input  logic                     second_half,
+  input  logic                     rotate,
+  input  logic signed [IN_BITS-1:0] in_re,
+  input  logic signed [IN_BITS-1:0] in_im,
+  output logic signed [IN_BITS:0]   out_re,
+  output logic signed [IN_BITS:0]   out_im
+);
+
+  // While second_half is low the input is stored and the difference from the
+  // previous block leaves. While it is high the sum leaves and the difference
+  // (or +j times the difference) is stored, which closes the loop in one cycle.
+  logic signed [IN_BITS:0] delay_re [SPAN];
+  logic signed [IN_BITS:0] delay_im [SPAN];
+  logic signed [IN_BITS:0] head_re;
+  logic signed [IN_BITS:0] head_im;
+  logic signed [IN_BITS:0] tail_re;
+  logic signed [IN_BITS:0] tail_im;
+  logic signed [IN_BITS:0] wide_re;
+  logic signed [IN_BITS:0] wide_im;
+  logic signed [IN_BITS:0] diff_re;
+  logic signed [IN_BITS:0] diff_im;
+  logic signed [IN_BITS:0] swap_re;
+
+  assign tail_re = delay_re[SPAN-1];
+  assign tail_im = delay_im[SPAN-1];
+  assign wide_re = (IN_BITS+1)'(in_re);
+  assign wide_im = (IN_BITS+1)'(in_im);
+
+  // store path
+  assign diff_re = tail_re - wide_re;
+  assign diff_im = tail_im - wide_im;
+  assign swap_re = wide_im - tail_im;
+
+  always_comb begin
+    if (!second_half) begin
+      head_re = wide_re;
+      head_im = wide_im;
+    end else if (rotate) begin
+      head_re = swap_re;
+      head_im = diff_re;
+    end else begin
+      head_re = diff_re;
+      head_im = diff_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_re[0] <= head_re;
+    delay_im[0] <= head_im;
+    for (int i = 1; i < SPAN; i++) begin
+      delay_re[i] <= delay_re[i-1];
+      delay_im[i] <= delay_im[i-1];
+    end
+  end
+
+  // output path
+  always_ff @(posedge clk) begin
+    if (second_half) begin
+      out_re <= tail_re + wide_re;
+      out_im <= tail_im + wide_im;
+    end else begin
+      out_re <= tail_re;
+      out_im <= tail_im;
+    end
+  end
+
+endmodule
