@@ -158,9 +158,18 @@ class Script:
         self.op("EXPECT_CLOSED")
 
     def finish(self, error=0):
-        self.read(ERROR, error, 0xFF)
+        if error is not None:
+            self.read(ERROR, error, 0xFF)
         self.stop()
         self.op("END")
+
+    def misplace_last(self, carrier, load, beat):
+        """Send sc_last on the wrong beat of one load."""
+        self.segment.last_beat[(carrier, load)] = beat
+
+    def stall(self, timeout_ns=400000):
+        """Stop sending and wait for the underrun flag of the carrier whose load is next."""
+        self.op("STALL", 0, timeout_ns)
 
     def load_beats(self, carrier, load):
         settings = self.segment.settings_for_load(carrier, load)
@@ -173,9 +182,24 @@ class Script:
         self.op("WAIT_LOAD", carrier, load, 0)
         self.op("HOLD", carrier, load, last)
 
-    def change(self, carrier, after, settings, reset_delay=None, other_owns_data=False):
+    def change(self, carrier, after, settings, **options):
+        self.changes([(carrier, after, settings, options)])
+
+    def changes(self, items):
+        """Several changes, written in the order in which their loads come."""
+        for carrier, after, settings, options in items:
+            self.segment.change(carrier, after, settings)
+        start = {(sym.carrier, sym.load): sym.start for sym in self.segment.symbols(200000)}
+        for carrier, after, settings, options in sorted(items, key=lambda i: (start[(i[0], i[1])], i[0])):
+            self.change_ops(carrier, after, settings, **options)
+            self.held[carrier] = settings
+
+    def change_ops(self, carrier, after, settings, reset_delay=None, other_owns_data=False,
+                   first_write=None):
         """New settings for the loads of `carrier` after load `after`, written while that load runs.
-        With reset_delay, hresetn is pulsed that many hclk cycles after the CFG write completes."""
+        With reset_delay, hresetn is pulsed that many hclk cycles after the CFG write completes, and
+        the access in the first cycle after it is a read of the cleared PLACE, or with first_write
+        a write of (address, value) that is then read back."""
         self.hold_load(carrier, after)
         self.write(PLACE(carrier), settings.place_word())
         self.write(CFG(carrier), settings.cfg_word())
@@ -183,20 +207,22 @@ class Script:
             self.poll(STATUS, 0, 1 << (4 + carrier), CFG_TIMEOUT)
         else:
             self.hreset(delay=reset_delay, other_owns_data=other_owns_data)
+            if first_write:
+                self.write(*first_write)
+                self.read(first_write[0], first_write[1])
             self.read(PLACE(carrier), 0, 0x0FFF0FFF)
+            self.read(CFG(carrier), 0, 0xFF03)
             self.wait_ns(100)
             self.poll(STATUS, 0, 1 << (4 + carrier), CFG_TIMEOUT)
         self.op("RELEASE")
-        self.segment.change(carrier, after, settings)
-        self.held[carrier] = settings
 
     def hreset(self, length_ps=20000, delay=None, other_owns_data=False):
         flags = HRST_OTHER_OWNS_DATA if other_owns_data else 0
         self.op("HRST", flags, length_ps, 0xFFFFFFFF if delay is None else delay)
         self.hreset_shadows()
 
-    def reset(self, flags=RST_MID_BEAT | RST_READS, length_ps=100000, hreset_ps=20000):
-        self.op("RST", flags, length_ps, hreset_ps)
+    def reset(self, flags=RST_MID_BEAT | RST_READS, length_ps=100000, hreset_ps=20000, delay=None):
+        self.op("RST", flags, length_ps, hreset_ps, 0xFFFFFFFF if delay is None else delay)
         self.held = [Settings()] * 4
         self.ctrl = 0
         self.mode = "W"
@@ -240,18 +266,17 @@ class Script:
 
 # carrier layouts
 
-def half_band(first, window, khz15=False, count=1650):
+def carrier(first, count, window=128, khz15=False):
     return Settings(first=first, count=count, enable=True, khz15=khz15, window=window)
 
 
 def run_workload():
     """Mode W, two half-band carriers an antenna, W = 128, through the second long-prefix symbol."""
     s = Script("workload", seed=1, amplitude_shift=2)
-    carriers = [half_band(2446, 128), half_band(0, 128, khz15=True),
-                half_band(2500, 128), half_band(54, 128)]
+    carriers = [carrier(2446, 1650), carrier(0, 1650, khz15=True), carrier(2500, 1650), carrier(54, 1650)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
-    s.read(ID, model_id())
+    s.read(ID, ID_VALUE)
     s.start()
     s.wait_out(61440 + 4448 + 256)
     s.figure(2.0, 2.5, limit_size=4096)
@@ -259,12 +284,206 @@ def run_workload():
     return s
 
 
-def model_id():
-    return ID_VALUE
+def run_mixed():
+    """Mode N with 15 and 30 kHz carriers on each antenna, with bus gaps and other bus traffic."""
+    s = Script("mixed", seed=2, amplitude_shift=1, flags=CONFIG_GAPS | CONFIG_OTHER_TRAFFIC)
+    s.set_mode("N")
+    carriers = [carrier(2438, 1650, 128, True), carrier(4, 824, 64),
+                carrier(1219, 824, 126), carrier(8, 1650, 0, True)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(3 * 4384 + 600)
+    s.finish()
+    return s
+
+
+def run_aligned_n():
+    """Mode N, four aligned 15 kHz half-band carriers with W = 128, through the second long prefix."""
+    s = Script("aligned_n", seed=3, amplitude_shift=2)
+    s.set_mode("N")
+    for c in range(4):
+        s.configure(c, carrier(2438 if c % 2 == 0 else 8, 1650, 128, True))
+    s.start()
+    s.wait_out(30720 + 4416 + 256)
+    s.figure(2.0, 2.5, limit_size=4096, show=False)
+    s.finish()
+    return s
+
+
+def run_four30():
+    """Mode N, four 30 kHz carriers with W = 128 through the second long prefix; at most 2.1 cycles a point."""
+    s = Script("four30", seed=4, amplitude_shift=2)
+    s.set_mode("N")
+    for c in range(4):
+        s.configure(c, carrier(1219 if c % 2 == 0 else 4, 824, 128))
+    s.start()
+    s.wait_out(30720 + 2224 + 256)
+    s.figure(2.0, 2.1, limit_size=2048)
+    s.finish()
+    return s
+
+
+def run_switch():
+    """W to N to W under traffic, each switch written in mid-symbol."""
+    s = Script("switch", seed=5, amplitude_shift=2)
+    carriers = [carrier(1219, 824, 128), carrier(10, 1650, 96, True),
+                carrier(100, 824, 128), carrier(2438, 1650, 128, True)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(2500)
+    s.switch("N")
+    s.wait_out(2500)
+    s.switch("W")
+    s.wait_out(2500)
+    s.finish()
+    return s
+
+
+def run_reset():
+    """rst_n alone and with hresetn, at their minimum lengths, in mid-beat and in each cycle of a
+    settings transfer, with an access in the first cycle after each."""
+    s = Script("reset", seed=6, amplitude_shift=2, flags=CONFIG_OTHER_TRAFFIC)
+    carriers = [carrier(3000, 600, 128), carrier(200, 600, 64), carrier(3500, 600, 0), carrier(100, 600, 128)]
+
+    def configure_all():
+        for c, settings in enumerate(carriers):
+            s.configure(c, settings)
+
+    configure_all()
+    s.start()
+    s.wait_out(3000, margin=9000)
+    s.reset()
+    s.write(PLACE(1), carriers[1].place_word())
+    s.read(PLACE(1), carriers[1].place_word(), 0x0FFF0FFF)
+    for flags, first in ((0, PLACE), (RST_WITH_HRESET, CFG)):
+        for delay in range(12):
+            c = delay % 4
+            s.write(PLACE(c), carriers[(c + 1) % 4].place_word())
+            s.write(CFG(c), carriers[(c + 1) % 4].cfg_word())
+            s.reset(flags, delay=delay)
+            s.read(STATUS, 0, 0x3)
+            s.write(first(c), 0x12345678)
+            s.read(first(c), 0x12345678 & (0x0FFF0FFF if first == PLACE else 0xFF03),
+                   0x0FFF0FFF if first == PLACE else 0xFF03)
+            s.poll(STATUS, 0, 0xF4, CFG_TIMEOUT)
+    configure_all()
+    s.start()
+    s.wait_out(3000, margin=9000)
+    s.reset(RST_MID_BEAT | RST_WITH_HRESET | RST_READS)
+    s.read(ID, ID_VALUE)
+    configure_all()
+    s.start()
+    s.wait_out(2000)
+    s.finish()
+    return s
+
+
+def run_hreset():
+    """hresetn alone under traffic: in each cycle of a settings and of a CTRL transfer, with the first
+    access after it accepted while another slave owns the data phase."""
+    s = Script("hreset", seed=7, amplitude_shift=2)
+    s.set_mode("N")
+    a = Settings(first=0x2AA, count=0xAA, enable=True, window=42)
+    b = Settings(first=0x155, count=0x154, enable=True, window=84)
+    for c in range(4):
+        s.configure(c, a)
+    s.start()
+    steps = []
+    for step in range(16):
+        c = step % 4
+        after = 1 + step // 4
+        settings = b if after % 2 == 1 else a
+        first_write = (PLACE(c ^ 1), 0x05550AAA ^ step) if step % 4 == 1 else None
+        steps.append((c, after, settings, dict(reset_delay=step, other_owns_data=step % 2 == 1,
+                                               first_write=first_write)))
+    s.changes(steps)
+    for delay in range(12):
+        s.op("WAIT_NS", 0, 200)
+        s.write(CTRL, 0x7)
+        s.hreset(delay=delay, other_owns_data=delay % 2 == 0)
+        s.read(CTRL, 0x3, 0x7)
+        s.poll(STATUS, 0x3, 0x7, CFG_TIMEOUT)
+    s.hreset()
+    s.write(PLACE(2), 0)
+    s.read(PLACE(2), 0)
+    s.wait_out(6 * 2192 + 2224 + 64)
+    s.finish()
+    return s
+
+
+def run_settings():
+    """Placement and window changed on every symbol of one carrier, spacing changes both ways
+    (30 to 15 kHz requested before an odd symbol), a misplaced sc_last, register access rules,
+    and an underrun at the end."""
+    s = Script("settings", seed=8, amplitude_shift=2, flags=CONFIG_GAPS)
+
+    # register access
+    s.read(ID, ID_VALUE)
+    for addr in (0x018, 0x0FC, 0x108, 0x10C, 0x140, 0x200, 0xFFC):
+        s.write(addr, 0xFFFFFFFF)
+        s.read(addr, 0)
+    s.write(PLACE(3) | 2, 0x0ABC0123, size=0)
+    s.read(PLACE(3) | 1, 0x0ABC0123, 0x0FFF0FFF)
+    s.write(PLACE(2), 0x01230456, nowait=True)
+    s.read(PLACE(2), 0x01230456, 0x0FFF0FFF)
+    s.op("NOSEL", CTRL, 1 | 0 << 4, 0x3)
+    s.op("NOSEL", CFG(0), 1 | 1 << 4, 0x1)
+    s.op("DRAIN")
+    s.read(CTRL, 0, 0x7)
+    s.read(CFG(0), 0, 0xFF03)
+    s.read(STATUS, 0, 0xF7)
+
+    s.set_mode("N")
+    # carrier 0 takes a new entry at every load from load 2 on; the last one has a single beat
+    c0 = [carrier(100, 600, 128), carrier(1700, 600, 0), carrier(1900, 300, 2),
+          carrier(10, 1000, 127), carrier(1500, 824, 200), carrier(0, 2048, 64),
+          carrier(2000, 400, 255), carrier(512, 1024, 100), carrier(777, 2, 1)]
+    s.configure(0, c0[0])
+    s.configure(1, carrier(2438, 800, 128, True))
+    s.configure(2, carrier(1300, 500, 96))
+    s.configure(3, carrier(100, 800, 64, True))
+    s.start()
+    s.misplace_last(1, 1, 3)
+    items = [(0, load, c0[load], {}) for load in range(1, len(c0))]
+    # 30 to 15 kHz asked for before load 3, an odd 30 kHz symbol, and 15 to 30 kHz
+    items.append((2, 2, carrier(2500, 1000, 128, True), {}))
+    items.append((3, 1, carrier(1600, 400, 32), {}))
+    s.changes(items)
+    s.wait_out(10 * 2192 + 32 + 200)
+    s.read(ERROR, 1 << 5, 0xFF)
+    s.write(ERROR, 1 << 5)
+    s.read(ERROR, 0, 0xFF)
+    s.stall()
+    s.finish(error=None)
+    return s
+
+
+def run_split():
+    """The widest supported unequal split on both antennas (mode W 2150 + 1150, W = 128); the two
+    carriers of each antenna hold tails at once."""
+    s = Script("split", seed=9, amplitude_shift=2)
+    carriers = [carrier(4096 - 1075, 2150), carrier(1085, 1150), carrier(4096 - 1075, 2150),
+                carrier(1085, 1150, 64)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(3 * 4384 + 4448 + 256)
+    s.finish()
+    return s
 
 
 RUNS = {
     "workload": run_workload,
+    "mixed": run_mixed,
+    "aligned_n": run_aligned_n,
+    "four30": run_four30,
+    "switch": run_switch,
+    "reset": run_reset,
+    "hreset": run_hreset,
+    "settings": run_settings,
+    "split": run_split,
 }
 
 

@@ -337,7 +337,7 @@ module duc_tb;
   endfunction
 
   task automatic ahb_submit(ahb_request_t request);
-    if (other_traffic && request.ours && !request.nosel && random32() % 4 == 0) begin
+    if (other_traffic && request.ours && !request.nosel && !next_after_reset && random32() % 4 == 0) begin
       ahb_queue.push_back(other_request(random32() % 4));
     end
     if (request.tracked) begin
@@ -787,12 +787,20 @@ module duc_tb;
     end
   endtask
 
-  task automatic reset_radio(int flags, realtime length, realtime hlength);
+  task automatic reset_radio(int flags, realtime length, realtime hlength, int delay);
     realtime start;
     realtime offset;
     realtime released;
     logic [31:0] data;
-    if (flags & 1) begin
+    if (delay >= 0) begin
+      // k hclk cycles after the last AHB transfer, to land in each cycle of a settings transfer
+      ahb_drain();
+      start = ahb_done_edge + delay * HCLK_PERIOD + 0.5 + (random32() % 2500) / 1000.0;
+      if (start < $realtime + 0.01) begin
+        start = $realtime + 0.01;
+      end
+      #(start - $realtime);
+    end else if (flags & 1) begin
       // a beat is on the bus and the loader is ready: assert between two sample edges
       do begin
         @(fe_tick);
@@ -800,7 +808,7 @@ module duc_tb;
       end while (!(sc_valid && sc_ready === 1'b1));
     end
     start = $realtime;
-    offset = 0.25 * sample_period(fe_mode_n);
+    offset = delay >= 0 ? 0.0 : 0.25 * sample_period(fe_mode_n);
     while (!release_ok(start + offset + length)) begin
       offset += 0.1;
     end
@@ -961,6 +969,8 @@ module duc_tb;
     $readmemh({folder, "expect.hex"}, samples);
   endtask
 
+  int script_line = 0;
+
   initial begin : watchdog
     realtime limit;
     limit = 20_000_000.0;
@@ -968,7 +978,8 @@ module duc_tb;
     wait (checks_on);
     limit = script[0][63:32] * 1000.0;
     #(limit);
-    fail("watchdog: the run did not end in time");
+    fail($sformatf("watchdog: the run did not end in time (script line %0d, %0d samples of segment %0d, %0d AHB transfers done)",
+                   script_line, chk_t, chk_segment, ahb_done));
     bench_end();
   end
 
@@ -1012,6 +1023,7 @@ module duc_tb;
       b = script[pc][95:64];
       c = script[pc][63:32];
       d = script[pc][31:0];
+      script_line = pc + 1;
       pc++;
       case (op)
         OP_CONFIG: begin
@@ -1073,8 +1085,14 @@ module duc_tb;
           fe_mode_n = a[0];
         end
         OP_STALL: begin
+          // the load at the head can no longer finish, so its carrier must report an underrun
           fe_stall = 1;
           chk_ignore = 1;
+          if (fe_head() >= 0) begin
+            poll(ADDR_ERROR, 32'h1 << load_carrier(fe_head()), 32'h1 << load_carrier(fe_head()), b);
+          end else begin
+            fail("no load to stall");
+          end
         end
         OP_ARM: begin
           if (!chk_open || !chk_started) begin
@@ -1096,7 +1114,7 @@ module duc_tb;
           end
         end
         OP_RST: begin
-          reset_radio(a, b / 1000.0, c / 1000.0);
+          reset_radio(a, b / 1000.0, c / 1000.0, d == 32'hffff_ffff ? -1 : d);
         end
         OP_HRST: begin
           reset_bus(a, b / 1000.0, c == 32'hffff_ffff ? -1 : c);

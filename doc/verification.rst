@@ -1,0 +1,156 @@
+Bernau-DUC verification
+=======================
+
+The top-level testbench (tb/duc_tb.sv) drives `duc` only through its ports
+and checks every output sample of every run exactly against the whole-block
+model (model/duc_model.py). The model takes the carrier settings, the
+subcarriers and the moments at which settings change, and computes the tx
+stream with the engine arithmetic of model/engine.py, the window and
+overlap-add of the specification, the accumulator's wrap at ``IQ_BITS`` and
+the drain's saturation. The testbench and the RTL are written from the
+specification by different people, and the testbench never looks inside the
+design.
+
+How a run works
+---------------
+
+Each run is a script that model/vectors.py writes to tests/cases/<run>/
+together with the list of symbol loads and the expected samples. The script
+holds the AHB accesses, waits, resets and checks, and the testbench carries
+it out line by line. A run can contain several segments, one for each start
+of the radio (after a reset or a mode switch), each with its own expected
+samples starting at ``t = 0``.
+
+The subcarriers are not stored. Subcarrier ``i`` of a symbol is a 32-bit hash
+of the seed, the segment, the carrier, the symbol's load number and ``i``,
+with I in the lower and Q in the upper half, shifted right by the run's
+amplitude shift. The model and the front end compute the same hash, which
+keeps the committed vectors at about 4 MB.
+
+The testbench has four parts:
+
+===============  ============================================================
+part             what it does and checks
+===============  ============================================================
+clocks           ``core_w`` at ``+period_ns`` (0.8138 ns), ``core_n`` at twice
+                 that, ``smp_w`` and ``smp_n`` rising on every tenth edge of
+                 their core clock, ``hclk`` at 4 ns with a random phase,
+                 ``scan_clk`` at 10 ns
+AHB master       pipelined transfers, a second slave on the same bus whose data
+                 phases (with wait states) drive ``hready`` independently of
+                 ``hreadyout``, ``hsel`` cycles without a transfer, random
+                 other-slave traffic. Checks every read, ``hresp`` always
+                 OKAY, no wait state on a read, ``hreadyout`` high whenever
+                 no data phase of this slave is pending and during ``hresetn``
+front end        one read position per carrier, presents the next beat of the
+                 carrier that ``sc_carrier`` names, optional random gaps in
+                 ``sc_valid``. Checks ``sc_carrier`` on every cycle with
+                 ``sc_ready`` high against the load order that the model
+                 derives from the registers (start time, ties by carrier index)
+output checker   compares ``tx_data`` and ``tx_sync`` with the expected samples,
+                 checks that ``tx_valid`` stays high from ``t = 0`` until the
+                 run is stopped, that ``tx_data`` is zero while ``tx_valid``
+                 is low, and the time from the start (or mode switch) write
+                 to the first valid sample
+===============  ============================================================
+
+Inputs change 0.1 ns after a clock edge and outputs are read 0.1 ns before
+one. A watchdog ends every run, and every wait in a script has a time-out.
+The last line of a passing run is ``BENCH PASS``.
+
+A settings change must reach the core between the start of one load of the
+carrier and the start of the next. The script waits for the first beat of
+the load, holds back its last beat, writes ``PLACE`` and ``CFG``, waits for
+``STATUS.cfg_busy`` to fall and then releases the beat. The model applies the
+change from the carrier's next load on (with the wait for a 15 kHz boundary
+on a change from 30 to 15 kHz).
+
+Runs
+----
+
+The times are for the full RTL in Verilator on one thread.
+
+==========  ====  ==========================================================  ======
+run         mode  what it shows                                               review
+==========  ====  ==========================================================  ======
+workload    W     Two half-band carriers on each antenna (1,650 subcarriers,   R2, R6
+                  W = 128, one placement wrapping past bin 4,095, the 15 kHz
+                  bit set and ignored), sustained through the long-prefix
+                  symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
+                  from ``CTRL.snap``, ``BUSY`` and ``POINTS``, and checks
+                  ``BUSY`` against 8,361 cycles a transform and ``POINTS``
+                  against the loads taken and the symbols sent. This is the
+                  run whose activity gives power.
+mixed       N     15 and 30 kHz carriers on each antenna with W of 0 to 128,   R4
+                  through three 15 kHz symbols, with gaps on the subcarrier
+                  bus, other-slave AHB traffic and some saturated output.
+aligned_n   N     Four aligned 15 kHz half-band carriers with W = 128 through  R2
+                  the long-prefix symbol at ``t`` = 30,720.
+four30      N     Four 30 kHz carriers (824 subcarriers, W = 128) through the  R1, R2
+                  long-prefix symbol at ``t`` = 30,720. Fails above 2.1
+                  cycles a point and checks 4,265 cycles a transform.
+switch      W, N  W to N to W under traffic, each switch written in            S1
+                  mid-symbol. Every sample of every segment is checked, and
+                  the first valid sample of the new mode must come within
+                  two 4,096-point symbol periods (8,768 samples) of the write.
+reset       W     ``rst_n`` of 100 ns asserted between two sample edges while  R7, R9
+                  a beat is presented (``sc_ready`` and ``tx_valid`` must fall
+                  at once), register reads during it (idle in mode W,
+                  ``CTRL``, ``ERROR``, ``BUSY`` and ``POINTS`` zero), an access
+                  in the first hclk cycle after it. ``rst_n`` alone and with
+                  ``hresetn`` in each of the first twelve hclk cycles after a
+                  ``CFG`` write, followed by a write in the first cycle.
+                  Restart and exact output after each, and both resets
+                  together in mid-beat.
+hreset      N     ``hresetn`` of 20 ns in each of the first sixteen hclk       R7, R9,
+                  cycles after a ``CFG`` write, on all four carriers under     S2
+                  traffic: the new settings must be used by the next symbol,
+                  intact. The first access after each reset is accepted
+                  while another slave owns the data phase in every other
+                  step, and is a write in four steps. The same over twelve
+                  cycles of a ``CTRL`` snapshot transfer. The output is
+                  checked throughout, so neither the settings nor the clock
+                  mode may move.
+settings    N     Placement, count and window changed on every symbol of one   R5, S4
+                  30 kHz carrier (placements that wrap, K = N, K = 2, window
+                  register values 127, 200 and 255), a 30 to 15 kHz change
+                  asked for before an odd 30 kHz symbol, a 15 to 30 kHz
+                  change, a misplaced ``sc_last`` (length flag, write one to
+                  clear), register access rules (unmapped addresses, byte
+                  size and unaligned address, write then read back to back,
+                  ``hsel`` without a transfer), and an underrun flag after
+                  the front end stops.
+split       W     The widest supported unequal split, 2,150 and 1,150          R3, R6
+                  subcarriers on each antenna with W = 128, whose two
+                  carriers hold tails at once.
+==========  ====  ==========================================================  ======
+
+Every run begins with both resets at their minimum lengths from power-up
+(``hresetn`` 20 ns, ``rst_n`` 100 ns) and ends by stopping the radio and
+checking that the ports close.
+
+Running it
+----------
+
+``make vectors`` regenerates tests/cases after a change to the model or to a
+run (about 10 s on three threads). ``make bench`` builds the testbench with
+Verilator and runs every run outside signoff, printing each run's time and
+verdict. Signoff runs the same testbench from design.json with the plusargs
+``+test=<run>``. A run can be repeated by hand with
+``build/bench/obj_dir/duc_tb +test=<run>``. The optional ``+seed=N`` changes
+the hclk phase and the testbench's own random choices, not the data.
+
+Checks that each fault is caught were made once on a behavioural model of
+the block with deliberate faults: a wrong window value, a carrier that is
+never asked for, settings latched one symbol late, one flipped output bit,
+settings lost in a transfer, an address phase dropped after ``hresetn``, a
+transfer lost to ``hresetn``, and ``sc_ready`` left high during ``rst_n``.
+
+Limits
+------
+
+The model follows the specification's ramp formula exactly, including its
+step ``S(W)``. The comparison is exact, with no tolerance. ``IQ_BITS`` is
+checked only at its default of 18, because the testbench may not override
+parameters. Scan, the clock switch's pulse widths and the macros' timing are
+outside this testbench.
