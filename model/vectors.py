@@ -290,8 +290,17 @@ def run_mixed():
     s.set_mode("N")
     carriers = [carrier(2438, 1650, 128, True), carrier(4, 824, 64),
                 carrier(1219, 824, 126), carrier(8, 1650, 0, True)]
+    # four CFG writes back to back share the one transfer channel, and a second write to one
+    # CFG waits for its first transfer
     for c, settings in enumerate(carriers):
-        s.configure(c, settings)
+        s.write(PLACE(c), settings.place_word())
+    s.write(CFG(3), carriers[2].cfg_word(), nowait=True)
+    for c, settings in enumerate(carriers):
+        s.write(CFG(c), settings.cfg_word(), nowait=True)
+    s.op("DRAIN")
+    s.poll(STATUS, 0, 0xF4, CFG_TIMEOUT)
+    for c, settings in enumerate(carriers):
+        s.read(CFG(c), settings.cfg_word(), 0xFF03)
     s.start()
     s.wait_out(3 * 4384 + 600)
     s.finish()
@@ -327,8 +336,9 @@ def run_four30():
 def run_switch():
     """W to N to W under traffic, each switch written in mid-symbol."""
     s = Script("switch", seed=5, amplitude_shift=2)
+    # carrier 2 has more subcarriers than a 30 kHz symbol of mode N holds, so it is silent there
     carriers = [carrier(1219, 824, 128), carrier(10, 1650, 96, True),
-                carrier(100, 824, 128), carrier(2438, 1650, 128, True)]
+                carrier(3000, 2100, 128), carrier(1100, 1100, 128, True)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
     s.start()
@@ -345,7 +355,8 @@ def run_reset():
     """rst_n alone and with hresetn, at their minimum lengths, in mid-beat and in each cycle of a
     settings transfer, with an access in the first cycle after each."""
     s = Script("reset", seed=6, amplitude_shift=2, flags=CONFIG_OTHER_TRAFFIC)
-    carriers = [carrier(3000, 600, 128), carrier(200, 600, 64), carrier(3500, 600, 0), carrier(100, 600, 128)]
+    carriers = [carrier(3000, 600, 128), carrier(200, 600, 64),
+                Settings(first=3500, count=600, enable=False, window=0), carrier(100, 600, 128)]
 
     def configure_all():
         for c, settings in enumerate(carriers):
