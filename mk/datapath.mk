@@ -68,7 +68,9 @@ datapath-window: $(foreach width,$(DATAPATH_WIDTHS),$(DATAPATH_BUILD)/window_$(w
 	done
 	@dir=$(DATAPATH_BUILD)/window_18; \
 	$(PYTHON) $(DATAPATH_TB)/window_vectors.py --seed 18 --corrupt 9000 --out $$dir/corrupt.txt; \
-	$(call datapath_caught,$$dir/bench +vectors=$$dir/corrupt.txt,$$dir/window_corrupt.log)
+	$(call datapath_caught,$$dir/bench +vectors=$$dir/corrupt.txt,$$dir/window_corrupt.log); \
+	$(call datapath_caught,$$dir/bench +vectors=$$dir/vectors.txt +skew=1,$$dir/window_skew.log); \
+	$(call datapath_caught,$$dir/bench +vectors=$$dir/vectors.txt +tag,$$dir/window_tag.log)
 
 # Accumulators: streams, forwarding cases, and inputs that must be refused
 datapath-accum: $(foreach width,$(DATAPATH_WIDTHS),$(DATAPATH_BUILD)/accum_$(width)/bench)
@@ -79,14 +81,14 @@ datapath-accum: $(foreach width,$(DATAPATH_WIDTHS),$(DATAPATH_BUILD)/accum_$(wid
 	  done; \
 	done
 	@set -e; dir=$(DATAPATH_BUILD)/accum_18; \
-	for test in overflow range; do \
+	for test in overflow range crowd busy; do \
 	  $(call datapath_caught,$$dir/bench +test=$$test,$$dir/accum_$$test.log); \
 	done; \
 	$(call datapath_caught,$$dir/bench +test=stream +corrupt,$$dir/accum_corrupt.log)
 
 # Drain: both half-subframe lengths, tick phases, and bad inputs
 DRAIN_RUNS  := default +mode_n +phase=0 +phase=3
-DRAIN_FAULTS := late skip mode saturate
+DRAIN_FAULTS := late skip mode saturate offset
 
 datapath-drain: $(foreach width,$(DATAPATH_WIDTHS),$(DATAPATH_BUILD)/drain_$(width)/bench)
 	@set -e; for width in $(DATAPATH_WIDTHS); do \
@@ -120,10 +122,33 @@ endef
 
 $(foreach mutant,$(DATAPATH_MUTANTS),$(eval $(call DATAPATH_MUTANT_RULE,$(mutant))))
 
-datapath-mutants: $(foreach mutant,$(DATAPATH_MUTANTS),$(DATAPATH_BUILD)/mutant_$(mutant)/bench)
+# Drain copies: the port not closed by the reset, the hold not cleared by
+# the run clear, valid one sample early
+DRAIN_MUTANTS := no_reset_gate no_run_clear early_valid
+
+MUTANT_EDIT_no_reset_gate := s/assign tx_valid = port_valid \&\& smp_rst_n;/assign tx_valid = port_valid;/
+MUTANT_EDIT_no_run_clear  := s/hold_valid <= 1'b0;/hold_valid <= hold_valid;/
+MUTANT_EDIT_early_valid   := s/tick \&\& drain_time == -32'sd1/tick \&\& drain_time == -32'sd2/
+
+define DRAIN_MUTANT_RULE
+$(DATAPATH_BUILD)/mutant_$(1)/bench: $(DATAPATH_TB)/drain_tb.sv $(DRAIN_RTL)
+	@mkdir -p $$(@D)
+	sed "$(MUTANT_EDIT_$(1))" rtl/duc_drain.sv > $$(@D)/duc_drain.sv
+	@! cmp -s rtl/duc_drain.sv $$(@D)/duc_drain.sv || { echo "mutant $(1) changed nothing"; exit 1; }
+	$(DATAPATH_VERILATOR) --top-module drain_tb $(DATAPATH_TB)/drain_tb.sv $$(@D)/duc_drain.sv \
+	  -Mdir $$(@D)/obj -o ../bench > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+endef
+
+$(foreach mutant,$(DRAIN_MUTANTS),$(eval $(call DRAIN_MUTANT_RULE,$(mutant))))
+
+datapath-mutants: $(foreach mutant,$(DATAPATH_MUTANTS) $(DRAIN_MUTANTS),$(DATAPATH_BUILD)/mutant_$(mutant)/bench)
 	@set -e; for mutant in $(DATAPATH_MUTANTS); do \
 	  dir=$(DATAPATH_BUILD)/mutant_$$mutant; \
 	  $(call datapath_caught,$$dir/bench +test=forward,$$dir/forward.log); \
+	done; \
+	for mutant in $(DRAIN_MUTANTS); do \
+	  dir=$(DATAPATH_BUILD)/mutant_$$mutant; \
+	  $(call datapath_caught,$$dir/bench,$$dir/drain.log); \
 	done
 
 # Yosys on the ASAP7 RVT SS cells, for cell counts and a first timing look

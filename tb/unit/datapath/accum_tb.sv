@@ -4,6 +4,8 @@
 // +test=forward  same word back to back, writes right after and around a clear
 // +test=overflow every sample on one macro (must trip the queue assertion)
 // +test=range    a location past the buffer (must trip the range assertion)
+// +test=crowd    two drain requests two cycles apart (must trip the request assertion)
+// +test=busy     a sample during the start-up clear (must trip the clear assertion)
 // +corrupt       one expected sum is wrong (must fail)
 module accum_tb #(
   parameter int IQ_BITS = 18
@@ -402,6 +404,17 @@ module accum_tb #(
       for (int n = 0; n < 40; n++) begin
         sample_step(0, (next_drain + 30 + 3 * n) % LENGTH, random_data());
       end
+      settle();
+    end else if (test == "crowd") begin
+      manual_step(1'b0, 0, '0, 1'b1, 10, 1'b0);
+      manual_step(1'b0, 0, '0, 1'b0, 0, 1'b0);
+      manual_step(1'b0, 0, '0, 1'b1, 11, 1'b0);
+      settle();
+    end else if (test == "busy") begin
+      buffer_clear = 1'b1;
+      manual_step(1'b1, 20, random_data(), 1'b0, 0, 1'b0);
+      repeat (4) manual_step(1'b0, 0, '0, 1'b0, 0, 1'b0);
+      buffer_clear = 1'b0;
       settle();
     end else if (test == "range") begin
       sample_step(1, LENGTH, random_data());

@@ -4,7 +4,8 @@
 // +phase=N       sample tick N core cycles after the sample edge (0 to 3)
 // +fault=NAME    a bad input that the checks must catch: late (sums one
 //                cycle late), skip (one tick missing), mode (mode flips
-//                during the run), saturate (expects wrap-around instead)
+//                during the run), saturate (expects wrap-around instead),
+//                offset (expects the run to start one sample later)
 module drain_tb #(
   parameter int IQ_BITS = 18
 );
@@ -125,7 +126,7 @@ module drain_tb #(
 
   always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
-    if (run_start) model_time <= -START_DELAY;
+    if (run_start) model_time <= -START_DELAY + longint'(fault == "offset");
     if (drain_req) begin
       if (drain_time != 32'(model_time)) begin
         $display("FAIL drain: drain_time %0d, expected %0d", drain_time, model_time);

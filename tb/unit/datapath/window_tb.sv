@@ -1,4 +1,8 @@
 // Unit test of duc_window against the specification's window
+//
+// +vectors=FILE  stimulus and expected output from window_vectors.py
+// +skew=N        expect N more cycles of latency (must fail)
+// +tag           expect a wrong location on one sample (must fail)
 module window_tb #(
   parameter int IQ_BITS = 18
 );
@@ -42,7 +46,7 @@ module window_tb #(
     .win_data     (win_data)
   );
 
-  localparam int LATENCY = 10;
+  int latency = 10;
   localparam int MAX_SAMPLES = 40000;
 
   always #1 clk = !clk;
@@ -81,7 +85,7 @@ module window_tb #(
                    win_antenna, win_location, expect_antenna[received], expect_location[received]);
           errors++;
         end
-        if (cycle - expect_cycle[received] != LATENCY) begin
+        if (cycle - expect_cycle[received] != latency) begin
           $display("FAIL window: sample %0d came after %0d cycles", received, cycle - expect_cycle[received]);
           errors++;
         end
@@ -106,6 +110,8 @@ module window_tb #(
     logic [IQ_BITS-1:0] result_i;
     logic [IQ_BITS-1:0] result_q;
 
+    int skew;
+    if ($value$plusargs("skew=%d", skew)) latency += skew;
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("FAIL window: no +vectors= file");
       $finish;
@@ -141,14 +147,14 @@ module window_tb #(
       expect_i[total] = result_i;
       expect_q[total] = result_q;
       expect_antenna[total] = antenna[0];
-      expect_location[total] = 13'(location);
+      expect_location[total] = 13'(location) ^ 13'(total == 100 && $test$plusargs("tag"));
       expect_cycle[total] = cycle;
       total++;
       @(negedge clk);
     end
     ro_valid = 1'b0;
     $fclose(file);
-    repeat (LATENCY + 4) @(negedge clk);
+    repeat (latency + 4) @(negedge clk);
 
     // A run clear drops what is in flight
     ro_valid = 1'b1;
@@ -158,7 +164,7 @@ module window_tb #(
     run_clear = 1'b1;
     @(negedge clk);
     run_clear = 1'b0;
-    repeat (LATENCY + 4) @(negedge clk);
+    repeat (latency + 4) @(negedge clk);
 
     if (received != total) begin
       $display("FAIL window: %0d samples out, %0d sent", received, total);
