@@ -32,3 +32,26 @@ model-handoff:
 	    echo "handoff variant $$v: counterexample found, as expected"; \
 	  else echo "handoff variant $$v: no counterexample"; exit 1; fi; \
 	done
+
+# Unit test of loader and scheduler; the package maps are checked against the layout model first
+SCHED_BUILD := $(BUILD)/sched
+SCHED_RTL := rtl/duc_pkg.sv rtl/duc_loader.sv rtl/duc_sched_timing.sv rtl/duc_sched_pair.sv \
+  rtl/duc_sched_engine.sv rtl/duc_readout.sv rtl/duc_sched.sv
+SCHED_TB := tb/unit/sched/sram_model.sv tb/unit/sched/engine_stub.sv tb/unit/sched/sched_tb.sv
+
+sched-unit:
+	@mkdir -p $(SCHED_BUILD)
+	$(PYTHON) tb/unit/sched/pkg_vectors.py $(SCHED_BUILD)/pkg.vec
+	verilator --binary --timing -Wno-fatal --top-module pkg_tb rtl/duc_pkg.sv tb/unit/sched/pkg_tb.sv \
+	  --Mdir $(SCHED_BUILD)/pkg_obj -o pkg_tb > $(SCHED_BUILD)/pkg_build.log 2>&1
+	$(SCHED_BUILD)/pkg_obj/pkg_tb +vectors=$(SCHED_BUILD)/pkg.vec | tee $(SCHED_BUILD)/pkg.log | grep -q "PKG PASS"
+	verilator --binary --timing -Wno-fatal -j 3 --top-module sched_tb $(SCHED_RTL) $(SCHED_TB) \
+	  --Mdir $(SCHED_BUILD)/tb_obj -o sched_tb > $(SCHED_BUILD)/tb_build.log 2>&1
+	$(SCHED_BUILD)/tb_obj/sched_tb | tee $(SCHED_BUILD)/sched.log | tail -2
+	grep -q "SCHED PASS" $(SCHED_BUILD)/sched.log
+	@for i in 1 2; do \
+	  $(SCHED_BUILD)/tb_obj/sched_tb +inject=$$i > $(SCHED_BUILD)/sched_inject$$i.log 2>&1; \
+	  if grep -q "SCHED PASS" $(SCHED_BUILD)/sched_inject$$i.log; then \
+	    echo "sched-unit: injected fault $$i was not caught"; exit 1; \
+	  else echo "sched-unit: injected fault $$i caught, as expected"; fi; \
+	done

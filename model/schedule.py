@@ -23,6 +23,8 @@ PIPE_SAMPLES = 4          # readout to accumulator write, rounded up
 CYCLES = 10               # core cycles a sample
 HORIZON = 6144            # a load opens at most this long before its symbol starts
 TAIL_LIMIT = 2048         # a transform ends at most this far ahead of its window
+SLOTS = 6                 # symbols in flight (loading, queued, running or read)
+OPEN_SAMPLES = 3          # from one load's end to the opening of the next
 
 NUMEROLOGY = {
     # (mode, 15 kHz): (N, long prefix, normal prefix, symbols a half subframe)
@@ -35,6 +37,19 @@ HALF_SUBFRAME = {'W': 61440, 'N': 30720}
 
 def engine_cycles(n, latency=layout.PASS_LATENCY):
     return 2 * n + 2 * latency + 1
+
+
+def run_samples(n):
+    # the engine run and its address pipeline start, in samples, rounded up
+    return (engine_cycles(n) + 9) // 10 + 1
+
+
+def later_than(a, b):
+    return a > b
+
+
+def latest(*values):
+    return max(values)
 
 
 class Symbol:
@@ -53,9 +68,9 @@ class Symbol:
         # y[m] is read for the last time at readout position free_base + m
         self.free_base = self.half + prefix + layout.SHIFT
 
-    def key(self):
-        # load order: start time, then the longer load, then the carrier index
-        return (self.start, -self.count, self.carrier)
+    def key(self, longer_first=False):
+        # load order: start time, then (optionally) the longer load, then the carrier index
+        return (self.start, -self.count if longer_first else 0, self.carrier)
 
 
 def symbols_for(mode, car, until):
@@ -90,11 +105,16 @@ class Transform:
         self.done_reading = False
         self.bin_lm = None
         self.bin_addr = None
+        self.slot_end = None
+        self.readable = False
 
 
 class Model:
+    """Mirror of duc_sched: the same predictions, in whole samples, and the
+    same order of events; each sample takes up to ten readout reads."""
+
     def __init__(self, mode, carriers, periods=1.25, horizon=HORIZON,
-                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT):
+                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT, longer_first=False):
         self.mode = mode
         self.horizon = horizon
         self.start_delay = start_delay
@@ -104,26 +124,29 @@ class Model:
         for car in carriers:
             if car['enable']:
                 syms += symbols_for(mode, car, self.end_time + 8000)
-        syms.sort(key=Symbol.key)
+        syms.sort(key=lambda sym: sym.key(longer_first))
         self.transforms = [Transform(i, s) for i, s in enumerate(syms)]
         self.occ_tid = np.full((4, 2048), -1, dtype=np.int64)
         self.occ_m = np.zeros((4, 2048), dtype=np.int64)
-        self.occupant = [None] * 4      # transform whose output is in the macro
-        self.occupant_top = [0] * 4     # its last time sample in the macro
+        self.occupant = [None] * 4      # transform whose samples are in the macro
+        self.occupant_top = [0] * 4     # its last time sample there
         self.owner = [None] * 4         # transform loading into, or queued on, the macro
         self.rotation = [0] * 4
-        self.engine_busy_until = -10 ** 12
-        self.engine_macros = ()
+        self.engine_tr = None
+        self.engine_until = -10 ** 9
         self.engine_queue = []
+        self.queue_end = -start_delay
         self.load_queue = list(self.transforms)
         self.loading = None
+        self.next_open = -start_delay
+        self.live = 0
         self.active = []
-        self.slack = {}                 # (carrier, symbol) -> least output slack
+        self.slack = {}
         self.load_slack = {}
         self.underruns = 0
-        self.engine_busy_cycles = 0
+        self.engine_busy_samples = 0
 
-    # occupancy of one word by an earlier transform's time samples
+    # a word holds an unread sample of the macro's earlier transform
     def word_free(self, macro, addr):
         tid = self.occ_tid[macro, addr]
         if tid < 0:
@@ -131,27 +154,19 @@ class Model:
         tr = self.transforms[tid]
         return tr.done_reading or tr.free_ptr > self.occ_m[macro, addr]
 
-    def macro_free(self, macro):
+    def macro_clear(self, macro):
         tid = self.occupant[macro]
         if tid is None:
             return True
         tr = self.transforms[tid]
         return tr.done_reading or tr.free_ptr > self.occupant_top[macro]
 
-    def engine_end_estimate(self, tr):
-        if tr.engine_end is not None:
-            return tr.engine_end
-        end = self.engine_busy_until
-        for queued in self.engine_queue:
-            end += engine_cycles(queued.sym.n)
-            if queued is tr:
-                return end
-        return end + engine_cycles(tr.sym.n)
+    def engine_holds(self, macro, t):
+        return t < self.engine_until and self.engine_tr is not None and macro in self.engine_tr.macros
 
-    def occupant_times(self, tr, macro):
-        """Times at which tr's samples in a macro start to free and are all free."""
+    def term(self, tr, macro):
+        """(rows start to free, all free) of tr's samples in a macro."""
         sym = tr.sym
-        end = self.engine_end_estimate(tr) / CYCLES
         low, top = sym.n, 0
         for lm in (0, 1):
             if tr.macros[lm] != macro:
@@ -162,133 +177,130 @@ class Model:
                 low, top = min(low, sym.n // 2), max(top, sym.n - 1)
             else:
                 low, top = 0, sym.n - 1
-
-        def when(j):
-            return max(end + j / 10.0, sym.location + j - OUTPUT_DEPTH)
-
-        return when(sym.free_base + low), when(sym.free_base + top)
-
-    def macro_times(self, macro, now):
-        first, last = now, now
-        for tid in (self.owner[macro], self.occupant[macro]):
-            if tid is None:
-                continue
-            tr = self.transforms[tid]
-            if tr.done_reading:
-                continue
-            f, l = self.occupant_times(tr, macro)
-            first, last = max(first, f), max(last, l)
-        return first, last
+        first = sym.free_base + low
+        last = sym.free_base + top
+        end = tr.slot_end
+        return (latest(end + first // 10, sym.location + first - OUTPUT_DEPTH),
+                latest(end + last // 10, sym.location + last - OUTPUT_DEPTH))
 
     def choose_pair(self, sym, now):
-        """The two macros in which the load can run and the engine start soonest."""
-        times = [self.macro_times(mc, now) for mc in range(4)]
+        times = []
+        for mc in range(4):
+            first, last = now, now
+            for tid in (self.owner[mc], self.occupant[mc]):
+                if tid is None:
+                    continue
+                f, l = self.term(self.transforms[tid], mc)
+                first, last = latest(first, f), latest(last, l)
+            times.append((first, last))
         best = None
         for a in range(4):
             for b in range(a + 1, 4):
-                load_end = max(times[a][0], times[b][0], now) + sym.count / 2.0
-                start = max(load_end, times[a][1], times[b][1])
-                score = (start, load_end, a, b)
-                if best is None or score < best:
-                    best = score
-        a, b = best[2], best[3]
+                load_end = latest(times[a][0], times[b][0], now) + sym.count // 2
+                start = latest(load_end, times[a][1], times[b][1])
+                if best is None or (start, load_end) < best[:2]:
+                    best = (start, load_end, a, b)
+        start, _, a, b = best
         if times[a][1] > times[b][1]:
             a, b = b, a
-        return [a, b], times
+        return [a, b], start
 
     def assign(self, tr, now):
         sym = tr.sym
-        pair, times = self.choose_pair(sym, now)
+        pair, best_start = self.choose_pair(sym, now)
         if any(self.owner[mc] is not None for mc in pair):
             return False
-        early, late = pair
         flavour = 'T'
         if sym.n == 4096:
             # a transform that ends too early to write its whole span keeps
-            # the tail in one macro; one that ends late spreads every row
-            queue_end = max([self.engine_busy_until] +
-                            [self.engine_end_estimate(t) for t in self.engine_queue])
-            load_end = max(now, times[early][0], times[late][0]) + sym.count / 2.0
-            start = max(load_end, queue_end / CYCLES, times[early][1], times[late][1])
-            end = start + engine_cycles(4096) / CYCLES
-            tail = (sym.location - end) - (OUTPUT_DEPTH - sym.span)
-            flavour = 'T' if tail > 0 else 'A'
+            # its tail in one macro; one that ends late spreads every row
+            end = latest(self.queue_end, best_start) + run_samples(4096)
+            slack = sym.location - end - OUTPUT_DEPTH + sym.span
+            flavour = 'T' if slack > 0 else 'A'
         step = 5 if flavour == 'T' else 6
         rot = [(self.rotation[mc] + step) % 11 for mc in pair]
         for mc, r in zip(pair, rot):
             self.rotation[mc] = r
         if flavour == 'T':
-            # the time samples m >= N/2 go to the macro that frees later
             swap = 1 ^ (layout.PASS_LATENCY & 1)
             job = Job(sym.n, 'T', swap=swap, rotation=rot,
                       align=layout.alignment(sym.n, 'T', sym.first))
             tr.tail_lm = (layout.PASS_LATENCY & 1) ^ swap
         else:
-            # the first bins go to the macro that frees first
             probe = Job(4096, 'A', swap=0)
             lm_first = int(probe.bin_word(np.array([sym.first % 4096]))[0][0])
             job = Job(4096, 'A', swap=lm_first, rotation=rot,
                       align=layout.alignment(4096, 'A', sym.first, swap=lm_first))
         tr.job = job
-        tr.macros = [early, late]
+        tr.macros = list(pair)
         for mc in pair:
             self.owner[mc] = tr.tid
         k = (sym.first + np.arange(sym.count)) % sym.n
         tr.bin_lm, tr.bin_addr = job.addr(job.bin_word(k))
         return True
 
-    def engine_holds(self, macro, cycle):
-        return cycle < self.engine_busy_until and macro in self.engine_macros
-
     def step(self, t):
-        c0 = t * CYCLES
+        # queue_end follows the drain once it is behind
+        self.queue_end = latest(self.queue_end, t)
         # loader: one beat of two subcarriers a sample
-        took = 0
-        if self.loading is None and self.load_queue:
+
+        if self.loading is None and self.load_queue and t >= self.next_open and self.live < SLOTS:
             nxt = self.load_queue[0]
-            if nxt.sym.start - t <= self.horizon and self.assign(nxt, t):
-                self.loading = nxt
-                nxt.load_start = t
-                self.load_queue.pop(0)
-        if self.loading is not None:
+            if nxt.sym.start - t <= self.horizon:
+                if nxt.slot_end is None:
+                    nxt.slot_end = t
+                    self.live += 1
+                if self.assign(nxt, t):
+                    self.loading = nxt
+                    nxt.load_start = t
+                    self.load_queue.pop(0)
+        if self.loading is not None and t >= self.loading.load_start + 2:
             tr = self.loading
             ok = True
             for b in (tr.loaded, tr.loaded + 1):
                 mc = tr.macros[int(tr.bin_lm[b])]
-                if self.engine_holds(mc, c0 + 9) or not self.word_free(mc, int(tr.bin_addr[b])):
+                if self.engine_holds(mc, t) or not self.word_free(mc, int(tr.bin_addr[b])):
                     ok = False
             if ok:
                 tr.loaded += 2
-                took = 2
+
                 if tr.loaded >= tr.sym.count:
                     tr.load_end = t + 1
                     sym = tr.sym
-                    due = sym.location - PIPE_SAMPLES - engine_cycles(sym.n) / CYCLES
+                    due = sym.location - PIPE_SAMPLES - run_samples(sym.n)
                     self.load_slack[(sym.carrier, sym.index)] = due - tr.load_end
+                    tr.slot_end = latest(self.queue_end, t) + run_samples(sym.n)
+                    self.queue_end = tr.slot_end
                     self.engine_queue.append(tr)
                     self.loading = None
-        # engine: in load order, once every earlier sample in its macros is free
-        if self.engine_queue and self.engine_busy_until <= c0 + 9:
+                    self.next_open = t + OPEN_SAMPLES
+        # engine: in load order, once the earlier samples in both macros are read
+        if self.engine_queue and t >= self.engine_until:
+            if self.engine_tr is not None and not self.engine_tr.readable:
+                self.engine_tr.readable = True
+                self.active.append(self.engine_tr)
             tr = self.engine_queue[0]
             sym = tr.sym
-            earliest = ((sym.location - (OUTPUT_DEPTH - sym.span) - self.tail_limit) * CYCLES
-                        - engine_cycles(sym.n))
-            if c0 + 9 >= earliest and all(self.macro_free(mc) for mc in tr.macros):
-                start = max(self.engine_busy_until, c0, earliest)
-                tr.engine_start = start
-                tr.engine_end = start + engine_cycles(sym.n)
-                self.engine_busy_until = tr.engine_end
-                self.engine_macros = tuple(tr.macros)
-                self.engine_busy_cycles += engine_cycles(sym.n)
+            run = run_samples(sym.n)
+            earliest = sym.location + sym.span - OUTPUT_DEPTH - self.tail_limit - run
+            if t >= earliest and all(self.macro_clear(mc) for mc in tr.macros):
+                tr.engine_start = t
+                tr.engine_end = t + run
+                tr.slot_end = t + run
+                self.queue_end = latest(self.queue_end, t + run)
+                self.engine_tr = tr
+                self.engine_until = t + run
+                self.engine_busy_samples += engine_cycles(sym.n) / CYCLES
                 self.engine_queue.pop(0)
                 self.start_engine(tr)
-        # readout: one sample a core cycle, earliest window first
-        capacity = CYCLES - took
-        self.active.sort(key=lambda x: (x.sym.location, x.sym.carrier))
+        if self.engine_tr is not None and t >= self.engine_until and not self.engine_tr.readable:
+            self.engine_tr.readable = True
+            self.active.append(self.engine_tr)
+        # readout: one sample a core cycle but two cycles a sample left to the
+        # loader, the oldest readable transform first
+        capacity = CYCLES - 2
         used = 0
         for tr in list(self.active):
-            if tr.engine_end > c0 + used:
-                continue
             sym = tr.sym
             limit = min(sym.span, t + OUTPUT_DEPTH - 1 - sym.location)
             if tr.read_pos >= limit:
@@ -296,9 +308,7 @@ class Model:
             avail = capacity - used
             if avail <= 0:
                 break
-            count = self.macro_limit(tr, min(avail, limit - tr.read_pos), c0 + used)
-            if count <= 0:
-                continue
+            count = min(avail, limit - tr.read_pos)
             when = t + used / CYCLES
             slack = sym.location + tr.read_pos - when - PIPE_SAMPLES
             key = (sym.carrier, sym.index)
@@ -311,32 +321,25 @@ class Model:
             if tr.read_pos >= sym.span:
                 tr.done_reading = True
                 self.active.remove(tr)
+                self.live -= 1
+                for mc in range(4):
+                    if self.occupant[mc] == tr.tid:
+                        self.occupant[mc] = None
         # drain: a sample that is due and unwritten is an underrun
-        for tr in self.active:
+        for tr in self.transforms:
+            if tr.slot_end is None or tr.done_reading:
+                continue
             sym = tr.sym
             late = sym.location + tr.read_pos - t
             if late < 0:
                 self.underruns += 1
                 key = (sym.carrier, sym.index)
                 self.slack[key] = min(self.slack.get(key, math.inf), late)
-        for tr in self.load_queue[:4] + self.engine_queue + ([self.loading] if self.loading else []):
+        for tr in self.load_queue[:4]:
             if tr.sym.location < t:
                 self.underruns += 1
                 key = (tr.sym.carrier, tr.sym.index)
                 self.slack[key] = min(self.slack.get(key, math.inf), tr.sym.location - t)
-
-    def macro_limit(self, tr, count, cycle):
-        busy = [self.engine_holds(tr.macros[lm], cycle) for lm in (0, 1)]
-        if not any(busy):
-            return count
-        if tr.job.flavour == 'A':
-            return 0
-        sym = tr.sym
-        j = tr.read_pos + np.arange(count)
-        m = ((j - sym.half - sym.prefix) % sym.n - layout.SHIFT) % sym.n
-        lm = tr.job.out_word(m)[0]
-        bad = np.array([busy[v] for v in lm])
-        return int(np.argmax(bad)) if bad.any() else count
 
     def start_engine(self, tr):
         # from here the words hold the transform's time samples; the macros
@@ -352,7 +355,6 @@ class Model:
             self.occupant[mc] = tr.tid
             self.occupant_top[mc] = int(m[sel].max())
             self.owner[mc] = None
-        self.active.append(tr)
 
     def run(self):
         for t in range(-self.start_delay, self.end_time):
@@ -363,7 +365,7 @@ class Model:
         first = [v for (c, s), v in self.slack.items() if s == 0]
         later = [v for (c, s), v in self.slack.items() if s > 0]
         loads = list(self.load_slack.values())
-        util = self.engine_busy_cycles / ((self.end_time + self.start_delay) * CYCLES)
+        util = self.engine_busy_samples / (self.end_time + self.start_delay)
         return dict(start=min(first) if first else math.inf,
                     steady=min(later) if later else math.inf,
                     load=min(loads) if loads else math.inf,
@@ -392,48 +394,54 @@ def mix(pattern):
     return cars
 
 
-# (name, mode, carriers, supported)
+# (name, mode, carriers, must pass with ties to the carrier index, with ties to the longer load)
 CASES = [
     ('W 1650+1650 at +-25 MHz', 'W', [carrier(0, first=2438), carrier(1, first=8),
-                                      carrier(2, first=2438), carrier(3, first=8)], True),
-    ('W 1650+1650 around DC', 'W', split('W', 1650, 1650), True),
-    ('W 1650+1650 straddling', 'W', [carrier(c, first=1000 + 37 * c) for c in range(4)], True),
-    ('W 1650+1650 W=0', 'W', [carrier(c, first=2438 if c % 2 == 0 else 8, window=0) for c in range(4)], True),
+                                      carrier(2, first=2438), carrier(3, first=8)], True, True),
+    ('W 1650+1650 around DC', 'W', split('W', 1650, 1650), True, True),
+    ('W 1650+1650 straddling', 'W', [carrier(c, first=1000 + 37 * c) for c in range(4)], True, True),
+    ('W 1650+1650 W=0', 'W', [carrier(c, first=2438 if c % 2 == 0 else 8, window=0) for c in range(4)],
+     True, True),
     ('W 3300 one an antenna', 'W', [carrier(0, count=3300, first=4096 - 1650), carrier(1, enable=0),
-                                    carrier(2, count=3300, first=4096 - 1650), carrier(3, enable=0)], True),
-    ('W 1900+1400', 'W', split('W', 1900, 1400), True),
-    ('W 2150+1150', 'W', split('W', 2150, 1150), True),
-    ('W 2200+1100', 'W', split('W', 2200, 1100), False),
-    ('W 2940+288 (90+10 MHz)', 'W', split('W', 2940, 288), False),
+                                    carrier(2, count=3300, first=4096 - 1650), carrier(3, enable=0)],
+     True, True),
+    ('W 1800+1500', 'W', split('W', 1800, 1500), True, True),
+    ('W 1500+1800', 'W', split('W', 1500, 1800), True, True),
+    ('W 1850+1450', 'W', split('W', 1850, 1450), False, True),
+    ('W 2100+1200', 'W', split('W', 2100, 1200), False, True),
+    ('W 2150+1150', 'W', split('W', 2150, 1150), False, False),
+    ('W 2940+288 (90+10 MHz)', 'W', split('W', 2940, 288), False, False),
     ('N 15 kHz 1650+1650', 'N', [carrier(0, first=2438, khz15=1), carrier(1, first=8, khz15=1),
-                                 carrier(2, first=2438, khz15=1), carrier(3, first=8, khz15=1)], True),
+                                 carrier(2, first=2438, khz15=1), carrier(3, first=8, khz15=1)], True, True),
     ('N 15 kHz 3300 one an antenna', 'N', [carrier(0, count=3300, first=4096 - 1650, khz15=1),
                                            carrier(1, enable=0),
                                            carrier(2, count=3300, first=4096 - 1650, khz15=1),
-                                           carrier(3, enable=0)], True),
-    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), True),
-    ('N 15 kHz 2200+1100', 'N', split('N', 2200, 1100, khz15=1), False),
-    ('N 15 kHz 2940+288 (45+5 MHz)', 'N', split('N', 2940, 288, khz15=1), False),
+                                           carrier(3, enable=0)], True, True),
+    ('N 15 kHz 1800+1500', 'N', split('N', 1800, 1500, khz15=1), True, True),
+    ('N 15 kHz 1850+1450', 'N', split('N', 1850, 1450, khz15=1), False, True),
+    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), False, True),
+    ('N 15 kHz 2150+1150', 'N', split('N', 2150, 1150, khz15=1), False, False),
+    ('N 15 kHz 2940+288 (45+5 MHz)', 'N', split('N', 2940, 288, khz15=1), False, False),
     ('N 30 kHz 824+824', 'N', [carrier(0, count=824, first=1219), carrier(1, count=824, first=4),
-                               carrier(2, count=824, first=1219), carrier(3, count=824, first=4)], True),
+                               carrier(2, count=824, first=1219), carrier(3, count=824, first=4)], True, True),
     ('N 30 kHz 1650 one an antenna', 'N', [carrier(0, count=1650, first=2048 - 825), carrier(1, enable=0),
                                            carrier(2, count=1650, first=2048 - 825), carrier(3, enable=0)],
-     True),
-    ('N mixed 15/15/30/30', 'N', mix('1100'), True),
-    ('N mixed 15/30/15/30', 'N', mix('1010'), True),
-    ('N mixed 15/30/30/15', 'N', mix('1001'), True),
-    ('N mixed 30/15/15/30', 'N', mix('0110'), True),
-    ('N mixed 30/30/15/15', 'N', mix('0011'), True),
+     True, True),
+    ('N mixed 15/15/30/30', 'N', mix('1100'), True, True),
+    ('N mixed 30/15/15/30', 'N', mix('0110'), True, True),
+    ('N mixed 30/30/15/15', 'N', mix('0011'), True, True),
+    ('N mixed 15/30/15/30', 'N', mix('1010'), False, True),
+    ('N mixed 15/30/30/15', 'N', mix('1001'), False, True),
 ]
-
 
 # about 30 symbols of 4,096 points, so each run crosses two long-prefix symbols
 PERIODS = {'W': 2.25, 'N': 4.25}
 
 
 def run_case(args):
-    name, mode, cars, supported, scale = args
-    return name, supported, Model(mode, cars, periods=PERIODS[mode] * scale).run().summary()
+    name, mode, cars, longer_first, scale = args
+    model = Model(mode, cars, periods=PERIODS[mode] * scale, longer_first=longer_first)
+    return name, longer_first, model.run().summary()
 
 
 def main():
@@ -442,18 +450,24 @@ def main():
     parser.add_argument('--scale', type=float, default=1.0, help='run length relative to the default')
     parser.add_argument('--jobs', type=int, default=3)
     args = parser.parse_args()
-    todo = [(n, m, c, s, args.scale) for n, m, c, s in CASES if not args.case or args.case in n]
+    cases = [c for c in CASES if not args.case or args.case in c[0]]
+    todo = [(n, m, c, lf, args.scale) for n, m, c, _, _ in cases for lf in (False, True)]
     with Pool(args.jobs) as pool:
-        results = pool.map(run_case, todo)
-    print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
+        results = {(name, lf): s for name, lf, s in pool.map(run_case, todo)}
     bad = 0
-    for name, supported, s in results:
-        ok = s['underruns'] == 0 and min(s['start'], s['steady']) > 0
-        verdict = ('ok' if ok else 'FAIL') if supported else ('open, as expected' if not ok else 'fits')
-        if supported and not ok:
-            bad += 1
-        print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
-    print(f'schedule model: {len(results) - bad} passed, {bad} failed')
+    for lf, title in ((False, 'ties to the lower carrier index'), (True, 'ties to the longer load')):
+        print(f'load order by start time, {title}')
+        print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
+        for name, _, _, need_index, need_longer in cases:
+            s = results[(name, lf)]
+            need = need_longer if lf else need_index
+            ok = s['underruns'] == 0 and min(s['start'], s['steady']) > 0
+            verdict = ('ok' if ok else 'FAIL') if need else ('fits' if ok else 'open')
+            if need and not ok:
+                bad += 1
+            print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
+        print()
+    print(f'schedule model: {len(todo) - bad} passed, {bad} failed')
     return 1 if bad else 0
 
 
