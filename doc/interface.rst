@@ -73,8 +73,10 @@ unmapped addresses return zero and writes to them are ignored. A read has no
 wait state. A write to ``CTRL`` or to a carrier's ``CFG`` while that
 register's previous transfer into the core is still in flight is held with
 ``hreadyout`` low until that transfer has ended, so every write is
-transferred, in order. ``hreadyout`` is high whenever no data phase is
-pending, and also while ``hresetn`` is low.
+transferred, in order. Such a write is also held while ``rst_n`` holds
+the core in reset, so software must not write ``CTRL`` or ``CFG_c`` while it
+holds ``rst_n`` low. ``hreadyout`` is high whenever no data phase is pending,
+and also while ``hresetn`` is low.
 
 Registers
 ---------
@@ -148,7 +150,7 @@ PLACE_c and CFG_c
 register   bits    name   meaning
 =========  ======  =====  ==================================================
 PLACE_c    11:0    first  first bin F
-PLACE_c    27:16   count  active subcarriers K, even, 2 to N
+PLACE_c    28:16   count  active subcarriers K, even, 2 to N
 CFG_c      0       en     the carrier is sent
 CFG_c      1       khz15  15 kHz spacing (mode N only, ignored in mode W)
 CFG_c      15:8    window window length W, even, 0 to 128
