@@ -84,7 +84,8 @@ datapath-accum: $(foreach width,$(DATAPATH_WIDTHS),$(DATAPATH_BUILD)/accum_$(wid
 	for test in overflow range crowd busy; do \
 	  $(call datapath_caught,$$dir/bench +test=$$test,$$dir/accum_$$test.log); \
 	done; \
-	$(call datapath_caught,$$dir/bench +test=stream +corrupt,$$dir/accum_corrupt.log)
+	$(call datapath_caught,$$dir/bench +test=stream +corrupt,$$dir/accum_corrupt.log); \
+	$(call datapath_caught,$$dir/bench +test=stream +latency_limit=8,$$dir/accum_latency.log)
 
 # Drain: both half-subframe lengths, tick phases, and bad inputs
 DRAIN_RUNS  := default +mode_n +phase=0 +phase=3

@@ -7,6 +7,7 @@
 // +test=crowd    two drain requests two cycles apart (must trip the request assertion)
 // +test=busy     a sample during the start-up clear (must trip the clear assertion)
 // +corrupt       one expected sum is wrong (must fail)
+// +latency_limit=N  longest allowed wait from a sample to its write (15)
 module accum_tb #(
   parameter int IQ_BITS = 18
 );
@@ -29,6 +30,19 @@ module accum_tb #(
   logic [DATA_BITS-1:0] drain_data [2];
 
   always #1 clk = !clk;
+
+  int     errors = 0;
+  int     checks = 0;
+  int     corrupt = 0;
+  longint cycle = 0;
+  int     next_drain = 0;
+  int     tick_phase = 0;
+  int     max_queue = 0;
+  int     max_latency = 0;
+  int     latency_limit = 15;
+  longint sent [6][64];
+  int     sent_head [6] = '{default: 0};
+  int     sent_tail [6] = '{default: 0};
 
   for (genvar a = 0; a < 2; a++) begin : g_antenna
     logic [2:0]       ram_ce;
@@ -70,6 +84,25 @@ module accum_tb #(
         .rdata (ram_rdata[m])
       );
 
+      // Cycles from each sample to the write of its sum, in order per macro
+      always @(negedge clk) begin
+        if (rst_n && dut.write_issue[m]) begin
+          longint latency;
+          if (sent_head[3*a+m] == sent_tail[3*a+m]) begin
+            $display("FAIL accum: antenna %0d macro %0d writes with no sample outstanding", a, m);
+            errors++;
+          end else begin
+            latency = cycle + 1 - sent[3*a+m][sent_head[3*a+m] % 64];
+            sent_head[3*a+m]++;
+            if (latency > max_latency) max_latency = int'(latency);
+            if (latency > latency_limit) begin
+              $display("FAIL accum: antenna %0d macro %0d write %0d cycles after its sample", a, m, latency);
+              errors++;
+            end
+          end
+        end
+      end
+
       // Unused word bits stay zero
       always @(posedge clk) begin
         if (rst_n && ram_ce[m] && ram_we[m] && ram_wdata[m][38:DATA_BITS] != '0) begin
@@ -84,13 +117,6 @@ module accum_tb #(
   logic [IQ_BITS-1:0] model_i [2][LENGTH];
   logic [IQ_BITS-1:0] model_q [2][LENGTH];
 
-  int     errors = 0;
-  int     checks = 0;
-  int     corrupt = 0;
-  longint cycle = 0;
-  int     next_drain = 0;
-  int     tick_phase = 0;
-  int     max_queue = 0;
 
   // Drain results expected at a fixed latency
   typedef struct {
@@ -166,6 +192,10 @@ module accum_tb #(
       pending.push_back(entry);
     end
     // A sample in the cycle of the request goes behind the clear
+    if (send && location < LENGTH) begin
+      sent[3*antenna+location%3][sent_tail[3*antenna+location%3] % 64] = cycle;
+      sent_tail[3*antenna+location%3]++;
+    end
     if (send) begin
       model_i[antenna][location] = model_i[antenna][location] + data[IQ_BITS-1:0];
       model_q[antenna][location] = model_q[antenna][location] + data[DATA_BITS-1:IQ_BITS];
@@ -383,6 +413,7 @@ module accum_tb #(
     string test;
     if (!$value$plusargs("test=%s", test)) test = "stream";
     if ($test$plusargs("corrupt")) corrupt = 1;
+    void'($value$plusargs("latency_limit=%d", latency_limit));
     start();
 
     // Every word reads zero after the clear
@@ -424,7 +455,7 @@ module accum_tb #(
       errors++;
     end
 
-    $display("accum: largest queue %0d", max_queue);
+    $display("accum: largest queue %0d, longest wait from sample to write %0d cycles", max_queue, max_latency);
     if (errors == 0 && checks > 0) begin
       $display("PASS accum %s: %0d reads checked, IQ_BITS %0d", test, checks, IQ_BITS);
     end else begin
