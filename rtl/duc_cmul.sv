@@ -46,9 +46,17 @@ module duc_cmul #(
   // stage 1, pre-add and encode
   logic signed [WIDE-1:0] stage1_data [3];
   logic [23:0] stage1_code [3];
+  logic [WIDE-1:0] data_sum;
+
+  duc_fft_adder #(.WIDTH(WIDE)) u_data_sum (
+    .a       (WIDE'(data_re)),
+    .b       (WIDE'(data_im)),
+    .carry_in(1'b0),
+    .sum     (data_sum)
+  );
 
   always_ff @(posedge clk) begin
-    stage1_data[0] <= WIDE'(data_re) + WIDE'(data_im);
+    stage1_data[0] <= data_sum;
     stage1_data[1] <= WIDE'(data_re);
     stage1_data[2] <= WIDE'(data_im);
     stage1_code[0] <= booth(coef_re);
@@ -126,8 +134,19 @@ module duc_cmul #(
   logic [PRODUCT_BITS-1:0] real_total;
   logic [PRODUCT_BITS-1:0] imag_total;
 
-  assign real_total = stage3_real[0] + stage3_real[1];
-  assign imag_total = stage3_imag[0] + stage3_imag[1];
+  duc_fft_adder #(.WIDTH(PRODUCT_BITS)) u_real_total (
+    .a       (stage3_real[0]),
+    .b       (stage3_real[1]),
+    .carry_in(1'b0),
+    .sum     (real_total)
+  );
+
+  duc_fft_adder #(.WIDTH(PRODUCT_BITS)) u_imag_total (
+    .a       (stage3_imag[0]),
+    .b       (stage3_imag[1]),
+    .carry_in(1'b0),
+    .sum     (imag_total)
+  );
 
   always_ff @(posedge clk) begin
     out_re <= real_total[PRODUCT_BITS-1:14];

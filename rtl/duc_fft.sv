@@ -40,7 +40,7 @@ module duc_fft #(
   localparam int S5_AT = M2_AT + 4;
   localparam int S6_AT = S5_AT + 3;
   localparam int X_AT = S6_AT + 2;
-  localparam int TWIDDLE_AT = X_AT - 7;
+  localparam int TWIDDLE_AT = X_AT - 9;
   localparam int WRITE_AT = X_AT + 4;
 
   localparam int B = IQ_BITS;

@@ -33,22 +33,42 @@ module duc_fft_bf2i #(
   assign wide_im = (IN_BITS+1)'(in_im);
 
   // store path
-  assign diff_re = tail_re - wide_re;
-  assign diff_im = tail_im - wide_im;
-  assign swap_re = wide_im - tail_im;
+  duc_fft_adder #(.WIDTH(IN_BITS + 1)) u_diff_re (
+    .a       (tail_re),
+    .b       (~wide_re),
+    .carry_in(1'b1),
+    .sum     (diff_re)
+  );
 
-  always_comb begin
-    if (!second_half) begin
-      head_re = wide_re;
-      head_im = wide_im;
-    end else if (rotate) begin
-      head_re = swap_re;
-      head_im = diff_re;
-    end else begin
-      head_re = diff_re;
-      head_im = diff_im;
-    end
-  end
+  duc_fft_adder #(.WIDTH(IN_BITS + 1)) u_diff_im (
+    .a       (tail_im),
+    .b       (~wide_im),
+    .carry_in(1'b1),
+    .sum     (diff_im)
+  );
+
+  duc_fft_adder #(.WIDTH(IN_BITS + 1)) u_swap_re (
+    .a       (wide_im),
+    .b       (~tail_im),
+    .carry_in(1'b1),
+    .sum     (swap_re)
+  );
+
+  // one-hot select, so the loop ends in a single AND-OR level
+  logic take_input;
+  logic take_diff;
+  logic take_swap;
+
+  assign take_input = !second_half;
+  assign take_diff = second_half && !rotate;
+  assign take_swap = second_half && rotate;
+
+  assign head_re = ({(IN_BITS+1){take_input}} & wide_re)
+                 | ({(IN_BITS+1){take_diff}} & diff_re)
+                 | ({(IN_BITS+1){take_swap}} & swap_re);
+  assign head_im = ({(IN_BITS+1){take_input}} & wide_im)
+                 | ({(IN_BITS+1){take_diff}} & diff_im)
+                 | ({(IN_BITS+1){take_swap}} & diff_re);
 
   always_ff @(posedge clk) begin
     delay_re[0] <= head_re;
@@ -60,10 +80,27 @@ module duc_fft_bf2i #(
   end
 
   // output path
+  logic signed [IN_BITS:0] total_re;
+  logic signed [IN_BITS:0] total_im;
+
+  duc_fft_adder #(.WIDTH(IN_BITS + 1)) u_total_re (
+    .a       (tail_re),
+    .b       (wide_re),
+    .carry_in(1'b0),
+    .sum     (total_re)
+  );
+
+  duc_fft_adder #(.WIDTH(IN_BITS + 1)) u_total_im (
+    .a       (tail_im),
+    .b       (wide_im),
+    .carry_in(1'b0),
+    .sum     (total_im)
+  );
+
   always_ff @(posedge clk) begin
     if (second_half) begin
-      out_re <= tail_re + wide_re;
-      out_im <= tail_im + wide_im;
+      out_re <= total_re;
+      out_im <= total_im;
     end else begin
       out_re <= tail_re;
       out_im <= tail_im;

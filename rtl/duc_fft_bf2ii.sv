@@ -13,8 +13,8 @@ module duc_fft_bf2ii #(
 );
 
   // The delay line keeps the unscaled difference, one bit wider than the
-  // output. Rounding is a carry-in of one on the output adder, so the loop
-  // holds only the subtraction.
+  // output, so the loop holds only the subtraction and the rounding sits in
+  // the output adder.
   logic signed [BITS:0] delay_re [SPAN];
   logic signed [BITS:0] delay_im [SPAN];
   logic signed [BITS:0] head_re;
@@ -25,8 +25,8 @@ module duc_fft_bf2ii #(
   logic signed [BITS:0] wide_im;
   logic signed [BITS:0] addend_re;
   logic signed [BITS:0] addend_im;
-  logic signed [BITS:0] total_re;
-  logic signed [BITS:0] total_im;
+  logic [BITS+1:0] total_re;
+  logic [BITS+1:0] total_im;
 
   assign tail_re = delay_re[SPAN-1];
   assign tail_im = delay_im[SPAN-1];
@@ -34,8 +34,25 @@ module duc_fft_bf2ii #(
   assign wide_im = (BITS+1)'(in_im);
 
   // store path
-  assign head_re = second_half ? tail_re - wide_re : wide_re;
-  assign head_im = second_half ? tail_im - wide_im : wide_im;
+  logic signed [BITS:0] diff_re;
+  logic signed [BITS:0] diff_im;
+
+  duc_fft_adder #(.WIDTH(BITS + 1)) u_diff_re (
+    .a       (tail_re),
+    .b       (~wide_re),
+    .carry_in(1'b1),
+    .sum     (diff_re)
+  );
+
+  duc_fft_adder #(.WIDTH(BITS + 1)) u_diff_im (
+    .a       (tail_im),
+    .b       (~wide_im),
+    .carry_in(1'b1),
+    .sum     (diff_im)
+  );
+
+  assign head_re = second_half ? diff_re : wide_re;
+  assign head_im = second_half ? diff_im : wide_im;
 
   always_ff @(posedge clk) begin
     delay_re[0] <= head_re;
@@ -49,16 +66,29 @@ module duc_fft_bf2ii #(
   // output path
   assign addend_re = second_half ? wide_re : '0;
   assign addend_im = second_half ? wide_im : '0;
-  assign total_re = tail_re + addend_re + (BITS+1)'(scale);
-  assign total_im = tail_im + addend_im + (BITS+1)'(scale);
+  // The rounding one rides in an extra LSB of both operands, so the sum is
+  // one two-operand adder and not a three-operand one.
+  duc_fft_adder #(.WIDTH(BITS + 2)) u_total_re (
+    .a       ({tail_re, scale}),
+    .b       ({addend_re, scale}),
+    .carry_in(1'b0),
+    .sum     (total_re)
+  );
+
+  duc_fft_adder #(.WIDTH(BITS + 2)) u_total_im (
+    .a       ({tail_im, scale}),
+    .b       ({addend_im, scale}),
+    .carry_in(1'b0),
+    .sum     (total_im)
+  );
 
   always_ff @(posedge clk) begin
     if (scale) begin
+      out_re <= total_re[BITS+1:2];
+      out_im <= total_im[BITS+1:2];
+    end else begin
       out_re <= total_re[BITS:1];
       out_im <= total_im[BITS:1];
-    end else begin
-      out_re <= total_re[BITS-1:0];
-      out_im <= total_im[BITS-1:0];
     end
   end
 

@@ -1,4 +1,4 @@
-// Inter-pass twiddle exp(+j 2 pi c (b + s) / N) for pass-0 write position, seven cycles
+// Inter-pass twiddle exp(+j 2 pi c (b + s) / N) for a pass-0 write position, nine cycles
 //
 // The angle e = c (b + s) (4096 / N) mod 4096 is split into a coarse part
 // (e >> 6) and a fine part (e mod 64). One table of each gives
@@ -50,14 +50,23 @@ module duc_twiddle_interpass (
     stage1_use <= use_angle;
   end
 
-  // angle in units of 2 pi / 4096
+  // angle in units of 2 pi / 4096, the product in two halves
+  logic [11:0] product_low;
+  logic [11:0] product_high;
+  logic stage2_use;
   logic [11:0] product;
   logic [11:0] angle;
 
-  assign product = 12'(stage1_column * stage1_row_shifted);
+  always_ff @(posedge clk) begin
+    product_low <= 12'(stage1_column * stage1_row_shifted[3:0]);
+    product_high <= 12'(stage1_column * stage1_row_shifted[7:4]);
+    stage2_use <= stage1_use;
+  end
+
+  assign product = product_low + {product_high[7:0], 4'b0000};
 
   always_ff @(posedge clk) begin
-    if (!stage1_use) begin
+    if (!stage2_use) begin
       angle <= '0;
     end else if (size_4096) begin
       angle <= product;
@@ -91,25 +100,56 @@ module duc_twiddle_interpass (
     .sum  (fine_sum)
   );
 
+  logic signed [15:0] table_coarse_re;
+  logic signed [15:0] table_coarse_im;
+  logic signed [15:0] table_fine_re;
+  logic signed [15:0] table_fine_diff;
+  logic signed [15:0] table_fine_sum;
+
+  always_ff @(posedge clk) begin
+    table_coarse_re <= coarse_re;
+    table_coarse_im <= coarse_im;
+    table_fine_re <= fine_re;
+    table_fine_diff <= fine_diff;
+    table_fine_sum <= fine_sum;
+  end
+
   duc_cmul #(
     .DATA_BITS(16),
     .OUT_BITS (16)
   ) u_former (
     .clk      (clk),
-    .data_re  (coarse_re),
-    .data_im  (coarse_im),
-    .coef_re  (fine_re),
-    .coef_diff(fine_diff),
-    .coef_sum (fine_sum),
+    .data_re  (table_coarse_re),
+    .data_im  (table_coarse_im),
+    .coef_re  (table_fine_re),
+    .coef_diff(table_fine_diff),
+    .coef_sum (table_fine_sum),
     .out_re   (product_re),
     .out_im   (product_im)
   );
 
   // operands of the data multiplier
+  logic [15:0] product_diff;
+  logic [15:0] product_sum;
+
+  duc_fft_adder #(.WIDTH(16)) u_diff (
+    .a       (product_im),
+    .b       (~product_re),
+    .carry_in(1'b1),
+    .sum     (product_diff)
+  );
+
+  duc_fft_adder #(.WIDTH(16)) u_sum (
+    .a       (product_re),
+    .b       (product_im),
+    .carry_in(1'b0),
+    .sum     (product_sum)
+  );
+
   always_ff @(posedge clk) begin
     twiddle_re <= product_re;
-    twiddle_diff <= product_im - product_re;
-    twiddle_sum <= product_re + product_im;
+    twiddle_diff <= product_diff;
+    twiddle_sum <= product_sum;
   end
 
 endmodule

@@ -16,6 +16,7 @@ SOURCES = [
     "rtl/duc_fft.sv",
     "rtl/duc_fft_bf2i.sv",
     "rtl/duc_fft_bf2ii.sv",
+    "rtl/duc_fft_adder.sv",
     "rtl/duc_cmul.sv",
     "rtl/duc_cmul_tree.sv",
     "rtl/duc_twiddle_w64.sv",
