@@ -191,6 +191,31 @@ in the cycle after a write needs no bypass.
 The datapath registers run on a clock gated by ``busy`` and have no reset.
 Reset clears the control in one cycle and drops a job in flight.
 
+Implementation
+--------------
+
+Each butterfly stage registers its output, so a stage of span ``L`` delays
+a point by ``L + 1`` cycles. The delay lines are shift registers. A BF2I
+stage stores the input during the first half of a block and the difference
+(or the rotated difference) during the second, so the loop from the end of
+the delay line through one subtraction and a one-hot select closes in one
+cycle. A BF2II stage keeps the unscaled difference, one bit wider, and
+rounds on the way out.
+
+The multipliers use three real products (``c (a + b)``, ``a (d - c)`` and
+``b (c + d)``) in four register stages: the pre-add and Booth encoding, a
+carry-save tree of radix-4 Booth partial products, a 4:2 compression to the
+real and imaginary rows, and the final addition. They compute modulo
+2^(width + 14), which gives the wrap of the result for free. The tables give
+``c``, ``d - c`` and ``c + d`` directly. The inter-pass twiddle pipeline
+takes nine cycles from the write position to the three operands and runs
+ahead of the data.
+
+Every wide adder is a Sklansky prefix adder whose carry levels are kept as
+nets. Logic optimization of the flattened engine otherwise folds adders into
+ripple carries of majority gates at about 45 ps a bit, and a 20-bit addition
+then takes about 850 ps at SS.
+
 Accuracy
 --------
 
