@@ -4,7 +4,7 @@
 module duc_fft_unit_tb;
 
   parameter int IQ_BITS = 18;
-  parameter int JOBS = 3;
+  parameter int JOBS = 5;
 
   localparam int WORD = 2 * IQ_BITS;
 
@@ -206,6 +206,34 @@ module duc_fft_unit_tb;
         launch(j + 1);
       end
     end
+
+    // a reset in mid-job drops it, and the next job is exact again
+    launch(0);
+    @(posedge clk);
+    #0.1;
+    start <= 1'b0;
+    repeat (3000) @(posedge clk);
+    #0.1;
+    rst_n <= 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst_n <= 1'b1;
+    if (busy || rd_valid) begin
+      $display("BENCH FAIL job still running after reset");
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    launch(1);
+    @(posedge clk);
+    #0.1;
+    start <= 1'b0;
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (!done);
+    check(1);
+
     repeat (3) @(posedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -216,7 +244,7 @@ module duc_fft_unit_tb;
   end
 
   initial begin
-    #100000;
+    #200000;
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -24,11 +24,15 @@ SOURCES = [
     "rtl/duc_twiddle_interpass.sv",
 ]
 
-# n, shift, first bin, active bins (None = all)
+# n, shift, first bin, active bins (None = all), input level
+# The last two jobs overflow on purpose: full-scale random bins, and bins
+# drawn from the extreme values only, so every wrap must agree with the model.
 JOBS = [
-    (4096, 77, 0, None),
-    (2048, 101, 0, None),
-    (4096, 127, 3900, 1000),
+    (4096, 77, 0, None, "normal"),
+    (2048, 101, 0, None, "normal"),
+    (4096, 127, 3900, 1000, "normal"),
+    (2048, 0, 0, None, "full"),
+    (4096, 64, 0, None, "extreme"),
 ]
 
 STAND_IN = """\
@@ -51,10 +55,15 @@ def write_vectors(directory, iq_bits, seed, corrupt):
     rng = random.Random(seed)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "jobs.hex"), "w") as handle:
-        for n, shift, _, _ in JOBS:
+        for n, shift, _, _, _ in JOBS:
             handle.write(f"{(256 if n == 4096 else 0) | shift:x}\n")
-    for j, (n, shift, first, count) in enumerate(JOBS):
-        bins = engine.random_bins(n, 1 << (iq_bits - 3), rng, first, count)
+    for j, (n, shift, first, count, level) in enumerate(JOBS):
+        if level == "extreme":
+            extremes = (-(1 << (iq_bits - 1)), (1 << (iq_bits - 1)) - 1, 0)
+            bins = [(rng.choice(extremes), rng.choice(extremes)) for _ in range(n)]
+        else:
+            amplitude = 1 << (iq_bits - (1 if level == "full" else 3))
+            bins = engine.random_bins(n, amplitude, rng, first, count)
         result = engine.transform(bins, n, shift, iq_bits)
         if corrupt and j == 1:
             result[5] = (result[5][0] ^ 1, result[5][1])
@@ -84,7 +93,7 @@ def main():
     binary = os.path.join(work, "obj", "Vduc_fft_unit_tb")
     build = ["verilator", "--binary", "--timing", "-j", "2", "-O1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "--top-module", "duc_fft_unit_tb", f"-GIQ_BITS={args.iq_bits}",
+             "--top-module", "duc_fft_unit_tb", f"-GIQ_BITS={args.iq_bits}", f"-GJOBS={len(JOBS)}",
              "--Mdir", os.path.join(work, "obj"),
              os.path.join(ROOT, "tb/unit/fft/duc_fft_unit_tb.sv"), stand_in]
     build += [os.path.join(ROOT, source) for source in SOURCES]
