@@ -76,7 +76,6 @@ module duc_twiddle_fine (
       6'd61: entry = {16'd16312, 16'd1531, -16'd14781, 16'd17843};
       6'd62: entry = {16'd16310, 16'd1556, -16'd14754, 16'd17866};
       6'd63: entry = {16'd16308, 16'd1581, -16'd14727, 16'd17889};
-      default: entry = '0;
     endcase
   end
 
