@@ -281,14 +281,14 @@ module duc_accum #(
     end
 
     always_ff @(posedge clk) begin
-      if (buffer_clear) begin
-        ram_addr[m] <= clear_word;
-      end else if (write_issue[m]) begin
+      if (write_issue[m]) begin
         ram_addr[m] <= word2;
       end else if (drain_issue[m]) begin
         ram_addr[m] <= drain_word;
-      end else begin
+      end else if (read_issue[m]) begin
         ram_addr[m] <= queue_word[read_pointer];
+      end else begin
+        ram_addr[m] <= clear_word;
       end
       if (write_issue[m]) begin
         ram_wdata[m] <= 39'({sum_q, sum_i});
