@@ -14,9 +14,9 @@ DRAIN_RTL  := rtl/duc_drain.sv
 
 DATAPATH_WIDTHS := 16 18 19
 
-.PHONY: datapath-unit datapath-tables datapath-window datapath-accum datapath-drain datapath-mutants datapath-synth
+.PHONY: datapath-unit datapath-tables datapath-queue datapath-window datapath-accum datapath-drain datapath-mutants datapath-synth
 
-datapath-unit: datapath-tables datapath-window datapath-accum datapath-drain datapath-mutants
+datapath-unit: datapath-tables datapath-queue datapath-window datapath-accum datapath-drain datapath-mutants
 
 # A run passes with a PASS line and no FAIL. A fault run must end in FAIL or
 # a failed assertion, so a run that never started does not count as caught.
@@ -38,6 +38,12 @@ datapath-tables:
 	$(PYTHON) tools/duc_window_tables.py --out $(DATAPATH_BUILD)/tables
 	diff -q $(DATAPATH_BUILD)/tables/duc_window_ramp_table.sv rtl/duc_window_ramp_table.sv
 	diff -q $(DATAPATH_BUILD)/tables/duc_window_step_table.sv rtl/duc_window_step_table.sv
+
+# Accumulator queue depth against every interleaving of three runs
+datapath-queue:
+	@mkdir -p $(DATAPATH_BUILD)/queue
+	@$(call datapath_pass,$(PYTHON) $(DATAPATH_TB)/queue_bound.py,$(DATAPATH_BUILD)/queue/bound.log)
+	@$(call datapath_caught,$(PYTHON) $(DATAPATH_TB)/queue_bound.py --depth 2,$(DATAPATH_BUILD)/queue/bound_short.log)
 
 # Benches, one build for each IQ_BITS
 define DATAPATH_BENCH_RULE

@@ -36,8 +36,9 @@ module duc_accum #(
   localparam int DATA_BITS = 2 * IQ_BITS;
   localparam int DRAIN_LATENCY = 7;
 
-  // Runs of consecutive locations at one sample a cycle, up to three of them
-  // interleaved in any order, leave at most three samples in a queue.
+  // Up to three runs of consecutive locations, interleaved in any order at
+  // one sample a cycle, leave at most three samples in a queue. The fourth
+  // entry is a spare.
   localparam int QUEUE_DEPTH = 4;
 
   // Cycles from win_valid until the sum is in the macro, for a sample that
