@@ -17,7 +17,7 @@ OP = {
     "WAIT_NS": 0x20, "WAIT_OUT": 0x21, "WAIT_LOAD": 0x22, "HOLD": 0x23, "RELEASE": 0x24,
     "FE_MODE": 0x25, "STALL": 0x26, "ARM": 0x27, "CLOSE": 0x28, "EXPECT_CLOSED": 0x29,
     "RST": 0x30, "HRST": 0x31,
-    "FIGURE": 0x40,
+    "FIGURE": 0x40, "MARK": 0x41,
 }
 
 # register map
@@ -278,7 +278,11 @@ def run_workload():
         s.configure(c, settings)
     s.read(ID, ID_VALUE)
     s.start()
+    # steady traffic for power, from the first full symbol to the end
+    s.wait_out(4448)
+    s.op("MARK", 0)
     s.wait_out(61440 + 4448 + 256)
+    s.op("MARK", 1)
     s.figure(2.0, 2.5, limit_size=4096)
     s.finish()
     return s

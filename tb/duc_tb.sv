@@ -35,6 +35,7 @@ module duc_tb;
   localparam logic [7:0] OP_RST = 8'h30;
   localparam logic [7:0] OP_HRST = 8'h31;
   localparam logic [7:0] OP_FIGURE = 8'h40;
+  localparam logic [7:0] OP_MARK = 8'h41;
 
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -1121,6 +1122,13 @@ module duc_tb;
         end
         OP_FIGURE: begin
           figure(a, b, c, d);
+        end
+        OP_MARK: begin
+          if (a == 0) begin
+            $display("FIGURE steady_from_ns %0.1f", $realtime);
+          end else begin
+            $display("FIGURE steady_to_ns %0.1f", $realtime);
+          end
         end
         OP_END: begin
           ahb_drain();
