@@ -23,7 +23,7 @@ PIPE_SAMPLES = 4          # readout to accumulator write, rounded up
 CYCLES = 10               # core cycles a sample
 HORIZON = 6144            # a load opens at most this long before its symbol starts
 TAIL_LIMIT = 2048         # a transform ends at most this far ahead of its window
-SLOTS = 6                 # symbols in flight (loading, queued, running or read)
+SLOTS = 5                 # symbols in flight (loading, queued, running or read)
 OPEN_SAMPLES = 3          # from one load's end to the opening of the next
 
 NUMEROLOGY = {
@@ -46,6 +46,11 @@ def run_samples(n):
 
 def later_than(a, b):
     return a > b
+
+
+def tenth(j):
+    # the scheduler's j / 10: 13 j / 128
+    return (13 * j) >> 7
 
 
 def latest(*values):
@@ -180,8 +185,8 @@ class Model:
         first = sym.free_base + low
         last = sym.free_base + top
         end = tr.slot_end
-        return (latest(end + first // 10, sym.location + first - OUTPUT_DEPTH),
-                latest(end + last // 10, sym.location + last - OUTPUT_DEPTH))
+        return (latest(end + tenth(first), sym.location + first - OUTPUT_DEPTH),
+                latest(end + tenth(last), sym.location + last - OUTPUT_DEPTH))
 
     def choose_pair(self, sym, now):
         times = []

@@ -3,10 +3,11 @@
 // The port flops run on the sample clock. On each smp_tick the core takes the
 // beat caught at the last sample edge into a small FIFO and decides sc_ready
 // for the period after the next edge, so a beat is only asked for while the
-// FIFO can take it and the load has beats left. Each beat's two subcarriers go
-// through a short pipeline that computes the bin's word, waits until the word
-// no longer holds an unread sample of the macro's earlier transform, and asks
-// the scheduler for the macro's port.
+// FIFO can take it and the load has beats left. The word of each bin is
+// worked out ahead in a free-running pipeline, together with the time sample
+// that the macro's earlier transform keeps there; a bin is written, with its
+// data from the beat FIFO, once that sample has been read and the scheduler
+// grants the macro's port.
 module duc_loader
   import duc_pkg::*;
 #(
@@ -34,10 +35,10 @@ module duc_loader
   input  logic [1:0]           load_macro1,
   output logic                 load_done,
 
-  input  logic [3:0]           occ_valid,
-  input  layout_t [3:0]        occ_layout,
-  input  logic [3:0]           occ_lm,
-  input  logic [3:0][12:0]     occ_limit,
+  input  logic [1:0]           occ_valid,
+  input  layout_t [1:0]        occ_layout,
+  input  logic [1:0]           occ_lm,
+  input  logic [1:0][12:0]     occ_limit,
 
   output logic                 wr_req,
   output logic [1:0]           wr_macro,
@@ -49,6 +50,7 @@ module duc_loader
 );
 
   localparam int DEPTH = 4;
+  localparam int AHEAD = 4;
 
   // Sample-domain port flops
   logic        ready_q;
@@ -82,14 +84,14 @@ module duc_loader
 
   // Beat FIFO and port flow control
   logic [DEPTH-1:0][64:0] fifo;
-  logic [1:0] fifo_head;
-  logic [1:0] fifo_tail;
-  logic [2:0] fifo_count;
-  logic       push;
-  logic       pop;
+  logic [1:0]  fifo_head;
+  logic [1:0]  fifo_tail;
+  logic [2:0]  fifo_count;
+  logic        push;
+  logic        pop;
   logic [12:0] accepted;
   logic [11:0] beats;
-  logic [2:0] count_after;
+  logic [2:0]  count_after;
   logic [12:0] accepted_after;
 
   assign beats = load_count[12:1];
@@ -105,7 +107,6 @@ module duc_loader
       accepted <= '0;
     end else begin
       if (push) begin
-        fifo[fifo_tail] <= {beat_last, beat_data};
         fifo_tail <= fifo_tail + 2'd1;
         accepted <= accepted + 13'd1;
       end
@@ -113,6 +114,12 @@ module duc_loader
         fifo_head <= fifo_head + 2'd1;
       end
       fifo_count <= count_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[fifo_tail] <= {beat_last, beat_data};
     end
   end
 
@@ -131,47 +138,110 @@ module duc_loader
     end
   end
 
-  // Bin pipeline: position, key, word, occupancy, write
-  logic [12:0] bin;
-  logic        half;
-  logic        feed;
-  logic        advance;
-  logic [64:0] head_beat;
-  logic [11:0] k;
-  logic [11:0] position;
-  logic [31:0] subcarrier;
+  // Word pipeline: bin, position offset, key, word, raw address of the
+  // earlier transform, its sample. A bin enters only while fewer than AHEAD
+  // bins are between the pipeline's start and their write.
+  logic [12:0] issue_bin;
+  logic [12:0] write_bin;
+  logic [2:0]  in_flight;
+  logic        enter;
+  logic        written;
 
-  logic        s1_valid;
-  logic [11:0] s1_position;
-  logic [38:0] s1_data;
-  logic        s2_valid;
-  logic [11:0] s2_key;
-  logic [38:0] s2_data;
-  logic        s3_valid;
-  logic [1:0]  s3_macro;
-  logic [10:0] s3_addr;
-  logic [38:0] s3_data;
-  logic        s4_valid;
-  logic [1:0]  s4_macro;
-  logic [10:0] s4_addr;
-  logic [38:0] s4_data;
-  logic        s4_used;
-  logic [11:0] s4_sample;
-  logic        s4_free;
-  logic        s4_done;
-  word_t       s2_word;
-  logic [12:0] held;
+  assign enter = load_open && (issue_bin < load_count) && (in_flight < 3'(AHEAD));
+  assign in_flight = 3'(issue_bin - write_bin);
 
+  logic        c1_valid;
+  logic [11:0] c1_k;
+  logic        c2_valid;
+  logic [11:0] c2_pre;
+  logic        c3_valid;
+  logic [11:0] c3_key;
+  logic        c4_valid;
+  word_t       c4_word;
+  logic        c5_valid;
+  logic        c5_lm;
+  logic [10:0] c5_addr;
+  logic [10:0] c5_raw;
+  logic [11:0] c1_position;
+
+  assign c1_position = load_layout.size_4096 ? {c1_k[5:0], c1_k[11:6]} : {1'b0, c1_k[5:0], c1_k[10:6]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_clear || !load_open) begin
+      issue_bin <= '0;
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+    end else begin
+      if (enter) begin
+        issue_bin <= issue_bin + 13'd1;
+      end
+      c1_valid <= enter;
+      c2_valid <= c1_valid;
+      c3_valid <= c2_valid;
+      c4_valid <= c3_valid;
+      c5_valid <= c4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c1_k <= load_first + issue_bin[11:0];
+    c2_pre <= bin_pre(load_layout, c1_position);
+    c3_key <= bin_key_of(load_layout, c2_pre);
+    c4_word <= key_word(load_layout, c3_key);
+    c5_lm <= c4_word.lm;
+    c5_addr <= physical(load_layout, c4_word);
+    c5_raw <= raw_at(occ_layout[c4_word.lm], occ_lm[c4_word.lm], physical(load_layout, c4_word));
+  end
+
+  // Request queue of worked-out bins, in bin order
+  logic [AHEAD-1:0]       q_lm;
+  logic [AHEAD-1:0][10:0] q_addr;
+  logic [AHEAD-1:0]       q_used;
+  logic [AHEAD-1:0][11:0] q_sample;
+  logic [1:0]             q_head;
+  logic [1:0]             q_tail;
+  logic [2:0]             q_count;
+  logic [12:0]            c6_sample;
+  logic                   head_free;
+  logic [31:0]            subcarrier;
+  logic [64:0]            head_beat;
+
+  assign c6_sample = sample_of_raw(occ_layout[c5_lm], occ_lm[c5_lm], c5_raw);
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_clear || !load_open) begin
+      q_tail <= '0;
+      q_count <= '0;
+    end else begin
+      if (c5_valid) begin
+        q_tail <= q_tail + 2'd1;
+      end
+      q_count <= q_count + {2'd0, c5_valid} - {2'd0, written};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c5_valid) begin
+      q_lm[q_tail] <= c5_lm;
+      q_addr[q_tail] <= c5_addr;
+      q_used[q_tail] <= c6_sample[12];
+      q_sample[q_tail] <= c6_sample[11:0];
+    end
+  end
+
+  // Write stage: the oldest bin, once its beat is here and its word is free
   assign head_beat = fifo[fifo_head];
-  assign subcarrier = half ? head_beat[63:32] : head_beat[31:0];
-  assign k = load_first + bin[11:0];
-  assign position = load_layout.size_4096 ? {k[5:0], k[11:6]} : {1'b0, k[5:0], k[10:6]};
-  assign s4_free = !occ_valid[s4_macro] || !s4_used || ({1'b0, s4_sample} < occ_limit[s4_macro]);
-  assign s4_done = s4_valid && s4_free && wr_grant;
-  assign advance = !s4_valid || s4_done;
-  assign feed = advance && (fifo_count != 3'd0) && (bin < load_count);
-  assign pop = feed && half;
-  assign s2_word = key_word(load_layout, s2_key);
+  assign subcarrier = write_bin[0] ? head_beat[63:32] : head_beat[31:0];
+  assign head_free = !occ_valid[q_lm[q_head]] || !q_used[q_head] ||
+                     ({1'b0, q_sample[q_head]} < occ_limit[q_lm[q_head]]);
+  assign wr_req = load_open && (q_count != 3'd0) && (fifo_count != 3'd0) && head_free;
+  assign wr_macro = q_lm[q_head] ? load_macro1 : load_macro0;
+  assign wr_addr = q_addr[q_head];
+  assign wr_data = pack(subcarrier);
+  assign written = wr_req && wr_grant;
+  assign pop = written && write_bin[0];
 
   function automatic logic [38:0] pack(input logic [31:0] value);
     logic [IQ_BITS-1:0] i;
@@ -183,54 +253,15 @@ module duc_loader
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear || !load_open) begin
-      bin <= '0;
-      half <= 1'b0;
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      held <= '0;
-    end else if (advance) begin
-      s1_valid <= feed;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-      if (feed) begin
-        bin <= bin + 13'd1;
-        half <= ~half;
-      end
-      if (s4_done) begin
-        held <= held + 13'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_position <= position;
-      s1_data <= pack(subcarrier);
-      s2_key <= bin_key(load_layout, s1_position);
-      s2_data <= s1_data;
-      s3_macro <= s2_word.lm ? load_macro1 : load_macro0;
-      s3_addr <= physical(load_layout, s2_word);
-      s3_data <= s2_data;
-      s4_macro <= s3_macro;
-      s4_addr <= s3_addr;
-      s4_data <= s3_data;
-      {s4_used, s4_sample} <= sample_at(occ_layout[s3_macro], occ_lm[s3_macro], s3_addr);
-    end
-  end
-
-  assign wr_req = s4_valid && s4_free;
-  assign wr_macro = s4_macro;
-  assign wr_addr = s4_addr;
-  assign wr_data = s4_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || run_clear) begin
+      write_bin <= '0;
+      q_head <= '0;
       load_done <= 1'b0;
     end else begin
-      load_done <= s4_done && (held == load_count - 13'd1);
+      load_done <= written && (write_bin == load_count - 13'd1);
+      if (written) begin
+        write_bin <= write_bin + 13'd1;
+        q_head <= q_head + 2'd1;
+      end
     end
   end
 

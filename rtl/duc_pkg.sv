@@ -12,7 +12,7 @@ package duc_pkg;
   localparam int HORIZON = 6144;
   localparam int TAIL_LIMIT = 2048;
   localparam int PIPE_SAMPLES = 4;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 5;
 
   // Engine run in samples, rounded up, plus the address pipeline start
   localparam int RUN_4096 = (2 * 4096 + 2 * PASS_LATENCY + 1 + 9) / 10 + 1;
@@ -101,21 +101,21 @@ package duc_pkg;
     return bitrev5(x - offset) - start;
   endfunction
 
-  // Flavour A: the word of pass-1 write position p
+  // Flavour A: the word of pass-1 write position p. Bit 6 of p + PASS_LATENCY
+  // differs from bit 6 of p + 64 * LAMBDA by the carry out of the low six bits,
+  // which is f itself.
   function automatic word_t a_word(input layout_t job, input logic [11:0] p);
     word_t w;
     logic [5:0] b;
     logic [5:0] i;
     logic [5:0] a;
     logic f;
-    logic [11:0] later;
     logic [5:0] sum;
     b = p[11:6];
     i = p[5:0];
     a = bitrev6(i);
-    f = ({1'b0, i} + 7'(DELTA)) >= 7'd64;
-    later = p + 12'(PASS_LATENCY);
-    w.lm = later[6] ^ job.swap;
+    f = i >= 6'(64 - DELTA);
+    w.lm = p[6] ^ LAMBDA[0] ^ f ^ job.swap;
     sum = b + {5'd0, f};
     w.raw = {a, a_column(job, w.lm, sum[5:1])};
     return w;
@@ -138,21 +138,33 @@ package duc_pkg;
     return t_word(job, key);
   endfunction
 
-  // Pass 0 read position r (bin k = c + 64 d at r = N1 c + d)
-  function automatic logic [11:0] bin_key(input layout_t job, input logic [11:0] r);
-    logic [11:0] e;
-    logic [5:0] lo;
+  // Pass 0 read position r (bin k = c + 64 d at r = N1 c + d), in two
+  // steps: an offset that the engine side gets from its counter, then the key
+  function automatic logic [11:0] bin_pre(input layout_t job, input logic [11:0] r);
     if (job.flavour_a) begin
-      return a_row_position(r - 12'(PASS_LATENCY) + 12'd32) - 12'(PASS_LATENCY) + 12'd64;
+      return r - 12'(PASS_LATENCY) + 12'd32;
     end
     if (job.size_4096) begin
-      e = r + 12'd64 - 12'(PASS_LATENCY);
+      return r + 12'd64 - 12'(PASS_LATENCY);
+    end
+    return {1'b0, r[10:0] + 11'd32 - 11'(PASS_LATENCY)};
+  endfunction
+
+  function automatic logic [11:0] bin_key_of(input layout_t job, input logic [11:0] e);
+    logic [5:0] lo;
+    if (job.flavour_a) begin
+      return a_row_position(e) - 12'(PASS_LATENCY) + 12'd64;
+    end
+    if (job.size_4096) begin
       lo = e[5:0] - job.align0;
       return {e[11:6], lo};
     end
-    e = {1'b0, r[10:0] + 11'd32 - 11'(PASS_LATENCY)};
     lo = {1'b0, e[4:0] - job.align0[4:0]};
     return {1'b0, e[10:5], lo[4:0]};
+  endfunction
+
+  function automatic logic [11:0] bin_key(input layout_t job, input logic [11:0] r);
+    return bin_key_of(job, bin_pre(job, r));
   endfunction
 
   // Pass 0 write position p: element z = c + 64 b, b = bitrev(i) (the shift of 64 vanishes modulo N1)
@@ -226,24 +238,27 @@ package duc_pkg;
     return key_word(job, sample_key(job, m));
   endfunction
 
-  // Inverse of sample_word for one macro: the time sample held at a physical
-  // word, and whether the transform uses the word at all
-  function automatic logic [12:0] sample_at(input layout_t job, input logic lm, input logic [10:0] addr);
-    logic [10:0] raw;
+  // Inverse of sample_word for one macro, in two steps: the raw address of a
+  // physical word, then the time sample it holds and whether the transform
+  // uses the word at all
+  function automatic logic [10:0] raw_at(input layout_t job, input logic lm, input logic [10:0] addr);
+    return rotl11(addr, rot_inverse(lm ? job.rot1 : job.rot0));
+  endfunction
+
+  function automatic logic [12:0] sample_of_raw(input layout_t job, input logic lm, input logic [10:0] raw);
     logic [5:0] a;
     logic [4:0] column;
     logic mu;
     logic f;
     logic [5:0] b;
     logic top;
-    raw = rotl11(addr, rot_inverse(lm ? job.rot1 : job.rot0));
     top = 1'b1 ^ L0_ODD ^ lm ^ job.swap;
     if (job.flavour_a) begin
       a = raw[10:5];
       column = bitrev5(raw[4:0] + (lm ? job.align1 : job.align0[4:0])) +
                ((lm ^ job.swap) ? 5'(OFFSET_TOP0) : 5'(OFFSET_TOP1));
       mu = lm ^ job.swap ^ LAMBDA[0];
-      f = ({1'b0, bitrev6(a)} + 7'(DELTA)) >= 7'd64;
+      f = bitrev6(a) >= 6'(64 - DELTA);
       b = {column, 1'b0} + {5'd0, mu} - {5'd0, f};
       return {1'b1, a, b};
     end
@@ -251,6 +266,10 @@ package duc_pkg;
       return {1'b1, top, raw[10:6], raw[5:0]};
     end
     return {~raw[5], 1'b0, top, raw[10:6], raw[4:0]};
+  endfunction
+
+  function automatic logic [12:0] sample_at(input layout_t job, input logic lm, input logic [10:0] addr);
+    return sample_of_raw(job, lm, raw_at(job, lm, addr));
   endfunction
 
   // Alignment of a load that starts at bin first

@@ -2,13 +2,14 @@
 //
 // Every transform slot keeps its next readout position j and a count `ahead`
 // of how far the output buffer lets it write: the sample at location L may be
-// sent while L <= drain_time + 6142. Each cycle the oldest slot that may send
-// issues one sample; it goes through the address maps to its macro and comes
-// back two cycles after the request. A sample that can no longer reach the
-// output buffer before the drain is read and dropped, and the slot's carrier
-// gets one underrun toggle. A word counts as read, and may be reloaded, from
-// the cycle its read goes to the macro, not from its issue. Two cycles of
-// every sample issue nothing, which leaves the loader two port cycles.
+// sent while L <= drain_time + 6142. The slot to issue in each cycle is chosen
+// one cycle before, as the oldest slot that will still be allowed to send; its
+// sample goes through the address maps to its macro and comes back two cycles
+// after the request. A sample that can no longer reach the output buffer
+// before the drain is read and dropped, and the slot's carrier gets one
+// underrun toggle. A word counts as read, and may be reloaded, from the cycle
+// its read goes to the macro, not from its issue. Two cycles of every sample
+// issue nothing, which leaves the loader two port cycles.
 module duc_readout
   import duc_pkg::*;
 #(
@@ -59,79 +60,112 @@ module duc_readout
   localparam logic signed [15:0] LIMIT = 16'sd6143;
   localparam logic signed [15:0] LATE = 16'(6143 - PIPE_SAMPLES);
 
-  // Slot state
+  // Slot state and flags of its counters
   logic [SLOTS-1:0]              exists;
   logic [SLOTS-1:0]              active;
   logic [SLOTS-1:0]              late_seen;
   logic [SLOTS-1:0][12:0]        issue_pos;
   logic signed [SLOTS-1:0][15:0] ahead;
+  logic [SLOTS-1:0]              at_end;
+  logic [SLOTS-1:0]              near_end;
+  logic [SLOTS-1:0]              above0;
+  logic [SLOTS-1:0]              above1;
+  logic [SLOTS-1:0]              from0;
+  logic [SLOTS-1:0]              late_now;
   logic [SLOTS-1:0][SLOTS-1:0]   older;
-  logic [SLOTS-1:0]              eligible;
-  logic [SLOTS-1:0]              late;
-  logic [SLOTS-1:0]              select;
+  logic [SLOTS-1:0]              sel;
+  logic [SLOTS-1:0]              issuing;
+  logic [SLOTS-1:0]              eligible_next;
+  logic [SLOTS-1:0]              sel_next;
+  logic [SLOTS-1:0]              active_next;
   logic [2:0]                    pick;
-  logic                          issue;
+
+  assign issuing = issue_enable ? sel : '0;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      late[s] = ahead[s] >= LATE;
-      eligible[s] = active[s] && (issue_pos[s] != slot_span[s]) && (ahead[s] > 16'sd0);
+      logic positive;
+      active_next[s] = (active[s] || (readable && readable_slot == 3'(s))) &&
+                       !(finished && finished_slot == 3'(s));
+      // ahead after this cycle's tick and issue stays above zero
+      case ({drain_tick, issuing[s]})
+        2'b10: positive = from0[s];
+        2'b00: positive = above0[s];
+        2'b11: positive = above0[s];
+        default: positive = above1[s];
+      endcase
+      eligible_next[s] = active_next[s] && !(issuing[s] ? near_end[s] : at_end[s]) &&
+                         (positive || late_now[s]);
     end
     for (int s = 0; s < SLOTS; s++) begin
       logic blocked;
       blocked = 1'b0;
       for (int x = 0; x < SLOTS; x++) begin
-        blocked = blocked | (eligible[x] & older[x][s]);
+        blocked = blocked | (eligible_next[x] & older[x][s]);
       end
-      select[s] = eligible[s] & ~blocked;
+      sel_next[s] = eligible_next[s] & ~blocked;
     end
     pick = 3'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (select[s]) begin
+      if (sel[s]) begin
         pick = 3'(s);
       end
     end
   end
-
-  assign issue = issue_enable && (|select);
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       exists <= '0;
       active <= '0;
       late_seen <= '0;
-      underrun_toggle <= underrun_toggle;
+      sel <= '0;
+      older <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         issue_pos[s] <= '0;
         ahead[s] <= '0;
       end
-      older <= '0;
+      at_end <= '0;
+      near_end <= '0;
+      above0 <= '0;
+      above1 <= '0;
+      from0 <= '0;
+      late_now <= '0;
     end else begin
+      sel <= sel_next;
+      active <= active_next;
       for (int s = 0; s < SLOTS; s++) begin
         logic signed [15:0] next;
+        logic [12:0] pos;
         next = ahead[s];
+        pos = issue_pos[s];
         if (drain_tick && ahead[s] != 16'sh7fff) begin
           next = next + 16'sd1;
         end
-        if (issue && pick == 3'(s)) begin
+        if (issuing[s]) begin
           next = next - 16'sd1;
-          issue_pos[s] <= issue_pos[s] + 13'd1;
+          pos = pos + 13'd1;
+        end
+        if (create && create_slot == 3'(s)) begin
+          next = signed'(now + 16'(LIMIT) - slot_location[s]);
+          pos = '0;
         end
         ahead[s] <= next;
-        if (exists[s] && !late_seen[s] && late[s]) begin
+        issue_pos[s] <= pos;
+        at_end[s] <= pos == slot_span[s];
+        near_end[s] <= pos + 13'd1 == slot_span[s];
+        above0[s] <= next > 16'sd0;
+        above1[s] <= next > 16'sd1;
+        from0[s] <= next >= 16'sd0;
+        late_now[s] <= next >= LATE;
+        if (exists[s] && !late_seen[s] && late_now[s]) begin
           late_seen[s] <= 1'b1;
-          underrun_toggle[slot_carrier[s]] <= ~underrun_toggle[slot_carrier[s]];
         end
       end
       if (create) begin
         exists[create_slot] <= 1'b1;
-        active[create_slot] <= 1'b0;
         late_seen[create_slot] <= 1'b0;
-        issue_pos[create_slot] <= '0;
-        ahead[create_slot] <= signed'(now + 16'(LIMIT) - slot_location[create_slot]);
       end
       if (readable) begin
-        active[readable_slot] <= 1'b1;
         for (int x = 0; x < SLOTS; x++) begin
           older[readable_slot][x] <= 1'b0;
           older[x][readable_slot] <= (3'(x) != readable_slot);
@@ -139,39 +173,63 @@ module duc_readout
       end
       if (finished) begin
         exists[finished_slot] <= 1'b0;
-        active[finished_slot] <= 1'b0;
       end
     end
   end
 
-  // Issue stage registers
+  // One underrun toggle a late symbol
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      underrun_toggle <= '0;
+    end else if (!run_clear) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (exists[s] && !late_seen[s] && late_now[s]) begin
+          underrun_toggle[slot_carrier[s]] <= ~underrun_toggle[slot_carrier[s]];
+        end
+      end
+    end
+  end
+
+  // Issue: slot parameters are taken here and travel with the sample
   logic        p1_valid;
   logic        p1_skip;
   logic [2:0]  p1_slot;
   logic [12:0] p1_pos;
+  layout_t     p1_layout;
+  logic [8:0]  p1_free_base;
+  logic [12:0] p1_location_mod;
+  logic [7:0]  p1_window;
+  logic [12:0] p1_span;
+  logic [1:0]  p1_macro0;
+  logic [1:0]  p1_macro1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       p1_valid <= 1'b0;
     end else begin
-      p1_valid <= issue;
+      p1_valid <= |issuing;
     end
   end
 
   always_ff @(posedge clk) begin
     p1_slot <= pick;
     p1_pos <= issue_pos[pick];
-    p1_skip <= late[pick];
+    p1_skip <= late_now[pick];
+    p1_layout <= slot_layout[pick];
+    p1_free_base <= slot_free_base[pick];
+    p1_location_mod <= slot_location_mod[pick];
+    p1_window <= slot_window[pick];
+    p1_span <= slot_span[pick];
+    p1_macro0 <= slot_macro0[pick];
+    p1_macro1 <= slot_macro1[pick];
   end
 
   // Sample index m = (j - free base) mod N, offset u = j - W/2
-  layout_t     p1_layout;
   logic [12:0] p1_sample;
   logic [13:0] p1_place;
 
-  assign p1_layout = slot_layout[p1_slot];
-  assign p1_sample = p1_pos - {4'd0, slot_free_base[p1_slot]};
-  assign p1_place = {1'b0, slot_location_mod[p1_slot]} + {1'b0, p1_pos};
+  assign p1_sample = p1_pos - {4'd0, p1_free_base};
+  assign p1_place = {1'b0, p1_location_mod} + {1'b0, p1_pos};
 
   logic        p2_valid;
   logic        p2_skip;
@@ -179,6 +237,9 @@ module duc_readout
   logic [2:0]  p2_slot;
   logic [12:0] p2_pos;
   logic [11:0] p2_key;
+  layout_t     p2_layout;
+  logic [1:0]  p2_macro0;
+  logic [1:0]  p2_macro1;
   logic [12:0] p2_location;
   logic signed [13:0] p2_offset;
   logic        p3_valid;
@@ -187,6 +248,10 @@ module duc_readout
   logic [2:0]  p3_slot;
   logic [12:0] p3_pos;
   word_t       p3_word;
+  logic [3:0]  p3_rot0;
+  logic [3:0]  p3_rot1;
+  logic [1:0]  p3_macro0;
+  logic [1:0]  p3_macro1;
   logic [12:0] p3_location;
   logic signed [13:0] p3_offset;
   logic        p4_valid;
@@ -198,6 +263,7 @@ module duc_readout
   logic [10:0] p4_addr;
   logic [12:0] p4_location;
   logic signed [13:0] p4_offset;
+  layout_t     p3_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
@@ -211,27 +277,40 @@ module duc_readout
     end
   end
 
+  always_comb begin
+    p3_job = '0;
+    p3_job.rot0 = p3_rot0;
+    p3_job.rot1 = p3_rot1;
+  end
+
   always_ff @(posedge clk) begin
     p2_skip <= p1_skip;
-    p2_last <= (p1_pos + 13'd1) == slot_span[p1_slot];
+    p2_last <= (p1_pos + 13'd1) == p1_span;
     p2_slot <= p1_slot;
     p2_pos <= p1_pos;
     p2_key <= sample_key(p1_layout, p1_layout.size_4096 ? p1_sample[11:0] : {1'b0, p1_sample[10:0]});
+    p2_layout <= p1_layout;
+    p2_macro0 <= p1_macro0;
+    p2_macro1 <= p1_macro1;
     p2_location <= (p1_place >= 14'd6144) ? 13'(p1_place - 14'd6144) : p1_place[12:0];
-    p2_offset <= signed'({1'b0, p1_pos}) - signed'({6'd0, slot_window[p1_slot][7:1]});
+    p2_offset <= signed'({1'b0, p1_pos}) - signed'({6'd0, p1_window[7:1]});
     p3_skip <= p2_skip;
     p3_last <= p2_last;
     p3_slot <= p2_slot;
     p3_pos <= p2_pos;
-    p3_word <= key_word(slot_layout[p2_slot], p2_key);
+    p3_word <= key_word(p2_layout, p2_key);
+    p3_rot0 <= p2_layout.rot0;
+    p3_rot1 <= p2_layout.rot1;
+    p3_macro0 <= p2_macro0;
+    p3_macro1 <= p2_macro1;
     p3_location <= p2_location;
     p3_offset <= p2_offset;
     p4_skip <= p3_skip;
     p4_last <= p3_last;
     p4_slot <= p3_slot;
     p4_pos <= p3_pos;
-    p4_macro <= p3_word.lm ? slot_macro1[p3_slot] : slot_macro0[p3_slot];
-    p4_addr <= physical(slot_layout[p3_slot], p3_word);
+    p4_macro <= p3_word.lm ? p3_macro1 : p3_macro0;
+    p4_addr <= physical(p3_job, p3_word);
     p4_location <= p3_location;
     p4_offset <= p3_offset;
   end
@@ -246,11 +325,7 @@ module duc_readout
       for (int s = 0; s < SLOTS; s++) begin
         done_pos[s] <= '0;
       end
-      finished <= 1'b0;
-      finished_slot <= '0;
     end else begin
-      finished <= p4_valid && p4_last;
-      finished_slot <= p4_slot;
       if (create) begin
         done_pos[create_slot] <= '0;
       end
@@ -260,13 +335,17 @@ module duc_readout
     end
   end
 
-  // Data two cycles after the request
+  // Data two cycles after the request; the slot is released with its last sample
   logic        p5_valid;
+  logic        p5_send;
+  logic        p5_last;
   logic [1:0]  p5_macro;
   logic [2:0]  p5_slot;
   logic [12:0] p5_location;
   logic signed [13:0] p5_offset;
   logic        p6_valid;
+  logic        p6_send;
+  logic        p6_last;
   logic [1:0]  p6_macro;
   logic [2:0]  p6_slot;
   logic [12:0] p6_location;
@@ -277,18 +356,26 @@ module duc_readout
       p5_valid <= 1'b0;
       p6_valid <= 1'b0;
       ro_valid <= 1'b0;
+      finished <= 1'b0;
+      finished_slot <= '0;
     end else begin
-      p5_valid <= req;
+      p5_valid <= p4_valid;
       p6_valid <= p5_valid;
-      ro_valid <= p6_valid;
+      ro_valid <= p6_valid && p6_send;
+      finished <= p6_valid && p6_last;
+      finished_slot <= p6_slot;
     end
   end
 
   always_ff @(posedge clk) begin
+    p5_send <= !p4_skip;
+    p5_last <= p4_last;
     p5_macro <= p4_macro;
     p5_slot <= p4_slot;
     p5_location <= p4_location;
     p5_offset <= p4_offset;
+    p6_send <= p5_send;
+    p6_last <= p5_last;
     p6_macro <= p5_macro;
     p6_slot <= p5_slot;
     p6_location <= p5_location;

@@ -35,10 +35,10 @@ module duc_sched
   output logic [1:0]                 load_macro0,
   output logic [1:0]                 load_macro1,
   input  logic                       load_done,
-  output logic [3:0]                 occ_valid,
-  output layout_t [3:0]              occ_layout,
-  output logic [3:0]                 occ_lm,
-  output logic [3:0][12:0]           occ_limit,
+  output logic [1:0]                 occ_valid,
+  output layout_t [1:0]              occ_layout,
+  output logic [1:0]                 occ_lm,
+  output logic [1:0][12:0]           occ_limit,
   input  logic                       load_wr_req,
   input  logic [1:0]                 load_wr_macro,
   input  logic [10:0]                load_wr_addr,
@@ -123,14 +123,16 @@ module duc_sched
   logic [SLOTS-1:0][8:0]  slot_prefix;
   logic [SLOTS-1:0][12:0] slot_span;
   logic [SLOTS-1:0][8:0]  slot_free_base;
-  logic [SLOTS-1:0][15:0] slot_earliest;
   logic [SLOTS-1:0][15:0] slot_end;
   logic [SLOTS-1:0][12:0] done_pos;
 
-  // Macro state
+  // Macro state: the transform that owns each macro (loading or queued) and
+  // the one whose samples it still holds
   logic [3:0]      owner_valid;
   logic [3:0][2:0] owner_slot;
+  logic [3:0]      held;
   logic [3:0][2:0] occ_slot;
+  logic [3:0]      occ_side;
   logic [3:0][3:0] rotation;
 
   // Symbol timing
@@ -214,7 +216,7 @@ module duc_sched
     .beats          (slot_count[new_slot][12:1]),
     .owner_valid    (owner_valid),
     .owner_slot     (owner_slot),
-    .occ_valid      (occ_valid),
+    .occ_valid      (held),
     .occ_slot       (occ_slot),
     .slot_layout    (slot_layout),
     .slot_macro0    (slot_macro0),
@@ -332,52 +334,80 @@ module duc_sched
   logic [2:0]      queue_count;
   logic [2:0]      head_slot;
   logic            launch;
+  logic            launch_q;
+  logic            head_ready;
   logic            engine_running;
   logic            engine_finished;
   logic [3:0]      engine_hold;
   logic [3:0]      clear;
   logic [15:0]     head_wait;
-  logic            launch_q;
   logic [2:0]      running_slot;
   logic [15:0]     head_run;
   logic [15:0]     queue_end_next;
   logic [15:0]     queued_end;
 
+  // The head may start once the earlier samples in both its macros are read
+  // and it would not end more than TAIL_LIMIT ahead of its window. The check
+  // is registered, so a launch blocks the next two cycles.
   assign head_slot = queue[queue_head];
-  assign head_wait = now - slot_earliest[head_slot];
-  assign launch = (queue_count != 3'd0) && !engine_running && !launch_q &&
-                  clear[slot_macro0[head_slot]] && clear[slot_macro1[head_slot]] && !head_wait[15];
+  assign head_wait = now - slot_location[head_slot] - {3'd0, slot_span[head_slot]} + 16'(OUTPUT_DEPTH + TAIL_LIMIT) +
+                     (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
+      head_ready <= 1'b0;
       launch_q <= 1'b0;
     end else begin
+      head_ready <= (queue_count != 3'd0) && clear[slot_macro0[head_slot]] && clear[slot_macro1[head_slot]] &&
+                    !head_wait[15] && !launch && !launch_q;
       launch_q <= launch;
     end
   end
 
-  // The earlier samples of macro m are all read once the occupant's
-  // readout is past the last sample it keeps there.
+  assign launch = head_ready && !engine_running && !launch_q;
+
+  // Per slot and logical macro: the readout is past the last sample kept there
+  logic [SLOTS-1:0][1:0]  slot_clear;
+  logic [SLOTS-1:0][12:0] slot_limit;
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      logic [2:0] s;
-      logic lm;
+    for (int s = 0; s < SLOTS; s++) begin
       logic [12:0] points;
-      logic [12:0] top;
-      logic [13:0] needed;
-      s = occ_slot[m];
-      lm = slot_macro0[s] != 2'(m);
+      logic [13:0] head_needed;
+      logic [13:0] all_needed;
+      logic [13:0] span;
+      logic tail_side;
       points = slot_layout[s].size_4096 ? 13'd4096 : 13'd2048;
-      if (!slot_layout[s].flavour_a && lm != (L0_ODD ^ slot_layout[s].swap)) begin
-        top = {1'b0, points[12:1]};
+      span = {1'b0, slot_span[s]};
+      head_needed = {2'd0, points[12:1]} + {5'd0, slot_free_base[s]};
+      all_needed = {1'b0, points} + {5'd0, slot_free_base[s]};
+      if (head_needed > span) begin
+        head_needed = span;
+      end
+      if (all_needed > span) begin
+        all_needed = span;
+      end
+      tail_side = L0_ODD ^ slot_layout[s].swap;
+      for (int v = 0; v < 2; v++) begin
+        if (!slot_layout[s].flavour_a && 1'(v) != tail_side) begin
+          slot_clear[s][v] <= {1'b0, done_pos[s]} >= head_needed;
+        end else begin
+          slot_clear[s][v] <= {1'b0, done_pos[s]} >= all_needed;
+        end
+      end
+      if (done_pos[s] == slot_span[s]) begin
+        slot_limit[s] <= 13'h1000;
+      end else if (done_pos[s] > {4'd0, slot_free_base[s]}) begin
+        slot_limit[s] <= done_pos[s] - {4'd0, slot_free_base[s]};
       end else begin
-        top = points;
+        slot_limit[s] <= '0;
       end
-      needed = {1'b0, top} + {5'd0, slot_free_base[s]};
-      if (needed > {1'b0, slot_span[s]}) begin
-        needed = {1'b0, slot_span[s]};
-      end
-      clear[m] <= !occ_valid[m] || ({1'b0, done_pos[s]} >= needed);
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      clear[m] = !held[m] || slot_clear[occ_slot[m]][occ_side[m]];
     end
   end
 
@@ -394,7 +424,7 @@ module duc_sched
         slot_phase[s] <= FREE;
       end
       owner_valid <= '0;
-      occ_valid <= '0;
+      held <= '0;
       for (int m = 0; m < 4; m++) begin
         rotation[m] <= '0;
       end
@@ -418,9 +448,6 @@ module duc_sched
                                        next_start_mod + 13'd6144 - sum_mod;
         slot_span[new_slot] <= (next_size_4096 ? 13'd4096 : 13'd2048) + {4'd0, next_prefix} + {5'd0, next_window};
         slot_free_base[new_slot] <= {2'd0, next_window[7:1]} + next_prefix + 9'd64;
-        slot_earliest[new_slot] <= next_start - {9'd0, next_window[7:1]} +
-                                   (next_size_4096 ? 16'd4096 : 16'd2048) + {7'd0, next_prefix} + {8'd0, next_window} -
-                                   16'(OUTPUT_DEPTH + TAIL_LIMIT) - (next_size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
         slot_end[new_slot] <= now;
       end
       if (load_state == L_ASSIGN) begin
@@ -447,10 +474,12 @@ module duc_sched
         queue_head <= queue_head + 2'd1;
         owner_valid[slot_macro0[head_slot]] <= 1'b0;
         owner_valid[slot_macro1[head_slot]] <= 1'b0;
-        occ_valid[slot_macro0[head_slot]] <= 1'b1;
-        occ_valid[slot_macro1[head_slot]] <= 1'b1;
+        held[slot_macro0[head_slot]] <= 1'b1;
+        held[slot_macro1[head_slot]] <= 1'b1;
         occ_slot[slot_macro0[head_slot]] <= head_slot;
         occ_slot[slot_macro1[head_slot]] <= head_slot;
+        occ_side[slot_macro0[head_slot]] <= 1'b0;
+        occ_side[slot_macro1[head_slot]] <= 1'b1;
       end
       queue_count <= queue_count + {2'd0, load_state == L_QUEUE} - {2'd0, launch};
       if (engine_finished) begin
@@ -461,7 +490,7 @@ module duc_sched
         for (int m = 0; m < 4; m++) begin
           if (occ_slot[m] == readout_finished_slot && !(launch && (slot_macro0[head_slot] == 2'(m) ||
                                                                    slot_macro1[head_slot] == 2'(m)))) begin
-            occ_valid[m] <= 1'b0;
+            held[m] <= 1'b0;
           end
         end
       end
@@ -495,21 +524,18 @@ module duc_sched
     end
   end
 
-  // Occupancy seen by the loader: a word is free once its sample index is
-  // below the limit.
+  // Occupancy of the load's two macros seen by the loader: a word is free
+  // once its sample index is below the limit.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
+    for (int v = 0; v < 2; v++) begin
+      logic [1:0] m;
       logic [2:0] s;
+      m = (v == 1) ? slot_macro1[new_slot] : slot_macro0[new_slot];
       s = occ_slot[m];
-      occ_layout[m] <= slot_layout[s];
-      occ_lm[m] <= slot_macro0[s] != 2'(m);
-      if (done_pos[s] == slot_span[s]) begin
-        occ_limit[m] <= 13'h1000;
-      end else if (done_pos[s] > {4'd0, slot_free_base[s]}) begin
-        occ_limit[m] <= done_pos[s] - {4'd0, slot_free_base[s]};
-      end else begin
-        occ_limit[m] <= '0;
-      end
+      occ_valid[v] <= held[m];
+      occ_layout[v] <= slot_layout[s];
+      occ_lm[v] <= occ_side[m];
+      occ_limit[v] <= slot_limit[s];
     end
   end
 

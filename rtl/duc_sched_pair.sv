@@ -44,11 +44,11 @@ module duc_sched_pair
     return later_than(a, b) ? a : b;
   endfunction
 
-  // j / 10 for j below 16384
+  // About j / 10: 13 j / 128 reads at most 1.6% late, which a prediction can bear
   function automatic logic [9:0] tenth(input logic [12:0] j);
-    logic [25:0] product;
-    product = {13'd0, j} * 26'd6554;
-    return product[25:16];
+    logic [16:0] product;
+    product = {j, 3'd0} + {1'b0, j, 2'd0} + {4'd0, j};
+    return product[16:7];
   endfunction
 
   typedef enum logic [2:0] {IDLE, TERMS, PAIRS, FINISH} state_t;

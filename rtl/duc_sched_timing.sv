@@ -91,8 +91,10 @@ module duc_sched_timing #(
     end
   end
 
-  // Earliest start over the carriers, one compare matrix, registered
+  // Earliest start over the carriers: the compare matrix is registered, then
+  // the pick and the selected symbol
   logic [3:0][3:0] earlier;
+  logic [3:0][3:0] earlier_q;
   logic [1:0]      pick;
 
   always_comb begin
@@ -113,13 +115,17 @@ module duc_sched_timing #(
     end
     pick = 2'd0;
     for (int a = 3; a >= 0; a--) begin
-      if (!(earlier[0][a] | earlier[1][a] | earlier[2][a] | earlier[3][a])) begin
+      if (!(earlier_q[0][a] | earlier_q[1][a] | earlier_q[2][a] | earlier_q[3][a])) begin
         pick = 2'(a);
       end
     end
   end
 
-  // Selection is two cycles stale after a take
+  always_ff @(posedge clk) begin
+    earlier_q <= earlier;
+  end
+
+  // Selection is three cycles stale after a take
   logic [1:0] settle;
 
   always_ff @(posedge clk) begin
@@ -130,10 +136,10 @@ module duc_sched_timing #(
       next_valid <= 1'b0;
       settle <= 2'd0;
     end else begin
-      if (settle != 2'd2) begin
+      if (settle != 2'd3) begin
         settle <= settle + 2'd1;
       end
-      next_valid <= settle == 2'd2;
+      next_valid <= settle == 2'd3;
     end
   end
 
