@@ -81,9 +81,12 @@ workload    W     Two half-band carriers on each antenna (1,650 subcarriers,   R
                   ``BUSY`` against 8,361 cycles a transform and ``POINTS``
                   against the loads taken and the symbols sent. This is the
                   run whose activity gives power.
-mixed       N     15 and 30 kHz carriers on each antenna with W of 0 to 128,   R4
-                  through three 15 kHz symbols, with gaps on the subcarrier
-                  bus, other-slave AHB traffic and some saturated output.
+mixed       N     Spacings 30/15/15/30 (carriers 0 to 3), so each antenna     R4
+                  mixes 15 and 30 kHz, with W of 0 to 128, through three
+                  15 kHz symbols. The four ``CFG`` writes go back to back on
+                  the one transfer channel, one of them twice. Gaps on the
+                  subcarrier bus, other-slave AHB traffic and some saturated
+                  output.
 aligned_n   N     Four aligned 15 kHz half-band carriers with W = 128 through  R2
                   the long-prefix symbol at ``t`` = 30,720.
 four30      N     Four 30 kHz carriers (824 subcarriers, W = 128) through the  R1, R2
@@ -93,6 +96,8 @@ switch      W, N  W to N to W under traffic, each switch written in            S
                   mid-symbol. Every sample of every segment is checked, and
                   the first valid sample of the new mode must come within
                   two 4,096-point symbol periods (8,768 samples) of the write.
+                  Carrier 2 is disabled, and carrier 3 (2,100 subcarriers,
+                  alone on antenna 1) is sent in mode W and silent in mode N.
 reset       W     ``rst_n`` of 100 ns asserted between two sample edges while  R7, R9
                   a beat is presented (``sc_ready`` and ``tx_valid`` must fall
                   at once), register reads during it (idle in mode W,
@@ -120,10 +125,15 @@ settings    N     Placement, count and window changed on every symbol of one   R
                   size and unaligned address, write then read back to back,
                   ``hsel`` without a transfer), and an underrun flag after
                   the front end stops.
-split       W     The widest supported unequal split, 2,150 and 1,150          R3, R6
-                  subcarriers on each antenna with W = 128, whose two
-                  carriers hold tails at once.
+split       W     The widest supported unequal split of Bernau-DUC schedule,   R3, R6
+                  1,800 and 1,500 subcarriers around DC on each antenna with
+                  W = 128 (64 on carrier 3), whose two carriers hold tails at
+                  once.
 ==========  ====  ==========================================================  ======
+
+Every carrier layout of a run was checked with the schedule model
+(model/schedule.py) for a positive margin before it was used, because an
+unsupported layout would only show underruns.
 
 Every run begins with both resets at their minimum lengths from power-up
 (``hresetn`` 20 ns, ``rst_n`` 100 ns) and ends by stopping the radio and

@@ -292,8 +292,9 @@ def run_mixed():
     """Mode N with 15 and 30 kHz carriers on each antenna, with bus gaps and other bus traffic."""
     s = Script("mixed", seed=2, amplitude_shift=1, flags=CONFIG_GAPS | CONFIG_OTHER_TRAFFIC)
     s.set_mode("N")
-    carriers = [carrier(2438, 1650, 128, True), carrier(4, 824, 64),
-                carrier(1219, 824, 126), carrier(8, 1650, 0, True)]
+    # spacings 30/15/15/30, a supported mix with 15 and 30 kHz on each antenna
+    carriers = [carrier(1219, 824, 128), carrier(8, 1650, 64, True),
+                carrier(2438, 1650, 126, True), carrier(4, 824, 0)]
     # four CFG writes back to back share the one transfer channel, and a second write to one
     # CFG waits for its first transfer
     for c, settings in enumerate(carriers):
@@ -340,9 +341,10 @@ def run_four30():
 def run_switch():
     """W to N to W under traffic, each switch written in mid-symbol."""
     s = Script("switch", seed=5, amplitude_shift=2)
-    # carrier 2 has more subcarriers than a 30 kHz symbol of mode N holds, so it is silent there
+    # carrier 3 has more subcarriers than a 30 kHz symbol of mode N holds, so it is silent there,
+    # and carrier 2 is disabled
     carriers = [carrier(1219, 824, 128), carrier(10, 1650, 96, True),
-                carrier(3000, 2100, 128), carrier(1100, 1100, 128, True)]
+                Settings(first=100, count=600, enable=False, window=0), carrier(3000, 2100, 128)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
     s.start()
@@ -476,11 +478,11 @@ def run_settings():
 
 
 def run_split():
-    """The widest supported unequal split on both antennas (mode W 2150 + 1150, W = 128); the two
+    """The widest supported unequal split on both antennas (mode W 1800 + 1500 around DC); the two
     carriers of each antenna hold tails at once."""
     s = Script("split", seed=9, amplitude_shift=2)
-    carriers = [carrier(4096 - 1075, 2150), carrier(1085, 1150), carrier(4096 - 1075, 2150),
-                carrier(1085, 1150, 64)]
+    carriers = [carrier(4096 - 900, 1800), carrier(910, 1500), carrier(4096 - 900, 1800),
+                carrier(910, 1500, 64)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
     s.start()
