@@ -22,6 +22,9 @@ NUMEROLOGY = {
     ("N", 30): (2048, 176, 144, 14),
 }
 
+# Load order at equal start times: the lower carrier index, or with this set the larger count first
+TIES_TO_LONGER_LOAD = False
+
 # Time shift of every job, y[m] = G x[(m + s) mod N], so that a span's tail is contiguous
 ENGINE_SHIFT = 64
 
@@ -245,7 +248,10 @@ class Segment:
         every = []
         for carrier in range(4):
             every += self.carrier_symbols(carrier, horizon)
-        every.sort(key=lambda s: (s.start, s.carrier))
+        if TIES_TO_LONGER_LOAD:
+            every.sort(key=lambda s: (s.start, -s.settings.count, s.carrier))
+        else:
+            every.sort(key=lambda s: (s.start, s.carrier))
         return every
 
     def load_order(self, horizon):
