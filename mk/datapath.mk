@@ -39,11 +39,14 @@ datapath-tables:
 	diff -q $(DATAPATH_BUILD)/tables/duc_window_ramp_table.sv rtl/duc_window_ramp_table.sv
 	diff -q $(DATAPATH_BUILD)/tables/duc_window_step_table.sv rtl/duc_window_step_table.sv
 
-# Accumulator queue depth against every interleaving of three runs
+# Accumulator queue depth against every interleaving of three runs, and of
+# six runs with the readout's two idle cycles in ten
 datapath-queue:
 	@mkdir -p $(DATAPATH_BUILD)/queue
 	@$(call datapath_pass,$(PYTHON) $(DATAPATH_TB)/queue_bound.py,$(DATAPATH_BUILD)/queue/bound.log)
+	@$(call datapath_pass,$(PYTHON) $(DATAPATH_TB)/queue_bound.py --runs 6 --quiet,$(DATAPATH_BUILD)/queue/bound_six.log)
 	@$(call datapath_caught,$(PYTHON) $(DATAPATH_TB)/queue_bound.py --depth 2,$(DATAPATH_BUILD)/queue/bound_short.log)
+	@$(call datapath_caught,$(PYTHON) $(DATAPATH_TB)/queue_bound.py --runs 6,$(DATAPATH_BUILD)/queue/bound_busy.log)
 
 # Benches, one build for each IQ_BITS
 define DATAPATH_BENCH_RULE

@@ -37,8 +37,9 @@ module duc_accum #(
   localparam int DRAIN_LATENCY = 7;
 
   // Up to three runs of consecutive locations, interleaved in any order at
-  // one sample a cycle, leave at most three samples in a queue. The fourth
-  // entry is a spare.
+  // one sample a cycle, leave at most three samples in a queue. Six runs
+  // fill all four entries when two cycles in ten carry no sample, five apart,
+  // as from the readout, and would need a fifth entry without those gaps.
   localparam int QUEUE_DEPTH = 4;
 
   // Cycles from win_valid until the sum is in the macro, for a sample that

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Largest accumulator queue for interleaved runs of consecutive locations.
 
-Searches every order in which up to three runs, each stepping through
-consecutive locations, can send one sample a cycle, from every start phase of
-the read slots and the drain, and fails if a queue would need more than
---depth entries. The lane model follows duc_accum: a lane takes one read on
-every second cycle, the drain takes its lane's next read cycle, and a drain
-request comes every ten cycles for the next location.
+Searches every order in which --runs runs, each stepping through consecutive
+locations, can send one sample a cycle, from every start phase of the read
+slots and the drain, and fails if a queue would need more than --depth
+entries. With --quiet the sender leaves two cycles of every ten idle, five
+apart, as the readout does, and every phase of them is tried. The lane model follows duc_accum: a lane takes one
+read on every second cycle, the drain takes its lane's next read cycle, and a
+drain request comes every ten cycles for the next location.
 """
 import argparse
 import sys
@@ -36,7 +37,7 @@ def step(state, choice):
     return (tuple(runs), tuple(queue), not read_slot, tick, drain_macro, pending)
 
 
-def worst_queue(run_count, limit):
+def worst_queue(run_count, limit, quiet):
     start = set()
     for code in range(3 ** run_count):
         runs = tuple((code // 3 ** k) % 3 for k in range(run_count))
@@ -49,7 +50,10 @@ def worst_queue(run_count, limit):
     worst = 0
     while frontier:
         state = frontier.popleft()
-        for choice in [None] + list(range(run_count)):
+        choices = [None]
+        if state[3] not in quiet:
+            choices += list(range(run_count))
+        for choice in choices:
             following = step(state, choice)
             worst = max(worst, max(following[1]))
             if worst > limit:
@@ -64,12 +68,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--depth", type=int, default=4, help="queue entries of duc_accum")
     parser.add_argument("--runs", type=int, default=3)
+    parser.add_argument("--quiet", action="store_true", help="two idle cycles in every ten, five apart")
     args = parser.parse_args()
-    worst = worst_queue(args.runs, args.depth)
+    if args.quiet:
+        worst = max(worst_queue(args.runs, args.depth, {first, first + 5}) for first in range(5))
+    else:
+        worst = worst_queue(args.runs, args.depth, set())
     if worst > args.depth:
         print(f"FAIL queue bound: {args.runs} runs need {worst} entries, the queue has {args.depth}")
         sys.exit(1)
-    print(f"PASS queue bound: {args.runs} runs need at most {worst} of {args.depth} entries")
+    print(f"PASS queue bound: {args.runs} runs{' with two idle cycles in ten' if args.quiet else ''}"
+          f" need at most {worst} of {args.depth} entries")
 
 
 if __name__ == "__main__":
