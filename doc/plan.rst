@@ -80,7 +80,7 @@ The ramp is built from a 256-entry table and a step that depends on ``W``::
 
     RC[q] = round(65536 * 0.5 * (1 - cos(pi/2 * (q + 0.5) / 256)))   q = 0 .. 255
     S(W)  = floor(2^23 / W)
-    r(i)  = RC[((2i + 1) * S(W)) >> 16]                                i = 0 .. W/2 - 1
+    r(i)  = RC[((2i + 1) * S(W)) >> 15]                                i = 0 .. W/2 - 1
     R(i)  = r(i)                 for i < W/2
           = 65536 - r(W - 1 - i) for W/2 <= i < W
 
@@ -145,7 +145,8 @@ start of a half subframe, so the first valid sample carries ``tx_sync``.
 
 ``CTRL.run`` set to zero stops the run. The ports close on the next sample
 edge (``sc_ready`` and ``tx_valid`` low), every symbol in flight is dropped
-and the core is idle again.
+and the core is idle again. ``STATUS.running`` falls two sample edges after
+the run ends, when both ports are closed.
 
 A write that changes ``CTRL.mode`` while running performs this sequence:
 

@@ -133,7 +133,7 @@ def ramp(width):
     if width == 0:
         return []
     step = RAMP_STEP_NUMERATOR // width
-    rising = [RC[((2 * i + 1) * step) >> 16] for i in range(width // 2)]
+    rising = [RC[((2 * i + 1) * step) >> 15] for i in range(width // 2)]
     return rising + [65536 - rising[width - 1 - i] for i in range(width // 2, width)]
 
 

@@ -318,14 +318,39 @@ module duc_ctrl #(
     if (!rst_n) begin
       run_clear    <= 1'b1;
       buffer_clear <= 1'b0;
-      running      <= 1'b0;
     end else begin
       run_clear    <= state_next != RUN;
       buffer_clear <= state_next == CLEAR;
-      running      <= state_next == RUN;
     end
   end
 
-  assign run_start = start_now;
+  // The status falls two sample edges after the run ends, once the drain
+  // and the loader have closed their ports.
+  logic [1:0] stop_ticks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      stop_ticks <= '0;
+    end else if (state_next == RUN) begin
+      running    <= 1'b1;
+      stop_ticks <= '0;
+    end else if (running && smp_tick) begin
+      stop_ticks <= stop_ticks + 2'd1;
+      if (stop_ticks == 2'd1) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // The start pulse follows the sample edge by one core cycle, so that the
+  // registered run_clear has already fallen when the units see it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_start <= 1'b0;
+    end else begin
+      run_start <= start_now;
+    end
+  end
 
 endmodule

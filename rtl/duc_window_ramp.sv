@@ -18,7 +18,7 @@ module duc_window_ramp (
   // The step times 2j+1 stays below 2^23 for every even width up to 128,
   // so the product is kept to 23 bits and the table index is its top bits.
   localparam int PRODUCT_BITS = 23;
-  localparam int INDEX_SHIFT = 16;
+  localparam int INDEX_SHIFT = 15;
   localparam int INDEX_BITS = PRODUCT_BITS - INDEX_SHIFT;
 
   function automatic logic [2*PRODUCT_BITS-1:0] compress(

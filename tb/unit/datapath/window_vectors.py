@@ -11,8 +11,8 @@ RC = [math.floor(65536 * 0.5 * (1 - math.cos(math.pi / 2 * (q + 0.5) / 256)) + 0
 def ramp(width, i):
     step = (1 << 23) // width
     if i < width // 2:
-        return RC[((2 * i + 1) * step) >> 16]
-    return 65536 - RC[((2 * (width - 1 - i) + 1) * step) >> 16]
+        return RC[((2 * i + 1) * step) >> 15]
+    return 65536 - RC[((2 * (width - 1 - i) + 1) * step) >> 15]
 
 
 def window(u, width, prefix, size):
