@@ -45,10 +45,13 @@ sched-unit:
 	verilator --binary --timing -Wno-fatal --top-module pkg_tb rtl/duc_pkg.sv tb/unit/sched/pkg_tb.sv \
 	  --Mdir $(SCHED_BUILD)/pkg_obj -o pkg_tb > $(SCHED_BUILD)/pkg_build.log 2>&1
 	$(SCHED_BUILD)/pkg_obj/pkg_tb +vectors=$(SCHED_BUILD)/pkg.vec | tee $(SCHED_BUILD)/pkg.log | grep -q "PKG PASS"
-	verilator --binary --timing -Wno-fatal -j 3 --top-module sched_tb $(SCHED_RTL) $(SCHED_TB) \
+	verilator --binary --timing --assert -Wno-fatal -j 3 --top-module sched_tb $(SCHED_RTL) $(SCHED_TB) \
 	  --Mdir $(SCHED_BUILD)/tb_obj -o sched_tb > $(SCHED_BUILD)/tb_build.log 2>&1
-	$(SCHED_BUILD)/tb_obj/sched_tb | tee $(SCHED_BUILD)/sched.log | tail -2
-	grep -q "SCHED PASS" $(SCHED_BUILD)/sched.log
+	@for c in w mix late length; do \
+	  $(SCHED_BUILD)/tb_obj/sched_tb +case=$$c > $(SCHED_BUILD)/sched_$$c.log 2>&1; \
+	  grep -E "^case " $(SCHED_BUILD)/sched_$$c.log; \
+	  grep -q "SCHED PASS" $(SCHED_BUILD)/sched_$$c.log || { echo "sched-unit: case $$c failed"; exit 1; }; \
+	done
 	@for i in 1 2; do \
 	  $(SCHED_BUILD)/tb_obj/sched_tb +inject=$$i > $(SCHED_BUILD)/sched_inject$$i.log 2>&1; \
 	  if grep -q "SCHED PASS" $(SCHED_BUILD)/sched_inject$$i.log; then \

@@ -2,7 +2,7 @@
 //
 // Every transform slot keeps its next readout position j and a count `ahead`
 // of how far the output buffer lets it write: the sample at location L may be
-// sent while L <= drain_time + 6142. The slot to issue in each cycle is chosen
+// sent while L <= drain_time + 6142 (a few samples less in practice). The slot to issue in each cycle is chosen
 // one cycle before, as the oldest slot that will still be allowed to send; its
 // sample goes through the address maps to its macro and comes back two cycles
 // after the request. A sample that can no longer reach the output buffer
@@ -35,6 +35,7 @@ module duc_readout
 
   input  logic                       create,
   input  logic [2:0]                 create_slot,
+  input  logic signed [15:0]         create_ahead,
   input  logic                       readable,
   input  logic [2:0]                 readable_slot,
   output logic [SLOTS-1:0][12:0]     done_pos,
@@ -57,7 +58,6 @@ module duc_readout
   output logic [12:0]                ro_location
 );
 
-  localparam logic signed [15:0] LIMIT = 16'sd6143;
   localparam logic signed [15:0] LATE = 16'(6143 - PIPE_SAMPLES);
 
   // Slot state and flags of its counters
@@ -68,9 +68,7 @@ module duc_readout
   logic signed [SLOTS-1:0][15:0] ahead;
   logic [SLOTS-1:0]              at_end;
   logic [SLOTS-1:0]              near_end;
-  logic [SLOTS-1:0]              above0;
-  logic [SLOTS-1:0]              above1;
-  logic [SLOTS-1:0]              from0;
+  logic [SLOTS-1:0]              room;
   logic [SLOTS-1:0]              late_now;
   logic [SLOTS-1:0][SLOTS-1:0]   older;
   logic [SLOTS-1:0]              sel;
@@ -82,20 +80,14 @@ module duc_readout
 
   assign issuing = issue_enable ? sel : '0;
 
+  // The flags are one cycle behind the counter, and a slot chosen now issues
+  // in the next cycle, so room asks for four samples where one would do.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic positive;
       active_next[s] = (active[s] || (readable && readable_slot == 3'(s))) &&
                        !(finished && finished_slot == 3'(s));
-      // ahead after this cycle's tick and issue stays above zero
-      case ({drain_tick, issuing[s]})
-        2'b10: positive = from0[s];
-        2'b00: positive = above0[s];
-        2'b11: positive = above0[s];
-        default: positive = above1[s];
-      endcase
       eligible_next[s] = active_next[s] && !(issuing[s] ? near_end[s] : at_end[s]) &&
-                         (positive || late_now[s]);
+                         (room[s] || late_now[s]);
     end
     for (int s = 0; s < SLOTS; s++) begin
       logic blocked;
@@ -126,9 +118,7 @@ module duc_readout
       end
       at_end <= '0;
       near_end <= '0;
-      above0 <= '0;
-      above1 <= '0;
-      from0 <= '0;
+      room <= '0;
       late_now <= '0;
     end else begin
       sel <= sel_next;
@@ -146,17 +136,21 @@ module duc_readout
           pos = pos + 13'd1;
         end
         if (create && create_slot == 3'(s)) begin
-          next = signed'(now + 16'(LIMIT) - slot_location[s]);
+          next = create_ahead;
           pos = '0;
         end
         ahead[s] <= next;
         issue_pos[s] <= pos;
         at_end[s] <= pos == slot_span[s];
         near_end[s] <= pos + 13'd1 == slot_span[s];
-        above0[s] <= next > 16'sd0;
-        above1[s] <= next > 16'sd1;
-        from0[s] <= next >= 16'sd0;
-        late_now[s] <= next >= LATE;
+        // a new slot's flags wait for its own count
+        if (create && create_slot == 3'(s)) begin
+          room[s] <= 1'b0;
+          late_now[s] <= 1'b0;
+        end else begin
+          room[s] <= ahead[s] >= 16'sd4;
+          late_now[s] <= ahead[s] >= LATE;
+        end
         if (exists[s] && !late_seen[s] && late_now[s]) begin
           late_seen[s] <= 1'b1;
         end

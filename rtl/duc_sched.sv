@@ -175,7 +175,8 @@ module duc_sched
   );
 
   // Load opening sequence
-  typedef enum logic [2:0] {L_IDLE, L_CREATE, L_PAIR, L_WAIT, L_ASSIGN, L_OPEN, L_QUEUE} load_state_t;
+  typedef enum logic [3:0] {L_IDLE, L_CREATE, L_PAIR, L_WAIT, L_START, L_END, L_FLAVOUR, L_ASSIGN, L_OPEN,
+                            L_QUEUE} load_state_t;
 
   load_state_t load_state;
   logic [2:0]  new_slot;
@@ -239,15 +240,28 @@ module duc_sched
 
   logic [15:0] flavour_start;
   logic [15:0] flavour_end;
-  logic [15:0] flavour_slack;
+  logic [15:0] window_end;
   logic        new_flavour_a;
   layout_t     new_layout;
   logic        a_lm;
 
-  assign flavour_start = later_than(queue_end, pair_best_start) ? queue_end : pair_best_start;
-  assign flavour_end = flavour_start + {3'd0, new_run};
-  assign flavour_slack = slot_location[new_slot] - flavour_end - 16'd6144 + {3'd0, slot_span[new_slot]};
-  assign new_flavour_a = slot_layout[new_slot].size_4096 && (flavour_slack[15] || flavour_slack == 16'd0);
+  // One step a state: the engine's predicted start, its end, then the flavour
+  always_ff @(posedge clk) begin
+    if (load_state == L_CREATE) begin
+      window_end <= next_start - {9'd0, next_window[7:1]} + (next_size_4096 ? 16'd4096 : 16'd2048) +
+                    {7'd0, next_prefix} + {8'd0, next_window} - 16'd6144;
+    end
+    if (load_state == L_START) begin
+      flavour_start <= later_than(queue_end, pair_best_start) ? queue_end : pair_best_start;
+    end
+    if (load_state == L_END) begin
+      flavour_end <= flavour_start + {3'd0, new_run};
+    end
+    if (load_state == L_FLAVOUR) begin
+      new_flavour_a <= slot_layout[new_slot].size_4096 && !later_than(window_end, flavour_end);
+    end
+  end
+
   assign a_lm = a_first_lm(slot_first[new_slot]);
 
   always_comb begin
@@ -300,9 +314,18 @@ module duc_sched
                 retry <= 4'd1;
               end
             end else begin
-              load_state <= L_ASSIGN;
+              load_state <= L_START;
             end
           end
+        end
+        L_START: begin
+          load_state <= L_END;
+        end
+        L_END: begin
+          load_state <= L_FLAVOUR;
+        end
+        L_FLAVOUR: begin
+          load_state <= L_ASSIGN;
         end
         L_ASSIGN: begin
           load_state <= L_OPEN;
@@ -341,6 +364,8 @@ module duc_sched
   logic [3:0]      engine_hold;
   logic [3:0]      clear;
   logic [15:0]     head_wait;
+  logic [15:0]     head_earliest;
+  logic            launch_qq;
   logic [2:0]      running_slot;
   logic [15:0]     head_run;
   logic [15:0]     queue_end_next;
@@ -350,21 +375,28 @@ module duc_sched
   // and it would not end more than TAIL_LIMIT ahead of its window. The check
   // is registered, so a launch blocks the next two cycles.
   assign head_slot = queue[queue_head];
-  assign head_wait = now - slot_location[head_slot] - {3'd0, slot_span[head_slot]} + 16'(OUTPUT_DEPTH + TAIL_LIMIT) +
+  assign head_wait = now - head_earliest;
+
+  always_ff @(posedge clk) begin
+    head_earliest <= slot_location[head_slot] + {3'd0, slot_span[head_slot]} - 16'(OUTPUT_DEPTH + TAIL_LIMIT) -
                      (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       head_ready <= 1'b0;
       launch_q <= 1'b0;
+      launch_qq <= 1'b0;
     end else begin
       head_ready <= (queue_count != 3'd0) && clear[slot_macro0[head_slot]] && clear[slot_macro1[head_slot]] &&
-                    !head_wait[15] && !launch && !launch_q;
+                    !head_wait[15] && !launch && !launch_q && !launch_qq;
       launch_q <= launch;
+      launch_qq <= launch_q;
     end
   end
 
-  assign launch = head_ready && !engine_running && !launch_q;
+  // A queue push and a launch never share a cycle, which keeps queue_end simple.
+  assign launch = head_ready && !engine_running && !launch_q && !launch_qq && load_state != L_QUEUE;
 
   // Per slot and logical macro: the readout is past the last sample kept there
   logic [SLOTS-1:0][1:0]  slot_clear;
@@ -499,22 +531,27 @@ module duc_sched
 
   assign run_samples = slot_layout[new_slot].size_4096 ? 13'(RUN_4096) : 13'(RUN_2048);
 
-  // Predicted end of the last transform given to the engine
-  assign head_run = now + (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
-  assign queued_end = (later_than(queue_end, now) ? queue_end : now) + {3'd0, run_samples};
+  // Predicted end of the last transform given to the engine. Both candidates
+  // are registered a cycle early; a prediction that has fallen behind the
+  // drain follows it, so that the 16-bit difference never wraps.
+  logic [15:0] queue_base;
 
-  // A prediction that has fallen behind the drain follows it, so that the
-  // 16-bit difference never wraps.
+  always_ff @(posedge clk) begin
+    head_run <= now + (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
+    queue_base <= later_than(queue_end, now) ? queue_end : now;
+    queued_end <= queue_base + {3'd0, run_samples};
+  end
+
   always_comb begin
     queue_end_next = later_than(queue_end, now) ? queue_end : now;
-    if (run_start) begin
-      queue_end_next = 16'(-START_DELAY);
-    end
     if (load_state == L_QUEUE) begin
       queue_end_next = queued_end;
     end
-    if (launch && later_than(head_run, queue_end_next)) begin
+    if (launch && later_than(head_run, queue_end)) begin
       queue_end_next = head_run;
+    end
+    if (run_start) begin
+      queue_end_next = 16'(-START_DELAY);
     end
   end
 
@@ -590,13 +627,16 @@ module duc_sched
   logic [10:0] ro_addr;
   logic [3:0]  underrun_toggle;
   logic        create_q;
+  logic signed [15:0] create_ahead;
 
+  // A new slot may write a location up to drain_time + 6143 - its first location
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       create_q <= 1'b0;
     end else begin
       create_q <= create;
     end
+    create_ahead <= signed'(now + 16'd6143 - slot_location[new_slot]);
   end
 
   duc_readout #(
@@ -620,6 +660,7 @@ module duc_sched
     .slot_carrier      (slot_carrier),
     .create            (create_q),
     .create_slot       (new_slot),
+    .create_ahead      (create_ahead),
     .readable          (engine_finished),
     .readable_slot     (running_slot),
     .done_pos          (done_pos),

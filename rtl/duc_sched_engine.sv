@@ -57,29 +57,27 @@ module duc_sched_engine
   logic [1:0]  macro1;
   logic [11:0] first;
   logic [12:0] count;
-  logic [13:0] cycle;
   logic [12:0] points;
-  logic [13:0] last_cycle;
+  logic [2:0]  lead;
+  logic        write_end;
+  logic        done_pipe;
 
   assign points = job.size_4096 ? 13'd4096 : 13'd2048;
-  assign last_cycle = 14'(LEAD) + {points, 1'b0} + 14'(2 * PL + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       running <= 1'b0;
-      cycle <= '0;
+      lead <= '0;
+      done_pipe <= 1'b0;
       finished <= 1'b0;
     end else begin
-      finished <= 1'b0;
+      done_pipe <= write_end;
+      finished <= done_pipe;
+      lead <= {lead[1:0], launch && !running};
       if (launch && !running) begin
         running <= 1'b1;
-        cycle <= '0;
-      end else if (running) begin
-        cycle <= cycle + 14'd1;
-        if (cycle == last_cycle) begin
-          running <= 1'b0;
-          finished <= 1'b1;
-        end
+      end else if (done_pipe) begin
+        running <= 1'b0;
       end
     end
   end
@@ -102,51 +100,112 @@ module duc_sched_engine
     end
   end
 
-  assign fft_start = running && (cycle == 14'(LEAD));
+  // The engine starts in the third running cycle, so that its first read
+  // request meets our first position at the end of the pipeline.
+  assign fft_start = lead[2];
   assign fft_size_4096 = job.size_4096;
   assign fft_shift = 7'(SHIFT);
 
-  // Engine cycle t = cycle - LEAD. A position enters the pipeline three
-  // cycles before its request, so t_in is the engine cycle of that request.
-  logic [13:0] t_in;
-  logic [13:0] rd_at;
-  logic [13:0] wr_at;
+  // Position counters. A position enters the pipeline three cycles before
+  // its request, which falls in the engine's rd_valid or wr_valid cycle:
+  // pass 0 reads from the first running cycle, pass 1 reads PASS_LATENCY
+  // cycles after pass 0, and each write PASS_LATENCY after its read.
+  typedef enum logic [2:0] {G_IDLE, G_WAIT0, G_PASS0, G_WAIT1, G_PASS1} gen_t;
+
+  gen_t        rd_state;
+  gen_t        wr_state;
+  logic [11:0] rd_pos;
+  logic [11:0] rd_pre;
+  logic [6:0]  rd_gap;
+  logic [11:0] wr_pos;
+  logic [6:0]  wr_gap;
   logic        rd_in;
   logic        rd_in_pass;
   logic [11:0] rd_in_pos;
   logic        wr_in;
   logic        wr_in_pass;
   logic [11:0] wr_in_pos;
-  logic [13:0] n14;
+  logic        wr_in_last;
+  logic [11:0] last_pos;
+  layout_t     job_next;
 
-  assign n14 = {1'b0, points};
-  assign t_in = cycle - 14'(LEAD) + 14'd3;
+  assign last_pos = points[11:0] - 12'd1;
+  assign rd_in = rd_state == G_PASS0 || rd_state == G_PASS1;
+  assign rd_in_pass = rd_state == G_PASS1;
+  assign rd_in_pos = rd_pos;
+  assign wr_in = wr_state == G_PASS0 || wr_state == G_PASS1;
+  assign wr_in_pass = wr_state == G_PASS1;
+  assign wr_in_pos = wr_pos;
+  assign wr_in_last = wr_state == G_PASS1 && wr_pos == last_pos;
+  assign job_next = job_layout;
 
-  always_comb begin
-    rd_in = 1'b0;
-    rd_in_pass = 1'b0;
-    rd_at = '0;
-    if (running && t_in >= 14'd1 && t_in <= n14) begin
-      rd_in = 1'b1;
-      rd_at = t_in - 14'd1;
-    end else if (running && t_in >= n14 + 14'(PL + 1) && t_in <= {n14[12:0], 1'b0} + 14'(PL)) begin
-      rd_in = 1'b1;
-      rd_in_pass = 1'b1;
-      rd_at = t_in - n14 - 14'(PL + 1);
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_clear) begin
+      rd_state <= G_IDLE;
+      wr_state <= G_IDLE;
+      rd_pos <= '0;
+      wr_pos <= '0;
+      rd_gap <= '0;
+      wr_gap <= '0;
+    end else if (launch && !running) begin
+      rd_state <= G_PASS0;
+      rd_pos <= '0;
+      rd_pre <= bin_pre(job_next, 12'd0);
+      wr_state <= G_WAIT0;
+      wr_gap <= '0;
+    end else begin
+      case (rd_state)
+        G_PASS0: begin
+          rd_pos <= rd_pos + 12'd1;
+          rd_pre <= job.size_4096 ? rd_pre + 12'd1 : {1'b0, rd_pre[10:0] + 11'd1};
+          if (rd_pos == last_pos) begin
+            rd_state <= G_WAIT1;
+            rd_gap <= '0;
+          end
+        end
+        G_WAIT1: begin
+          rd_gap <= rd_gap + 7'd1;
+          if (rd_gap == 7'(PL - 1)) begin
+            rd_state <= G_PASS1;
+            rd_pos <= '0;
+          end
+        end
+        G_PASS1: begin
+          rd_pos <= rd_pos + 12'd1;
+          if (rd_pos == last_pos) begin
+            rd_state <= G_IDLE;
+          end
+        end
+        default: begin
+          rd_state <= G_IDLE;
+        end
+      endcase
+      case (wr_state)
+        G_WAIT0, G_WAIT1: begin
+          wr_gap <= wr_gap + 7'd1;
+          if (wr_gap == 7'(PL - 1)) begin
+            wr_state <= (wr_state == G_WAIT0) ? G_PASS0 : G_PASS1;
+            wr_pos <= '0;
+          end
+        end
+        G_PASS0: begin
+          wr_pos <= wr_pos + 12'd1;
+          if (wr_pos == last_pos) begin
+            wr_state <= G_WAIT1;
+            wr_gap <= '0;
+          end
+        end
+        G_PASS1: begin
+          wr_pos <= wr_pos + 12'd1;
+          if (wr_pos == last_pos) begin
+            wr_state <= G_IDLE;
+          end
+        end
+        default: begin
+          wr_state <= G_IDLE;
+        end
+      endcase
     end
-    rd_in_pos = rd_at[11:0];
-    wr_in = 1'b0;
-    wr_in_pass = 1'b0;
-    wr_at = '0;
-    if (running && t_in >= 14'(PL + 1) && t_in <= n14 + 14'(PL)) begin
-      wr_in = 1'b1;
-      wr_at = t_in - 14'(PL + 1);
-    end else if (running && t_in >= n14 + 14'(2 * PL + 1) && t_in <= {n14[12:0], 1'b0} + 14'(2 * PL)) begin
-      wr_in = 1'b1;
-      wr_in_pass = 1'b1;
-      wr_at = t_in - n14 - 14'(2 * PL + 1);
-    end
-    wr_in_pos = wr_at[11:0];
   end
 
   // Read pipeline: key, word, address
@@ -154,7 +213,7 @@ module duc_sched_engine
   logic        r1_pass;
   logic [11:0] r1_pos;
   logic [11:0] r1_key;
-  logic        r1_inside;
+  logic [11:0] r1_offset;
   logic        r2_valid;
   logic        r2_pass;
   logic [11:0] r2_pos;
@@ -188,11 +247,11 @@ module duc_sched_engine
   always_ff @(posedge clk) begin
     r1_pass <= rd_in_pass;
     r1_pos <= rd_in_pos;
-    r1_key <= rd_in_pass ? z_read_key(job, rd_in_pos) : bin_key(job, rd_in_pos);
-    r1_inside <= rd_in_pass || ({1'b0, bin_offset} < count);
+    r1_key <= rd_in_pass ? z_read_key(job, rd_in_pos) : bin_key_of(job, rd_pre);
+    r1_offset <= bin_offset;
     r2_pass <= r1_pass;
     r2_pos <= r1_pos;
-    r2_inside <= r1_inside;
+    r2_inside <= r1_pass || ({1'b0, r1_offset} < count);
     r2_word <= key_word(job, r1_key);
     r3_pass <= r2_pass;
     r3_pos <= r2_pos;
@@ -240,6 +299,9 @@ module duc_sched_engine
   logic        w2_pass;
   logic [11:0] w2_pos;
   word_t       w2_word;
+  logic        w1_last;
+  logic        w2_last;
+  logic        w3_last;
   logic        w3_valid;
   logic        w3_pass;
   logic [11:0] w3_pos;
@@ -259,6 +321,9 @@ module duc_sched_engine
   end
 
   always_ff @(posedge clk) begin
+    w1_last <= wr_in_last;
+    w2_last <= w1_last;
+    w3_last <= w2_last;
     w1_pass <= wr_in_pass;
     w1_pos <= wr_in_pos;
     w1_key <= wr_in_pass ? out_write_key(job, wr_in_pos) : z_write_key(job, wr_in_pos);
@@ -272,6 +337,7 @@ module duc_sched_engine
   end
 
   assign wr_req = w3_valid;
+  assign write_end = w3_valid && w3_last;
   assign wr_macro = w3_macro;
   assign wr_addr = w3_addr;
   assign wr_data = 39'(fft_wr_data);

@@ -6,7 +6,8 @@
 // are still being read. Then we take the pair on which the engine could start
 // first, ties to the earlier end of the load and the lower macro numbers.
 // Times are in samples, 16 bits, compared through their difference. The
-// sequence takes about 40 cycles and runs once a load.
+// choice runs once a load and has plenty of time, so each pipeline stage does
+// a single addition or comparison.
 module duc_sched_pair
   import duc_pkg::*;
 (
@@ -40,10 +41,6 @@ module duc_sched_pair
     return !diff[15] && (diff != 16'd0);
   endfunction
 
-  function automatic logic [15:0] latest(input logic [15:0] a, input logic [15:0] b);
-    return later_than(a, b) ? a : b;
-  endfunction
-
   // About j / 10: 13 j / 128 reads at most 1.6% late, which a prediction can bear
   function automatic logic [9:0] tenth(input logic [12:0] j);
     logic [16:0] product;
@@ -51,40 +48,29 @@ module duc_sched_pair
     return product[16:7];
   endfunction
 
-  typedef enum logic [2:0] {IDLE, TERMS, PAIRS, FINISH} state_t;
+  typedef enum logic [1:0] {IDLE, TERMS, PAIRS, FINISH} state_t;
 
-  state_t      state;
-  logic [3:0]  step;
+  state_t           state;
+  logic [4:0]       step;
   logic [3:0][15:0] first_free;
   logic [3:0][15:0] all_free;
 
-  // Term pipeline: a term is (macro, owner or occupant)
+  // Terms: a term is (macro, owner or occupant), one every step
   logic        t0_valid;
   logic [1:0]  t0_macro;
   logic [2:0]  t0_slot;
-  logic        t1_valid;
-  logic [1:0]  t1_macro;
-  logic [12:0] t1_low;
-  logic [12:0] t1_high;
-  logic [15:0] t1_end;
-  logic [15:0] t1_location;
-  logic        t2_valid;
-  logic [1:0]  t2_macro;
-  logic [15:0] t2_first_fast;
-  logic [15:0] t2_first_slow;
-  logic [15:0] t2_all_fast;
-  logic [15:0] t2_all_slow;
-
   layout_t     t0_layout;
   logic        t0_lm;
   logic [12:0] t0_points;
   logic [12:0] t0_low;
   logic [12:0] t0_top;
 
+  // A term every second step, so that each accumulation is written before the
+  // next term of its macro reads it
   always_comb begin
-    t0_macro = step[2:1];
-    t0_valid = (state == TERMS) && (step[0] ? occ_valid[t0_macro] : owner_valid[t0_macro]);
-    t0_slot = step[0] ? occ_slot[t0_macro] : owner_slot[t0_macro];
+    t0_macro = step[3:2];
+    t0_valid = (state == TERMS) && !step[4] && !step[0] && (step[1] ? occ_valid[t0_macro] : owner_valid[t0_macro]);
+    t0_slot = step[1] ? occ_slot[t0_macro] : owner_slot[t0_macro];
     t0_layout = slot_layout[t0_slot];
     t0_lm = slot_macro0[t0_slot] != t0_macro;
     t0_points = t0_layout.size_4096 ? 13'd4096 : 13'd2048;
@@ -100,13 +86,39 @@ module duc_sched_pair
     end
   end
 
+  // t1: positions of the first and last sample; t2: their tenths and their
+  // drain times; t3: times by the readout; t4: the later of each pair
+  logic [4:0]  tv;
+  logic [1:0]  t1_macro;
+  logic [12:0] t1_low;
+  logic [12:0] t1_high;
+  logic [15:0] t1_end;
+  logic [15:0] t1_location;
+  logic [1:0]  t2_macro;
+  logic [9:0]  t2_low_tenth;
+  logic [9:0]  t2_high_tenth;
+  logic [15:0] t2_first_slow;
+  logic [15:0] t2_all_slow;
+  logic [15:0] t2_end;
+  logic [1:0]  t3_macro;
+  logic [15:0] t3_first_fast;
+  logic [15:0] t3_first_slow;
+  logic [15:0] t3_all_fast;
+  logic [15:0] t3_all_slow;
+  logic [1:0]  t4_macro;
+  logic [15:0] t4_first;
+  logic [15:0] t4_all;
+  logic [1:0]  t5_macro;
+  logic [15:0] t5_first;
+  logic [15:0] t5_all;
+  logic [15:0] t5_first_now;
+  logic [15:0] t5_all_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
-      t1_valid <= 1'b0;
-      t2_valid <= 1'b0;
+      tv <= '0;
     end else begin
-      t1_valid <= t0_valid;
-      t2_valid <= t1_valid;
+      tv <= {tv[3:0], t0_valid};
     end
   end
 
@@ -117,25 +129,57 @@ module duc_sched_pair
     t1_end <= slot_end[t0_slot];
     t1_location <= slot_location[t0_slot];
     t2_macro <= t1_macro;
-    t2_first_fast <= t1_end + {6'd0, tenth(t1_low)};
+    t2_low_tenth <= tenth(t1_low);
+    t2_high_tenth <= tenth(t1_high);
     t2_first_slow <= t1_location + {3'd0, t1_low} - 16'd6144;
-    t2_all_fast <= t1_end + {6'd0, tenth(t1_high)};
     t2_all_slow <= t1_location + {3'd0, t1_high} - 16'd6144;
+    t2_end <= t1_end;
+    t3_macro <= t2_macro;
+    t3_first_fast <= t2_end + {6'd0, t2_low_tenth};
+    t3_all_fast <= t2_end + {6'd0, t2_high_tenth};
+    t3_first_slow <= t2_first_slow;
+    t3_all_slow <= t2_all_slow;
+    t4_macro <= t3_macro;
+    t4_first <= later_than(t3_first_fast, t3_first_slow) ? t3_first_fast : t3_first_slow;
+    t4_all <= later_than(t3_all_fast, t3_all_slow) ? t3_all_fast : t3_all_slow;
+    t5_macro <= t4_macro;
+    t5_first <= t4_first;
+    t5_all <= t4_all;
+    t5_first_now <= first_free[t4_macro];
+    t5_all_now <= all_free[t4_macro];
   end
 
-  // Pair pipeline
+  // Pairs: q1 the two macros' times, q2 the later of each, q3 the load's
+  // start against now, q4 its end, q5 the engine's start
   logic [1:0]  pa;
   logic [1:0]  pb;
-  logic        q0_valid;
-  logic [15:0] q0_load_end;
-  logic [15:0] q0_all;
-  logic [1:0]  q0_a;
-  logic [1:0]  q0_b;
-  logic        q1_valid;
-  logic [15:0] q1_start;
-  logic [15:0] q1_load_end;
+  logic [4:0]  qv;
   logic [1:0]  q1_a;
   logic [1:0]  q1_b;
+  logic [15:0] q1_first_a;
+  logic [15:0] q1_first_b;
+  logic [15:0] q1_all_a;
+  logic [15:0] q1_all_b;
+  logic [1:0]  q2_a;
+  logic [1:0]  q2_b;
+  logic [15:0] q2_first;
+  logic [15:0] q2_all;
+  logic        q2_swap;
+  logic [1:0]  q3_a;
+  logic [1:0]  q3_b;
+  logic [15:0] q3_load_start;
+  logic [15:0] q3_all;
+  logic        q3_swap;
+  logic [1:0]  q4_a;
+  logic [1:0]  q4_b;
+  logic [15:0] q4_load_end;
+  logic [15:0] q4_all;
+  logic        q4_swap;
+  logic [1:0]  q5_a;
+  logic [1:0]  q5_b;
+  logic [15:0] q5_load_end;
+  logic [15:0] q5_start;
+  logic        q5_swap;
   logic        have_best;
   logic [15:0] best_load_end;
 
@@ -151,17 +195,44 @@ module duc_sched_pair
   end
 
   always_ff @(posedge clk) begin
+    q1_a <= pa;
+    q1_b <= pb;
+    q1_first_a <= first_free[pa];
+    q1_first_b <= first_free[pb];
+    q1_all_a <= all_free[pa];
+    q1_all_b <= all_free[pb];
+    q2_a <= q1_a;
+    q2_b <= q1_b;
+    q2_first <= later_than(q1_first_a, q1_first_b) ? q1_first_a : q1_first_b;
+    q2_all <= later_than(q1_all_a, q1_all_b) ? q1_all_a : q1_all_b;
+    q2_swap <= later_than(q1_all_a, q1_all_b);
+    q3_a <= q2_a;
+    q3_b <= q2_b;
+    q3_load_start <= later_than(q2_first, now) ? q2_first : now;
+    q3_all <= q2_all;
+    q3_swap <= q2_swap;
+    q4_a <= q3_a;
+    q4_b <= q3_b;
+    q4_load_end <= q3_load_start + {4'd0, beats};
+    q4_all <= q3_all;
+    q4_swap <= q3_swap;
+    q5_a <= q4_a;
+    q5_b <= q4_b;
+    q5_load_end <= q4_load_end;
+    q5_start <= later_than(q4_load_end, q4_all) ? q4_load_end : q4_all;
+    q5_swap <= q4_swap;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       state <= IDLE;
       step <= '0;
       done <= 1'b0;
-      q0_valid <= 1'b0;
-      q1_valid <= 1'b0;
+      qv <= '0;
       have_best <= 1'b0;
     end else begin
       done <= 1'b0;
-      q0_valid <= 1'b0;
-      q1_valid <= q0_valid;
+      qv <= {qv[3:0], state == PAIRS && step <= 5'd5};
       case (state)
         IDLE: begin
           if (start) begin
@@ -175,18 +246,15 @@ module duc_sched_pair
           end
         end
         TERMS: begin
-          step <= step + 4'd1;
-          if (step == 4'd10) begin
+          step <= step + 5'd1;
+          if (step == 5'd22) begin
             state <= PAIRS;
             step <= '0;
           end
         end
         PAIRS: begin
-          step <= step + 4'd1;
-          if (step <= 4'd5) begin
-            q0_valid <= 1'b1;
-          end
-          if (step == 4'd7) begin
+          step <= step + 5'd1;
+          if (step == 5'd11) begin
             state <= FINISH;
           end
         end
@@ -195,32 +263,25 @@ module duc_sched_pair
           done <= 1'b1;
         end
       endcase
-      if (t2_valid) begin
-        first_free[t2_macro] <= latest(first_free[t2_macro], latest(t2_first_fast, t2_first_slow));
-        all_free[t2_macro] <= latest(all_free[t2_macro], latest(t2_all_fast, t2_all_slow));
+      if (tv[4]) begin
+        if (later_than(t5_first, t5_first_now)) begin
+          first_free[t5_macro] <= t5_first;
+        end
+        if (later_than(t5_all, t5_all_now)) begin
+          all_free[t5_macro] <= t5_all;
+        end
       end
-      if (q1_valid) begin
-        if (!have_best || later_than(best_start, q1_start) ||
-            (best_start == q1_start && later_than(best_load_end, q1_load_end))) begin
+      if (qv[4]) begin
+        if (!have_best || later_than(best_start, q5_start) ||
+            (best_start == q5_start && later_than(best_load_end, q5_load_end))) begin
           have_best <= 1'b1;
-          best_start <= q1_start;
-          best_load_end <= q1_load_end;
-          early <= later_than(all_free[q1_a], all_free[q1_b]) ? q1_b : q1_a;
-          late <= later_than(all_free[q1_a], all_free[q1_b]) ? q1_a : q1_b;
+          best_start <= q5_start;
+          best_load_end <= q5_load_end;
+          early <= q5_swap ? q5_b : q5_a;
+          late <= q5_swap ? q5_a : q5_b;
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    q0_a <= pa;
-    q0_b <= pb;
-    q0_load_end <= latest(latest(first_free[pa], first_free[pb]), now) + {4'd0, beats};
-    q0_all <= latest(all_free[pa], all_free[pb]);
-    q1_a <= q0_a;
-    q1_b <= q0_b;
-    q1_start <= latest(q0_load_end, q0_all);
-    q1_load_end <= q0_load_end;
   end
 
 endmodule

@@ -1,17 +1,24 @@
-// Unit test of loader and scheduler: four aligned carriers in mode W
+// Unit test of loader and scheduler with four carriers
 //
 // A front end follows sc_carrier and sends each carrier's symbols; a stand-in
 // engine copies with duc_fft's order and timing, so every readout sample has
 // a known source bin. We check the load order, every readout sample (value,
-// location, offset, antenna and settings), that the macro ports obey the
-// ownership rules, and that no underrun or length error is flagged.
-// +inject=1 flips a bit of one stored sample, +inject=2 sends one wrong beat;
-// both runs must fail.
+// location, offset, settings and antenna), the loader's writes and the error
+// toggles.
+//   +case=w       mode W, four aligned carriers of 1,650 at +-25 MHz, windows
+//                 of 128 on carriers 0 and 2 and 96 on 1 and 3
+//   +case=mix     mode N, carriers 0 and 1 at 15 kHz, 2 and 3 at 30 kHz
+//   +case=late    as w, but the run starts 3,000 samples before symbol 0, so
+//                 the first symbols of the last carriers underrun, their late
+//                 samples are dropped and their underrun bits toggle
+//   +case=length  as w, with sc_last one beat early on carrier 1, symbol 2
+//   +inject=1     flips a bit of a stored sample, +inject=2 sends a wrong beat;
+//                 both runs must fail
 module sched_tb;
   import duc_pkg::*;
 
   localparam int IQ_BITS = 18;
-  localparam int SYMBOLS = 6;
+  localparam int HORIZON_T = 30000;
 
   logic clk = 1'b0;
   logic clk_smp = 1'b0;
@@ -23,6 +30,11 @@ module sched_tb;
   logic signed [31:0] drain_time = '0;
   int   inject = 0;
   int   cycle_count = 0;
+  string test_case;
+  logic mode_n = 1'b0;
+  int   start_delay = 8192;
+  logic late_case = 1'b0;
+  logic length_case = 1'b0;
 
   // Both clocks from one process, so that a sample edge and its core edge
   // are the same event for every flop
@@ -46,20 +58,12 @@ module sched_tb;
     cycle_count <= cycle_count + 1;
   end
 
-  // Settings: two carriers of half the band each antenna, window 128
+  // Carrier settings
   logic [3:0][11:0] carrier_first;
   logic [3:0][12:0] carrier_count;
   logic [3:0]       carrier_enable;
   logic [3:0]       carrier_khz15;
   logic [3:0][7:0]  carrier_window;
-
-  initial begin
-    carrier_first = {12'd8, 12'd2438, 12'd8, 12'd2438};
-    carrier_count = {4{13'd1650}};
-    carrier_enable = 4'hf;
-    carrier_khz15 = 4'h0;
-    carrier_window = {4{8'd128}};
-  end
 
   // Device under test
   logic [63:0] sc_data;
@@ -129,7 +133,7 @@ module sched_tb;
   );
 
   duc_sched #(.IQ_BITS(IQ_BITS)) u_sched (
-    .clk (clk), .rst_n (rst_n), .run_clear (run_clear), .run_start (run_start), .mode_n (1'b0),
+    .clk (clk), .rst_n (rst_n), .run_clear (run_clear), .run_start (run_start), .mode_n (mode_n),
     .drain_time (drain_time),
     .carrier_first (carrier_first), .carrier_count (carrier_count), .carrier_enable (carrier_enable),
     .carrier_khz15 (carrier_khz15), .carrier_window (carrier_window),
@@ -166,12 +170,39 @@ module sched_tb;
 
   always @(posedge clk) begin
     if (run_start) begin
-      drain_time <= -32'sd8192;
+      drain_time <= -start_delay;
       running <= 1'b1;
     end else if (running && smp_tick) begin
       drain_time <= drain_time + 32'sd1;
     end
   end
+
+  // Numerology of carrier c: points, prefixes, symbols a half subframe
+  function automatic int points(int c);
+    return (mode_n && !carrier_khz15[c]) ? 2048 : 4096;
+  endfunction
+
+  function automatic int per_hsf(int c);
+    return (mode_n && carrier_khz15[c]) ? 7 : 14;
+  endfunction
+
+  function automatic int symbol_prefix(int c, int s);
+    if (!mode_n) begin
+      return (s % 14 == 0) ? 352 : 288;
+    end else if (carrier_khz15[c]) begin
+      return (s % 7 == 0) ? 320 : 288;
+    end
+    return (s % 14 == 0) ? 176 : 144;
+  endfunction
+
+  function automatic int symbol_start(int c, int s);
+    int t;
+    t = (s / per_hsf(c)) * (mode_n ? 30720 : 61440);
+    for (int j = 0; j < s % per_hsf(c); j++) begin
+      t += symbol_prefix(c, j) + points(c);
+    end
+    return t;
+  endfunction
 
   // Subcarrier i of symbol s of carrier c
   function automatic logic [31:0] subcarrier(int c, int s, int i);
@@ -183,33 +214,10 @@ module sched_tb;
     return h;
   endfunction
 
-  // Symbol start of symbol s (mode W, aligned carriers)
-  function automatic int symbol_start(int s);
-    return (s == 0) ? 0 : 4448 + (s - 1) * 4384;
-  endfunction
-
-  function automatic int symbol_prefix(int s);
-    return (s % 14 == 0) ? 352 : 288;
-  endfunction
-
-  // Front end: follows sc_carrier, one read position a carrier
-  int fe_symbol [4];
-  int fe_beat [4];
+  // Expected load order: start time, then the lower carrier index
+  int expect_order [$];
   int loads_seen = 0;
   int errors = 0;
-  int expect_order [$];
-
-  initial begin
-    for (int s = 0; s < SYMBOLS + 2; s++) begin
-      for (int c = 0; c < 4; c++) begin
-        expect_order.push_back(c);
-      end
-    end
-    for (int c = 0; c < 4; c++) begin
-      fe_symbol[c] = 0;
-      fe_beat[c] = 0;
-    end
-  end
 
   task automatic fail(string text);
     errors++;
@@ -218,16 +226,50 @@ module sched_tb;
     end
   endtask
 
+  task automatic build_order();
+    int next [4];
+    for (int c = 0; c < 4; c++) begin
+      next[c] = 0;
+    end
+    forever begin
+      int best;
+      int best_t;
+      best = -1;
+      best_t = 0;
+      for (int c = 0; c < 4; c++) begin
+        int t;
+        t = symbol_start(c, next[c]);
+        if (best < 0 || t < best_t) begin
+          best = c;
+          best_t = t;
+        end
+      end
+      if (best_t > HORIZON_T + 8000) begin
+        break;
+      end
+      expect_order.push_back(best);
+      next[best]++;
+    end
+  endtask
+
+  // Front end: follows sc_carrier, one read position a carrier
+  int fe_symbol [4];
+  int fe_beat [4];
+
   always @(negedge clk_smp) begin
     int c;
     int beats;
     c = sc_carrier;
-    beats = 1650 / 2;
+    beats = int'(carrier_count[c]) / 2;
     sc_data <= {subcarrier(c, fe_symbol[c], 2 * fe_beat[c] + 1), subcarrier(c, fe_symbol[c], 2 * fe_beat[c])};
     if (inject == 2 && c == 2 && fe_symbol[c] == 1 && fe_beat[c] == 100) begin
       sc_data <= ~{subcarrier(c, fe_symbol[c], 2 * fe_beat[c] + 1), subcarrier(c, fe_symbol[c], 2 * fe_beat[c])};
     end
-    sc_last <= fe_beat[c] == beats - 1;
+    if (length_case && c == 1 && fe_symbol[c] == 2) begin
+      sc_last <= fe_beat[c] == beats - 2;
+    end else begin
+      sc_last <= fe_beat[c] == beats - 1;
+    end
     sc_valid <= 1'b1;
   end
 
@@ -241,7 +283,7 @@ module sched_tb;
         end
         loads_seen++;
       end
-      if (fe_beat[c] == 1650 / 2 - 1) begin
+      if (fe_beat[c] == int'(carrier_count[c]) / 2 - 1) begin
         fe_beat[c] = 0;
         fe_symbol[c]++;
       end else begin
@@ -261,74 +303,76 @@ module sched_tb;
   endfunction
 
   function automatic logic [2*IQ_BITS-1:0] expected(int c, int s, int m);
-    int a;
-    int b;
+    int n;
+    int hb;
+    int n1;
     int z;
     int p;
     int k;
     int i;
     logic [31:0] v;
-    a = m >> 6;
-    b = m & 63;
-    z = 64 * b + bitrev(a, 6);
-    p = 64 * (z & 63) + bitrev((z >> 6) & 63, 6);
-    k = (p >> 6) + 64 * (p & 63);
-    i = (k - int'(carrier_first[c]) + 4096) % 4096;
-    if (i >= 1650) begin
+    n = points(c);
+    hb = (n == 4096) ? 6 : 5;
+    n1 = n / 64;
+    z = 64 * (m % n1) + bitrev(m / n1, 6);
+    p = n1 * (z % 64) + bitrev(z / 64, hb);
+    k = (p / n1) + 64 * (p % n1);
+    i = (k - int'(carrier_first[c]) + n) % n;
+    if (i >= int'(carrier_count[c])) begin
       return '0;
     end
     v = subcarrier(c, s, i);
     return {IQ_BITS'(signed'(v[31:16])), IQ_BITS'(signed'(v[15:0]))};
   endfunction
 
-  // Readout check: samples of a carrier come in time order, symbol by symbol
+  // Readout check: samples of a carrier come in time order, symbol by symbol.
+  // The window stream names only the antenna, so the two carriers of an
+  // antenna get different window lengths and ro_window tells them apart.
   int ro_symbol [4];
   int ro_next [4];
   int ro_count = 0;
   int min_lead = 1 << 30;
   int symbols_done = 0;
+  int last_underrun_symbol = -1;
 
-  initial begin
-    for (int c = 0; c < 4; c++) begin
-      ro_symbol[c] = 0;
-      ro_next[c] = 0;
-    end
-  end
-
-  // The window stream names the antenna, not the carrier; the two carriers
-  // of an antenna share their timing here, so the location tells them apart
-  // only by order. We match each sample to the carrier of its antenna whose
-  // expected next position it is.
   always @(posedge clk) begin
     if (ro_valid) begin
       int found;
       found = 0;
       for (int cc = 0; cc < 2 && !found; cc++) begin
-        int c;
-        int s;
-        int j;
-        int location;
-        int m;
-        c = 2 * ro_antenna + cc;
-        s = ro_symbol[c];
-        j = ro_next[c];
-        location = symbol_start(s) - 64 + j;
-        m = ((j - 64 - symbol_prefix(s) - 64) % 4096 + 4096) % 4096;
-        if (ro_offset == 14'(j - 64) && ro_location == 13'(((location % 6144) + 6144) % 6144) &&
-            ro_data == expected(c, s, m)) begin
-          found = 1;
-          if (location - drain_time < min_lead) begin
-            min_lead = location - drain_time;
-          end
-          if (ro_window != 8'd128 || ro_prefix != 9'(symbol_prefix(s)) || !ro_size_4096) begin
-            fail("readout settings wrong");
-          end
-          if (j == symbol_prefix(s) + 4096 + 128 - 1) begin
-            ro_symbol[c]++;
-            ro_next[c] = 0;
-            symbols_done++;
-          end else begin
-            ro_next[c]++;
+        for (int ds = 0; ds < 3 && !found; ds++) begin
+          int c;
+          int s;
+          int w;
+          int j;
+          int location;
+          int m;
+          int span;
+          c = 2 * ro_antenna + cc;
+          w = int'(carrier_window[c]);
+          s = ro_symbol[c] + ds;
+          j = int'(ro_offset) + w / 2;
+          span = symbol_prefix(c, s) + points(c) + w;
+          location = symbol_start(c, s) - w / 2 + j;
+          m = ((j - w / 2 - symbol_prefix(c, s) - 64) % points(c) + points(c)) % points(c);
+          if (ro_window == 8'(w) && (ds == 0 ? j >= ro_next[c] : 1) && (late_case || (ds == 0 && j == ro_next[c])) &&
+              ro_location == 13'(((location % 6144) + 6144) % 6144) && ro_data == expected(c, s, m) &&
+              ro_prefix == 9'(symbol_prefix(c, s)) && ro_size_4096 == (points(c) == 4096)) begin
+            found = 1;
+            if (location - drain_time < min_lead) begin
+              min_lead = location - drain_time;
+            end
+            if (j != ro_next[c] || ds != 0) begin
+              last_underrun_symbol = s;
+            end
+            if (j == span - 1) begin
+              ro_symbol[c] = s + 1;
+              ro_next[c] = 0;
+              symbols_done++;
+            end else begin
+              ro_symbol[c] = s;
+              ro_next[c] = j + 1;
+            end
           end
         end
       end
@@ -340,29 +384,35 @@ module sched_tb;
     end
   end
 
-  // Ownership at the macro ports: a loader write never lands in a word whose
-  // time sample is still unread (checked by the data above) and the loader
-  // only writes into its own pair.
+  // The loader writes only its own pair
   always @(posedge clk) begin
     if (load_wr_grant && load_wr_macro != load_macro0 && load_wr_macro != load_macro1) begin
       fail("loader writes outside its pair");
     end
   end
 
-  // Error flags
+  // Error toggles: counted, and judged at the end
+  logic [7:0] err_seen = '0;
+  int toggles [8];
+  int last_toggle_time = 0;
+
   always @(posedge clk) begin
-    if (rst_n && err_toggle != 8'd0) begin
-      fail($sformatf("error toggles %b", err_toggle));
+    err_seen <= err_toggle;
+    for (int b = 0; b < 8; b++) begin
+      if (rst_n && err_toggle[b] != err_seen[b]) begin
+        toggles[b]++;
+        last_toggle_time = drain_time;
+      end
     end
   end
 
-  // Fault injection: flip a bit of a stored sample
+  // Fault injection: flip the word that the readout asks for next, before
+  // the macro reads it
   initial begin
     if (!$value$plusargs("inject=%d", inject)) begin
       inject = 0;
     end
     if (inject == 1) begin
-      // flip the word that the readout asks for next, before the macro reads it
       wait (symbols_done == 5);
       @(posedge clk iff u_sched.ro_req);
       case (u_sched.ro_macro)
@@ -376,6 +426,35 @@ module sched_tb;
 
   // Sequence
   initial begin
+    if (!$value$plusargs("case=%s", test_case)) begin
+      test_case = "w";
+    end
+    carrier_first = {12'd8, 12'd2438, 12'd8, 12'd2438};
+    carrier_count = {4{13'd1650}};
+    carrier_enable = 4'hf;
+    carrier_khz15 = 4'h0;
+    carrier_window = {8'd96, 8'd128, 8'd96, 8'd128};
+    if (test_case == "mix") begin
+      mode_n = 1'b1;
+      carrier_khz15 = 4'b0011;
+      carrier_first = {12'd4, 12'd1219, 12'd8, 12'd2438};
+      carrier_count = {13'd824, 13'd824, 13'd1650, 13'd1650};
+    end else if (test_case == "late") begin
+      late_case = 1'b1;
+      start_delay = 3000;
+    end else if (test_case == "length") begin
+      length_case = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      fe_symbol[c] = 0;
+      fe_beat[c] = 0;
+      ro_symbol[c] = 0;
+      ro_next[c] = 0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      toggles[b] = 0;
+    end
+    build_order();
     sc_valid = 1'b0;
     sc_last = 1'b0;
     sc_data = '0;
@@ -388,18 +467,57 @@ module sched_tb;
     run_start = 1'b1;
     @(posedge clk);
     run_start = 1'b0;
-    wait (symbols_done == 4 * SYMBOLS || cycle_count > 10 * (8192 + 4448 * (SYMBOLS + 1)));
+    wait (drain_time >= HORIZON_T);
     repeat (100) @(posedge clk);
-    $display("loads %0d, readout samples %0d, symbols %0d, least lead %0d samples", loads_seen, ro_count,
-             symbols_done, min_lead);
-    if (symbols_done != 4 * SYMBOLS) begin
-      fail($sformatf("only %0d of %0d symbols read out", symbols_done, 4 * SYMBOLS));
+    begin
+      int expect_done;
+      expect_done = 0;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; symbol_start(c, s) + symbol_prefix(c, s) + points(c) + 64 < HORIZON_T - 6144; s++) begin
+          expect_done++;
+        end
+      end
+      $display("case %s: loads %0d, samples %0d, symbols %0d of at least %0d, least lead %0d, toggles %0d %0d %0d %0d / %0d %0d %0d %0d",
+               test_case, loads_seen, ro_count, symbols_done, expect_done, min_lead,
+               toggles[0], toggles[1], toggles[2], toggles[3], toggles[4], toggles[5], toggles[6], toggles[7]);
+      if (symbols_done < expect_done) begin
+        fail($sformatf("only %0d symbols read out", symbols_done));
+      end
+    end
+    if (late_case) begin
+      // the last carrier in load order is late first, and the run recovers
+      $display("last underrun toggle at %0d, last symbol with dropped samples %0d", last_toggle_time,
+               last_underrun_symbol);
+      if (toggles[3] == 0) begin
+        fail("no underrun toggle on carrier 3");
+      end
+      if (last_toggle_time > 15000 || last_underrun_symbol > 3) begin
+        fail($sformatf("underruns go on (toggle at %0d, symbol %0d)", last_toggle_time, last_underrun_symbol));
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (toggles[b] != 0) begin
+          fail($sformatf("underrun toggle on carrier %0d", b));
+        end
+      end
+    end
+    for (int b = 4; b < 8; b++) begin
+      if (toggles[b] != ((length_case && b == 5) ? 1 : 0)) begin
+        fail($sformatf("%0d length toggles on carrier %0d", toggles[b], b - 4));
+      end
     end
     if (errors == 0) begin
       $display("SCHED PASS");
     end else begin
       $display("SCHED FAIL: %0d errors", errors);
     end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(10 * 10 * (HORIZON_T + 10000 + 8192));
+    $display("SCHED FAIL: watchdog");
     $finish;
   end
 

@@ -1,0 +1,424 @@
+Bernau-DUC schedule
+===================
+
+The schedule decides when each carrier's symbol is loaded, when the engine
+transforms it and when its samples leave the transform buffer for the window
+unit and the output buffer. Four symbols of 4,096 points must pass through
+four transform macros of 2,048 words every symbol period, while a symbol's
+last samples may not be written until the drain is within 6,144 samples of
+them. We therefore manage the macros word by word. Each symbol in flight holds
+a slot, and each macro has at most one owner (the symbol loading into it or
+waiting for the engine) and one occupant (the symbol whose samples it still
+holds). A load trails the readout of the occupant, one freed word after
+another, and the engine starts once every earlier sample in its two macros has
+been read.
+
+All times below are in samples of output time (ten core cycles) unless they
+are given in cycles.
+
+.. contents::
+   :local:
+
+Symbols and load order
+----------------------
+
+Every carrier keeps the start time ``T`` of its next symbol and the symbol's
+index in the half subframe, which gives its prefix. The next symbol to load is
+the one with the earliest ``T`` over the enabled carriers, ties to the lower
+carrier index. A load opens only when ``T`` is at most ``HORIZON`` = 6,144
+samples ahead of the drain, when a slot is free (five slots) and when the two
+macros chosen for it have no owner. Silent symbols (disabled carrier, or a
+count of zero or above ``N``) are passed over in the same order without a
+load.
+
+When the load opens, the symbol takes its carrier's settings (``F``, ``K``,
+``W``, spacing) into its slot and keeps them through the engine and the
+readout. In mode N a change from 30 kHz to 15 kHz waits for the next 15 kHz
+boundary, which is a 30 kHz symbol of even index; the symbol before it is sent
+at 30 kHz with the previous settings. A change from 15 kHz to 30 kHz takes
+effect at the next symbol, whose 30 kHz index is twice the 15 kHz one.
+
+The front end reads ``sc_carrier`` to learn which carrier's beat is taken
+next. ``sc_ready`` for the sample period after the next edge is decided on
+each ``smp_tick``, so a beat can still arrive at the next edge under the
+present ``sc_ready``. It is low while the load has no beats left, while the
+loader's beat FIFO (four beats) could not take a beat, from the first edge
+after ``run_clear`` rises, and at once while ``rst_n`` holds the sample domain
+in reset. A beat whose ``sc_last`` does not match beat ``K/2`` toggles the
+carrier's length bit once for that load, and the load still takes ``K/2``
+beats.
+
+Macros, flavours and the engine
+-------------------------------
+
+A transform always uses two whole macros, whatever its size (a 2,048-point one
+uses 1,024 words of each). When a load opens we predict, for every macro, when
+its rows start to free and when all of it is free, from the predicted engine
+end of its owner and its occupant and from the drain. The load takes the pair
+on which the engine could start first, ties to the earlier end of the load.
+
+A 4,096-point transform gets one of two layouts, fixed when its load opens.
+If it is predicted to end more than ``6144 - (C + N + W)`` samples ahead of its
+window, part of its span cannot be written at once and stays behind as a
+tail. Such a transform gets flavour T, which keeps the second half of its
+samples in time (``m >= N/2``) in one macro, so the tail occupies the top rows
+of one macro and the other macro frees as soon as the first half has been
+read. Any other transform gets flavour A, which spreads every 64-sample row
+over both macros, so that its readout frees both macros at the same pace and
+the next load into them can follow it closely. 2,048-point transforms always
+use flavour T.
+
+The engine takes the loaded symbols in load order. The symbol at the head
+starts once the samples of the earlier symbols in both its macros have all
+been read, and no earlier than ``TAIL_LIMIT`` = 2,048 samples before the end
+of its window would require, so that no tail is longer than one macro. The
+engine's two macros are then closed to the loader and the readout until its
+last write.
+
+In the aligned four-carrier case this settles into the pattern below, where
+the first two symbols leave tails and the last two have none. The third is
+loaded behind the readout of the first two symbols' head macros and the
+fourth into the free words of their tail macros.
+
+======  ========  ======  ========  ============  =========  =========
+symbol  flavour   macros  load      engine        end        margin
+======  ========  ======  ========  ============  =========  =========
+c0      T         0, 2    -1554     -134 .. 704   a - 3680   .
+c1      T         1, 3    -654      704 .. 1542   a - 2842   .
+c2      A         0, 1    705       1989 .. 2827  a - 1557   .
+c3      A         2, 3    1992      2827 .. 3665  a - 719    642
+======  ========  ======  ========  ============  =========  =========
+
+The table is symbol 1 of mode W with carriers at plus and minus 25 MHz
+(``a`` = 4,384 is the first location of the symbols' spans). The margin is the
+least slack of any output sample against the drain.
+
+Transform buffer layout
+-----------------------
+
+The engine (Bernau-DUC specification, Engine) reads and writes by logical
+index in a fixed order, and the layout maps every position of that order to a
+macro and a word. With ``N1 = N/64``, ``L`` = ``PASS_LATENCY`` = 84,
+``lambda = L div 64`` and ``delta = L mod 64``, the positions are
+
+=================  ==========================================================
+position           element
+=================  ==========================================================
+pass-0 read r      bin ``k = c + 64 d`` at ``r = N1 c + d``
+pass-0 write p     element ``z = c + 64 b`` at ``p = N1 c + rev(b)``
+pass-1 read q      element ``z = c + 64 b`` at ``q = 64 b + c``
+pass-1 write p'    sample ``m = N1 rev6(i) + b`` at ``p' = 64 b + i``
+=================  ==========================================================
+
+where ``rev`` reverses ``log2(N1)`` bits. The engine's shift of 64 vanishes
+modulo ``N1``. A read of position ``x`` and the write of position ``x`` reach
+the macros ``L`` cycles apart, because the buffer side computes the addresses
+from its own counters and both go through one port register.
+
+Every element first gets a raw address of 11 bits and a logical macro
+``lm`` (0 or 1) of its transform; ``lm`` 0 is the macro that frees first. The
+physical address is the raw address rotated left by ``rho``, the macro's
+orientation, and the transform's two macros may have different ones.
+
+**Flavour T.** An index ``phi`` of ``log2(N)`` bits carries the macro in bit
+``h = log2(N1)``; the raw address is ``phi`` without that bit (at 2,048 points
+a zero is inserted at bit 5 of the 11-bit raw address). With
+``swap = 1 XOR (L mod 2)``:
+
+* bin at r: ``e = (r + N1 - L) mod N``, and ``phi`` is ``e`` with its low
+  ``h`` bits replaced by ``(e - beta) mod N1``;
+* element z (at p or q): ``phi = N1 c + b``;
+* sample ``m = N1 a + b``: ``phi = N1 (2 (a mod 32) + (1 XOR a5 XOR (L mod 2))) + b``;
+* ``lm = phi[h] XOR swap``, so the samples ``m >= N/2`` lie in ``lm`` 1.
+
+Pass 0 writes column ``c`` into the block ``phi`` = ``N1 c`` to ``N1 c + N1 - 1``,
+whose bins were read in the ``N1`` cycles before, while it reads bins of the
+next block in the other macro. Pass 1 reads each row ``b`` in both macros in
+turn and writes the row's samples into the same 64 words ``L`` cycles later;
+``L >= 64`` keeps the writes behind the reads.
+
+**Flavour A** (4,096 points). Every element sits in the word of a pass-1 write
+position ``P``. For ``P`` with ``b = P[11:6]``, ``i = P[5:0]``,
+``a = rev6(i)`` and ``f = (i >= 64 - delta)``:
+
+* ``lm = P[6] XOR lambda[0] XOR f XOR swap``;
+* column ``x = ((b + f) mod 64) div 2`` and raw address
+  ``{a, G(x)}``, ``G(x) = rev5(x - o) - s_lm`` (``o`` is 0 for ``L`` = 84);
+* sample m: ``P = 64 (m mod 64) + rev6(m div 64)``;
+* element z read at q: ``P = q - L + 64``; written at p:
+  ``P = 64 rev6(p mod 64) + (p div 64) - L + 64``;
+* bin at r: the element written at ``p = r - L + 32``.
+
+So pass 1 writes into the word it read 64 cycles before and pass 0 into the
+word it read 32 cycles before, and the macros alternate every 64 and every 32
+positions. Each 64-sample row of time lies half in each macro.
+
+**Alignment.** The bins of a load form contiguous groups of 64 (one value of
+``d``). Flavour T takes ``beta = (d_F - L) mod N1`` with ``d_F = F div 64``;
+flavour A takes ``swap`` so that bin ``F`` is in ``lm`` 0, ``s_0 = (d_F -
+delta) mod 32`` and ``s_1 = 0``. The first group of every load then lands on
+raw row 0.
+
+**Orientation.** The readout frees raw addresses row by row, while a load
+fills one bin group after another, which runs across the rows. A transform
+that takes a macro therefore uses ``rho + 5`` (flavour T) or ``rho + 6``
+(flavour A), modulo 11, where ``rho`` is the orientation of the macro's
+previous transform. The rotation by 5 or 6 maps the load's group ``g`` onto
+the previous transform's row ``g`` (or half-row), so a load trails the
+readout about 45 samples behind. It also maps a load of ``K`` bins onto the
+lowest ``K/128`` rows of the previous transform, so it never touches a tail,
+which sits in the top rows.
+
+For example, at 4,096 points with ``L`` = 84, flavour T, ``F`` = 2,438 and a
+macro whose previous orientation was 0, bin 2,438 (``c`` = 6, ``d`` = 38, read
+at position 422) has ``e`` = 402 and ``beta`` = 18, so ``phi`` = 384, macro
+``lm`` = 0 XOR 1 = 1 and raw address 192. Rotated by 5 it becomes word 3,
+which holds sample 2,051 of the previous flavour-T transform in that macro,
+the fourth sample of the first row there, so the load can write it about 45
+samples after that transform ends.
+
+**Readout.** Span position ``j`` (0 to ``C + N + W - 1``) is location
+``T - W/2 + j``, offset ``u = j - W/2`` and sample
+``m = (j - W/2 - C - 64) mod N``. Sample ``m`` is read for the last time at
+``j = W/2 + C + 64 + m``, so after position ``j`` every ``m`` below
+``j - (W/2 + C + 64)`` is free.
+
+**Checks.** ``model/layout.py`` runs both passes cycle by cycle with labelled
+words for both flavours, both sizes, both swaps and latencies from 64 to 150,
+and fails if a read returns a wrong element or a read and a write meet in one
+macro. ``tb/unit/sched/pkg_tb.sv`` compares the RTL functions with the model on
+19,264 vectors.
+
+Readout and drain
+-----------------
+
+The readout serves the slots whose transforms are done, the oldest first, at
+one sample a core cycle but not in two fixed cycles of each sample, which the
+loader gets. A slot may send the sample at location ``L`` while
+``L <= drain_time + 6142``. A sample that would reach the output buffer less
+than ``PIPE_SAMPLES`` = 4 samples before the drain is read but not sent, and
+the first such sample of a symbol toggles the carrier's underrun bit, as does
+a symbol whose start passes that point before its transform has run.
+
+A word counts as read in the cycle its read goes to the macro, and the loader
+compares each word's sample index with the occupant's readout position two
+cycles late, which only errs towards waiting.
+
+Margins
+-------
+
+The schedule model (``model/schedule.py``) mirrors the scheduler: the same
+predictions in whole samples, the same pair choice, flavour and engine rules,
+the layout of ``model/layout.py`` for every stall on an undrained word, five
+slots, the three samples between loads and the eight readout cycles a sample.
+On the aligned four-carrier case its events fall within ten samples of the
+RTL's. It runs about 30 symbols of each case (two long-prefix symbols) and
+reports the least slack of any output sample, ``location - write time - 4``, at
+the start (symbol 0) and afterwards, and the least slack of any load against
+the latest end that would still let its transform meet its window.
+
+============================  ======  ======  ======  ======  =======
+case (per antenna)            start   steady  load    engine  verdict
+============================  ======  ======  ======  ======  =======
+W 1650+1650 at +-25 MHz       642     642     650     75%     ok
+W 1650+1650 around DC         226     226     234     74%     ok
+W 1650+1650 straddling        300     300     308     74%     ok
+W 1650+1650 W = 0             779     779     787     75%     ok
+W 3300                        1933    1933    1932    38%     ok
+W 1800+1500                   188     188     271     74%     ok
+W 1500+1800                   724     724     927     75%     ok
+W 1850+1450                   176     -114    132     74%     open
+W 2940+288 (90+10 MHz)        -236    -10376  -9687   69%     open
+N 15 kHz 1650+1650            679     679     687     75%     ok
+N 15 kHz 3300                 1933    1933    1932    37%     ok
+N 15 kHz 1800+1500            225     225     308     75%     ok
+N 15 kHz 1850+1450            213     -82     139     74%     open
+N 15 kHz 2940+288 (45+5 MHz)  -204    -9684   -8995   69%     open
+N 30 kHz 824+824              3358    2930    3046    76%     ok
+N 30 kHz 1650                 3993    3993    3992    38%     ok
+N mixed 15/15/30/30           1166    725     724     75%     ok
+N mixed 30/15/15/30           1902    1166    1231    75%     ok
+N mixed 30/30/15/15           2263    1913    1921    75%     ok
+N mixed 15/30/15/30           1166    -3327   -2880   72%     open
+N mixed 15/30/30/15           756     -4100   -4101   72%     open
+============================  ======  ======  ======  ======  =======
+
+Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N). All four
+carriers are aligned and use W = 128 unless stated; a split ``A+B`` puts the
+``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3 (the
+``1500+1800`` line the other way round), both around DC. The mixes give the
+spacing of carriers 0 to 3. Every case covers long-prefix symbols in the
+steady state, which are the tightest. ``make model`` fails if a case marked ok
+loses its margin.
+
+Supported splits, with the load order of the specification (ties to the
+lower carrier index):
+
+=====  =======================================================================
+mode   supported per antenna
+=====  =======================================================================
+W      two carriers of up to 1,800 + 1,500 subcarriers in either order, or one
+       of 3,300
+N      at 15 kHz the same; at 30 kHz any split of 1,650; mixed spacings
+       15/15/30/30, 30/15/15/30 and 30/30/15/15 (carriers 0 to 3), each
+       carrier at half its antenna's band
+=====  =======================================================================
+
+Proposed change. If ties in start time went to the larger count first, then to
+the lower carrier index, every mix and every split up to 2,100 + 1,200
+(either order) would fit, with a least margin of 290 samples (W 2100+1200) and
+725 for the mixes; the model prints that table too. The order is still
+computable from the registers, so the front end could follow it. The
+scheduler has a parameter ``LONGER_FIRST`` for it, which is off until the
+interface description changes.
+
+Open cases. The 90 + 10 MHz split in mode W (2,940 + 288 subcarriers) and the
+45 + 5 MHz split in mode N cannot fit with four macros and one bus, under any
+order. A wide load takes 1,470 sample periods and needs two macros that no
+transform holds, so during it the engine can run at most one transform (836
+samples) on the other two. Two wide loads a period leave the engine idle for
+at least ``2 (1470 - 836)`` samples, and 3,344 + 1,268 = 4,612 exceeds the
+4,384-sample period. Letting a small load interrupt a wide one does not change
+this bound; a staging store for about 450 subcarriers would.
+
+Start delay. With ``HORIZON`` = 6,144 the first loads open at ``t = -6144``,
+so the specification's ``START_DELAY`` of 8,192 samples is enough and 6,144
+would give the same margins (the start column above). Below about 5,500 the
+first symbols miss their windows.
+
+Hand-off model
+--------------
+
+``model/handoff.m`` is a Murphi model of the hand-off of words between the
+loader, the engine, the readout and the drain. It has three macros of two
+words, transforms of four words (two in each macro) with two or four bins in
+range, and three slots reused in turn, which is the smallest size at which a
+load, an engine run and a readout meet in one macro. Any two unowned macros
+may be chosen, the drain may let a tail go at any time, and every step of the
+loader (check, then write), the engine (start, then one write a step) and the
+readout (request, then read) interleaves with every other. It checks that no
+load or engine write lands on an unread sample or another transform's bin,
+that every read returns the expected sample, the ownership invariants and
+deadlock. ``make model`` runs it in about 5 seconds (800,000 states) with
+``rumur``, and then runs three variants, each of which must give a
+counterexample.
+
+It leaves out time (so underruns and margins), the address maps and the
+orientation (a word is one cell), the engine's own macro alternation (which
+``model/layout.py`` checks), late samples that are dropped, resets, the port
+priorities and the loader's beat FIFO.
+
+The variants are the rules that had to be decided, and each counterexample
+is a case for the testbench:
+
+======================  ===================================  ===========================================
+variant                 counterexample                       testbench case
+======================  ===================================  ===========================================
+readout frees a word    a load writes the word between the   a load trailing the readout in the same
+at its request          readout's request and the macro      macro; check every readout sample
+                        read, and the readout returns a bin
+engine starts when its  a carrier with bins only in part of  a narrow carrier loaded into the macros of
+load is complete        the words starts while the previous  a symbol whose tail is draining; check the
+                        symbol's tail is in the others, and  tail's samples
+                        its pass-0 writes destroy the tail
+loader checks a macro   the second word of a load lands on   a load into a macro holding a tail; check
+only once               an unread sample                     the tail's samples
+======================  ===================================  ===========================================
+
+RTL
+---
+
+The scheduler is `duc_sched` with the submodules `duc_sched_timing` (symbol
+timing and load order), `duc_sched_pair` (macro choice), `duc_sched_engine`
+(the engine's buffer side) and `duc_readout`. The loader is `duc_loader`.
+Both import ``duc_pkg``, which holds the constants and the address maps.
+
+duc_sched ports:
+
+======================  ===  ==================  =================================================
+port                    dir  width               meaning
+======================  ===  ==================  =================================================
+clk, rst_n              in   1                   core clock and synchronized reset
+run_clear, run_start    in   1                   from duc_ctrl
+mode_n                  in   1                   mode N numerology
+drain_time              in   32 signed           output time of the drain
+carrier_first           in   4 x 12              ``F`` of each carrier
+carrier_count           in   4 x 13              ``K``
+carrier_enable          in   4                   carrier sent
+carrier_khz15           in   4                   15 kHz spacing
+carrier_window          in   4 x 8               ``W``
+load_open               out  1                   a load is open
+load_carrier            out  2                   its carrier
+load_first, load_count  out  12, 13              its ``F`` and ``K``
+load_layout             out  layout_t (22)       its layout
+load_macro0, 1          out  2, 2                its macros (``lm`` 0 and 1)
+load_done               in   1                   last bin written
+occ_valid               out  2                   the load's macro still holds samples (by ``lm``)
+occ_layout              out  2 x layout_t        their transform's layout
+occ_lm                  out  2                   the macro's ``lm`` in that transform
+occ_limit               out  2 x 13              samples below this index are read
+load_wr_req             in   1                   loader write request
+load_wr_macro           in   2                   its macro
+load_wr_addr            in   11                  its address
+load_wr_data            in   39                  its word
+load_wr_grant           out  1                   granted in this cycle
+length_toggle           in   4                   loader length events
+fft_start               out  1                   to duc_fft
+fft_size_4096           out  1                   to duc_fft
+fft_shift               out  7                   to duc_fft (always 64)
+fft_rd_valid, _pass     in   1, 1                from duc_fft
+fft_rd_index            in   12                  from duc_fft
+fft_rd_data             out  2 IQ_BITS           to duc_fft, two cycles after the read
+fft_wr_valid, _pass     in   1, 1                from duc_fft
+fft_wr_index            in   12                  from duc_fft
+fft_wr_data             in   2 IQ_BITS           from duc_fft
+ro_valid                out  1                   readout sample to duc_window
+ro_data                 out  2 IQ_BITS           the sample x (Q high, I low)
+ro_offset               out  14 signed           offset u in the span
+ro_window               out  8                   the symbol's ``W``
+ro_prefix               out  9                   the symbol's ``C``
+ro_size_4096            out  1                   the symbol's ``N``
+ro_antenna              out  1                   carrier bit 1
+ro_location             out  13                  ``(T + u) mod 6144``
+tbuf_ce, tbuf_we        out  4, 4                ports of u_tbuf0..3, registered
+tbuf_addr               out  4 x 11
+tbuf_wdata              out  4 x 39
+tbuf_rdata              in   4 x 39
+err_toggle              out  8                   3:0 underrun, 7:4 length, to duc_regs
+======================  ===  ==================  =================================================
+
+duc_loader ports:
+
+======================  ===  ==================  =================================================
+port                    dir  width               meaning
+======================  ===  ==================  =================================================
+clk, rst_n              in   1                   core clock and reset
+clk_smp, smp_rst_n      in   1                   sample clock and its reset (asserts at once)
+smp_tick                in   1                   from duc_ctrl
+run_clear               in   1                   from duc_ctrl
+sc_data .. sc_carrier   .    .                   the subcarrier port (Bernau-DUC interface)
+load_open .. load_done  .    (as duc_sched)      the open load
+occ_valid .. occ_limit  in   (as duc_sched)      occupancy of the load's macros
+wr_req .. wr_grant      .    (as duc_sched)      bin writes
+length_toggle           out  4                   one toggle a load with a wrong ``sc_last``
+======================  ===  ==================  =================================================
+
+The sample-domain flops of the loader (``sc_ready``, ``sc_carrier``, the
+captured beat) run on ``clk_smp``; ``sc_ready`` is ANDed with ``smp_rst_n``.
+Every other flop runs on ``clk``. Neither module uses a clock gate.
+
+The assertions are: each cycle's engine read and write are in different
+macros, the engine touches only its own macros, the readout never meets the
+engine, every sample sent lies strictly between ``drain_time`` and
+``drain_time + 6144``, and the engine's ``rd_index`` and ``wr_index`` are
+the ones that the buffer side's own counters stand for.
+
+The unit test (``make sched-unit``) first compares the ``duc_pkg`` functions
+with the layout model. It then runs the loader and the scheduler with four
+behavioural macros and a stand-in engine that has duc_fft's order and timing
+and copies each point, for six symbols of four aligned 1,650-subcarrier carriers
+in mode W. It checks the load order on ``sc_carrier``, every readout sample
+(value, location, offset, window, prefix and antenna), the loader's writes, and
+that no error bit toggles; its least lead is 652 samples (the model's 642 of
+slack plus the four-sample pipeline and the readout's latency). Two injected
+faults, a flipped stored bit and a wrong beat, must make it fail.
