@@ -195,7 +195,8 @@ Readout and drain
 The readout serves the slots whose transforms are done, the oldest first, at
 one sample a core cycle but not in two fixed cycles of each sample, which the
 loader gets. A slot may send the sample at location ``L`` while
-``L <= drain_time + 6142``. A sample that would reach the output buffer less
+``L <= drain_time + 6139``; the scheduler sees its count a cycle late and
+keeps four samples in hand. A sample that would reach the output buffer less
 than ``PIPE_SAMPLES`` = 4 samples before the drain is read but not sent, and
 the first such sample of a symbol toggles the carrier's underrun bit, as does
 a symbol whose start passes that point before its transform has run.
@@ -210,38 +211,43 @@ Margins
 The schedule model (``model/schedule.py``) mirrors the scheduler: the same
 predictions in whole samples, the same pair choice, flavour and engine rules,
 the layout of ``model/layout.py`` for every stall on an undrained word, five
-slots, the three samples between loads and the eight readout cycles a sample.
-On the aligned four-carrier case its events fall within ten samples of the
-RTL's. It runs about 30 symbols of each case (two long-prefix symbols) and
-reports the least slack of any output sample, ``location - write time - 4``, at
-the start (symbol 0) and afterwards, and the least slack of any load against
+slots, the three samples between loads, the eight readout cycles a sample and
+the readout's window up to ``drain_time + 6139``. On the aligned
+four-carrier case its events fall within ten samples of the RTL's. It runs
+about 30 symbols of each case (two long-prefix symbols) and reports the least
+slack of any output sample, ``location - write time - 4``, at the start
+(symbol 0) and afterwards, and the least slack of any load against
 the latest end that would still let its transform meet its window.
 
-============================  ======  ======  ======  ======  =======
-case (per antenna)            start   steady  load    engine  verdict
-============================  ======  ======  ======  ======  =======
-W 1650+1650 at +-25 MHz       642     642     650     75%     ok
-W 1650+1650 around DC         226     226     234     74%     ok
-W 1650+1650 straddling        300     300     308     74%     ok
-W 1650+1650 W = 0             779     779     787     75%     ok
-W 3300                        1933    1933    1932    38%     ok
-W 1800+1500                   188     188     271     74%     ok
-W 1500+1800                   724     724     927     75%     ok
-W 1850+1450                   176     -114    132     74%     open
-W 2940+288 (90+10 MHz)        -236    -10376  -9687   69%     open
-N 15 kHz 1650+1650            679     679     687     75%     ok
-N 15 kHz 3300                 1933    1933    1932    37%     ok
-N 15 kHz 1800+1500            225     225     308     75%     ok
-N 15 kHz 1850+1450            213     -82     139     74%     open
-N 15 kHz 2940+288 (45+5 MHz)  -204    -9684   -8995   69%     open
-N 30 kHz 824+824              3358    2930    3046    76%     ok
-N 30 kHz 1650                 3993    3993    3992    38%     ok
-N mixed 15/15/30/30           1166    725     724     75%     ok
-N mixed 30/15/15/30           1902    1166    1231    75%     ok
-N mixed 30/30/15/15           2263    1913    1921    75%     ok
-N mixed 15/30/15/30           1166    -3327   -2880   72%     open
-N mixed 15/30/30/15           756     -4100   -4101   72%     open
-============================  ======  ======  ======  ======  =======
+==============================  ======  ======  ======  ======  =======
+case (per antenna)              start   steady  load    engine  verdict
+==============================  ======  ======  ======  ======  =======
+W 1650+1650 at +-25 MHz         642     642     650     75%     ok
+W 1650+1650 around DC           226     226     234     74%     ok
+W 1650+1650 straddling          300     300     308     74%     ok
+W 1650+1650 W = 0               779     779     787     75%     ok
+W 3300                          1933    1933    1932    38%     ok
+W 1800+1500                     188     188     271     74%     ok
+W 1500+1800                     721     721     927     75%     ok
+W 1850+1450                     176     -117    132     74%     open
+W 2100+1200                     113     -117    300     74%     open
+W 2150+1150                     101     -117    312     74%     open
+W 2940+288 (90+10 MHz)          -239    -10379  -9690   69%     open
+N 15 kHz 1650+1650              679     679     687     75%     ok
+N 15 kHz 3300                   1933    1933    1932    37%     ok
+N 15 kHz 1800+1500              225     225     308     75%     ok
+N 15 kHz 1850+1450              213     -85     139     74%     open
+N 15 kHz 2100+1200              150     -85     332     74%     open
+N 15 kHz 2150+1150              138     -85     344     74%     open
+N 15 kHz 2940+288 (45+5 MHz)    -207    -9687   -8998   69%     open
+N 30 kHz 824+824                3355    2927    3043    76%     ok
+N 30 kHz 1650                   3993    3993    3992    38%     ok
+N mixed 15/15/30/30             1163    722     721     75%     ok
+N mixed 30/15/15/30             1902    1163    1228    75%     ok
+N mixed 30/30/15/15             2263    1910    1918    75%     ok
+N mixed 15/30/15/30             1163    -3327   -2883   72%     open
+N mixed 15/30/30/15             753     -4103   -4104   72%     open
+==============================  ======  ======  ======  ======  =======
 
 Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N). All four
 carriers are aligned and use W = 128 unless stated; a split ``A+B`` puts the
@@ -267,7 +273,7 @@ N      at 15 kHz the same; at 30 kHz any split of 1,650; mixed spacings
 Proposed change. If ties in start time went to the larger count first, then to
 the lower carrier index, every mix and every split up to 2,100 + 1,200
 (either order) would fit, with a least margin of 290 samples (W 2100+1200) and
-725 for the mixes; the model prints that table too. The order is still
+722 for the mixes; the model prints that table too. The order is still
 computable from the registers, so the front end could follow it. The
 scheduler has a parameter ``LONGER_FIRST`` for it, which is off until the
 interface description changes.
@@ -414,11 +420,29 @@ engine, every sample sent lies strictly between ``drain_time`` and
 the ones that the buffer side's own counters stand for.
 
 The unit test (``make sched-unit``) first compares the ``duc_pkg`` functions
-with the layout model. It then runs the loader and the scheduler with four
-behavioural macros and a stand-in engine that has duc_fft's order and timing
-and copies each point, for six symbols of four aligned 1,650-subcarrier carriers
-in mode W. It checks the load order on ``sc_carrier``, every readout sample
-(value, location, offset, window, prefix and antenna), the loader's writes, and
-that no error bit toggles; its least lead is 652 samples (the model's 642 of
-slack plus the four-sample pipeline and the readout's latency). Two injected
-faults, a flipped stored bit and a wrong beat, must make it fail.
+with the layout model. It then runs the loader and the scheduler, with their
+assertions on, against four behavioural macros and a stand-in engine that has
+duc_fft's order and timing and copies each point, so that every readout sample
+has a known source bin. Carriers 0 and 2 use W = 128 and carriers 1 and 3 use
+W = 96, so that ``ro_window`` tells the two carriers of an antenna apart.
+
+=======  ============================================  ==========================
+case     what runs                                     least lead (samples)
+=======  ============================================  ==========================
+w        mode W, four aligned carriers of 1,650 at     671
+         plus and minus 25 MHz, 31 symbols
+mix      mode N, carriers 0 and 1 at 15 kHz (1,650),   752
+         2 and 3 at 30 kHz (824), 45 symbols
+late     as w with the run starting 3,000 samples      carrier 3 underruns in
+         before symbol 0                               symbols 0 to 2, then none
+length   as w with ``sc_last`` one beat early on       671, one length toggle
+         carrier 1, symbol 2
+=======  ============================================  ==========================
+
+Each case checks the load order on ``sc_carrier``, every readout sample (value,
+location, offset, window, prefix, size and antenna), that the loader writes
+only its own macros, and the expected error toggles. The least lead is the
+model's slack plus the four-sample pipeline and the readout's latency. Two
+injected faults, a flipped stored bit and a wrong beat, must make it fail.
+The mix case found a slot that, reused, showed its previous life's count for
+one cycle and raised a false underrun.

@@ -25,6 +25,7 @@ HORIZON = 6144            # a load opens at most this long before its symbol sta
 TAIL_LIMIT = 2048         # a transform ends at most this far ahead of its window
 SLOTS = 5                 # symbols in flight (loading, queued, running or read)
 OPEN_SAMPLES = 3          # from one load's end to the opening of the next
+WINDOW_GUARD = 4          # the readout writes at most to drain_time + 6140
 
 NUMEROLOGY = {
     # (mode, 15 kHz): (N, long prefix, normal prefix, symbols a half subframe)
@@ -307,7 +308,7 @@ class Model:
         used = 0
         for tr in list(self.active):
             sym = tr.sym
-            limit = min(sym.span, t + OUTPUT_DEPTH - 1 - sym.location)
+            limit = min(sym.span, t + OUTPUT_DEPTH - WINDOW_GUARD - sym.location)
             if tr.read_pos >= limit:
                 continue
             avail = capacity - used

@@ -241,17 +241,20 @@ module duc_sched
   logic [15:0] flavour_start;
   logic [15:0] flavour_end;
   logic [15:0] window_end;
+  logic [15:0] window_location;
+  logic [15:0] window_rest;
   logic        new_flavour_a;
   layout_t     new_layout;
   logic        a_lm;
 
   // One step a state: the engine's predicted start, its end, then the flavour
   always_ff @(posedge clk) begin
-    if (load_state == L_CREATE) begin
-      window_end <= next_start - {9'd0, next_window[7:1]} + (next_size_4096 ? 16'd4096 : 16'd2048) +
-                    {7'd0, next_prefix} + {8'd0, next_window} - 16'd6144;
+    if (load_state == L_WAIT) begin
+      window_location <= slot_location[new_slot];
+      window_rest <= {3'd0, slot_span[new_slot]} - 16'd6144;
     end
     if (load_state == L_START) begin
+      window_end <= window_location + window_rest;
       flavour_start <= later_than(queue_end, pair_best_start) ? queue_end : pair_best_start;
     end
     if (load_state == L_END) begin
@@ -366,6 +369,7 @@ module duc_sched
   logic [15:0]     head_wait;
   logic [15:0]     head_earliest;
   logic            launch_qq;
+  logic            launch_qqq;
   logic [2:0]      running_slot;
   logic [15:0]     head_run;
   logic [15:0]     queue_end_next;
@@ -373,13 +377,18 @@ module duc_sched
 
   // The head may start once the earlier samples in both its macros are read
   // and it would not end more than TAIL_LIMIT ahead of its window. The check
-  // is registered, so a launch blocks the next two cycles.
+  // takes three registers, so a launch blocks the next three cycles.
   assign head_slot = queue[queue_head];
   assign head_wait = now - head_earliest;
 
+  logic [15:0] head_location;
+  logic [15:0] head_rest;
+
   always_ff @(posedge clk) begin
-    head_earliest <= slot_location[head_slot] + {3'd0, slot_span[head_slot]} - 16'(OUTPUT_DEPTH + TAIL_LIMIT) -
-                     (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
+    head_location <= slot_location[head_slot];
+    head_rest <= {3'd0, slot_span[head_slot]} - 16'(OUTPUT_DEPTH + TAIL_LIMIT) -
+                 (slot_layout[head_slot].size_4096 ? 16'(RUN_4096) : 16'(RUN_2048));
+    head_earliest <= head_location + head_rest;
   end
 
   always_ff @(posedge clk) begin
@@ -387,16 +396,18 @@ module duc_sched
       head_ready <= 1'b0;
       launch_q <= 1'b0;
       launch_qq <= 1'b0;
+      launch_qqq <= 1'b0;
     end else begin
       head_ready <= (queue_count != 3'd0) && clear[slot_macro0[head_slot]] && clear[slot_macro1[head_slot]] &&
-                    !head_wait[15] && !launch && !launch_q && !launch_qq;
+                    !head_wait[15] && !launch && !launch_q && !launch_qq && !launch_qqq;
       launch_q <= launch;
       launch_qq <= launch_q;
+      launch_qqq <= launch_qq;
     end
   end
 
   // A queue push and a launch never share a cycle, which keeps queue_end simple.
-  assign launch = head_ready && !engine_running && !launch_q && !launch_qq && load_state != L_QUEUE;
+  assign launch = head_ready && !engine_running && !launch_q && !launch_qq && !launch_qqq && load_state != L_QUEUE;
 
   // Per slot and logical macro: the readout is past the last sample kept there
   logic [SLOTS-1:0][1:0]  slot_clear;
@@ -627,16 +638,21 @@ module duc_sched
   logic [10:0] ro_addr;
   logic [3:0]  underrun_toggle;
   logic        create_q;
+  logic        create_qq;
+  logic [15:0] create_location;
   logic signed [15:0] create_ahead;
 
   // A new slot may write a location up to drain_time + 6143 - its first location
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       create_q <= 1'b0;
+      create_qq <= 1'b0;
     end else begin
       create_q <= create;
+      create_qq <= create_q;
     end
-    create_ahead <= signed'(now + 16'd6143 - slot_location[new_slot]);
+    create_location <= slot_location[new_slot];
+    create_ahead <= signed'(now + 16'd6143 - create_location);
   end
 
   duc_readout #(
@@ -658,7 +674,7 @@ module duc_sched
     .slot_span         (slot_span),
     .slot_free_base    (slot_free_base),
     .slot_carrier      (slot_carrier),
-    .create            (create_q),
+    .create            (create_qq),
     .create_slot       (new_slot),
     .create_ahead      (create_ahead),
     .readable          (engine_finished),
