@@ -41,13 +41,14 @@ SCHED_TB := tb/unit/sched/sram_model.sv tb/unit/sched/engine_stub.sv tb/unit/sch
 
 sched-unit:
 	@mkdir -p $(SCHED_BUILD)
+	TMPDIR=/tmp yosys -q -p "read_slang $(SCHED_RTL) --top duc_sched --top duc_loader" > $(SCHED_BUILD)/slang.log 2>&1
 	$(PYTHON) tb/unit/sched/pkg_vectors.py $(SCHED_BUILD)/pkg.vec
 	verilator --binary --timing -Wno-fatal --top-module pkg_tb rtl/duc_pkg.sv tb/unit/sched/pkg_tb.sv \
 	  --Mdir $(SCHED_BUILD)/pkg_obj -o pkg_tb > $(SCHED_BUILD)/pkg_build.log 2>&1
 	$(SCHED_BUILD)/pkg_obj/pkg_tb +vectors=$(SCHED_BUILD)/pkg.vec | tee $(SCHED_BUILD)/pkg.log | grep -q "PKG PASS"
 	verilator --binary --timing --assert -Wno-fatal -j 3 --top-module sched_tb $(SCHED_RTL) $(SCHED_TB) \
 	  --Mdir $(SCHED_BUILD)/tb_obj -o sched_tb > $(SCHED_BUILD)/tb_build.log 2>&1
-	@for c in w mix late length; do \
+	@for c in w mix narrow late length; do \
 	  $(SCHED_BUILD)/tb_obj/sched_tb +case=$$c > $(SCHED_BUILD)/sched_$$c.log 2>&1; \
 	  grep -E "^case " $(SCHED_BUILD)/sched_$$c.log; \
 	  grep -q "SCHED PASS" $(SCHED_BUILD)/sched_$$c.log || { echo "sched-unit: case $$c failed"; exit 1; }; \

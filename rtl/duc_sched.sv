@@ -190,6 +190,9 @@ module duc_sched
   logic [15:0] queue_end;
   logic [3:0]  retry;
   logic        create;
+  logic        stale;
+  logic        readout_finished;
+  logic [2:0]  readout_finished_slot;
   logic signed [15:0] horizon_diff;
   logic [12:0] run_samples;
   logic [12:0] new_run;
@@ -310,7 +313,7 @@ module duc_sched
         end
         L_WAIT: begin
           if (pair_done) begin
-            if (owner_valid[pair_early] || owner_valid[pair_late]) begin
+            if (owner_valid[pair_early] || owner_valid[pair_late] || stale) begin
               load_state <= L_PAIR;
               retry <= retry + 4'd1;
               if (retry == 4'd15) begin
@@ -409,6 +412,16 @@ module duc_sched
   // A queue push and a launch never share a cycle, which keeps queue_end simple.
   assign launch = head_ready && !engine_running && !launch_q && !launch_qq && !launch_qqq && load_state != L_QUEUE;
 
+  // A launch or a released slot during the macro choice changes its inputs,
+  // and the choice then runs again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_clear || load_state == L_PAIR) begin
+      stale <= 1'b0;
+    end else if (launch || readout_finished) begin
+      stale <= 1'b1;
+    end
+  end
+
   // Per slot and logical macro: the readout is past the last sample kept there
   logic [SLOTS-1:0][1:0]  slot_clear;
   logic [SLOTS-1:0][12:0] slot_limit;
@@ -455,8 +468,6 @@ module duc_sched
   end
 
   // Slots
-  logic        readout_finished;
-  logic [2:0]  readout_finished_slot;
   logic [12:0] sum_mod;
 
   assign sum_mod = {6'd0, next_window[7:1]};

@@ -8,6 +8,8 @@
 //   +case=w       mode W, four aligned carriers of 1,650 at +-25 MHz, windows
 //                 of 128 on carriers 0 and 2 and 96 on 1 and 3
 //   +case=mix     mode N, carriers 0 and 1 at 15 kHz, 2 and 3 at 30 kHz
+//   +case=narrow  as w, with 288 subcarriers on carriers 1 and 3, whose
+//                 transforms start on macros that still hold tails
 //   +case=late    as w, but the run starts 3,000 samples before symbol 0, so
 //                 the first symbols of the last carriers underrun, their late
 //                 samples are dropped and their underrun bits toggle
@@ -439,6 +441,8 @@ module sched_tb;
       carrier_khz15 = 4'b0011;
       carrier_first = {12'd4, 12'd1219, 12'd8, 12'd2438};
       carrier_count = {13'd824, 13'd824, 13'd1650, 13'd1650};
+    end else if (test_case == "narrow") begin
+      carrier_count = {13'd288, 13'd1650, 13'd288, 13'd1650};
     end else if (test_case == "late") begin
       late_case = 1'b1;
       start_delay = 3000;
