@@ -34,8 +34,8 @@ load.
 When the load opens, the symbol takes its carrier's settings (``F``, ``K``,
 ``W``, spacing) into its slot and keeps them through the engine and the
 readout. In mode N a change from 30 kHz to 15 kHz waits for the next 15 kHz
-boundary, which is a 30 kHz symbol of even index; the symbol before it is sent
-at 30 kHz with the previous settings. A change from 15 kHz to 30 kHz takes
+boundary, which is a 30 kHz symbol of even index, and the symbol before it is
+sent at 30 kHz with the previous settings. A change from 15 kHz to 30 kHz takes
 effect at the next symbol, whose 30 kHz index is twice the 15 kHz one.
 
 The front end reads ``sc_carrier`` to learn which carrier's beat is taken
@@ -70,8 +70,9 @@ use flavour T.
 
 The engine takes the loaded symbols in load order. The symbol at the head
 starts once the samples of the earlier symbols in both its macros have all
-been read, and no earlier than ``TAIL_LIMIT`` = 2,048 samples before the end
-of its window would require, so that no tail is longer than one macro. The
+been read. It also waits until it would end at most ``TAIL_LIMIT`` = 2,048
+samples before the drain lets its last sample into the output buffer, so that
+no tail outgrows one macro. The
 engine's two macros are then closed to the loader and the readout until its
 last write.
 
@@ -121,33 +122,33 @@ physical address is the raw address rotated left by ``rho``, the macro's
 orientation, and the transform's two macros may have different ones.
 
 **Flavour T.** An index ``phi`` of ``log2(N)`` bits carries the macro in bit
-``h = log2(N1)``; the raw address is ``phi`` without that bit (at 2,048 points
-a zero is inserted at bit 5 of the 11-bit raw address). With
+``h = log2(N1)``, and the raw address is ``phi`` without that bit (at 2,048
+points a zero is inserted at bit 5 of the 11-bit raw address). With
 ``swap = 1 XOR (L mod 2)``:
 
 * bin at r: ``e = (r + N1 - L) mod N``, and ``phi`` is ``e`` with its low
-  ``h`` bits replaced by ``(e - beta) mod N1``;
-* element z (at p or q): ``phi = N1 c + b``;
-* sample ``m = N1 a + b``: ``phi = N1 (2 (a mod 32) + (1 XOR a5 XOR (L mod 2))) + b``;
-* ``lm = phi[h] XOR swap``, so the samples ``m >= N/2`` lie in ``lm`` 1.
+  ``h`` bits replaced by ``(e - beta) mod N1``
+* element z (at p or q): ``phi = N1 c + b``
+* sample ``m = N1 a + b``: ``phi = N1 (2 (a mod 32) + (1 XOR a5 XOR (L mod 2))) + b``
+* ``lm = phi[h] XOR swap``, so the samples ``m >= N/2`` lie in ``lm`` 1
 
 Pass 0 writes column ``c`` into the block ``phi`` = ``N1 c`` to ``N1 c + N1 - 1``,
 whose bins were read in the ``N1`` cycles before, while it reads bins of the
 next block in the other macro. Pass 1 reads each row ``b`` in both macros in
-turn and writes the row's samples into the same 64 words ``L`` cycles later;
-``L >= 64`` keeps the writes behind the reads.
+turn and writes the row's samples into the same 64 words ``L`` cycles later,
+which keeps the writes behind the reads as long as ``L >= 64``.
 
 **Flavour A** (4,096 points). Every element sits in the word of a pass-1 write
 position ``P``. For ``P`` with ``b = P[11:6]``, ``i = P[5:0]``,
 ``a = rev6(i)`` and ``f = (i >= 64 - delta)``:
 
-* ``lm = P[6] XOR lambda[0] XOR f XOR swap``;
+* ``lm = P[6] XOR lambda[0] XOR f XOR swap``
 * column ``x = ((b + f) mod 64) div 2`` and raw address
-  ``{a, G(x)}``, ``G(x) = rev5(x - o) - s_lm`` (``o`` is 0 for ``L`` = 84);
-* sample m: ``P = 64 (m mod 64) + rev6(m div 64)``;
-* element z read at q: ``P = q - L + 64``; written at p:
-  ``P = 64 rev6(p mod 64) + (p div 64) - L + 64``;
-* bin at r: the element written at ``p = r - L + 32``.
+  ``{a, G(x)}``, ``G(x) = rev5(x - o) - s_lm`` (``o`` is 0 for ``L`` = 84)
+* sample m: ``P = 64 (m mod 64) + rev6(m div 64)``
+* element z read at q: ``P = q - L + 64``, and written at p:
+  ``P = 64 rev6(p mod 64) + (p div 64) - L + 64``
+* bin at r: the element written at ``p = r - L + 32``
 
 So pass 1 writes into the word it read 64 cycles before and pass 0 into the
 word it read 32 cycles before, and the macros alternate every 64 and every 32
@@ -163,19 +164,19 @@ raw row 0.
 fills one bin group after another, which runs across the rows. A transform
 that takes a macro therefore uses ``rho + 5`` (flavour T) or ``rho + 6``
 (flavour A), modulo 11, where ``rho`` is the orientation of the macro's
-previous transform. The rotation by 5 or 6 maps the load's group ``g`` onto
-the previous transform's row ``g`` (or half-row), so a load trails the
-readout about 45 samples behind. It also maps a load of ``K`` bins onto the
-lowest ``K/128`` rows of the previous transform, so it never touches a tail,
-which sits in the top rows.
+previous transform. The rotation by 5 or 6 maps the load's bin groups, in
+order, onto the previous transform's rows (or half-rows) in the order its
+readout frees them, so a load trails the readout about 45 samples behind. A
+load of ``K`` bins then covers only the lowest rows of the previous transform
+(about ``K/128`` of 32), and never a tail, which sits in the top rows.
 
-For example, at 4,096 points with ``L`` = 84, flavour T, ``F`` = 2,438 and a
-macro whose previous orientation was 0, bin 2,438 (``c`` = 6, ``d`` = 38, read
-at position 422) has ``e`` = 402 and ``beta`` = 18, so ``phi`` = 384, macro
-``lm`` = 0 XOR 1 = 1 and raw address 192. Rotated by 5 it becomes word 3,
-which holds sample 2,051 of the previous flavour-T transform in that macro,
-the fourth sample of the first row there, so the load can write it about 45
-samples after that transform ends.
+For example, at 4,096 points with ``L`` = 84, flavour T, ``F`` = 2,438 and
+macros whose previous orientation was 0, bin 2,439 (``c`` = 7, ``d`` = 38,
+read at position 486) has ``e`` = 466 and ``beta`` = 18, so ``phi`` = 448,
+``lm`` = 1 XOR 1 = 0 and raw address 192. Rotated by 5 it becomes word 3,
+which holds sample 3 of the previous flavour-T transform, the fourth sample of
+its first row, so the load can write it about 45 samples after that
+transform ends.
 
 **Readout.** Span position ``j`` (0 to ``C + N + W - 1``) is location
 ``T - W/2 + j``, offset ``u = j - W/2`` and sample
@@ -195,8 +196,8 @@ Readout and drain
 The readout serves the slots whose transforms are done, the oldest first, at
 one sample a core cycle but not in two fixed cycles of each sample, which the
 loader gets. A slot may send the sample at location ``L`` while
-``L <= drain_time + 6139``; the scheduler sees its count a cycle late and
-keeps four samples in hand. A sample that would reach the output buffer less
+``L <= drain_time + 6139``, because the readout sees its count a cycle late
+and keeps four samples in hand. A sample that would reach the output buffer less
 than ``PIPE_SAMPLES`` = 4 samples before the drain is read but not sent, and
 the first such sample of a symbol toggles the carrier's underrun bit, as does
 a symbol whose start passes that point before its transform has run.
@@ -253,9 +254,8 @@ Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N). All four
 carriers are aligned and use W = 128 unless stated; a split ``A+B`` puts the
 ``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3 (the
 ``1500+1800`` line the other way round), both around DC. The mixes give the
-spacing of carriers 0 to 3. Every case covers long-prefix symbols in the
-steady state, which are the tightest. ``make model`` fails if a case marked ok
-loses its margin.
+spacing of carriers 0 to 3. Every case covers two long-prefix symbols.
+``make model`` fails if a case marked ok loses its margin.
 
 Supported splits, with the load order of the specification (ties to the
 lower carrier index):
@@ -273,7 +273,7 @@ N      at 15 kHz the same; at 30 kHz any split of 1,650; mixed spacings
 Proposed change. If ties in start time went to the larger count first, then to
 the lower carrier index, every mix and every split up to 2,100 + 1,200
 (either order) would fit, with a least margin of 290 samples (W 2100+1200) and
-722 for the mixes; the model prints that table too. The order is still
+722 for the mixes, and the model prints that table too. The order is still
 computable from the registers, so the front end could follow it. The
 scheduler has a parameter ``LONGER_FIRST`` for it, which is off until the
 interface description changes.
@@ -285,7 +285,7 @@ transform holds, so during it the engine can run at most one transform (836
 samples) on the other two. Two wide loads a period leave the engine idle for
 at least ``2 (1470 - 836)`` samples, and 3,344 + 1,268 = 4,612 exceeds the
 4,384-sample period. Letting a small load interrupt a wide one does not change
-this bound; a staging store for about 450 subcarriers would.
+this bound, but a staging store for about 450 subcarriers would.
 
 Start delay. With ``HORIZON`` = 6,144 the first loads open at ``t = -6144``,
 so the specification's ``START_DELAY`` of 8,192 samples is enough and 6,144
@@ -317,19 +317,22 @@ priorities and the loader's beat FIFO.
 The variants are the rules that had to be decided, and each counterexample
 is a case for the testbench:
 
-======================  ===================================  ===========================================
-variant                 counterexample                       testbench case
-======================  ===================================  ===========================================
-readout frees a word    a load writes the word between the   a load trailing the readout in the same
-at its request          readout's request and the macro      macro; check every readout sample
-                        read, and the readout returns a bin
-engine starts when its  a carrier with bins only in part of  a narrow carrier loaded into the macros of
-load is complete        the words starts while the previous  a symbol whose tail is draining; check the
-                        symbol's tail is in the others, and  tail's samples
-                        its pass-0 writes destroy the tail
-loader checks a macro   the second word of a load lands on   a load into a macro holding a tail; check
-only once               an unread sample                     the tail's samples
-======================  ===================================  ===========================================
+==========================  ======================================  =========================================
+variant                     counterexample                          testbench case
+==========================  ======================================  =========================================
+readout frees a word at     a load writes the word between the      a load trailing the readout in the same
+its request                 readout's request and the macro read,   macro, every readout sample checked
+                            and the readout returns a bin           (unit case w, every symbol)
+engine starts when its      a carrier with bins in only part of     a narrow carrier loaded into the macros
+load is complete            the words starts while the previous     of a symbol whose tail is draining, the
+                            symbol's tail is in the others, and     tail checked (unit case narrow)
+                            its pass-0 writes destroy the tail
+loader checks a macro       the second word of a load lands on an   a load into a macro that holds a tail,
+only once                   unread sample                           the tail checked (unit case w)
+==========================  ======================================  =========================================
+
+The top-level testbench should repeat the first two with the real engine and
+a front end that keeps the bus busy.
 
 RTL
 ---
@@ -409,9 +412,18 @@ wr_req .. wr_grant      .    (as duc_sched)      bin writes
 length_toggle           out  4                   one toggle a load with a wrong ``sc_last``
 ======================  ===  ==================  =================================================
 
-The sample-domain flops of the loader (``sc_ready``, ``sc_carrier``, the
-captured beat) run on ``clk_smp``; ``sc_ready`` is ANDed with ``smp_rst_n``.
-Every other flop runs on ``clk``. Neither module uses a clock gate.
+The sample-domain flops of the loader (``sc_ready``, ``sc_carrier`` and the
+captured beat) run on ``clk_smp``, and ``sc_ready`` is ANDed with
+``smp_rst_n``. Every other flop runs on ``clk``. Neither module uses a clock
+gate.
+
+Both modules take ``IQ_BITS`` (16 to 19). The scheduler also takes
+``LONGER_FIRST`` (0), the tie rule of the proposed change above. In `duc` the
+loader's ``load_*``, ``occ_*`` and write ports connect to the scheduler's ports
+of the same meaning, ``u_tbuf0`` to ``u_tbuf3`` take element 0 to 3 of the
+``tbuf_*`` arrays, and ``err_toggle`` goes to duc_regs. ``PASS_LATENCY`` in
+``duc_pkg`` must equal duc_fft's, and the buffer side's assertions fail at the
+first engine cycle if it does not.
 
 The assertions are: each cycle's engine read and write are in different
 macros, the engine touches only its own macros, the readout never meets the
@@ -433,6 +445,8 @@ w        mode W, four aligned carriers of 1,650 at     671
          plus and minus 25 MHz, 31 symbols
 mix      mode N, carriers 0 and 1 at 15 kHz (1,650),   752
          2 and 3 at 30 kHz (824), 45 symbols
+narrow   as w with 288 subcarriers on carriers 1       671
+         and 3
 late     as w with the run starting 3,000 samples      carrier 3 underruns in
          before symbol 0                               symbols 0 to 2, then none
 length   as w with ``sc_last`` one beat early on       671, one length toggle
@@ -444,5 +458,35 @@ location, offset, window, prefix, size and antenna), that the loader writes
 only its own macros, and the expected error toggles. The least lead is the
 model's slack plus the four-sample pipeline and the readout's latency. Two
 injected faults, a flipped stored bit and a wrong beat, must make it fail.
-The mix case found a slot that, reused, showed its previous life's count for
-one cycle and raised a false underrun.
+The mix case found a reused slot that showed its previous count for one cycle
+and raised a false underrun, and the narrow case found a macro choice that ran
+on predictions a launch had overtaken, which cost 440 samples of margin. Both
+are fixed, and the narrow case now agrees with the model within 11 samples.
+
+Cost and timing
+---------------
+
+Mapped with Yosys and ABC to the ASAP7 RVT cells at SS (before buffering),
+the scheduler and the loader come to about 2,700 um2 and 20,600 cells. The
+macro ports, the slot table and the readout pipeline hold about 2,900 flops
+of it.
+
+==================  =======  ======
+unit                area     cells
+==================  =======  ======
+duc_sched_timing    263      2,133
+duc_sched_pair      481      3,568
+duc_sched_engine    201      1,558
+duc_readout         491      3,542
+duc_sched (rest)    about    about
+                    890      6,800
+duc_loader          383      2,986
+==================  =======  ======
+
+After OpenROAD's buffering and timing repair on that netlist, with ideal
+wires and ideal clocks at 814 ps, the loader meets timing and the scheduler
+misses by 46 ps on one path (the readout's per-slot count), which the last
+change shortened. These figures rest on the RVT library alone and on the
+macros' typical view, so they are estimates. The macro choice could be made
+fully serial (it has about a thousand samples a load) if the area is needed
+elsewhere.

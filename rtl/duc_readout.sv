@@ -125,14 +125,17 @@ module duc_readout
       active <= active_next;
       for (int s = 0; s < SLOTS; s++) begin
         logic signed [15:0] next;
+        logic signed [1:0] step;
         logic [12:0] pos;
-        next = ahead[s];
+        // one adder for the drain's tick and the issue together
+        case ({drain_tick && ahead[s] != 16'sh7fff, issuing[s]})
+          2'b10: step = 2'sd1;
+          2'b01: step = -2'sd1;
+          default: step = 2'sd0;
+        endcase
+        next = ahead[s] + 16'(step);
         pos = issue_pos[s];
-        if (drain_tick && ahead[s] != 16'sh7fff) begin
-          next = next + 16'sd1;
-        end
         if (issuing[s]) begin
-          next = next - 16'sd1;
           pos = pos + 13'd1;
         end
         if (create && create_slot == 3'(s)) begin
