@@ -25,7 +25,7 @@ The subcarriers are not stored. Subcarrier ``i`` of a symbol is a 32-bit hash
 of the seed, the segment, the carrier, the symbol's load number and ``i``,
 with I in the lower and Q in the upper half, shifted right by the run's
 amplitude shift. The model and the front end compute the same hash, which
-keeps the committed vectors at about 4 MB.
+keeps the committed vectors small.
 
 The testbench has four parts:
 
@@ -68,68 +68,72 @@ on a change from 30 to 15 kHz).
 Runs
 ----
 
-The times are for the full RTL in Verilator on one thread.
+The times are the wall time of each run for the full RTL in Verilator on one
+thread, the better of two on a shared machine, 25.6 s together. A single pass
+on the loaded machine took up to 34 s. The engine's activity sets the cost,
+about 10 core cycles of simulation for every sample of output time, and every
+start of the radio costs the 8,192 samples of ``START_DELAY`` before the
+first output.
 
-==========  ====  ==========================================================  ======
-run         mode  what it shows                                               review
-==========  ====  ==========================================================  ======
-workload    W     Two half-band carriers on each antenna (1,650 subcarriers,   R2, R6
-                  W = 128, one placement wrapping past bin 4,095, the 15 kHz
-                  bit set and ignored), sustained through the long-prefix
-                  symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
-                  from ``CTRL.snap``, ``BUSY`` and ``POINTS``, and checks
-                  ``BUSY`` against 8,361 cycles a transform and ``POINTS``
-                  against the loads taken and the symbols sent. This is the
-                  run whose activity gives power.
-mixed       N     Spacings 30/15/15/30 (carriers 0 to 3), so each antenna     R4
-                  mixes 15 and 30 kHz, with W of 0 to 128, through three
-                  15 kHz symbols. The four ``CFG`` writes go back to back on
-                  the one transfer channel, one of them twice. Gaps on the
-                  subcarrier bus, other-slave AHB traffic and some saturated
-                  output.
-aligned_n   N     Four aligned 15 kHz half-band carriers with W = 128 through  R2
-                  the long-prefix symbol at ``t`` = 30,720.
-four30      N     Four 30 kHz carriers (824 subcarriers, W = 128) through the  R1, R2
-                  long-prefix symbol at ``t`` = 30,720. Fails above 2.1
-                  cycles a point and checks 4,265 cycles a transform.
-switch      W, N  W to N to W under traffic, each switch written in            S1
-                  mid-symbol. Every sample of every segment is checked, and
-                  the first valid sample of the new mode must come within
-                  two 4,096-point symbol periods (8,768 samples) of the write.
-                  Carrier 2 is disabled, and carrier 3 (2,100 subcarriers,
-                  alone on antenna 1) is sent in mode W and silent in mode N.
-reset       W     ``rst_n`` of 100 ns asserted between two sample edges while  R7, R9
-                  a beat is presented (``sc_ready`` and ``tx_valid`` must fall
-                  at once), register reads during it (idle in mode W,
-                  ``CTRL``, ``ERROR``, ``BUSY`` and ``POINTS`` zero), an access
-                  in the first hclk cycle after it. ``rst_n`` alone and with
-                  ``hresetn`` in each of the first twelve hclk cycles after a
-                  ``CFG`` write, followed by a write in the first cycle.
-                  Restart and exact output after each, and both resets
-                  together in mid-beat.
-hreset      N     ``hresetn`` of 20 ns in each of the first sixteen hclk       R7, R9,
-                  cycles after a ``CFG`` write, on all four carriers under     S2
-                  traffic: the new settings must be used by the next symbol,
-                  intact. The first access after each reset is accepted
-                  while another slave owns the data phase in every other
-                  step, and is a write in four steps. The same over twelve
-                  cycles of a ``CTRL`` snapshot transfer. The output is
-                  checked throughout, so neither the settings nor the clock
-                  mode may move.
-settings    N     Placement, count and window changed on every symbol of one   R5, S4
-                  30 kHz carrier (placements that wrap, K = N, K = 2, window
-                  register values 127, 200 and 255), a 30 to 15 kHz change
-                  asked for before an odd 30 kHz symbol, a 15 to 30 kHz
-                  change, a misplaced ``sc_last`` (length flag, write one to
-                  clear), register access rules (unmapped addresses, byte
-                  size and unaligned address, write then read back to back,
-                  ``hsel`` without a transfer), and an underrun flag after
-                  the front end stops.
-split       W     The widest supported unequal split of Bernau-DUC schedule,   R3, R6
-                  1,800 and 1,500 subcarriers around DC on each antenna with
-                  W = 128 (64 on carrier 3), whose two carriers hold tails at
-                  once.
-==========  ====  ==========================================================  ======
+========  ====  ============================================================  ==========  =====
+run       mode  what it shows                                                 review      time
+========  ====  ============================================================  ==========  =====
+workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.7 s
+                W = 128, one placement wrapping past bin 4,095, the 15 kHz
+                bit set and ignored), sustained through the long-prefix
+                symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
+                from ``CTRL.snap``, ``BUSY`` and ``POINTS``, and checks
+                ``BUSY`` against 8,361 cycles a transform and ``POINTS``
+                against the loads taken and the symbols sent. This is the
+                run whose activity gives power, and it prints the steady
+                window as ``FIGURE steady_from_ns`` and ``steady_to_ns``.
+mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.7 s
+                (carriers 0 to 3), so each antenna mixes 15 and 30 kHz,
+                through the long-prefix symbol at ``t`` = 30,720, where both
+                numerologies start a new half subframe. The four ``CFG``
+                writes go back to back on the one transfer channel, one of
+                them twice. Gaps on the subcarrier bus, other-slave AHB
+                traffic and some saturated output.
+four30    N     Four 30 kHz carriers (824 subcarriers, W = 128). Fails above  R1          1.9 s
+                2.1 cycles a point and checks 4,265 cycles a transform.
+switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  5.8 s
+                mid-symbol, with the widest supported unequal split of
+                Bernau- DUC schedule (1,800 and 1,500 subcarriers around DC
+                on each antenna, W = 128 and 64) in both modes, at 15 kHz in
+                mode N. Both segments run into their second symbol, so the
+                two carriers of each antenna hold tails at once. The first
+                valid sample of the new mode must come within two
+                4,096-point symbol periods (8,768 samples) of the write.
+reset     W     ``rst_n`` of 100 ns asserted between two sample edges while   R7, R9      1.4 s
+                a beat is presented (``sc_ready`` and ``tx_valid`` must fall
+                at once), register reads during it (idle in mode W,
+                ``CTRL``, ``ERROR``, ``BUSY`` and ``POINTS`` zero) and an
+                access in the first hclk cycle after it. ``rst_n`` alone and
+                with ``hresetn`` in each of the first fourteen hclk cycles
+                after a ``CFG`` write, each followed by a write in the first
+                cycle. A restart with exact output, then both resets
+                together in mid-beat. A carrier with more subcarriers than
+                ``N`` and a disabled one are never asked for.
+hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.2 s
+                cycles after a ``CFG`` write (the transfer holds
+                ``cfg_busy`` for about ten), on all four 30 kHz carriers
+                under traffic: the next symbol must use the new settings,
+                intact. In every other step the first access after the reset
+                is accepted while another slave owns the data phase, and in
+                four steps it is a write. The same over twelve cycles of a
+                ``CTRL`` snapshot transfer. The output is checked
+                throughout, so neither the settings nor the clock mode may
+                move.
+settings  N     Placement, count and window changed on every symbol of one    R5, S4      2.9 s
+                30 kHz carrier (placements that wrap, K = N, K = 2, window
+                register values 127, 200 and 255), a 30 to 15 kHz change
+                asked for before an odd 30 kHz symbol, a 15 to 30 kHz
+                change, a misplaced ``sc_last`` (length flag, write one to
+                clear), register access rules (unmapped addresses, byte size
+                and unaligned address, write then read back to back,
+                ``hsel`` without a transfer), and the underrun flag of the
+                carrier whose load is cut off when the front end stops.
+========  ====  ============================================================  ==========  =====
 
 Every carrier layout of a run was checked with the schedule model
 (model/schedule.py) for a positive margin before it was used, because an
@@ -143,24 +147,28 @@ Running it
 ----------
 
 ``make vectors`` regenerates tests/cases after a change to the model or to a
-run (about 10 s on three threads). ``make bench`` builds the testbench with
-Verilator and runs every run outside signoff, printing each run's time and
-verdict. Signoff runs the same testbench from design.json with the plusargs
-``+test=<run>``. A run can be repeated by hand with
-``build/bench/obj_dir/duc_tb +test=<run>``. The optional ``+seed=N`` changes
+run (about 10 s on three threads). The committed vectors take 3.4 MB.
+``make bench`` builds the testbench with Verilator and runs every run outside
+signoff, printing each run's time and verdict. Signoff runs the same
+testbench from design.json with the plusargs ``+test=<run>``. A run can be
+repeated by hand with ``build/bench/obj_dir/duc_tb +test=<run>``, and
+``+trace_ahb`` lists every register access. The optional ``+seed=N`` changes
 the hclk phase and the testbench's own random choices, not the data.
 
-Checks that each fault is caught were made once on a behavioural model of
-the block with deliberate faults: a wrong window value, a carrier that is
-never asked for, settings latched one symbol late, one flipped output bit,
-settings lost in a transfer, an address phase dropped after ``hresetn``, a
-transfer lost to ``hresetn``, and ``sc_ready`` left high during ``rst_n``.
+Each check was seen to fail once, on a behavioural model of the block with
+deliberate faults: a wrong window value, a carrier that is never asked for,
+settings latched one symbol late, one flipped output bit, settings lost in a
+transfer, an address phase dropped after ``hresetn``, a transfer lost to
+``hresetn``, and ``sc_ready`` left high during ``rst_n``.
 
 Limits
 ------
 
-The model follows the specification's ramp formula exactly, including its
-step ``S(W)``. The comparison is exact, with no tolerance. ``IQ_BITS`` is
-checked only at its default of 18, because the testbench may not override
-parameters. Scan, the clock switch's pulse widths and the macros' timing are
-outside this testbench.
+The comparison is exact, with no tolerance. ``IQ_BITS`` is checked only at
+its default of 18, because the testbench may not override parameters. Scan,
+the clock switch's pulse widths and the macros' timing are outside this
+testbench. Every carrier layout of the runs lies inside the supported cases
+of Bernau-DUC schedule, so an unsupported layout, a count of ``N`` at 4,096
+points and the open 90 + 10 MHz split are not run. Settings of a carrier are
+never enabled or disabled in mid-run, and no flag is set in the same cycle
+as it is cleared.

@@ -1,10 +1,11 @@
 # Top-level testbench: vectors from the model, and every run in Verilator outside signoff
 
 BENCH_BUILD := $(BUILD)/bench
-BENCH_RTL   ?= $(sort $(wildcard rtl/*.sv)) model/fakeram7_2048x39.sv
+BENCH_RTL   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+               model/fakeram7_2048x39.sv
 BENCH_CELLS ?= tb/unit/ctrl/ICGx1_ASAP7_75t_R.sv tb/unit/ctrl/AO211x2_ASAP7_75t_R.sv
 BENCH_TB    := tb/duc_tb.sv
-BENCH_RUNS  := workload mixed aligned_n four30 switch reset hreset settings split
+BENCH_RUNS  := workload mixed four30 switch reset hreset settings
 BENCH_PERIOD_NS ?= 0.8138
 
 .PHONY: vectors bench

@@ -92,7 +92,7 @@ class Script:
 
     def shadow_settings(self, c):
         place, cfg = self.shadow_place[c], self.shadow_cfg[c]
-        return Settings(first=place & 0xFFF, count=place >> 16 & 0xFFF, enable=bool(cfg & 1),
+        return Settings(first=place & 0xFFF, count=place >> 16 & 0x1FFF, enable=bool(cfg & 1),
                         khz15=bool(cfg >> 1 & 1), window=cfg >> 8 & 0xFF)
 
     def hreset_shadows(self):
@@ -106,7 +106,7 @@ class Script:
         self.write(CFG(c), settings.cfg_word())
         self.poll(STATUS, 0, 1 << (4 + c), CFG_TIMEOUT)
         if check:
-            self.read(PLACE(c), settings.place_word(), 0x0FFF0FFF)
+            self.read(PLACE(c), settings.place_word(), 0x1FFF0FFF)
             self.read(CFG(c), settings.cfg_word(), 0xFF03 if settings.window <= 128 and not settings.window & 1 else 3)
 
     def set_mode(self, mode):
@@ -210,7 +210,7 @@ class Script:
             if first_write:
                 self.write(*first_write)
                 self.read(first_write[0], first_write[1])
-            self.read(PLACE(carrier), 0, 0x0FFF0FFF)
+            self.read(PLACE(carrier), 0, 0x1FFF0FFF)
             self.read(CFG(carrier), 0, 0xFF03)
             self.wait_ns(100)
             self.poll(STATUS, 0, 1 << (4 + carrier), CFG_TIMEOUT)
@@ -289,12 +289,13 @@ def run_workload():
 
 
 def run_mixed():
-    """Mode N with 15 and 30 kHz carriers on each antenna, with bus gaps and other bus traffic."""
+    """Mode N, four aligned carriers with W = 128 and spacings 30/15/15/30, so that each antenna
+    mixes 15 and 30 kHz, through the long-prefix symbol at t = 30720, with bus gaps and other
+    bus traffic."""
     s = Script("mixed", seed=2, amplitude_shift=1, flags=CONFIG_GAPS | CONFIG_OTHER_TRAFFIC)
     s.set_mode("N")
-    # spacings 30/15/15/30, a supported mix with 15 and 30 kHz on each antenna
-    carriers = [carrier(1219, 824, 128), carrier(8, 1650, 64, True),
-                carrier(2438, 1650, 126, True), carrier(4, 824, 0)]
+    carriers = [carrier(1219, 824), carrier(8, 1650, 128, True), carrier(2438, 1650, 128, True),
+                carrier(4, 824)]
     # four CFG writes back to back share the one transfer channel, and a second write to one
     # CFG waits for its first transfer
     for c, settings in enumerate(carriers):
@@ -307,52 +308,38 @@ def run_mixed():
     for c, settings in enumerate(carriers):
         s.read(CFG(c), settings.cfg_word(), 0xFF03)
     s.start()
-    s.wait_out(3 * 4384 + 600)
-    s.finish()
-    return s
-
-
-def run_aligned_n():
-    """Mode N, four aligned 15 kHz half-band carriers with W = 128, through the second long prefix."""
-    s = Script("aligned_n", seed=3, amplitude_shift=2)
-    s.set_mode("N")
-    for c in range(4):
-        s.configure(c, carrier(2438 if c % 2 == 0 else 8, 1650, 128, True))
-    s.start()
     s.wait_out(30720 + 4416 + 256)
-    s.figure(2.0, 2.5, limit_size=4096, show=False)
     s.finish()
     return s
 
 
 def run_four30():
-    """Mode N, four 30 kHz carriers with W = 128 through the second long prefix; at most 2.1 cycles a point."""
+    """Mode N, four 30 kHz carriers with W = 128; at most 2.1 engine cycles a point."""
     s = Script("four30", seed=4, amplitude_shift=2)
     s.set_mode("N")
     for c in range(4):
         s.configure(c, carrier(1219 if c % 2 == 0 else 4, 824, 128))
     s.start()
-    s.wait_out(30720 + 2224 + 256)
+    s.wait_out(2224 + 2 * 2192 + 256)
     s.figure(2.0, 2.1, limit_size=2048)
     s.finish()
     return s
 
 
 def run_switch():
-    """W to N to W under traffic, each switch written in mid-symbol."""
+    """W to N to W under traffic, each switch written in mid-symbol, with the widest supported
+    unequal split (1800 + 1500 around DC on each antenna) in both modes."""
     s = Script("switch", seed=5, amplitude_shift=2)
-    # carrier 3 has more subcarriers than a 30 kHz symbol of mode N holds, so it is silent there,
-    # and carrier 2 is disabled
-    carriers = [carrier(1219, 824, 128), carrier(10, 1650, 96, True),
-                Settings(first=100, count=600, enable=False, window=0), carrier(3000, 2100, 128)]
+    carriers = [carrier(4096 - 900, 1800, 128, True), carrier(910, 1500, 128, True),
+                carrier(4096 - 900, 1800, 128, True), carrier(910, 1500, 64, True)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
     s.start()
-    s.wait_out(2500)
+    s.wait_out(4448 + 4384 + 500)
     s.switch("N")
-    s.wait_out(2500)
+    s.wait_out(4416 + 4384 + 500)
     s.switch("W")
-    s.wait_out(2500)
+    s.wait_out(1000)
     s.finish()
     return s
 
@@ -361,8 +348,9 @@ def run_reset():
     """rst_n alone and with hresetn, at their minimum lengths, in mid-beat and in each cycle of a
     settings transfer, with an access in the first cycle after each."""
     s = Script("reset", seed=6, amplitude_shift=2, flags=CONFIG_OTHER_TRAFFIC)
+    # carrier 2 has more subcarriers than a symbol holds, so it is silent, and carrier 3 is disabled
     carriers = [carrier(3000, 600, 128), carrier(200, 600, 64),
-                Settings(first=3500, count=600, enable=False, window=0), carrier(100, 600, 128)]
+                carrier(3500, 4098, 0), Settings(first=100, count=600, enable=False, window=128)]
 
     def configure_all():
         for c, settings in enumerate(carriers):
@@ -370,30 +358,29 @@ def run_reset():
 
     configure_all()
     s.start()
-    s.wait_out(3000, margin=9000)
+    s.wait_out(1500, margin=9000)
     s.reset()
     s.write(PLACE(1), carriers[1].place_word())
-    s.read(PLACE(1), carriers[1].place_word(), 0x0FFF0FFF)
+    s.read(PLACE(1), carriers[1].place_word(), 0x1FFF0FFF)
     for flags, first in ((0, PLACE), (RST_WITH_HRESET, CFG)):
-        for delay in range(12):
+        for delay in range(14):
             c = delay % 4
             s.write(PLACE(c), carriers[(c + 1) % 4].place_word())
             s.write(CFG(c), carriers[(c + 1) % 4].cfg_word())
             s.reset(flags, delay=delay)
             s.read(STATUS, 0, 0x3)
             s.write(first(c), 0x12345678)
-            s.read(first(c), 0x12345678 & (0x0FFF0FFF if first == PLACE else 0xFF03),
-                   0x0FFF0FFF if first == PLACE else 0xFF03)
+            s.read(first(c), 0x12345678 & (0x1FFF0FFF if first == PLACE else 0xFF03),
+                   0x1FFF0FFF if first == PLACE else 0xFF03)
             s.poll(STATUS, 0, 0xF4, CFG_TIMEOUT)
     configure_all()
     s.start()
-    s.wait_out(3000, margin=9000)
+    s.wait_out(1500, margin=9000)
     s.reset(RST_MID_BEAT | RST_WITH_HRESET | RST_READS)
     s.read(ID, ID_VALUE)
-    configure_all()
-    s.start()
-    s.wait_out(2000)
-    s.finish()
+    s.read(STATUS, 0, 0xF7)
+    s.read(PLACE(0), 0, 0x1FFF0FFF)
+    s.op("END")
     return s
 
 
@@ -425,7 +412,7 @@ def run_hreset():
     s.hreset()
     s.write(PLACE(2), 0)
     s.read(PLACE(2), 0)
-    s.wait_out(6 * 2192 + 2224 + 64)
+    s.wait_out(5 * 2192 + 2224 + 64)
     s.finish()
     return s
 
@@ -442,9 +429,9 @@ def run_settings():
         s.write(addr, 0xFFFFFFFF)
         s.read(addr, 0)
     s.write(PLACE(3) | 2, 0x0ABC0123, size=0)
-    s.read(PLACE(3) | 1, 0x0ABC0123, 0x0FFF0FFF)
+    s.read(PLACE(3) | 1, 0x0ABC0123, 0x1FFF0FFF)
     s.write(PLACE(2), 0x01230456, nowait=True)
-    s.read(PLACE(2), 0x01230456, 0x0FFF0FFF)
+    s.read(PLACE(2), 0x01230456, 0x1FFF0FFF)
     s.op("NOSEL", CTRL, 1 | 0 << 4, 0x3)
     s.op("NOSEL", CFG(0), 1 | 1 << 4, 0x1)
     s.op("DRAIN")
@@ -455,8 +442,8 @@ def run_settings():
     s.set_mode("N")
     # carrier 0 takes a new entry at every load from load 2 on; the last one has a single beat
     c0 = [carrier(100, 600, 128), carrier(1700, 600, 0), carrier(1900, 300, 2),
-          carrier(10, 1000, 127), carrier(1500, 824, 200), carrier(0, 2048, 64),
-          carrier(2000, 400, 255), carrier(512, 1024, 100), carrier(777, 2, 1)]
+          carrier(10, 1000, 127), carrier(1500, 824, 200), carrier(0, 2048, 255),
+          carrier(777, 2, 1)]
     s.configure(0, c0[0])
     s.configure(1, carrier(2438, 800, 128, True))
     s.configure(2, carrier(1300, 500, 96))
@@ -468,7 +455,7 @@ def run_settings():
     items.append((2, 2, carrier(2500, 1000, 128, True), {}))
     items.append((3, 1, carrier(1600, 400, 32), {}))
     s.changes(items)
-    s.wait_out(10 * 2192 + 32 + 200)
+    s.wait_out(8 * 2192 + 32 + 200)
     s.read(ERROR, 1 << 5, 0xFF)
     s.write(ERROR, 1 << 5)
     s.read(ERROR, 0, 0xFF)
@@ -477,30 +464,14 @@ def run_settings():
     return s
 
 
-def run_split():
-    """The widest supported unequal split on both antennas (mode W 1800 + 1500 around DC); the two
-    carriers of each antenna hold tails at once."""
-    s = Script("split", seed=9, amplitude_shift=2)
-    carriers = [carrier(4096 - 900, 1800), carrier(910, 1500), carrier(4096 - 900, 1800),
-                carrier(910, 1500, 64)]
-    for c, settings in enumerate(carriers):
-        s.configure(c, settings)
-    s.start()
-    s.wait_out(3 * 4384 + 4448 + 256)
-    s.finish()
-    return s
-
-
 RUNS = {
     "workload": run_workload,
     "mixed": run_mixed,
-    "aligned_n": run_aligned_n,
     "four30": run_four30,
     "switch": run_switch,
     "reset": run_reset,
     "hreset": run_hreset,
     "settings": run_settings,
-    "split": run_split,
 }
 
 

@@ -216,9 +216,10 @@ module duc_tb;
     end
   end
 
+  // core_n comes from the same synthesizer, so its edges fall on core_w edges
   initial begin : clock_n
     int phase;
-    #0.5;
+    #0.3;
     forever begin
       for (phase = 0; phase < 10; phase++) begin
         core_n = 1;
@@ -400,7 +401,13 @@ module duc_tb;
     end
   endtask
 
+  bit trace_ahb = 0;
+
   task automatic ahb_complete();
+    if (trace_ahb && data_phase.ours) begin
+      $display("ahb %s 0x%03h 0x%08h at %0.1f ns", data_phase.write ? "write" : "read ",
+               data_phase.addr, data_phase.write ? data_phase.wdata : hrdata_seen, $realtime);
+    end
     if (data_phase.ours && !data_phase.write) begin
       ahb_rdata = hrdata_seen;
       if (data_phase.check && ((hrdata_seen ^ data_phase.expected) & data_phase.mask) != 0) begin
@@ -994,6 +1001,7 @@ module duc_tb;
     logic [31:0] data;
     ahb_request_t request;
 
+    trace_ahb = $test$plusargs("trace_ahb");
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
