@@ -1,0 +1,43 @@
+# ORFS settings for duc on ASAP7, by stage of the flow
+
+export DESIGN_NAME     = duc
+export DESIGN_NICKNAME = duc
+export PLATFORM        = asap7
+
+# Synthesis
+export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = constraints/flow.sdc
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# Synthesis maps at SS. LVT comes first, so flops, ties and fill are LVT, and
+# ABC may pick SLVT where it needs the speed. The stock adder map and the
+# generic ABC pass of synth give slower arithmetic, so both are off.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 813.8
+
+# Timing in every stage after synthesis at SS and FF, the macro's typical view in both
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: outline from the synthesized area at 52% (see the floorplan description)
+export DIE_AREA        = 0 0 352.458 249.48
+export CORE_AREA       = 1.62 1.62 350.838 247.86
+export FOOTPRINT_TCL       = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/keepouts.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = flow/place_supply.tcl
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

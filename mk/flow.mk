@@ -1,0 +1,79 @@
+# Implementation flow: synthesis, floorplan and placement through ORFS
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 6
+FLOW_WORK := $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/duc/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/duc/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/duc/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS unconditionally, so the list goes on the
+# command line. DFFHQx4 is barred so that every flop maps to DFFHQN, which
+# has a scan twin (SDFH).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
+
+FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
+FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_PLACE_TCL = flow/setup.tcl flow/scan_stitch.tcl flow/place_supply.tcl
+
+.PHONY: synth floorplan place ci-place flow-report FORCE
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(PLACED_ODB) $(FLOW_REPORTS)/modes.rpt
+
+# Each stage reruns only when the content of its inputs changes. A stamp holds
+# the hash of those inputs and is rewritten only when the hash differs.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ $(2); } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+# Synthesis reads the RTL and the settings above the floorplan section.
+$(eval $(call flow_stamp,synth,cat $(FLOW_RTL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
+$(eval $(call flow_stamp,floorplan,cat flow/config.mk $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
+$(eval $(call flow_stamp,place,cat flow/config.mk $(FLOW_SDC) $(FLOW_PLACE_TCL)))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# The netlist is read again with the current constraints, so a change of SDC
+# restarts here and not at synthesis. The flops are swapped for scan flops
+# before the constraints are read, so that these name the scan flops.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floorplan.sha
+	printf 'source flow/scan_swap.tcl\nsource constraints/flow.sdc\n' > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing of every mode, congestion, and a picture of the placement
+FLOW_MODES := func_w func_n shift flow
+FLOW_RUN = set -o pipefail; $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+$(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(FLOW_SDC) flow/report.tcl flow/congestion.tcl flow/layout_image.py
+	for mode in $(FLOW_MODES); do $(call FLOW_RUN,flow/report.tcl,report_$$mode) FLOW_MODE=$$mode > /dev/null || exit 1; done
+	$(call FLOW_RUN,flow/congestion.tcl,congestion) > /dev/null
+	IMAGE_DBU=0.001 IMAGE_RECTS=$(FLOW_REPORTS)/place_rects.txt IMAGE_PNG=$(FLOW_REPORTS)/place.png \
+	  klayout -b -nc -rx -r flow/layout_image.py
+	{ for mode in $(FLOW_MODES); do sed -n '/^mode /,/^Startpoint/p' $(FLOW_LOGS)/report_$$mode.log | grep -v '^Startpoint'; echo; done; \
+	  sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_LOGS)/congestion.log; grep '^RUDY' $(FLOW_LOGS)/congestion.log; } > $@
+	cat $@
+
+# What CI runs: the flow through placement, its checks for constraints,
+# macros and supplies, then the floorplan and scan check
+ci-place: $(PLACED_ODB)
+	$(call FLOW_RUN,flow/place_checks.tcl,place_checks)
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log

@@ -1,0 +1,335 @@
+# Floorplan and scan check: holds the placed block and the flow's settings
+# to the floorplan description (outline, utilization, macro row, keep-outs,
+# pin sides and order, routing layers) and to the scan plan (eight chains
+# from scan_in[i] to scan_out[i], one clock root each). Any miss ends it with
+# an error.
+
+set results $::env(FLOW_RESULTS)
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+
+# Cell and macro area over the core
+proc utilization {block} {
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE BLOCK}} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / ([$core dx] * double([$core dy]))}]
+}
+
+# Outline and starting utilization, from the floorplan before placement
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $results/2_floorplan.odb
+set start [utilization [[$floorplan_db getChip] getBlock]]
+puts [format "starting utilization %.1f%%" [expr {100 * $start}]]
+if {abs($start - 0.52) > 0.015} {
+  fail [format "starting utilization is %.1f%%, the plan is 52%%" [expr {100 * $start}]]
+}
+
+read_db $placed
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+puts [format "core %.2f by %.2f um, aspect %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
+if {$aspect < 1.2 || $aspect > 1.5} {
+  fail [format "core aspect %.2f is outside 1.2 to 1.5 with the long side south" $aspect]
+}
+set placed_utilization [utilization $block]
+puts [format "placed utilization %.1f%%" [expr {100 * $placed_utilization}]]
+if {$placed_utilization > 0.65} {
+  fail [format "placed utilization %.1f%% is above 65%%" [expr {100 * $placed_utilization}]]
+}
+
+# Macro row: west to east, upright against the north core edge, pins facing
+# the shared channels with the clock end to the south, the halves in the
+# corners
+set row {
+  u_obuf0_0 east  u_obuf0_1 west  u_obuf0_2 east  u_tbuf0 west  u_tbuf1 east
+  u_tbuf2   west  u_tbuf3   east  u_obuf1_0 west  u_obuf1_1 east  u_obuf1_2 west
+}
+set channel_width 12.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    lappend macros [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
+if {[llength $macros] != [llength $row] / 2} {
+  fail "[llength $macros] macros, the row has [expr {[llength $row] / 2}]"
+}
+set channels {}
+set previous ""
+foreach inst $macros {prefix facing} $row {
+  if {$inst eq ""} {
+    break
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![string match "$prefix.*" $name]} {
+    fail "$name stands where the row has $prefix"
+  }
+  set orientation [expr {$facing eq "east" ? "R180" : "MX"}]
+  if {[$inst getOrient] ne $orientation} {
+    fail "$name is [$inst getOrient], its pins face $facing only as $orientation"
+  }
+  if {[$box yMax] != [$core yMax]} {
+    fail "$name is not flush with the north core edge"
+  }
+  if {$previous ne ""} {
+    lassign $previous previous_box previous_facing
+    set gap [expr {([$box xMin] - [$previous_box xMax]) / double($dbu)}]
+    if {$prefix eq "u_tbuf2"} {
+      puts [format "centre gap %.2f um" $gap]
+    } elseif {$previous_facing eq "east" && $facing eq "west"} {
+      if {abs($gap - $channel_width) > 0.5} {
+        fail [format "channel west of %s is %.2f um, planned %.1f" $name $gap $channel_width]
+      }
+      lappend channels [list [$previous_box xMax] [$previous_box yMin] [$box xMin] [$box yMax]]
+    } elseif {$gap > 0.1} {
+      fail [format "%s stands %.2f um from the macro it backs onto" $name $gap]
+    }
+  }
+  set previous [list $box $facing]
+}
+if {[llength $macros] == [llength $row] / 2} {
+  if {[[[lindex $macros 0] getBBox] xMin] - [$core xMin] > 0.1 * $dbu || [$core xMax] - [[[lindex $macros end] getBBox] xMax] > 0.1 * $dbu} {
+    fail "the macro row does not reach both core corners"
+  }
+}
+
+# Keep-outs: a placement blockage over each pin channel, and no logic in it
+# beyond buffers and taps
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set covered 0
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 <= $y0 && $by1 >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail [format "no blockage over the channel at x %.1f um" [expr {$x0 / double($dbu)}]]
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders logic cells placed in the macro channels"
+}
+
+# Pins: sides, layers and order
+proc bus {name low high} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+proc pin_place {bterm} {
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set south [concat [bus tx_data 0 31] tx_valid tx_sync [bus sc_data 0 63] sc_valid sc_last sc_ready \
+  [bus sc_carrier 0 1] [bus tx_data 32 63]]
+set west [concat hsel [bus haddr 0 11] [bus htrans 0 1] hwrite [bus hsize 0 2] [bus hwdata 0 31] hready \
+  hreadyout [bus hrdata 0 31] hresp scan_en scan_mode [bus scan_in 0 7] [bus scan_out 0 7]]
+set north {core_w core_n smp_w smp_n hclk scan_clk rst_n hresetn}
+set band_top [expr {[llength $macros] ? [[[lindex $macros 0] getBBox] yMin] : [$core yMax]}]
+set gap_lx [expr {[llength $macros] == 10 ? [[[lindex $macros 4] getBBox] xMax] : [$core xMin]}]
+set gap_ux [expr {[llength $macros] == 10 ? [[[lindex $macros 5] getBBox] xMin] : [$core xMax]}]
+foreach {edge names layer} [list south $south M5 west $west M4 north $north M5] {
+  set last ""
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      fail "pin $name is missing"
+      continue
+    }
+    lassign [pin_place $bterm] pin_layer x y
+    switch $edge {
+      south {set on_edge [expr {$y <= [$die yMin] + $dbu}] ; set position $x}
+      north {set on_edge [expr {$y >= [$die yMax] - $dbu && $x > $gap_lx && $x < $gap_ux}] ; set position $x}
+      west  {set on_edge [expr {$x <= [$die xMin] + $dbu && $y < $band_top}] ; set position [expr {-$y}]}
+    }
+    if {!$on_edge || $pin_layer ne $layer} {
+      fail "pin $name is not on $layer at its place on the $edge edge"
+    }
+    if {$last ne "" && $position <= $last} {
+      fail "pin $name is out of order on the $edge edge"
+    }
+    set last $position
+  }
+}
+set listed [concat $south $west $north]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] eq "SIGNAL" && [$bterm getName] ni $listed} {
+    fail "pin [$bterm getName] is in no edge's list"
+  }
+}
+
+# Routing layers: signals on M2 to M7 by the flow's settings, supply pins on M7
+set config [open flow/config.mk]
+set settings [read $config]
+close $config
+foreach {variable layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  if {![regexp "export $variable +=? *(\\S+)" $settings -> value] || $value ne $layer} {
+    fail "$variable is not $layer in flow/config.mk"
+  }
+}
+foreach net_name {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne "M7"} {
+    fail "$net_name pins are on [lsort -unique $layers], the plan has M7 alone"
+  }
+}
+
+# Scan: follow each chain from scan_in[i] through buffers to the scan inputs
+# of the next flop, until scan_out[i]
+proc clock_root {iterm} {
+  global root_of_net
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[dict exists $root_of_net $net]} {
+    return [dict get $root_of_net $net]
+  }
+  set root ""
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(u_\w+_switch)\.u_out$} [$inst getName] -> switch]} {
+      set root $switch
+    } elseif {[string match ICG* $master]} {
+      set root [clock_root [$inst findITerm CLK]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set root [clock_root [$inst findITerm A]]
+    }
+  }
+  dict set root_of_net $net $root
+  return $root
+}
+set ::root_of_net {}
+proc scan_sinks {net} {
+  set sinks {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+  }
+  return [list $sinks $ports]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[regexp {^DFF} $master] && ![regexp {stage0|^u_\w+_switch\.|^u_\w+_reset\.} [$inst getName]]} {
+    fail "[$inst getName] is a plain flop outside the synchronizers and switches"
+  }
+}
+set chained 0
+set seen {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set net [$bterm getNet]
+  set roots {}
+  set length 0
+  while {1} {
+    lassign [scan_sinks $net] sinks ports
+    if {[llength $sinks] == 0} {
+      break
+    }
+    if {[llength $sinks] > 1} {
+      fail "chain $chain forks at [[lindex $sinks 0] getName]"
+      break
+    }
+    set flop [lindex $sinks 0]
+    if {[dict exists $seen [$flop getName]]} {
+      fail "chain $chain runs into [$flop getName] a second time"
+      break
+    }
+    dict set seen [$flop getName] $chain
+    lappend roots [clock_root [$flop findITerm CLK]]
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {"scan_out\[$chain\]" ni $ports} {
+    fail "chain $chain does not end at scan_out\[$chain\]"
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1 || $roots eq ""} {
+    fail "chain $chain spans the clock roots {$roots}"
+  }
+  puts "chain $chain: $length flops on $roots"
+  incr chained $length
+}
+if {$chained != $scan_flops} {
+  fail "$chained flops in the chains, $scan_flops scan flops placed"
+}
+
+if {$failures} {
+  puts "floorplan and scan check: $failures failures"
+  exit 1
+}
+puts "floorplan and scan check passed"
