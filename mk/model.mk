@@ -38,6 +38,9 @@ SCHED_BUILD := $(BUILD)/sched
 SCHED_RTL := rtl/duc_pkg.sv rtl/duc_loader.sv rtl/duc_sched_timing.sv rtl/duc_sched_pair.sv \
   rtl/duc_sched_engine.sv rtl/duc_readout.sv rtl/duc_sched.sv
 SCHED_TB := tb/unit/sched/sram_model.sv tb/unit/sched/engine_stub.sv tb/unit/sched/sched_tb.sv
+SCHED_ENGINE := rtl/duc_fft.sv rtl/duc_fft_bf2i.sv rtl/duc_fft_bf2ii.sv rtl/duc_fft_adder.sv rtl/duc_cmul.sv \
+  rtl/duc_cmul_tree.sv rtl/duc_twiddle_w64.sv rtl/duc_twiddle_fine.sv rtl/duc_twiddle_interpass.sv \
+  rtl/duc_clock_gate.sv tb/unit/ctrl/ICGx1_ASAP7_75t_R.sv
 
 sched-unit:
 	@mkdir -p $(SCHED_BUILD)
@@ -58,4 +61,11 @@ sched-unit:
 	  if grep -q "SCHED PASS" $(SCHED_BUILD)/sched_inject$$i.log; then \
 	    echo "sched-unit: injected fault $$i was not caught"; exit 1; \
 	  else echo "sched-unit: injected fault $$i caught, as expected"; fi; \
+	done
+	verilator --binary --timing --assert -Wno-fatal -j 3 --top-module sched_tb -GREAL_ENGINE=1 $(SCHED_RTL) $(SCHED_ENGINE) \
+	  $(SCHED_TB) --Mdir $(SCHED_BUILD)/fft_obj -o sched_tb > $(SCHED_BUILD)/fft_build.log 2>&1
+	@for c in w mix narrow; do \
+	  $(SCHED_BUILD)/fft_obj/sched_tb +case=$$c > $(SCHED_BUILD)/sched_fft_$$c.log 2>&1; \
+	  grep -E "^case " $(SCHED_BUILD)/sched_fft_$$c.log | sed 's/^/with duc_fft: /'; \
+	  grep -q "SCHED PASS" $(SCHED_BUILD)/sched_fft_$$c.log || { echo "sched-unit: case $$c with duc_fft failed"; exit 1; }; \
 	done

@@ -69,6 +69,7 @@ module duc_readout
   logic [SLOTS-1:0]              at_end;
   logic [SLOTS-1:0]              near_end;
   logic [SLOTS-1:0]              room;
+  logic [SLOTS-1:0]              full;
   logic [SLOTS-1:0]              late_now;
   logic [SLOTS-1:0][SLOTS-1:0]   older;
   logic [SLOTS-1:0]              sel;
@@ -119,6 +120,7 @@ module duc_readout
       at_end <= '0;
       near_end <= '0;
       room <= '0;
+      full <= '0;
       late_now <= '0;
     end else begin
       sel <= sel_next;
@@ -128,7 +130,7 @@ module duc_readout
         logic signed [1:0] step;
         logic [12:0] pos;
         // one adder for the drain's tick and the issue together
-        case ({drain_tick && ahead[s] != 16'sh7fff, issuing[s]})
+        case ({drain_tick && !full[s], issuing[s]})
           2'b10: step = 2'sd1;
           2'b01: step = -2'sd1;
           default: step = 2'sd0;
@@ -143,6 +145,7 @@ module duc_readout
           pos = '0;
         end
         ahead[s] <= next;
+        full[s] <= next >= 16'sh7ff0;
         issue_pos[s] <= pos;
         at_end[s] <= pos == slot_span[s];
         near_end[s] <= pos + 13'd1 == slot_span[s];

@@ -65,12 +65,15 @@ module duc_sched_pair
   logic [12:0] t0_low;
   logic [12:0] t0_top;
 
-  // A term every second step, so that each accumulation is written before the
+  // A term every third step, so that each accumulation is written before the
   // next term of its macro reads it
+  logic [3:0] term;
+  logic [1:0] third;
+
   always_comb begin
-    t0_macro = step[3:2];
-    t0_valid = (state == TERMS) && !step[4] && !step[0] && (step[1] ? occ_valid[t0_macro] : owner_valid[t0_macro]);
-    t0_slot = step[1] ? occ_slot[t0_macro] : owner_slot[t0_macro];
+    t0_macro = term[2:1];
+    t0_valid = (state == TERMS) && !term[3] && (third == 2'd0) && (term[0] ? occ_valid[t0_macro] : owner_valid[t0_macro]);
+    t0_slot = term[0] ? occ_slot[t0_macro] : owner_slot[t0_macro];
     t0_layout = slot_layout[t0_slot];
     t0_lm = slot_macro0[t0_slot] != t0_macro;
     t0_points = t0_layout.size_4096 ? 13'd4096 : 13'd2048;
@@ -88,7 +91,7 @@ module duc_sched_pair
 
   // t1: positions of the first and last sample; t2: their tenths and their
   // drain times; t3: times by the readout; t4: the later of each pair
-  logic [4:0]  tv;
+  logic [5:0]  tv;
   logic [1:0]  t1_macro;
   logic [12:0] t1_low;
   logic [12:0] t1_high;
@@ -113,12 +116,17 @@ module duc_sched_pair
   logic [15:0] t5_all;
   logic [15:0] t5_first_now;
   logic [15:0] t5_all_now;
+  logic [1:0]  t6_macro;
+  logic [15:0] t6_first;
+  logic [15:0] t6_all;
+  logic        t6_first_later;
+  logic        t6_all_later;
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
       tv <= '0;
     end else begin
-      tv <= {tv[3:0], t0_valid};
+      tv <= {tv[4:0], t0_valid};
     end
   end
 
@@ -147,6 +155,11 @@ module duc_sched_pair
     t5_all <= t4_all;
     t5_first_now <= first_free[t4_macro];
     t5_all_now <= all_free[t4_macro];
+    t6_macro <= t5_macro;
+    t6_first <= t5_first;
+    t6_all <= t5_all;
+    t6_first_later <= later_than(t5_first, t5_first_now);
+    t6_all_later <= later_than(t5_all, t5_all_now);
   end
 
   // Pairs: q1 the two macros' times, q2 the later of each, q3 the load's
@@ -238,6 +251,8 @@ module duc_sched_pair
           if (start) begin
             state <= TERMS;
             step <= '0;
+            term <= '0;
+            third <= '0;
             have_best <= 1'b0;
             for (int m = 0; m < 4; m++) begin
               first_free[m] <= now;
@@ -246,8 +261,11 @@ module duc_sched_pair
           end
         end
         TERMS: begin
-          step <= step + 5'd1;
-          if (step == 5'd22) begin
+          third <= (third == 2'd2) ? 2'd0 : third + 2'd1;
+          if (third == 2'd2) begin
+            term <= term + 4'd1;
+          end
+          if (term == 4'd10) begin
             state <= PAIRS;
             step <= '0;
           end
@@ -263,12 +281,12 @@ module duc_sched_pair
           done <= 1'b1;
         end
       endcase
-      if (tv[4]) begin
-        if (later_than(t5_first, t5_first_now)) begin
-          first_free[t5_macro] <= t5_first;
+      if (tv[5]) begin
+        if (t6_first_later) begin
+          first_free[t6_macro] <= t6_first;
         end
-        if (later_than(t5_all, t5_all_now)) begin
-          all_free[t5_macro] <= t5_all;
+        if (t6_all_later) begin
+          all_free[t6_macro] <= t6_all;
         end
       end
       if (qv[4]) begin

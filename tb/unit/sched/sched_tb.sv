@@ -16,7 +16,12 @@
 //   +case=length  as w, with sc_last one beat early on carrier 1, symbol 2
 //   +inject=1     flips a bit of a stored sample, +inject=2 sends a wrong beat;
 //                 both runs must fail
-module sched_tb;
+// Built with REAL_ENGINE = 1 the bench runs duc_fft itself and checks
+// everything but the sample values, so that the buffer side's assertions see
+// the real engine's order and timing.
+module sched_tb #(
+  parameter bit REAL_ENGINE = 1'b0
+);
   import duc_pkg::*;
 
   localparam int IQ_BITS = 18;
@@ -153,12 +158,21 @@ module sched_tb;
     .err_toggle (err_toggle)
   );
 
-  engine_stub #(.IQ_BITS(IQ_BITS), .PASS_LATENCY(PASS_LATENCY)) u_engine (
-    .clk (clk), .rst_n (rst_n), .start (fft_start), .size_4096 (fft_size_4096), .shift (fft_shift),
-    .busy (fft_busy), .done (fft_done),
-    .rd_valid (fft_rd_valid), .rd_pass (fft_rd_pass), .rd_index (fft_rd_index), .rd_data (fft_rd_data),
-    .wr_valid (fft_wr_valid), .wr_pass (fft_wr_pass), .wr_index (fft_wr_index), .wr_data (fft_wr_data)
-  );
+  if (REAL_ENGINE) begin : g_fft
+    duc_fft #(.IQ_BITS(IQ_BITS)) u_engine (
+      .clk (clk), .rst_n (rst_n), .test_en (1'b0), .start (fft_start), .size_4096 (fft_size_4096),
+      .shift (fft_shift), .busy (fft_busy), .done (fft_done),
+      .rd_valid (fft_rd_valid), .rd_pass (fft_rd_pass), .rd_index (fft_rd_index), .rd_data (fft_rd_data),
+      .wr_valid (fft_wr_valid), .wr_pass (fft_wr_pass), .wr_index (fft_wr_index), .wr_data (fft_wr_data)
+    );
+  end else begin : g_stub
+    engine_stub #(.IQ_BITS(IQ_BITS), .PASS_LATENCY(PASS_LATENCY)) u_engine (
+      .clk (clk), .rst_n (rst_n), .start (fft_start), .size_4096 (fft_size_4096), .shift (fft_shift),
+      .busy (fft_busy), .done (fft_done),
+      .rd_valid (fft_rd_valid), .rd_pass (fft_rd_pass), .rd_index (fft_rd_index), .rd_data (fft_rd_data),
+      .wr_valid (fft_wr_valid), .wr_pass (fft_wr_pass), .wr_index (fft_wr_index), .wr_data (fft_wr_data)
+    );
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_tbuf
     sram_model u_tbuf (
@@ -358,7 +372,7 @@ module sched_tb;
           location = symbol_start(c, s) - w / 2 + j;
           m = ((j - w / 2 - symbol_prefix(c, s) - 64) % points(c) + points(c)) % points(c);
           if (ro_window == 8'(w) && (ds == 0 ? j >= ro_next[c] : 1) && (late_case || (ds == 0 && j == ro_next[c])) &&
-              ro_location == 13'(((location % 6144) + 6144) % 6144) && ro_data == expected(c, s, m) &&
+              ro_location == 13'(((location % 6144) + 6144) % 6144) && (REAL_ENGINE || ro_data == expected(c, s, m)) &&
               ro_prefix == 9'(symbol_prefix(c, s)) && ro_size_4096 == (points(c) == 4096)) begin
             found = 1;
             if (location - drain_time < min_lead) begin
