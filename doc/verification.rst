@@ -35,7 +35,7 @@ part             what it does and checks
 clocks           ``core_w`` at ``+period_ns`` (0.8138 ns), ``core_n`` at twice
                  that, ``smp_w`` and ``smp_n`` rising on every tenth edge of
                  their core clock, ``hclk`` at 4 ns with a random phase,
-                 ``scan_clk`` at 10 ns
+                 ``scan_clk`` held low
 AHB master       pipelined transfers, a second slave on the same bus whose data
                  phases (with wait states) drive ``hready`` independently of
                  ``hreadyout``, ``hsel`` cycles without a transfer, random

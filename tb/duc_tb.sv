@@ -8,7 +8,6 @@ module duc_tb;
   localparam int SAMPLE_LINES = 1 << 18;
   localparam int ERROR_LIMIT = 10;
   localparam realtime HCLK_PERIOD = 4.0;
-  localparam realtime SCAN_PERIOD = 10.0;
   // testbench inputs change this long after an edge, and outputs are read this long before one
   localparam realtime SKEW = 0.1;
 
@@ -250,13 +249,6 @@ module duc_tb;
       #(HCLK_PERIOD / 2.0);
       hclk = 0;
       #(HCLK_PERIOD / 2.0);
-    end
-  end
-
-  initial begin : clock_scan
-    forever begin
-      #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
     end
   end
 
