@@ -458,6 +458,10 @@ location, offset, window, prefix, size and antenna), that the loader writes
 only its own macros, and the expected error toggles. The least lead is the
 model's slack plus the four-sample pipeline and the readout's latency. Two
 injected faults, a flipped stored bit and a wrong beat, must make it fail.
+The cases w, mix and narrow also run with duc_fft in place of the stand-in
+(sample values unchecked), so that the buffer side's assertions meet the real
+engine's order and timing.
+
 The mix case found a reused slot that showed its previous count for one cycle
 and raised a false underrun, and the narrow case found a macro choice that ran
 on predictions a launch had overtaken, which cost 440 samples of margin. Both

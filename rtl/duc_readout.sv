@@ -145,7 +145,7 @@ module duc_readout
           pos = '0;
         end
         ahead[s] <= next;
-        full[s] <= next >= 16'sh7ff0;
+        full[s] <= ahead[s] >= 16'sh7ff0;
         issue_pos[s] <= pos;
         at_end[s] <= pos == slot_span[s];
         near_end[s] <= pos + 13'd1 == slot_span[s];
