@@ -488,9 +488,11 @@ duc_loader          383      2,986
 ==================  =======  ======
 
 After OpenROAD's buffering and timing repair on that netlist, with ideal
-wires and ideal clocks at 814 ps, the loader meets timing and the scheduler
-misses by 46 ps on one path (the readout's per-slot count), which the last
-change shortened. These figures rest on the RVT library alone and on the
-macros' typical view, so they are estimates. The macro choice could be made
-fully serial (it has about a thousand samples a load) if the area is needed
-elsewhere.
+wires and ideal clocks at 814 ps, the loader meets timing (worst slack
+-1 ps) and the scheduler comes to 2,537 um2, 17,523 cells and 3,361 flops
+and misses by 47 ps (total 229 ps over 16 endpoints: the readout's per-slot
+count `ahead`, its end flags and the head-run flag); one more register stage
+on the count update would close it. These figures rest on the RVT library
+alone and on the macros' typical view, so they are estimates. The macro
+choice could be made fully serial (it has about a thousand samples a load)
+if the area is needed elsewhere.
