@@ -94,8 +94,9 @@ mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2
                 writes go back to back on the one transfer channel, one of
                 them twice. Gaps on the subcarrier bus, other-slave AHB
                 traffic and some saturated output.
-four30    N     Four 30 kHz carriers (824 subcarriers, W = 128). Fails above  R1          1.9 s
-                2.1 cycles a point and checks 4,265 cycles a transform.
+four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.9 s
+                and one without a window. Fails above 2.1 cycles a point and
+                checks 4,265 cycles a transform.
 switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  5.8 s
                 mid-symbol, with the widest supported unequal split of
                 Bernau- DUC schedule (1,800 and 1,500 subcarriers around DC
@@ -104,16 +105,20 @@ switch    W, N  W to N to W under traffic, each switch written in             R3
                 two carriers of each antenna hold tails at once. The first
                 valid sample of the new mode must come within two
                 4,096-point symbol periods (8,768 samples) of the write.
-reset     W     ``rst_n`` of 100 ns asserted between two sample edges while   R7, R9      1.4 s
+reset     W     ``rst_n`` of 100 ns asserted between two sample edges while   R7, R9      2.2 s
                 a beat is presented (``sc_ready`` and ``tx_valid`` must fall
                 at once), register reads during it (idle in mode W,
                 ``CTRL``, ``ERROR``, ``BUSY`` and ``POINTS`` zero) and an
                 access in the first hclk cycle after it. ``rst_n`` alone and
                 with ``hresetn`` in each of the first fourteen hclk cycles
                 after a ``CFG`` write, each followed by a write in the first
-                cycle. A restart with exact output, then both resets
-                together in mid-beat. A carrier with more subcarriers than
-                ``N`` and a disabled one are never asked for.
+                cycle. A start stopped during the buffer clear and one
+                stopped in its start delay, which must open no port. A
+                restart with one carrier of the whole band (3,300
+                subcarriers, W = 0) and one enabled with a count of zero,
+                then both resets together in mid-beat. Carriers with more
+                subcarriers than ``N``, with a count of zero, or disabled
+                are never asked for.
 hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.2 s
                 cycles after a ``CFG`` write (the transfer holds
                 ``cfg_busy`` for about ten), on all four 30 kHz carriers

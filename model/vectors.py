@@ -314,11 +314,12 @@ def run_mixed():
 
 
 def run_four30():
-    """Mode N, four 30 kHz carriers with W = 128; at most 2.1 engine cycles a point."""
+    """Mode N, four 30 kHz carriers, one of them without a window; at most 2.1 engine cycles a
+    point."""
     s = Script("four30", seed=4, amplitude_shift=2)
     s.set_mode("N")
     for c in range(4):
-        s.configure(c, carrier(1219 if c % 2 == 0 else 4, 824, 128))
+        s.configure(c, carrier(1219 if c % 2 == 0 else 4, 824, 0 if c == 3 else 128))
     s.start()
     s.wait_out(2224 + 2 * 2192 + 256)
     s.figure(2.0, 2.1, limit_size=2048)
@@ -373,7 +374,22 @@ def run_reset():
             s.read(first(c), 0x12345678 & (0x1FFF0FFF if first == PLACE else 0xFF03),
                    0x1FFF0FFF if first == PLACE else 0xFF03)
             s.poll(STATUS, 0, 0xF4, CFG_TIMEOUT)
+    # after the reset, one carrier of the whole band without a window, and one enabled with a
+    # count of zero
+    carriers = [carrier(4096 - 1650, 3300, 0), Settings(first=10, count=0, enable=True, window=64),
+                Settings(first=100, count=600, enable=False, window=128), Settings()]
     configure_all()
+    # a start dropped during the buffer clear, and one dropped in its start delay
+    s.write(CTRL, 1, nowait=True)
+    s.write(CTRL, 0)
+    s.wait_ns(5000)
+    s.read(STATUS, 0, 0x7)
+    s.op("EXPECT_CLOSED")
+    s.start()
+    s.op("WAIT_LOAD", 0, 0, 10)
+    s.stop()
+    s.wait_ns(2000)
+    s.op("EXPECT_CLOSED")
     s.start()
     s.wait_out(1500, margin=9000)
     s.reset(RST_MID_BEAT | RST_WITH_HRESET | RST_READS)

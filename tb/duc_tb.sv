@@ -788,6 +788,7 @@ module duc_tb;
   endtask
 
   task automatic reset_radio(int flags, realtime length, realtime hlength, int delay);
+    bit traffic;
     realtime start;
     realtime offset;
     realtime released;
@@ -835,12 +836,16 @@ module duc_tb;
       ahb_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, 1, data);
     end
     if (flags & 4) begin
-      // the radio reads as idle in mode W while rst_n is low
-      ahb_read(ADDR_STATUS, 32'h0, 32'h0000_0007, 1, data);
-      ahb_read(ADDR_CTRL, 32'h0, 32'h0000_0007, 1, data);
-      ahb_read(ADDR_ERROR, 32'h0, 32'h0000_00ff, 1, data);
-      ahb_read(ADDR_BUSY, 32'h0, 32'hffff_ffff, 1, data);
-      ahb_read(ADDR_POINTS, 32'h0, 32'hffff_ffff, 1, data);
+      // the radio reads as idle in mode W while rst_n is low; back to back, to fit in the reset
+      traffic = other_traffic;
+      other_traffic = 0;
+      ahb_submit(our_request(0, {12'h002, ADDR_STATUS}, 32'h0, 32'h0000_0007, 1));
+      ahb_submit(our_request(0, {12'h002, ADDR_CTRL}, 32'h0, 32'h0000_0007, 1));
+      ahb_submit(our_request(0, {12'h002, ADDR_ERROR}, 32'h0, 32'h0000_00ff, 1));
+      ahb_submit(our_request(0, {12'h002, ADDR_BUSY}, 32'h0, 32'hffff_ffff, 1));
+      ahb_submit(our_request(0, {12'h002, ADDR_POINTS}, 32'h0, 32'hffff_ffff, 1));
+      ahb_wait(ahb_issued);
+      other_traffic = traffic;
     end
     if ($realtime > released) begin
       fail("reads during rst_n took longer than the reset");
