@@ -69,7 +69,7 @@ Runs
 ----
 
 The times are the wall time of each run for the full RTL in Verilator on one
-thread, the better of two on a shared machine, 25.6 s together. A single pass
+thread, the better of two on a shared machine, about 25.6 s together. A single pass
 on the loaded machine took up to 34 s. The engine's activity sets the cost,
 about 10 core cycles of simulation for every sample of output time, and every
 start of the radio costs the 8,192 samples of ``START_DELAY`` before the
@@ -87,17 +87,17 @@ workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2
                 against the loads taken and the symbols sent. This is the
                 run whose activity gives power, and it prints the steady
                 window as ``FIGURE steady_from_ns`` and ``steady_to_ns``.
-mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.7 s
+mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      5.1 s
                 (carriers 0 to 3), so each antenna mixes 15 and 30 kHz,
                 through the long-prefix symbol at ``t`` = 30,720, where both
                 numerologies start a new half subframe. The four ``CFG``
                 writes go back to back on the one transfer channel, one of
                 them twice. Gaps on the subcarrier bus, other-slave AHB
                 traffic and some saturated output.
-four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.9 s
+four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.4 s
                 and one without a window. Fails above 2.1 cycles a point and
                 checks 4,265 cycles a transform.
-switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  5.8 s
+switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  4.5 s
                 mid-symbol, with the widest supported unequal split of
                 Bernau- DUC schedule (1,800 and 1,500 subcarriers around DC
                 on each antenna, W = 128 and 64) in both modes, at 15 kHz in
@@ -129,7 +129,7 @@ hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7
                 ``CTRL`` snapshot transfer. The output is checked
                 throughout, so neither the settings nor the clock mode may
                 move.
-settings  N     Placement, count and window changed on every symbol of one    R5, S4      2.9 s
+settings  N     Placement, count and window changed on every symbol of one    R5, S4      3.4 s
                 30 kHz carrier (placements that wrap, K = N, K = 2, window
                 register values 127, 200 and 255), a 30 to 15 kHz change
                 asked for before an odd 30 kHz symbol, a 15 to 30 kHz
