@@ -62,7 +62,7 @@ class Settings:
     window: int = 0
 
     def place_word(self):
-        return (self.first & 0xFFF) | (self.count & 0xFFF) << 16
+        return (self.first & 0xFFF) | (self.count & 0x1FFF) << 16
 
     def cfg_word(self):
         return int(self.enable) | int(self.khz15) << 1 | (self.window & 0xFF) << 8
