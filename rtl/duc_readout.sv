@@ -135,7 +135,7 @@ module duc_readout
           2'b01: step = -2'sd1;
           default: step = 2'sd0;
         endcase
-        next = ahead[s] + 16'(step);
+        next = signed'(ahead[s]) + 16'(step);
         pos = issue_pos[s];
         if (issuing[s]) begin
           pos = pos + 13'd1;
@@ -145,7 +145,7 @@ module duc_readout
           pos = '0;
         end
         ahead[s] <= next;
-        full[s] <= ahead[s] >= 16'sh7ff0;
+        full[s] <= signed'(ahead[s]) >= 16'sh7ff0;
         issue_pos[s] <= pos;
         at_end[s] <= pos == slot_span[s];
         near_end[s] <= pos + 13'd1 == slot_span[s];
@@ -154,8 +154,8 @@ module duc_readout
           room[s] <= 1'b0;
           late_now[s] <= 1'b0;
         end else begin
-          room[s] <= ahead[s] >= 16'sd4;
-          late_now[s] <= ahead[s] >= LATE;
+          room[s] <= signed'(ahead[s]) >= 16'sd4;
+          late_now[s] <= signed'(ahead[s]) >= LATE;
         end
         if (exists[s] && !late_seen[s] && late_now[s]) begin
           late_seen[s] <= 1'b1;
