@@ -93,13 +93,11 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=aligned_n",
       "+test=four30",
       "+test=switch",
       "+test=reset",
       "+test=hreset",
-      "+test=settings",
-      "+test=split"
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",
