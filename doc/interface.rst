@@ -133,6 +133,9 @@ bits   name        meaning
 Writing one to a bit clears it. A flag that is set in the same cycle as it is
 cleared stays set.
 
+While ``rst_n`` is low, ``CTRL``, ``ERROR``, ``BUSY``, ``POINTS`` and bits 2:0
+of ``STATUS`` read zero.
+
 BUSY and POINTS
 ~~~~~~~~~~~~~~~
 

@@ -163,8 +163,15 @@ A write that changes ``CTRL.mode`` while running performs this sequence:
 
 The front end starts again from symbol 0 when ``tx_valid`` falls. The first
 valid sample of the new mode comes ``START_DELAY`` samples plus the switch
-and clear time after the write, which is less than two symbol periods of the
-new mode. Output samples from then on are correct.
+and clear time after the write, which must be less than two 4,096-point
+symbol periods (8,768 samples) of the new mode. Output samples from then on
+are correct. The same holds for a start from idle, where the first valid
+sample comes 8,192 to 8,592 samples after the write of ``CTRL.run``.
+
+Which carrier splits meet every deadline is derived in Bernau-DUC schedule,
+section Margins. A late symbol is dropped with its underrun flag, and the
+samples that it should have covered are then undefined until the schedule
+has caught up.
 
 Resets
 ------
