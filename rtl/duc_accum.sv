@@ -7,6 +7,8 @@
 // takes one sample every two cycles. The drain takes its lane's next even
 // cycle ahead of the queue. A read forwards the write that is still in flight
 // from the read before it, or the clear that falls between its read and write.
+// The two accumulators are placed under their own macros, far apart, so each
+// keeps its own copy of every register that decodes the shared inputs.
 module duc_accum #(
   parameter int IQ_BITS = 18,
   parameter bit ANTENNA = 1'b0
@@ -72,7 +74,18 @@ module duc_accum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only this antenna's samples are taken, which also keeps synthesis from
+  // sharing the register with the other accumulator.
+  logic in_clk;
+
+  duc_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (win_valid && (win_antenna == ANTENNA)),
+    .test_en (test_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_location <= win_location;
     in_data <= win_data;
   end
@@ -83,7 +96,11 @@ module duc_accum #(
     .word     (in_word)
   );
 
-  // Drain request and macro split
+  // Drain request and macro split. Antenna 1 holds the request inverted, so
+  // that synthesis cannot merge these registers with antenna 0's and drive
+  // both accumulators from one place.
+  logic        request_flag;
+  logic [12:0] request_code;
   logic        request_valid;
   logic [12:0] request_location;
   logic [1:0]  request_macro;
@@ -91,43 +108,24 @@ module duc_accum #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
-      request_valid <= 1'b0;
+      request_flag <= ANTENNA;
     end else begin
-      request_valid <= drain_req;
+      request_flag <= drain_req ^ ANTENNA;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_location <= drain_location;
+    request_code <= drain_location ^ {13{ANTENNA}};
   end
+
+  assign request_valid = request_flag ^ ANTENNA;
+  assign request_location = request_code ^ {13{ANTENNA}};
 
   duc_accum_divide u_drain_divide (
     .location (request_location),
     .macro    (request_macro),
     .word     (request_word)
   );
-
-  logic        drain_pending;
-  logic [1:0]  drain_macro;
-  logic [10:0] drain_word;
-  logic [2:0]  drain_issue;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || run_clear) begin
-      drain_pending <= 1'b0;
-    end else if (request_valid) begin
-      drain_pending <= 1'b1;
-    end else if (|drain_issue) begin
-      drain_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      drain_macro <= request_macro;
-      drain_word <= request_word;
-    end
-  end
 
   // Start-up clear address
   logic [10:0] clear_word;
@@ -143,10 +141,13 @@ module duc_accum #(
   // Lanes
   logic [2:0]                 push;
   logic [2:0]                 full;
+  logic [2:0]                 drain_pending;
+  logic [2:0]                 drain_issue;
   logic [2:0]                 read_issue;
   logic [2:0]                 write_issue;
   logic [2:0]                 read_due;
-  logic [2:0][DATA_BITS-1:0]  read_data;
+  logic [2:0]                 drain_hit;
+  logic [2:0][DATA_BITS-1:0]  drained;
 
   for (genvar m = 0; m < 3; m++) begin : g_lane
 
@@ -198,17 +199,51 @@ module duc_accum #(
       assign queue_data[e] = data;
     end
 
-    // Access select: the start-up clear, then the write of a read, then
-    // the drain, then the queue
-    logic drain_here;
+    logic [2:0] read_stage;
 
-    assign drain_here = drain_pending && (drain_macro == 2'(m));
-    assign write_issue[m] = !buffer_clear && read_due[m];
-    assign drain_issue[m] = !buffer_clear && !read_due[m] && read_slot && drain_here;
-    assign read_issue[m] = !buffer_clear && !read_due[m] && read_slot && !drain_here && (count != 3'd0);
+    // Drain request for this macro
+    logic        drain_here;
+    logic [10:0] drain_word;
+    logic        drain_take;
+
+    assign drain_take = request_valid && (request_macro == 2'(m));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || run_clear) begin
+        drain_here <= 1'b0;
+      end else if (drain_take) begin
+        drain_here <= 1'b1;
+      end else if (drain_issue[m]) begin
+        drain_here <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain_take) begin
+        drain_word <= request_word;
+      end
+    end
+
+    // Access select: the start-up clear, then the write of a read, then
+    // the drain, then the queue. The run clear covers the buffer clear, so
+    // no read or drain is pending while the buffer clears, and the write of
+    // a read is registered here with the buffer clear folded in.
+    logic write_due;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || run_clear) begin
+        write_due <= 1'b0;
+      end else begin
+        write_due <= !buffer_clear && read_stage[1];
+      end
+    end
+
+    assign drain_pending[m] = drain_here;
+    assign write_issue[m] = write_due;
+    assign drain_issue[m] = !read_due[m] && read_slot && drain_here;
+    assign read_issue[m] = !read_due[m] && read_slot && !drain_here && (count != 3'd0);
 
     // Read-modify-write pipeline
-    logic [2:0]           read_stage;
     logic [10:0]          word1;
     logic [10:0]          word2;
     logic                 sample_clk;
@@ -265,11 +300,57 @@ module duc_accum #(
       end
     end
 
-    assign read_data[m] = stored;
+    // Two's complement sums that wrap, as Sklansky prefix adders. The carry
+    // nets are kept because logic optimization otherwise folds the tree into
+    // a ripple of majority gates that misses the cycle.
+    localparam int LEVELS = $clog2(IQ_BITS);
 
-    // Two's complement sums that wrap
-    assign sum_i = stored[IQ_BITS-1:0] + sample2[IQ_BITS-1:0];
-    assign sum_q = stored[DATA_BITS-1:IQ_BITS] + sample2[DATA_BITS-1:IQ_BITS];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      (* keep *) logic [IQ_BITS-1:0] carry_generate [LEVELS+1];
+      logic [IQ_BITS-1:0] carry_propagate [LEVELS+1];
+      logic [IQ_BITS-1:0] a;
+      logic [IQ_BITS-1:0] b;
+      logic [IQ_BITS-1:0] half_sum;
+      logic [IQ_BITS-1:0] total;
+
+      assign a = stored[h*IQ_BITS +: IQ_BITS];
+      assign b = sample2[h*IQ_BITS +: IQ_BITS];
+      assign half_sum = a ^ b;
+      assign carry_generate[0] = a & b;
+      assign carry_propagate[0] = half_sum;
+
+      for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+        for (genvar i = 0; i < IQ_BITS; i++) begin : g_bit
+          if (((i >> (level - 1)) & 1) == 1) begin : g_merge
+            localparam int J = ((i >> (level - 1)) << (level - 1)) - 1;
+            assign carry_generate[level][i] = carry_generate[level-1][i]
+                                            | (carry_propagate[level-1][i] & carry_generate[level-1][J]);
+            assign carry_propagate[level][i] = carry_propagate[level-1][i] & carry_propagate[level-1][J];
+          end else begin : g_pass
+            assign carry_generate[level][i] = carry_generate[level-1][i];
+            assign carry_propagate[level][i] = carry_propagate[level-1][i];
+          end
+        end
+      end
+
+      assign total = half_sum ^ {carry_generate[LEVELS][IQ_BITS-2:0], 1'b0};
+    end
+
+    assign sum_i = g_half[0].total;
+    assign sum_q = g_half[1].total;
+
+    // Drain result of this macro, zero unless the drain read it
+    logic [1:0] drain_stage_here;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || run_clear) begin
+        drain_stage_here <= '0;
+      end else begin
+        drain_stage_here <= {drain_stage_here[0], drain_issue[m]};
+      end
+    end
+
+    assign drain_hit[m] = drain_stage_here[1];
 
     // Macro port registers
     always_ff @(posedge clk) begin
@@ -311,12 +392,19 @@ module duc_accum #(
         assert (!(push[m] && full[m] && !read_issue[m]))
           else $error("macro %0d: sample queue overflow", m);
       end
+      if (rst_n && buffer_clear) begin
+        assert (!drain_here && count == 3'd0 && read_stage == '0)
+          else $error("macro %0d: access pending during the buffer clear", m);
+      end
     end
 
   end
 
-  // Drain result, two cycles after the clear went out
+  // Drain result. The read data of every macro is registered two cycles
+  // after the clear went out, zero in the macros that the drain did not
+  // read, and the sum of the three goes out a cycle later.
   logic [2:0] drain_stage;
+  logic       drained_clk;
   logic       result_clk;
 
   always_ff @(posedge clk) begin
@@ -324,6 +412,19 @@ module duc_accum #(
       drain_stage <= '0;
     end else begin
       drain_stage <= {drain_stage[1:0], |drain_issue};
+    end
+  end
+
+  duc_clock_gate u_drained_gate (
+    .clk     (clk),
+    .enable  (drain_stage[1]),
+    .test_en (test_en),
+    .gclk    (drained_clk)
+  );
+
+  for (genvar m = 0; m < 3; m++) begin : g_drained
+    always_ff @(posedge drained_clk) begin
+      drained[m] <= ram_rdata[m][DATA_BITS-1:0] & {DATA_BITS{drain_hit[m]}};
     end
   end
 
@@ -335,13 +436,13 @@ module duc_accum #(
   );
 
   always_ff @(posedge result_clk) begin
-    drain_data <= read_data[drain_macro];
+    drain_data <= drained[0] | drained[1] | drained[2];
   end
 
   // Request rules
   always_ff @(posedge clk) begin
     if (rst_n && !run_clear) begin
-      assert (!(request_valid && drain_pending))
+      assert (!(request_valid && (|drain_pending)))
         else $error("drain request while the previous one is pending");
       assert (!(in_valid && in_location >= 13'd6144))
         else $error("location %0d outside the buffer", in_location);
