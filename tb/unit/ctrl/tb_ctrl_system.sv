@@ -501,6 +501,20 @@ module tb_ctrl_system;
     last_smp_edge = $realtime;
   end
 
+  // Start follows a tick by one core cycle; the status follows a stop by two ticks
+  logic tick_before = 1'b0;
+  int   clear_ticks = 0;
+
+  always @(negedge clk_core) begin
+    #1;
+    tick_before = smp_tick;
+    if (!run_clear) begin
+      clear_ticks = 0;
+    end else if (smp_tick) begin
+      clear_ticks = clear_ticks + 1;
+    end
+  end
+
   always @(posedge clk_core) begin
     last_core_edge = $realtime;
   end
@@ -513,11 +527,14 @@ module tb_ctrl_system;
           fail($sformatf("smp_tick %b, sample edge %0.0f, core edge %0.0f", smp_tick, last_smp_edge, last_core_edge));
         end
       end
-      if (run_start && !smp_tick) begin
-        fail("run_start without smp_tick");
+      if (run_start && !tick_before) begin
+        fail("run_start not one core cycle after smp_tick");
       end
-      if (running && run_clear) begin
-        fail("running while run_clear");
+      if (run_start && run_clear) begin
+        fail("run_start while run_clear");
+      end
+      if (running && run_clear && clear_ticks >= 2) begin
+        fail("running two sample edges after run_clear");
       end
       if (run_start) begin
         starts++;
@@ -1111,12 +1128,13 @@ module tb_ctrl_system;
       written = $realtime;
       write_ctrl(1'b1, mode, 1'b0);
       wait_state(S_CLOSE, 100, "close");
-      if (running !== 1'b0 || run_clear !== 1'b1) begin
+      if (run_clear !== 1'b1) begin
         fail("ports not closed at the mode switch");
       end
       wait_state(S_SWITCH, 1000, "switch");
       wait_state(S_CLEAR, 2000, "clear");
       wait_state(S_RUN, 10000, "restart");
+      repeat (2) @(posedge clk_core);
       if (starts != starts_before + 1) begin
         fail("restart without exactly one run_start");
       end
@@ -1130,6 +1148,8 @@ module tb_ctrl_system;
     // Stop and start again in mode W
     write_ctrl(1'b0, 1'b0, 1'b0);
     wait_state(S_IDLE, 1000, "stop");
+    repeat (3) @(posedge clk_smp);
+    @(posedge clk_core);
     if (running !== 1'b0 || run_clear !== 1'b1) begin
       fail("not idle after stop");
     end
