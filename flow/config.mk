@@ -37,7 +37,7 @@ export PDN_TCL             = flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL  = flow/place_supply.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/place_global.tcl
+export POST_DETAIL_PLACE_TCL  = flow/place_detail.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7

@@ -98,11 +98,15 @@ puts -nonewline $png [png_chunk IDAT [zlib compress $pixels]]
 puts -nonewline $png [png_chunk IEND ""]
 close $png
 
-# Rectangles for the placement picture
+# Rectangles for the placement picture, and the cells by threshold voltage
 set rects [open $::env(REPORTS_DIR)/place_rects.txt w]
 puts $rects "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] ne "CORE"} {
@@ -124,3 +128,6 @@ foreach bterm [$block getBTerms] {
   puts $rects "pin [expr {$x - $mark}] [expr {$y - $mark}] [expr {$x + $mark}] [expr {$y + $mark}]"
 }
 close $rects
+set logic [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+puts [format "cells by Vt: LVT %d, RVT %d, SLVT %d (%.1f%% of %d)" [dict get $flavours L] [dict get $flavours R] \
+  [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $logic}] $logic]

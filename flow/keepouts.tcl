@@ -1,10 +1,9 @@
 # Keep-outs around the macro row
 #
-# The channels between facing macros carry the macros' pin wiring, and later
-# their hold buffers. A soft blockage did not keep logic out of them (the
-# legalizer filled the channel tops beside the read data pins), so the
-# placement stages get a hard one. The clock tree stage removes it before
-# hold repair.
+# The channels between facing macros carry the macros' pin wiring, their
+# repair buffers and later their hold buffers, but no logic. A soft blockage
+# alone let logic into the channel tops beside the read data pins, so global
+# placement gets a hard one, which turns soft after it (flow/place_global.tcl).
 
 source flow/setup.tcl
 

@@ -3,7 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "3_place.odb"}]
 set mode $::env(FLOW_MODE)
 read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

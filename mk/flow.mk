@@ -23,7 +23,7 @@ OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
 FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
-FLOW_PLACE_TCL = flow/setup.tcl flow/scan_stitch.tcl flow/place_supply.tcl
+FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
 
 .PHONY: synth floorplan place ci-place flow-report FORCE
 
@@ -42,7 +42,7 @@ endef
 
 # Synthesis reads the RTL and the settings above the floorplan section.
 $(eval $(call flow_stamp,synth,cat $(FLOW_RTL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
-$(eval $(call flow_stamp,floorplan,cat flow/config.mk $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
+$(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' flow/config.mk; cat $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
 $(eval $(call flow_stamp,place,cat flow/config.mk $(FLOW_SDC) $(FLOW_PLACE_TCL)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
@@ -69,7 +69,7 @@ $(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(FLOW_SDC) flow/report.tcl flow/conges
 	IMAGE_DBU=0.001 IMAGE_RECTS=$(FLOW_REPORTS)/place_rects.txt IMAGE_PNG=$(FLOW_REPORTS)/place.png \
 	  klayout -b -nc -rx -r flow/layout_image.py
 	{ for mode in $(FLOW_MODES); do sed -n '/^mode /,/^Startpoint/p' $(FLOW_LOGS)/report_$$mode.log | grep -v '^Startpoint'; echo; done; \
-	  sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_LOGS)/congestion.log; grep '^RUDY' $(FLOW_LOGS)/congestion.log; } > $@
+	  sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_LOGS)/congestion.log; grep -E '^(RUDY|cells by Vt)' $(FLOW_LOGS)/congestion.log; } > $@
 	cat $@
 
 # What CI runs: the flow through placement, its checks for constraints,

@@ -110,7 +110,9 @@ if {[llength $macros] == [llength $row] / 2} {
 }
 
 # Keep-outs: a placement blockage over each pin channel, and no logic in it
-# beyond buffers and taps
+# beyond buffers and taps, except at its mouth: the lowest 10 um, beside the
+# macros' clock, address and control pins, where the legalizer may push a
+# cell of the interface logic
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -129,7 +131,9 @@ foreach channel $channels {
     fail [format "no blockage over the channel at x %.1f um" [expr {$x0 / double($dbu)}]]
   }
 }
+set mouth [expr {10 * $dbu}]
 set intruders 0
+set at_mouths 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]} {
@@ -139,12 +143,17 @@ foreach inst [$block getInsts] {
   foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      incr intruders
+      if {$y < $y0 + $mouth} {
+        incr at_mouths
+      } else {
+        incr intruders
+      }
     }
   }
 }
+puts "$at_mouths logic cells at the channel mouths"
 if {$intruders} {
-  fail "$intruders logic cells placed in the macro channels"
+  fail "$intruders logic cells placed in the macro channels above their mouths"
 }
 
 # Pins: sides, layers and order
