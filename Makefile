@@ -15,10 +15,12 @@ include $(sort $(wildcard mk/*.mk))
 unit: fft-unit sched-unit ctrl-unit datapath-unit
 
 # What CI runs on every landing
+CI_CORES ?= 12
+
 ci: unit
-	$(SIGNOFF) run signoff/duc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/duc.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-place
-	$(SIGNOFF) run signoff/duc.toml --early $(PLACED_ODB)
+	$(SIGNOFF) run signoff/duc.toml --early $(PLACED_ODB) -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
 
 help:
 	@echo "make ci        unit tests, signoff lock/design/bench, flow to global placement, early sign-off"
