@@ -6,6 +6,7 @@ import multiprocessing
 import os
 import random
 import sys
+from dataclasses import replace
 
 import duc_model as model
 from duc_model import Settings
@@ -16,6 +17,7 @@ OP = {
     "WRITE": 0x10, "READ": 0x11, "POLL": 0x12, "NOSEL": 0x13, "OTHER": 0x14, "DRAIN": 0x15,
     "WAIT_NS": 0x20, "WAIT_OUT": 0x21, "WAIT_LOAD": 0x22, "HOLD": 0x23, "RELEASE": 0x24,
     "FE_MODE": 0x25, "STALL": 0x26, "ARM": 0x27, "CLOSE": 0x28, "EXPECT_CLOSED": 0x29,
+    "WAIT_CHECKED": 0x2A,
     "RST": 0x30, "HRST": 0x31,
     "FIGURE": 0x40, "MARK": 0x41,
 }
@@ -43,8 +45,21 @@ CONFIG_GAPS, CONFIG_OTHER_TRAFFIC = 1, 2
 # ns
 CFG_TIMEOUT = 2000
 MODE_TIMEOUT = 10000
-START_LATENCY = 8192 + 400          # samples from the run write to the first valid sample
+
+# samples from the run or mode write to the first valid sample: at least the output-buffer clear
+# (2,048 core cycles, ten a sample) and START_DELAY
+CLEAR_SAMPLES = 2048 // 10
+START_EARLIEST = model.START_DELAY + CLEAR_SAMPLES
+START_LATENCY = 8192 + 400
 SWITCH_LATENCY = 2 * 4384           # two symbol periods of the new mode
+
+# samples from the front end's return after the reset run's stall until the output is compared
+# again; the schedule needs about 2,200 there
+RESET_STALL_SKIP = 3000
+
+# every even window length that a carrier can take, mixed; the settings run takes them from the
+# front and the hreset run from the back
+WINDOWS = [(37 * k) % 64 * 2 + 2 for k in range(64)]
 
 
 class Script:
@@ -63,6 +78,7 @@ class Script:
         self.mode = "W"
         self.segment = None
         self.rng = random.Random(seed)
+        self.unchecked = []
 
     # low-level operations
 
@@ -129,7 +145,7 @@ class Script:
     def start(self):
         """Start a run from idle in the current mode."""
         segment = self.new_segment()
-        self.op("ARM", segment.index, model.START_DELAY, START_LATENCY)
+        self.op("ARM", segment.index, START_EARLIEST, START_LATENCY)
         self.write(CTRL, 1 | int(self.mode == "N") << 1)
         self.poll(STATUS, 1 | int(self.mode == "N") << 1, 0x3, 5000)
         return segment
@@ -144,7 +160,7 @@ class Script:
         segment_mode = mode
         self.mode = mode
         segment = self.new_segment()
-        self.op("ARM", segment.index, model.START_DELAY, SWITCH_LATENCY)
+        self.op("ARM", segment.index, START_EARLIEST, SWITCH_LATENCY)
         self.write(CTRL, 1 | int(segment_mode == "N") << 1)
         self.poll(STATUS, int(mode == "N") << 1, 0x2, MODE_TIMEOUT)
         self.op("FE_MODE", int(mode == "N"))
@@ -167,9 +183,11 @@ class Script:
         """Send sc_last on the wrong beat of one load."""
         self.segment.last_beat[(carrier, load)] = beat
 
-    def stall(self, timeout_ns=400000):
-        """Stop sending and wait for the underrun flag of the carrier whose load is next."""
-        self.op("STALL", 0, timeout_ns)
+    def stall(self, timeout_ns=400000, skip=None, checked=0):
+        """Stop sending and wait for the underrun flag of the carrier whose load is next. With skip,
+        the front end then goes on, the output is not checked for `skip` samples, and the run must
+        check at least `checked` samples after them."""
+        self.op("STALL", int(skip is not None), timeout_ns, skip or 0, checked)
 
     def load_beats(self, carrier, load):
         settings = self.segment.settings_for_load(carrier, load)
@@ -234,6 +252,19 @@ class Script:
         self.op("FIGURE", limit_size or 0, int(low * 1000), int(high * 1000), flags)
 
     # output
+
+    def windows(self):
+        """Window lengths of the symbols whose output the run checks."""
+        used = set()
+        for segment in self.segments:
+            for symbol in segment.symbols(segment.length):
+                if symbol.span_first >= segment.length:
+                    continue
+                if any(index == segment.index and first <= symbol.span_first and symbol.span_end <= last
+                       for index, first, last in self.unchecked):
+                    continue
+                used.add(symbol.width)
+        return used
 
     def lines(self, transform):
         """Script, loads and expected samples of the whole run."""
@@ -346,11 +377,12 @@ def run_switch():
 
 
 def run_reset():
-    """rst_n alone and with hresetn, at their minimum lengths, in mid-beat and in each cycle of a
-    settings transfer, with an access in the first cycle after each."""
+    """An underrun that the schedule recovers from, rst_n alone and with hresetn, at their minimum
+    lengths, in mid-beat and in each cycle of a settings transfer, with an access in the first
+    cycle after each, and starts stopped in the start delay and in the buffer clear."""
     s = Script("reset", seed=6, amplitude_shift=2, flags=CONFIG_OTHER_TRAFFIC)
     # carrier 2 has more subcarriers than a symbol holds, so it is silent, and carrier 3 is disabled
-    carriers = [carrier(3000, 600, 128), carrier(200, 600, 64),
+    carriers = [carrier(3000, 600, 86), carrier(200, 600, 32),
                 carrier(3500, 4098, 0), Settings(first=100, count=600, enable=False, window=128)]
 
     def configure_all():
@@ -359,7 +391,17 @@ def run_reset():
 
     configure_all()
     s.start()
-    s.wait_out(1500, margin=9000)
+    # The front end stops in the middle of carrier 0's first load until that carrier reports an
+    # underrun. It goes on from there, and once the schedule has caught up the output is checked
+    # again, until 1,024 samples past a whole turn of the output buffer, so that a late sample
+    # written anyway would show. No underrun may follow.
+    s.op("WAIT_LOAD", 0, 0, 10)
+    s.stall(skip=RESET_STALL_SKIP, checked=model.OUTPUT_WORDS + 1024)
+    s.unchecked.append((s.segment.index, -64, RESET_STALL_SKIP))
+    s.op("WAIT_CHECKED")
+    s.write(ERROR, 0xF)
+    s.wait_out(model.OUTPUT_WORDS + 1024, margin=9000)
+    s.read(ERROR, 0, 0xFF)
     s.reset()
     s.write(PLACE(1), carriers[1].place_word())
     s.read(PLACE(1), carriers[1].place_word(), 0x1FFF0FFF)
@@ -379,16 +421,18 @@ def run_reset():
     carriers = [carrier(4096 - 1650, 3300, 0), Settings(first=10, count=0, enable=True, window=64),
                 Settings(first=100, count=600, enable=False, window=128), Settings()]
     configure_all()
-    # a start dropped during the buffer clear, and one dropped in its start delay
-    s.write(CTRL, 1, nowait=True)
-    s.write(CTRL, 0)
-    s.wait_ns(5000)
-    s.read(STATUS, 0, 0x7)
-    s.op("EXPECT_CLOSED")
+    # a start dropped in its start delay
     s.start()
     s.op("WAIT_LOAD", 0, 0, 10)
     s.stop()
     s.wait_ns(2000)
+    s.op("EXPECT_CLOSED")
+    # A start dropped early in its buffer clear, and a new start 0.8 us later, while that clear
+    # (1.67 us) would still run. The new start must clear in full before its run begins.
+    s.write(CTRL, 1, nowait=True)
+    s.write(CTRL, 0)
+    s.wait_ns(800)
+    s.read(STATUS, 0, 0x7)
     s.op("EXPECT_CLOSED")
     s.start()
     s.wait_out(1500, margin=9000)
@@ -405,19 +449,25 @@ def run_hreset():
     access after it accepted while another slave owns the data phase."""
     s = Script("hreset", seed=7, amplitude_shift=2)
     s.set_mode("N")
-    a = Settings(first=0x2AA, count=0xAA, enable=True, window=42)
-    b = Settings(first=0x155, count=0x154, enable=True, window=84)
+    # Placement and count alternate between two bit patterns, and every entry has a window length
+    # of its own. Loads 6 and 7 take plain changes.
+    a = Settings(first=0x2AA, count=0xAA, enable=True)
+    b = Settings(first=0x155, count=0x154, enable=True)
+    windows = iter(reversed(WINDOWS))
     for c in range(4):
-        s.configure(c, a)
+        s.configure(c, replace(a, window=next(windows)))
     s.start()
     steps = []
     for step in range(16):
         c = step % 4
         after = 1 + step // 4
-        settings = b if after % 2 == 1 else a
+        settings = replace(b if after % 2 == 1 else a, window=next(windows))
         first_write = (PLACE(c ^ 1), 0x05550AAA ^ step) if step % 4 == 1 else None
         steps.append((c, after, settings, dict(reset_delay=step, other_owns_data=step % 2 == 1,
                                                first_write=first_write)))
+    for after in (5, 6):
+        for c in range(4):
+            steps.append((c, after, replace(b if after % 2 == 1 else a, window=next(windows)), {}))
     s.changes(steps)
     for delay in range(12):
         s.op("WAIT_NS", 0, 200)
@@ -428,15 +478,15 @@ def run_hreset():
     s.hreset()
     s.write(PLACE(2), 0)
     s.read(PLACE(2), 0)
-    s.wait_out(5 * 2192 + 2224 + 64)
+    s.wait_out(6 * 2192 + 2224 + 256)
     s.finish()
     return s
 
 
 def run_settings():
-    """Placement and window changed on every symbol of one carrier, spacing changes both ways
-    (30 to 15 kHz requested before an odd symbol), a misplaced sc_last, register access rules,
-    and an underrun at the end."""
+    """Placement, count and window changed on every symbol of every carrier, spacing changes both
+    ways (30 to 15 kHz requested before an odd symbol), a misplaced sc_last, register access rules,
+    and starts stopped around the end of the buffer clear."""
     s = Script("settings", seed=8, amplitude_shift=2, flags=CONFIG_GAPS)
 
     # register access
@@ -456,27 +506,53 @@ def run_settings():
     s.read(STATUS, 0, 0xF7)
 
     s.set_mode("N")
-    # carrier 0 takes a new entry at every load from load 2 on; the last one has a single beat
-    c0 = [carrier(100, 600, 128), carrier(1700, 600, 0), carrier(1900, 300, 2),
-          carrier(10, 1000, 127), carrier(1500, 824, 200), carrier(0, 2048, 255),
-          carrier(777, 2, 1)]
-    s.configure(0, c0[0])
-    s.configure(1, carrier(2438, 800, 128, True))
-    s.configure(2, carrier(1300, 500, 96))
-    s.configure(3, carrier(100, 800, 64, True))
+    # With no carrier enabled, starts stopped 3.32 to 3.34 us later, around the end of the
+    # 3.33 us buffer clear: the stop lands in the clear, while the run waits for its sample edge,
+    # or in the start delay, and no port may open.
+    for step in range(6):
+        s.write(CTRL, 3)
+        s.wait_ns(3320 + 4 * step)
+        s.write(CTRL, 2)
+        s.poll(STATUS, 2, 0x3, 5000)
+        s.op("EXPECT_CLOSED")
+
+    # Every load from load 1 on takes new settings, each with a window length not used before.
+    # The changes reach loads up to t = 26336.
+    windows = iter(WINDOWS)
+    rng = s.rng
+
+    def fresh(khz15):
+        size = 4096 if khz15 else 2048
+        count = 2 * rng.randrange(200, 501) if khz15 else 2 * rng.randrange(100, 413)
+        return carrier(rng.randrange(size), count, next(windows), khz15)
+
+    # carrier 0 also takes register values 127, 200 and 255, N subcarriers, and a single beat
+    rules = {3: carrier(10, 1000, 127), 4: carrier(1500, 824, 200), 5: carrier(0, 2048, 255),
+             6: carrier(777, 2, 1)}
+    s.configure(0, carrier(100, 600, next(windows)))
+    s.configure(1, carrier(2438, 800, next(windows), True))
+    s.configure(2, carrier(1300, 500, next(windows)))
+    s.configure(3, carrier(100, 800, next(windows), True))
     s.start()
     s.misplace_last(1, 1, 3)
-    items = [(0, load, c0[load], {}) for load in range(1, len(c0))]
-    # 30 to 15 kHz asked for before load 3, an odd 30 kHz symbol, and 15 to 30 kHz
-    items.append((2, 2, carrier(2500, 1000, 128, True), {}))
-    items.append((3, 1, carrier(1600, 400, 32), {}))
+    items = []
+    for after in range(1, 12):
+        items.append((0, after, rules.get(after) or fresh(False), {}))
+    for after in range(0, 6):
+        items.append((1, after, fresh(True), {}))
+    # 30 to 15 kHz asked for after load 2, before an odd 30 kHz symbol, so load 3 keeps the old
+    # settings and the change waits for load 4
+    for after in (0, 1, 2, 4, 5, 6, 7):
+        items.append((2, after, fresh(after >= 2), {}))
+    # 15 to 30 kHz from load 2 on
+    for after in range(0, 10):
+        items.append((3, after, fresh(after == 0), {}))
     s.changes(items)
-    s.wait_out(8 * 2192 + 32 + 200)
     s.read(ERROR, 1 << 5, 0xFF)
     s.write(ERROR, 1 << 5)
     s.read(ERROR, 0, 0xFF)
-    s.stall()
-    s.finish(error=None)
+    s.wait_out(26336 + 256)
+    s.finish()
     return s
 
 
@@ -503,7 +579,7 @@ def write_run(args):
                         ("expect.hex", sample_lines)):
         with open(os.path.join(folder, file), "w") as handle:
             handle.write(note + "\n" + "\n".join(lines) + "\n")
-    return name, len(script_lines), len(load_lines), len(sample_lines)
+    return name, len(script_lines), len(load_lines), len(sample_lines), script.windows()
 
 
 def main():
@@ -518,9 +594,14 @@ def main():
         if name not in RUNS:
             parser.error(f"unknown run {name}")
     jobs = [(name, args.out, args.transform) for name in names]
+    windows = set()
     with multiprocessing.Pool(min(args.jobs, len(jobs))) as pool:
-        for name, ops, loads, samples in pool.imap_unordered(write_run, jobs):
+        for name, ops, loads, samples, used in pool.imap_unordered(write_run, jobs):
             print(f"{name}: {ops} script lines, {loads} loads, {samples} samples")
+            windows |= used
+    if set(names) == set(RUNS):
+        missing = sorted(set(WINDOWS) - windows)
+        print(f"window lengths never checked: {missing or 'none'}")
     return 0
 
 

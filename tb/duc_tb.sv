@@ -31,6 +31,7 @@ module duc_tb;
   localparam logic [7:0] OP_ARM = 8'h27;
   localparam logic [7:0] OP_CLOSE = 8'h28;
   localparam logic [7:0] OP_EXPECT_CLOSED = 8'h29;
+  localparam logic [7:0] OP_WAIT_CHECKED = 8'h2a;
   localparam logic [7:0] OP_RST = 8'h30;
   localparam logic [7:0] OP_HRST = 8'h31;
   localparam logic [7:0] OP_FIGURE = 8'h40;
@@ -513,6 +514,10 @@ module duc_tb;
     return $signed(loads[index][63:32]);
   endfunction
 
+  function automatic int load_start(int index);
+    return $signed(loads[index][31:0]);
+  endfunction
+
   function automatic int next_load_of(int carrier, int from);
     int index;
     index = from;
@@ -654,6 +659,10 @@ module duc_tb;
   bit chk_started = 0;
   bit chk_closing = 0;
   bit chk_ignore = 0;
+  bit chk_ignore_armed = 0;
+  int chk_ignore_from;
+  bit chk_resume_armed = 0;
+  int chk_resume;
   int chk_pending = -1;
   int chk_t = 0;
   realtime arm_time;
@@ -673,6 +682,8 @@ module duc_tb;
     chk_started = 0;
     chk_closing = 0;
     chk_ignore = 0;
+    chk_ignore_armed = 0;
+    chk_resume_armed = 0;
     chk_pending = -1;
     chk_t = 0;
     arm_time = armed;
@@ -713,10 +724,21 @@ module duc_tb;
       chk_started = 1;
       chk_t = 0;
       latency = ($realtime + SKEW - arm_time) / sample_period(seg_mode_n[chk_segment]);
+      $display("segment %0d: first valid sample %0.1f samples after the start", chk_segment, latency);
       if (latency < arm_min || latency > arm_max) begin
         fail($sformatf("first valid sample came %0.1f samples after the start, expected %0d to %0d",
                        latency, arm_min, arm_max));
       end
+    end
+    // a stall leaves the output undefined from the first symbol that it holds back until the
+    // schedule has caught up
+    if (chk_ignore_armed && chk_t >= chk_ignore_from) begin
+      chk_ignore = 1;
+      chk_ignore_armed = 0;
+    end
+    if (chk_ignore && !chk_ignore_armed && chk_resume_armed && chk_t >= chk_resume) begin
+      chk_ignore = 0;
+      chk_resume_armed = 0;
     end
     if (!chk_ignore) begin
       if (chk_t >= seg_samples[chk_segment]) begin
@@ -1091,13 +1113,33 @@ module duc_tb;
           fe_mode_n = a[0];
         end
         OP_STALL: begin
-          // the load at the head can no longer finish, so its carrier must report an underrun
+          // The load at the head can no longer finish, so its carrier must report an underrun. Every
+          // symbol that starts earlier is loaded, and its output is still checked.
           fe_stall = 1;
-          chk_ignore = 1;
           if (fe_head() >= 0) begin
+            chk_ignore_armed = 1;
+            chk_ignore_from = load_start(fe_head()) - 64;
             poll(ADDR_ERROR, 32'h1 << load_carrier(fe_head()), 32'h1 << load_carrier(fe_head()), b);
           end else begin
+            chk_ignore = 1;
             fail("no load to stall");
+          end
+          // With a[0] the front end goes on where it stopped. The output is not checked for the next
+          // c samples, while the schedule catches up, and the run must go on for d samples or more.
+          if (a[0]) begin
+            fe_stall = 0;
+            chk_resume_armed = 1;
+            chk_resume = chk_t + c;
+            $display("front end resumes at t=%0d, checks resume at t=%0d", chk_t, chk_resume);
+            if (chk_t + d > seg_samples[chk_segment]) begin
+              fail($sformatf("the run checks only %0d samples after the front end resumes, %0d wanted",
+                             seg_samples[chk_segment] - chk_t, d));
+            end
+          end
+        end
+        OP_WAIT_CHECKED: begin
+          while (chk_ignore || chk_ignore_armed || chk_resume_armed) begin
+            @(fe_tick);
           end
         end
         OP_ARM: begin
