@@ -6,8 +6,13 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 A second round read the revised plan and the requirements again. Each row
 below is a case that broke the plan, what was changed, and the test or run
-that covers it. The state column says what has been run so far; the runs
-record gives the figures.
+that covers it.
+
+So far the testbench runs, the unit tests, the schedule model, the Murphi
+model and the early sign-off checks have been run for every row that names
+them. The rows that need a routed database (R8, R10 and S3) have not been
+run yet, and the schedule case of R3 and S5 stays open with its figure in
+Bernau-DUC schedule.
 
 First round
 -----------
