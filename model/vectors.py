@@ -382,7 +382,7 @@ def run_reset():
     cycle after each, and starts stopped in the start delay and in the buffer clear."""
     s = Script("reset", seed=6, amplitude_shift=2, flags=CONFIG_OTHER_TRAFFIC)
     # carrier 2 has more subcarriers than a symbol holds, so it is silent, and carrier 3 is disabled
-    carriers = [carrier(3000, 600, 86), carrier(200, 600, 32),
+    carriers = [carrier(3000, 600, 72), carrier(200, 600, 32),
                 carrier(3500, 4098, 0), Settings(first=100, count=600, enable=False, window=128)]
 
     def configure_all():
@@ -450,7 +450,7 @@ def run_hreset():
     s = Script("hreset", seed=7, amplitude_shift=2)
     s.set_mode("N")
     # Placement and count alternate between two bit patterns, and every entry has a window length
-    # of its own. Loads 6 and 7 take plain changes.
+    # of its own. Load 6 takes plain changes.
     a = Settings(first=0x2AA, count=0xAA, enable=True)
     b = Settings(first=0x155, count=0x154, enable=True)
     windows = iter(reversed(WINDOWS))
@@ -465,9 +465,8 @@ def run_hreset():
         first_write = (PLACE(c ^ 1), 0x05550AAA ^ step) if step % 4 == 1 else None
         steps.append((c, after, settings, dict(reset_delay=step, other_owns_data=step % 2 == 1,
                                                first_write=first_write)))
-    for after in (5, 6):
-        for c in range(4):
-            steps.append((c, after, replace(b if after % 2 == 1 else a, window=next(windows)), {}))
+    for c in range(4):
+        steps.append((c, 5, replace(b, window=next(windows)), {}))
     s.changes(steps)
     for delay in range(12):
         s.op("WAIT_NS", 0, 200)
@@ -478,7 +477,7 @@ def run_hreset():
     s.hreset()
     s.write(PLACE(2), 0)
     s.read(PLACE(2), 0)
-    s.wait_out(6 * 2192 + 2224 + 256)
+    s.wait_out(5 * 2192 + 2224 + 64)
     s.finish()
     return s
 
@@ -538,12 +537,13 @@ def run_settings():
     items = []
     for after in range(1, 12):
         items.append((0, after, rules.get(after) or fresh(False), {}))
-    for after in range(0, 6):
-        items.append((1, after, fresh(True), {}))
+    # carrier 1 goes from 15 to 30 kHz at load 3 (t = 13184)
+    for after in range(0, 9):
+        items.append((1, after, fresh(after < 2), {}))
     # 30 to 15 kHz asked for after load 2, before an odd 30 kHz symbol, so load 3 keeps the old
-    # settings and the change waits for load 4
-    for after in (0, 1, 2, 4, 5, 6, 7):
-        items.append((2, after, fresh(after >= 2), {}))
+    # settings and the change waits for load 4; back to 30 kHz at load 6 (t = 17568)
+    for after in (0, 1, 2, 4, 5, 6, 7, 8, 9):
+        items.append((2, after, fresh(2 <= after < 5), {}))
     # 15 to 30 kHz from load 2 on
     for after in range(0, 10):
         items.append((3, after, fresh(after == 0), {}))
