@@ -54,9 +54,25 @@ output checker   compares ``tx_data`` and ``tx_sync`` with the expected samples,
                  to the first valid sample
 ===============  ============================================================
 
+The first valid sample must come no earlier than 8,396 samples after the
+write that starts the run or switches the mode, because the core first clears
+the output buffers for 2,048 core cycles (204.8 samples) and then counts
+``START_DELAY``. The latest is 8,592 samples after a start from idle and 8,768
+after a mode switch, as the specification gives them. The present RTL takes
+8,401 to 8,411.
+
 Inputs change 0.1 ns after a clock edge and outputs are read 0.1 ns before
 one. A watchdog ends every run, and every wait in a script has a time-out.
 The last line of a passing run is ``BENCH PASS``.
+
+A run can also stop the front end in the middle of a load until the carrier
+reports an underrun, and then let it go on where it stopped. The output is
+not compared from 64 samples before the start of that load's symbol until a
+number of samples after the front end goes on, which the script sets to cover
+the time the schedule needs to catch up (the specification leaves the
+samples of a late symbol undefined until then). After that the run must go on
+for a given number of samples and is compared exactly again, and no further
+underrun may be flagged.
 
 A settings change must reach the core between the start of one load of the
 carrier and the start of the next. The script waits for the first beat of
@@ -69,8 +85,9 @@ Runs
 ----
 
 The times are the wall time of each run for the full RTL in Verilator on one
-thread, the better of two on a shared machine, about 25.6 s together. A single pass
-on the loaded machine took up to 34 s. The engine's activity sets the cost,
+thread, the better of two on a shared machine, about 25 s together. Signoff's
+bench check, which runs four at a time, took 32 to 36 s for the same set on
+the loaded machine. The engine's activity sets the cost,
 about 10 core cycles of simulation for every sample of output time, and every
 start of the radio costs the 8,192 samples of ``START_DELAY`` before the
 first output.
@@ -78,7 +95,7 @@ first output.
 ========  ====  ============================================================  ==========  =====
 run       mode  what it shows                                                 review      time
 ========  ====  ============================================================  ==========  =====
-workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.7 s
+workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.6 s
                 W = 128, one placement wrapping past bin 4,095, the 15 kHz
                 bit set and ignored), sustained through the long-prefix
                 symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
@@ -87,17 +104,17 @@ workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2
                 against the loads taken and the symbols sent. This is the
                 run whose activity gives power, and it prints the steady
                 window as ``FIGURE steady_from_ns`` and ``steady_to_ns``.
-mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      5.1 s
+mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.4 s
                 (carriers 0 to 3), so each antenna mixes 15 and 30 kHz,
                 through the long-prefix symbol at ``t`` = 30,720, where both
                 numerologies start a new half subframe. The four ``CFG``
                 writes go back to back on the one transfer channel, one of
                 them twice. Gaps on the subcarrier bus, other-slave AHB
                 traffic and some saturated output.
-four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.4 s
+four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.6 s
                 and one without a window. Fails above 2.1 cycles a point and
                 checks 4,265 cycles a transform.
-switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  4.5 s
+switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  4.0 s
                 mid-symbol, with the widest supported unequal split of
                 Bernau- DUC schedule (1,800 and 1,500 subcarriers around DC
                 on each antenna, W = 128 and 64) in both modes, at 15 kHz in
@@ -105,44 +122,68 @@ switch    W, N  W to N to W under traffic, each switch written in             R3
                 two carriers of each antenna hold tails at once. The first
                 valid sample of the new mode must come within two
                 4,096-point symbol periods (8,768 samples) of the write.
-reset     W     ``rst_n`` of 100 ns asserted between two sample edges while   R7, R9      2.2 s
-                a beat is presented (``sc_ready`` and ``tx_valid`` must fall
-                at once), register reads during it (idle in mode W,
-                ``CTRL``, ``ERROR``, ``BUSY`` and ``POINTS`` zero) and an
-                access in the first hclk cycle after it. ``rst_n`` alone and
-                with ``hresetn`` in each of the first fourteen hclk cycles
-                after a ``CFG`` write, each followed by a write in the first
-                cycle. A start stopped during the buffer clear and one
-                stopped in its start delay, which must open no port. A
-                restart with one carrier of the whole band (3,300
+reset     W     The front end stops in the middle of carrier 0's first load   R7, R9      1.8 s
+                until the carrier reports an underrun, then goes on. The
+                output is compared again from 3,000 samples after that (the
+                schedule needs about 2,200 here) until 7,168, a whole turn
+                of the output buffer past the late samples, and no further
+                underrun may come. ``rst_n`` of 100 ns asserted between two
+                sample edges while a beat is presented (``sc_ready`` and
+                ``tx_valid`` must fall at once), register reads during it
+                (idle in mode W, ``CTRL``, ``ERROR``, ``BUSY`` and
+                ``POINTS`` zero) and an access in the first hclk cycle after
+                it. ``rst_n`` alone and with ``hresetn`` in each of the
+                first fourteen hclk cycles after a ``CFG`` write, each
+                followed by a write in the first cycle. A start stopped in
+                its start delay, which must open no port. A start stopped
+                early in its buffer clear and a new start 0.8 us later: the
+                ports stay closed, and the new start must clear in full, so
+                its first valid sample comes at least 8,396 samples after
+                its write. That run has one carrier of the whole band (3,300
                 subcarriers, W = 0) and one enabled with a count of zero,
-                then both resets together in mid-beat. Carriers with more
-                subcarriers than ``N``, with a count of zero, or disabled
-                are never asked for.
-hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.2 s
+                and ends with both resets together in mid-beat. Carriers
+                with more subcarriers than ``N``, with a count of zero, or
+                disabled are never asked for.
+hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.3 s
                 cycles after a ``CFG`` write (the transfer holds
                 ``cfg_busy`` for about ten), on all four 30 kHz carriers
                 under traffic: the next symbol must use the new settings,
-                intact. In every other step the first access after the reset
-                is accepted while another slave owns the data phase, and in
+                intact. Placement and count alternate between two bit
+                patterns, and every setting has a window length of its own.
+                In every other step the first access after the reset is
+                accepted while another slave owns the data phase, and in
                 four steps it is a write. The same over twelve cycles of a
-                ``CTRL`` snapshot transfer. The output is checked
-                throughout, so neither the settings nor the clock mode may
-                move.
-settings  N     Placement, count and window changed on every symbol of one    R5, S4      3.4 s
-                30 kHz carrier (placements that wrap, K = N, K = 2, window
-                register values 127, 200 and 255), a 30 to 15 kHz change
-                asked for before an odd 30 kHz symbol, a 15 to 30 kHz
-                change, a misplaced ``sc_last`` (length flag, write one to
-                clear), register access rules (unmapped addresses, byte size
-                and unaligned address, write then read back to back,
-                ``hsel`` without a transfer), and the underrun flag of the
-                carrier whose load is cut off when the front end stops.
+                ``CTRL`` snapshot transfer, then a plain change on one more
+                symbol of every carrier. The output is checked throughout,
+                so neither the settings nor the clock mode may move.
+settings  N     Placement, count and window changed on every symbol of every  R5, S4      4.0 s
+                carrier up to ``t`` = 26,336, each with a window length of
+                its own (placements that wrap, K = N, K = 2, window register
+                values 127, 200 and 255 on carrier 0), a 30 to 15 kHz change
+                asked for before an odd 30 kHz symbol, 15 to 30 kHz changes
+                on three carriers, a misplaced ``sc_last`` (length flag,
+                write one to clear), register access rules (unmapped
+                addresses, byte size and unaligned address, write then read
+                back to back, ``hsel`` without a transfer). Before the
+                carriers are enabled, six starts are each stopped 3.32 to
+                3.34 us after their write, around the end of the 3.33 us
+                buffer clear, so that the stop lands in the clear, while the
+                run waits for its sample edge, or in the start delay. No
+                port may open.
 ========  ====  ============================================================  ==========  =====
+
+Between them the settings, hreset and reset runs check every even window
+length from 2 to 128 on at least one symbol whose output is compared, so
+every entry of the window step table and every reachable entry of the ramp
+table is used. model/vectors.py prints any length that no run checks.
 
 Every carrier layout of a run was checked with the schedule model
 (model/schedule.py) for a positive margin before it was used, because an
-unsupported layout would only show underruns.
+unsupported layout would only show underruns. The model takes no change in
+mid-run, so the changes on every symbol in the settings run keep the counts
+at 200 to 824 (30 kHz) and 400 to 1,000 (15 kHz), apart from carrier 0's
+register-rule symbols, and the windows at 128 or less, which is lighter than
+the four-carrier cases that the model passes.
 
 Every run begins with both resets at their minimum lengths from power-up
 (``hresetn`` 20 ns, ``rst_n`` 100 ns) and ends by stopping the radio and
@@ -152,7 +193,8 @@ Running it
 ----------
 
 ``make vectors`` regenerates tests/cases after a change to the model or to a
-run (about 10 s on three threads). The committed vectors take 3.4 MB.
+run (about 10 s on three threads) and lists any even window length that no
+run checks. The committed vectors take 3.4 MB.
 ``make bench`` builds the testbench with Verilator and runs every run outside
 signoff, printing each run's time and verdict. Signoff runs the same
 testbench from design.json with the plusargs ``+test=<run>``. A run can be
@@ -164,7 +206,51 @@ Each check was seen to fail once, on a behavioural model of the block with
 deliberate faults: a wrong window value, a carrier that is never asked for,
 settings latched one symbol late, one flipped output bit, settings lost in a
 transfer, an address phase dropped after ``hresetn``, a transfer lost to
-``hresetn``, and ``sc_ready`` left high during ``rst_n``.
+``hresetn``, and ``sc_ready`` left high during ``rst_n``. The later checks
+were seen to fail on a copy of the RTL with one fault each: a stop that no
+longer ends the buffer clear (the restart's first sample came 8,296 samples
+after its write, below 8,396), and late samples written to the output buffer
+instead of dropped (reset run, a wrong sample at ``t`` = 6,611, one buffer
+turn after the late ones).
+
+Coverage and mutants
+--------------------
+
+Signoff measures line and branch coverage over all runs and draws mutants
+from the RTL. Three kinds of branch that no input can reach are excluded in
+signoff/duc.toml, each with its reason: four entries of the ramp table that
+no even window length up to 128 selects (1, 85, 129 and 255), the default
+arm of the window step table (half the window never exceeds 64), and the
+default arm of the control state machine (two unused state codes). With
+them, 99.9% of the lines and branches are reached.
+
+The one branch left is the accumulator's forwarding of a clear that falls
+between a read and its write (``forward_clear`` in duc_accum). It would need
+a window sample for the location that the drain clears in the same few
+cycles. The readout drops every sample that lies within four samples (about
+40 core cycles) of the drain, which is a little more than a sample needs to
+pass the window unit and the accumulator's queue, so the stall test comes as
+close as an input can and still does not reach it. The margin is only a few
+cycles, so the branch is kept in the count and not excluded.
+
+Of the 50 mutants that signoff counts, 47 make a run fail or hang and three
+survive (two more were proved equivalent and replaced). None of the three
+can be shown at the ports:
+
+* A stuck bit in the scheduler's estimate of j / 10 (duc_sched_pair,
+  ``t2_high_tenth``) makes a prediction of when a macro frees a few samples
+  later. It can change which pair of macros a load takes, which changes no
+  output as long as the schedule keeps its margin, and every run does.
+* The scan clock inverted at the sample clock switch's output cell only acts
+  with ``scan_mode`` high, which this testbench holds low.
+* The readout's order of slots, updated in every cycle from the running slot
+  instead of when a transform finishes, changes nothing: the running slot is
+  not yet readable, and a slot's order against every other is rewritten when
+  it becomes readable, so any two readable slots keep the same order.
+
+The stop during the buffer clear (duc_ctrl) and the late sample sent anyway
+(duc_readout ``p4_skip``), which survived earlier, are now caught by the
+reset run.
 
 Limits
 ------
@@ -176,4 +262,6 @@ testbench. Every carrier layout of the runs lies inside the supported cases
 of Bernau-DUC schedule, so an unsupported layout, a count of ``N`` at 4,096
 points and the open 90 + 10 MHz split are not run. Settings of a carrier are
 never enabled or disabled in mid-run, and no flag is set in the same cycle
-as it is cleared.
+as it is cleared. The specification gives no bound on how long the schedule
+takes to catch up after an underrun, so the reset run allows 3,000 samples
+(the present RTL needs about 2,200), and a slower recovery would fail it.
