@@ -36,9 +36,9 @@ buses on the south edge.
 | static IR drop | 2% per rail at SS | not run yet | . |
 | size | about 50,000 placed cells | 72,905 placed (82,537 synthesized, IQ_BITS = 18) | base, setup repair; 86a9bed |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30; 392c31c |
-| testbench | every run passes | 7 of 7 runs pass bit-exactly against the model | signoff --only bench; 392c31c |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff --only mutants; 5f0bf4c |
-| coverage | 90% lines and branches (from RTL freeze) | 94.4% lines, 88.9% branches | signoff --only coverage; 5f0bf4c |
+| testbench | every run passes, under 40 s together | 7 of 7 runs pass bit-exactly against the model, 33 to 39 s | signoff --only bench; accd240 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants; accd240 |
+| coverage | 90% lines and branches (from RTL freeze) | 99.9% lines, 99.9% branches | signoff --only coverage; accd240 |
 | schedule | positive margin for the listed splits | at least 188 samples; 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
 
 ## Open items
@@ -48,8 +48,12 @@ buses on the south edge.
   switches are not built yet.
 - The placed design has about 73,000 cells against the planned 50,000.
   The engine alone takes about 35,000 (four pipelined complex multipliers
-  and prefix adders). `IQ_BITS` stays at 18 while the effect of 16 is
-  measured.
+  and prefix adders). `IQ_BITS` = 16 gives 77,855 synthesized cells
+  against 82,537 at 18 (5.7% fewer), so no setting in the accepted range
+  comes near 50,000. `IQ_BITS` stays at 18 for now; 16 would be the nearer
+  choice and needs regenerated vectors and a new placement.
+- The testbench's seven runs take 33 to 39 s together under `signoff`,
+  close to the 40 s limit on a loaded machine.
 - The east half of the logic band is thinly used. Antenna 1's accumulator
   is not yet guided under its own macros.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) misses the load
