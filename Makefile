@@ -18,9 +18,21 @@ unit: fft-unit sched-unit ctrl-unit datapath-unit
 CI_CORES ?= 12
 
 ci: unit
-	$(SIGNOFF) run signoff/duc.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run signoff/duc.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-place
 	$(SIGNOFF) run signoff/duc.toml --early $(PLACED_ODB) -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
+
+# Full rebuild to GDS, the whole sign-off and the project's own checks. Every
+# step runs even when one before it failed, and the target fails at the end.
+OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks
+
+signoff: final
+	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
+	@failed=""; \
+	$(SIGNOFF) run signoff/duc.toml -j $(CI_CORES) --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 help:
 	@echo "make ci        unit tests, signoff lock/design/bench, flow to global placement, early sign-off"

@@ -37,7 +37,17 @@ of 350 ps from the pins, to match the front end's sample-clock tree. The top
 must therefore deliver ``smp_w``/``smp_n`` to the front end's sample
 registers with the same insertion as it delivers them to this block's pins,
 so that the port budgets hold. ``hclk`` is asynchronous to all other clocks.
-``scan_clk`` runs only in mode shift.
+``scan_clk`` runs only in mode shift. Hold ``scan_clk`` low while
+``scan_mode`` changes, and for four periods of the slower functional clock
+before and after. The switch passes ``scan_clk`` through its output cell
+without a synchronizer, so a change of ``scan_mode`` under a running scan
+clock can cut a pulse short.
+
+``rst_n`` puts both switches back to mode W at once, without the
+handshake. Asserted in mode N it can cut one clock pulse short on the core
+and sample roots (63 ps and 129 ps were seen in the switch simulation). The
+logic is in reset then, but the macros see the pulse, so assert ``rst_n`` in
+mode W, or after ``CTRL.run`` has been cleared and the clocks have stopped.
 
 Both N clocks may stop while the block is in mode W, and both W clocks while
 it is in mode N, but only after the mode switch has completed
@@ -59,6 +69,10 @@ Reset and mode switch
 ---------------------
 
 Hold ``rst_n`` low for at least 100 ns and ``hresetn`` for at least 20 ns.
+``hresetn`` may fall at any time, but it must rise synchronously to
+``hclk``, as AHB-Lite expects. The capture stage of the register file and
+``hreadyout`` take it as a synchronous clear, and the constraints time it as
+an AHB input with 2.2 ns of input delay.
 ``rst_n`` returns the radio to idle in mode W and clears its settings.
 ``hresetn`` alone never disturbs the radio. After ``rst_n`` rises, software
 writes ``PLACE_c`` and ``CFG_c`` for every carrier it uses, waits for

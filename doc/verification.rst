@@ -252,6 +252,69 @@ The stop during the buffer clear (duc_ctrl) and the late sample sent anyway
 (duc_readout ``p4_skip``), which survived earlier, are now caught by the
 reset run.
 
+Netlist and layout checks
+-------------------------
+
+These checks run in ``make signoff`` on the final database and netlist,
+next to signoff, and each prints one line per figure as ``CHECK name value
+limit PASS|FAIL``.
+
+Clock report (``make clock-report``). For modes W and N it loads the SS
+libraries alone with the extracted parasitics and the mode's constraints,
+and takes the late arrival of the rising clock edge at every flop and macro
+clock pin of the core and sample roots. The switches' own flops run on the
+switch inputs and are left out. Insertion is the mean of those arrivals and
+must lie within 17.5 ps (5%) of 350 ps, and skew is their spread and must
+not exceed 80 ps. A sink with no clock fails the run. On the placed
+database, which has no tree yet, it reports an insertion of 14.6 ns and
+fails.
+
+Clock switch simulation (``make clock-switch-sim``). A script cuts each of
+the three switches out of the final netlist, with every buffer and gate in
+front of it and the register that holds the select, and writes the cells'
+SS delays from the libraries. Icarus runs 64 copies of each switch at once,
+each with its own phase between the inputs, at the real periods (813.8 and
+1,627.6 ps for the core switch, 8,138 and 16,276 ps for the sample switch,
+4 ns for hclk). About 1,500 select changes in both directions are made on
+the core and sample switches, some as soon as ``sel_b_active`` allows, and
+scan mode is entered and left several hundred times with a 10 ns
+``scan_clk`` that is held low around each ``scan_mode`` change. Every high
+and low pulse at the output cell is measured. The run fails on a pulse
+shorter than half the faster input's period less 10 ps, the resolution of
+the models' delays, on an output that stops for ten periods of the slower
+clock, or on edges that do not follow the selected input once a change has
+settled. ``make clock-switch-sim-bad`` runs the same check on a netlist whose
+gate enables follow the select directly, and it must fail (shortest pulse
+30.8 ps on the core switch). Reset in mode N and a ``scan_mode`` change
+under a running scan clock are not simulated, because both can cut a pulse
+and the integration notes forbid them.
+
+Shift timing with ``scan_en`` free (``make shift-timing``). The signed-off
+shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising
+clock edge through a clock gate whose test enable is held, so every flop
+behind the engine, window, accumulator and loader gates has no setup or hold
+check there. This check times the final database again under
+constraints/shift_free.sdc, the shift mode with ``scan_en`` released, in one
+session for each corner (SS and FF libraries alone) with propagated clocks
+and the extracted parasitics. It fails on a negative setup or hold slack, on
+an SDFH clock pin that sees no rising clock edge, on a scan input without a
+timing check, or on a missing report. Under the signed-off shift
+constraints it counts 7,444 unclocked scan flops.
+
+Layout targets (``make layout-checks``). Utilization of cells and macros
+over the core (52 ± 1.5% at the floorplan, at most 65% at the end), die
+width over height between 1.2 and 1.5 with the long side south, the SLVT
+share of the netlist's cells (at most 25%), no signal wire or via and no
+supply shape above M7, each macro in its planned place and orientation, and
+every pin on its edge and layer in the listed order. A database without
+routed wires fails, since its layers cannot be judged.
+
+Each of these was seen to fail on a bad input: the placed database for the
+clock report, the bad switch netlist above, the signed-off shift
+constraints and raised uncertainties for the shift timing, and for the
+layout check a turned macro, a net routed on M8, two swapped pins, a square
+die and 16,000 cells swapped to SLVT.
+
 Limits
 ------
 

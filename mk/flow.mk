@@ -9,6 +9,11 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/duc/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/duc/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 # The platform sets DONT_USE_CELLS unconditionally, so the list goes on the
 # command line. DFFHQx4 is barred so that every flop maps to DFFHQN, which
@@ -21,18 +26,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
+# The constraints that the flow and its mode reports read
+FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc func_n.sdc func_w.sdc ports.sdc scan_functional.sdc shift.sdc switches.sdc)
 FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
+FLOW_CTS_TCL = flow/clock.tcl flow/cts_pre.tcl flow/cts_post.tcl
 
-.PHONY: synth floorplan place ci-place flow-report FORCE
+.PHONY: synth floorplan place cts grt route final ci-place flow-report FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB) $(FLOW_REPORTS)/modes.rpt
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_GDS)
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds
 # the hash of those inputs and is rewritten only when the hash differs.
+comma := ,
 define flow_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
@@ -43,7 +55,9 @@ endef
 # Synthesis reads the RTL and the settings above the floorplan section.
 $(eval $(call flow_stamp,synth,cat $(FLOW_RTL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
 $(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' flow/config.mk; cat $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
-$(eval $(call flow_stamp,place,cat flow/config.mk $(FLOW_SDC) $(FLOW_PLACE_TCL)))
+$(eval $(call flow_stamp,place,sed '/^# Clock tree/Q' flow/config.mk | sed '$$$${/^$$$$/d}'; cat $(FLOW_SDC) $(FLOW_PLACE_TCL)))
+$(eval $(call flow_stamp,cts,sed -n '/^# Clock tree/$(comma)/^# Routing/p' flow/config.mk; cat $(FLOW_SDC) $(FLOW_CTS_TCL)))
+$(eval $(call flow_stamp,route,sed -n '/^# Routing/$(comma)$$$$p' flow/config.mk))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -58,6 +72,19 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floo
 
 $(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_GDS): $(ROUTED_ODB)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # Timing of every mode, congestion, and a picture of the placement
 FLOW_MODES := func_w func_n shift flow

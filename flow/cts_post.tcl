@@ -1,0 +1,62 @@
+# After the tree: macros back on the register tree, the core and sample roots
+# delayed to the insertion target, port budgets on the built tree, then
+# setup and hold repair and a second legalization
+
+source flow/clock.tcl
+
+clock_ports_unbuffer {core_w core_n smp_w smp_n hclk scan_clk} BUFx16f_ASAP7_75t_SL
+sram_clocks_attach $::sram_clock_nets
+global_connect
+detailed_placement
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+source $::env(DUC_FLOW_SDC)
+estimate_parasitics -placement
+
+# Insertion target
+#
+# The neighbour's sample tree has 350 ps of insertion, and core-to-sample
+# transfers are timed at one core period, so both roots are brought to the
+# same mean arrival. A root already above 350 ps sets the target for both.
+set insertion_target 350.0
+set delay_cell BUFx4_ASAP7_75t_SL
+
+# Each round adds to the lagging roots as many buffers as the gap holds at
+# 30 ps a buffer, an upper bound at SS, so a chain never overshoots. The
+# first buffer after a switch can even speed its root up, since it takes
+# the tree's load off the switch's output cell.
+set roots {core_w u_core_switch smp_w u_smp_switch}
+for {set round 0} {$round < 12} {incr round} {
+  set means [clock_sink_means slow]
+  set target $insertion_target
+  foreach {clock switch} $roots {
+    lassign [dict get $means $clock] mean count
+    utl::info FLW 732 [format "%s: %d sinks, mean insertion %.1f ps" $clock $count $mean]
+    set target [expr {max($target, $mean)}]
+  }
+  set inserted 0
+  foreach {clock switch} $roots {
+    set deficit [expr {$target - [lindex [dict get $means $clock] 0]}]
+    if {$deficit < 12.0} continue
+    set count [expr {max(1, int($deficit / 30.0))}]
+    root_delay_insert $switch $delay_cell $count
+    utl::info FLW 733 "$count $delay_cell added on the $clock root"
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+report_clock_skew
+
+# Setup and hold on the built tree. DUC_CTS_REPAIR=0 leaves repair out, to
+# judge a tree on its own.
+if {![info exists ::env(DUC_CTS_REPAIR)] || $::env(DUC_CTS_REPAIR)} {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max

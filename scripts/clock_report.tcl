@@ -1,0 +1,115 @@
+# Insertion delay and skew of the core and sample trees in one mode, at SS,
+# from the routed database and its extracted parasitics
+#
+# CLOCK_ODB, CLOCK_SPEF, CLOCK_MODE (func_w or func_n) and CLOCK_REPORT come
+# from make. Insertion is the mean late arrival of the rising clock edge at
+# every sink of the core and sample roots together (flops and macro clock
+# pins), and skew is the spread of those arrivals. The switches' own flops
+# run on the switch inputs and are not sinks of either root.
+
+set insertion_target 350.0
+set insertion_tolerance 17.5
+set skew_limit 80.0
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*] {
+  read_liberty $library
+}
+read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
+read_db $::env(CLOCK_ODB)
+
+if {$::env(CLOCK_SPEF) ne "placement" && ![file exists $::env(CLOCK_SPEF)]} {
+  utl::error FLW 770 "no parasitics: $::env(CLOCK_SPEF)"
+}
+# CLOCK_SPEF=placement estimates the wires instead, for a database before routing
+if {$::env(CLOCK_SPEF) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
+
+set mode $::env(CLOCK_MODE)
+set ::clock_tree_built 1
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+switch $mode {
+  func_w { set roots {core_w smp_w} }
+  func_n { set roots {core_n smp_n} }
+  default { utl::error FLW 771 "no clock roots for mode $mode" }
+}
+
+# Sinks
+set sinks {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */clk]] {
+  set name [get_full_name $pin]
+  if {[string match u_*_switch.* $name]} continue
+  dict set sinks $name $pin
+}
+
+set report [open $::env(CLOCK_REPORT) w]
+proc emit {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+
+emit "mode $mode corner SS, parasitics [file tail $::env(CLOCK_SPEF)]"
+set arrivals {}
+set unclocked 0
+dict for {name pin} $sinks {
+  set clocks [get_full_name [get_property $pin clocks]]
+  set clock [lsearch -inline -exact $clocks [lindex $roots 0]]
+  if {$clock eq ""} {
+    set clock [lsearch -inline -exact $clocks [lindex $roots 1]]
+  }
+  if {$clock eq ""} {
+    if {[llength $clocks] == 0} {
+      incr unclocked
+      if {$unclocked <= 10} {
+        emit "unclocked sink $name"
+      }
+    }
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    utl::error FLW 772 "no arrival at $name"
+  }
+  dict lappend arrivals $clock $arrival
+}
+
+set all {}
+foreach clock $roots {
+  if {![dict exists $arrivals $clock]} {
+    utl::error FLW 773 "no sink of $clock"
+  }
+  set values [dict get $arrivals $clock]
+  lappend all {*}$values
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  emit [format "clock %-7s sinks %6d  mean %6.1f ps  min %6.1f ps  max %6.1f ps" \
+    $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+emit [format "core and sample together: sinks %d  mean insertion %.1f ps  skew %.1f ps" [llength $all] $mean $skew]
+
+set failed 0
+proc verdict {name value limit pass} {
+  global failed
+  if {!$pass} {
+    set failed 1
+  }
+  emit [format "CHECK %-22s %8.1f  %-14s %s" $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]]
+}
+verdict insertion_$mode $mean "350 +- 17.5" [expr {abs($mean - $insertion_target) <= $insertion_tolerance}]
+verdict skew_$mode $skew "<= 80" [expr {$skew <= $skew_limit}]
+verdict unclocked_sinks_$mode $unclocked "0" [expr {$unclocked == 0}]
+close $report
+if {$failed} {
+  exit 1
+}
