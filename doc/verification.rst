@@ -309,6 +309,46 @@ supply shape above M7, each macro in its planned place and orientation, and
 every pin on its edge and layer in the listed order. A database without
 routed wires fails, since its layers cannot be judged.
 
+Scan shift and reset simulations (``make scan-shift``, ``make reset-x``).
+Both run on the final netlist (``SIM_NETLIST`` names another) and read the
+logic cells through the platform's RVT Verilog models, which have the same
+function as the LVT and SLVT cells, with models of their own for the flops,
+the clock gates and the macro.
+
+The scan shift first traces every chain from ``scan_in[i]`` through
+buffers, inverters and the SI and QN pins of the scan flops to
+``scan_out[i]``, which gives each chain's length and whether its output is
+inverted (every SDFH inverts). It fails if a net reaches no scan input or
+more than one, if a chain is empty or ends at another chain's output, or if
+a scan flop is on no chain. Verilator then shifts all chains at once at
+100 MHz with ``scan_mode`` and ``scan_en`` tied high and both resets held
+low. The pattern alternates until the longest chain is full and then sends
+a walking one until it has left the longest chain (6,436 cycles for 2,140
+flops), and every bit at ``scan_out`` is compared from the chain's length
+on. The tied pins let Verilator drop the logic that shift mode does not use,
+so the model builds in about a minute. Icarus needed 9.5 minutes for 2,600
+cycles of the synthesized netlist, which is why this check uses Verilator.
+
+The reset simulation runs the netlist in Icarus with the platform's own
+four-state models, so every flop starts unknown. The clocks run in mode W
+(``smp_w`` rising on every tenth ``core_w`` edge, ``hclk`` at 250 MHz with
+an unrelated phase), ``scan_mode`` and ``scan_en`` are low and every other
+input is zero. ``hresetn`` is held low for its minimum of 20 ns and
+``rst_n`` for its minimum of 100 ns. From the release of each reset until
+400 ns, the outputs behind it must be 0 or 1 (``hreadyout`` and ``hresp``
+from 20 ns, ``sc_ready``, ``sc_carrier``, ``tx_valid`` and ``tx_sync`` from
+100 ns). Flop and macro outputs change 10 ps after the clock edge, because
+with a zero-delay clock tree a flop on a deeper branch would otherwise see
+its neighbour's new value. Datapath registers without a reset stay unknown
+(10,131 of 13,439 flops at 400 ns), and none of them reaches a control
+output.
+
+``make netlist-sims-faults`` runs both on faulty inputs and fails if any of
+them passes: SI of one scan flop tied low (the trace stops, 443 scan flops
+on no chain), SE of one scan flop tied low (4,184 of 4,297 bits wrong on
+chain 1), ``rst_n`` never asserted (sample-side outputs unknown at 100 ns)
+and ``hresetn`` never asserted (``hreadyout`` unknown at 20 ns).
+
 Each of these was seen to fail on a bad input: the placed database for the
 clock report, the bad switch netlist above, the signed-off shift
 constraints and raised uncertainties for the shift timing, and for the
