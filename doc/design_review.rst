@@ -162,7 +162,10 @@ Second round
      - serious
      - A shift timing run with ``scan_en`` free on the final parasitics at
        SS and FF joins ``make signoff``, and fails on any unclocked scan flop.
-     - Shift timing run in ``make signoff`` (not built yet).
+     - ``make shift-timing`` in ``make signoff``. On the clock tree
+       database with placement estimates it found scan hops behind the
+       gates missing hold by 2.9 ps at SS and 32.9 ps at FF, which the
+       signed-off shift mode does not see.
    * - S4
      - A change from 30 to 15 kHz applied at an odd 30 kHz boundary puts the
        carrier 2,192 samples off the 15 kHz grid.
