@@ -54,5 +54,17 @@ foreach {facing prefix} [lreverse [lrange $macro_row [expr {2 * $half_count}] en
   dict set macro_x $prefix $x
   set previous $facing
 }
-set macro_y [expr {$core_uy - $macro_height}]
+
+# The row hangs from the north core edge, lowered by less than one M4 pitch
+# so that the pins of the flipped macros lie on M4 tracks. Off track, the
+# detailed router cannot reach them (DRT-0419, then DRT-0255).
+set m4_grid [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_grid 0]
+set m4_step [expr {[lindex $m4_grid 1] - $m4_origin}]
+set pin_box [[lindex [[$macro_master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set macro_top [$core yMax]
+set pin_y [expr {$macro_top - $pin_centre}]
+set macro_top [expr {$macro_top - (($pin_y - $m4_origin) % $m4_step)}]
+set macro_y [expr {($macro_top - [$macro_master getHeight]) / double($dbu)}]
 set band_top $macro_y

@@ -84,7 +84,11 @@ foreach inst $macros {prefix facing} $row {
   if {[$inst getOrient] ne $orientation} {
     fail "$name is [$inst getOrient], its pins face $facing only as $orientation"
   }
-  if {[$box yMax] != [$core yMax]} {
+  # Flush with the north core edge, less the part of one M4 pitch that puts
+  # the macro pins on their tracks
+  set m4_grid [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+  set m4_step [expr {[lindex $m4_grid 1] - [lindex $m4_grid 0]}]
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $m4_step} {
     fail "$name is not flush with the north core edge"
   }
   if {$previous ne ""} {
