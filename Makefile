@@ -37,4 +37,5 @@ signoff: final
 help:
 	@echo "make ci        unit tests, signoff lock/design/bench, flow to global placement, early sign-off"
 	@echo "make model     schedule model and Murphi model (outside CI)"
-	@echo "make signoff   full rebuild to GDS and full sign-off (hours)"
+	@echo "make signoff   full rebuild to GDS, full sign-off and the project's own checks (hours)"
+	@echo "make handoff   GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC"

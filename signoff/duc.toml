@@ -28,6 +28,21 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the register file answers every transfer with OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "only word transfers are defined: every access acts on the whole word at haddr[11:2], hsize is not checked, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a writable bit above bit 28 (PLACE_c's count field ends there)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
