@@ -29,7 +29,7 @@ OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layo
 signoff: final
 	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
 	@failed=""; \
-	$(SIGNOFF) run signoff/duc.toml -j $(CI_CORES) --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/duc.toml -j $(CI_CORES) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -20,3 +20,12 @@ foreach {stages own_clock} [list \
   # No hold check on a synchronizer input, as above
   set_false_path -hold -from $foreign_clocks -to [get_cells $stages]
 }
+
+# sel_b_active leaves the core switch from its core_n side, ahead of the
+# tree, and duc_ctrl reads it only through u_active_sync, waiting for the
+# synchronized level before it goes on. In mode N the core root runs on
+# core_n too, so the timer checks hold across the 400 ps of tree between the
+# two ends. The level changes once a mode switch and no cycle of its capture
+# matters (the bench's switch run covers the handshake), so that hold check
+# is cut.
+set_false_path -hold -from [get_cells u_core_switch.sel_b_active*] -to [get_cells u_ctrl.u_active_sync.stage0*]

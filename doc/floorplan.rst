@@ -215,6 +215,40 @@ port budgets), ``crossings.sdc``, ``switches.sdc`` and
 Derates are 5% early and late on cells and nets, and 10% on the
 fakeram7_2048x39 macros, whose only view is typical.
 
+Clock tree
+----------
+
+The tree step (``flow/cts_pre.tcl``, ``flow/cts_post.tcl`` and the
+procedures in ``flow/clock.tcl``) builds one tree below each switch output
+and then rearranges what the tree builder does at the edges of it.
+
+* The three switches are moved together to the top of the logic band,
+  3 um below the macro row and under the clock pins, legalized and locked.
+  Left free, the tree builder moves each switch's output cell towards the
+  root's sinks, 80 um away from its gates.
+* The macros' clock pins leave their net before the tree is built and are
+  then hung on the register leaf whose buffer is nearest to each pin, so
+  that they arrive with the flops and not on a macro tree of their own.
+* The tree builder also buffers the nets from the clock ports to the
+  switches, and delays the switches' own flops to the depth of the tree
+  behind them. Those buffers are removed again, and one BUFx16f at each
+  clock pin drives the 170 um of wire down to the switches.
+* The sample root is delayed by a chain of BUFx4 cells after its switch
+  until its mean arrival matches the core root's within about 12 ps. A root
+  below 350 ps would be raised to it the same way.
+
+The tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12), with leaves of up to
+40 sinks within 80 um, and is estimated with M5 wires. After it, the
+constraints are read again with the tree built, so that the port budgets
+count from its mean arrival, and setup and hold are repaired. The core root
+has about 12,850 sinks and the sample root 140. With placement estimates
+the core root arrives at about 450 ps on average, against the 350 ps that
+the specification asks for. The descent from the pins (about 75 ps), the
+eight levels of the register tree (about 250 ps) and the tree builder's
+balancing of the ungated registers against the engine's gated subtree
+(66 to 88 ps) make up most of it (run record Clock tree: switches held in
+place, port nets unbuffered, roots balanced).
+
 Scan
 ----
 
@@ -236,7 +270,8 @@ inverts; the shift test accounts for it.
 Flow
 ----
 
-``make synth``, ``make floorplan`` and ``make place`` run the stages through
+``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make
+grt``, ``make route`` and ``make final`` run the stages through
 OpenROAD-flow-scripts with ``flow/config.mk``, into
 ``build/flow/results/asap7/duc/base``. Every stage saves its database. A
 stage reruns only when the content of its inputs changes: synthesis on the

@@ -104,3 +104,11 @@ $(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(FLOW_SDC) flow/report.tcl flow/conges
 ci-place: $(PLACED_ODB)
 	$(call FLOW_RUN,flow/place_checks.tcl,place_checks)
 	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+
+# Picture of the routed block
+ROUTE_PNG := $(FLOW_REPORTS)/route.png
+
+.PHONY: route-image
+route-image: $(FINAL_GDS)
+	ROUTE_GDS=$(FINAL_GDS) ROUTE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp ROUTE_PNG=$(ROUTE_PNG) \
+	  klayout -b -nc -rx -r flow/route_image.py

@@ -12,10 +12,23 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             kept apart)                                                                                         synthesis kept
 2026-12-24  base, setup repair   detailed place   +1.6      0           -9.8      0          .      44,305     Setup repair at placement, and flat
                                                                                                                 synthesis kept
+2026-12-25  base, stock tree     clock tree       -6.3      -41.1       -40.9     .          .      .          Clock tree: switches held in place,
+                                                                                                                port nets unbuffered, roots balanced
+2026-12-25  e1 to e5 (tree       clock tree       .         .           .         .          .      .          Clock tree: switches held in place,
+            alone)                                                                                              port nets unbuffered, roots balanced
+2026-12-25  base, tree e3        detailed route   -33.6     .           +8.7      0          .      .          First detailed route: macro pins off
+            settings             (stopped)                                                                      the M4 tracks
+2026-12-25  base, macros on      GDS, sign-off    +7.7      0           -8.0      0          0      46,006     First full pass to GDS and the whole
+            M4 tracks                                                                                           sign-off
 ==========  ===================  ===============  ========  ==========  ========  =========  =====  =========  ==================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of
-slack in every run). Hold is at FF before any hold repair, since no clock
-tree has been built yet. Overflow is that of global routing on the placed
-database. No run has reached detailed routing, so no DRC count exists yet.
-Area is the synthesized area with the ten macros (33,870 um2 of it).
+slack in every run before the clock tree). Up to placement, hold is at FF
+before any hold repair. From the clock tree on, WNS, TNS and hold are the
+flow's own figures on placement estimates after repair, and for the last
+run they are sign-off's on extracted parasitics (worst of every mode at
+SS and FF; the hold figure leaves out the mode N switch path that the run
+record describes). Overflow is that of global routing. DRC is the router's
+count after detailed routing (sign-off's deck judged no class beyond a stock
+block's). Area is the synthesized area with the ten macros (33,870 um2 of
+it) up to placement, and the flow's design area at the end.

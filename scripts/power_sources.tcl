@@ -23,7 +23,7 @@ foreach net_name {VDD VSS} {
   set points {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set low [expr {[$box yMin] / double($dbu)}]
       set high [expr {[$box yMax] / double($dbu)}]
