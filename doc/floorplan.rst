@@ -275,8 +275,11 @@ grt``, ``make route`` and ``make final`` run the stages through
 OpenROAD-flow-scripts with ``flow/config.mk``, into
 ``build/flow/results/asap7/duc/base``. Every stage saves its database. A
 stage reruns only when the content of its inputs changes: synthesis on the
-RTL and the synthesis settings, the floorplan on the constraints and the
-floorplan scripts, placement on the placement scripts. Placement ends with
+RTL and the synthesis settings, the floorplan on the flow's constraints
+(``flow.sdc`` and the files it sources) and the floorplan scripts, placement
+on the placement scripts, the tree on its scripts and settings. The mode
+constraints are read only by the reports and by sign-off, so a change there
+rebuilds nothing. Placement ends with
 a setup repair on placement parasitics (``flow/place_detail.tcl``); hold is
 repaired only once the clock tree exists. ``make place`` also
 writes ``build/flow/reports/asap7/duc/base/modes.rpt`` with the setup and

@@ -26,8 +26,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-# The constraints that the flow and its mode reports read
-FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc func_n.sdc func_w.sdc ports.sdc scan_functional.sdc shift.sdc switches.sdc)
+# The constraints that the flow reads (flow.sdc and what it sources), and
+# those of every mode, which only the reports read
+FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
+MODE_SDC = $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
 FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
 FLOW_CTS_TCL = flow/clock.tcl flow/cts_pre.tcl flow/cts_post.tcl
@@ -90,7 +92,7 @@ $(FINAL_GDS): $(ROUTED_ODB)
 FLOW_MODES := func_w func_n shift flow
 FLOW_RUN = set -o pipefail; $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-$(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(FLOW_SDC) flow/report.tcl flow/congestion.tcl flow/layout_image.py
+$(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(MODE_SDC) flow/report.tcl flow/congestion.tcl flow/layout_image.py
 	for mode in $(FLOW_MODES); do $(call FLOW_RUN,flow/report.tcl,report_$$mode) FLOW_MODE=$$mode > /dev/null || exit 1; done
 	$(call FLOW_RUN,flow/congestion.tcl,congestion) > /dev/null
 	IMAGE_DBU=0.001 IMAGE_RECTS=$(FLOW_REPORTS)/place_rects.txt IMAGE_PNG=$(FLOW_REPORTS)/place.png \

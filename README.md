@@ -8,59 +8,81 @@ sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
 fakeram7_2048x39 macros, to be signed off at SS and FF in the modes
 `func_w`, `func_n` and `shift` on one placement and one clock tree.
 
-**The design is not signed off.** The RTL is complete at full size and
-passes its testbench, and the flow reaches detailed placement. Clock tree,
-routing, GDS and the whole `signoff` run are still to come; each open check
-is listed in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen at commit 08b845f
+(rtl/ has not changed since; a later RTL change needs a reason from a
+report, a review or a failing test). The block has been taken through the
+whole flow to GDS once, and `signoff run` has run on it in every mode:
+setup, routing, DRC, LVS, power, IR drop, crossings, equivalence and the
+netlist bench pass, while hold at FF, the clock-pin slew, one port buffer
+and the RTL proof are still open, as are the insertion and skew targets.
+Each miss stands in `signoff/pending` with its figure and cause.
 
-![placement](runs/2026-12-24-placement.png)
+![routed layout](runs/2026-12-25-route.png)
 
-The placed block (run "base, setup repair" of runs/index.rst): the ten
-macros along the north edge with the clock entry gap at the centre, the
-logic band below, the AHB and scan pins on the west edge and both wide
-buses on the south edge.
+The routed block, M2 to M4 (run "base, macros on M4 tracks" of
+runs/index.rst): the ten macros along the north edge with the clock entry
+gap at the centre, the logic band below, and the logic spilling into the
+centre gap between the transform macros.
 
 ## Targets and results
 
+Figures from the first full pass (runs/2026-12-25-first-signoff.rst, flow at
+commit e664616, constraints and sign-off at commit 0891e83) unless the row
+says otherwise.
+
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup, mode W | 1228.8 MHz at SS | +1.6 ps at detailed placement, ideal clocks (-130.2 ps before the placement's setup repair) | base, setup repair; 86a9bed |
-| setup, mode N | 614.4 MHz at SS | +508 ps at detailed placement, ideal clocks | base, setup repair; 86a9bed |
-| hold, every mode | at FF | -9.8 ps before the clock tree; not repaired yet | base, setup repair; 86a9bed |
-| skew, core and sample flops | 80 ps, each mode | not built yet (no clock tree) | . |
-| insertion delay | 350 ps, each mode | not built yet (no clock tree) | . |
-| starting utilization | 52% | 52.4% at floorplan, 52.3% placed | base, setup repair; 86a9bed |
-| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die, core aspect 1.42 | base, setup repair; 86a9bed |
-| SLVT share | at most 25% of cells | 6.0% of placed cells | base, setup repair; 86a9bed |
-| signal layers | M1 to M7 | M2 to M7 set; not routed yet | flow settings |
-| static IR drop | 2% per rail at SS | not run yet | . |
-| size | about 50,000 placed cells | 72,905 placed (82,537 synthesized, IQ_BITS = 18) | base, setup repair; 86a9bed |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +7.7 ps worst over func_w, func_n and shift at SS and FF | signoff, first full pass; 0891e83 |
+| hold, every mode | at SS and FF | -8.0 ps at FF in func_w and shift on 30 data inputs of u_tbuf0 (open) | signoff, first full pass; 0891e83 |
+| skew, core and sample flops | 80 ps, each mode | 153.1 ps in W and in N (open) | make clock-report; 0891e83 |
+| insertion delay | 350 ps, each mode | 448.0 ps (W), 481.2 ps (N) (open) | make clock-report; 0891e83 |
+| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 264.8 ps, 1,004 of 13,439 pins over (open) | signoff clocks; 0891e83 |
+| starting utilization | 52% | 52.4% at the floorplan, 53.2% final | make layout-checks; 0891e83 |
+| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks; 0891e83 |
+| SLVT share | at most 25% of cells | 6.3% | make layout-checks; 0891e83 |
+| signal layers | M1 to M7 | M2 to M7, nothing above M7 | signoff routing, make layout-checks; 0891e83 |
+| static IR drop | 2% per rail at SS, macros at 3 mW | passes, fed at the 416 VDD and 396 VSS crossings of the assumed M8 straps | signoff ir; 0891e83 |
+| DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs; 0891e83 |
+| power | workload in mode W | 94.5 mW at SS | signoff power; 0891e83 |
+| size | about 50,000 placed cells | 72,956 placed, 82,475 final (8,631 hold buffers), 82,527 synthesized at IQ_BITS = 18 | first full pass; e664616 |
+| scan | eight chains, every chain shifts | 8 chains of 136 to 2,140 flops, 13,409 scan flops, 0 errors | make scan-shift; 0891e83 |
+| clock switches | no pulse under half the faster input's period | shortest 406.9 ps on the core switch (limit 396.9 with model rounding) | make clock-switch-sim; 0891e83 |
+| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x; 0891e83 |
+| shift timing, scan_en free | no hold or setup miss | SS passes; FF hold -8.0 ps (macro inputs), -1.5 ps on one scan hop (open) | make shift-timing; 0891e83 |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30; 392c31c |
-| testbench | every run passes, under 40 s together | 7 of 7 runs pass bit-exactly against the model, 33 to 39 s | signoff --only bench; accd240 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants; accd240 |
-| coverage | 90% lines and branches (from RTL freeze) | 99.9% lines, 99.9% branches | signoff --only coverage; accd240 |
+| testbench | every run passes, under 40 s together | 7 of 7 runs pass bit-exactly, on the RTL and on the final netlist | signoff bench, gatesim; 0891e83 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants; 0891e83 |
+| coverage | 90% lines and branches (from RTL freeze) | 99.9% lines, 99.9% branches, in CI | signoff coverage; 0891e83 |
 | schedule | positive margin for the listed splits | at least 188 samples; 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
 
 ## Open items
 
-- Clock tree, routing, GDS, the clock report, the scan shift simulation,
-  the four-state reset simulation and the netlist simulation of the clock
-  switches are not built yet.
-- The placed design has about 73,000 cells against the planned 50,000.
+- Hold at FF misses by 8 ps on 30 data inputs of one transform macro, and
+  by 1.5 ps on one scan hop with `scan_en` free. A hold ECO on the routed
+  database is the next step.
+- The clock tree misses its targets: 448 ps of insertion against 350 and
+  153 ps of skew against 80, with clock-pin slew up to 265 ps at TT. The
+  causes are in the clock report's run record; the next tree takes smaller
+  leaves, keeps clock gates out of gate cloning, puts both switch gates on
+  SLVT and the macros on buffers of their own.
+- `scan_in[0]` reaches its first scan flop without an input buffer.
+- The RTL check leaves 1,564 registers unproved, most of them without a
+  partner in the netlist. Equivalence with the synthesized netlist and the
+  bench on the final netlist pass.
+- The final database has about 82,500 cells against the planned 50,000.
   The engine alone takes about 35,000 (four pipelined complex multipliers
   and prefix adders). `IQ_BITS` = 16 gives 77,855 synthesized cells
   against 82,537 at 18 (5.7% fewer), so no setting in the accepted range
-  comes near 50,000. `IQ_BITS` stays at 18 for now; 16 would be the nearer
-  choice and needs regenerated vectors and a new placement.
-- The testbench's seven runs take 33 to 39 s together under `signoff`,
-  close to the 40 s limit on a loaded machine.
-- The east half of the logic band is thinly used. Antenna 1's accumulator
-  is not yet guided under its own macros.
+  comes near 50,000, and `IQ_BITS` stays at 18.
+- The east half of the logic band is thinly used, while the logic fills
+  the centre gap up to the north edge.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) misses the load
   schedule by 239 samples, and splits wider than 1,800 + 1,500 subcarriers
   are not supported (Bernau-DUC schedule, section Margins).
-- CI takes about 40 minutes, over the 20-minute aim, mostly in synthesis
-  and placement.
+- CI takes about 34 minutes, over the 20-minute aim, mostly in synthesis,
+  placement and the mutants.
+- The hand-off views (`make handoff`) have not been built from this
+  database yet.
 
 ## Working with the repository
 
@@ -72,11 +94,13 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks and the floorplan and scan check, then `signoff run --early` on the placed database |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks and the floorplan and scan check, then `signoff run --early` on the placed database |
 | `make bench` | every testbench run in Verilator outside `signoff` |
 | `make vectors` | regenerates the testbench vectors in tests/cases from the model |
 | `make model` | the schedule model and the Murphi model of the macro hand-off |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
+| `make signoff` | the whole rebuild to GDS, `signoff run --record` and the project's own checks: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets |
+| `make handoff` | GDS, abstract LEF, a Liberty model for each mode and corner, netlist, SPEF and constraints |
 
 Build results go to `build/`, which may be a link to a folder outside the
 checkout.
