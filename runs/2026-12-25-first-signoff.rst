@@ -55,7 +55,18 @@ in mode N both ends run on core_n, the launch ahead of the tree and the
 capture behind it, so the timer checks hold across 400 ps of tree. That
 level is read only through the synchronizer, and its hold check is now cut
 in constraints/switches.sdc with its reason. A second whole run with
-``--record`` then wrote runs/signoff.csv.
+``--record`` (23 minutes on 12 jobs) then wrote runs/signoff.csv::
+
+    OPEN  slack        60 of 63 items passed, 465 s
+        fail hold/func_w/FF: -0.007965 ns (at least 0), u_sched.tbuf_wdata[28]$_DFFE_PP_/QN to u_tbuf0.u_macro/wd_in[28]; 30 of 27347 endpoints miss, by 0.09426 ns in all
+    PASS  ir           2 of 2 items passed, 1053 s
+    PASS  drc          3 of 3 items passed, 1376 s
+        note: 63074 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF OPEN duc (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop is 0.67% (4.2 mV) with the feed points at the crossings of
+the assumed M8 straps, and power on the workload is 94.5 mW (64.7 of it the
+macros at 3 mW each and their Liberty power, 6.2 clock, 2.2 leakage).
 
 The other misses have their causes in signoff/pending. The hold misses at
 FF are 8 ps on 30 data inputs of one transform macro, whose 50 ps hold with
@@ -95,6 +106,17 @@ The clock report's extremes on the core root are the macros (u_obuf1_2 at
 ungated tree (about 519 ps) and the subtree of the cloned clock gate
 (392.6 ps). Mode N is 33 ps later than mode W because the core switch's
 core_n gate stayed RVT while its core_w gate was swapped to SLVT.
+
+RTL freeze
+----------
+
+With this run the RTL is frozen at commit 08b845f: no run so far has called
+for an RTL change, coverage is 99.9% of lines and branches and the mutants
+pass, both in CI. The outline that 52% starting utilization gives on the
+frozen netlist is the present one, a die of 352.458 by 249.48 um (87,931
+um2) around a core of 349.218 by 246.24 um (85,991 um2), 52.4% at the
+floorplan. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 Next
 ----

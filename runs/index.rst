@@ -32,3 +32,6 @@ record describes). Overflow is that of global routing. DRC is the router's
 count after detailed routing (sign-off's deck judged no class beyond a stock
 block's). Area is the synthesized area with the ten macros (33,870 um2 of
 it) up to placement, and the flow's design area at the end.
+
+The RTL is frozen at commit 08b845f since the first full pass (record First
+full pass to GDS and the whole sign-off).

@@ -1,5 +1,6 @@
-# Hand-off views of one mode at one corner: a Liberty timing model, and with
-# the first of them the abstract LEF, the netlist and the constraints
+# Hand-off views of one mode at one corner: a Liberty timing model, with the
+# SS run the mode's constraints as read (one file), and with the first run
+# the abstract LEF and the netlist
 #
 # HANDOFF_MODE, HANDOFF_CORNER (SS or FF), HANDOFF_LIBERTY (that corner's
 # files), HANDOFF_ODB, HANDOFF_SPEF and HANDOFF_OUT come from make. One
@@ -25,4 +26,6 @@ if {$mode eq "func_w" && $corner eq "SS"} {
   write_abstract_lef $out/duc.lef
   write_verilog $out/duc.v
 }
-file copy -force constraints/$mode.sdc $out/duc_$mode.sdc
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $out/duc_$mode.sdc
+}

@@ -28,7 +28,9 @@ centre gap between the transform macros.
 
 Figures from the first full pass (runs/2026-12-25-first-signoff.rst, flow at
 commit e664616, constraints and sign-off at commit 0891e83) unless the row
-says otherwise.
+says otherwise. The whole `signoff run --record` ended SIGNOFF OPEN: 24
+checks passed and rtl, slack, clocks and electrical are open; its figures
+are in runs/signoff.csv.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -41,9 +43,9 @@ says otherwise.
 | outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks; 0891e83 |
 | SLVT share | at most 25% of cells | 6.3% | make layout-checks; 0891e83 |
 | signal layers | M1 to M7 | M2 to M7, nothing above M7 | signoff routing, make layout-checks; 0891e83 |
-| static IR drop | 2% per rail at SS, macros at 3 mW | passes, fed at the 416 VDD and 396 VSS crossings of the assumed M8 straps | signoff ir; 0891e83 |
+| static IR drop | 2% per rail at SS, macros at 3 mW | 0.67% (4.2 mV), fed at the 416 VDD and 396 VSS crossings of the assumed M8 straps | signoff ir; 0891e83 |
 | DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs; 0891e83 |
-| power | workload in mode W | 94.5 mW at SS | signoff power; 0891e83 |
+| power | workload in mode W | 94.5 mW at SS (macros 64.7, clock 6.2, leakage 2.2) | signoff power; 0891e83 |
 | size | about 50,000 placed cells | 72,956 placed, 82,475 final (8,631 hold buffers), 82,527 synthesized at IQ_BITS = 18 | first full pass; e664616 |
 | scan | eight chains, every chain shifts | 8 chains of 136 to 2,140 flops, 13,409 scan flops, 0 errors | make scan-shift; 0891e83 |
 | clock switches | no pulse under half the faster input's period | shortest 406.9 ps on the core switch (limit 396.9 with model rounding) | make clock-switch-sim; 0891e83 |
