@@ -10,9 +10,11 @@ that covers it.
 
 So far the testbench runs, the unit tests, the schedule model, the Murphi
 model and the early sign-off checks have been run for every row that names
-them. The rows that need a routed database (R8, R10 and S3) have not been
-run yet, and the schedule case of R3 and S5 stays open with its figure in
-Bernau-DUC schedule.
+them. The rows that need a routed database (R8, R10 and S3) were run on the
+first routed database (run record First full pass to GDS and the whole
+sign-off). R10 missed its target there, R8 and S3 showed hold misses of up
+to 8 ps at FF that stay open, and the schedule case of R3 and S5 stays open
+with its figure in Bernau-DUC schedule.
 
 First round
 -----------
@@ -99,7 +101,8 @@ First round
      - serious
      - The flow's shift constraints leave ``scan_en`` free. The signed-off
        shift constraints hold it by case analysis.
-     - Sign-off run in mode shift, hold at FF (see case S3).
+     - Sign-off run in mode shift, hold at FF (see case S3). On the first
+       routed database: -8.0 ps at FF on macro data inputs, open.
    * - R9
      - ``hresetn`` alone asserts during a configuration transfer and the core
        captures reset values or a torn word, or a cleared mode bit switches
@@ -115,6 +118,8 @@ First round
      - The scan override is folded into the switch, the switches sit at the
        top of the logic band and the clock cells are SLVT (50 + 70 + 220 ps).
      - The project's clock report from the routed database, each mode.
+       The first routed database reads 448 ps (W) and 481 ps (N) with
+       153 ps of skew, so the case is still open (signoff/pending).
    * - R11
      - The macros have only a typical view and need a 10% derate.
      - minor
