@@ -83,8 +83,10 @@ are in runs/signoff.csv.
   are not supported (Bernau-DUC schedule, section Margins).
 - CI takes about 34 minutes, over the 20-minute aim, mostly in synthesis,
   placement and the mutants.
-- The hand-off views (`make handoff`) have not been built from this
-  database yet.
+- The hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each
+  mode at SS and FF, netlist, SPEF and the constraints as read) were built
+  from this database but not checked against a top. The Liberty models
+  include the BUFx4 input driver that the port budgets assume.
 
 ## Working with the repository
 
