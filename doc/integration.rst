@@ -80,3 +80,15 @@ writes ``PLACE_c`` and ``CFG_c`` for every carrier it uses, waits for
 mode N). To change mode while running, write ``CTRL`` with the new mode and
 ``run`` still set. The front end restarts at symbol 0 when ``tx_valid`` falls,
 and the new mode's first sample follows within two symbol periods.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block into
+``build/handoff``: the GDS (the macros as empty cells, to be merged with
+their own layout), an abstract LEF, the netlist, the extracted SPEF, one
+Liberty model for each mode (``func_w``, ``func_n``, ``shift``) at SS and at
+FF, and each mode's constraints as the timer read them. Each model is
+written in a session with only its own corner loaded, so that a fast model
+never carries slow delays. The input arcs include the BUFx4 driver that the
+port budgets assume. The pin order is the one in the pin table above.
