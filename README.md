@@ -81,7 +81,7 @@ are in runs/signoff.csv.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) misses the load
   schedule by 239 samples, and splits wider than 1,800 + 1,500 subcarriers
   are not supported (Bernau-DUC schedule, section Margins).
-- CI takes about 34 minutes, over the 20-minute aim, mostly in synthesis,
+- CI takes about 25 minutes on 8 cores, over the 20-minute aim, mostly in synthesis,
   placement and the mutants.
 - The hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each
   mode at SS and FF, netlist, SPEF and the constraints as read) were built
