@@ -56,6 +56,17 @@ cycle. ``sc_ready`` never depends on ``sc_valid``, and the front end may hold
 beat that is taken. ``sc_ready`` is low while ``rst_n`` is low, while the
 radio is idle, during a mode switch, and whenever no load is open.
 
+The loader takes each symbol's beats as one load, and the loads come in the
+order of the symbols' start times. Between symbols that start at the same
+time, the one with the larger count ``K`` is loaded first, and between equal
+counts the one with the lower carrier index. ``K`` is the count that the
+symbol is loaded with, taken from its carrier's ``PLACE_c`` as last transferred
+into the core. Silent symbols have no load and take no place in the order.
+For example, with ``count`` 1,200 on carriers 0 and 2 and 2,100 on carriers 1
+and 3, the loads of every symbol time come in the carrier order 1, 3, 0, 2.
+The exact rule, including a symbol that a change of spacing holds back, is in
+Bernau-DUC schedule, section Symbols and load order.
+
 Sample port
 ~~~~~~~~~~~
 

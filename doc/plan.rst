@@ -116,9 +116,10 @@ subcarriers takes ``K/2`` beats, and the last carries ``sc_last``.
 ``sc_carrier`` names the carrier whose beat is taken next and is valid on
 every cycle in which ``sc_ready`` is high. The front end keeps a read
 position for each carrier and presents the next beat of the carrier named.
-The loader takes whole symbols in the order of their start time ``T``, ties
-broken by the lower carrier index, over all enabled carriers, so the front
-end can compute the same order from the registers. The protocol lets the
+The loader takes whole symbols in the order of their start time ``T`` over
+all enabled carriers. Ties go to the larger count ``K`` first and then to the
+lower carrier index (Bernau-DUC schedule, section Symbols and load order), so
+the front end can compute the same order from the registers. The protocol lets the
 loader change carriers between any two beats, which a later schedule may use.
 
 A symbol takes the settings of its carrier that the core holds when its load

@@ -24,12 +24,29 @@ Symbols and load order
 
 Every carrier keeps the start time ``T`` of its next symbol and the symbol's
 index in the half subframe, which gives its prefix. The next symbol to load is
-the one with the earliest ``T`` over the enabled carriers, ties to the lower
-carrier index. A load opens only when ``T`` is at most ``HORIZON`` = 6,144
-samples ahead of the drain, when a slot is free (five slots) and when the two
-macros chosen for it have no owner. Silent symbols (disabled carrier, or a
-count of zero or above ``N``) are passed over in the same order without a
-load.
+the one with the earliest ``T`` over the enabled carriers. Between symbols
+with the same ``T`` the one with the larger count ``K`` goes first, and between
+equal counts the one with the lower carrier index. A load opens only when
+``T`` is at most ``HORIZON`` = 6,144 samples ahead of the drain, when a slot
+is free (five slots) and when the two macros chosen for it have no owner.
+Silent symbols (disabled carrier, or a count below 2 or above ``N``) are passed
+over without a load.
+
+The count compared is the one that the symbol would be loaded with: its
+carrier's ``K`` as the core holds it (for a 30 kHz symbol held back by a change
+to 15 kHz, the previous ``K``), with bit 0 ignored as in the load. A silent
+symbol counts as zero, so it comes after every symbol that is sent at the same
+``T``. For example, in mode W with 1,200 subcarriers on carriers 0 and 2 and
+2,100 on carriers 1 and 3, every symbol time loads carriers 1, 3, 0 and 2 in
+that order. With ties to the carrier index alone, splits wider than 1,800 +
+1,500 subcarriers miss their deadlines, while with the larger count first every
+split up to 2,100 + 1,200 fits (section Margins).
+
+Once a load starts to open, its symbol keeps both its place and the settings
+it took, so a settings transfer that lands while the load opens applies to the
+carrier's next symbol. The order is decided one core cycle before the load
+takes its settings, so a transfer that lands in exactly that cycle reaches the
+load's settings but not its place in the order.
 
 When the load opens, the symbol takes its carrier's settings (``F``, ``K``,
 ``W``, spacing) into its slot and keeps them through the engine and the
@@ -228,55 +245,59 @@ W 1650+1650 around DC           226     226     234     74%     ok
 W 1650+1650 straddling          300     300     308     74%     ok
 W 1650+1650 W = 0               779     779     787     75%     ok
 W 3300                          1933    1933    1932    38%     ok
-W 1800+1500                     188     188     271     74%     ok
-W 1500+1800                     721     721     927     75%     ok
-W 1850+1450                     176     -117    132     74%     open
-W 2100+1200                     113     -117    300     74%     open
-W 2150+1150                     101     -117    312     74%     open
-W 2940+288 (90+10 MHz)          -239    -10379  -9690   69%     open
+W 1800+1500                     457     457     540     75%     ok
+W 1500+1800                     721     721     1202    75%     ok
+W 1850+1450                     469     469     577     75%     ok
+W 1950+1350                     494     494     652     75%     ok
+W 2050+1250                     519     519     727     75%     ok
+W 2100+1200                     532     290     523     74%     ok
+W 1200+2100                     721     721     1481    75%     ok
+W 2150+1150                     544     -117    308     74%     open
+W 2940+288 (90+10 MHz)          255     -8232   -7599   70%     open
 N 15 kHz 1650+1650              679     679     687     75%     ok
 N 15 kHz 3300                   1933    1933    1932    37%     ok
-N 15 kHz 1800+1500              225     225     308     75%     ok
-N 15 kHz 1850+1450              213     -85     139     74%     open
-N 15 kHz 2100+1200              150     -85     332     74%     open
-N 15 kHz 2150+1150              138     -85     344     74%     open
-N 15 kHz 2940+288 (45+5 MHz)    -207    -9687   -8998   69%     open
+N 15 kHz 1800+1500              494     494     577     75%     ok
+N 15 kHz 1850+1450              506     506     614     75%     ok
+N 15 kHz 1950+1350              531     531     689     75%     ok
+N 15 kHz 2050+1250              556     556     764     75%     ok
+N 15 kHz 2100+1200              569     329     562     75%     ok
+N 15 kHz 1200+2100              753     753     1513    75%     ok
+N 15 kHz 2150+1150              581     -85     291     74%     open
+N 15 kHz 2940+288 (45+5 MHz)    260     -7743   -7334   70%     open
 N 30 kHz 824+824                3355    2927    3043    76%     ok
 N 30 kHz 1650                   3993    3993    3992    38%     ok
 N mixed 15/15/30/30             1163    722     721     75%     ok
-N mixed 30/15/15/30             1902    1163    1228    75%     ok
-N mixed 30/30/15/15             2263    1910    1918    75%     ok
-N mixed 15/30/15/30             1163    -3327   -2883   72%     open
-N mixed 15/30/30/15             753     -4103   -4104   72%     open
+N mixed 30/15/15/30             1163    722     721     75%     ok
+N mixed 30/30/15/15             1163    722     721     75%     ok
+N mixed 15/30/15/30             1163    722     721     75%     ok
+N mixed 15/30/30/15             1163    722     721     75%     ok
 ==============================  ======  ======  ======  ======  =======
 
-Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N). All four
-carriers are aligned and use W = 128 unless stated; a split ``A+B`` puts the
-``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3 (the
-``1500+1800`` line the other way round), both around DC. The mixes give the
-spacing of carriers 0 to 3. Every case covers two long-prefix symbols.
-``make model`` fails if a case marked ok loses its margin.
+Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N) from ``make
+model``, with the load order of section Symbols and load order. All four
+carriers are aligned and use W = 128 unless stated. A split ``A+B`` puts the
+``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3, both
+around DC, so ``1200+2100`` has the larger carrier on the higher index. The
+mixes give the spacing of carriers 0 to 3. Every case covers two long-prefix
+symbols. ``make model`` fails if a case marked ok loses its margin.
 
-Supported splits, with the load order of the specification (ties to the
-lower carrier index):
+The supported splits are these:
 
 =====  =======================================================================
 mode   supported per antenna
 =====  =======================================================================
-W      two carriers of up to 1,800 + 1,500 subcarriers in either order, or one
+W      two carriers of up to 2,100 + 1,200 subcarriers in either order, or one
        of 3,300
-N      at 15 kHz the same; at 30 kHz any split of 1,650; mixed spacings
-       15/15/30/30, 30/15/15/30 and 30/30/15/15 (carriers 0 to 3), each
-       carrier at half its antenna's band
+N      at 15 kHz the same; at 30 kHz any split of 1,650; every mix of 15 and
+       30 kHz carriers, each carrier at half its antenna's band
 =====  =======================================================================
 
-Proposed change. If ties in start time went to the larger count first, then to
-the lower carrier index, every mix and every split up to 2,100 + 1,200
-(either order) would fit, with a least margin of 290 samples (W 2100+1200) and
-722 for the mixes, and the model prints that table too. The order is still
-computable from the registers, so the front end could follow it. The
-scheduler has a parameter ``LONGER_FIRST`` for it, which is off until the
-interface description changes.
+The least margin of a supported split is 290 samples (W 2100+1200), and 722
+for the mixes. The table steps by 50 to 150 subcarriers between 1,650 + 1,650
+and 2,100 + 1,200, and the splits between its lines are not run by ``make
+model``. With ties to the lower carrier index alone, only splits up to 1,800 +
+1,500 fit (least margin 188 samples), and the mixes 15/30/15/30 and
+15/30/30/15 miss by up to 4,103 samples.
 
 Open cases. The 90 + 10 MHz split in mode W (2,940 + 288 subcarriers) and the
 45 + 5 MHz split in mode N cannot fit with four macros and one bus, under any
@@ -285,7 +306,8 @@ transform holds, so during it the engine can run at most one transform (836
 samples) on the other two. Two wide loads a period leave the engine idle for
 at least ``2 (1470 - 836)`` samples, and 3,344 + 1,268 = 4,612 exceeds the
 4,384-sample period. Letting a small load interrupt a wide one does not change
-this bound, but a staging store for about 450 subcarriers would.
+this bound, but a staging store for about 450 subcarriers would. The 2,150 +
+1,150 split misses by 117 samples in mode W and 85 in mode N.
 
 Start delay. With ``HORIZON`` = 6,144 the first loads open at ``t = -6144``,
 so the specification's ``START_DELAY`` of 8,192 samples is enough and 6,144
@@ -417,8 +439,7 @@ captured beat) run on ``clk_smp``, and ``sc_ready`` is ANDed with
 ``smp_rst_n``. Every other flop runs on ``clk``. Neither module uses a clock
 gate.
 
-Both modules take ``IQ_BITS`` (16 to 19). The scheduler also takes
-``LONGER_FIRST`` (0), the tie rule of the proposed change above. In `duc` the
+Both modules take ``IQ_BITS`` (16 to 19). In `duc` the
 loader's ``load_*``, ``occ_*`` and write ports connect to the scheduler's ports
 of the same meaning, ``u_tbuf0`` to ``u_tbuf3`` take element 0 to 3 of the
 ``tbuf_*`` arrays, and ``err_toggle`` goes to duc_regs. ``PASS_LATENCY`` in
