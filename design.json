@@ -97,7 +97,8 @@
       "+test=switch",
       "+test=reset",
       "+test=hreset",
-      "+test=settings"
+      "+test=settings",
+      "+test=split"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,7 @@ BENCH_RTL   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
                model/fakeram7_2048x39.sv
 BENCH_CELLS ?= tb/unit/ctrl/ICGx1_ASAP7_75t_R.sv tb/unit/ctrl/AO211x2_ASAP7_75t_R.sv
 BENCH_TB    := tb/duc_tb.sv
-BENCH_RUNS  := workload mixed four30 switch reset hreset settings
+BENCH_RUNS  := workload mixed four30 switch reset hreset settings split
 BENCH_PERIOD_NS ?= 0.8138
 
 .PHONY: vectors bench

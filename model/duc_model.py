@@ -22,9 +22,6 @@ NUMEROLOGY = {
     ("N", 30): (2048, 176, 144, 14),
 }
 
-# Load order at equal start times: the lower carrier index, or with this set the larger count first
-TIES_TO_LONGER_LOAD = False
-
 # Time shift of every job, y[m] = G x[(m + s) mod N], so that a span's tail is contiguous
 ENGINE_SHIFT = 64
 
@@ -248,14 +245,14 @@ class Segment:
         every = []
         for carrier in range(4):
             every += self.carrier_symbols(carrier, horizon)
-        if TIES_TO_LONGER_LOAD:
-            every.sort(key=lambda s: (s.start, -s.settings.count, s.carrier))
-        else:
-            every.sort(key=lambda s: (s.start, s.carrier))
+        # A symbol held back by a change to 15 kHz keeps its previous settings, so its count is
+        # the previous one here too, as the load order requires.
+        every.sort(key=lambda s: (s.start, -s.settings.count, s.carrier))
         return every
 
     def load_order(self, horizon):
-        """Every load the front end must be ready to send, in the order the loader takes them."""
+        """Every load the front end must be ready to send, in the order the loader takes them:
+        by start time, then the larger count, then the lower carrier index."""
         return self.symbols(horizon)
 
     def time_domain(self, symbol, transform):

@@ -639,7 +639,7 @@ module duc_tb;
       return;
     end
     if (sc_carrier != load_carrier(head)) begin
-      fail($sformatf("sc_carrier names carrier %0d, but the next load in start-time order is carrier %0d symbol %0d",
+      fail($sformatf("sc_carrier names carrier %0d, but the next load in load order is carrier %0d symbol %0d",
                      sc_carrier, load_carrier(head), load_number(head)));
     end
     if (sc_valid) begin
