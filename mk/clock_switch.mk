@@ -1,15 +1,15 @@
 # Gate-level simulation of the three clock switches, cut out of the block netlist
 
 CLOCK_SWITCH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-CLOCK_SWITCH_BUILD   := $(BUILD)/clock_switch
+CLOCK_SWITCH_BUILD   ?= $(BUILD)/clock_switch
 CLOCK_SWITCH_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v
 
 # Input periods a and b in ps (0 for an input tied off in the block),
-# select changes and scan entries per lane
+# select changes, scan entries and resets of each kind per lane
 CLOCK_SWITCH_INSTANCES := u_core_switch u_smp_switch u_ahb_switch
-CLOCK_SWITCH_RUN_u_core_switch := 813.8 1627.6 24 6
-CLOCK_SWITCH_RUN_u_smp_switch  := 8138 16276 24 6
-CLOCK_SWITCH_RUN_u_ahb_switch  := 4000 0 0 12
+CLOCK_SWITCH_RUN_u_core_switch := 813.8 1627.6 24 6 4
+CLOCK_SWITCH_RUN_u_smp_switch  := 8138 16276 24 6 4
+CLOCK_SWITCH_RUN_u_ahb_switch  := 4000 0 0 12 4
 
 .PHONY: clock-switch-sim clock-switch-sim-bad clock-switch-extract
 .PHONY: $(CLOCK_SWITCH_INSTANCES:%=clock-switch-sim-%)
@@ -31,6 +31,8 @@ define clock_switch_run
 	  -Pclock_switch_tb.PERIOD_B=$(word 2,$(CLOCK_SWITCH_RUN_$(2))) \
 	  -Pclock_switch_tb.CHANGES=$(word 3,$(CLOCK_SWITCH_RUN_$(2))) \
 	  -Pclock_switch_tb.SCAN_ENTRIES=$(word 4,$(CLOCK_SWITCH_RUN_$(2))) \
+	  -Pclock_switch_tb.RESET_STEPS=$(word 5,$(CLOCK_SWITCH_RUN_$(2))) \
+	  -DCLOCK_SWITCH_REGISTERS='"$(1)/clock_switch_$(2).registers.svh"' \
 	  tb/netlist/clock_switch_tb.sv $(1)/clock_switch_$(2).sim.v $(CLOCK_SWITCH_MODELS) > $(1)/$(2).build.log 2>&1 \
 	  || { tail -5 $(1)/$(2).build.log; echo "$(2): FAIL, does not compile"; exit 1; }
 	vvp -n $(1)/$(2).vvp +sdf=$(1)/clock_switch_$(2).sdf > $(1)/$(2).log 2>&1; \

@@ -304,6 +304,16 @@ dict for {instance port_roles} $switch_ports {
   puts $stream "endmodule"
   close $stream
 
+  # Flops for the power-up state of the testbench
+  set stream [open $out_dir/$module.registers.svh w]
+  puts $stream "// Flops of $module"
+  dict for {cell_name role} $cells {
+    if {[regexp {^(DFF|SDF)} [get_property [get_cells $cell_name] ref_name]]} {
+      puts $stream "`CLOCK_SWITCH_REGISTER([legal_name $cell_name])"
+    }
+  }
+  close $stream
+
   set counts {}
   dict for {cell_name role} $cells {
     dict incr counts $role
