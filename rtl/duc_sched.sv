@@ -11,8 +11,7 @@
 module duc_sched
   import duc_pkg::*;
 #(
-  parameter int IQ_BITS = 18,
-  parameter bit LONGER_FIRST = 1'b0
+  parameter int IQ_BITS = 18
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -136,6 +135,7 @@ module duc_sched
   logic [3:0][3:0] rotation;
 
   // Symbol timing
+  logic        opening;
   logic        take;
   logic        next_valid;
   logic [1:0]  next_carrier;
@@ -148,9 +148,7 @@ module duc_sched
   logic [7:0]  next_window;
   logic        next_sent;
 
-  duc_sched_timing #(
-    .LONGER_FIRST (LONGER_FIRST)
-  ) u_timing (
+  duc_sched_timing u_timing (
     .clk            (clk),
     .rst_n          (rst_n),
     .run_clear      (run_clear),
@@ -161,6 +159,7 @@ module duc_sched
     .carrier_enable (carrier_enable),
     .carrier_khz15  (carrier_khz15),
     .carrier_window (carrier_window),
+    .opening        (opening),
     .take           (take),
     .next_valid     (next_valid),
     .next_carrier   (next_carrier),
@@ -288,6 +287,7 @@ module duc_sched
   end
 
   assign take = (load_state == L_IDLE && next_valid && !next_sent) || (load_state == L_ASSIGN);
+  assign opening = load_state != L_IDLE && load_state != L_OPEN && load_state != L_QUEUE;
   assign pair_start = load_state == L_PAIR;
   assign create = load_state == L_PAIR && retry == 4'd0;
 

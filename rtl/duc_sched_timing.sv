@@ -2,13 +2,11 @@
 //
 // Each carrier keeps the start time of its next symbol (16 bits, wrapping),
 // the same time modulo the output buffer length, and its index in the half
-// subframe. The next symbol to load is the earliest start, ties to the lower
-// carrier index (or to the larger count first with LONGER_FIRST). A symbol's
-// settings are those the core holds when it is taken, except that a change
-// from 30 kHz to 15 kHz waits for the next 15 kHz boundary.
-module duc_sched_timing #(
-  parameter bit LONGER_FIRST = 1'b0
-) (
+// subframe. The next symbol to load is the earliest start, ties to the larger
+// count and then to the lower carrier index. A symbol's settings are those the
+// core holds when it is taken, except that a change from 30 kHz to 15 kHz
+// waits for the next 15 kHz boundary.
+module duc_sched_timing (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 run_clear,
@@ -21,6 +19,7 @@ module duc_sched_timing #(
   input  logic [3:0]           carrier_khz15,
   input  logic [3:0][7:0]      carrier_window,
 
+  input  logic                 opening,
   input  logic                 take,
   output logic                 next_valid,
   output logic [1:0]           next_carrier,
@@ -56,6 +55,8 @@ module duc_sched_timing #(
   logic [3:0][12:0] sym_count;
   logic [3:0][7:0]  sym_window;
   logic [3:0]       sym_sent;
+  logic [3:0][11:0] sym_rank;
+  logic [3:0][11:0] rank_q;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -88,11 +89,13 @@ module duc_sched_timing #(
       sym_window[c] = hold ? held_window[c] : carrier_window[c];
       sym_sent[c] = (hold ? held_enable[c] : carrier_enable[c]) &&
                     (sym_count[c] >= 13'd2) && (sym_count[c] <= points);
+      // A silent symbol ranks below every sent one, which keeps the order total.
+      sym_rank[c] = sym_sent[c] ? sym_count[c][12:1] : 12'd0;
     end
   end
 
-  // Earliest start over the carriers: the compare matrix is registered, then
-  // the pick and the selected symbol
+  // Earliest start over the carriers: the ranks and the compare matrix are
+  // registered, then the pick and the selected symbol
   logic [3:0][3:0] earlier;
   logic [3:0][3:0] earlier_q;
   logic [1:0]      pick;
@@ -106,8 +109,8 @@ module duc_sched_timing #(
           earlier[a][b] = 1'b0;
         end else if (diff != 16'sd0) begin
           earlier[a][b] = diff < 16'sd0;
-        end else if (LONGER_FIRST && sym_sent[a] && sym_sent[b] && (sym_count[a] != sym_count[b])) begin
-          earlier[a][b] = sym_count[a] > sym_count[b];
+        end else if (rank_q[a] != rank_q[b]) begin
+          earlier[a][b] = rank_q[a] > rank_q[b];
         end else begin
           earlier[a][b] = a < b;
         end
@@ -122,10 +125,11 @@ module duc_sched_timing #(
   end
 
   always_ff @(posedge clk) begin
+    rank_q <= sym_rank;
     earlier_q <= earlier;
   end
 
-  // Selection is three cycles stale after a take
+  // Selection is up to four cycles stale after a take
   logic [1:0] settle;
 
   always_ff @(posedge clk) begin
@@ -147,19 +151,24 @@ module duc_sched_timing #(
   logic [3:0]  next_index;
   logic        next_khz15;
 
+  // The selection is kept while its load opens. A settings transfer can
+  // change the ranks at any cycle, and the take must advance the carrier whose
+  // settings the slot has latched.
   always_ff @(posedge clk) begin
-    next_carrier <= pick;
-    next_length <= sym_length[pick];
-    next_index <= sym_index[pick];
-    next_khz15 <= sym_khz15[pick];
-    next_start <= start[pick];
-    next_start_mod <= start_mod[pick];
-    next_size_4096 <= sym_size[pick];
-    next_prefix <= sym_prefix[pick];
-    next_first <= sym_first[pick];
-    next_count <= sym_count[pick];
-    next_window <= sym_window[pick];
-    next_sent <= sym_sent[pick];
+    if (!opening) begin
+      next_carrier <= pick;
+      next_length <= sym_length[pick];
+      next_index <= sym_index[pick];
+      next_khz15 <= sym_khz15[pick];
+      next_start <= start[pick];
+      next_start_mod <= start_mod[pick];
+      next_size_4096 <= sym_size[pick];
+      next_prefix <= sym_prefix[pick];
+      next_first <= sym_first[pick];
+      next_count <= sym_count[pick];
+      next_window <= sym_window[pick];
+      next_sent <= sym_sent[pick];
+    end
   end
 
   // Taking a symbol moves its carrier on by one symbol

@@ -14,6 +14,12 @@
 //                 the first symbols of the last carriers underrun, their late
 //                 samples are dropped and their underrun bits toggle
 //   +case=length  as w, with sc_last one beat early on carrier 1, symbol 2
+//   +case=silent  as w, with carrier 1 disabled and 288 subcarriers on
+//                 carrier 0, so a silent carrier sits between sent ones of
+//                 different counts at every symbol time
+//   +case=change  as w, with carrier 1's count raised to 1,700 while the load
+//                 of carrier 0's symbol 3 opens; that load keeps its place
+//                 and carrier 1 goes first from symbol 4 on
 //   +inject=1     flips a bit of a stored sample, +inject=2 sends a wrong beat;
 //                 both runs must fail
 // Built with REAL_ENGINE = 1 the bench runs duc_fft itself and checks
@@ -42,6 +48,9 @@ module sched_tb #(
   int   start_delay = 8192;
   logic late_case = 1'b0;
   logic length_case = 1'b0;
+  logic change_case = 1'b0;
+  localparam int CHANGE_SYMBOL = 3;
+  localparam int CHANGE_COUNT = 1700;
 
   // Both clocks from one process, so that a sample edge and its core edge
   // are the same event for every flop
@@ -68,6 +77,7 @@ module sched_tb #(
   // Carrier settings
   logic [3:0][11:0] carrier_first;
   logic [3:0][12:0] carrier_count;
+  logic [3:0][12:0] initial_count;
   logic [3:0]       carrier_enable;
   logic [3:0]       carrier_khz15;
   logic [3:0][7:0]  carrier_window;
@@ -220,6 +230,30 @@ module sched_tb #(
     return t;
   endfunction
 
+  // Count of symbol s of carrier c
+  function automatic int symbol_count(int c, int s);
+    if (change_case && c == 1 && s >= CHANGE_SYMBOL) begin
+      return CHANGE_COUNT;
+    end
+    return int'(initial_count[c]);
+  endfunction
+
+  function automatic logic symbol_sent(int c, int s);
+    return carrier_enable[c] && symbol_count(c, s) >= 2 && symbol_count(c, s) <= points(c);
+  endfunction
+
+  // Count by which symbol s of carrier c is ordered. Carrier 0's symbol at
+  // the change was chosen before the change landed, so carrier 1's symbol of
+  // the same start is still ordered by its old count.
+  function automatic int order_count(int c, int s);
+    if (!symbol_sent(c, s)) begin
+      return 0;
+    end else if (change_case && c == 1 && s == CHANGE_SYMBOL) begin
+      return int'(initial_count[c]);
+    end
+    return symbol_count(c, s);
+  endfunction
+
   // Subcarrier i of symbol s of carrier c
   function automatic logic [31:0] subcarrier(int c, int s, int i);
     logic [31:0] h;
@@ -230,7 +264,8 @@ module sched_tb #(
     return h;
   endfunction
 
-  // Expected load order: start time, then the lower carrier index
+  // Expected load order of the sent symbols: start time, then the larger
+  // count, then the lower carrier index
   int expect_order [$];
   int loads_seen = 0;
   int errors = 0;
@@ -254,8 +289,12 @@ module sched_tb #(
       best_t = 0;
       for (int c = 0; c < 4; c++) begin
         int t;
+        if (!carrier_enable[c]) begin
+          continue;
+        end
         t = symbol_start(c, next[c]);
-        if (best < 0 || t < best_t) begin
+        if (best < 0 || t < best_t ||
+            (t == best_t && order_count(c, next[c]) / 2 > order_count(best, next[best]) / 2)) begin
           best = c;
           best_t = t;
         end
@@ -263,7 +302,9 @@ module sched_tb #(
       if (best_t > HORIZON_T + 8000) begin
         break;
       end
-      expect_order.push_back(best);
+      if (symbol_sent(best, next[best])) begin
+        expect_order.push_back(best);
+      end
       next[best]++;
     end
   endtask
@@ -276,7 +317,7 @@ module sched_tb #(
     int c;
     int beats;
     c = sc_carrier;
-    beats = int'(carrier_count[c]) / 2;
+    beats = symbol_count(c, fe_symbol[c]) / 2;
     sc_data <= {subcarrier(c, fe_symbol[c], 2 * fe_beat[c] + 1), subcarrier(c, fe_symbol[c], 2 * fe_beat[c])};
     if (inject == 2 && c == 2 && fe_symbol[c] == 1 && fe_beat[c] == 100) begin
       sc_data <= ~{subcarrier(c, fe_symbol[c], 2 * fe_beat[c] + 1), subcarrier(c, fe_symbol[c], 2 * fe_beat[c])};
@@ -299,7 +340,7 @@ module sched_tb #(
         end
         loads_seen++;
       end
-      if (fe_beat[c] == int'(carrier_count[c]) / 2 - 1) begin
+      if (fe_beat[c] == symbol_count(c, fe_symbol[c]) / 2 - 1) begin
         fe_beat[c] = 0;
         fe_symbol[c]++;
       end else begin
@@ -334,7 +375,7 @@ module sched_tb #(
     p = n1 * (z % 64) + bitrev(z / 64, hb);
     k = (p / n1) + 64 * (p % n1);
     i = (k - int'(carrier_first[c]) + n) % n;
-    if (i >= int'(carrier_count[c])) begin
+    if (i >= symbol_count(c, s)) begin
       return '0;
     end
     v = subcarrier(c, s, i);
@@ -422,6 +463,13 @@ module sched_tb #(
     end
   end
 
+  // Settings change while carrier 0's load of the change symbol opens
+  initial begin
+    wait (change_case);
+    @(posedge clk iff u_sched.create && u_sched.slot_carrier[u_sched.new_slot] == 2'd0 && fe_symbol[0] == CHANGE_SYMBOL);
+    carrier_count[1] = 13'(CHANGE_COUNT);
+  end
+
   // Fault injection: flip the word that the readout asks for next, before
   // the macro reads it
   initial begin
@@ -462,7 +510,13 @@ module sched_tb #(
       start_delay = 3000;
     end else if (test_case == "length") begin
       length_case = 1'b1;
+    end else if (test_case == "silent") begin
+      carrier_count = {13'd1650, 13'd1650, 13'd1650, 13'd288};
+      carrier_enable = 4'b1101;
+    end else if (test_case == "change") begin
+      change_case = 1'b1;
     end
+    initial_count = carrier_count;
     for (int c = 0; c < 4; c++) begin
       fe_symbol[c] = 0;
       fe_beat[c] = 0;
@@ -492,7 +546,9 @@ module sched_tb #(
       expect_done = 0;
       for (int c = 0; c < 4; c++) begin
         for (int s = 0; symbol_start(c, s) + symbol_prefix(c, s) + points(c) + 64 < HORIZON_T - 6144; s++) begin
-          expect_done++;
+          if (symbol_sent(c, s)) begin
+            expect_done++;
+          end
         end
       end
       $display("case %s: loads %0d, samples %0d, symbols %0d of at least %0d, least lead %0d, toggles %0d %0d %0d %0d / %0d %0d %0d %0d",
