@@ -44,9 +44,10 @@ split up to 2,100 + 1,200 fits (section Margins).
 
 Once a load starts to open, its symbol keeps both its place and the settings
 it took, so a settings transfer that lands while the load opens applies to the
-carrier's next symbol. The order is decided one core cycle before the load
-takes its settings, so a transfer that lands in exactly that cycle reaches the
-load's settings but not its place in the order.
+carrier's next symbol. The ranks by count are registered, so the order is
+decided on the counts of two core cycles before the load takes its settings,
+and a transfer that lands in those two cycles reaches the load's settings but
+not its place in the order.
 
 When the load opens, the symbol takes its carrier's settings (``F``, ``K``,
 ``W``, spacing) into its slot and keeps them through the engine and the
@@ -292,10 +293,15 @@ N      at 15 kHz the same; at 30 kHz any split of 1,650; every mix of 15 and
        30 kHz carriers, each carrier at half its antenna's band
 =====  =======================================================================
 
-The least margin of a supported split is 290 samples (W 2100+1200), and 722
-for the mixes. The table steps by 50 to 150 subcarriers between 1,650 + 1,650
-and 2,100 + 1,200, and the splits between its lines are not run by ``make
-model``. With ties to the lower carrier index alone, only splits up to 1,800 +
+The widest split, 2,100 + 1,200, keeps 290 samples in mode W and 329 in mode
+N, and the mixes keep 722. The least margin of any supported case is 226
+samples (W 1650+1650 around DC). The table steps by 50 to 150 subcarriers
+between 1,650 + 1,650 and 2,100 + 1,200. A separate run of the same model
+(``Model`` of ``model/schedule.py`` with the split of each line) took the
+splits from 1,660 + 1,640 to 2,100 + 1,200 in steps of 20 and from 1,240 +
+2,060 to 1,640 + 1,660 in steps of 40, in both modes, and none missed (least
+margin 228 samples, W 1640+1660). That run is not part of ``make model``. With
+ties to the lower carrier index alone, only splits up to 1,800 +
 1,500 fit (least margin 188 samples), and the mixes 15/30/15/30 and
 15/30/30/15 miss by up to 4,103 samples.
 
@@ -466,12 +472,16 @@ w        mode W, four aligned carriers of 1,650 at     671
          plus and minus 25 MHz, 31 symbols
 mix      mode N, carriers 0 and 1 at 15 kHz (1,650),   752
          2 and 3 at 30 kHz (824), 45 symbols
-narrow   as w with 288 subcarriers on carriers 1       671
+narrow   as w with 288 subcarriers on carriers 1       743
          and 3
 late     as w with the run starting 3,000 samples      carrier 3 underruns in
          before symbol 0                               symbols 0 to 2, then none
 length   as w with ``sc_last`` one beat early on       671, one length toggle
          carrier 1, symbol 2
+silent   as w with carrier 1 disabled and 288          1584
+         subcarriers on carrier 0
+change   as w with carrier 1's count raised to 1,700   671
+         while carrier 0's load of symbol 3 opens
 =======  ============================================  ==========================
 
 Each case checks the load order on ``sc_carrier``, every readout sample (value,
@@ -486,7 +496,22 @@ engine's order and timing.
 The mix case found a reused slot that showed its previous count for one cycle
 and raised a false underrun, and the narrow case found a macro choice that ran
 on predictions a launch had overtaken, which cost 440 samples of margin. Both
-are fixed, and the narrow case now agrees with the model within 11 samples.
+are fixed. With the load order of section Symbols and load order, the w and
+narrow cases agree with the schedule model run on their settings within 11
+samples (model 660 and 737). In the narrow case every one of the 16 narrow
+loads lands on macros that still hold a flavour-T transform.
+
+The silent and change cases cover the two hazards of ordering by count. In
+the silent case carriers 0, 2 and 3 are sent with 288, 1,650 and 1,650
+subcarriers and carrier 1 is silent. If a silent symbol kept its place by
+index, carrier 0 would rank before carrier 1, carrier 1 before 2 and 3, and
+they before 0, so no carrier would be first and the choice would fall to
+carrier 0. With that compare the case fails at its first load (``sc_carrier``
+0 where 2 is expected). In the change case the choice moves to carrier 1
+while carrier 0's load opens. If the selection were not kept until the take,
+the take would advance carrier 1's timing while the slot holds carrier 0's
+symbol, so carrier 0's symbol 3 is loaded twice and carrier 1's is lost. With
+that fault the case fails at load 13 and on the readout.
 
 Cost and timing
 ---------------
@@ -514,6 +539,13 @@ wires and ideal clocks at 814 ps, the loader meets timing (worst slack
 and misses by 47 ps (total 229 ps over 16 endpoints: the readout's per-slot
 count `ahead`, its end flags and the head-run flag); one more register stage
 on the count update would close it. These figures rest on the RVT library
-alone and on the macros' typical view, so they are estimates. The macro
+alone and on the macros' typical view, so they are estimates.
+
+The tie rule on the count (the registered ranks, their compare and the
+selection held while a load opens) came after those figures. Synthesized
+alone with the flow's Yosys script on the RVT cells at SS and timed with ideal
+clocks at 813.8 ps, `duc_sched_timing` grows from 2,968 to 3,465 cells (348 to
+408 um2), and its worst slack falls from 203 to 143 ps on the start update at
+a take. The rest of the scheduler was not synthesized again. The macro
 choice could be made fully serial (it has about a thousand samples a load)
 if the area is needed elsewhere.

@@ -74,9 +74,9 @@ class Symbol:
         # y[m] is read for the last time at readout position free_base + m
         self.free_base = self.half + prefix + layout.SHIFT
 
-    def key(self, longer_first=False):
-        # load order: start time, then (optionally) the longer load, then the carrier index
-        return (self.start, -self.count if longer_first else 0, self.carrier)
+    def key(self):
+        # load order: start time, then the larger count (bit 0 ignored), then the carrier index
+        return (self.start, -(self.count // 2), self.carrier)
 
 
 def symbols_for(mode, car, until):
@@ -120,7 +120,7 @@ class Model:
     same order of events; each sample takes up to ten readout reads."""
 
     def __init__(self, mode, carriers, periods=1.25, horizon=HORIZON,
-                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT, longer_first=False):
+                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT):
         self.mode = mode
         self.horizon = horizon
         self.start_delay = start_delay
@@ -130,7 +130,7 @@ class Model:
         for car in carriers:
             if car['enable']:
                 syms += symbols_for(mode, car, self.end_time + 8000)
-        syms.sort(key=lambda sym: sym.key(longer_first))
+        syms.sort(key=Symbol.key)
         self.transforms = [Transform(i, s) for i, s in enumerate(syms)]
         self.occ_tid = np.full((4, 2048), -1, dtype=np.int64)
         self.occ_m = np.zeros((4, 2048), dtype=np.int64)
@@ -400,44 +400,48 @@ def mix(pattern):
     return cars
 
 
-# (name, mode, carriers, must pass with ties to the carrier index, with ties to the longer load)
+# (name, mode, carriers, supported)
 CASES = [
     ('W 1650+1650 at +-25 MHz', 'W', [carrier(0, first=2438), carrier(1, first=8),
-                                      carrier(2, first=2438), carrier(3, first=8)], True, True),
-    ('W 1650+1650 around DC', 'W', split('W', 1650, 1650), True, True),
-    ('W 1650+1650 straddling', 'W', [carrier(c, first=1000 + 37 * c) for c in range(4)], True, True),
-    ('W 1650+1650 W=0', 'W', [carrier(c, first=2438 if c % 2 == 0 else 8, window=0) for c in range(4)],
-     True, True),
+                                      carrier(2, first=2438), carrier(3, first=8)], True),
+    ('W 1650+1650 around DC', 'W', split('W', 1650, 1650), True),
+    ('W 1650+1650 straddling', 'W', [carrier(c, first=1000 + 37 * c) for c in range(4)], True),
+    ('W 1650+1650 W=0', 'W', [carrier(c, first=2438 if c % 2 == 0 else 8, window=0) for c in range(4)], True),
     ('W 3300 one an antenna', 'W', [carrier(0, count=3300, first=4096 - 1650), carrier(1, enable=0),
-                                    carrier(2, count=3300, first=4096 - 1650), carrier(3, enable=0)],
-     True, True),
-    ('W 1800+1500', 'W', split('W', 1800, 1500), True, True),
-    ('W 1500+1800', 'W', split('W', 1500, 1800), True, True),
-    ('W 1850+1450', 'W', split('W', 1850, 1450), False, True),
-    ('W 2100+1200', 'W', split('W', 2100, 1200), False, True),
-    ('W 2150+1150', 'W', split('W', 2150, 1150), False, False),
-    ('W 2940+288 (90+10 MHz)', 'W', split('W', 2940, 288), False, False),
+                                    carrier(2, count=3300, first=4096 - 1650), carrier(3, enable=0)], True),
+    ('W 1800+1500', 'W', split('W', 1800, 1500), True),
+    ('W 1500+1800', 'W', split('W', 1500, 1800), True),
+    ('W 1850+1450', 'W', split('W', 1850, 1450), True),
+    ('W 1950+1350', 'W', split('W', 1950, 1350), True),
+    ('W 2050+1250', 'W', split('W', 2050, 1250), True),
+    ('W 2100+1200', 'W', split('W', 2100, 1200), True),
+    ('W 1200+2100', 'W', split('W', 1200, 2100), True),
+    ('W 2150+1150', 'W', split('W', 2150, 1150), False),
+    ('W 2940+288 (90+10 MHz)', 'W', split('W', 2940, 288), False),
     ('N 15 kHz 1650+1650', 'N', [carrier(0, first=2438, khz15=1), carrier(1, first=8, khz15=1),
-                                 carrier(2, first=2438, khz15=1), carrier(3, first=8, khz15=1)], True, True),
+                                 carrier(2, first=2438, khz15=1), carrier(3, first=8, khz15=1)], True),
     ('N 15 kHz 3300 one an antenna', 'N', [carrier(0, count=3300, first=4096 - 1650, khz15=1),
                                            carrier(1, enable=0),
                                            carrier(2, count=3300, first=4096 - 1650, khz15=1),
-                                           carrier(3, enable=0)], True, True),
-    ('N 15 kHz 1800+1500', 'N', split('N', 1800, 1500, khz15=1), True, True),
-    ('N 15 kHz 1850+1450', 'N', split('N', 1850, 1450, khz15=1), False, True),
-    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), False, True),
-    ('N 15 kHz 2150+1150', 'N', split('N', 2150, 1150, khz15=1), False, False),
-    ('N 15 kHz 2940+288 (45+5 MHz)', 'N', split('N', 2940, 288, khz15=1), False, False),
+                                           carrier(3, enable=0)], True),
+    ('N 15 kHz 1800+1500', 'N', split('N', 1800, 1500, khz15=1), True),
+    ('N 15 kHz 1850+1450', 'N', split('N', 1850, 1450, khz15=1), True),
+    ('N 15 kHz 1950+1350', 'N', split('N', 1950, 1350, khz15=1), True),
+    ('N 15 kHz 2050+1250', 'N', split('N', 2050, 1250, khz15=1), True),
+    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), True),
+    ('N 15 kHz 1200+2100', 'N', split('N', 1200, 2100, khz15=1), True),
+    ('N 15 kHz 2150+1150', 'N', split('N', 2150, 1150, khz15=1), False),
+    ('N 15 kHz 2940+288 (45+5 MHz)', 'N', split('N', 2940, 288, khz15=1), False),
     ('N 30 kHz 824+824', 'N', [carrier(0, count=824, first=1219), carrier(1, count=824, first=4),
-                               carrier(2, count=824, first=1219), carrier(3, count=824, first=4)], True, True),
+                               carrier(2, count=824, first=1219), carrier(3, count=824, first=4)], True),
     ('N 30 kHz 1650 one an antenna', 'N', [carrier(0, count=1650, first=2048 - 825), carrier(1, enable=0),
                                            carrier(2, count=1650, first=2048 - 825), carrier(3, enable=0)],
-     True, True),
-    ('N mixed 15/15/30/30', 'N', mix('1100'), True, True),
-    ('N mixed 30/15/15/30', 'N', mix('0110'), True, True),
-    ('N mixed 30/30/15/15', 'N', mix('0011'), True, True),
-    ('N mixed 15/30/15/30', 'N', mix('1010'), False, True),
-    ('N mixed 15/30/30/15', 'N', mix('1001'), False, True),
+     True),
+    ('N mixed 15/15/30/30', 'N', mix('1100'), True),
+    ('N mixed 30/15/15/30', 'N', mix('0110'), True),
+    ('N mixed 30/30/15/15', 'N', mix('0011'), True),
+    ('N mixed 15/30/15/30', 'N', mix('1010'), True),
+    ('N mixed 15/30/30/15', 'N', mix('1001'), True),
 ]
 
 # about 30 symbols of 4,096 points, so each run crosses two long-prefix symbols
@@ -445,9 +449,9 @@ PERIODS = {'W': 2.25, 'N': 4.25}
 
 
 def run_case(args):
-    name, mode, cars, longer_first, scale = args
-    model = Model(mode, cars, periods=PERIODS[mode] * scale, longer_first=longer_first)
-    return name, longer_first, model.run().summary()
+    name, mode, cars, scale = args
+    model = Model(mode, cars, periods=PERIODS[mode] * scale)
+    return name, model.run().summary()
 
 
 def main():
@@ -457,22 +461,20 @@ def main():
     parser.add_argument('--jobs', type=int, default=3)
     args = parser.parse_args()
     cases = [c for c in CASES if not args.case or args.case in c[0]]
-    todo = [(n, m, c, lf, args.scale) for n, m, c, _, _ in cases for lf in (False, True)]
+    todo = [(name, mode, cars, args.scale) for name, mode, cars, _ in cases]
     with Pool(args.jobs) as pool:
-        results = {(name, lf): s for name, lf, s in pool.map(run_case, todo)}
+        results = dict(pool.map(run_case, todo))
     bad = 0
-    for lf, title in ((False, 'ties to the lower carrier index'), (True, 'ties to the longer load')):
-        print(f'load order by start time, {title}')
-        print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
-        for name, _, _, need_index, need_longer in cases:
-            s = results[(name, lf)]
-            need = need_longer if lf else need_index
-            ok = s['underruns'] == 0 and min(s['start'], s['steady']) > 0
-            verdict = ('ok' if ok else 'FAIL') if need else ('fits' if ok else 'open')
-            if need and not ok:
-                bad += 1
-            print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
-        print()
+    print('load order by start time, ties to the larger count, then the lower carrier index')
+    print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
+    for name, _, _, supported in cases:
+        s = results[name]
+        ok = s['underruns'] == 0 and min(s['start'], s['steady']) > 0
+        verdict = ('ok' if ok else 'FAIL') if supported else ('fits' if ok else 'open')
+        if supported and not ok:
+            bad += 1
+        print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
+    print()
     print(f'schedule model: {len(todo) - bad} passed, {bad} failed')
     return 1 if bad else 0
 

@@ -55,7 +55,7 @@ are in runs/signoff.csv.
 | testbench | every run passes, under 40 s together | 7 of 7 runs pass bit-exactly, on the RTL and on the final netlist | signoff bench, gatesim; 0891e83 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants; 0891e83 |
 | coverage | 90% lines and branches (from RTL freeze) | 99.9% lines, 99.9% branches, in CI | signoff coverage; 0891e83 |
-| schedule | positive margin for the listed splits | at least 188 samples; 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
+| schedule | positive margin for the listed splits | at least 226 samples, splits up to 2,100 + 1,200 subcarriers with ties to the larger count; 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
 
 ## Open items
 
@@ -78,9 +78,11 @@ are in runs/signoff.csv.
   comes near 50,000, and `IQ_BITS` stays at 18.
 - The east half of the logic band is thinly used, while the logic fills
   the centre gap up to the north edge.
-- The 90 + 10 MHz split (and 45 + 5 MHz in mode N) misses the load
-  schedule by 239 samples, and splits wider than 1,800 + 1,500 subcarriers
-  are not supported (Bernau-DUC schedule, section Margins).
+- The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
+  schedule with four transform macros and one bus: two wide loads and the
+  engine need at least 4,612 of the 4,384 sample periods of a symbol period.
+  Splits up to 2,100 + 1,200 subcarriers are supported, now that equal start
+  times load the larger count first (Bernau-DUC schedule, section Margins).
 - CI takes about 25 minutes on 8 cores, over the 20-minute aim, mostly in synthesis,
   placement and the mutants.
 - The hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each
