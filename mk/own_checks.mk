@@ -35,3 +35,4 @@ layout-checks:
 	@mkdir -p $(OWN_CHECK_DIR)
 	set -o pipefail; LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_FLOORPLAN_ODB=$(LAYOUT_FLOORPLAN_ODB) \
 	  $(OWN_CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(OWN_CHECK_DIR)/check_layout.log
+	set -o pipefail; PIN_ORDER_ODB=$(LAYOUT_ODB) PIN_ORDER_FILE=flow/pin_order.tsv $(OWN_CHECK_RUN) scripts/check_pin_order.tcl 2>&1 | tee $(OWN_CHECK_DIR)/check_pin_order.log
