@@ -1,29 +1,12 @@
-# Floorplan and scan check: holds the placed block and the flow's settings
-# to the floorplan description (outline, utilization, macro row, keep-outs,
-# pin sides and order, routing layers) and to the scan plan (eight chains
-# from scan_in[i] to scan_out[i], one clock root each). Any miss ends it with
-# an error.
+# Floorplan and scan targets of the placed block and the flow's settings
 
 set results $::env(FLOW_RESULTS)
 set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
-set failures 0
+source [file join [file dirname [info script]] check_common.tcl]
 proc fail {message} {
   global failures
   incr failures
   puts "FAIL: $message"
-}
-
-# Cell and macro area over the core
-proc utilization {block} {
-  set core [$block getCoreArea]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE BLOCK}} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-  }
-  return [expr {$area / ([$core dx] * double([$core dy]))}]
 }
 
 # Outline and starting utilization, from the floorplan before placement
@@ -39,7 +22,6 @@ read_db $placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "core %.2f by %.2f um, aspect %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
 if {$aspect < 1.2 || $aspect > 1.5} {
@@ -160,55 +142,13 @@ if {$intruders} {
   fail "$intruders logic cells placed in the macro channels above their mouths"
 }
 
-# Pins: sides, layers and order
-proc bus {name low high} {
-  set bits {}
-  for {set i $low} {$i <= $high} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-proc pin_place {bterm} {
-  set pin [lindex [$bterm getBPins] 0]
-  set box [lindex [$pin getBoxes] 0]
-  return [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set south [concat [bus tx_data 0 31] tx_valid tx_sync [bus sc_data 0 63] sc_valid sc_last sc_ready \
-  [bus sc_carrier 0 1] [bus tx_data 32 63]]
-set west [concat hsel [bus haddr 0 11] [bus htrans 0 1] hwrite [bus hsize 0 2] [bus hwdata 0 31] hready \
-  hreadyout [bus hrdata 0 31] hresp scan_en scan_mode [bus scan_in 0 7] [bus scan_out 0 7]]
-set north {core_w core_n smp_w smp_n hclk scan_clk rst_n hresetn}
+# Pins: sides, layers and order, north pins in the centre gap and west pins
+# below the macro row
 set band_top [expr {[llength $macros] ? [[[lindex $macros 0] getBBox] yMin] : [$core yMax]}]
 set gap_lx [expr {[llength $macros] == 10 ? [[[lindex $macros 4] getBBox] xMax] : [$core xMin]}]
 set gap_ux [expr {[llength $macros] == 10 ? [[[lindex $macros 5] getBBox] xMin] : [$core xMax]}]
-foreach {edge names layer} [list south $south M5 west $west M4 north $north M5] {
-  set last ""
-  foreach name $names {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
-      fail "pin $name is missing"
-      continue
-    }
-    lassign [pin_place $bterm] pin_layer x y
-    switch $edge {
-      south {set on_edge [expr {$y <= [$die yMin] + $dbu}] ; set position $x}
-      north {set on_edge [expr {$y >= [$die yMax] - $dbu && $x > $gap_lx && $x < $gap_ux}] ; set position $x}
-      west  {set on_edge [expr {$x <= [$die xMin] + $dbu && $y < $band_top}] ; set position [expr {-$y}]}
-    }
-    if {!$on_edge || $pin_layer ne $layer} {
-      fail "pin $name is not on $layer at its place on the $edge edge"
-    }
-    if {$last ne "" && $position <= $last} {
-      fail "pin $name is out of order on the $edge edge"
-    }
-    set last $position
-  }
-}
-set listed [concat $south $west $north]
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] eq "SIGNAL" && [$bterm getName] ni $listed} {
-    fail "pin [$bterm getName] is in no edge's list"
-  }
+foreach message [concat {*}[pin_misses $block $gap_lx $gap_ux $band_top]] {
+  fail $message
 }
 
 # Routing layers: signals on M2 to M7 by the flow's settings, supply pins on M7
@@ -234,36 +174,51 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Scan: follow each chain from scan_in[i] through buffers to the scan inputs
-# of the next flop, until scan_out[i]
-proc clock_root {iterm} {
-  global root_of_net
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
+# Clock root of each scan flop: forward from the output gate of each switch
+# through buffers, inverters and clock gates
+set root_of_flop {}
+set visited {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_\w+_switch)\.u_out$} [$inst getName] -> switch]} {
+    continue
   }
-  if {[dict exists $root_of_net $net]} {
-    return [dict get $root_of_net $net]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
   }
-  set root ""
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} {
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited $net]} {
       continue
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(u_\w+_switch)\.u_out$} [$inst getName] -> switch]} {
-      set root $switch
-    } elseif {[string match ICG* $master]} {
-      set root [clock_root [$inst findITerm CLK]]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set root [clock_root [$inst findITerm A]]
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "CLK"} {
+        if {[dict exists $root_of_flop [$load getName]]} {
+          fail "[$load getName] is clocked from [dict get $root_of_flop [$load getName]] and $switch"
+        }
+        dict set root_of_flop [$load getName] $switch
+      } elseif {([string match ICG* $master] && $pin eq "CLK") || [regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
-  dict set root_of_net $net $root
-  return $root
 }
-set ::root_of_net {}
+
+# Scan: follow each chain from scan_in[i] through buffers to the scan inputs
+# of the next flop, until scan_out[i]
 proc scan_sinks {net} {
   set sinks {}
   set ports {}
@@ -323,7 +278,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     dict set seen [$flop getName] $chain
-    lappend roots [clock_root [$flop findITerm CLK]]
+    if {[dict exists $root_of_flop [$flop getName]]} {
+      lappend roots [dict get $root_of_flop [$flop getName]]
+    } else {
+      lappend roots ""
+    }
     incr length
     set net [[$flop findITerm QN] getNet]
   }

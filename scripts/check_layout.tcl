@@ -1,26 +1,6 @@
 # Layout targets of the final database that sign-off does not measure
 
-set failures 0
-proc check {name value limit pass} {
-  global failures
-  if {!$pass} {
-    incr failures
-  }
-  puts "CHECK $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]"
-}
-
-# Standard cells and macros over the core, fill and taps left out
-proc utilization {block} {
-  set core [$block getCoreArea]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE BLOCK}} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-  }
-  return [expr {$area / ([$core dx] * double([$core dy]))}]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Utilization at the start of the flow and now
 set floorplan_odb $::env(LAYOUT_FLOORPLAN_ODB)
@@ -160,64 +140,17 @@ foreach {prefix facing} $macro_row {
 check macros_misoriented $misoriented 0 [expr {$misoriented == 0}]
 check macros_moved $moved 0 [expr {$found == [llength $macro_row] / 2 && $moved == 0}]
 
-# Pins: side, layer and order on each edge, in the front end's order on the
-# south edge
-proc bus {name low high} {
-  set bits {}
-  for {set i $low} {$i <= $high} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-set south [concat [bus tx_data 0 31] tx_valid tx_sync [bus sc_data 0 63] sc_valid sc_last sc_ready \
-  [bus sc_carrier 0 1] [bus tx_data 32 63]]
-set west [concat hsel [bus haddr 0 11] [bus htrans 0 1] hwrite [bus hsize 0 2] [bus hwdata 0 31] hready \
-  hreadyout [bus hrdata 0 31] hresp scan_en scan_mode [bus scan_in 0 7] [bus scan_out 0 7]]
-set north {core_w core_n smp_w smp_n hclk scan_clk rst_n hresetn}
+# Pins: side, layer and order on each edge, north pins in the centre gap and
+# west pins below the macro row as planned
 set gap_lx [expr {round(([dict get $macro_x u_tbuf1] + $macro_width) * $dbu)}]
 set gap_ux [expr {round([dict get $macro_x u_tbuf2] * $dbu)}]
-set band_limit [expr {round($band_top * $dbu)}]
-set off_side 0
-set out_of_order 0
-foreach {edge names layer} [list south $south M5 west $west M4 north $north M5] {
-  set last ""
-  foreach name $names {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
-      puts "  pin $name is missing"
-      incr off_side
-      continue
-    }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    switch $edge {
-      south {set on_edge [expr {$y <= [$die yMin] + $dbu}] ; set position $x}
-      west  {set on_edge [expr {$x <= [$die xMin] + $dbu && $y < $band_limit}] ; set position [expr {-$y}]}
-      north {set on_edge [expr {$y >= [$die yMax] - $dbu && $x > $gap_lx && $x < $gap_ux}] ; set position $x}
-    }
-    if {!$on_edge || [[$box getTechLayer] getName] ne $layer} {
-      puts "  pin $name is not on $layer at its place on the $edge edge"
-      incr off_side
-    }
-    if {$last ne "" && $position <= $last} {
-      puts "  pin $name is out of order on the $edge edge"
-      incr out_of_order
-    }
-    set last $position
-  }
+lassign [pin_misses $block $gap_lx $gap_ux [expr {round($band_top * $dbu)}]] off_side out_of_order unlisted
+foreach message [concat $off_side $out_of_order $unlisted] {
+  puts "  $message"
 }
-set listed [concat $south $west $north]
-set unlisted 0
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {SIGNAL CLOCK} && [$bterm getName] ni $listed} {
-    puts "  pin [$bterm getName] is in no edge's list"
-    incr unlisted
-  }
-}
-check pins_off_side $off_side 0 [expr {$off_side == 0}]
-check pins_out_of_order $out_of_order 0 [expr {$out_of_order == 0}]
-check pins_unlisted $unlisted 0 [expr {$unlisted == 0}]
+check pins_off_side [llength $off_side] 0 [expr {[llength $off_side] == 0}]
+check pins_out_of_order [llength $out_of_order] 0 [expr {[llength $out_of_order] == 0}]
+check pins_unlisted [llength $unlisted] 0 [expr {[llength $unlisted] == 0}]
 
 if {$failures} {
   puts "layout checks: $failures failed"

@@ -25,34 +25,17 @@ def step_table():
     return [0] + [(1 << 23) // (2 * half) for half in range(1, 65)]
 
 
-def ramp_module(values):
+def case_module(name, index, index_bits, output, output_bits, values):
     lines = [HEADER,
-             "module duc_window_ramp_table (\n",
-             "  input  logic [7:0]  index,\n",
-             "  output logic [15:0] value\n",
+             f"module {name} (\n",
+             f"  input  logic [{index_bits - 1}:0]  {index},\n",
+             f"  output logic [{output_bits - 1}:0] {output}\n",
              ");\n\n",
              "  always_comb begin\n",
-             "    case (index)\n"]
-    for q, v in enumerate(values):
-        lines.append(f"      8'd{q}: value = 16'd{v};\n")
-    lines += ["      default: value = 16'd0;\n",
-              "    endcase\n",
-              "  end\n\n",
-              "endmodule\n"]
-    return "".join(lines)
-
-
-def step_module(values):
-    lines = [HEADER,
-             "module duc_window_step_table (\n",
-             "  input  logic [6:0]  half_width,\n",
-             "  output logic [22:0] step\n",
-             ");\n\n",
-             "  always_comb begin\n",
-             "    case (half_width)\n"]
-    for half, v in enumerate(values):
-        lines.append(f"      7'd{half}: step = 23'd{v};\n")
-    lines += ["      default: step = 23'd0;\n",
+             f"    case ({index})\n"]
+    for key, value in enumerate(values):
+        lines.append(f"      {index_bits}'d{key}: {output} = {output_bits}'d{value};\n")
+    lines += [f"      default: {output} = {output_bits}'d0;\n",
               "    endcase\n",
               "  end\n\n",
               "endmodule\n"]
@@ -65,8 +48,10 @@ def main():
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "duc_window_ramp_table.sv").write_text(ramp_module(ramp_table()))
-    (out / "duc_window_step_table.sv").write_text(step_module(step_table()))
+    (out / "duc_window_ramp_table.sv").write_text(
+        case_module("duc_window_ramp_table", "index", 8, "value", 16, ramp_table()))
+    (out / "duc_window_step_table.sv").write_text(
+        case_module("duc_window_step_table", "half_width", 7, "step", 23, step_table()))
 
 
 if __name__ == "__main__":
