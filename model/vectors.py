@@ -579,6 +579,16 @@ def run_split():
     s.start()
     s.wait_out(4416 + 4384 + 256)
     s.figure(2.0, 2.5, limit_size=4096, show=False)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
+
+    # At 30 kHz carrier 1 is silent (above N), between carrier 0 and the larger carrier 2, and
+    # must not disturb their order (2, 0). Carrier 3 is enabled with a count of zero.
+    for c, settings in enumerate((carrier(1219, 824), carrier(100, 3000), carrier(2048 - 825, 1650),
+                                  Settings(first=10, count=0, enable=True, window=64))):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(2224 + 2192 + 256)
     s.finish()
     return s
 
