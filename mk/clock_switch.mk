@@ -1,6 +1,7 @@
 # Gate-level simulation of the three clock switches, cut out of the block netlist
 
 CLOCK_SWITCH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CLOCK_SWITCH_TOP     ?= duc
 CLOCK_SWITCH_BUILD   ?= $(BUILD)/clock_switch
 CLOCK_SWITCH_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v
 
@@ -11,14 +12,15 @@ CLOCK_SWITCH_RUN_u_core_switch := 813.8 1627.6 24 6 4
 CLOCK_SWITCH_RUN_u_smp_switch  := 8138 16276 24 6 4
 CLOCK_SWITCH_RUN_u_ahb_switch  := 4000 0 0 12 4
 
-.PHONY: clock-switch-sim clock-switch-sim-bad clock-switch-extract
+.PHONY: clock-switch-sim clock-switch-sim-bad clock-switch-extract clock-switch-synth clock-switch-sim-synth
 .PHONY: $(CLOCK_SWITCH_INSTANCES:%=clock-switch-sim-%)
 
 # Cut the switches out of the netlist: directory, variant
 define clock_switch_extract
 	@mkdir -p $(1)
 	@test -f $(CLOCK_SWITCH_NETLIST) || { echo "clock-switch-sim: FAIL, no netlist $(CLOCK_SWITCH_NETLIST)"; exit 1; }
-	CLOCK_SWITCH_NETLIST=$(CLOCK_SWITCH_NETLIST) CLOCK_SWITCH_OUT=$(1) CLOCK_SWITCH_MUTANT=$(2) FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_SWITCH_NETLIST=$(CLOCK_SWITCH_NETLIST) CLOCK_SWITCH_TOP=$(CLOCK_SWITCH_TOP) CLOCK_SWITCH_OUT=$(1) \
+	  CLOCK_SWITCH_MUTANT=$(2) FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -no_splash -threads 2 -exit scripts/clock_switch_extract.tcl > $(1)/extract.log 2>&1 \
 	  || { grep -v '^Warning' $(1)/extract.log | tail -5; echo "clock-switch-sim: FAIL, extraction"; exit 1; }
 	@grep '^u_' $(1)/extract.log
@@ -60,3 +62,20 @@ clock-switch-sim-bad:
 	@grep -q '^clock-switch-sim: .* pulse of' $(CLOCK_SWITCH_BUILD)/bypass/u_core_switch.log
 	@grep -q '^clock-switch-sim: .* pulse of' $(CLOCK_SWITCH_BUILD)/bypass/u_smp_switch.log
 	@echo "clock-switch-sim-bad: both bad switches give short pulses, as they must"
+
+# The switches synthesized alone from the present RTL, with the block's cells
+# and SS libraries, and the same check on that netlist. The delays come from
+# the libraries without wires, as for the final netlist, but without the
+# flow's buffers, so this is a check ahead of the next full flow and no
+# substitute for clock-switch-sim.
+CLOCK_SWITCH_SYNTH := $(CLOCK_SWITCH_BUILD)/synth
+
+clock-switch-synth:
+	@mkdir -p $(CLOCK_SWITCH_SYNTH)
+	CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_SYNTH) CLOCK_SWITCH_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) \
+	  yosys -q -l $(CLOCK_SWITCH_SYNTH)/synth.log -c scripts/clock_switch_synth.tcl \
+	  || { tail -5 $(CLOCK_SWITCH_SYNTH)/synth.log; echo "clock-switch-synth: FAIL"; exit 1; }
+
+clock-switch-sim-synth: clock-switch-synth
+	$(MAKE) --no-print-directory clock-switch-sim CLOCK_SWITCH_NETLIST=$(CLOCK_SWITCH_SYNTH)/clock_roots.v \
+	  CLOCK_SWITCH_TOP=clock_roots CLOCK_SWITCH_BUILD=$(CLOCK_SWITCH_SYNTH)

@@ -5,6 +5,8 @@
 // off for two of its own edges. Each input passes an ICG whose latch changes
 // only while that clock is low, so no pulse is ever cut short, and one AO211
 // (u_out) combines the two gated clocks with scan_clk under scan_mode.
+// arst_n clears the b side at once and asks for a like a select of a, so a
+// reset in any state hands over with the same break as a switch.
 // sel_b must stay put until sel_b_active has followed it.
 module duc_clock_switch (
   input  logic clk_a,
@@ -27,22 +29,25 @@ module duc_clock_switch (
   logic b_enable;
   logic a_request;
   logic b_request;
+  logic reset_request;
 
   assign a_request = ~sel_b & ~b_enable;
   assign b_request = sel_b & ~a_enable;
+  assign reset_request = ~arst_n & ~b_enable;
 
-  // Clock a domain, reset selects a
-  always_ff @(posedge clk_a or negedge arst_n) begin
-    if (!arst_n) begin
-      a_stage0 <= 1'b1;
-      a_enable <= 1'b1;
-    end else begin
-      a_stage0 <= a_request;
-      a_enable <= a_stage0;
-    end
+  // Clock a domain. The a flops have no asynchronous reset on purpose: an
+  // a_enable set by arst_n can start an a pulse right behind b's last one.
+  // Reset reaches a only through the request, so a waits for two of its own
+  // edges after b's enable has fallen, and the a flops need no start value.
+  always_ff @(posedge clk_a) begin
+    a_stage0 <= a_request | reset_request;
+    a_enable <= a_stage0;
   end
 
-  // Clock b domain
+  // Clock b domain. An asynchronous clear of b_enable cuts no pulse, because
+  // the ICG latch holds the enable while clk_b is high. Only a clear inside
+  // the latch's setup window before a rising clk_b can leave it metastable,
+  // as with any clock stopped by an asynchronous reset.
   always_ff @(posedge clk_b or negedge arst_n) begin
     if (!arst_n) begin
       b_stage0 <= 1'b0;

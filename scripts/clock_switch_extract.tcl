@@ -17,7 +17,7 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_2048x39.lib
 
 read_verilog $netlist
-link_design duc
+link_design $::env(CLOCK_SWITCH_TOP)
 
 proc fail {message} {
   puts "clock-switch-sim: $message"

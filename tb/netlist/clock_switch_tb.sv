@@ -25,7 +25,9 @@ module clock_switch_tb;
   localparam real MAX_DELAY = PERIOD_FAST / 4.0;
   localparam real SETTLE = 2.0 * (PERIOD_A + PERIOD_B);
   localparam real SCAN_GAP = 2.0 * PERIOD_SLOW;
-  localparam real POWER_UP_DELAY = 10.0;
+  // The inputs start once the gates have passed on the power-up values,
+  // because every net of the models is X until its driver first switches.
+  localparam real POWER_UP_DELAY = 500.0;
   localparam real RESET_SETTLE = 4.0 * PERIOD_A + PERIOD_B;
   localparam real TIMEOUT = (CHANGES + SCAN_ENTRIES + 2) * (2.0 * SETTLE + 20.0 * PERIOD_SLOW + 40.0 * PERIOD_SCAN)
                             + RESET_STEPS * 4 * (RESET_LENGTH + 4.0 * SETTLE + 40.0 * PERIOD_SLOW);
