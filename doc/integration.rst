@@ -37,17 +37,19 @@ of 350 ps from the pins, to match the front end's sample-clock tree. The top
 must therefore deliver ``smp_w``/``smp_n`` to the front end's sample
 registers with the same insertion as it delivers them to this block's pins,
 so that the port budgets hold. ``hclk`` is asynchronous to all other clocks.
-``scan_clk`` runs only in mode shift. Hold ``scan_clk`` low while
+``scan_clk`` runs only in mode shift. ``scan_mode`` is a static test pin
+and must not change while ``scan_clk`` runs. Hold ``scan_clk`` low while
 ``scan_mode`` changes, and for four periods of the slower functional clock
 before and after. The switch passes ``scan_clk`` through its output cell
 without a synchronizer, so a change of ``scan_mode`` under a running scan
 clock can cut a pulse short.
 
-``rst_n`` puts both switches back to mode W at once, without the
-handshake. Asserted in mode N it can cut one clock pulse short on the core
-and sample roots (63 ps and 129 ps were seen in the switch simulation). The
-logic is in reset then, but the macros see the pulse, so assert ``rst_n`` in
-mode W, or after ``CTRL.run`` has been cleared and the clocks have stopped.
+``rst_n`` may be asserted at any time, in either mode and during a mode
+switch. Both switches then move to the W clocks through their own
+handshake, so no pulse is cut, and the core and sample roots run on
+``core_w`` and ``smp_w`` for the rest of the reset. Both W clocks must
+therefore run whenever ``rst_n`` is low, also after the block has been in
+mode N with the W clocks stopped.
 
 Both N clocks may stop while the block is in mode W, and both W clocks while
 it is in mode N, but only after the mode switch has completed
@@ -68,7 +70,8 @@ within the chip's budget.
 Reset and mode switch
 ---------------------
 
-Hold ``rst_n`` low for at least 100 ns and ``hresetn`` for at least 20 ns.
+Hold ``rst_n`` low at power-up and for at least 100 ns, and ``hresetn`` for
+at least 20 ns.
 ``hresetn`` may fall at any time, but it must rise synchronously to
 ``hclk``, as AHB-Lite expects. The capture stage of the register file and
 ``hreadyout`` take it as a synchronous clear, and the constraints time it as

@@ -203,9 +203,16 @@ reset. An address phase accepted in the first cycle after ``hresetn`` rises
 is held by a small capture stage that ``hresetn`` clears directly, and its
 data phase is extended until the register file is out of reset.
 
-The minimum times cover the slowest clock that each reset must clear (two
-sample clocks in mode N and the switches' own synchronizers for ``rst_n``,
-five hclk cycles for ``hresetn``).
+While ``rst_n`` is low the core and sample roots keep running on the W
+clocks, because the registers behind the synchronizers clear only on a clock
+edge. In mode N, or during a mode switch, ``rst_n`` hands each switch to its
+W input in the same way as a switch to mode W (see Clocks). The sample root
+then has no edge for up to three ``smp_w`` periods (24.4 ns) and the core
+root for up to three ``core_w`` periods (2.4 ns). The core clears
+``mode_sel`` at its first edge in reset, so both switches stay on W when
+``rst_n`` rises. The 100 ns minimum of ``rst_n`` covers that pause and two
+sample edges in reset after it (32.6 ns in all) with a wide margin. Five hclk
+cycles cover ``hresetn``.
 
 Clocks
 ------
@@ -229,6 +236,17 @@ the select in the same switch level and drives ``scan_clk`` onto all three
 roots (core, sample and hclk). The constraints pick the W or N input of each
 switch by case analysis, so a mode sees exactly one core clock and one
 sample clock.
+
+``rst_n`` acts on a switch like a select of its W input, whatever the select
+and the state of the handshake. It clears the N side at once, and the N
+side's ICG lets a running pulse end in full. The W side has no reset of its
+own and starts after two of its own edges, as in a switch to W, so the
+break between the last N pulse and the first W pulse is at least one W
+period. For example, a reset just after a rising ``core_n`` edge lets that
+pulse end 814 ps later, and the first ``core_w`` pulse comes 1.6 to 2.4 ns
+after the reset. The select is ignored while ``rst_n`` is low. The W-side
+flops need no start value at power-up, because the N side is held off from
+the start.
 
 Core-to-sample and sample-to-core transfers are timed at one core period in
 both modes. The core learns of each sample edge from a flop in the sample

@@ -278,16 +278,58 @@ each with its own phase between the inputs, at the real periods (813.8 and
 4 ns for hclk). About 1,500 select changes in both directions are made on
 the core and sample switches, some as soon as ``sel_b_active`` allows, and
 scan mode is entered and left several hundred times with a 10 ns
-``scan_clk`` that is held low around each ``scan_mode`` change. Every high
-and low pulse at the output cell is measured. The run fails on a pulse
+``scan_clk`` that is held low around each ``scan_mode`` change.
+
+Every copy also starts from power-up with ``arst_n`` low and each of its
+flops (the switch's own and the select register) at a random 0 or 1, never
+X. The values are forced through the cell models' data and clock nets before
+any input runs. The ICG latches need none, because both inputs start low and
+the latches are open. Each copy then asserts ``arst_n`` for its minimum of
+100 ns four times in each of four cases: in mode W, in mode N, and up to
+five periods of the slower input after a select change from W to N or from
+N to W, a quarter to a half of them before ``sel_b_active`` has followed.
+The assertions of a case are spread over the slower input's period, and the
+run fails unless they fall into all 16 sixteenths of the period of each
+input. During the
+reset the select returns to W at a random time, as the core's clear of
+``mode_sel`` does, and from four W periods and one N period after the
+assertion the output must follow the W input.
+
+Every high and low pulse at the output cell is measured, and the summary
+gives the shortest of each reset case. The run fails on a pulse
 shorter than half the faster input's period less 10 ps, the resolution of
 the models' delays, on an output that stops for ten periods of the slower
 clock, or on edges that do not follow the selected input once a change has
 settled. ``make clock-switch-sim-bad`` runs the same check on a netlist whose
 gate enables follow the select directly, and it must fail (shortest pulse
-30.8 ps on the core switch). Reset in mode N and a ``scan_mode`` change
-under a running scan clock are not simulated, because both can cut a pulse
-and the integration notes forbid them.
+30.8 ps on the core switch). A ``scan_mode`` change under a running scan
+clock is not simulated, because it can cut a pulse and the integration notes
+forbid it. Neither is an input that is high at power-up, where the ICG
+latch's own start value could pass the rest of a pulse before the switch
+acts.
+
+The reset sweep failed on the final netlist of the first full pass, whose
+switch set its W side asynchronously, and passes on the present RTL with the
+switches synthesized alone (``make clock-switch-sim-synth``, the block's
+cells and SS libraries, the same SDF from the libraries without wires, but
+none of the flow's buffers). The table gives the shortest low pulse in ps.
+The shortest high pulse is half a period in every case, and the hclk switch
+gives 2,000 ps in both runs.
+
+=====================  ===========  ===========  ===========  ===========
+case                   first pass   first pass   present RTL  present RTL
+                       core         sample       core         sample
+=====================  ===========  ===========  ===========  ===========
+power-up               406.9        4,069        406.9        4,069
+reset in mode W        406.9        4,069        406.9        4,069
+reset in mode N        44.3         105.6        406.9        4,069
+reset during W to N    53.0         135.9        406.9        4,069
+reset during N to W    44.3         105.6        406.9        4,069
+limit                  396.9        4,059        396.9        4,059
+=====================  ===========  ===========  ===========  ===========
+
+``make clock-switch-sim`` reads the final netlist, so it fails on the first
+pass's database until the next full flow has rebuilt it.
 
 Shift timing with ``scan_en`` free (``make shift-timing``). The signed-off
 shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising
