@@ -46,7 +46,8 @@ front end        one read position per carrier, presents the next beat of the
                  carrier that ``sc_carrier`` names, optional random gaps in
                  ``sc_valid``. Checks ``sc_carrier`` on every cycle with
                  ``sc_ready`` high against the load order that the model
-                 derives from the registers (start time, ties by carrier index)
+                 derives from the registers (start time, then the larger
+                 count, then the lower carrier index)
 output checker   compares ``tx_data`` and ``tx_sync`` with the expected samples,
                  checks that ``tx_valid`` stays high from ``t = 0`` until the
                  run is stopped, that ``tx_data`` is zero while ``tx_valid``
@@ -85,9 +86,10 @@ Runs
 ----
 
 The times are the wall time of each run for the full RTL in Verilator on one
-thread, the better of two on a shared machine, about 25 s together. Signoff's
-bench check, which runs four at a time, took 32 to 36 s for the same set on
-the loaded machine. The engine's activity sets the cost,
+thread (``make bench`` at commit 30b3b48), the better of two on a shared
+machine, 27.9 s together. Signoff's bench check at the same commit, running
+four at a time on the loaded machine, counted 31.4 s for the set against its
+budget of 40 s. The engine's activity sets the cost,
 about 10 core cycles of simulation for every sample of output time, and every
 start of the radio costs the 8,192 samples of ``START_DELAY`` before the
 first output.
@@ -95,7 +97,7 @@ first output.
 ========  ====  ============================================================  ==========  =====
 run       mode  what it shows                                                 review      time
 ========  ====  ============================================================  ==========  =====
-workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.6 s
+workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.9 s
                 W = 128, one placement wrapping past bin 4,095, the 15 kHz
                 bit set and ignored), sustained through the long-prefix
                 symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
@@ -104,25 +106,26 @@ workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2
                 against the loads taken and the symbols sent. This is the
                 run whose activity gives power, and it prints the steady
                 window as ``FIGURE steady_from_ns`` and ``steady_to_ns``.
-mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.4 s
+mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.5 s
                 (carriers 0 to 3), so each antenna mixes 15 and 30 kHz,
                 through the long-prefix symbol at ``t`` = 30,720, where both
-                numerologies start a new half subframe. The four ``CFG``
-                writes go back to back on the one transfer channel, one of
-                them twice. Gaps on the subcarrier bus, other-slave AHB
-                traffic and some saturated output.
-four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.6 s
+                numerologies start a new half subframe. At every 15 kHz
+                boundary the loads come as carriers 1, 2, 0, 3. The four
+                ``CFG`` writes go back to back on the one transfer channel,
+                one of them twice. Gaps on the subcarrier bus, other-slave
+                AHB traffic and some saturated output.
+four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.4 s
                 and one without a window. Fails above 2.1 cycles a point and
                 checks 4,265 cycles a transform.
-switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  4.0 s
-                mid-symbol, with the widest supported unequal split of
-                Bernau- DUC schedule (1,800 and 1,500 subcarriers around DC
-                on each antenna, W = 128 and 64) in both modes, at 15 kHz in
+switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  3.3 s
+                mid-symbol, with an unequal split (1,800 and 1,500
+                subcarriers around DC on each antenna, W = 128 and 64,
+                loaded as carriers 0, 2, 1, 3) in both modes, at 15 kHz in
                 mode N. Both segments run into their second symbol, so the
                 two carriers of each antenna hold tails at once. The first
                 valid sample of the new mode must come within two
                 4,096-point symbol periods (8,768 samples) of the write.
-reset     W     The front end stops in the middle of carrier 0's first load   R7, R9      1.8 s
+reset     W     The front end stops in the middle of carrier 0's first load   R7, R9      1.7 s
                 until the carrier reports an underrun, then goes on. The
                 output is compared again from 3,000 samples after that (the
                 schedule needs about 2,200 here) until 7,168, a whole turn
@@ -144,7 +147,7 @@ reset     W     The front end stops in the middle of carrier 0's first load   R7
                 and ends with both resets together in mid-beat. Carriers
                 with more subcarriers than ``N``, with a count of zero, or
                 disabled are never asked for.
-hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.3 s
+hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.1 s
                 cycles after a ``CFG`` write (the transfer holds
                 ``cfg_busy`` for about ten), on all four 30 kHz carriers
                 under traffic: the next symbol must use the new settings,
@@ -156,20 +159,35 @@ hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7
                 ``CTRL`` snapshot transfer, then a plain change on one more
                 symbol of every carrier. The output is checked throughout,
                 so neither the settings nor the clock mode may move.
-settings  N     Placement, count and window changed on every symbol of every  R5, S4      4.0 s
+settings  N     Placement, count and window changed on every symbol of every  R5, S4      3.7 s
                 carrier up to ``t`` = 26,336, each with a window length of
                 its own (placements that wrap, K = N, K = 2, window register
                 values 127, 200 and 255 on carrier 0), a 30 to 15 kHz change
-                asked for before an odd 30 kHz symbol, 15 to 30 kHz changes
-                on three carriers, a misplaced ``sc_last`` (length flag,
-                write one to clear), register access rules (unmapped
-                addresses, byte size and unaligned address, write then read
-                back to back, ``hsel`` without a transfer). Before the
-                carriers are enabled, six starts are each stopped 3.32 to
-                3.34 us after their write, around the end of the 3.33 us
+                asked for before an odd 30 kHz symbol (the symbol held back
+                at 30 kHz ties with carrier 0 and must be ordered by its
+                previous count, 310 against 584, not by the new 746), 15 to
+                30 kHz changes on three carriers, a misplaced ``sc_last``
+                (length flag, write one to clear), register access rules
+                (unmapped addresses, byte size and unaligned address, write
+                then read back to back, ``hsel`` without a transfer). Before
+                the carriers are enabled, six starts are each stopped 3.32
+                to 3.34 us after their write, around the end of the 3.33 us
                 buffer clear, so that the stop lands in the clear, while the
                 run waits for its sample edge, or in the start delay. No
                 port may open.
+split     W, N  The widest supported unequal split, 2,100 and 1,200           R3, R4      4.3 s
+                subcarriers around DC on each antenna with W = 128. In mode
+                W the larger carriers are 0 and 2, so every symbol time
+                loads carriers 0, 2, 1, 3, and then at 15 kHz in mode N they
+                are 1 and 2, which load as 1, 2, 0, 3. Both segments run
+                into their second symbol and check ``BUSY`` against 8,361
+                cycles a transform. In the order with ties to the carrier
+                index alone the schedule model puts both layouts 53 samples
+                late from the second symbol on. A last segment at 30 kHz
+                puts a silent carrier (3,000 subcarriers, above N) between
+                carrier 0 (824) and the larger carrier 2 (1,650), which must
+                still load as 2, 0, and enables carrier 3 with a count of
+                zero.
 ========  ====  ============================================================  ==========  =====
 
 Between them the settings, hreset and reset runs check every even window
@@ -183,7 +201,11 @@ unsupported layout would only show underruns. The model takes no change in
 mid-run, so the changes on every symbol in the settings run keep the counts
 at 200 to 824 (30 kHz) and 400 to 1,000 (15 kHz), apart from carrier 0's
 register-rule symbols, and the windows at 128 or less, which is lighter than
-the four-carrier cases that the model passes.
+the four-carrier cases that the model passes. The two mode N layouts of the
+split run (1,200, 2,100, 2,100 and 1,200 subcarriers at 15 kHz, and 824 and
+1,650 at 30 kHz on carriers 0 and 2) are not among the model's listed cases,
+so they were run through the model separately over 4.25 half subframes, with
+least margins of 329 and 4,394 samples.
 
 Every run begins with both resets at their minimum lengths from power-up
 (``hresetn`` 20 ns, ``rst_n`` 100 ns) and ends by stopping the radio and
@@ -194,7 +216,7 @@ Running it
 
 ``make vectors`` regenerates tests/cases after a change to the model or to a
 run (about 10 s on three threads) and lists any even window length that no
-run checks. The committed vectors take 3.4 MB.
+run checks. The committed vectors take 3.6 MB.
 ``make bench`` builds the testbench with Verilator and runs every run outside
 signoff, printing each run's time and verdict. Signoff runs the same
 testbench from design.json with the plusargs ``+test=<run>``. A run can be
@@ -212,6 +234,16 @@ longer ends the buffer clear (the restart's first sample came 8,296 samples
 after its write, below 8,396), and late samples written to the output buffer
 instead of dropped (reset run, a wrong sample at ``t`` = 6,611, one buffer
 turn after the late ones).
+
+The load order check was seen to fail on the RTL from before the tie rule
+changed. The split, mixed, switch and settings runs stop at their first tie,
+where ``sc_carrier`` names the lower index. Vectors for the split run made in
+the old order got past that check but failed on a wrong antenna 1 sample at
+``t`` = 4,385, since carrier 3's second symbol came late. A copy of the new RTL
+that ranks the held-back 30 kHz symbol of the settings run by its carrier's
+new count failed that run at the symbol. A copy that orders a silent symbol by
+carrier index instead of ranking it below every sent one failed the split
+run's last segment at its first load and passed every other run.
 
 Coverage and mutants
 --------------------
@@ -410,3 +442,11 @@ never enabled or disabled in mid-run, and no flag is set in the same cycle
 as it is cleared. The specification gives no bound on how long the schedule
 takes to catch up after an underrun, so the reset run allows 3,000 samples
 (the present RTL needs about 2,200), and a slower recovery would fail it.
+The split run reaches only the second symbol of each mode, where the schedule
+model leaves 576 samples of margin in mode W and 585 in mode N. The least
+margins (290 and 329 samples) come later in the half subframe, and a run to
+that point would take about as long as the workload run, which the time budget
+does not allow. Two corners of the load order are not run: a settings transfer
+that lands in the one core cycle in which the order is decided, which the
+asynchronous hclk does not let a script place, and an odd count, which the
+interface does not allow.
