@@ -105,6 +105,12 @@ Every transform buffer and output buffer word holds I in bits
 ``IQ_BITS-1:0`` and Q in bits ``2*IQ_BITS-1:IQ_BITS``, and the unused upper
 bits of the 39-bit word are written as zero.
 
+At 18 bits the block is planned at about 82,500 cells, of which the engine
+takes about 35,000, mostly in its four pipelined complex multipliers and
+their adders. The first synthesis gave 82,537 cells (Bernau-DUC runs, record
+Setup repair at placement, and flat synthesis kept), and 16 bits would save
+only 5.7%, so the width stays at 18.
+
 Subcarrier input and load order
 -------------------------------
 

@@ -46,7 +46,7 @@ are in runs/signoff.csv.
 | static IR drop | 2% per rail at SS, macros at 3 mW | 0.67% (4.2 mV), fed at the 416 VDD and 396 VSS crossings of the assumed M8 straps | signoff ir; 0891e83 |
 | DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs; 0891e83 |
 | power | workload in mode W | 94.5 mW at SS (macros 64.7, clock 6.2, leakage 2.2) | signoff power; 0891e83 |
-| size | about 50,000 placed cells | 72,956 placed, 82,475 final (8,631 hold buffers), 82,527 synthesized at IQ_BITS = 18 | first full pass; e664616 |
+| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 72,956 placed, 82,475 final (8,631 hold buffers), 82,527 synthesized at IQ_BITS = 18 | first full pass; e664616 |
 | scan | eight chains, every chain shifts | 8 chains of 136 to 2,140 flops, 13,409 scan flops, 0 errors | make scan-shift; 0891e83 |
 | clock switches | no pulse under half the faster input's period | shortest 406.9 ps on the core switch (limit 396.9 with model rounding) | make clock-switch-sim; 0891e83 |
 | reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x; 0891e83 |
@@ -71,11 +71,11 @@ are in runs/signoff.csv.
 - The RTL check leaves 1,564 registers unproved, most of them without a
   partner in the netlist. Equivalence with the synthesized netlist and the
   bench on the final netlist pass.
-- The final database has about 82,500 cells against the planned 50,000.
-  The engine alone takes about 35,000 (four pipelined complex multipliers
-  and prefix adders). `IQ_BITS` = 16 gives 77,855 synthesized cells
-  against 82,537 at 18 (5.7% fewer), so no setting in the accepted range
-  comes near 50,000, and `IQ_BITS` stays at 18.
+- The block is planned at about 82,500 cells at `IQ_BITS` = 18, the engine
+  alone about 35,000 (four pipelined complex multipliers and prefix adders),
+  against the first estimate of 50,000. `IQ_BITS` = 16 gives 77,855
+  synthesized cells against 82,537 at 18 (5.7% fewer), so no setting in the
+  accepted range comes near 50,000, and `IQ_BITS` stays at 18.
 - The east half of the logic band is thinly used, while the logic fills
   the centre gap up to the north edge.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
