@@ -10,6 +10,7 @@ export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = constraints/flow.sdc
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export SYNTH_CANONICALIZE_TCL = flow/synth_registers.tcl
 
 # Synthesis maps at SS. LVT comes first, so flops, ties and fill are LVT, and
 # ABC may pick SLVT where it needs the speed. The stock adder map and the

@@ -30,6 +30,7 @@ FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 # those of every mode, which only the reports read
 FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
 MODE_SDC = $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
+FLOW_SYNTH_TCL = $(sort $(wildcard flow/synth*.tcl))
 FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
 FLOW_CTS_TCL = flow/clock.tcl flow/cts_pre.tcl flow/cts_post.tcl
@@ -54,8 +55,9 @@ $(FLOW_STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-# Synthesis reads the RTL and the settings above the floorplan section.
-$(eval $(call flow_stamp,synth,cat $(FLOW_RTL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
+# Synthesis reads the RTL, its own scripts and the settings above the
+# floorplan section.
+$(eval $(call flow_stamp,synth,cat $(FLOW_RTL) $(FLOW_SYNTH_TCL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
 $(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' flow/config.mk; cat $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
 $(eval $(call flow_stamp,place,sed '/^# Clock tree/Q' flow/config.mk | sed '$$$${/^$$$$/d}'; cat $(FLOW_SDC) $(FLOW_PLACE_TCL)))
 $(eval $(call flow_stamp,cts,sed -n '/^# Clock tree/$(comma)/^# Routing/p' flow/config.mk; cat $(FLOW_SDC) $(FLOW_CTS_TCL)))
