@@ -1,14 +1,7 @@
 # Shift timing with scan_en free, one corner a session
 
 set corner $::env(SHIFT_CORNER)
-set failures 0
-proc check {name value limit pass} {
-  global failures
-  if {!$pass} {
-    incr failures
-  }
-  puts "CHECK $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]"
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Libraries of the one corner
 if {[llength $::env(SHIFT_LIBERTY)] == 0} {
