@@ -1,5 +1,4 @@
-# The pins of a database (PIN_ORDER_ODB) against the recorded pin order
-# (PIN_ORDER_FILE): the same pins, each on its edge and layer at its position
+# The pins of a database against the recorded pin order
 
 source [file join [file dirname [info script]] pin_order.tcl]
 

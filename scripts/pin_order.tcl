@@ -1,5 +1,4 @@
-# Pin order of a block: the rows of flow/pin_order.tsv, read from a database
-# or from the file
+# Rows of the pin order file, from a database or from the file
 
 set pin_order_header {# Pin order of duc, one signal pin a row. The south and north edges run west
 # to east and the west and east edges north to south, and the position is

@@ -1,0 +1,59 @@
+# A mode's constraints as the hand-off views read them (needs mode)
+
+set scan_gate_pins {u_core_switch.u_out/A2 u_smp_switch.u_out/A2 u_ahb_switch.u_out/A2}
+
+# The clock ports get no driving cell while the SDC is read, because
+# write_timing_model counts a clock port's driver into every arc of the model.
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports]} {
+    handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+
+# scan_mode is held at 0 on the switches' output gates instead of at its
+# port. From the port the constant reaches the enable of the AHB switch's
+# clock gate, and OpenSTA passes no rising edge through a clock gate whose
+# enable is held at 1, so the hclk registers would go unclocked, the AHB
+# budgets would lose their reference register and the model its AHB arcs.
+# scan_mode reaches nothing but the three switches.
+rename set_case_analysis handoff_set_case_analysis
+proc set_case_analysis {value objects} {
+  global scan_gate_pins
+  set kept {}
+  set moved 0
+  foreach object $objects {
+    if {$value eq "0" && [get_full_name $object] eq "scan_mode"} {
+      set moved 1
+    } else {
+      lappend kept $object
+    }
+  }
+  if {[llength $kept]} {
+    handoff_set_case_analysis $value $kept
+  }
+  if {$moved} {
+    handoff_set_case_analysis 0 [get_pins $scan_gate_pins]
+  }
+}
+
+set ::clock_tree_built 1
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+rename set_driving_cell ""
+rename handoff_set_driving_cell set_driving_cell
+rename set_case_analysis ""
+rename handoff_set_case_analysis set_case_analysis
