@@ -4,9 +4,10 @@ Bernau-DUC design review
 The plan was reviewed against the requirements by working concrete cases
 through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
-A second round read the revised plan and the requirements again. Each row
-below is a case that broke the plan, what was changed, and the test or run
-that covers it.
+A second round read the revised plan and the requirements again, and a
+third round the changes that followed the first full pass. Each row below is
+a case that broke the plan, what was changed, and the test or run that covers
+it.
 
 So far the testbench runs, the unit tests, the schedule model, the Murphi
 model and the early sign-off checks have been run for every row that names
@@ -55,20 +56,26 @@ First round
        short in mode W (185 in mode N with 45 + 5 MHz).
      - serious
      - The schedule section tabulates the splits that meet every deadline.
-       The subcarrier port lets the loader change carrier between any two
-       beats, so a later schedule can lift the limit without a protocol
-       change.
-     - Schedule model over the listed splits. Bench run with the widest
-       listed unequal split.
+       Equal start times load the larger count first and then the lower
+       carrier index, which raises the widest unequal split from 1,800 +
+       1,500 to 2,100 + 1,200 subcarriers (290 samples of margin in mode W,
+       329 in mode N). Case C7 shows that the wider splits also depend on
+       the placement. The subcarrier port lets the loader change carrier
+       between any two beats, so a later schedule can lift the limit without
+       a protocol change.
+     - Schedule model over the listed splits. Bench run split with 2,100 +
+       1,200 subcarriers in modes W and N.
    * - R4
      - The front end cannot tell which carrier the scheduler wants next, and
        the bus deadlocks when they disagree.
      - serious
      - ``sc_carrier`` names the carrier taken next. Symbols are taken by start
-       time with ties by carrier index, which the front end can compute from
-       the registers.
+       time, ties to the larger count and then to the lower carrier index,
+       and a silent symbol counts zero. The front end can compute this order
+       from the registers while the counts stay unchanged (case C5).
      - The bench's front end follows ``sc_carrier`` and checks it against the
-       order it derives from the registers.
+       order it derives from the registers. The split run has ties between
+       different counts and a silent carrier between two sent ones.
    * - R5
      - A window or placement change takes effect at one instant while the
        units work on different symbols.
@@ -185,3 +192,139 @@ Second round
      - The subcarrier port carries the carrier on every beat, so a small
        load can interrupt a large one. The schedule model reports the split.
      - Schedule model over the split.
+
+Third round
+-----------
+
+The third round took the changes made after the first full pass: the clock
+switch's reset path, the load order with ties to the larger count, and the
+designed clock structure of the core and sample roots, read as scripted
+before its first complete run. We ran ``make clock-switch-sim-synth`` (it
+passes, with the figures of the switch change), the same sweep with a
+monitor of each gate enable against its ICG's setup and hold window at SS, a
+copy of the scheduler unit test with a transfer placed in the cycle that
+decides a load, the schedule model over placements of the listed splits, and
+a count of the loads in a trial build of the clock structure on the base
+placement. The sweep on the final netlist, sign-off and the top-level
+testbench were not run, since no netlist has the new RTL yet. None of the
+fixes below has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - C1
+     - In mode N, ``rst_n`` falls shortly before a rising ``core_n`` edge,
+       so that the N side's enable falls inside the setup and hold window of
+       the ICG latch (47 to 28 ps before the edge at SS). The latch can then
+       go metastable and put a runt pulse on the core root.
+       The specification's Clocks section promises no pulse shorter than
+       half a period for a reset in any state.
+     - minor
+     - None in the RTL. The runt can only come while every register behind
+       the root is being reset, and the clean W edges that follow clear
+       them. The specification must state the exception. Clearing
+       ``b_enable`` on the next ``clk_b`` edge would remove it, but the N
+       clocks would then have to run during every reset.
+     - Open. Icarus performs no timing checks and the sweep's delay file
+       holds delays only, so the sweep passes such resets. With the monitor,
+       4 of the 1,024 resets of the core switch and one of the sample switch
+       fell in the window, and the sweep still passed.
+   * - C2
+     - ``scan_mode`` changes while ``core_w`` or ``core_n`` runs. The gate
+       enables follow it without a synchronizer, and 18 of the 768
+       ``scan_mode`` changes in the core switch sweep fell inside an ICG's
+       window. The integration notes only ask for ``scan_clk`` to be held
+       low around the change.
+     - minor
+     - The integration notes must also ask for ``rst_n`` to be low while
+       ``scan_mode`` changes and for 100 ns after it falls, so that a runt
+       meets only registers in reset.
+     - Open, as for C1.
+   * - C3
+     - The sign-off crossing entry for the resets says that ``rst_n`` drives
+       only asynchronous clears, among them those of both switches' flops.
+       Since the reset change, the a-side flops have no clear and ``rst_n``
+       reaches the D input of ``a_stage0`` through ``reset_request``, so the
+       written reason no longer describes the netlist.
+     - minor
+     - The reason must name the new path, a reset level into the first
+       stage of the a side's two-stage chain.
+     - Sign-off crossings on the next netlist (open).
+   * - C4
+     - A transfer silences the carrier chosen next (``count`` 0 or 1, or
+       ``en`` 0) and lands in the core cycle that decides its load. The
+       decision reads ``next_sent`` from the cycle before, while the slot
+       takes the settings of that cycle. With ``count`` 0 the slot gets K =
+       0, the loader never raises ``load_done`` and ``sc_ready`` stays low
+       until the run stops, so every later symbol underruns. With ``en`` 0
+       the disabled carrier is loaded with its old count.
+     - serious
+     - The RTL must hold the selection in the cycle that decides a load
+       (``next_*`` kept while the open condition holds in ``L_IDLE``), or
+       pass the symbol over in ``L_CREATE`` when its copy is silent.
+     - Open. A copy of unit case w that sets carrier 1's count to 0 in that
+       cycle of its symbol 3 shows it: 20,000 cycles later the load is still
+       open with K = 0, 13 of at least 20 symbols are read out, and carrier
+       1 underruns. With ``en`` cleared instead, the disabled carrier's
+       symbol is loaded. The scheduler unit test needs both cases.
+   * - C5
+     - The interface says that of two symbols with one start, the one with
+       the larger count loads first, where the count is the one that the
+       symbol is loaded with. A count transfer that lands after the first
+       load of that start has opened, or in the two core cycles before,
+       breaks this. In unit case change (mode W, 1,650 on every carrier),
+       carrier 1 is raised to 1,700 while carrier 0's load of symbol 3
+       opens, and carrier 0 (1,650) loads before carrier 1 (1,700). The
+       front end cannot see when a load opens, so it cannot derive this
+       order from the registers.
+     - minor
+     - The interface must state that ``sc_carrier`` decides, and that the
+       order follows the registers only while the counts of carriers with a
+       common start stay unchanged from the first of their loads to the
+       last.
+     - Scheduler unit test case change. No top-level run changes a count
+       between tied loads (open).
+   * - C6
+     - The interface gives ``count`` as even, 2 to N, and says that 0 and
+       values above N leave the carrier silent, but not what 1 or an odd
+       value does. The RTL ignores bit 0, so 1 is silent, and 1,651 loads
+       825 beats and ties with 1,650 on the carrier index, where a front end
+       comparing the registers puts 1,651 first.
+     - minor
+     - The interface must state that bit 0 of ``count`` is ignored, so a
+       count below 2 or above N leaves the carrier silent.
+     - Open. No run writes an odd count.
+   * - C7
+     - The 2,100 + 1,200 split keeps 290 samples at the placement that the
+       schedule model lists, where the smaller carrier crosses bin N/2
+       (bins 1,060 to 2,259). With both carriers 24 bins higher (``first``
+       3,070 and 1,084) it misses by 117 samples in mode W, with 702
+       underruns in 31 symbols, and the margin falls by 15 samples a bin. A
+       sweep of ``first`` in steps of 64 bins found misses at 8 of 64
+       placements of 2,100 + 1,200 in mode W and 7 in mode N, and at 4 and 2
+       of 2,050 + 1,250 and 1,950 + 1,350 (mode W), each with a carrier
+       across bin N/2. 1,650 + 1,650, 1,800 + 1,500 and 1,850 + 1,450 missed
+       at none.
+     - serious
+     - The specification must support the splits above 1,800 + 1,500 only
+       when no carrier crosses bin N/2. Under that condition 81 placements of
+       2,100 + 1,200 kept at least 652 samples in mode W and 689 in mode N.
+     - Open. ``make model`` runs one placement a split and needs a placement
+       sweep for each listed split.
+   * - C8
+     - The sample root is built to the depth of the core root, 16 taps for
+       its 140 ungated registers. Their 64 groups hold about two registers
+       each, below the least share of eight, so the shares merge onto a few
+       taps. In the trial build 7 of the sample root's 23 trunk and tree
+       buffers (BUFx16f, SLVT) drive no load, and they serve no function.
+     - minor
+     - The flow must remove the tree buffers left without loads after the
+       gate level. The used branches keep their depth, so the match with the
+       core root holds.
+     - Open. The layout checks should fail on a clock buffer without loads.
