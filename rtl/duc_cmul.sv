@@ -7,9 +7,15 @@
 // reduces each product to carry-save form, stage 3 compresses the real and
 // imaginary sums to two rows each and stage 4 adds them. Everything is
 // computed modulo 2^(OUT_BITS + 14), which gives the wrap of the result.
+// A caller whose coef_diff and coef_sum never change in the bits of
+// FIXED_MASK gives those bits in FIXED_DIFF and FIXED_SUM, and the Booth
+// digits made only of them are wired instead of registered.
 module duc_cmul #(
   parameter int DATA_BITS = 19,
-  parameter int OUT_BITS = 19
+  parameter int OUT_BITS = 19,
+  parameter logic [15:0] FIXED_MASK = '0,
+  parameter logic [15:0] FIXED_DIFF = '0,
+  parameter logic [15:0] FIXED_SUM = '0
 ) (
   input  logic                       clk,
   input  logic signed [DATA_BITS-1:0] data_re,
@@ -43,8 +49,17 @@ module duc_cmul #(
     return {negative, two, one};
   endfunction
 
+  function automatic logic [23:0] fixed_digits(input logic [15:0] mask);
+    logic [7:0] fixed;
+    for (int i = 0; i < 8; i++) begin
+      fixed[i] = mask[2*i+1] & mask[2*i] & ((i == 0) ? 1'b1 : mask[2*i-1]);
+    end
+    return {3{fixed}};
+  endfunction
+
   // stage 1, pre-add and encode
   logic signed [WIDE-1:0] stage1_data [3];
+  logic [23:0] code [3];
   logic [23:0] stage1_code [3];
   logic [WIDE-1:0] data_sum;
 
@@ -59,9 +74,24 @@ module duc_cmul #(
     stage1_data[0] <= data_sum;
     stage1_data[1] <= WIDE'(data_re);
     stage1_data[2] <= WIDE'(data_im);
-    stage1_code[0] <= booth(coef_re);
-    stage1_code[1] <= booth(coef_diff);
-    stage1_code[2] <= booth(coef_sum);
+  end
+
+  assign code[0] = booth(coef_re);
+  assign code[1] = booth(coef_diff);
+  assign code[2] = booth(coef_sum);
+
+  for (genvar k = 0; k < 3; k++) begin : g_code
+    localparam logic [23:0] FIXED = (k == 0) ? '0 : fixed_digits(FIXED_MASK);
+    localparam logic [23:0] VALUE = booth((k == 1) ? FIXED_DIFF : FIXED_SUM);
+    for (genvar b = 0; b < 24; b++) begin : g_bit
+      if (FIXED[b]) begin : g_fixed
+        assign stage1_code[k][b] = VALUE[b];
+      end else begin : g_registered
+        always_ff @(posedge clk) begin
+          stage1_code[k][b] <= code[k][b];
+        end
+      end
+    end
   end
 
   // stage 2, products in carry-save form, k1 carries the rounding
@@ -120,14 +150,19 @@ module duc_cmul #(
   assign imag_sum2 = imag_sum1 ^ imag_carry1 ^ stage2_carry[1];
   assign imag_major2 = (imag_sum1 & imag_carry1) | (imag_sum1 & stage2_carry[1]) | (imag_carry1 & stage2_carry[1]);
 
-  logic [PRODUCT_BITS-1:0] stage3_real [2];
-  logic [PRODUCT_BITS-1:0] stage3_imag [2];
+  // Bits 1:0 of both carry rows are constants and go straight to stage 4.
+  // The real row has the +1 at bit 0, and its bit 1 is 1 because every
+  // carry row out of the tree is 0 at bit 0. The imaginary row is 0 at both.
+  logic [PRODUCT_BITS-1:0] stage3_real_sum;
+  logic [PRODUCT_BITS-1:2] stage3_real_carry;
+  logic [PRODUCT_BITS-1:0] stage3_imag_sum;
+  logic [PRODUCT_BITS-1:2] stage3_imag_carry;
 
   always_ff @(posedge clk) begin
-    stage3_real[0] <= real_sum2;
-    stage3_real[1] <= {real_major2[PRODUCT_BITS-2:0], 1'b1};
-    stage3_imag[0] <= imag_sum2;
-    stage3_imag[1] <= {imag_major2[PRODUCT_BITS-2:0], 1'b0};
+    stage3_real_sum <= real_sum2;
+    stage3_real_carry <= real_major2[PRODUCT_BITS-2:1];
+    stage3_imag_sum <= imag_sum2;
+    stage3_imag_carry <= imag_major2[PRODUCT_BITS-2:1];
   end
 
   // stage 4, carry-propagate add and drop the 14 fraction bits
@@ -135,15 +170,15 @@ module duc_cmul #(
   logic [PRODUCT_BITS-1:0] imag_total;
 
   duc_fft_adder #(.WIDTH(PRODUCT_BITS)) u_real_total (
-    .a       (stage3_real[0]),
-    .b       (stage3_real[1]),
+    .a       (stage3_real_sum),
+    .b       ({stage3_real_carry, 2'b11}),
     .carry_in(1'b0),
     .sum     (real_total)
   );
 
   duc_fft_adder #(.WIDTH(PRODUCT_BITS)) u_imag_total (
-    .a       (stage3_imag[0]),
-    .b       (stage3_imag[1]),
+    .a       (stage3_imag_sum),
+    .b       ({stage3_imag_carry, 2'b00}),
     .carry_in(1'b0),
     .sum     (imag_total)
   );

@@ -100,30 +100,41 @@ module duc_twiddle_interpass (
     .sum  (fine_sum)
   );
 
+  // The fine angle stays below 2 pi / 64, so fine re lies in 16308 to 16384
+  // and diff and sum within 1657 of -16384 and 16384. We register only the
+  // bits that vary and wire the rest, which lets the multiplier wire its top
+  // two Booth digits of diff and sum as well.
+  localparam logic [15:0] FINE_FIXED_MASK = 16'hF800;
+  localparam logic [15:0] FINE_DIFF_HIGH = 16'hC000;
+  localparam logic [15:0] FINE_SUM_HIGH = 16'h4000;
+
   logic signed [15:0] table_coarse_re;
   logic signed [15:0] table_coarse_im;
-  logic signed [15:0] table_fine_re;
-  logic signed [15:0] table_fine_diff;
-  logic signed [15:0] table_fine_sum;
+  logic [14:0] table_fine_re;
+  logic [10:0] table_fine_diff;
+  logic [10:0] table_fine_sum;
 
   always_ff @(posedge clk) begin
     table_coarse_re <= coarse_re;
     table_coarse_im <= coarse_im;
-    table_fine_re <= fine_re;
-    table_fine_diff <= fine_diff;
-    table_fine_sum <= fine_sum;
+    table_fine_re <= fine_re[14:0];
+    table_fine_diff <= fine_diff[10:0];
+    table_fine_sum <= fine_sum[10:0];
   end
 
   duc_cmul #(
-    .DATA_BITS(16),
-    .OUT_BITS (16)
+    .DATA_BITS (16),
+    .OUT_BITS  (16),
+    .FIXED_MASK(FINE_FIXED_MASK),
+    .FIXED_DIFF(FINE_DIFF_HIGH),
+    .FIXED_SUM (FINE_SUM_HIGH)
   ) u_former (
     .clk      (clk),
     .data_re  (table_coarse_re),
     .data_im  (table_coarse_im),
-    .coef_re  (table_fine_re),
-    .coef_diff(table_fine_diff),
-    .coef_sum (table_fine_sum),
+    .coef_re  ({1'b0, table_fine_re}),
+    .coef_diff(FINE_DIFF_HIGH | 16'(table_fine_diff)),
+    .coef_sum (FINE_SUM_HIGH | 16'(table_fine_sum)),
     .out_re   (product_re),
     .out_im   (product_im)
   );
