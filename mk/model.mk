@@ -51,7 +51,7 @@ sched-unit:
 	$(SCHED_BUILD)/pkg_obj/pkg_tb +vectors=$(SCHED_BUILD)/pkg.vec | tee $(SCHED_BUILD)/pkg.log | grep -q "PKG PASS"
 	verilator --binary --timing --assert -Wno-fatal -j 3 --top-module sched_tb $(SCHED_RTL) $(SCHED_TB) \
 	  --Mdir $(SCHED_BUILD)/tb_obj -o sched_tb > $(SCHED_BUILD)/tb_build.log 2>&1
-	@for c in w mix narrow late length silent change; do \
+	@for c in w mix narrow late length silent change zero disable; do \
 	  $(SCHED_BUILD)/tb_obj/sched_tb +case=$$c > $(SCHED_BUILD)/sched_$$c.log 2>&1; \
 	  grep -E "^case " $(SCHED_BUILD)/sched_$$c.log; \
 	  grep -q "SCHED PASS" $(SCHED_BUILD)/sched_$$c.log || { echo "sched-unit: case $$c failed"; exit 1; }; \

@@ -189,6 +189,7 @@ module duc_sched
   logic [15:0] queue_end;
   logic [3:0]  retry;
   logic        create;
+  logic        open_ready;
   logic        stale;
   logic        readout_finished;
   logic [2:0]  readout_finished_slot;
@@ -286,8 +287,13 @@ module duc_sched
     new_layout.rot1 = rot_step(rotation[pair_late], new_flavour_a);
   end
 
+  assign open_ready = next_valid && next_sent && horizon_diff <= 16'sd6144 && slot_free_any;
+
+  // The selection is also held in the cycle that decides the load, so that the
+  // slot copies exactly the settings that made the decision. Otherwise a
+  // transfer landing in that cycle could give the slot a count of 0.
   assign take = (load_state == L_IDLE && next_valid && !next_sent) || (load_state == L_ASSIGN);
-  assign opening = load_state != L_IDLE && load_state != L_OPEN && load_state != L_QUEUE;
+  assign opening = (load_state == L_IDLE) ? open_ready : (load_state != L_OPEN && load_state != L_QUEUE);
   assign pair_start = load_state == L_PAIR;
   assign create = load_state == L_PAIR && retry == 4'd0;
 
@@ -299,7 +305,7 @@ module duc_sched
     end else begin
       case (load_state)
         L_IDLE: begin
-          if (next_valid && next_sent && horizon_diff <= 16'sd6144 && slot_free_any) begin
+          if (open_ready) begin
             load_state <= L_CREATE;
             new_slot <= free_slot;
           end

@@ -3,9 +3,9 @@
 // Each carrier keeps the start time of its next symbol (16 bits, wrapping),
 // the same time modulo the output buffer length, and its index in the half
 // subframe. The next symbol to load is the earliest start, ties to the larger
-// count and then to the lower carrier index. A symbol's settings are those the
-// core holds when it is taken, except that a change from 30 kHz to 15 kHz
-// waits for the next 15 kHz boundary.
+// count and then to the lower carrier index. A symbol's settings are those
+// held in the selection when its load is decided, except that a change from
+// 30 kHz to 15 kHz waits for the next 15 kHz boundary.
 module duc_sched_timing (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -151,9 +151,9 @@ module duc_sched_timing (
   logic [3:0]  next_index;
   logic        next_khz15;
 
-  // The selection is kept while its load opens. A settings transfer can
-  // change the ranks at any cycle, and the take must advance the carrier whose
-  // settings the slot has latched.
+  // The selection is kept from the cycle that decides a load until the load
+  // opens. A settings transfer can change the ranks at any cycle, and the take
+  // must advance the carrier whose settings the slot has latched.
   always_ff @(posedge clk) begin
     if (!opening) begin
       next_carrier <= pick;

@@ -20,6 +20,12 @@
 //   +case=change  as w, with carrier 1's count raised to 1,700 while the load
 //                 of carrier 0's symbol 3 opens; that load keeps its place
 //                 and carrier 1 goes first from symbol 4 on
+//   +case=zero    as w, with carrier 1's count set to 0 in the core cycle that
+//                 decides the load of its symbol 3; that symbol is still sent
+//                 with 1,650 subcarriers and the later ones are silent
+//   +case=disable as w, with carrier 1's CFG word (en 0, window 64) landing in
+//                 that cycle; symbol 3 is sent with its window of 96 and the
+//                 carrier is disabled from symbol 4 on
 //   +inject=1     flips a bit of a stored sample, +inject=2 sends a wrong beat;
 //                 both runs must fail
 // Built with REAL_ENGINE = 1 the bench runs duc_fft itself and checks
@@ -49,8 +55,11 @@ module sched_tb #(
   logic late_case = 1'b0;
   logic length_case = 1'b0;
   logic change_case = 1'b0;
+  logic zero_case = 1'b0;
+  logic disable_case = 1'b0;
   localparam int CHANGE_SYMBOL = 3;
   localparam int CHANGE_COUNT = 1700;
+  localparam int DISABLE_WINDOW = 64;
 
   // Both clocks from one process, so that a sample edge and its core edge
   // are the same event for every flop
@@ -78,6 +87,8 @@ module sched_tb #(
   logic [3:0][11:0] carrier_first;
   logic [3:0][12:0] carrier_count;
   logic [3:0][12:0] initial_count;
+  logic [3:0]       initial_enable;
+  logic [3:0][7:0]  initial_window;
   logic [3:0]       carrier_enable;
   logic [3:0]       carrier_khz15;
   logic [3:0][7:0]  carrier_window;
@@ -235,11 +246,28 @@ module sched_tb #(
     if (change_case && c == 1 && s >= CHANGE_SYMBOL) begin
       return CHANGE_COUNT;
     end
+    if (zero_case && c == 1 && s > CHANGE_SYMBOL) begin
+      return 0;
+    end
     return int'(initial_count[c]);
   endfunction
 
+  function automatic logic symbol_enable(int c, int s);
+    if (disable_case && c == 1 && s > CHANGE_SYMBOL) begin
+      return 1'b0;
+    end
+    return initial_enable[c];
+  endfunction
+
+  function automatic int symbol_window(int c, int s);
+    if (disable_case && c == 1 && s > CHANGE_SYMBOL) begin
+      return DISABLE_WINDOW;
+    end
+    return int'(initial_window[c]);
+  endfunction
+
   function automatic logic symbol_sent(int c, int s);
-    return carrier_enable[c] && symbol_count(c, s) >= 2 && symbol_count(c, s) <= points(c);
+    return symbol_enable(c, s) && symbol_count(c, s) >= 2 && symbol_count(c, s) <= points(c);
   endfunction
 
   // Count by which symbol s of carrier c is ordered. Carrier 0's symbol at
@@ -289,9 +317,6 @@ module sched_tb #(
       best_t = 0;
       for (int c = 0; c < 4; c++) begin
         int t;
-        if (!carrier_enable[c]) begin
-          continue;
-        end
         t = symbol_start(c, next[c]);
         if (best < 0 || t < best_t ||
             (t == best_t && order_count(c, next[c]) / 2 > order_count(best, next[best]) / 2)) begin
@@ -406,8 +431,8 @@ module sched_tb #(
           int m;
           int span;
           c = 2 * ro_antenna + cc;
-          w = int'(carrier_window[c]);
           s = ro_symbol[c] + ds;
+          w = symbol_window(c, s);
           j = int'(ro_offset) + w / 2;
           span = symbol_prefix(c, s) + points(c) + w;
           location = symbol_start(c, s) - w / 2 + j;
@@ -470,6 +495,28 @@ module sched_tb #(
     carrier_count[1] = 13'(CHANGE_COUNT);
   end
 
+  // Carrier 1 silenced in the core cycle that decides the load of its
+  // symbol 3, the same expression as the scheduler's open condition
+  logic race_seen = 1'b0;
+
+  initial begin
+    wait (zero_case || disable_case);
+    @(negedge clk iff u_sched.load_state == 0 && u_sched.next_valid && u_sched.next_sent &&
+                      u_sched.next_carrier == 2'd1 && u_sched.horizon_diff <= 16'sd6144 &&
+                      u_sched.slot_free_any && fe_symbol[1] == CHANGE_SYMBOL);
+    if (zero_case) begin
+      carrier_count[1] = '0;
+    end else begin
+      carrier_enable[1] = 1'b0;
+      carrier_window[1] = 8'(DISABLE_WINDOW);
+    end
+    @(negedge clk);
+    if (u_sched.load_state != 1) begin
+      fail("settings transfer missed the cycle that decides the load");
+    end
+    race_seen = 1'b1;
+  end
+
   // Fault injection: flip the word that the readout asks for next, before
   // the macro reads it
   initial begin
@@ -515,8 +562,14 @@ module sched_tb #(
       carrier_enable = 4'b1101;
     end else if (test_case == "change") begin
       change_case = 1'b1;
+    end else if (test_case == "zero") begin
+      zero_case = 1'b1;
+    end else if (test_case == "disable") begin
+      disable_case = 1'b1;
     end
     initial_count = carrier_count;
+    initial_enable = carrier_enable;
+    initial_window = carrier_window;
     for (int c = 0; c < 4; c++) begin
       fe_symbol[c] = 0;
       fe_beat[c] = 0;
@@ -574,6 +627,9 @@ module sched_tb #(
           fail($sformatf("underrun toggle on carrier %0d", b));
         end
       end
+    end
+    if ((zero_case || disable_case) && !race_seen) begin
+      fail("no settings transfer in the cycle that decides the load");
     end
     for (int b = 4; b < 8; b++) begin
       if (toggles[b] != ((length_case && b == 5) ? 1 : 0)) begin
