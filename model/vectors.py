@@ -37,7 +37,7 @@ def CFG(c):
 
 # script flags
 WRITE_NOWAIT = 1 << 16
-RST_MID_BEAT, RST_WITH_HRESET, RST_READS = 1, 2, 4
+RST_MID_BEAT, RST_WITH_HRESET, RST_READS, RST_STOP_N = 1, 2, 4, 8
 HRST_OTHER_OWNS_DATA = 1
 FIGURE_PRINT, FIGURE_LIMIT = 1, 2
 CONFIG_GAPS, CONFIG_OTHER_TRAFFIC = 1, 2
@@ -446,8 +446,9 @@ def run_reset():
 
 def run_hreset():
     """hresetn alone under traffic: in each cycle of a settings and of a CTRL transfer, with the first
-    access after it accepted while another slave owns the data phase."""
-    s = Script("hreset", seed=7, amplitude_shift=2)
+    access after it accepted while another slave owns the data phase. Then rst_n alone in mode N under
+    traffic, after which the block must run in mode W with the N clocks stopped."""
+    s = Script("hreset", seed=7, amplitude_shift=2, watchdog_us=1000)
     s.set_mode("N")
     # Placement and count alternate between two bit patterns, and every entry has a window length
     # of its own. Load 6 takes plain changes.
@@ -477,7 +478,25 @@ def run_hreset():
     s.hreset()
     s.write(PLACE(2), 0)
     s.read(PLACE(2), 0)
-    s.wait_out(5 * 2192 + 2224 + 64)
+    # the output is compared up to the reset below, which waits for a beat and so can come up to one
+    # symbol's gap between loads later
+    s.wait_out(5 * 2192 + 2224 + 64, margin=2500)
+    s.read(ERROR, 0, 0xFF)
+
+    # rst_n alone at its minimum length in mid-beat. PLACE_1 is written before it and must survive it.
+    after_reset = carrier(2900, 1000, 96)
+    s.write(PLACE(1), after_reset.place_word())
+    s.reset(RST_MID_BEAT | RST_READS | RST_STOP_N)
+
+    # The N clocks stay stopped, so the settings transfer only ends if rst_n has moved both roots
+    # to W. Carriers 0, 2 and 3 were cleared and must stay silent.
+    s.write(CFG(1), after_reset.cfg_word())
+    s.poll(STATUS, 0, 1 << 5, CFG_TIMEOUT)
+    s.read(STATUS, 0, 0xF7)
+    s.read(PLACE(1), after_reset.place_word(), 0x1FFF0FFF)
+    s.op("EXPECT_CLOSED")
+    s.start()
+    s.wait_out(1024)
     s.finish()
     return s
 

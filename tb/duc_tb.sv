@@ -216,15 +216,18 @@ module duc_tb;
     end
   end
 
-  // core_n comes from the same synthesizer, so its edges fall on core_w edges
+  // core_n comes from the same synthesizer, so its edges fall on core_w edges. Clearing
+  // n_clocks_run stops both N clocks low without cutting a pulse.
+  bit n_clocks_run = 1;
+
   initial begin : clock_n
     int phase;
     #0.3;
     forever begin
       for (phase = 0; phase < 10; phase++) begin
-        core_n = 1;
+        core_n = n_clocks_run;
         if (phase == 0) begin
-          smp_n = 1;
+          smp_n = n_clocks_run;
         end
         if (phase == 5) begin
           smp_n = 0;
@@ -812,6 +815,7 @@ module duc_tb;
   task automatic reset_radio(int flags, realtime length, realtime hlength, int delay);
     bit traffic;
     realtime start;
+    realtime asserted;
     realtime offset;
     realtime released;
     logic [31:0] data;
@@ -840,6 +844,9 @@ module duc_tb;
     if (flags & 2) begin
       hresetn = 0;
     end
+    asserted = $realtime;
+    // the front end follows the block to mode W, so it never waits on a stopped smp_n
+    fe_mode_n = 0;
     #0.001;
     check_ports_closed("rst_n");
     if ((flags & 2) && hreadyout !== 1'b1) begin
@@ -869,13 +876,21 @@ module duc_tb;
       ahb_wait(ahb_issued);
       other_traffic = traffic;
     end
+    if (flags & 8) begin
+      // Both N clocks stop for the rest of the run four smp_w periods into the reset, when the
+      // sample root has moved to W (it may pause for three). The block must then come out of
+      // reset on the W clocks alone.
+      if ($realtime < asserted + 4.0 * smp_period_w) begin
+        #(asserted + 4.0 * smp_period_w - $realtime);
+      end
+      n_clocks_run = 0;
+    end
     if ($realtime > released) begin
       fail("reads during rst_n took longer than the reset");
     end
     #(released - $realtime);
     rst_n = 1;
     ctrl_written = 2'b00;
-    fe_mode_n = 0;
   endtask
 
   task automatic reset_bus(int flags, realtime length, int delay);
