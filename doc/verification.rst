@@ -86,10 +86,12 @@ Runs
 ----
 
 The times are the wall time of each run for the full RTL in Verilator on one
-thread (``make bench`` at commit 30b3b48), the better of two on a shared
-machine, 27.9 s together. Signoff's bench check at the same commit, running
-four at a time on the loaded machine, counted 31.4 s for the set against its
-budget of 40 s. The engine's activity sets the cost,
+thread (``make bench`` at commit b81ce95), the better of two on a shared
+machine, 27.2 s together. Signoff's bench check at the same commit, running
+four at a time, counted 28.1 s for the set against its budget of 40 s, and
+27.3 s for the runs of the commit before it at the same machine load (31.4 s
+had been counted at commit 30b3b48 on a more loaded machine). The engine's
+activity sets the cost,
 about 10 core cycles of simulation for every sample of output time, and every
 start of the radio costs the 8,192 samples of ``START_DELAY`` before the
 first output.
@@ -97,7 +99,7 @@ first output.
 ========  ====  ============================================================  ==========  =====
 run       mode  what it shows                                                 review      time
 ========  ====  ============================================================  ==========  =====
-workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.9 s
+workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2, R6      6.0 s
                 W = 128, one placement wrapping past bin 4,095, the 15 kHz
                 bit set and ignored), sustained through the long-prefix
                 symbol at ``t`` = 61,440. Prints ``FIGURE cycles_per_point``
@@ -106,7 +108,7 @@ workload  W     Two half-band carriers on each antenna (1,650 subcarriers,    R2
                 against the loads taken and the symbols sent. This is the
                 run whose activity gives power, and it prints the steady
                 window as ``FIGURE steady_from_ns`` and ``steady_to_ns``.
-mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.5 s
+mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2, R4      4.3 s
                 (carriers 0 to 3), so each antenna mixes 15 and 30 kHz,
                 through the long-prefix symbol at ``t`` = 30,720, where both
                 numerologies start a new half subframe. At every 15 kHz
@@ -114,10 +116,10 @@ mixed     N     Four aligned carriers with W = 128 and spacings 30/15/15/30   R2
                 ``CFG`` writes go back to back on the one transfer channel,
                 one of them twice. Gaps on the subcarrier bus, other-slave
                 AHB traffic and some saturated output.
-four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.4 s
+four30    N     Four 30 kHz carriers of 824 subcarriers, three with W = 128   R1          1.5 s
                 and one without a window. Fails above 2.1 cycles a point and
                 checks 4,265 cycles a transform.
-switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  3.3 s
+switch    W, N  W to N to W under traffic, each switch written in             R3, R6, S1  3.6 s
                 mid-symbol, with an unequal split (1,800 and 1,500
                 subcarriers around DC on each antenna, W = 128 and 64,
                 loaded as carriers 0, 2, 1, 3) in both modes, at 15 kHz in
@@ -125,7 +127,7 @@ switch    W, N  W to N to W under traffic, each switch written in             R3
                 two carriers of each antenna hold tails at once. The first
                 valid sample of the new mode must come within two
                 4,096-point symbol periods (8,768 samples) of the write.
-reset     W     The front end stops in the middle of carrier 0's first load   R7, R9      1.7 s
+reset     W     The front end stops in the middle of carrier 0's first load   R7, R9      1.6 s
                 until the carrier reports an underrun, then goes on. The
                 output is compared again from 3,000 samples after that (the
                 schedule needs about 2,200 here) until 7,168, a whole turn
@@ -147,7 +149,7 @@ reset     W     The front end stops in the middle of carrier 0's first load   R7
                 and ends with both resets together in mid-beat. Carriers
                 with more subcarriers than ``N``, with a count of zero, or
                 disabled are never asked for.
-hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.1 s
+hreset    N, W  ``hresetn`` of 20 ns in each of the first sixteen hclk        R7, R9, S2  2.6 s
                 cycles after a ``CFG`` write (the transfer holds
                 ``cfg_busy`` for about ten), on all four 30 kHz carriers
                 under traffic: the next symbol must use the new settings,
@@ -159,7 +161,22 @@ hreset    N     ``hresetn`` of 20 ns in each of the first sixteen hclk        R7
                 ``CTRL`` snapshot transfer, then a plain change on one more
                 symbol of every carrier. The output is checked throughout,
                 so neither the settings nor the clock mode may move.
-settings  N     Placement, count and window changed on every symbol of every  R5, S4      3.7 s
+                The mode N segment ends with ``rst_n`` of 100 ns alone in
+                mid-beat, with the register reads during it. Both N clocks
+                stop 32.6 ns into the reset and stay stopped, so the block
+                must leave reset on the W clocks alone. ``PLACE_1``,
+                written just before, must be kept, the first access after
+                the reset writes ``CFG_1`` and its transfer must end,
+                ``STATUS`` must read idle in mode W and the ports must stay
+                closed. A start in mode W then must load carrier 1 alone
+                (1,000 subcarriers, W = 96), because the reset cleared the
+                other three, and its first 1,088 samples are compared. A
+                copy of the RTL whose switches do not ask for W in reset
+                (``reset_request`` held at 0) fails here, with ``STATUS``
+                at 0x23 and the transfer never ending. With the N clocks
+                left running that copy passes, because they bring both
+                switches back to W after ``rst_n`` rises.
+settings  N     Placement, count and window changed on every symbol of every  R5, S4      3.6 s
                 carrier up to ``t`` = 26,336, each with a window length of
                 its own (placements that wrap, K = N, K = 2, window register
                 values 127, 200 and 255 on carrier 0), a 30 to 15 kHz change
@@ -175,7 +192,7 @@ settings  N     Placement, count and window changed on every symbol of every  R5
                 buffer clear, so that the stop lands in the clear, while the
                 run waits for its sample edge, or in the start delay. No
                 port may open.
-split     W, N  The widest supported unequal split, 2,100 and 1,200           R3, R4      4.3 s
+split     W, N  The widest supported unequal split, 2,100 and 1,200           R3, R4      4.0 s
                 subcarriers around DC on each antenna with W = 128. In mode
                 W the larger carriers are 0 and 2, so every symbol time
                 loads carriers 0, 2, 1, 3, and then at 15 kHz in mode N they
