@@ -28,7 +28,7 @@ HANDOFF_ODB_NAME = $(patsubst $(CURDIR)/%,%,$(abspath $(HANDOFF_ODB)))
 .PHONY: handoff handoff-check handoff-commit
 
 handoff: $(HANDOFF_DEPENDS)
-	@mkdir -p $(HANDOFF_OUT)
+	@mkdir -p $(HANDOFF_OUT) && rm -f $(HANDOFF_OUT)/manifest.txt
 	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/duc.gds
 	cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/duc.spef
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \

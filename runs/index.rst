@@ -20,6 +20,8 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             settings             (stopped)                                                                      the M4 tracks
 2026-12-25  base, macros on      GDS, sign-off    +7.7      0           -8.0      0          0      46,006     First full pass to GDS and the whole
             M4 tracks                                                                                           sign-off
+2026-12-25  base, hand-off       hand-off views   .         .           .         .          .      .          Hand-off views of the first routed
+            views                                                                                               database and their read-back
 ==========  ===================  ===============  ========  ==========  ========  =========  =====  =========  ==================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

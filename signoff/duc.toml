@@ -4,9 +4,11 @@ design = "design.json"
 # Each sample clock rises with every tenth edge of its core clock, from one source.
 related_clocks = [["core_w", "smp_w"], ["core_n", "smp_n"]]
 
-# stage names the flow's database that the layout checks read
+# stage names the flow's database that the layout checks read, and handoff
+# the folder that make handoff writes the views into
 [vars]
 stage = "6_final"
+handoff = "build/handoff"
 
 [files]
 synth = "build/flow/results/asap7/duc/base/1_2_yosys.v"
@@ -27,6 +29,21 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+
+# Committed hand-off views against the ones make handoff writes from the
+# final database. The pin order is the file that flow/pins.tcl reads, here
+# against the order read back from the layout.
+[[rebuilt]]
+committed = "views/duc.lef"
+built = "$handoff/duc.lef"
+
+[[rebuilt]]
+committed = "views/duc_*_*.lib"
+built = "$handoff/duc_*_*.lib"
+
+[[rebuilt]]
+committed = "flow/pin_order.tsv"
+built = "$handoff/duc_pin_order.tsv"
 
 [[allow]]
 what = "constant_output"
