@@ -88,10 +88,11 @@ Runs
 The times are the wall time of each run for the full RTL in Verilator on one
 thread (``make bench`` at commit b81ce95), the better of two on a shared
 machine, 27.2 s together. Signoff's bench check at the same commit, running
-four at a time, counted 28.1 s for the set against its budget of 40 s, and
-27.3 s for the runs of the commit before it at the same machine load (31.4 s
-had been counted at commit 30b3b48 on a more loaded machine). The engine's
-activity sets the cost,
+four at a time, counted 27.9 s for the set against its budget of 40 s, and
+29.1 s for the runs of the commit before it, run just before. The machine's
+load moves the sum by more than the hreset run's rst_n in mode N adds to it
+(2.3 s to 2.7 s for that run in the same two checks). The engine's activity
+sets the cost,
 about 10 core cycles of simulation for every sample of output time, and every
 start of the radio costs the 8,192 samples of ``START_DELAY`` before the
 first output.
