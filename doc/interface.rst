@@ -56,16 +56,26 @@ cycle. ``sc_ready`` never depends on ``sc_valid``, and the front end may hold
 beat that is taken. ``sc_ready`` is low while ``rst_n`` is low, while the
 radio is idle, during a mode switch, and whenever no load is open.
 
-The loader takes each symbol's beats as one load, and the loads come in the
-order of the symbols' start times. Between symbols that start at the same
-time, the one with the larger count ``K`` is loaded first, and between equal
-counts the one with the lower carrier index. ``K`` is the count that the
-symbol is loaded with, taken from its carrier's ``PLACE_c`` as last transferred
-into the core. Silent symbols have no load and take no place in the order.
-For example, with ``count`` 1,200 on carriers 0 and 2 and 2,100 on carriers 1
-and 3, the loads of every symbol time come in the carrier order 1, 3, 0, 2.
-The exact rule, including a symbol that a change of spacing holds back, is in
-Bernau-DUC schedule, section Symbols and load order.
+The loader takes each symbol's beats as one load, and ``sc_carrier``
+decides whose symbol that is. The front end must follow it. The order can
+also be derived from the registers. The loads come in the order of the
+symbols' start times. Between symbols that start at the same time, the one
+with the larger count ``K`` is loaded first, and between equal counts the one
+with the lower carrier index. ``K`` is the count that the symbol is loaded
+with, taken from its carrier's ``PLACE_c`` as last transferred into the core
+(odd counts are described under ``PLACE_c``). Silent symbols have no load and
+take no place in the order. For example, with ``count`` 1,200 on carriers 0
+and 2 and 2,100 on carriers 1 and 3, the loads of every symbol time come in
+the carrier order 1, 3, 0, 2.
+
+The order derived from the registers holds only while the counts of the
+carriers whose symbols start together stay unchanged from a few core cycles
+before the first of their loads is decided until the last of them. A count
+transfer that lands in that time can reorder them, so that a smaller count
+is loaded first, and the front end cannot see when a load is decided. In
+that case only ``sc_carrier`` gives the order. The exact rule, including a
+symbol that a change of spacing holds back and a transfer that lands while a
+load is decided, is in Bernau-DUC schedule, section Symbols and load order.
 
 Sample port
 ~~~~~~~~~~~
@@ -160,20 +170,29 @@ the run started. Writing ``CTRL`` with ``snap`` set copies both counts into
 PLACE_c and CFG_c
 ~~~~~~~~~~~~~~~~~
 
-=========  ======  =====  ==================================================
-register   bits    name   meaning
-=========  ======  =====  ==================================================
-PLACE_c    11:0    first  first bin F
-PLACE_c    28:16   count  active subcarriers K, even, 2 to N
-CFG_c      0       en     the carrier is sent
-CFG_c      1       khz15  15 kHz spacing (mode N only, ignored in mode W)
-CFG_c      15:8    window window length W, even, 0 to 128
-=========  ======  =====  ==================================================
+=========  ======  ======  ==================================================
+register   bits    name    meaning
+=========  ======  ======  ==================================================
+PLACE_c    11:0    first   first bin F
+PLACE_c    28:16   count   active subcarriers K, even, 2 to N
+CFG_c      0       en      the carrier is sent
+CFG_c      1       khz15   15 kHz spacing (mode N only, ignored in mode W)
+CFG_c      15:8    window  window length W, even, 0 to 128
+=========  ======  ======  ==================================================
 
 ``PLACE_c`` and ``CFG_c`` are shadow registers. A write to ``CFG_c`` transfers
 both of the carrier's registers together into the core, which applies them
 to the carrier's next symbol as the specification describes. Write
 ``PLACE_c`` first and ``CFG_c`` last. ``STATUS.cfg_busy`` shows when the
 transfer has ended. Bit 0 of ``window`` and values above 128 are taken as
-the nearest lower even value up to 128. A ``count`` of zero or above ``N``
-leaves the carrier silent, as if it were disabled.
+the nearest lower even value up to 128. A ``count`` below 2 or above ``N``
+leaves the carrier silent, as if it were disabled, so a count of 1 is
+silent. Otherwise bit 0 of ``count`` is ignored, and an odd count is loaded
+and ordered as the even count below it (1,651 takes 825 beats and ties with
+1,650 on the carrier index).
+
+Every deadline is met only for the carrier splits and placements that
+Bernau-DUC schedule, section Margins, supports. In particular, when the
+larger of an antenna's two carriers has more than 1,800 subcarriers, neither
+carrier may hold bins on both sides of bin N/2 (bin 2,048 at 4,096 points),
+or its symbols can underrun.

@@ -40,14 +40,19 @@ symbol counts as zero, so it comes after every symbol that is sent at the same
 2,100 on carriers 1 and 3, every symbol time loads carriers 1, 3, 0 and 2 in
 that order. With ties to the carrier index alone, splits wider than 1,800 +
 1,500 subcarriers miss their deadlines, while with the larger count first every
-split up to 2,100 + 1,200 fits (section Margins).
+split up to 2,100 + 1,200 fits where no carrier crosses bin N/2 (section
+Margins).
 
-Once a load starts to open, its symbol keeps both its place and the settings
-it took, so a settings transfer that lands while the load opens applies to the
-carrier's next symbol. The ranks by count are registered, so the order is
-decided on the counts of two core cycles before the load takes its settings,
-and a transfer that lands in those two cycles reaches the load's settings but
-not its place in the order.
+A load is decided in one core cycle, on the selection registered in the
+cycle before, and from then on the symbol keeps that selection, both its
+place and its settings. A settings transfer that lands in the deciding cycle
+or later applies to the carrier's next symbol. This holds even when the
+transfer silences the carrier: the symbol whose load was decided is still
+loaded with its previous settings, and the carrier falls silent from its next
+symbol on. The ranks by count are registered, so a symbol's place rests on
+the counts of two core cycles before the settings that it takes, and a
+transfer that lands in those two cycles reaches the symbol's settings but not
+its place. If it silences the symbol, the symbol is passed over.
 
 When the load opens, the symbol takes its carrier's settings (``F``, ``K``,
 ``W``, spacing) into its slot and keeps them through the engine and the
@@ -277,33 +282,86 @@ N mixed 15/30/30/15             1163    722     721     75%     ok
 Margins are in samples (8.1 ns in mode W, 16.3 ns in mode N) from ``make
 model``, with the load order of section Symbols and load order. All four
 carriers are aligned and use W = 128 unless stated. A split ``A+B`` puts the
-``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3, both
-around DC, so ``1200+2100`` has the larger carrier on the higher index. The
-mixes give the spacing of carriers 0 to 3. Every case covers two long-prefix
-symbols. ``make model`` fails if a case marked ok loses its margin.
+``A``-subcarrier carrier on carriers 0 and 2 and the ``B`` one on 1 and 3. The
+first of them is centred on DC and the second starts 10 bins above it, so
+``1200+2100`` has the larger carrier on the higher index. In every split but
+2940+288 the second carrier crosses bin N/2 (for 2100+1200 it holds bins
+1,060 to 2,259). The mixes give the spacing of carriers 0 to 3. Every case covers two
+long-prefix symbols. ``make model`` fails if a case marked ok loses its
+margin.
+
+The margin of a split also depends on where its carriers sit, so ``make
+model`` sweeps the placements too. Each split is a pair of carriers 10 bins
+apart, the same on both antennas, whose first bin steps through every
+multiple of 64 (64 placements at 4,096 points, 32 at 2,048). A carrier
+crosses bin N/2 when it holds bins on both sides of the boundary between
+N/2 - 1 and N/2. The splits wider than 1,800 + 1,500 are run only at the
+placements where no carrier crosses it, except 2,100 + 1,200, whose crossing
+placements are run and reported as open:
+
+==================  ======  ======  =====  ===================================
+split               inside  across  least  misses across N/2 (first bin)
+==================  ======  ======  =====  ===================================
+W 1650+1650         13      51      229    none
+W 1800+1500         13      51      295    none
+W 1850+1450         14      .       647    not run
+W 1950+1350         13      .       647    not run
+W 2050+1250         13      .       647    not run
+W 2100+1200         13      51      647    8 (1,024 to 1,216, 3,072 to 3,264)
+N 15 kHz 1650+1650  13      51      266    none
+N 15 kHz 1800+1500  13      51      332    none
+N 15 kHz 1850+1450  14      .       684    not run
+N 15 kHz 1950+1350  13      .       684    not run
+N 15 kHz 2050+1250  13      .       684    not run
+N 15 kHz 2100+1200  13      51      684    7 (1,024 to 1,216, 3,136 to 3,264)
+N 30 kHz 824+824    8       24      2927   none
+==================  ======  ======  =====  ===================================
+
+The least margin is taken over the placements that are supported (all of
+them up to 1,800 + 1,500, the inside ones above). Every miss has a carrier
+across bin N/2. A separate run of the same sweep with the crossing
+placements of every split (not part of ``make model``) found misses at 2
+and 4 of the 51 crossing placements of 1,950 + 1,350 and 2,050 + 1,250, in
+both modes, and none at 1,850 + 1,450. The misses grow with the length of
+the run: at first bin 3,072, 2,100 + 1,200 misses by 53 samples in 30
+symbols and by 117 in 60. The supported placements of 1,650 + 1,650,
+1,800 + 1,500 and 2,100 + 1,200 (282 in both modes) were also run at that
+double length, outside ``make model``, and kept the least margins of the
+table.
 
 The supported splits are these:
 
 =====  =======================================================================
 mode   supported per antenna
 =====  =======================================================================
-W      two carriers of up to 2,100 + 1,200 subcarriers in either order, or one
-       of 3,300
+W      two carriers with at most 1,800 subcarriers on the larger one (1,800 +
+       1,500) at any placement, two carriers up to 2,100 + 1,200 when neither
+       crosses bin N/2 (2,048), or one carrier of 3,300
 N      at 15 kHz the same; at 30 kHz any split of 1,650; every mix of 15 and
        30 kHz carriers, each carrier at half its antenna's band
 =====  =======================================================================
 
-The widest split, 2,100 + 1,200, keeps 290 samples in mode W and 329 in mode
-N, and the mixes keep 722. The least margin of any supported case is 226
-samples (W 1650+1650 around DC). The table steps by 50 to 150 subcarriers
+Which carrier index holds the larger carrier does not matter at a given
+placement, because the loads are ordered by count before the carrier index.
+The narrowest split that misses is 1,950 + 1,350, and only at 2 of 64 grid
+points, so a split can fit at every grid point and still miss between them.
+We therefore allow placements across N/2 only up to 1,800 + 1,500, two steps
+of the case table below it, where the sweep keeps at least 295 samples. Note
+that the sweep checks only its grid of placements and the pair arrangement
+above. One carrier of 3,300, the 30 kHz splits other than 824 + 824 and the
+mixes are supported at the placements of the case table and were not swept.
+
+At the placements of the case table, the widest split, 2,100 + 1,200, keeps
+290 samples in mode W and 329 in mode N although its second carrier crosses
+bin N/2, and the mixes keep 722. The table steps by 50 to 150 subcarriers
 between 1,650 + 1,650 and 2,100 + 1,200. A separate run of the same model
 (``Model`` of ``model/schedule.py`` with the split of each line) took the
 splits from 1,660 + 1,640 to 2,100 + 1,200 in steps of 20 and from 1,240 +
-2,060 to 1,640 + 1,660 in steps of 40, in both modes, and none missed (least
-margin 228 samples, W 1640+1660). That run is not part of ``make model``. With
-ties to the lower carrier index alone, only splits up to 1,800 +
-1,500 fit (least margin 188 samples), and the mixes 15/30/15/30 and
-15/30/30/15 miss by up to 4,103 samples.
+2,060 to 1,640 + 1,660 in steps of 40, in both modes, at those placements,
+and none missed (least margin 228 samples, W 1640+1660). That run is not
+part of ``make model``. With ties to the lower carrier index alone, only
+splits up to 1,800 + 1,500 fit (least margin 188 samples), and the mixes
+15/30/15/30 and 15/30/30/15 miss by up to 4,103 samples.
 
 Open cases. The 90 + 10 MHz split in mode W (2,940 + 288 subcarriers) and the
 45 + 5 MHz split in mode N cannot fit with four macros and one bus, under any
@@ -482,6 +540,10 @@ silent   as w with carrier 1 disabled and 288          1584
          subcarriers on carrier 0
 change   as w with carrier 1's count raised to 1,700   671
          while carrier 0's load of symbol 3 opens
+zero     as w with carrier 1's count set to 0 in the   671
+         cycle that decides its load of symbol 3
+disable  as w with carrier 1's ``CFG_c`` (``en`` 0,    671
+         W = 64) landing in that cycle
 =======  ============================================  ==========================
 
 Each case checks the load order on ``sc_carrier``, every readout sample (value,
@@ -512,6 +574,18 @@ while carrier 0's load opens. If the selection were not kept until the take,
 the take would advance carrier 1's timing while the slot holds carrier 0's
 symbol, so carrier 0's symbol 3 is loaded twice and carrier 1's is lost. With
 that fault the case fails at load 13 and on the readout.
+
+The zero and disable cases put a transfer in the cycle that decides a load.
+Both expect carrier 1's symbol 3 to be loaded with its previous settings
+(1,650 subcarriers, W = 96) and the carrier to be silent from symbol 4 on. In
+the scheduler before the selection was held in that cycle, the slot took the
+settings of the deciding cycle while the decision had seen those of the
+cycle before. In the zero case the slot then held a count of 0, the loader
+never raised ``load_done``, only 13 of at least 19 symbols were read out and
+carrier 1 underran. In the disable case the slot took W = 64 with the old
+count, and 4,448 readout samples matched neither carrier. With ``en`` alone
+cleared in that cycle both schedulers load the symbol with its previous
+settings, so the disable case also moves the window.
 
 Cost and timing
 ---------------

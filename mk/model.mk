@@ -5,15 +5,19 @@ RUMUR ?= rumur
 MURPHI_THREADS ?= 3
 HANDOFF_VARIANTS := FREE_AT_REQUEST START_ON_LOAD CHECK_ONCE
 
-.PHONY: model model-layout model-schedule model-handoff sched-unit
+.PHONY: model model-layout model-schedule model-placement model-handoff sched-unit
 
-model: model-layout model-schedule model-handoff
+model: model-layout model-schedule model-placement model-handoff
 
 model-layout:
 	$(PYTHON) model/layout.py
 
 model-schedule:
 	$(PYTHON) model/schedule.py
+
+# About 500 placements of the listed splits, some two minutes on four processes
+model-placement:
+	$(PYTHON) model/schedule.py --sweep --jobs 4
 
 # The model as designed must pass; each variant that weakens one rule must fail.
 model-handoff:

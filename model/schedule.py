@@ -4,7 +4,8 @@ A sample-level simulation of the loader, scheduler, engine, readout and drain
 over the word-level occupancy of the four transform macros. It uses the address
 maps of model/layout.py, so a load stalls on exactly the undrained words that
 the RTL stalls on. `python3 model/schedule.py` runs the listed cases and prints
-the margins; it fails when a supported case has no positive margin.
+the margins; it fails when a supported case has no positive margin. With
+--sweep it runs the placement sweep instead.
 """
 
 import argparse
@@ -448,10 +449,91 @@ CASES = [
 PERIODS = {'W': 2.25, 'N': 4.25}
 
 
+# Placement sweep. Each split is a pair of neighbouring carriers, SWEEP_GAP
+# bins apart and the same on both antennas, with its first bin in steps of
+# SWEEP_STEP. A split whose larger carrier has at most ANY_PLACEMENT
+# subcarriers must fit everywhere, a wider one only where neither carrier
+# crosses bin N/2. Its placements across N/2 are run only where the flag is
+# set, and their misses are reported without failing.
+SWEEP_STEP = 64
+SWEEP_GAP = 10
+ANY_PLACEMENT = 1800
+SWEEP = [
+    # (mode, 15 kHz, larger, smaller, run the placements across N/2)
+    ('W', 0, 1650, 1650, True),
+    ('W', 0, 1800, 1500, True),
+    ('W', 0, 1850, 1450, False),
+    ('W', 0, 1950, 1350, False),
+    ('W', 0, 2050, 1250, False),
+    ('W', 0, 2100, 1200, True),
+    ('N', 1, 1650, 1650, True),
+    ('N', 1, 1800, 1500, True),
+    ('N', 1, 1850, 1450, False),
+    ('N', 1, 1950, 1350, False),
+    ('N', 1, 2050, 1250, False),
+    ('N', 1, 2100, 1200, True),
+    ('N', 0, 824, 824, True),
+]
+
+
+def crosses_half(first, count, n):
+    # the carrier holds bins on both sides of the boundary between N/2 - 1 and N/2
+    return 0 < (n // 2 - first) % n < count
+
+
+def placements(mode, khz15, big, small):
+    n = NUMEROLOGY[(mode, khz15 if mode == 'N' else 0)][0]
+    for first in range(0, n, SWEEP_STEP):
+        second = (first + big + SWEEP_GAP) % n
+        across = crosses_half(first, big, n) or crosses_half(second, small, n)
+        cars = [carrier(0, count=big, first=first, khz15=khz15), carrier(1, count=small, first=second, khz15=khz15),
+                carrier(2, count=big, first=first, khz15=khz15), carrier(3, count=small, first=second, khz15=khz15)]
+        yield first, across, cars
+
+
 def run_case(args):
     name, mode, cars, scale = args
     model = Model(mode, cars, periods=PERIODS[mode] * scale)
     return name, model.run().summary()
+
+
+def sweep(jobs, scale):
+    todo = []
+    for mode, khz15, big, small, run_across in SWEEP:
+        for first, across, cars in placements(mode, khz15, big, small):
+            if run_across or not across:
+                todo.append(((mode, khz15, big, small, first, across), mode, cars, scale))
+    with Pool(jobs) as pool:
+        results = pool.map(run_case, todo)
+    print(f'placement sweep, first bin in steps of {SWEEP_STEP}, carriers {SWEEP_GAP} bins apart')
+    print(f"{'split':24s} {'inside':>7s} {'across':>7s} {'least':>7s}  verdict")
+    bad = 0
+    for mode, khz15, big, small, _ in SWEEP:
+        rows = [(key, r) for key, r in results if key[:4] == (mode, khz15, big, small)]
+        least = math.inf
+        missed = []
+        failed = []
+        for key, r in rows:
+            margin = min(r['start'], r['steady'])
+            ok = r['underruns'] == 0 and margin > 0
+            supported = big <= ANY_PLACEMENT or not key[5]
+            if supported:
+                least = min(least, margin)
+                if not ok:
+                    failed.append(key[4])
+            elif not ok:
+                missed.append(key[4])
+        inside = sum(1 for key, _ in rows if not key[5])
+        spacing = '15 kHz ' if mode == 'N' and khz15 else ('30 kHz ' if mode == 'N' else '')
+        name = f'{mode} {spacing}{big}+{small}'
+        verdict = 'ok' if not failed else f'FAIL at first bin {failed}'
+        if missed:
+            verdict += f', open across N/2 at first bin {missed}'
+        bad += len(failed)
+        print(f'{name:24s} {inside:7d} {len(rows) - inside:7d} {least:7.1f}  {verdict}')
+    print()
+    print(f'placement sweep: {len(todo)} placements, {bad} supported ones missed')
+    return 1 if bad else 0
 
 
 def main():
@@ -459,7 +541,10 @@ def main():
     parser.add_argument('--case', default=None)
     parser.add_argument('--scale', type=float, default=1.0, help='run length relative to the default')
     parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--sweep', action='store_true', help='run the placement sweep instead of the cases')
     args = parser.parse_args()
+    if args.sweep:
+        return sweep(args.jobs, args.scale)
     cases = [c for c in CASES if not args.case or args.case in c[0]]
     todo = [(name, mode, cars, args.scale) for name, mode, cars, _ in cases]
     with Pool(args.jobs) as pool:

@@ -81,8 +81,10 @@ are in runs/signoff.csv.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
   schedule with four transform macros and one bus: two wide loads and the
   engine need at least 4,612 of the 4,384 sample periods of a symbol period.
-  Splits up to 2,100 + 1,200 subcarriers are supported, now that equal start
-  times load the larger count first (Bernau-DUC schedule, section Margins).
+  Splits up to 1,800 + 1,500 subcarriers are supported at any placement, and
+  splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
+  because wider splits miss at some placements across it (Bernau-DUC
+  schedule, section Margins).
 - CI takes about 25 minutes on 8 cores, over the 20-minute aim, mostly in synthesis,
   placement and the mutants.
 - The hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each
