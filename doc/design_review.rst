@@ -206,8 +206,9 @@ copy of the scheduler unit test with a transfer placed in the cycle that
 decides a load, the schedule model over placements of the listed splits, and
 a count of the loads in a trial build of the clock structure on the base
 placement. The sweep on the final netlist, sign-off and the top-level
-testbench were not run, since no netlist has the new RTL yet. None of the
-fixes below has been made yet.
+testbench were not run, since no netlist has the new RTL yet. The fixes of
+C2 to C7 have been made since, and their rows name what covers them. C1 and
+C8 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +243,11 @@ fixes below has been made yet.
        window. The integration notes only ask for ``scan_clk`` to be held
        low around the change.
      - minor
-     - The integration notes must also ask for ``rst_n`` to be low while
-       ``scan_mode`` changes and for 100 ns after it falls, so that a runt
+     - The integration notes (Clocks) ask for ``rst_n`` to be held low while
+       ``scan_mode`` changes and for at least 100 ns after, so that a runt
        meets only registers in reset.
-     - Open, as for C1.
+     - A rule for the top, not tested here. The sweep still passes such
+       changes without timing checks, as for C1.
    * - C3
      - The sign-off crossing entry for the resets says that ``rst_n`` drives
        only asynchronous clears, among them those of both switches' flops.
@@ -253,9 +255,11 @@ fixes below has been made yet.
        reaches the D input of ``a_stage0`` through ``reset_request``, so the
        written reason no longer describes the netlist.
      - minor
-     - The reason must name the new path, a reset level into the first
-       stage of the a side's two-stage chain.
-     - Sign-off crossings on the next netlist (open).
+     - The reason now names the level through ``reset_request`` into
+       ``a_stage0``, the first stage of the a side's two-stage chain, and
+       its bound of one core period in the crossing constraints.
+     - ``signoff validate`` reads the entry. Sign-off crossings on the next
+       netlist with the new switch (not run yet).
    * - C4
      - A transfer silences the carrier chosen next (``count`` 0 or 1, or
        ``en`` 0) and lands in the core cycle that decides its load. The
@@ -265,14 +269,18 @@ fixes below has been made yet.
        until the run stops, so every later symbol underruns. With ``en`` 0
        the disabled carrier is loaded with its old count.
      - serious
-     - The RTL must hold the selection in the cycle that decides a load
-       (``next_*`` kept while the open condition holds in ``L_IDLE``), or
-       pass the symbol over in ``L_CREATE`` when its copy is silent.
-     - Open. A copy of unit case w that sets carrier 1's count to 0 in that
-       cycle of its symbol 3 shows it: 20,000 cycles later the load is still
-       open with K = 0, 13 of at least 20 symbols are read out, and carrier
-       1 underruns. With ``en`` cleared instead, the disabled carrier's
-       symbol is loaded. The scheduler unit test needs both cases.
+     - The scheduler holds the selection (``next_*``) in the cycle that
+       decides a load, so the slot copies exactly the settings that the
+       decision saw. A transfer that lands in that cycle applies to the
+       carrier's next symbol (Bernau-DUC schedule, section Symbols and load
+       order).
+     - Scheduler unit cases zero and disable, which failed on the previous
+       RTL and pass. In zero, carrier 1's count goes to 0 in that cycle of
+       its symbol 3: the previous RTL left the load open with K = 0, and 13
+       of at least 19 symbols were read out. With ``en`` alone cleared,
+       both RTL versions load the symbol with its old settings, as is now
+       specified, so case disable also moves the window, which the previous
+       RTL gave to the slot (4,448 samples matched no carrier).
    * - C5
      - The interface says that of two symbols with one start, the one with
        the larger count loads first, where the count is the one that the
@@ -284,12 +292,12 @@ fixes below has been made yet.
        front end cannot see when a load opens, so it cannot derive this
        order from the registers.
      - minor
-     - The interface must state that ``sc_carrier`` decides, and that the
-       order follows the registers only while the counts of carriers with a
-       common start stay unchanged from the first of their loads to the
-       last.
-     - Scheduler unit test case change. No top-level run changes a count
-       between tied loads (open).
+     - The interface (Subcarrier port) states that ``sc_carrier`` decides,
+       and that the order follows the registers only while the counts of
+       carriers with a common start stay unchanged from a few cycles before
+       the first of their loads is decided until the last.
+     - Scheduler unit case change. No top-level run changes a count between
+       tied loads (open).
    * - C6
      - The interface gives ``count`` as even, 2 to N, and says that 0 and
        values above N leave the carrier silent, but not what 1 or an odd
@@ -297,9 +305,11 @@ fixes below has been made yet.
        825 beats and ties with 1,650 on the carrier index, where a front end
        comparing the registers puts 1,651 first.
      - minor
-     - The interface must state that bit 0 of ``count`` is ignored, so a
-       count below 2 or above N leaves the carrier silent.
-     - Open. No run writes an odd count.
+     - The interface (PLACE_c and CFG_c) states that a count below 2 or
+       above N leaves the carrier silent, and that otherwise bit 0 is
+       ignored, so 1,651 loads and ranks as 1,650.
+     - A statement of the RTL as it is. No run writes an odd count or a
+       count of 1 (open).
    * - C7
      - The 2,100 + 1,200 split keeps 290 samples at the placement that the
        schedule model lists, where the smaller carrier crosses bin N/2
@@ -312,11 +322,13 @@ fixes below has been made yet.
        across bin N/2. 1,650 + 1,650, 1,800 + 1,500 and 1,850 + 1,450 missed
        at none.
      - serious
-     - The specification must support the splits above 1,800 + 1,500 only
-       when no carrier crosses bin N/2. Under that condition 81 placements of
-       2,100 + 1,200 kept at least 652 samples in mode W and 689 in mode N.
-     - Open. ``make model`` runs one placement a split and needs a placement
-       sweep for each listed split.
+     - The specification (schedule, Margins, and interface, PLACE_c)
+       supports splits above 1,800 + 1,500 only when no carrier crosses bin
+       N/2. The RTL is unchanged.
+     - ``make model`` sweeps the first bin in steps of 64 for the listed
+       splits in modes W and N and fails if a supported placement misses.
+       Inside placements of 2,100 + 1,200 keep at least 647 samples (W) and
+       684 (N). The misses across N/2 are reported as open.
    * - C8
      - The sample root is built to the depth of the core root, 16 taps for
        its 140 ungated registers. Their 64 groups hold about two registers

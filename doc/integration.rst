@@ -62,6 +62,14 @@ before and after. The switch passes ``scan_clk`` through its output cell
 without a synchronizer, so a change of ``scan_mode`` under a running scan
 clock can cut a pulse short.
 
+The enables of the functional clock gates in the switches also follow
+``scan_mode`` without a synchronizer, so a change while a functional clock
+runs can leave an ICG latch metastable and put a short pulse on the core or
+sample root. Hold ``rst_n`` low while ``scan_mode`` changes and for at least
+100 ns after the change. Such a pulse then reaches only registers in reset.
+On leaving test mode the clean edges that follow clear them, and on entering
+it the first shift overwrites them.
+
 ``rst_n`` may be asserted at any time, in either mode and during a mode
 switch. Both switches then move to the W clocks through their own
 handshake, so no pulse is cut, and the core and sample roots run on

@@ -84,7 +84,7 @@ reason = "duc_regs uses the hresetn pin as the synchronous clear of its capture 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-reason = "rst_n drives only the asynchronous clears of the reset synchronizers of the core, sample and AHB radio domains and of the flops of both clock switches. Apart from the capture stage above, hresetn clears only u_ahb_reset and the AHB root switch, whose flops synthesis reduces to constants. Every other register uses a synchronized release"
+reason = "rst_n drives the asynchronous clears of the reset synchronizers of the core, sample and AHB radio domains and of the b-side flops of the core and sample clock switches. In each of these two switches it also reaches, as a level through reset_request, the D input of a_stage0, the first stage of the a side's two-stage chain, so a_enable follows it only after two clk_a edges. The crossing constraints bound that path, like every path from rst_n, at one core period. Apart from the capture stage above, hresetn clears only u_ahb_reset and the AHB root switch, whose flops synthesis reduces to constants because its select and its b input are tied to 0. Every other register uses a synchronized release"
 
 # Configuration request and acknowledge
 [[crossing]]
