@@ -194,18 +194,30 @@ settings  N     Placement, count and window changed on every symbol of every  R5
                 run waits for its sample edge, or in the start delay. No
                 port may open.
 split     W, N  The widest supported unequal split, 2,100 and 1,200           R3, R4      4.0 s
-                subcarriers around DC on each antenna with W = 128. In mode
-                W the larger carriers are 0 and 2, so every symbol time
-                loads carriers 0, 2, 1, 3, and then at 15 kHz in mode N they
-                are 1 and 2, which load as 1, 2, 0, 3. Both segments run
-                into their second symbol and check ``BUSY`` against 8,361
-                cycles a transform. In the order with ties to the carrier
-                index alone the schedule model puts both layouts 53 samples
-                late from the second symbol on. A last segment at 30 kHz
-                puts a silent carrier (3,000 subcarriers, above N) between
-                carrier 0 (824) and the larger carrier 2 (1,650), which must
-                still load as 2, 0, and enables carrier 3 with a count of
-                zero.
+                subcarriers on each antenna with W = 128, placed so that
+                neither carrier crosses bin N/2. The larger carrier holds
+                bins 2,816 to 819 across DC and the smaller 830 to 2,029. Of
+                the supported points of the schedule model's placement sweep
+                for this split, this one keeps the least margin, 647 samples
+                in mode W and 684 in mode N, on the first symbol, which the
+                run covers. In mode W the larger carriers are 0 and 2, so
+                every symbol time loads carriers 0, 2, 1, 3, and then at 15
+                kHz in mode N they are 1 and 2, which load as 1, 2, 0, 3.
+                Both segments end 256 samples after their second symbol and
+                check ``BUSY`` against 8,361 cycles a transform. In the
+                order with ties to the carrier index alone the schedule
+                model makes carrier 3 late by 53 samples from the third
+                symbol on, in both modes. The RTL from before the tie rule
+                changed fails this run at its first tie, where
+                ``sc_carrier`` names carrier 1 before carrier 2. With
+                vectors made in that order it fails on antenna 1 at ``t`` =
+                8,769 in mode W, where carrier 3's third symbol begins.
+                Moving the carriers off bin N/2 left the run's time as it
+                was (4.18 s before and 4.20 s after, better of two, back to
+                back). A last segment at 30 kHz puts a silent carrier (3,000
+                subcarriers, above N) between carrier 0 (824) and the larger
+                carrier 2 (1,650), which must still load as 2, 0, and
+                enables carrier 3 with a count of zero.
 ========  ====  ============================================================  ==========  =====
 
 Between them the settings, hreset and reset runs check every even window

@@ -576,10 +576,14 @@ def run_settings():
 
 
 def run_split():
-    """The widest supported unequal split, 2100 + 1200 around DC on each antenna, in mode W and at
-    15 kHz in mode N. Each symbol time loads the two larger carriers first."""
+    """The widest supported unequal split, 2100 + 1200 on each antenna with neither carrier across
+    bin N/2, in mode W and at 15 kHz in mode N. Each symbol time loads the two larger carriers first."""
     s = Script("split", seed=9, amplitude_shift=2)
-    big, small = carrier(4096 - 1050, 2100), carrier(1060, 1200)
+
+    # The larger carrier holds bins 2816 to 819 across DC and the smaller 830 to 2029. Of the
+    # placement sweep's supported points this one keeps the least margin, and with ties to the
+    # carrier index alone the schedule model has carrier 3 late from the third symbol on.
+    big, small = carrier(2816, 2100), carrier(830, 1200)
 
     # mode W loads carriers 0, 2, 1, 3
     for c, settings in enumerate((big, small, big, small)):
