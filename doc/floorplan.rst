@@ -218,36 +218,49 @@ fakeram7_2048x39 macros, whose only view is typical.
 Clock tree
 ----------
 
-The tree step (``flow/cts_pre.tcl``, ``flow/cts_post.tcl`` and the
-procedures in ``flow/clock.tcl``) builds one tree below each switch output
-and then rearranges what the tree builder does at the edges of it.
+The core and sample trees are built by our own scripts (``flow/cts_pre.tcl``
+with the procedures in ``flow/clock_tree.tcl`` and ``flow/clock.tcl``), and
+the tree builder only builds the AHB tree. Both roots have the same
+structure, so that core-to-sample transfers see matched trees in modes W
+and N.
 
-* The three switches are moved together to the top of the logic band,
-  3 um below the macro row and under the clock pins, legalized and locked.
-  Left free, the tree builder moves each switch's output cell towards the
-  root's sinks, 80 um away from its gates.
-* The macros' clock pins leave their net before the tree is built and are
-  then hung on the register leaf whose buffer is nearest to each pin, so
-  that they arrive with the flops and not on a macro tree of their own.
-* The tree builder also buffers the nets from the clock ports to the
-  switches, and delays the switches' own flops to the depth of the tree
-  behind them. Those buffers are removed again, and one BUFx16f at each
-  clock pin drives the 170 um of wire down to the switches.
-* The sample root is delayed by a chain of BUFx4 cells after its switch
-  until its mean arrival matches the core root's within about 12 ps. A root
-  below 350 ps would be raised to it the same way.
+* **Switches.** The three switches sit together right under the clock pins,
+  at the top of the clock corridor, and are locked there. Both gates and the
+  output cell of every switch are SLVT, so the W and N paths through a
+  switch differ only by their input wires (a few um).
+* **Trunk.** One BUFx24 beside each switch output drives the wire down the
+  corridor (about 140 um) to the root node.
+* **Tree.** Each root node splits its registers into eight groups of equal
+  count by halving across the longer side three times, and each group gets
+  a BUFx24 at the centroid of its registers. The second level splits again
+  in eight, which gives 64 taps. Gated registers count at their own place,
+  not at their gate.
+* **Gate level.** Below each tap, every group of registers hangs on exactly
+  one cell: its clock gate or, for ungated registers, a BUF. A gate whose
+  registers fall under several taps is copied once for each tap (the copies
+  share the enable nets), a share below eight registers joins the nearest
+  share of the same gate within 30 um, and a share above 96 registers is
+  halved. So every register sits below its tap behind one gate-level cell
+  and one leaf buffer, and gated subtrees are balanced by where the taps
+  are, not by delay chains.
+* **Leaves.** BUFx4 leaf buffers drive clusters of at most 16 registers
+  within a 30 um half-perimeter, which keeps the clock-pin slew under the
+  60 ps that sign-off allows at TT.
+* **Macros.** Each macro clock pin has a BUFx8 of its own beside it, fed by
+  the nearest tap, so a macro is clocked one stage before its flops, which
+  helps hold on its inputs.
+* **Balance and insertion.** With the constraints read on the built tree,
+  tap buffers and then gate-level cells take one size up or down where the
+  mean arrival at their leaves lies more than 8 ps from the median. Delay
+  buffers after a switch output bring each root's mean to 350 ps, in one
+  place shared by W and N. Setup and hold are repaired after that, and
+  neither repair may copy or resize a clock gate.
 
-The tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12), with leaves of up to
-40 sinks within 80 um, and is estimated with M5 wires. After it, the
-constraints are read again with the tree built, so that the port budgets
-count from its mean arrival, and setup and hold are repaired. The core root
-has about 12,850 sinks and the sample root 140. With placement estimates
-the core root arrives at about 450 ps on average, against the 350 ps that
-the specification asks for. The descent from the pins (about 75 ps), the
-eight levels of the register tree (about 250 ps) and the tree builder's
-balancing of the ungated registers against the engine's gated subtree
-(66 to 88 ps) make up most of it (run record Clock tree: switches held in
-place, port nets unbuffered, roots balanced).
+The clock corridor is a strip 8 um wide from the band to the north edge,
+with 24 by 14 um at its top for the switches. Global placement keeps logic
+out of it (a hard blockage that turns soft afterwards, like the channels).
+The run record Designed clock tree gives the budget that the structure
+came from and the runs that decided it.
 
 Scan
 ----
@@ -265,7 +278,13 @@ chain needs a lockup latch. A root gets chains in proportion to its scan
 flops, at least one. Within a root the flops are cut into vertical stripes
 of equal count, one for each chain, and each stripe is walked in a
 serpentine of 10 um bands. SDFH has only an inverted output, so each link
-inverts; the shift test accounts for it.
+inverts; the shift test accounts for it. Every ``scan_in`` and ``scan_out``
+port gets a BUFx4 of its own beside its pin.
+
+Once the clock tree is built, each chain is walked again over the same
+flops, one leaf cluster at a time (``flow/scan_reorder.tcl``), clusters and
+flops nearest first. A hop then nearly always stays under one leaf buffer,
+where both clock arrivals match, so shift hold needs few buffers.
 
 Flow
 ----

@@ -89,20 +89,20 @@ proc sram_clocks_attach {detached} {
   }
 }
 
-# Mean clock arrival (ps) of each clock's registers at one corner, by the
-# same measure as the port budgets (the SDC has sourced the arrival procedures)
-proc clock_sink_means {corner} {
+# Mean clock arrival (ps) of each clock's registers at the slow corner, as
+# the clock report measures it: every register clock pin but the switches'
+proc clock_sink_means {} {
   set means {}
-  dict for {clock pins} [::clock_arrival::latencies] {
+  foreach clock [all_clocks] {
     set sum 0.0
     set count 0
-    dict for {pin corners} $pins {
-      if {![dict exists $corners $corner]} continue
-      set sum [expr {$sum + [dict get $corners $corner]}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match u_*_switch.* [get_full_name $pin]]} continue
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
       incr count
     }
     if {$count > 0} {
-      dict set means $clock [list [expr {1e12 * $sum / $count}] $count]
+      dict set means [get_name $clock] [list [expr {$sum / $count}] $count]
     }
   }
   return $means

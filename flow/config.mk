@@ -43,20 +43,15 @@ export POST_DETAIL_PLACE_TCL  = flow/place_detail.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# Clock tree: SLVT buffers, macros on the register tree, roots delayed to the
-# insertion target, then setup and hold repair with the port budgets counted
-# from the built tree (all in flow/cts_post.tcl)
+# Clock tree: the structure above the leaves is built in flow/cts_pre.tcl,
+# which hands the tree builder its leaf nets and settings (CTS_ARGS). Roots
+# are delayed to the insertion target, then setup and hold are repaired with
+# the port budgets counted from the built tree (flow/cts_post.tcl).
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export DUC_FLOW_SDC           = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-
-# Leaves of up to 40 sinks within 80 um take one level off the register
-# tree against the stock clusters (core insertion 551 to 477 ps with the
-# switches held in place).
-export CTS_CLUSTER_SIZE       = 40
-export CTS_CLUSTER_DIAMETER   = 80
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -1,11 +1,9 @@
-# After the tree: macros back on the register tree, the core and sample roots
-# delayed to the insertion target, port budgets on the built tree, then
-# setup and hold repair and a second legalization
+# After the tree: the core and sample roots delayed to the insertion
+# target, port budgets on the built tree, then setup and hold repair and a
+# second legalization
 
 source flow/clock.tcl
 
-clock_ports_unbuffer {core_w core_n smp_w smp_n hclk scan_clk} BUFx16f_ASAP7_75t_SL
-sram_clocks_attach $::sram_clock_nets
 global_connect
 detailed_placement
 set_wire_rc -clock -layer M5
@@ -13,6 +11,27 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(DUC_FLOW_SDC)
 estimate_parasitics -placement
+
+# Tap buffers, then the gate level, sized towards the median leaf arrival
+source flow/clock_tree.tcl
+foreach level {tap gate gate} {
+  clock_balance {clock_core clock_smp} $level 8.0
+  estimate_parasitics -placement
+}
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    lappend clock_cells $inst
+  }
+}
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
+estimate_parasitics -placement
+
+source flow/scan_reorder.tcl
 
 # Insertion target
 #
@@ -28,7 +47,7 @@ set delay_cell BUFx4_ASAP7_75t_SL
 # the tree's load off the switch's output cell.
 set roots {core_w u_core_switch smp_w u_smp_switch}
 for {set round 0} {$round < 12} {incr round} {
-  set means [clock_sink_means slow]
+  set means [clock_sink_means]
   set target $insertion_target
   foreach {clock switch} $roots {
     lassign [dict get $means $clock] mean count
@@ -52,7 +71,12 @@ report_clock_skew
 # Setup and hold on the built tree. DUC_CTS_REPAIR=0 leaves repair out, to
 # judge a tree on its own.
 if {![info exists ::env(DUC_CTS_REPAIR)] || $::env(DUC_CTS_REPAIR)} {
-  repair_timing_helper
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_timing_helper -skip_gate_cloning
 }
 detailed_placement
 check_placement -verbose

@@ -1,12 +1,79 @@
-# Before the tree: the clock switches under the clock pins, clock wires
-# estimated on M5, where the tree is routed, and the macros' clock pins off
-# their nets
+# Clock structure of the core and sample roots, built before the tree
+# builder runs: the switches under the clock pins, a trunk down the corridor
+# to each root's tree of four-way nodes, the gate level, the leaf buffers and
+# the macro buffers. The tree builder then builds only the AHB tree.
 
 source flow/clock.tcl
+source flow/clock_tree.tcl
 source flow/setup.tcl
 
-clock_switches_place $band_top
+set tree_cell BUFx24_ASAP7_75t_SL
+set ungated_cell BUFx8_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_SL
+set leaf_cell BUFx4_ASAP7_75t_SL
+set macro_cell BUFx8_ASAP7_75t_SL
+set tree_depth 2
+set tree_halvings 3
+set trunk_buffers 1
+set leaf_size 16
+set leaf_span [expr {30 * $dbu}]
+set least_share 8
+set share_reach [expr {30 * $dbu}]
+set most_share 96
 
+# The gates were held through placement repair; the structure below moves,
+# copies and sizes them
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Switches and every cell of the core and sample roots in SLVT, so the W
+# and N paths through a switch match
+clock_switches_place [expr {$core_uy - 6.0}]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(core|smp|ahb)_switch\.u_(gate_a|gate_b|out)$} [$inst getName]]} {
+    set name [[$inst getMaster] getName]
+    regsub {_R$|_L$} $name _SL slvt
+    if {$slvt ne $name} {
+      $inst swapMaster [[ord::get_db] findMaster $slvt]
+    }
+  }
+}
+
+# Both roots: trunk, tree, gate level and leaves. The sample root gets the
+# same depth, so core-to-sample transfers see the same cells in both trees.
+foreach {root switch} {core u_core_switch smp u_smp_switch} {
+  set driver [[$block findInst $switch.u_out] findITerm Y]
+  set root_net [$driver getNet]
+  set loads [clock_net_loads $root_net]
+  set macros [dict get $loads macro]
+  set registers [clock_root_registers $root_net]
+
+  set trunk_end [clock_trunk clock_${root}_trunk $driver [clock_centroid $registers] $trunk_buffers $tree_cell]
+  set taps [clock_tree_node clock_${root}_tree $trunk_end $registers $tree_depth $tree_cell $tree_halvings]
+  lassign [clock_gate_level clock_$root $taps $gate_cell $ungated_cell $leaf_cell $leaf_size $leaf_span $least_share $share_reach $most_share] units leaves
+  utl::info FLW 744 "$root: [llength $registers] registers on $leaves leaf buffers, $units gate-level cells, [llength $taps] taps"
+  if {[llength $macros] > 0} {
+    clock_macro_buffers clock_${root}_macro $taps $macros $macro_cell
+  }
+  foreach tap $taps {
+    utl::info FLW 743 [format "%s tap %s: %d registers" $root [[lindex $tap 0] getName] [llength [lindex $tap 1]]]
+  }
+  utl::info FLW 746 "$root: [clock_prune clock_${root}_tree] tree buffers without loads removed"
+}
+detailed_placement
+
+# Nothing of the structure above moves from here on
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(core|smp)_} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The tree builder builds only the AHB tree, from its switch
 set_wire_rc -clock -layer M5
-set ::sram_clock_nets [sram_clocks_detach]
-utl::info FLW 730 "[dict size $::sram_clock_nets] macro clock pins detached"
+set ::env(CTS_ARGS) [list -clk_nets [[[[$block findInst u_ahb_switch.u_out] findITerm Y] getNet] getName] \
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40]

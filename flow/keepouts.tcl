@@ -18,3 +18,11 @@ foreach {prefix facing} $macro_row {
   }
   create_blockage -region [list $channel_lx $macro_y [dict get $macro_x $next] $core_uy]
 }
+
+# Clock corridor: a strip down the centre gap from the clock pins to the
+# band, with room at its top for the switches, so that the switches, the
+# trunk and the descent from the pins stay clear of logic
+set corridor_centre [expr {([dict get $macro_x u_tbuf1] + $macro_width + [dict get $macro_x u_tbuf2]) / 2}]
+create_blockage -region [list [expr {$corridor_centre - 4.0}] $macro_y [expr {$corridor_centre + 4.0}] $core_uy]
+create_blockage -region [list [expr {$corridor_centre - 12.0}] [expr {$core_uy - 14.0}] [expr {$corridor_centre + 12.0}] $core_uy]
+

@@ -142,10 +142,34 @@ proc drop_tie {net} {
   }
 }
 
+# Every scan port gets a buffer of its own beside its pin, as the other
+# ports got theirs before the chains existed
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set outer [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $outer
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set index 0
 foreach chain $chains {
-  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set previous $scan_in
+  set scan_in [[port_buffer [$block findBTerm "scan_in\[$index\]"]] findITerm Y]
+  set previous [$scan_in getNet]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -154,7 +178,11 @@ foreach chain $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  set sink [output_sink [$block findBTerm "scan_out\[$index\]"]]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set sink [output_sink $scan_out]
+  if {$sink eq $scan_out} {
+    set sink [[port_buffer $scan_out] findITerm A]
+  }
   set old_net [$sink getNet]
   $sink disconnect
   $sink connect $previous

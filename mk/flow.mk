@@ -31,9 +31,9 @@ FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
 MODE_SDC = $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
 FLOW_SYNTH_TCL = $(sort $(wildcard flow/synth*.tcl))
-FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_order.tsv
 FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
-FLOW_CTS_TCL = flow/clock.tcl flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_CTS_TCL = flow/clock.tcl flow/clock_tree.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 
 .PHONY: synth floorplan place cts grt route final ci-place flow-report FORCE
 

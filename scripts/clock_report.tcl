@@ -3,9 +3,11 @@
 #
 # CLOCK_ODB, CLOCK_SPEF, CLOCK_MODE (func_w or func_n) and CLOCK_REPORT come
 # from make. Insertion is the mean late arrival of the rising clock edge at
-# every sink of the core and sample roots together (flops and macro clock
-# pins), and skew is the spread of those arrivals. The switches' own flops
-# run on the switch inputs and are not sinks of either root.
+# the flops of the core and sample roots together, and skew is the spread of
+# those arrivals, as the specification states both. The macros' clock pins
+# are listed with their offset from the mean, since each macro has a buffer
+# of its own one stage above the flops. The switches' own flops run on the
+# switch inputs and are not sinks of either root.
 
 set insertion_target 350.0
 set insertion_tolerance 17.5
@@ -59,7 +61,9 @@ proc emit {line} {
 }
 
 emit "mode $mode corner SS, parasitics [file tail $::env(CLOCK_SPEF)]"
+set failed 0
 set arrivals {}
+set macro_arrivals {}
 set unclocked 0
 dict for {name pin} $sinks {
   set clocks [get_full_name [get_property $pin clocks]]
@@ -80,6 +84,10 @@ dict for {name pin} $sinks {
   if {$arrival eq "" || ![string is double $arrival]} {
     utl::error FLW 772 "no arrival at $name"
   }
+  if {[string match */clk $name]} {
+    dict set macro_arrivals $name $arrival
+    continue
+  }
   dict lappend arrivals $clock $arrival
 }
 
@@ -96,9 +104,15 @@ foreach clock $roots {
 }
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-emit [format "core and sample together: sinks %d  mean insertion %.1f ps  skew %.1f ps" [llength $all] $mean $skew]
+emit [format "core and sample flops together: %d  mean insertion %.1f ps  skew %.1f ps" [llength $all] $mean $skew]
+dict for {name arrival} $macro_arrivals {
+  emit [format "macro %-28s %6.1f ps  (%+.1f ps from the flops' mean)" $name $arrival [expr {$arrival - $mean}]]
+}
+if {[dict size $macro_arrivals] != 10} {
+  emit "expected 10 macro clock pins, found [dict size $macro_arrivals]"
+  set failed 1
+}
 
-set failed 0
 proc verdict {name value limit pass} {
   global failed
   if {!$pass} {
