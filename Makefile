@@ -55,12 +55,15 @@ ci-unit:
 
 # Full rebuild to GDS, the whole sign-off and the project's own checks. Every
 # step runs even when one before it failed, and the target fails at the end.
-OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks
+OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks handoff-check
 
+# The hand-off views come first, since sign-off compares them with the
+# committed ones.
 signoff: final
 	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
 	@failed=""; \
-	$(SIGNOFF) run signoff/duc.toml -j $(CI_CORES) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(SIGNOFF) run signoff/duc.toml -D variant=$(FLOW_VARIANT) -j $(CI_CORES) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

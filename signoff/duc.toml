@@ -4,16 +4,17 @@ design = "design.json"
 # Each sample clock rises with every tenth edge of its core clock, from one source.
 related_clocks = [["core_w", "smp_w"], ["core_n", "smp_n"]]
 
-# stage names the flow's database that the layout checks read, and handoff
-# the folder that make handoff writes the views into
+# variant and stage name the flow's database that the layout checks read,
+# and handoff the folder that make handoff writes the views into
 [vars]
+variant = "base"
 stage = "6_final"
 handoff = "build/handoff"
 
 [files]
-synth = "build/flow/results/asap7/duc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/duc/base/$stage.odb"
-gds = "build/flow/results/asap7/duc/base/6_final.gds"
+synth = "build/flow/results/asap7/duc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/duc/$variant/$stage.odb"
+gds = "build/flow/results/asap7/duc/$variant/6_final.gds"
 
 [[mode]]
 name = "func_w"
