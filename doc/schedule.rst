@@ -253,21 +253,25 @@ W 1650+1650 W = 0               779     779     787     75%     ok
 W 3300                          1933    1933    1932    38%     ok
 W 1800+1500                     457     457     540     75%     ok
 W 1500+1800                     721     721     1202    75%     ok
-W 1850+1450                     469     469     577     75%     ok
-W 1950+1350                     494     494     652     75%     ok
-W 2050+1250                     519     519     727     75%     ok
-W 2100+1200                     532     290     523     74%     ok
-W 1200+2100                     721     721     1481    75%     ok
+W 1850+1450                     469     469     577     75%     fits
+W 1950+1350                     494     494     652     75%     fits
+W 2050+1250                     519     519     727     75%     fits
+W 2100+1200                     532     290     523     74%     fits
+W 1200+2100                     721     721     1481    75%     fits
+W 2100+1200 off N/2             647     647     880     75%     ok
+W 1200+2100 off N/2             647     647     880     75%     ok
 W 2150+1150                     544     -117    308     74%     open
 W 2940+288 (90+10 MHz)          255     -8232   -7599   70%     open
 N 15 kHz 1650+1650              679     679     687     75%     ok
 N 15 kHz 3300                   1933    1933    1932    37%     ok
 N 15 kHz 1800+1500              494     494     577     75%     ok
-N 15 kHz 1850+1450              506     506     614     75%     ok
-N 15 kHz 1950+1350              531     531     689     75%     ok
-N 15 kHz 2050+1250              556     556     764     75%     ok
-N 15 kHz 2100+1200              569     329     562     75%     ok
-N 15 kHz 1200+2100              753     753     1513    75%     ok
+N 15 kHz 1850+1450              506     506     614     75%     fits
+N 15 kHz 1950+1350              531     531     689     75%     fits
+N 15 kHz 2050+1250              556     556     764     75%     fits
+N 15 kHz 2100+1200              569     329     562     75%     fits
+N 15 kHz 1200+2100              753     753     1513    75%     fits
+N 15 kHz 2100+1200 off N/2      684     684     917     75%     ok
+N 15 kHz 1200+2100 off N/2      684     684     917     75%     ok
 N 15 kHz 2150+1150              581     -85     291     74%     open
 N 15 kHz 2940+288 (45+5 MHz)    260     -7743   -7334   70%     open
 N 30 kHz 824+824                3355    2927    3043    76%     ok
@@ -286,9 +290,13 @@ carriers are aligned and use W = 128 unless stated. A split ``A+B`` puts the
 first of them is centred on DC and the second starts 10 bins above it, so
 ``1200+2100`` has the larger carrier on the higher index. In every split but
 2940+288 the second carrier crosses bin N/2 (for 2100+1200 it holds bins
-1,060 to 2,259). The mixes give the spacing of carriers 0 to 3. Every case covers two
-long-prefix symbols. ``make model`` fails if a case marked ok loses its
-margin.
+1,060 to 2,259), so the splits above 1,800 + 1,500 are outside the supported
+placements there. They are marked fits where they keep a margin at that
+placement and open where they miss. The cases marked off N/2 put the
+2,100-subcarrier carrier on bins 2,816 to 819 and the 1,200 one on 830 to
+2,029, the supported placement of the sweep below with the least margin. The
+mixes give the spacing of carriers 0 to 3. Every case covers two long-prefix
+symbols. ``make model`` fails if a case marked ok loses its margin.
 
 The margin of a split also depends on where its carriers sit, so ``make
 model`` sweeps the placements too. Each split is a pair of carriers 10 bins
@@ -351,9 +359,10 @@ that the sweep checks only its grid of placements and the pair arrangement
 above. One carrier of 3,300, the 30 kHz splits other than 824 + 824 and the
 mixes are supported at the placements of the case table and were not swept.
 
-At the placements of the case table, the widest split, 2,100 + 1,200, keeps
-290 samples in mode W and 329 in mode N although its second carrier crosses
-bin N/2, and the mixes keep 722. The table steps by 50 to 150 subcarriers
+At the placements around DC of the case table, the widest split, 2,100 +
+1,200, keeps 290 samples in mode W and 329 in mode N although its second
+carrier crosses bin N/2, and the mixes keep 722. Off N/2 it keeps 647 and
+684. The table steps by 50 to 150 subcarriers
 between 1,650 + 1,650 and 2,100 + 1,200. A separate run of the same model
 (``Model`` of ``model/schedule.py`` with the split of each line) took the
 splits from 1,660 + 1,640 to 2,100 + 1,200 in steps of 20 and from 1,240 +

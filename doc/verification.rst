@@ -231,11 +231,12 @@ unsupported layout would only show underruns. The model takes no change in
 mid-run, so the changes on every symbol in the settings run keep the counts
 at 200 to 824 (30 kHz) and 400 to 1,000 (15 kHz), apart from carrier 0's
 register-rule symbols, and the windows at 128 or less, which is lighter than
-the four-carrier cases that the model passes. The two mode N layouts of the
-split run (1,200, 2,100, 2,100 and 1,200 subcarriers at 15 kHz, and 824 and
-1,650 at 30 kHz on carriers 0 and 2) are not among the model's listed cases,
-so they were run through the model separately over 4.25 half subframes, with
-least margins of 329 and 4,394 samples.
+the four-carrier cases that the model passes. The split run's mode W layout
+is the listed case W 2100+1200 off N/2. Its two mode N layouts (1,200, 2,100,
+2,100 and 1,200 subcarriers at 15 kHz, and 824 and 1,650 at 30 kHz on
+carriers 0 and 2) are not among the model's listed cases, so they were run
+through the model separately over 4.25 half subframes on the present
+placement, with least margins of 684 and 4,394 samples.
 
 Every run begins with both resets at their minimum lengths from power-up
 (``hresetn`` 20 ns, ``rst_n`` 100 ns) and ends by stopping the radio and
@@ -267,11 +268,9 @@ turn after the late ones).
 
 The load order check was seen to fail on the RTL from before the tie rule
 changed. The split, mixed, switch and settings runs stop at their first tie,
-where ``sc_carrier`` names the lower index. Vectors for the split run made in
-the old order got past that check but failed on a wrong antenna 1 sample at
-``t`` = 4,385, since carrier 3's second symbol came late. A copy of the new RTL
-that ranks the held-back 30 kHz symbol of the settings run by its carrier's
-new count failed that run at the symbol. A copy that orders a silent symbol by
+where ``sc_carrier`` names the lower index. A copy of the new RTL that ranks
+the held-back 30 kHz symbol of the settings run by its carrier's new count
+failed that run at the symbol. A copy that orders a silent symbol by
 carrier index instead of ranking it below every sent one failed the split
 run's last segment at its first load and passed every other run.
 
@@ -472,11 +471,7 @@ never enabled or disabled in mid-run, and no flag is set in the same cycle
 as it is cleared. The specification gives no bound on how long the schedule
 takes to catch up after an underrun, so the reset run allows 3,000 samples
 (the present RTL needs about 2,200), and a slower recovery would fail it.
-The split run reaches only the second symbol of each mode, where the schedule
-model leaves 576 samples of margin in mode W and 585 in mode N. The least
-margins (290 and 329 samples) come later in the half subframe, and a run to
-that point would take about as long as the workload run, which the time budget
-does not allow. Two corners of the load order are not run: a settings transfer
-that lands in the one core cycle in which the order is decided, which the
-asynchronous hclk does not let a script place, and an odd count, which the
-interface does not allow.
+Two corners of the load order are not run: a settings transfer that lands in
+the one core cycle in which the order is decided, which the asynchronous hclk
+does not let a script place, and an odd count, which the interface does not
+allow.

@@ -401,7 +401,8 @@ def mix(pattern):
     return cars
 
 
-# (name, mode, carriers, supported)
+# (name, mode, carriers, supported). Around DC the second carrier of every split crosses bin N/2,
+# so the splits above 1,800 + 1,500 are supported only off it, on bins 2,816 to 819 and 830 to 2,029.
 CASES = [
     ('W 1650+1650 at +-25 MHz', 'W', [carrier(0, first=2438), carrier(1, first=8),
                                       carrier(2, first=2438), carrier(3, first=8)], True),
@@ -412,11 +413,15 @@ CASES = [
                                     carrier(2, count=3300, first=4096 - 1650), carrier(3, enable=0)], True),
     ('W 1800+1500', 'W', split('W', 1800, 1500), True),
     ('W 1500+1800', 'W', split('W', 1500, 1800), True),
-    ('W 1850+1450', 'W', split('W', 1850, 1450), True),
-    ('W 1950+1350', 'W', split('W', 1950, 1350), True),
-    ('W 2050+1250', 'W', split('W', 2050, 1250), True),
-    ('W 2100+1200', 'W', split('W', 2100, 1200), True),
-    ('W 1200+2100', 'W', split('W', 1200, 2100), True),
+    ('W 1850+1450', 'W', split('W', 1850, 1450), False),
+    ('W 1950+1350', 'W', split('W', 1950, 1350), False),
+    ('W 2050+1250', 'W', split('W', 2050, 1250), False),
+    ('W 2100+1200', 'W', split('W', 2100, 1200), False),
+    ('W 1200+2100', 'W', split('W', 1200, 2100), False),
+    ('W 2100+1200 off N/2', 'W', [carrier(c, count=count, first=first)
+        for c, (count, first) in enumerate(((2100, 2816), (1200, 830)) * 2)], True),
+    ('W 1200+2100 off N/2', 'W', [carrier(c, count=count, first=first)
+        for c, (count, first) in enumerate(((1200, 830), (2100, 2816)) * 2)], True),
     ('W 2150+1150', 'W', split('W', 2150, 1150), False),
     ('W 2940+288 (90+10 MHz)', 'W', split('W', 2940, 288), False),
     ('N 15 kHz 1650+1650', 'N', [carrier(0, first=2438, khz15=1), carrier(1, first=8, khz15=1),
@@ -426,11 +431,15 @@ CASES = [
                                            carrier(2, count=3300, first=4096 - 1650, khz15=1),
                                            carrier(3, enable=0)], True),
     ('N 15 kHz 1800+1500', 'N', split('N', 1800, 1500, khz15=1), True),
-    ('N 15 kHz 1850+1450', 'N', split('N', 1850, 1450, khz15=1), True),
-    ('N 15 kHz 1950+1350', 'N', split('N', 1950, 1350, khz15=1), True),
-    ('N 15 kHz 2050+1250', 'N', split('N', 2050, 1250, khz15=1), True),
-    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), True),
-    ('N 15 kHz 1200+2100', 'N', split('N', 1200, 2100, khz15=1), True),
+    ('N 15 kHz 1850+1450', 'N', split('N', 1850, 1450, khz15=1), False),
+    ('N 15 kHz 1950+1350', 'N', split('N', 1950, 1350, khz15=1), False),
+    ('N 15 kHz 2050+1250', 'N', split('N', 2050, 1250, khz15=1), False),
+    ('N 15 kHz 2100+1200', 'N', split('N', 2100, 1200, khz15=1), False),
+    ('N 15 kHz 1200+2100', 'N', split('N', 1200, 2100, khz15=1), False),
+    ('N 15 kHz 2100+1200 off N/2', 'N', [carrier(c, count=count, first=first, khz15=1)
+        for c, (count, first) in enumerate(((2100, 2816), (1200, 830)) * 2)], True),
+    ('N 15 kHz 1200+2100 off N/2', 'N', [carrier(c, count=count, first=first, khz15=1)
+        for c, (count, first) in enumerate(((1200, 830), (2100, 2816)) * 2)], True),
     ('N 15 kHz 2150+1150', 'N', split('N', 2150, 1150, khz15=1), False),
     ('N 15 kHz 2940+288 (45+5 MHz)', 'N', split('N', 2940, 288, khz15=1), False),
     ('N 30 kHz 824+824', 'N', [carrier(0, count=824, first=1219), carrier(1, count=824, first=4),
