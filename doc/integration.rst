@@ -103,6 +103,11 @@ at least 20 ns.
 ``hreadyout`` take it as a synchronous clear, and the constraints time it as
 an AHB input with 2.2 ns of input delay.
 ``rst_n`` returns the radio to idle in mode W and clears its settings.
+The N clocks may stop while ``rst_n`` is low, since the block leaves reset on
+the W clocks alone, which must run (see Clocks). The hreset run of Bernau-DUC
+verification (section Runs) stops both N clocks 32.6 ns into a reset in mode
+N, once both switches are on W, and a stop earlier in the reset is not
+simulated.
 ``hresetn`` alone never disturbs the radio. After ``rst_n`` rises, software
 writes ``PLACE_c`` and ``CFG_c`` for every carrier it uses, waits for
 ``STATUS.cfg_busy`` to clear, and sets ``CTRL.run`` (with ``CTRL.mode`` for

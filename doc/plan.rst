@@ -223,16 +223,16 @@ cycles cover ``hresetn``.
 Clocks
 ------
 
-========  =========  ===================================================
-clock     frequency  use
-========  =========  ===================================================
-core_w    1228.8 MHz core logic and SRAM clocks in mode W
-core_n    614.4 MHz  the same in mode N
-smp_w     122.88 MHz sample ports in mode W, rising on every tenth core_w edge
-smp_n     61.44 MHz  sample ports in mode N, rising on every tenth core_n edge
-hclk      250 MHz    AHB register file, asynchronous to the others
-scan_clk  100 MHz    every root in mode shift
-========  =========  ===================================================
+========  ==========  ===================================================
+clock     frequency   use
+========  ==========  ===================================================
+core_w    1228.8 MHz  core logic and SRAM clocks in mode W
+core_n    614.4 MHz   the same in mode N
+smp_w     122.88 MHz  sample ports in mode W, rising on every tenth core_w edge
+smp_n     61.44 MHz   sample ports in mode N, rising on every tenth core_n edge
+hclk      250 MHz     AHB register file, asynchronous to the others
+scan_clk  100 MHz     every root in mode shift
+========  ==========  ===================================================
 
 Two `duc_clock_switch` instances select ``core_w`` or ``core_n`` for the
 core root and ``smp_w`` or ``smp_n`` for the sample root. Each synchronizes

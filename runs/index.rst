@@ -4,25 +4,25 @@ Runs
 One row a run that decided something. Figures at SS with ideal clocks
 unless the stage says otherwise. Each row names its record in this folder.
 
-==========  ===================  ===============  ========  ==========  ========  =========  =====  =========  ==================================
-date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps) overflow   DRC    area (um2)  record
-==========  ===================  ===============  ========  ==========  ========  =========  =====  =========  ==================================
-2026-12-24  base, first          global place     -146.0    -5,141.7    -11.5     0          .      44,069     First placement of the full RTL
-2026-12-24  keep (accumulators   global place     -281.4    -10,098.1   -11.3     0          .      .          Setup repair at placement, and flat
-            kept apart)                                                                                         synthesis kept
-2026-12-24  base, setup repair   detailed place   +1.6      0           -9.8      0          .      44,305     Setup repair at placement, and flat
-                                                                                                                synthesis kept
-2026-12-25  base, stock tree     clock tree       -6.3      -41.1       -40.9     .          .      .          Clock tree: switches held in place,
-                                                                                                                port nets unbuffered, roots balanced
-2026-12-25  e1 to e5 (tree       clock tree       .         .           .         .          .      .          Clock tree: switches held in place,
-            alone)                                                                                              port nets unbuffered, roots balanced
-2026-12-25  base, tree e3        detailed route   -33.6     .           +8.7      0          .      .          First detailed route: macro pins off
-            settings             (stopped)                                                                      the M4 tracks
-2026-12-25  base, macros on      GDS, sign-off    +7.7      0           -8.0      0          0      46,006     First full pass to GDS and the whole
-            M4 tracks                                                                                           sign-off
-2026-12-25  base, hand-off       hand-off views   .         .           .         .          .      .          Hand-off views of the first routed
-            views                                                                                               database and their read-back
-==========  ===================  ===============  ========  ==========  ========  =========  =====  =========  ==================================
+==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
+date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps)  overflow   DRC    area (um2)  record
+==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
+2026-12-24  base, first          global place     -146.0    -5,141.7    -11.5      0          .      44,069      First placement of the full RTL
+2026-12-24  keep (accumulators   global place     -281.4    -10,098.1   -11.3      0          .      .           Setup repair at placement, and flat
+            kept apart)                                                                                          synthesis kept
+2026-12-24  base, setup repair   detailed place   +1.6      0           -9.8       0          .      44,305      Setup repair at placement, and flat
+                                                                                                                 synthesis kept
+2026-12-25  base, stock tree     clock tree       -6.3      -41.1       -40.9      .          .      .           Clock tree: switches held in place,
+                                                                                                                 port nets unbuffered, roots balanced
+2026-12-25  e1 to e5 (tree       clock tree       .         .           .          .          .      .           Clock tree: switches held in place,
+            alone)                                                                                               port nets unbuffered, roots balanced
+2026-12-25  base, tree e3        detailed route   -33.6     .           +8.7       0          .      .           First detailed route: macro pins off
+            settings             (stopped)                                                                       the M4 tracks
+2026-12-25  base, macros on      GDS, sign-off    +7.7      0           -8.0       0          0      46,006      First full pass to GDS and the whole
+            M4 tracks                                                                                            sign-off
+2026-12-25  base, hand-off       hand-off views   .         .           .          .          .      .           Hand-off views of the first routed
+            views                                                                                                database and their read-back
+==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of
 slack in every run before the clock tree). Up to placement, hold is at FF
