@@ -89,20 +89,22 @@ proc sram_clocks_attach {detached} {
   }
 }
 
-# Mean clock arrival (ps) of each clock's registers at the slow corner, as
-# the clock report measures it: every register clock pin but the switches'
-proc clock_sink_means {} {
+# Mean clock arrival (ps) of each clock's registers at one corner, by the
+# same measure as the port budgets (the SDC has sourced the arrival
+# procedures). In the flow's constraints scan_clk reaches every register as
+# well, so a pin's arrival property alone would mix the two clocks.
+proc clock_sink_means {corner} {
   set means {}
-  foreach clock [all_clocks] {
+  dict for {clock pins} [::clock_arrival::latencies] {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[string match u_*_switch.* [get_full_name $pin]]} continue
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set sum [expr {$sum + [dict get $corners $corner]}]
       incr count
     }
     if {$count > 0} {
-      dict set means [get_name $clock] [list [expr {$sum / $count}] $count]
+      dict set means $clock [list [expr {1e12 * $sum / $count}] $count]
     }
   }
   return $means

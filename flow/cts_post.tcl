@@ -32,6 +32,7 @@ foreach inst $clock_cells {
 estimate_parasitics -placement
 
 source flow/scan_reorder.tcl
+estimate_parasitics -placement
 
 # Insertion target
 #
@@ -47,7 +48,7 @@ set delay_cell BUFx4_ASAP7_75t_SL
 # the tree's load off the switch's output cell.
 set roots {core_w u_core_switch smp_w u_smp_switch}
 for {set round 0} {$round < 12} {incr round} {
-  set means [clock_sink_means]
+  set means [clock_sink_means slow]
   set target $insertion_target
   foreach {clock switch} $roots {
     lassign [dict get $means $clock] mean count
@@ -71,11 +72,8 @@ report_clock_skew
 # Setup and hold on the built tree. DUC_CTS_REPAIR=0 leaves repair out, to
 # judge a tree on its own.
 if {![info exists ::env(DUC_CTS_REPAIR)] || $::env(DUC_CTS_REPAIR)} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
+  # Clock gates are never copied or resized here: every ICG master is in
+  # DONT_USE_CELLS, and gate cloning is off
   repair_timing_helper -skip_gate_cloning
 }
 detailed_placement

@@ -21,8 +21,9 @@ set least_share 8
 set share_reach [expr {30 * $dbu}]
 set most_share 96
 
-# The gates were held through placement repair; the structure below moves,
-# copies and sizes them
+# The gates were held through placement repair. The structure below moves,
+# copies and sizes them, and later repair must be able to buffer their
+# enables (held, a gate blocks that).
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 0
