@@ -339,11 +339,11 @@ proc clock_macro_buffers {prefix taps terms cell} {
   }
 }
 
-# Balancing by size. Each tap buffer and each gate-level cell takes the next
-# size up or down when the mean arrival at its leaf buffers' outputs lies
-# more than `tolerance` (ps) from the median over all leaves.
+# Balancing by size. Each tap buffer, gate-level cell or leaf buffer takes
+# the next size up or down when the mean arrival at its leaf buffers'
+# outputs lies more than `tolerance` (ps) from the median over all leaves.
 set ::clock_sizes {
-  BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 set ::clock_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
@@ -370,7 +370,8 @@ proc clock_input {inst} {
   return $term
 }
 
-# level: tap (the buffers that drive the gate level) or gate (the gate level)
+# level: how many cells above the leaf buffers the sized cells sit (0 the
+# leaves, 1 the gate level, 2 the taps, 3 the nodes above the taps)
 proc clock_balance {prefixes level tolerance} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -379,8 +380,8 @@ proc clock_balance {prefixes level tolerance} {
     set name [$inst getName]
     if {![regexp "^([join $prefixes |])_leaf_" $name]} continue
     set arrival [get_property [get_pins $name/Y] arrival_max_rise]
-    set owner [[net_driver [[$inst findITerm A] getNet]] getInst]
-    if {$level eq "tap"} {
+    set owner $inst
+    for {set step 0} {$step < $level} {incr step} {
       set owner [[net_driver [[clock_input $owner] getNet]] getInst]
     }
     dict lappend arrivals $owner $arrival
@@ -396,7 +397,7 @@ proc clock_balance {prefixes level tolerance} {
       incr changed [clock_resize $inst -1]
     }
   }
-  utl::info FLW 745 [format "clock balance, %s level: median leaf arrival %.1f ps, spread %.1f ps, %d cells resized" \
+  utl::info FLW 745 [format "clock balance, level %s: median leaf arrival %.1f ps, spread %.1f ps, %d cells resized" \
     $level $median [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $changed]
   return $changed
 }

@@ -12,10 +12,11 @@ set ::clock_tree_built 1
 source $::env(DUC_FLOW_SDC)
 estimate_parasitics -placement
 
-# Tap buffers, then the gate level, sized towards the median leaf arrival
+# Tap buffers, the gate level and the leaves, sized towards the median
+# leaf arrival
 source flow/clock_tree.tcl
-foreach level {tap gate gate} {
-  clock_balance {clock_core clock_smp} $level 8.0
+foreach level {3 2 2 1 1 0 0} {
+  clock_balance {clock_core clock_smp} $level 6.0
   estimate_parasitics -placement
 }
 set clock_cells {}
@@ -82,3 +83,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+
+# From here on only the switches' clock cells stay locked. Everything else
+# of the tree may move a little in later legalization, where repair sizes
+# up a neighbour.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![regexp {^u_(core|smp|ahb)_switch\.u_(gate_a|gate_b|out)$} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}

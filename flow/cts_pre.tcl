@@ -18,7 +18,7 @@ set trunk_buffers 1
 set leaf_size 16
 set leaf_span [expr {30 * $dbu}]
 set least_share 8
-set share_reach [expr {30 * $dbu}]
+set share_reach [expr {60 * $dbu}]
 set most_share 96
 
 # The gates were held through placement repair. The structure below moves,

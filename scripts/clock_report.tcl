@@ -2,9 +2,13 @@
 # from the routed database and its extracted parasitics
 #
 # CLOCK_ODB, CLOCK_SPEF, CLOCK_MODE (func_w or func_n) and CLOCK_REPORT come
-# from make. Insertion is the mean late arrival of the rising clock edge at
-# the flops of the core and sample roots together, and skew is the spread of
-# those arrivals, as the specification states both. The macros' clock pins
+# from make. Insertion is the mean latency of the rising clock edge from the
+# clock pins to the flops of the core and sample roots together, and skew is
+# the spread of those latencies, as the specification states both. The
+# latency is the one that the port budgets count from (sign-off's
+# clock_arrival procedures): without the 5% OCV derate, which is a margin of
+# the timing checks and not a property of the tree, and without the delay of
+# the driver outside the pin. The derated arrival is printed beside it. The macros' clock pins
 # are listed with their offset from the mean, since each macro has a buffer
 # of its own one stage above the flops. The switches' own flops run on the
 # switch inputs and are not sinks of either root.
@@ -61,7 +65,17 @@ proc emit {line} {
 }
 
 emit "mode $mode corner SS, parasitics [file tail $::env(CLOCK_SPEF)]"
+# Latency of every register clock pin, in ps, at the one corner loaded
+set latency {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  if {[lsearch -exact $roots $clock] < 0} continue
+  dict for {pin corners} $pins {
+    dict set latency [get_full_name $pin] [expr {1e12 * [lindex $corners 1]}]
+  }
+}
+
 set failed 0
+set derated {}
 set arrivals {}
 set macro_arrivals {}
 set unclocked 0
@@ -80,15 +94,16 @@ dict for {name pin} $sinks {
     }
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival]} {
-    utl::error FLW 772 "no arrival at $name"
+  if {![dict exists $latency $name]} {
+    utl::error FLW 772 "no clock latency at $name"
   }
+  set arrival [dict get $latency $name]
   if {[string match */clk $name]} {
     dict set macro_arrivals $name $arrival
     continue
   }
   dict lappend arrivals $clock $arrival
+  lappend derated [get_property $pin arrival_max_rise]
 }
 
 set all {}
@@ -105,6 +120,9 @@ foreach clock $roots {
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
 emit [format "core and sample flops together: %d  mean insertion %.1f ps  skew %.1f ps" [llength $all] $mean $skew]
+emit [format "with the 5%% late derate and the pin's driver: mean arrival %.1f ps, spread %.1f ps" \
+  [expr {[tcl::mathop::+ {*}$derated] / [llength $derated]}] \
+  [expr {[tcl::mathfunc::max {*}$derated] - [tcl::mathfunc::min {*}$derated]}]]
 dict for {name arrival} $macro_arrivals {
   emit [format "macro %-28s %6.1f ps  (%+.1f ps from the flops' mean)" $name $arrival [expr {$arrival - $mean}]]
 }
