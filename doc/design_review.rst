@@ -338,7 +338,7 @@ still open.
      - minor
      - Fixed in the clock scripts. Once the gate level is built, the buffers
        of each root's tree left without loads are removed from the bottom up
-       (``clock_prune`` in flow/clock_tree.tcl). The used branches keep their
+       (``buffers_unloaded_remove`` in flow/clock_tree.tcl). The used branches keep their
        depth, so the match with the core root holds.
      - The first clock tree run on the netlist with the new RTL removed 45
        buffers on the sample root and one on the core root (``FLW-0746`` in

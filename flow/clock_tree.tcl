@@ -195,17 +195,17 @@ proc clock_nearest_tap {taps location} {
   return $best
 }
 
-# Buffers of the tree left without loads, bottom up
-proc clock_prune {prefix} {
+# Buffers whose names match a pattern and that drive nothing, bottom up
+proc buffers_unloaded_remove {pattern} {
   set block [ord::get_db_block]
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![string match ${prefix}_* [$inst getName]]} continue
-      set output [clock_output_net $inst]
-      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
       odb::dbInst_destroy $inst
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output

@@ -62,7 +62,7 @@ foreach {root switch} {core u_core_switch smp u_smp_switch} {
   foreach tap $taps {
     utl::info FLW 743 [format "%s tap %s: %d registers" $root [[lindex $tap 0] getName] [llength [lindex $tap 1]]]
   }
-  utl::info FLW 746 "$root: [clock_prune clock_${root}_tree] tree buffers without loads removed"
+  utl::info FLW 746 "$root: [buffers_unloaded_remove clock_${root}_tree*] tree buffers without loads removed"
 }
 detailed_placement
 

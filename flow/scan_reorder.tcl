@@ -61,25 +61,6 @@ proc nearest_walk {items start} {
   return $order
 }
 
-# Buffers that served a hop of the old order and now drive nothing
-proc scan_hop_buffers_remove {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
-}
 
 set removed 0
 set hops_across_before 0
@@ -163,7 +144,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set previous $clock
   }
   $sink connect $net
-  incr removed [scan_hop_buffers_remove]
+  # Buffers that served a hop of the old order now drive nothing
+  incr removed [buffers_unloaded_remove *]
   utl::info FLW 762 "chain $index: [llength $order] flops in [dict size $clusters] leaf clusters"
 }
 utl::info FLW 763 "hops between leaf clusters: $hops_across_before before reordering, $hops_across_after after; $removed hop buffers removed"
