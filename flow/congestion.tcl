@@ -112,7 +112,10 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-    set kind flop
+    # Flops keep their unit's name, so the picture shows the units
+    if {![regexp {^(u_fft|u_window|u_accum0|u_accum1|u_sched|u_loader|u_regs|u_drain|u_ctrl)\.} [$inst getName] -> kind]} {
+      set kind flop
+    }
   } else {
     set kind cell
   }

@@ -1,4 +1,5 @@
-# Picture of the placed block: macros, cells, flops and signal pins.
+# Picture of the placed block: macros, cells, flops coloured by unit and
+# signal pins.
 # Reads the rectangles that flow/report.tcl lists (kind, x0, y0, x1, y1 in
 # database units) and draws them with KLayout.
 import os
@@ -7,7 +8,10 @@ import pya
 layout = pya.Layout()
 layout.dbu = float(os.environ['IMAGE_DBU'])
 top = layout.create_cell('duc')
-kinds = ['pin', 'flop', 'cell', 'macro', 'die']
+units = {'u_fft': 0xcc0000, 'u_window': 0xe69138, 'u_accum0': 0x38761d, 'u_accum1': 0x6aa84f,
+         'u_sched': 0x674ea7, 'u_loader': 0xc27ba0, 'u_regs': 0x3d85c6, 'u_drain': 0xf1c232,
+         'u_ctrl': 0x45818e, 'flop': 0x000000}
+kinds = ['pin'] + list(units) + ['cell', 'macro', 'die']
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds)}
 with open(os.environ['IMAGE_RECTS']) as rects:
     for line in rects:
@@ -20,7 +24,7 @@ view.set_config('grid-visible', 'false')
 view.create_layout(True)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell = view.active_cellview().layout().top_cell()
-colours = {'pin': 0xe69138, 'flop': 0xcc0000, 'cell': 0x6fa8dc, 'macro': 0xcccccc, 'die': 0xffffff}
+colours = dict(units, pin=0x999999, cell=0xd9e6f2, macro=0xcccccc, die=0xffffff)
 for number, kind in enumerate(kinds):
     properties = pya.LayerPropertiesNode()
     properties.source_layer = number
