@@ -81,17 +81,17 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set net [[$inst findITerm QN] getNet]
   }
   set tail $net
-  # Back from the port through its buffers to the chain's last flop
+  # Back from the port through the buffers that serve the port alone. A
+  # buffer that also drives logic belongs to the last flop's own fanout and
+  # keeps its input, or the logic would see the new last flop.
   set sink ""
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   while {[set driver [net_driver $net]] ne "NULL"} {
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
     set sink [$inst findITerm A]
     set net [$sink getNet]
-  }
-  if {$net ne $tail} {
-    set sink ""
   }
   if {$sink eq ""} {
     utl::error FLW 761 "chain $index does not end at the buffer of scan_out\[$index\]"
