@@ -239,7 +239,7 @@ and N.
   one cell: its clock gate or, for ungated registers, a BUF. A gate whose
   registers fall under several taps is copied once for each tap (the copies
   share the enable nets), a share below eight registers joins the nearest
-  share of the same gate within 30 um, and a share above 96 registers is
+  share of the same gate within 60 um, and a share above 96 registers is
   halved. So every register sits below its tap behind one gate-level cell
   and one leaf buffer, and gated subtrees are balanced by where the taps
   are, not by delay chains.
@@ -250,11 +250,16 @@ and N.
   the nearest tap, so a macro is clocked one stage before its flops, which
   helps hold on its inputs.
 * **Balance and insertion.** With the constraints read on the built tree,
-  tap buffers and then gate-level cells take one size up or down where the
-  mean arrival at their leaves lies more than 8 ps from the median. Delay
+  the nodes above the taps, the taps, the gate-level cells and the leaves,
+  in that order, take one size up or down where the mean arrival at their
+  leaves lies more than 6 ps from the median. Delay
   buffers after a switch output bring each root's mean to 350 ps, in one
   place shared by W and N. Setup and hold are repaired after that, and
-  neither repair may copy or resize a clock gate.
+  neither repair may copy or resize a clock gate. The placement estimates
+  read the tree about 40 ps slower than the routed database, so
+  ``flow/clock_eco.tcl`` measures the roots again on the routed and
+  extracted database and adds the missing delay there, in the same place
+  (run record Second full pass).
 
 The clock corridor is a strip 8 um wide from the band to the north edge,
 with 24 by 14 um at its top for the switches. Global placement keeps logic
