@@ -22,6 +22,10 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             M4 tracks                                                                                            sign-off
 2026-12-25  base, hand-off       hand-off views   .         .           .          .          .      .           Hand-off views of the first routed
             views                                                                                                database and their read-back
+2026-12-25  clk1 to clk11, v2d   clock tree       .         .           .          .          .      .           Designed clock tree
+            (tree alone)
+2026-12-25  v2, designed tree    GDS, sign-off    -3.2      -3.2        -22.1      0          0      .           Second full pass: new RTL, designed
+                                                                                                                 clock tree
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of
@@ -35,5 +39,7 @@ count after detailed routing (sign-off's deck judged no class beyond a stock
 block's). Area is the synthesized area with the ten macros (33,870 um2 of
 it) up to placement, and the flow's design area at the end.
 
-The RTL is frozen at commit 08b845f since the first full pass (record First
-full pass to GDS and the whole sign-off).
+The RTL was frozen at commit 08b845f at the first full pass (record First
+full pass to GDS and the whole sign-off). It changed before the second pass
+for reasons from the design review and the RTL check (commits 30b3b48,
+9e67611, 59c1c64 and 983de57).

@@ -8,76 +8,85 @@ sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
 fakeram7_2048x39 macros, to be signed off at SS and FF in the modes
 `func_w`, `func_n` and `shift` on one placement and one clock tree.
 
-**The design is not signed off.** The RTL is frozen at commit 08b845f
-(rtl/ has not changed since; a later RTL change needs a reason from a
-report, a review or a failing test). The block has been taken through the
-whole flow to GDS once, and `signoff run` has run on it in every mode:
-setup, routing, DRC, LVS, power, IR drop, crossings, equivalence and the
-netlist bench pass, while hold at FF, the clock-pin slew, one port buffer
-and the RTL proof are still open, as are the insertion and skew targets.
-Each miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The RTL changed after the first full pass
+for three reasons from the design review and the RTL check (the clock
+switch's reset handshake, the load order by count, and constant bits wired
+instead of registered), and the block went through the whole flow again
+with a designed clock tree (run record Second full pass). The clock tree now
+comes within a few ps of its skew target; the insertion delay, hold at FF
+and an equivalence fault of the scan reorder are open. Each miss stands in
+`signoff/pending` with its figure and cause.
 
-![routed layout](runs/2026-12-25-route.png)
+![placement by unit](runs/2026-12-25-place-units.png)
 
-The routed block, M2 to M4 (run "base, macros on M4 tracks" of
-runs/index.rst): the ten macros along the north edge with the clock entry
-gap at the centre, the logic band below, and the logic spilling into the
-centre gap between the transform macros.
+The second pass's placement with the flops coloured by unit (variant v2):
+the ten macros along the north edge, the engine (red) in the centre gap
+where the data pins of the inner transform macros are, the clock corridor
+down its middle, the scheduler (purple) and loader in the band above the
+subcarrier pins, each accumulator (greens) partly under its own macros, and
+the register file (blue) at the west end.
 
 ## Targets and results
 
-Figures from the first full pass (runs/2026-12-25-first-signoff.rst, flow at
-commit e664616, constraints and sign-off at commit 0891e83) unless the row
-says otherwise. The whole `signoff run --record` ended SIGNOFF OPEN: 24
-checks passed and rtl, slack, clocks and electrical are open; its figures
+Figures from the second full pass (runs/2026-12-25-second-pass.rst, variant
+v2, flow at commit 2bb61d5, sign-off at commit 25dde1c) unless the row
+says otherwise. The whole `signoff run --record` ended SIGNOFF FAIL: 21 checks passed, gatesim and equiv fail on the scan reorder fault, power and ir could not run because the workload fails on that netlist, and rtl, slack, clocks and electrical are open; its figures
 are in runs/signoff.csv.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +7.7 ps worst over func_w, func_n and shift at SS and FF | signoff, first full pass; 0891e83 |
-| hold, every mode | at SS and FF | -8.0 ps at FF in func_w and shift on 30 data inputs of u_tbuf0 (open) | signoff, first full pass; 0891e83 |
-| skew, core and sample flops | 80 ps, each mode | 153.1 ps in W and in N (open) | make clock-report; 0891e83 |
-| insertion delay | 350 ps, each mode | 448.0 ps (W), 481.2 ps (N) (open) | make clock-report; 0891e83 |
-| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 264.8 ps, 1,004 of 13,439 pins over (open) | signoff clocks; 0891e83 |
-| starting utilization | 52% | 52.4% at the floorplan, 53.2% final | make layout-checks; 0891e83 |
-| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks; 0891e83 |
-| SLVT share | at most 25% of cells | 6.3% | make layout-checks; 0891e83 |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 | signoff routing, make layout-checks; 0891e83 |
-| static IR drop | 2% per rail at SS, macros at 3 mW | 0.67% (4.2 mV), fed at the 416 VDD and 396 VSS crossings of the assumed M8 straps | signoff ir; 0891e83 |
-| DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs; 0891e83 |
-| power | workload in mode W | 94.5 mW at SS (macros 64.7, clock 6.2, leakage 2.2) | signoff power; 0891e83 |
-| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 72,956 placed, 82,475 final (8,631 hold buffers), 82,527 synthesized at IQ_BITS = 18 | first full pass; e664616 |
-| scan | eight chains, every chain shifts | 8 chains of 136 to 2,140 flops, 13,409 scan flops, 0 errors | make scan-shift; 0891e83 |
-| clock switches | no pulse under half the faster input's period | shortest 406.9 ps on the core switch (limit 396.9 with model rounding) | make clock-switch-sim; 0891e83 |
-| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x; 0891e83 |
-| shift timing, scan_en free | no hold or setup miss | SS passes; FF hold -8.0 ps (macro inputs), -1.5 ps on one scan hop (open) | make shift-timing; 0891e83 |
-| engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30; 392c31c |
-| testbench | every run passes, under 40 s together | 7 of 7 runs pass bit-exactly, on the RTL and on the final netlist | signoff bench, gatesim; 0891e83 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants; 0891e83 |
-| coverage | 90% lines and branches (from RTL freeze) | 99.9% lines, 99.9% branches, in CI | signoff coverage; 0891e83 |
-| schedule | positive margin for the listed splits | at least 226 samples, splits up to 2,100 + 1,200 subcarriers with ties to the larger count; 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | -3.2 ps at SS in func_w on one clock-gating check; func_n and shift +276.1 ps (open) | signoff slack, second pass |
+| hold, every mode | at SS and FF | -12.6 ps at SS (4 endpoints), -15.6 ps at FF on macro data inputs, -22.1 ps at FF in shift (open; no hold ECO in this pass) | signoff slack, second pass |
+| skew, core and sample flops | 80 ps, each mode | 81.8 ps (W), 80.0 ps (N) (W open) | make clock-report, second pass |
+| insertion delay | 350 ps, each mode | 314.0 ps (W), 310.5 ps (N) before the root-delay ECO (open) | make clock-report, second pass |
+| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 53.6 ps at TT, passes (first pass 264.8 ps) | signoff clocks, second pass |
+| starting utilization | 52% | 52.5% at the floorplan, 53.0% final | make layout-checks, second pass |
+| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks, second pass |
+| SLVT share | at most 25% of cells | 9.1% | make layout-checks, second pass |
+| signal layers | M1 to M7 | nothing above M7 | signoff routing, make layout-checks, second pass |
+| static IR drop | 2% per rail at SS, macros at 3 mW | not measured: the workload fails on this netlist (first pass 0.67%) | signoff ir, second pass |
+| DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs, second pass |
+| power | workload in mode W | not measured: the workload fails on this netlist (first pass 94.5 mW) | signoff power, second pass |
+| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 78,805 placed cells | signoff size, second pass |
+| equivalence | final netlist equal to the synthesized one | 1 of 13,532 registers differs (scan reorder fault, fixed in the script, open in this database) | signoff equiv, second pass |
+| RTL proof | every register proved against the RTL | 1 of 13,816 registers differs (the scan reorder fault), 15 RTL registers without a partner; 0 of 13,831 unproved on the synthesized netlist | signoff rtl, second pass |
+| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, second pass |
+| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, second pass |
+| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, second pass |
+| shift timing, scan_en free | no hold or setup miss | SS passes; FF hold -22.1 ps on 65 endpoints, -11.0 ps on a scan hop (open) | make shift-timing, second pass |
+| engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30 |
+| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL; on the final netlist 8 of 16 items fail on the scan reorder fault | signoff bench, gatesim, second pass |
+| mutants | 26 of 30, 14 of 20 | pass (three known survivors listed) | signoff mutants, second pass |
+| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, second pass |
+| schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
+| CI | under 20 minutes | 1,095 s on a clean clone with an empty HOME, pinned to 6 of the 15 cores while the flow ran beside it | .ci/run |
 
 ## Open items
 
-- Hold at FF misses by 8 ps on 30 data inputs of one transform macro, and
-  by 1.5 ps on one scan hop with `scan_en` free. A hold ECO on the routed
-  database is the next step.
-- The clock tree misses its targets: 448 ps of insertion against 350 and
-  153 ps of skew against 80, with clock-pin slew up to 265 ps at TT. The
-  causes are in the clock report's run record; the next tree takes smaller
-  leaves, keeps clock gates out of gate cloning, puts both switch gates on
-  SLVT and the macros on buffers of their own.
-- `scan_in[0]` reaches its first scan flop without an input buffer.
-- The RTL check leaves 1,564 registers unproved, most of them without a
-  partner in the netlist. Equivalence with the synthesized netlist and the
-  bench on the final netlist pass.
-- The block is planned at about 82,500 cells at `IQ_BITS` = 18, the engine
-  alone about 35,000 (four pipelined complex multipliers and prefix adders),
-  against the first estimate of 50,000. `IQ_BITS` = 16 gives 77,855
-  synthesized cells against 82,537 at 18 (5.7% fewer), so no setting in the
-  accepted range comes near 50,000, and `IQ_BITS` stays at 18.
-- The east half of the logic band is thinly used, while the logic fills
-  the centre gap up to the north edge.
+- The insertion delay is 36 ps under 350 in both modes: the root delay was
+  set on placement estimates, which read the tree about 40 ps slower than
+  the routed database. `flow/clock_eco.tcl` measures the roots on the
+  routed database and adds the missing BUFx4 cells after the switch outputs
+  (two on the core root and three on the sample root gave 354.3 and
+  348.1 ps in its session); its incremental route has not been run to the
+  end, and it is not yet a make stage.
+- Skew in mode W is 81.8 ps against 80: a few small gate shares far from
+  their tap arrive early, and shares under the nodes farthest from the root
+  late.
+- The clock ports now reach the switches' own flops with no buffer between
+  (sign-off's clocks and electrical checks): the designed structure dropped
+  the pin buffers of the first pass. One enable net of the accumulator's
+  gate copies has 395 ps of slew against 320.
+- Hold at FF with `scan_en` free misses by 22.1 ps on 65 endpoints. The hold
+  ECO on the routed database (`flow/eco.tcl`) is written but was not part of
+  this pass.
+- The scan reorder of the clock stage moved a buffer shared by `scan_out`
+  and functional logic, so `u_accum1.drain_data[7]` differs from the
+  synthesized netlist in this database and the gate-level bench fails. The
+  script is fixed (the next run of the clock stage carries the fix).
+- The Liberty models do not read back within 5 ps: `write_timing_model`
+  gives each output only its late clock-to-output arc and leaves the
+  block's derate out of the input constraints (run record Hand-off views).
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
   schedule with four transform macros and one bus: two wide loads and the
   engine need at least 4,612 of the 4,384 sample periods of a symbol period.
@@ -85,12 +94,14 @@ are in runs/signoff.csv.
   splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
   because wider splits miss at some placements across it (Bernau-DUC
   schedule, section Margins).
-- CI takes about 25 minutes on 8 cores, over the 20-minute aim, mostly in synthesis,
-  placement and the mutants.
-- The hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each
-  mode at SS and FF, netlist, SPEF and the constraints as read) were built
-  from this database but not checked against a top. The Liberty models
-  include the BUFx4 input driver that the port budgets assume.
+- `make signoff` has not been run as one command from a clean checkout on
+  the present scripts: the second pass ran its stages one by one in
+  variant v2 (`make place`, `make cts`, `make grt`, `make route`, the
+  finish and GDS steps, `make handoff`, `signoff run --record` and each own
+  check).
+- The accumulators are placed partly in the centre gap. A placement region
+  for each accumulator's flops under its own macros stopped global placement
+  (GPL-0307), and was not tried again.
 
 ## Working with the repository
 
@@ -102,13 +113,13 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks and the floorplan and scan check, then `signoff run --early` on the placed database |
+| `make ci` | the test command: unit tests and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then the flow's checks, the floorplan and scan check and `signoff run --early` on the placed database; cores from `nproc` |
 | `make bench` | every testbench run in Verilator outside `signoff` |
 | `make vectors` | regenerates the testbench vectors in tests/cases from the model |
 | `make model` | the schedule model and the Murphi model of the macro hand-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
-| `make signoff` | the whole rebuild to GDS, `signoff run --record` and the project's own checks: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets |
-| `make handoff` | GDS, abstract LEF, a Liberty model for each mode and corner, netlist, SPEF and constraints |
+| `make signoff` | the whole rebuild to GDS, the hand-off views, `signoff run --record` on the variant built (`FLOW_VARIANT`, default base) and the project's own checks: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
+| `make handoff` | GDS, abstract LEF, a Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ |
 
 Build results go to `build/`, which may be a link to a folder outside the
 checkout.
