@@ -58,12 +58,14 @@ ci-unit:
 OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks handoff-check
 
 # The hand-off views come first, since sign-off compares them with the
-# committed ones.
+# committed ones. Sign-off runs eight checks at a time, which keeps its
+# largest ones (drc, lvs, gate simulation) inside the machine's memory.
+SIGNOFF_JOBS ?= 8
 signoff: final
 	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(SIGNOFF) run signoff/duc.toml -D variant=$(FLOW_VARIANT) -j $(CI_CORES) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/duc.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

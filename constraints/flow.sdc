@@ -18,3 +18,7 @@ set core_clock core_w
 set sample_clock smp_w
 source constraints/ports.sdc
 source constraints/crossings.sdc
+
+# The switches' synchronizer bounds, as in the mode constraints: without them
+# repair chases paths into the first stages that sign-off bounds by a period.
+source constraints/switches.sdc

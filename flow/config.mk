@@ -43,6 +43,12 @@ export POST_DETAIL_PLACE_TCL  = flow/place_detail.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
+# Every repair_design keeps 20% of the slew limit in hand: routed, the
+# enable of a clock gate whose copies spread across the band reached
+# 394.7 ps against 320 ps in the second pass, 23% over the global-route
+# estimate that repair had met.
+export SLEW_MARGIN = 20
+
 # Clock tree: the structure above the leaves is built in flow/cts_pre.tcl,
 # which hands the tree builder its leaf nets and settings (CTS_ARGS). Roots
 # are delayed to the insertion target, then setup and hold are repaired with
@@ -53,7 +59,9 @@ export DUC_FLOW_SDC           = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Routed and extracted, the second pass missed setup by 3.2 ps on the one
+# path that repair had left at zero slack: repair keeps 5 ps in hand.
+export SETUP_SLACK_MARGIN     = 5
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
 

@@ -40,26 +40,38 @@ estimate_parasitics -placement
 # The neighbour's sample tree has 350 ps of insertion, and core-to-sample
 # transfers are timed at one core period, so both roots are brought to the
 # same mean arrival. A root already above 350 ps sets the target for both.
+#
+# The arrivals here are placement estimates (clock wires at the M5 rule),
+# which read the routed tree slow, and by more on the sample root, whose
+# few registers hang on long wires: in the second pass the extracted means
+# were 40.2 ps (core) and 56.1 ps (sample) below the estimates that this
+# loop ended on. The loop aims at the routed figure, estimate minus that
+# offset.
 set insertion_target 350.0
+set estimate_offset {core_w 40.0 smp_w 56.0}
 set delay_cell BUFx4_ASAP7_75t_SL
 
 # Each round adds to the lagging roots as many buffers as the gap holds at
-# 30 ps a buffer, an upper bound at SS, so a chain never overshoots. The
-# first buffer after a switch can even speed its root up, since it takes
-# the tree's load off the switch's output cell.
+# 30 ps a buffer, an upper bound at SS, so a chain never overshoots; a
+# buffer adds about 18 ps, so a gap under 9 ps is left. The first buffer
+# after a switch can even speed its root up, since it takes the tree's
+# load off the switch's output cell.
 set roots {core_w u_core_switch smp_w u_smp_switch}
 for {set round 0} {$round < 12} {incr round} {
   set means [clock_sink_means slow]
   set target $insertion_target
+  set routed {}
   foreach {clock switch} $roots {
     lassign [dict get $means $clock] mean count
-    utl::info FLW 732 [format "%s: %d sinks, mean insertion %.1f ps" $clock $count $mean]
-    set target [expr {max($target, $mean)}]
+    dict set routed $clock [expr {$mean - [dict get $estimate_offset $clock]}]
+    utl::info FLW 732 [format "%s: %d sinks, mean insertion %.1f ps estimated, %.1f ps expected routed" \
+      $clock $count $mean [dict get $routed $clock]]
+    set target [expr {max($target, [dict get $routed $clock])}]
   }
   set inserted 0
   foreach {clock switch} $roots {
-    set deficit [expr {$target - [lindex [dict get $means $clock] 0]}]
-    if {$deficit < 12.0} continue
+    set deficit [expr {$target - [dict get $routed $clock]}]
+    if {$deficit < 9.0} continue
     set count [expr {max(1, int($deficit / 30.0))}]
     root_delay_insert $switch $delay_cell $count
     utl::info FLW 733 "$count $delay_cell added on the $clock root"

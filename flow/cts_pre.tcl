@@ -33,6 +33,13 @@ foreach inst [$block getInsts] {
 # Switches and every cell of the core and sample roots in SLVT, so the W
 # and N paths through a switch match
 clock_switches_place [expr {$core_uy - 6.0}]
+
+# One buffer at each clock pin drives the short wire down to the switches,
+# so no port meets a gate or a flop of its own (sign-off's port buffers and
+# clock tree checks). It is on the path of every sink of the pin, W and N
+# alike, and the root delay of the clock stage counts it.
+set pin_cell BUFx12_ASAP7_75t_SL
+clock_ports_unbuffer {core_w core_n smp_w smp_n hclk scan_clk} $pin_cell
 foreach inst [$block getInsts] {
   if {[regexp {^u_(core|smp|ahb)_switch\.u_(gate_a|gate_b|out)$} [$inst getName]]} {
     set name [[$inst getMaster] getName]
@@ -68,13 +75,38 @@ detailed_placement
 
 # Nothing of the structure above moves from here on
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(core|smp)_} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^clock_(core|smp)_|_pin_buffer$} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 
-# The tree builder builds only the AHB tree, from its switch
+# The AHB tree: a trunk of two buffers from the switch, the first beside
+# it, carries the clock to the registers' centroid, since the switch's
+# output cell cannot drive the wire across the die (340 ps of slew at the
+# tree builder's first buffer in the second pass). The tree builder builds
+# the rest from the trunk's end.
+set ahb_driver [[$block findInst u_ahb_switch.u_out] findITerm Y]
+set ahb_loads {}
+foreach term [[$ahb_driver getNet] getITerms] {
+  if {[$term isInputSignal]} {
+    lappend ahb_loads $term
+  }
+}
+set ahb_sinks [lmap term $ahb_loads {concat [inst_centre [$term getInst]] [list $term]}]
+set ahb_net [clock_trunk clock_ahb_trunk $ahb_driver [clock_centroid $ahb_sinks] 2 $tree_cell]
+foreach term $ahb_loads {
+  $term disconnect
+  $term connect $ahb_net
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_ahb_trunk* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The tree builder builds only the AHB tree, from its trunk
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -clk_nets [[[[$block findInst u_ahb_switch.u_out] findITerm Y] getNet] getName] \
+set ::env(CTS_ARGS) [list -clk_nets [$ahb_net getName] \
   -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable -sink_clustering_size 16 \
   -sink_clustering_max_diameter 40]

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/duc/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/duc/$(FLOW_VARIANT)
@@ -11,6 +11,7 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+FILLED_ODB := $(FLOW_RESULTS)/5_3_fillcell.odb
 ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
@@ -42,7 +43,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB) $(FLOW_REPORTS)/modes.rpt
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
-route: $(ROUTED_ODB)
+route: $(FILLED_ODB)
 final: $(FINAL_GDS)
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds
@@ -83,8 +84,32 @@ $(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha
 $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
-$(ROUTED_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FILLED_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Hold ECO on the routed and filled database (flow/eco.tcl), one openroad
+# session a mode and pass: a repair of each mode below the hold margin with
+# its own incremental route, then a mend pass that puts a delay buffer in
+# front of each endpoint still under 2 ps once extracted, then a report of
+# every mode on the result. Timing misses left are sign-off's to judge; the
+# stage fails on an error or a routing violation. Finish reads the result
+# as 5_route.odb, and 5_3_fillcell.odb stays as the database before the ECO.
+ECO_MODES := func_w func_n shift
+ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
+$(eval $(call flow_stamp,eco,cat flow/eco.tcl $(MODE_SDC) constraints/shift_free.sdc))
+
+.PHONY: eco
+eco: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha
+	cp $(FILLED_ODB) $(ECO_ODB)
+	for pass in repair mend report; do for mode in $(ECO_MODES); do \
+	  $(call FLOW_RUN,flow/eco.tcl,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
+	  status=$$?; \
+	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
+	done; done
+	cp $(ECO_ODB) $@
+	$(ORFS) do-5_route.sdc
 
 $(FINAL_GDS): $(ROUTED_ODB)
 	$(ORFS) do-finish

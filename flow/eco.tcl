@@ -1,0 +1,536 @@
+# Hold ECO on the routed database in one mode, or its timing report alone
+
+set start_time [clock seconds]
+set mode $::env(ECO_MODE)
+set database $::env(ECO_DB)
+set pass $::env(ECO_PASS)
+set repair [expr {$pass in {repair mend}}]
+set stem $::env(RESULTS_DIR)/eco_$mode
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extraction
+#
+# The kit has one set of RC rules, so both corners read the same SPEF. It is
+# read before the constraints, because the port budgets measure the clock
+# arrival while the SDC is read, and again after them, because a load set
+# after read_spef is not timed until the SPEF is read once more.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $name
+  load_parasitics $name
+}
+proc load_parasitics {name} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $name
+  }
+}
+extract $stem.spef
+
+# Constraints of the mode
+#
+# OpenSTA holds one SDC a session, so the stage runs once for each mode.
+# Shift leaves scan_en free, as in the flow's shift timing, because held at
+# 1 it stops the clock in every clock gate and the gated chains get no
+# hold check.
+set clock_tree_built 1
+read_sdc constraints/[dict get {func_w func_w.sdc func_n func_n.sdc shift shift_free.sdc} $mode]
+set_propagated_clock [all_clocks]
+load_parasitics $stem.spef
+
+# Hold margin
+#
+# The SDC already holds the 8 ps of hold uncertainty, so sign-off needs no
+# more than zero slack. The repair still aims 6 ps above it: timed flat in
+# the top, hold inside a block came out 4 to 6 ps worse than alone, and the
+# new nets are timed on global routes until they are extracted.
+set hold_margin 6.0
+
+proc endpoint_count {delay corner limit} {
+  llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max $limit \
+    -group_path_count 1000000 -endpoint_path_count 1]
+}
+proc worst_slack {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $delay path at $corner in mode $::mode"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+# One line a corner: setup and hold WNS with their failing endpoints, and
+# the hold endpoints under the margin. Returns the worst hold slack and
+# keeps the worst setup slack.
+proc report_mode {label} {
+  global mode hold_margin setup_worst
+  set worst_hold {}
+  set setup_worst {}
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack max $corner]
+    set hold [worst_slack min $corner]
+    lappend worst_hold $hold
+    set setup_worst [tcl::mathfunc::min $setup {*}$setup_worst]
+    puts [format "ECO %s %s %s: setup WNS %.1f ps, %d failing; hold WNS %.1f ps, %d failing, %d under %.0f ps" \
+      $label $mode $corner $setup [endpoint_count max $corner 0] \
+      $hold [endpoint_count min $corner 0] [endpoint_count min $corner $hold_margin] $hold_margin]
+  }
+  return [tcl::mathfunc::min {*}$worst_hold]
+}
+
+# Run time and peak memory of the session, then its exit status
+proc finish {failures} {
+  set peak [exec awk {/VmHWM/ {print $2}} /proc/[pid]/status]
+  puts [format "ECO %s: %d s, peak memory %.1f GB" $::mode [expr {[clock seconds] - $::start_time}] [expr {$peak / 1048576.0}]]
+  exit [expr {$failures > 0}]
+}
+
+proc unwire {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Holding nets for the detailed route
+#
+# The router builds a full grid in every tile that holds a net to route,
+# which took this block past 25 GB when nets that span it were among them.
+# Every net that keeps its wires is therefore held for the route as a
+# special net, with its shapes copied into special wires, so the router
+# treats it as fixed and works only where the rerouted nets run. Its own
+# wire is detached meanwhile and its guides are taken off. Its pins are
+# disconnected too, because the router crashes when it stores access points
+# for the pins of a special net (odb::dbITerm::setAccessPoint). Wire, pins
+# and guides come back after the route.
+proc guides_take {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  return $guides
+}
+proc guides_restore {net guides} {
+  foreach entry $guides {
+    lassign $entry layer via_layer x_min y_min x_max y_max congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
+
+# Shapes of a routed wire as special wires: a segment spans its two points,
+# widened by half the wire width and extended by half the width or the
+# stored extension at each end
+proc wire_to_special {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer NULL
+  set width 0
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    switch -- $opcode \
+      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last {}
+      } $::odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set extension [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y extension
+        }
+        if {[llength $last] > 0} {
+          lassign $last last_x last_y last_extension
+          set half [expr {$width / 2}]
+          if {$last_x == $x} {
+            set low [expr {$last_y < $y ? $last_y - $last_extension : $y - $extension}]
+            set high [expr {$last_y < $y ? $y + $extension : $last_y + $last_extension}]
+            odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
+          } else {
+            set low [expr {$last_x < $x ? $last_x - $last_extension : $x - $extension}]
+            set high [expr {$last_x < $x ? $x + $extension : $last_x + $last_extension}]
+            odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] NONE
+          }
+        }
+        set last [list $x $y $extension]
+      } $::odb::dbWireDecoder_VIA - $::odb::dbWireDecoder_TECH_VIA {
+        lassign $last x y
+        if {$opcode == $::odb::dbWireDecoder_VIA} {
+          odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
+        }
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last [list $x $y [expr {$width / 2}]]
+      } $::odb::dbWireDecoder_RECT {
+        lassign $last x y
+        lassign [$decoder getRect] left bottom right top
+        odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}] NONE
+      }
+  }
+}
+
+set held {}
+set held_terms {}
+proc hold {net} {
+  global held held_terms
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  set terms [$net getITerms]
+  foreach term $terms {
+    dict set held_terms [$term getName] [$net getName]
+    $term disconnect
+  }
+  dict set held [$net getName] [list $wire $terms [guides_take $net]]
+}
+
+# Guides drawn from a held net's own shapes, each widened to whole global
+# route cells, and on both layers of a via
+set gcell_step [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+proc guides_from_shapes {net} {
+  global gcell_step
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      set x_min [expr {int(floor([$shape xMin] / double($gcell_step))) * $gcell_step}]
+      set y_min [expr {int(floor([$shape yMin] / double($gcell_step))) * $gcell_step}]
+      set x_max [expr {int(ceil([$shape xMax] / double($gcell_step))) * $gcell_step}]
+      set y_max [expr {int(ceil([$shape yMax] / double($gcell_step))) * $gcell_step}]
+      foreach layer $layers {
+        dict set boxes [list $layer $x_min $y_min $x_max $y_max] 1
+      }
+    }
+  }
+  set guides {}
+  foreach box [dict keys $boxes] {
+    lassign $box layer x_min y_min x_max y_max
+    lappend guides [list $layer $layer $x_min $y_min $x_max $y_max 0 0 0]
+  }
+  return $guides
+}
+
+proc release {net {from_shapes 0}} {
+  global held held_terms
+  lassign [dict get $held [$net getName]] wire terms guides
+  if {$from_shapes} {
+    set guides [guides_from_shapes $net]
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach term $terms {
+    $term connect $net
+    dict unset held_terms [$term getName]
+  }
+  $wire attach $net
+  guides_restore $net $guides
+  dict unset held [$net getName]
+}
+
+# Wires on M1 or M2 over a new or changed cell
+set tile_size 5000
+proc over_footprint {net} {
+  global footprint_tiles tile_size
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 2} continue
+      set left [$shape xMin]
+      set bottom [$shape yMin]
+      set right [$shape xMax]
+      set top [$shape yMax]
+      for {set x [expr {$left / $tile_size}]} {$x <= $right / $tile_size} {incr x} {
+        for {set y [expr {$bottom / $tile_size}]} {$y <= $top / $tile_size} {incr y} {
+          if {![dict exists $footprint_tiles $x,$y]} continue
+          foreach footprint [dict get $footprint_tiles $x,$y] {
+            lassign $footprint x_min y_min x_max y_max
+            if {$left < $x_max && $right > $x_min && $bottom < $y_max && $top > $y_min} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# DRT-1231 names a pin or a net; the held nets among them
+proc held_nets_in {text pattern} {
+  global block held held_terms
+  set found {}
+  foreach line [split $text \n] {
+    if {![string match $pattern $line]} continue
+    foreach word [regexp -all -inline {[^\s,;()'"]+} [string map {\\ {}} $line]] {
+      set word [regsub {^(net|iterm):} $word {}]
+      if {[dict exists $held_terms $word]} {
+        set word [dict get $held_terms $word]
+      }
+      set net [$block findNet $word]
+      if {$net ne "NULL" && [dict exists $held [$net getName]]} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return $found
+}
+
+# The mend pass takes what the repair pass left under the mend margin
+set mend_margin 2.0
+set hold_before [report_mode before]
+if {!$repair || $hold_before >= ($pass eq "mend" ? $mend_margin : $hold_margin)} {
+  if {$repair} {
+    puts "ECO $mode: hold at or above the margin, database unchanged"
+  }
+  file delete $stem.spef
+  # A timing miss left here is sign-off's to judge and report; the stage
+  # fails only on an error or a routing violation, so the flow still
+  # reaches the database that sign-off reads.
+  if {$hold_before < 0 || $setup_worst < 0} {
+    puts [format "ECO %s: misses left after the ECO (hold %.1f ps, setup %.1f ps)" $mode $hold_before $setup_worst]
+  }
+  finish 0
+}
+
+# Repair round
+#
+# A session repairs once. The new nets are timed on estimates during the
+# repair and extracted after the route, where a few endpoints can come out
+# under the margin again, so the flow runs the repair pass of every mode
+# twice. The report pass judges the result.
+remove_fillers
+set failures 0
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Mend: one delay buffer in front of each endpoint that the repair left
+# under the mend margin on the extracted database. repair_timing judges its
+# own changes on estimated wires, on which such an endpoint already reads
+# above the margin, so it adds nothing there (a trial on the first pass:
+# -0.8 ps extracted, +6.1 ps estimated, no buffer). An endpoint gets the
+# buffer only where setup at SS keeps 40 ps after it.
+proc mend_holds {} {
+  global mend_margin
+  set mended {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $mend_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $mended $name]} continue
+      set setup_paths [find_timing_paths -path_delay max -to $pin -scenes slow -group_path_count 1]
+      set setup [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+      if {$setup < 40.0} {
+        puts [format "ECO %s: %s left at hold %.1f ps, setup %.1f ps too small for a buffer" \
+          $::mode $name [get_property $path slack] $setup]
+        continue
+      }
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set serial [dict size $mended]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_${::mode}_hold$serial -net_name eco_${::mode}_hold${serial}_net
+      dict set mended $name 1
+      puts [format "ECO %s: delay buffer at %s (hold %.1f ps at %s)" $::mode $name [get_property $path slack] $corner]
+    }
+  }
+}
+
+global_route -start_incremental
+if {$pass eq "mend"} {
+  mend_holds
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+}
+
+# Legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new, resized or moved cell lose their wires and are
+# routed again.
+set changed {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  lappend changed $inst
+}
+set touched {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+unwire [dict values $touched]
+
+# Small nets (8 pins at most, no clock) with wires on M1 or M2 over a new
+# or changed cell lose their wires too, so that the router can move them
+# off the cell's pins, and get new guides from the global route below.
+# Larger nets keep their wires, because one that spans the block fills the
+# router's grid in every tile. A net's shapes are read as special wires
+# for the test and dropped again.
+set footprint_tiles {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set footprint [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $tile_size}]} {$x <= [$box xMax] / $tile_size} {incr x} {
+    for {set y [expr {[$box yMin] / $tile_size}]} {$y <= [$box yMax] / $tile_size} {incr y} {
+      dict lappend footprint_tiles $x,$y $footprint
+    }
+  }
+}
+set free_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getITerms]] > 8 || [dict exists $touched [$net getName]]} continue
+  wire_to_special $net
+  set over [over_footprint $net]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  if {$over} {
+    unwire [list $net]
+    incr free_nets
+  }
+}
+
+# A net that the repair changed and then restored has lost its wire and
+# guides as well, so every net without a wire joins the global route.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    grt::add_net_to_route $net
+  }
+}
+set added_masters {}
+foreach inst $added {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+puts "ECO $mode: [llength $added] cells added ($added_masters),\
+  [expr {[llength $changed] - [llength $added]}] resized or moved, [dict size $touched] nets rerouted"
+global_route -end_incremental
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] == 0} {
+    error "ECO $mode: [$net getName] has no route guides after global routing"
+  }
+}
+
+# Every other net with wires is held for the detailed route.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  wire_to_special $net
+  hold $net
+}
+puts "ECO $mode: [dict size $held] nets held, $free_nets nets over changed cells routed afresh"
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "ECO $mode: [llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+}
+
+# Detailed route
+#
+# The router can stop with DRT-1231 (a pin without an access point) on
+# nets that the repair did not touch. Those nets are released, lose their
+# wires and are routed again inside guides drawn from them, and the route
+# runs again. A net released after it was held gave DRT-0218 (guide not
+# connected) in a trial, so this path can still stop.
+set drc_report $::env(REPORTS_DIR)/eco_${mode}_$::env(ECO_PASS)_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$stopped} break
+  set blocked [held_nets_in $route_log *DRT-1231*]
+  if {$attempt == 3 || [dict size $blocked] == 0} {
+    error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
+  }
+  puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
+  dict for {name net} $blocked {
+    release $net 1
+    unwire [list $net]
+    dict set touched $name $net
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+puts "ECO $mode: $violations routing violations after the route"
+dict for {name entry} $held {
+  release [$block findNet $name]
+}
+if {![design_is_routed -verbose]} {
+  error "ECO $mode: the design has unrouted nets"
+}
+
+# Timing on the routed result
+extract $stem.spef
+report_mode after
+if {$violations > 0} {
+  incr failures
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $database
+file delete $stem.spef
+
+finish $failures
