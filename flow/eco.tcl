@@ -341,30 +341,37 @@ foreach inst [$block getInsts] {
 # buffer only where setup at SS keeps 40 ps after it.
 proc mend_holds {} {
   global mend_margin
-  set mended {}
+  # Endpoints first, since a path found before an insertion is stale after
+  # it (reading one crashed the timer in a trial)
+  set endpoints {}
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $mend_margin \
         -group_path_count 10000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      if {[dict exists $mended $name]} continue
-      set setup_paths [find_timing_paths -path_delay max -to $pin -scenes slow -group_path_count 1]
-      set setup [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
-      if {$setup < 40.0} {
-        puts [format "ECO %s: %s left at hold %.1f ps, setup %.1f ps too small for a buffer" \
-          $::mode $name [get_property $path slack] $setup]
-        continue
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $endpoints $name]} {
+        dict set endpoints $name [list [get_property $path slack] $corner]
       }
-      set term [sta::sta_to_db_pin $pin]
-      lassign [$term getAvgXY] found x y
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set serial [dict size $mended]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_${::mode}_hold$serial -net_name eco_${::mode}_hold${serial}_net
-      dict set mended $name 1
-      puts [format "ECO %s: delay buffer at %s (hold %.1f ps at %s)" $::mode $name [get_property $path slack] $corner]
     }
+  }
+  dict for {name entry} $endpoints {
+    set setup_paths [find_timing_paths -path_delay max -to [get_pins $name] -scenes slow -group_path_count 1]
+    set setup [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+    dict set endpoints $name [linsert $entry end $setup]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set serial 0
+  dict for {name entry} $endpoints {
+    lassign $entry slack corner setup
+    if {$setup < 40.0} {
+      puts [format "ECO %s: %s left at hold %.1f ps, setup %.1f ps too small for a buffer" $::mode $name $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_${::mode}_hold$serial -net_name eco_${::mode}_hold${serial}_net
+    incr serial
+    puts [format "ECO %s: delay buffer at %s (hold %.1f ps at %s)" $::mode $name $slack $corner]
   }
 }
 
