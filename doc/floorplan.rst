@@ -207,7 +207,10 @@ The sign-off modes are in ``constraints/func_w.sdc``, ``func_n.sdc`` and
 ``shift.sdc``. The flow reads ``constraints/flow.sdc``, which is mode W with
 the scan clock live on every root and ``scan_en`` left free: with
 ``scan_en`` held at 1, OpenSTA passes no clock through the clock gates, and
-hold repair would then miss the gated chains. The shared parts are
+hold repair would then miss the gated chains. It reads the switches'
+synchronizer bounds as the modes do; without them the flow's repair chased
+paths into the first synchronizer stages that sign-off bounds by a period
+(-124 ps into ``u_smp_switch.a_stage0`` in the second pass). The shared parts are
 ``clocks.sdc`` (clocks, uncertainty, derates), ``ports.sdc`` (functional
 port budgets), ``crossings.sdc``, ``switches.sdc`` and
 ``scan_functional.sdc`` (the chain ports in the functional modes).
@@ -224,6 +227,12 @@ the tree builder only builds the AHB tree. Both roots have the same
 structure, so that core-to-sample transfers see matched trees in modes W
 and N.
 
+* **Pin buffers.** Each clock pin (``core_w``, ``core_n``, ``smp_w``,
+  ``smp_n``, ``hclk``, ``scan_clk``) drives one BUFx12 SLVT 4 um below it,
+  and that buffer drives the short wire down to the switch gates and the
+  switch's own synchronizer flops, so no clock port meets a gate or a flop
+  directly. The second pass lacked them (sign-off's port buffer and clock
+  tree checks flagged the four switch inputs and ``scan_clk``).
 * **Switches.** The three switches sit together right under the clock pins,
   at the top of the clock corridor, and are locked there. Both gates and the
   output cell of every switch are SLVT, so the W and N paths through a
@@ -253,13 +262,23 @@ and N.
   the nodes above the taps, the taps, the gate-level cells and the leaves,
   in that order, take one size up or down where the mean arrival at their
   leaves lies more than 6 ps from the median. Delay
-  buffers after a switch output bring each root's mean to 350 ps, in one
-  place shared by W and N. Setup and hold are repaired after that, and
-  neither repair may copy or resize a clock gate. The placement estimates
-  read the tree about 40 ps slower than the routed database, so
-  ``flow/clock_eco.tcl`` measures the roots again on the routed and
-  extracted database and adds the missing delay there, in the same place
-  (run record Second full pass).
+  buffers (BUFx4, about 18 ps each) after a switch output bring each
+  root's mean to 350 ps, in one place shared by W and N. The arrivals in
+  the clock stage are placement estimates, which read the routed tree
+  slow: by 40.2 ps on the core root and 56.1 ps on the sample root in the
+  second pass, where the sample root's 138 registers hang on long wires.
+  The loop therefore aims the estimate at 350 ps plus that excess, a root
+  at a time, with the target fixed in its first round, and leaves a root
+  within 10 ps of it (half a buffer). Setup and hold are repaired after
+  that, and neither repair may copy or resize a clock gate.
+  ``flow/clock_eco.tcl`` can still measure the roots on the routed and
+  extracted database and add delay there, in the same place; it is not a
+  stage of the flow.
+* **AHB tree.** The tree builder builds the AHB tree from the end of a
+  trunk of two BUFx24, the first beside the AHB switch and the second half
+  way to the centroid of the AHB registers at the west end: the switch's
+  output cell alone gave 340 ps of slew at the tree's first buffer across
+  the die in the second pass.
 
 The clock corridor is a strip 8 um wide from the band to the north edge,
 with 24 by 14 um at its top for the switches. Global placement keeps logic
@@ -305,7 +324,30 @@ on the placement scripts, the tree on its scripts and settings. The mode
 constraints are read only by the reports and by sign-off, so a change there
 rebuilds nothing. Placement ends with
 a setup repair on placement parasitics (``flow/place_detail.tcl``); hold is
-repaired only once the clock tree exists. ``make place`` also
+repaired only once the clock tree exists. Every repair keeps 20% of the
+slew limit and 5 ps of setup in hand (``SLEW_MARGIN``,
+``SETUP_SLACK_MARGIN``), since routed wires came out up to 23% slower
+than their global-route estimates in the second pass.
+
+The routed and filled database then goes through a hold ECO
+(``flow/eco.tcl``, ``make eco``), one OpenROAD session a mode and pass, on
+the database extracted with the kit's RC rules and both corners loaded:
+
+#. *repair*: ``repair_timing -hold`` with a 6 ps margin in each of func_w,
+   func_n and shift (``scan_en`` free) whose hold lies under it;
+#. *mend*: a BUFx2 delay buffer in front of each endpoint that is still
+   under 2 ps once extracted, where setup at SS keeps 40 ps after it
+   (``repair_timing`` judges its changes on estimated wires, on which such
+   an endpoint already reads above the margin);
+#. *report*: setup and hold of every mode at SS and FF on the result.
+
+After each change the new and moved cells are legalized with everything
+else locked, the nets on their pins and the small nets with M1 or M2
+wires over them lose their wires and are routed again by the global
+router's incremental mode and the detailed router, while every other net
+is held as fixed wiring for the route. A timing miss left after the
+report pass is sign-off's to judge; the stage fails on an error or a
+routing violation. ``make place`` also
 writes ``build/flow/reports/asap7/duc/base/modes.rpt`` with the setup and
 hold slack of every mode, the failing paths by unit, the global routing
 overflow and a wire density (RUDY) map, and a picture of the placement.

@@ -51,27 +51,35 @@ set insertion_target 350.0
 set estimate_offset {core_w 40.0 smp_w 56.0}
 set delay_cell BUFx4_ASAP7_75t_SL
 
-# Each round adds to the lagging roots as many buffers as the gap holds at
-# 30 ps a buffer, an upper bound at SS, so a chain never overshoots; a
-# buffer adds about 18 ps, so a gap under 9 ps is left. The first buffer
-# after a switch can even speed its root up, since it takes the tree's
-# load off the switch's output cell.
+# The target is fixed in the first round: 350 ps, or the slower root's
+# expected routed mean where that is already above it. Each round then
+# adds to the roots still 10 ps or more below the target as many buffers
+# as the gap holds at 30 ps a buffer, an upper bound at SS, so a chain
+# never overshoots by more than half a buffer (a BUFx4 adds about 20 ps).
+# A target that followed the roots would ratchet: each root's last buffer
+# puts it above the other, which then follows (ten rounds of it took both
+# roots to 410 ps in a trial). The first buffer after a switch can even
+# speed its root up, since it takes the tree's load off the switch's
+# output cell.
 set roots {core_w u_core_switch smp_w u_smp_switch}
+set target {}
 for {set round 0} {$round < 12} {incr round} {
   set means [clock_sink_means slow]
-  set target $insertion_target
   set routed {}
   foreach {clock switch} $roots {
     lassign [dict get $means $clock] mean count
     dict set routed $clock [expr {$mean - [dict get $estimate_offset $clock]}]
     utl::info FLW 732 [format "%s: %d sinks, mean insertion %.1f ps estimated, %.1f ps expected routed" \
       $clock $count $mean [dict get $routed $clock]]
-    set target [expr {max($target, [dict get $routed $clock])}]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max $insertion_target {*}[dict values $routed]]
+    utl::info FLW 736 [format "root delay target %.1f ps expected routed" $target]
   }
   set inserted 0
   foreach {clock switch} $roots {
     set deficit [expr {$target - [dict get $routed $clock]}]
-    if {$deficit < 9.0} continue
+    if {$deficit < 10.0} continue
     set count [expr {max(1, int($deficit / 30.0))}]
     root_delay_insert $switch $delay_cell $count
     utl::info FLW 733 "$count $delay_cell added on the $clock root"
