@@ -4,7 +4,7 @@ set start_time [clock seconds]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend}}]
+set repair [expr {$pass in {repair mend clock}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -304,10 +304,113 @@ proc held_nets_in {text pattern} {
 
 # The mend pass takes what the repair pass left under the mend margin
 set mend_margin 2.0
+
+# Clock pass: the leaves of the core and sample roots that the routed tree
+# clocks too early for the skew target get a delay buffer in front of them
+# (mode func_w; W and N share the tree below the switches). Latencies are
+# those of the clock report and of the port budgets: SS, without the OCV
+# derate. The routed tree of the first clean run of this flow spread 85.7 ps
+# over 13,070 flops against the 80 ps that the specification allows, with
+# its earliest leaves 12 to 20 ps ahead of the rest; the latest leaves set
+# the limit. A leaf is lifted when its earliest flop lies more than
+# skew_aim under the latest flop, by a chain of BUFx2 (about 12 ps each at
+# SS, counted low) long enough to close the gap, unless the setup slack of
+# the paths that its flops launch would not keep 5 ps after the lift.
+set skew_aim 74.0
+set lift_step 12.0
+proc clock_lifts {} {
+  global skew_aim lift_step
+  set latency {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ni {core_w smp_w}} continue
+    dict for {pin corners} $pins {
+      set name [get_full_name $pin]
+      if {[string match u_*_switch.* $name] || [string match */clk $name] || ![dict exists $corners slow]} continue
+      dict set latency $name [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  if {[dict size $latency] == 0} {
+    error "ECO clock: no latencies of core_w or smp_w"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latency]]
+  set earliest [tcl::mathfunc::min {*}[dict values $latency]]
+  set floor [expr {$latest - $skew_aim}]
+  puts [format "ECO clock: %d flops, latency %.1f to %.1f ps, spread %.1f ps, aim %.1f ps" \
+    [dict size $latency] $earliest $latest [expr {$latest - $earliest}] $skew_aim]
+  # Early flops by the leaf buffer that drives their clock pin
+  set leaves {}
+  dict for {name value} $latency {
+    if {$value >= $floor} continue
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [[$term getInst] getName]
+      }
+    }
+    if {![regexp {^clock_(core|smp)_leaf_} $driver]} {
+      error "ECO clock: $name is early ([format %.1f $value] ps) and not on a leaf buffer ($driver)"
+    }
+    dict lappend leaves $driver $name
+  }
+  set lifts {}
+  dict for {leaf flops} $leaves {
+    set first [tcl::mathfunc::min {*}[lmap flop $flops {dict get $latency $flop}]]
+    set count [expr {int(ceil(($floor - $first) / $lift_step))}]
+    set launch 1e6
+    set leaf_net [[[ord::get_db_block] findInst $leaf] findITerm Y]
+    foreach term [[$leaf_net getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      set clock_pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set paths [find_timing_paths -path_delay max -from $clock_pin -scenes slow -group_path_count 1]
+      if {[llength $paths] > 0} {
+        set launch [expr {min($launch, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+    set need [expr {$count * 20.0 + 5.0}]
+    if {$launch < $need} {
+      puts [format "ECO clock: %s left at %.1f ps, launch setup slack %.1f ps under %.1f ps" $leaf $first $launch $need]
+      continue
+    }
+    puts [format "ECO clock: %s at %.1f ps (%d flops under the aim) gets %d BUFx2, launch setup slack %.1f ps" \
+      $leaf $first [llength $flops] $count $launch]
+    lappend lifts [list $leaf $count]
+  }
+  return $lifts
+}
+proc clock_lift {lifts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set serial 0
+  foreach lift $lifts {
+    lassign $lift leaf count
+    set input [[$block findInst $leaf] findITerm A]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $leaf/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clock_lift$serial -net_name eco_clock_lift${serial}_net
+      [$block findNet eco_clock_lift${serial}_net] setSigType CLOCK
+      incr serial
+    }
+  }
+}
+
 set hold_before [report_mode before]
-if {!$repair || $hold_before >= ($pass eq "mend" ? $mend_margin : $hold_margin)} {
+if {$pass eq "clock"} {
+  set lifts {}
+  if {$mode eq "func_w"} {
+    set lifts [clock_lifts]
+  }
+  set needed [expr {[llength $lifts] > 0}]
+} elseif {$pass eq "mend"} {
+  set needed [expr {$hold_before < $mend_margin}]
+} else {
+  set needed [expr {$repair && $hold_before < $hold_margin}]
+}
+if {!$needed} {
   if {$repair} {
-    puts "ECO $mode: hold at or above the margin, database unchanged"
+    puts "ECO $mode: nothing to change in pass $pass, database unchanged"
   }
   file delete $stem.spef
   # A timing miss left here is sign-off's to judge and report; the stage
@@ -378,6 +481,8 @@ proc mend_holds {} {
 global_route -start_incremental
 if {$pass eq "mend"} {
   mend_holds
+} elseif {$pass eq "clock"} {
+  clock_lift $lifts
 } else {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
@@ -501,21 +606,73 @@ if {[llength $unguided] > 0} {
 # runs again. A net released after it was held gave DRT-0218 (guide not
 # connected) in a trial, so this path can still stop.
 set drc_report $::env(REPORTS_DIR)/eco_${mode}_$::env(ECO_PASS)_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$stopped} break
-  set blocked [held_nets_in $route_log *DRT-1231*]
-  if {$attempt == 3 || [dict size $blocked] == 0} {
-    error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
+
+# Signal nets named in the router's violation report
+proc violation_nets {report} {
+  global block
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
-  puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
-  dict for {name net} $blocked {
-    release $net 1
+  close $stream
+  return $nets
+}
+
+# A route that ends with violations (a short against a held net in the
+# first clean run of this stage) goes again with the nets of its
+# violations free: a held one gets its own global-route guides back and
+# loses its wires, one routed here loses its wires, and every other net
+# that has wires now is held.
+proc route_again {nets} {
+  global held touched
+  dict for {name net} $nets {
+    if {[dict exists $held $name]} {
+      release $net
+    }
     unwire [list $net]
     dict set touched $name $net
   }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    wire_to_special $net
+    hold $net
+  }
+}
+
+set attempt 1
+while {1} {
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$stopped} {
+    set blocked [held_nets_in $route_log *DRT-1231*]
+    if {$attempt == 3 || [dict size $blocked] == 0} {
+      error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
+    }
+    puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
+    dict for {name net} $blocked {
+      release $net 1
+      unwire [list $net]
+      dict set touched $name $net
+    }
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0 || $attempt == 3} break
+    set nets [violation_nets $drc_report]
+    if {[dict size $nets] == 0} break
+    puts "ECO $mode: $violations routing violations in attempt $attempt, nets routed again: [dict keys $nets]"
+    route_again $nets
+  }
+  incr attempt
 }
 set violations [drt::detailed_route_num_drvs]
 puts "ECO $mode: $violations routing violations after the route"

@@ -87,14 +87,17 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.sha
 $(FILLED_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# Hold ECO on the routed and filled database (flow/eco.tcl), one openroad
-# session a mode and pass: a repair of each mode below the hold margin with
+# Clock and hold ECO on the routed and filled database (flow/eco.tcl), one
+# openroad session a mode and pass: a delay buffer in front of each leaf of
+# the tree that comes too early for the skew target (mode func_w, whose
+# tree below the switches mode N shares), a repair of each mode below the hold margin with
 # its own incremental route, then a mend pass that puts a delay buffer in
 # front of each endpoint still under 2 ps once extracted, then a report of
 # every mode on the result. Timing misses left are sign-off's to judge; the
 # stage fails on an error or a routing violation. Finish reads the result
 # as 5_route.odb, and 5_3_fillcell.odb stays as the database before the ECO.
 ECO_MODES := func_w func_n shift
+ECO_STEPS := clock:func_w $(foreach pass,repair mend report,$(addprefix $(pass):,$(ECO_MODES)))
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
 $(eval $(call flow_stamp,eco,cat flow/eco.tcl $(MODE_SDC) constraints/shift_free.sdc))
 
@@ -103,11 +106,11 @@ eco: $(ROUTED_ODB)
 
 $(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha
 	cp $(FILLED_ODB) $(ECO_ODB)
-	for pass in repair mend report; do for mode in $(ECO_MODES); do \
+	for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
 	  $(call FLOW_RUN,flow/eco.tcl,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
 	  status=$$?; \
 	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
-	done; done
+	done
 	cp $(ECO_ODB) $@
 	$(ORFS) do-5_route.sdc
 
