@@ -390,7 +390,9 @@ proc clock_lift {lifts} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $leaf/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_clock_lift$serial -net_name eco_clock_lift${serial}_net
-      [$block findNet eco_clock_lift${serial}_net] setSigType CLOCK
+      # insert_buffer may append a number to the net name it is given
+      set lift_net [[[$block findInst eco_clock_lift$serial] findITerm Y] getNet]
+      $lift_net setSigType CLOCK
       incr serial
     }
   }
