@@ -387,12 +387,13 @@ proc clock_lift {lifts} {
     set input [[$block findInst $leaf] findITerm A]
     lassign [$input getAvgXY] found x y
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $leaf/A] \
+      # insert_buffer appends a number to the names it is given and returns
+      # the buffer
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL \
+        -load_pins [get_pins $leaf/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_clock_lift$serial -net_name eco_clock_lift${serial}_net
-      # insert_buffer may append a number to the net name it is given
-      set lift_net [[[$block findInst eco_clock_lift$serial] findITerm Y] getNet]
-      $lift_net setSigType CLOCK
+        -buffer_name eco_clock_lift$serial -net_name eco_clock_lift${serial}_net]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
       incr serial
     }
   }
