@@ -128,62 +128,30 @@ proc guides_restore {net guides} {
   }
 }
 
-# Shapes of a routed wire as special wires: a segment spans its two points,
-# widened by half the wire width and extended by half the width or the
-# stored extension at each end
+# Shapes of a routed wire as special wires: each segment, patch and via as
+# the wire's path iterator gives it, a via at its point. (The wire decoder's
+# patches, RECT records, cannot be read from Tcl: getRect takes output
+# arguments, which stopped the second run of this stage.)
 proc wire_to_special {net} {
   set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set layer NULL
-  set width 0
-  set last {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-    switch -- $opcode \
-      $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last {}
-      } $::odb::dbWireDecoder_RULE {
-        set width [[$decoder getRule] getWidth]
-      } $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
-        if {$opcode == $::odb::dbWireDecoder_POINT} {
-          lassign [$decoder getPoint] x y
-          set extension [expr {$width / 2}]
-        } else {
-          lassign [$decoder getPoint_ext] x y extension
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
-        if {[llength $last] > 0} {
-          lassign $last last_x last_y last_extension
-          set half [expr {$width / 2}]
-          if {$last_x == $x} {
-            set low [expr {$last_y < $y ? $last_y - $last_extension : $y - $extension}]
-            set high [expr {$last_y < $y ? $y + $extension : $last_y + $last_extension}]
-            odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
-          } else {
-            set low [expr {$last_x < $x ? $last_x - $last_extension : $x - $extension}]
-            set high [expr {$last_x < $x ? $x + $extension : $last_x + $last_extension}]
-            odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] NONE
-          }
-        }
-        set last [list $x $y $extension]
-      } $::odb::dbWireDecoder_VIA - $::odb::dbWireDecoder_TECH_VIA {
-        lassign $last x y
-        if {$opcode == $::odb::dbWireDecoder_VIA} {
-          odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
-        }
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last [list $x $y [expr {$width / 2}]]
-      } $::odb::dbWireDecoder_RECT {
-        lassign $last x y
-        lassign [$decoder getRect] left bottom right top
-        odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}] NONE
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+    }
   }
 }
 
