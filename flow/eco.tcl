@@ -497,12 +497,14 @@ foreach inst $changed {
 }
 unwire [dict values $touched]
 
-# Small nets (8 pins at most, no clock) with wires on M1 or M2 over a new
-# or changed cell lose their wires too, so that the router can move them
-# off the cell's pins, and get new guides from the global route below.
-# Larger nets keep their wires, because one that spans the block fills the
-# router's grid in every tile. A net's shapes are read as special wires
-# for the test and dropped again.
+# Signal nets with wires on M1 or M2 over a new or changed cell lose their
+# wires too, so that the router can move them off the cell's pins, and get
+# new guides from the global route below. Their shapes are read as special
+# wires for the test and dropped again. This took only nets of up to 8 pins
+# at first, to keep nets that span the block out of the router's grid, but
+# a held 39-pin net's M2 wire then shorted with a hold buffer's net by the
+# south pins in two runs, which the router could not mend; the route's
+# memory stayed under 15 GB.
 set footprint_tiles {}
 foreach inst $changed {
   set box [$inst getBBox]
@@ -516,7 +518,7 @@ foreach inst $changed {
 set free_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[llength [$net getITerms]] > 8 || [dict exists $touched [$net getName]]} continue
+  if {[dict exists $touched [$net getName]]} continue
   wire_to_special $net
   set over [over_footprint $net]
   foreach swire [$net getSWires] {
