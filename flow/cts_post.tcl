@@ -19,9 +19,18 @@ foreach level {3 2 2 1 1 0 0} {
   clock_balance {clock_core clock_smp} $level 6.0
   estimate_parasitics -placement
 }
+# The cells of the structure that cts_pre.tcl locked. Taps and end caps
+# are locked too, from the floorplan on, and must stay so: released with
+# the tree, legalization later moved taps between rows, which left 39
+# cells up to 37.4 um from a tap (sign-off's placement check, first clean
+# run of the third pass).
+proc clock_structure_cell {inst} {
+  expr {[regexp {^clock_(core|smp|ahb)_|_pin_buffer$} [$inst getName]]
+    || [string match ICG* [[$inst getMaster] getName]]}
+}
 set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [clock_structure_cell $inst]} {
     $inst setPlacementStatus PLACED
     lappend clock_cells $inst
   }
@@ -104,11 +113,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-# From here on only the switches' clock cells stay locked. Everything else
-# of the tree may move a little in later legalization, where repair sizes
-# up a neighbour.
+# From here on only the switches' clock cells stay locked, with the taps
+# and end caps. Everything else of the tree may move a little in later
+# legalization, where repair sizes up a neighbour.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![regexp {^u_(core|smp|ahb)_switch\.u_(gate_a|gate_b|out)$} [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [clock_structure_cell $inst]} {
     $inst setPlacementStatus PLACED
   }
 }
