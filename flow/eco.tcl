@@ -1,6 +1,7 @@
 # Hold ECO on the routed database in one mode, or its timing report alone
 
 set start_time [clock seconds]
+set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
@@ -19,10 +20,17 @@ set block [ord::get_db_block]
 # read before the constraints, because the port budgets measure the clock
 # arrival while the SDC is read, and again after them, because a load set
 # after read_spef is not timed until the SPEF is read once more.
-define_process_corner -ext_model_index 0 X
+#
+# Extraction runs in a session of its own on the database as saved
+# (flow/eco_extract.tcl): extract_parasitics drops the router's patch
+# records from the wires it reads, so a session that extracted and then
+# saved lost every min-area patch of the block.
 proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $name
+  set ::env(ECO_EXTRACT_DB) $::database
+  set ::env(ECO_EXTRACT_SPEF) $name
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_splash -no_init -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+    -exit [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
   load_parasitics $name
 }
 proc load_parasitics {name} {
@@ -153,83 +161,6 @@ proc wire_to_special {net} {
       }
     }
   }
-}
-
-# Extraction orders every wire of the database into one path through its
-# segments, with pin records between them, where the router writes one path
-# a segment; the session then saves the ordered wires. The DEF writer gives
-# such a path one extension at each end, so a zero extension at a stub's
-# end also cut the extension of the segment before it, and the GDS lacked a
-# few nm of metal that the database holds (sign-off lvs, gds/wires, 14
-# places in the first clean run of the third pass).
-# Each such wire is written again one path a segment or via, each segment
-# by its exact box with zero extensions, so the DEF and the GDS carry the
-# database's shapes. A net with a shape whose width is not its layer's
-# keeps its wire, and is counted.
-proc wire_rewrite {net} {
-  set wire [$net getWire]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ecoed 0
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-    if {$opcode == $::odb::dbWireDecoder_ITERM || $opcode == $::odb::dbWireDecoder_BTERM} {
-      set ecoed 1
-      break
-    }
-  }
-  if {!$ecoed} {
-    return 0
-  }
-  set items {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          return -1
-        }
-        lappend items [list via [$via getBottomLayer] $via [$point getX] [$point getY]]
-        continue
-      }
-      set layer [$shape getTechLayer]
-      set width [$layer getWidth]
-      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
-      if {$y1 - $y0 == $width} {
-        set yc [expr {($y0 + $y1) / 2}]
-        lappend items [list seg $layer $x0 $yc $x1 $yc]
-      } elseif {$x1 - $x0 == $width} {
-        set xc [expr {($x0 + $x1) / 2}]
-        lappend items [list seg $layer $xc $y0 $xc $y1]
-      } else {
-        return -1
-      }
-    }
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach item $items {
-    if {[lindex $item 0] eq "via"} {
-      lassign $item - layer via x y
-      $encoder newPath $layer ROUTED
-      $encoder addPoint $x $y
-      $encoder addTechVia $via
-    } else {
-      lassign $item - layer xa ya xb yb
-      $encoder newPath $layer ROUTED
-      $encoder addPoint $xa $ya 0
-      $encoder addPoint $xb $yb 0
-    }
-  }
-  $encoder end
-  return 1
 }
 
 set held {}
@@ -733,28 +664,16 @@ if {![design_is_routed -verbose]} {
   error "ECO $mode: the design has unrouted nets"
 }
 
-# Timing on the routed result
+# Fill and supplies, the database saved, and timing on it
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $database
 extract $stem.spef
 report_mode after
 if {$violations > 0} {
   incr failures
 }
-
-# Fill and supplies, and the wires one path a segment again
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-set rewritten 0
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  switch -- [wire_rewrite $net] {
-    1 { incr rewritten }
-    -1 { lappend kept [$net getName] }
-  }
-}
-puts "ECO $mode: $rewritten wires written again one path a segment, [llength $kept] kept as ordered ([lrange $kept 0 9])"
-write_db $database
 file delete $stem.spef
 
 finish $failures
