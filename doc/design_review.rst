@@ -13,9 +13,10 @@ So far the testbench runs, the unit tests, the schedule model, the Murphi
 model and the early sign-off checks have been run for every row that names
 them. The rows that need a routed database (R8, R10 and S3) were run on the
 first routed database (run record First full pass to GDS and the whole
-sign-off). R10 missed its target there, R8 and S3 showed hold misses of up
-to 8 ps at FF that stay open, and the schedule case of R3 and S5 stays open
-with its figure in Bernau-DUC schedule.
+sign-off), where R10 missed its target and R8 and S3 showed hold misses of
+up to 8 ps at FF, and again on the third pass (run record Third full pass),
+where all three meet their targets. The schedule case of R3 and S5 stays
+open with its figure in Bernau-DUC schedule.
 
 First round
 -----------
@@ -109,7 +110,9 @@ First round
      - The flow's shift constraints leave ``scan_en`` free. The signed-off
        shift constraints hold it by case analysis.
      - Sign-off run in mode shift, hold at FF (see case S3). On the first
-       routed database: -8.0 ps at FF on macro data inputs, open.
+       routed database: -8.0 ps at FF on macro data inputs. On the third
+       pass, after the hold ECO with ``scan_en`` free: +5.2 ps at FF in
+       shift, +5.6 ps in func_w, +6.0 ps in func_n (sign-off slack).
    * - R9
      - ``hresetn`` alone asserts during a configuration transfer and the core
        captures reset values or a torn word, or a cleared mode bit switches
@@ -125,8 +128,11 @@ First round
      - The scan override is folded into the switch, the switches sit at the
        top of the logic band and the clock cells are SLVT (50 + 70 + 220 ps).
      - The project's clock report from the routed database, each mode.
-       The first routed database reads 448 ps (W) and 481 ps (N) with
-       153 ps of skew, so the case is still open (signoff/pending).
+       The first routed database read 448 ps (W) and 481 ps (N) with
+       153 ps of skew. The third pass (run record Third full pass, designed
+       tree, root delay aimed at the routed figure, leaves lifted by the
+       ECO stage's clock pass) reads 352.5 ps (W) and 348.8 ps (N) with
+       73.8 ps of skew in both modes, inside 350 +- 17.5 ps and 80 ps.
    * - R11
      - The macros have only a typical view and need a 10% derate.
      - minor
@@ -177,7 +183,9 @@ Second round
      - ``make shift-timing`` in ``make signoff``. On the clock tree
        database with placement estimates it found scan hops behind the
        gates missing hold by 2.9 ps at SS and 32.9 ps at FF, which the
-       signed-off shift mode does not see.
+       signed-off shift mode does not see. On the third pass's final
+       database it passes: hold +20.6 ps at SS and +6.0 ps at FF, no
+       unclocked scan flop.
    * - S4
      - A change from 30 to 15 kHz applied at an odd 30 kHz boundary puts the
        carrier 2,192 samples off the 15 kHz grid.

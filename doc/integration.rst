@@ -51,7 +51,9 @@ Each clock must reach its pin as a clean square wave. ``smp_w`` must rise
 together with every tenth rising edge of ``core_w``, and ``smp_n`` with every
 tenth of ``core_n``, within the skew that the top allots to these pins. The
 block's own tree brings the core and sample clocks to a mean insertion delay
-of 350 ps from the pins, to match the front end's sample-clock tree. The top
+of 350 ps from the pins, to match the front end's sample-clock tree. Each
+clock pin drives one BUFx12 inside the block, 4 um from the pin, so the top
+sees one buffer input on every clock pin. The top
 must therefore deliver ``smp_w``/``smp_n`` to the front end's sample
 registers with the same insertion as it delivers them to this block's pins,
 so that the port budgets hold. ``hclk`` is asynchronous to all other clocks.

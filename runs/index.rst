@@ -26,6 +26,8 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             (tree alone)
 2026-12-25  v2, designed tree    GDS, sign-off    -3.2      -3.2        -22.1      0          0      .           Second full pass: new RTL, designed
                                                                                                                  clock tree
+2026-12-25  base, clean make     GDS, sign-off    +2.9      0           +5.2       0          0      .           Third full pass: clean make signoff
+            signoff                                                                                              with the clock and hold ECO
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

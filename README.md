@@ -8,82 +8,85 @@ sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
 fakeram7_2048x39 macros, to be signed off at SS and FF in the modes
 `func_w`, `func_n` and `shift` on one placement and one clock tree.
 
-**The design is not signed off.** The RTL changed after the first full pass
-for three reasons from the design review and the RTL check (the clock
-switch's reset handshake, the load order by count, and constant bits wired
-instead of registered), and the block went through the whole flow again
-with a designed clock tree (run record Second full pass). The clock tree now
-comes within a few ps of its skew target; the insertion delay, hold at FF
-and an equivalence fault of the scan reorder are open. Each miss stands in
-`signoff/pending` with its figure and cause.
+**The design is not signed off.** The third full pass ran as one `make
+signoff` in a clean clone (run record Third full pass). On its routed and
+ECO-repaired database every mode meets setup and hold at SS, TT and FF
+(worst setup +2.9 ps, worst hold +5.2 ps), the clock tree meets both of its
+targets in both modes (insertion 352.5 ps in W and 348.8 ps in N against
+350 +- 17.5 ps, skew 74.0 ps against 80 ps), the netlist proves equal to the
+synthesized one and to the RTL, and the gate-level bench, power (97.7 mW)
+and IR drop (0.83%) pass, as do all of the project's own checks. Sign-off
+still ended SIGNOFF FAIL, on faults of the flow's last steps that are fixed
+in the scripts but not yet in a signed-off database: the ECO sessions
+extracted parasitics in place and saved, which dropped every min-area
+patch of the router (routing and drc) and reordered the wires so that the
+GDS lost 14 wire ends (lvs); the clock stage released the taps, so
+legalization moved some (placement); and the committed hand-off views are
+those of the second pass (rebuilt). A fourth run with both fixes, from the
+clock stage on the same placement, was still running when this README was
+written.
 
-![placement by unit](runs/2026-12-25-place-units.png)
+![routed block](runs/2026-12-25-third-route.png)
 
-The second pass's placement with the flops coloured by unit (variant v2):
-the ten macros along the north edge, the engine (red) in the centre gap
-where the data pins of the inner transform macros are, the clock corridor
-down its middle, the scheduler (purple) and loader in the band above the
-subcarrier pins, each accumulator (greens) partly under its own macros, and
-the register file (blue) at the west end.
+The routed block of the third pass (GDS of its first clean run): the ten
+macros along the north edge, the engine in the centre gap under the clock
+corridor, and the logic band over the full width below the macros.
 
 ## Targets and results
 
-Figures from the second full pass (runs/2026-12-25-second-pass.rst, variant
-v2, flow at commit 2bb61d5, sign-off at commit 25dde1c) unless the row
-says otherwise. The whole `signoff run --record` ended SIGNOFF FAIL: 21 checks passed, gatesim and equiv fail on the scan reorder fault, power and ir could not run because the workload fails on that netlist, and rtl, slack, clocks and electrical are open; its figures
-are in runs/signoff.csv.
+Figures from the third full pass (run record Third full pass): `make
+signoff` in a clean clone, flow through detailed routing at commit c3216a2,
+the ECO stage, finish, views, sign-off and own checks at commit 2bef1b6
+(variant base). Sign-off ended SIGNOFF FAIL: 16 checks passed; placement,
+routing, drc, lvs and rebuilt failed on the faults above; gatesim, equiv,
+rtl, power, ir, slack, clocks and electrical failed only because their
+pending rows had nothing left under them (the rows are removed). Its
+figures are in runs/signoff.csv.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | -3.2 ps at SS in func_w on one clock-gating check; func_n and shift +276.1 ps (open) | signoff slack, second pass |
-| hold, every mode | at SS and FF | -12.6 ps at SS (4 endpoints), -15.6 ps at FF on macro data inputs, -22.1 ps at FF in shift (open; no hold ECO in this pass) | signoff slack, second pass |
-| skew, core and sample flops | 80 ps, each mode | 81.8 ps (W), 80.0 ps (N) (W open) | make clock-report, second pass |
-| insertion delay | 350 ps, each mode | 314.0 ps (W), 310.5 ps (N) before the root-delay ECO (open) | make clock-report, second pass |
-| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 53.6 ps at TT, passes (first pass 264.8 ps) | signoff clocks, second pass |
-| starting utilization | 52% | 52.5% at the floorplan, 53.0% final | make layout-checks, second pass |
-| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks, second pass |
-| SLVT share | at most 25% of cells | 9.1% | make layout-checks, second pass |
-| signal layers | M1 to M7 | nothing above M7 | signoff routing, make layout-checks, second pass |
-| static IR drop | 2% per rail at SS, macros at 3 mW | not measured: the workload fails on this netlist (first pass 0.67%) | signoff ir, second pass |
-| DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff drc, lvs, second pass |
-| power | workload in mode W | not measured: the workload fails on this netlist (first pass 94.5 mW) | signoff power, second pass |
-| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 78,805 placed cells | signoff size, second pass |
-| equivalence | final netlist equal to the synthesized one | 1 of 13,532 registers differs (scan reorder fault, fixed in the script, open in this database) | signoff equiv, second pass |
-| RTL proof | every register proved against the RTL | 1 of 13,816 registers differs (the scan reorder fault), 15 RTL registers without a partner; 0 of 13,831 unproved on the synthesized netlist | signoff rtl, second pass |
-| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, second pass |
-| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, second pass |
-| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, second pass |
-| shift timing, scan_en free | no hold or setup miss | SS passes; FF hold -22.1 ps on 65 endpoints, -11.0 ps on a scan hop (open) | make shift-timing, second pass |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +2.9 ps at SS in func_w; func_n and shift +327.8 ps | signoff slack, third pass |
+| hold, every mode | at SS, TT and FF | +5.2 ps at FF (shift), +5.6 ps (func_w), +6.0 ps (func_n); +20.6 ps at SS | signoff slack, third pass |
+| skew, core and sample flops | 80 ps, each mode | 74.0 ps (W), 74.0 ps (N) | make clock-report, third pass |
+| insertion delay | 350 ps, each mode | 352.5 ps (W), 348.8 ps (N) | make clock-report, third pass |
+| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | passes (signoff clocks, every item) | signoff clocks, third pass |
+| starting utilization | 52% | 52.5% at the floorplan, 53.1% final | make layout-checks, third pass |
+| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks, third pass |
+| SLVT share | at most 25% of cells | 9.2% | make layout-checks, third pass |
+| signal layers | M1 to M7 | nothing above M7 | make layout-checks, third pass |
+| static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.25 mV) | signoff ir, third pass |
+| DRC, LVS | no class of error beyond a stock block's | fail: 45,290 markers, from the min-area patches that the ECO's in-place extraction dropped, and 14 wire ends missing from the GDS (fixed in the scripts, commit ae62f14) | signoff drc, lvs, routing, third pass |
+| power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW) | signoff power, third pass |
+| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 79,258 placed cells | signoff size, third pass |
+| equivalence | final netlist equal to the synthesized one | every register, output, clock, reset and macro input proved | signoff equiv, third pass |
+| RTL proof | every register proved against the RTL | every register proved or matched by the random runs; 15 RTL registers without a partner (constant low bits of u_window's products and ramp sum) rest on the random runs | signoff rtl, third pass |
+| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, third pass |
+| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, third pass |
+| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, third pass |
+| shift timing, scan_en free | no hold or setup miss | SS hold +20.6 ps, FF hold +6.0 ps, setup +327.8 ps | make shift-timing, third pass |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30 |
-| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL; on the final netlist 8 of 16 items fail on the scan reorder fault | signoff bench, gatesim, second pass |
-| mutants | 26 of 30, 14 of 20 | pass (three known survivors listed) | signoff mutants, second pass |
-| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, second pass |
+| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL (28.9 s), 16 of 16 items on the synthesized and final netlists | signoff bench, gatesim, third pass |
+| mutants | 26 of 30, 14 of 20 | pass (93.3% and 95.0%) | signoff mutants, third pass |
+| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, third pass |
 | schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
-| CI | under 20 minutes | 1,095 s on a clean clone with an empty HOME, pinned to 6 of the 15 cores while the flow ran beside it | .ci/run |
+| CI | under 20 minutes | 810 s (13.5 min) on a clean clone with an empty HOME, pinned to 6 of the 15 cores while the ECO stage ran beside it (commit 344d6bd) | .ci/run |
 
 ## Open items
 
-- The insertion delay is 36 ps under 350 in both modes: the root delay was
-  set on placement estimates, which read the tree about 40 ps slower than
-  the routed database. `flow/clock_eco.tcl` measures the roots on the
-  routed database and adds the missing BUFx4 cells after the switch outputs
-  (two on the core root and three on the sample root gave 354.3 and
-  348.1 ps in its session); its incremental route has not been run to the
-  end, and it is not yet a make stage.
-- Skew in mode W is 81.8 ps against 80: a few small gate shares far from
-  their tap arrive early, and shares under the nodes farthest from the root
-  late.
-- The clock ports now reach the switches' own flops with no buffer between
-  (sign-off's clocks and electrical checks): the designed structure dropped
-  the pin buffers of the first pass. One enable net of the accumulator's
-  gate copies has 395 ps of slew against 320.
-- Hold at FF with `scan_en` free misses by 22.1 ps on 65 endpoints. The hold
-  ECO on the routed database (`flow/eco.tcl`) is written but was not part of
-  this pass.
-- The scan reorder of the clock stage moved a buffer shared by `scan_out`
-  and functional logic, so `u_accum1.drain_data[7]` differs from the
-  synthesized netlist in this database and the gate-level bench fails. The
-  script is fixed (the next run of the clock stage carries the fix).
+- Routing, DRC and LVS of the signed-off database: the third pass's ECO
+  sessions extracted parasitics in place and then saved the database;
+  `extract_parasitics` drops the router's patch records and reorders every
+  wire, so the saved database lost all min-area patches (29,951 Min_Area
+  misses on M2, 42,080 V1 enclosures at the deck) and the GDS lost 14 wire
+  ends. The ECO stage now extracts in a session of its own
+  (`flow/eco_extract.tcl`, commit ae62f14).
+- Taps: the clock stage released every locked cell after the tree, the
+  taps and end caps with it, so legalization moved taps between rows and
+  39 cells ended up to 37.4 um from a tap against 30 (sign-off placement).
+  The clock stage now releases only its own cells (commit ff64014).
+- The hand-off views in views/ are those of the second pass; `make
+  handoff-commit` takes in the views of the signed-off run (pending row
+  duc:rebuilt).
 - The Liberty models do not read back within 5 ps: `write_timing_model`
   gives each output only its late clock-to-output arc and leaves the
   block's derate out of the input constraints (run record Hand-off views).
@@ -94,11 +97,9 @@ are in runs/signoff.csv.
   splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
   because wider splits miss at some placements across it (Bernau-DUC
   schedule, section Margins).
-- `make signoff` has not been run as one command from a clean checkout on
-  the present scripts: the second pass ran its stages one by one in
-  variant v2 (`make place`, `make cts`, `make grt`, `make route`, the
-  finish and GDS steps, `make handoff`, `signoff run --record` and each own
-  check).
+- The setup slack of func_w at SS is 2.9 ps, inside the flow's 5 ps setup
+  margin: global-route repair ended at -22.8 ps on estimates, and detailed
+  routing and extraction came out better.
 - The accumulators are placed partly in the centre gap. A placement region
   for each accumulator's flops under its own macros stopped global placement
   (GPL-0307), and was not tried again.
