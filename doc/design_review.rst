@@ -111,8 +111,9 @@ First round
        shift constraints hold it by case analysis.
      - Sign-off run in mode shift, hold at FF (see case S3). On the first
        routed database: -8.0 ps at FF on macro data inputs. On the third
-       pass, after the hold ECO with ``scan_en`` free: +5.2 ps at FF in
-       shift, +5.6 ps in func_w, +6.0 ps in func_n (sign-off slack).
+       pass's second run, after the hold ECO with ``scan_en`` free: +5.4 ps
+       at FF in shift, +5.7 ps in func_w, +6.0 ps in func_n (sign-off
+       slack).
    * - R9
      - ``hresetn`` alone asserts during a configuration transfer and the core
        captures reset values or a torn word, or a cleared mode bit switches
@@ -131,8 +132,9 @@ First round
        The first routed database read 448 ps (W) and 481 ps (N) with
        153 ps of skew. The third pass (run record Third full pass, designed
        tree, root delay aimed at the routed figure, leaves lifted by the
-       ECO stage's clock pass) reads 352.5 ps (W) and 348.8 ps (N) with
-       73.8 ps of skew in both modes, inside 350 +- 17.5 ps and 80 ps.
+       ECO stage's clock pass) reads 351.7 ps (W) and 348.0 ps (N) with
+       73.8 ps of skew in both modes in its second run, inside 350 +- 17.5
+       ps and 80 ps.
    * - R11
      - The macros have only a typical view and need a 10% derate.
      - minor
@@ -183,9 +185,9 @@ Second round
      - ``make shift-timing`` in ``make signoff``. On the clock tree
        database with placement estimates it found scan hops behind the
        gates missing hold by 2.9 ps at SS and 32.9 ps at FF, which the
-       signed-off shift mode does not see. On the third pass's final
-       database it passes: hold +20.6 ps at SS and +6.0 ps at FF, no
-       unclocked scan flop.
+       signed-off shift mode does not see. On the final database of the
+       third pass's second run it passes: hold +20.3 ps at SS and +6.0 ps
+       at FF, no unclocked scan flop.
    * - S4
      - A change from 30 to 15 kHz applied at an odd 30 kHz boundary puts the
        carrier 2,192 samples off the 15 kHz grid.

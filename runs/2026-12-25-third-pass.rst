@@ -10,7 +10,12 @@ times on faults of the new stage (listed below), each fixed in
 clone after each fix; it took the routed database as it stood and ran the
 ECO stage, finish, the hand-off views, sign-off and the own checks from
 commit 2bef1b6. No input of the stages before the ECO changed between the
-two commits.
+two commits. This first run's sign-off found three more faults (below).
+A second run, in a fresh clone whose build folder held the first run's
+results up to placement, ran ``make signoff`` from the clock stage on at
+commits ff64014 (clock stage) and ae62f14 (ECO stage to own checks); its
+results are in the last section, and they are the ones that the README
+reports.
 
 Flow
 ----
@@ -160,3 +165,63 @@ power (mW), IR drop                      94.5, 0.67%           not measured     
 hold buffers at the clock stage          8,631 (whole flow)    2,843                 3,049
 placed cells                             .                     78,805                79,258
 =======================================  ====================  ====================  ====================
+
+Second run
+----------
+
+The clock stage now keeps the taps locked, and the ECO stage extracts in a
+session of its own, so the saved database keeps the router's patches. The
+clock stage gave the same tree (3,049 hold buffers, root delay to 348.3 and
+359.5 ps expected routed); global-route repair ended at -22.8 ps on
+estimates, and detailed routing with 0 violations. In the ECO stage the
+clock pass lifted seven leaves (spread 84.7 ps before), the repair passes
+added 94 (func_w), 4 (func_n) and 2 (shift) BUFx2, each route ended with 0
+violations, and the report pass read::
+
+    ECO before func_w slow: setup WNS 1.8 ps, 0 failing; hold WNS 20.3 ps, 0 failing, 0 under 6 ps
+    ECO before func_w fast: setup WNS 229.2 ps, 0 failing; hold WNS 5.7 ps, 0 failing, 2 under 6 ps
+    ECO before func_n fast: setup WNS 534.6 ps, 0 failing; hold WNS 6.0 ps, 0 failing, 0 under 6 ps
+    ECO before shift fast: setup WNS 534.6 ps, 0 failing; hold WNS 6.0 ps, 0 failing, 0 under 6 ps
+
+``make clock-report``, ``make shift-timing`` and ``make layout-checks`` on
+its final database::
+
+    CHECK insertion_func_w          351.7  350 +- 17.5    PASS
+    CHECK skew_func_w                73.8  <= 80          PASS
+    CHECK insertion_func_n          348.0  350 +- 17.5    PASS
+    CHECK skew_func_n                73.8  <= 80          PASS
+    CHECK shift_SS_hold_slack_ps 20.3 >=0 PASS
+    CHECK shift_FF_hold_slack_ps 6.0 >=0 PASS
+    CHECK utilization_final 53.1% <=65% PASS
+    CHECK slvt_share 9.2% <=25% PASS
+
+Sign-off (``signoff run signoff/duc.toml -D variant=base -j 8 --record``
+from ``make signoff``) ended SIGNOFF FAIL: 26 checks passed, among them
+placement, lvs, equiv, rtl, gatesim, power (97.7 mW), ir (0.83%), slack,
+clocks and electrical::
+
+    FAIL  routing      5 of 9 items passed      Corner_Spacing/M2: 21, Corner_Spacing/M3: 34, Lef58EolKeepOut/M3: 3, Lef58SpacingEndOfLine/M3: 1
+    FAIL  drc          3 of 5 items passed      M2.S.6: 8, M3.S.6: 22 (corner-to-corner spacing)
+    OPEN  rebuilt      2 of 8 items passed      views/ held the first run's models
+
+Timing: setup +1.8 ps (func_w, SS) and +328.6 ps (func_n, shift); hold
++5.4 ps (shift, FF), +5.7 ps (func_w, FF), +6.0 ps (func_n, FF), +20.3 ps
+at SS. The routing and drc markers lie where the ECO routed new or changed
+nets beside nets that it held as fixed special wiring, most of them by the
+south pins at y 5 to 9 um, where the hold buffers of the input ports went;
+the router likely does not hold corner spacing and end-of-line rules to
+special wiring. The full route before the ECO had 0 violations. The views
+that this run wrote were then committed (967961f), and ``signoff run
+--only rebuilt`` passed every view (8 of 9 items; the ninth asked to remove
+the pending row, which is removed).
+
+=======================================  ====================  ====================
+figure                                   first run             second run
+=======================================  ====================  ====================
+setup, worst of all modes (ps)           +2.9                  +1.8
+hold, worst of all modes (ps)            +5.2                  +5.4
+mean insertion W / N (ps)                352.5 / 348.8         351.7 / 348.0
+skew W / N (ps)                          74.0 / 74.0           73.8 / 73.8
+sign-off checks passed                   16                    26
+router-rule misses, deck markers         38,505, 45,290        59, 30
+=======================================  ====================  ====================

@@ -28,6 +28,8 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
                                                                                                                  clock tree
 2026-12-25  base, clean make     GDS, sign-off    +2.9      0           +5.2       0          0      .           Third full pass: clean make signoff
             signoff                                                                                              with the clock and hold ECO
+2026-12-25  base, second run     GDS, sign-off    +1.8      0           +5.4       0          0      .           Third full pass: clean make signoff
+            from clock stage                                                                                     with the clock and hold ECO
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

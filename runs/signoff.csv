@@ -2,16 +2,16 @@ name,figure,value
 duc,bench_cycles_per_point,2.0585
 duc,bench_steady_from_ns,104998
 duc,bench_steady_to_ns,607204
-duc,cell_area_um2,11775
+duc,cell_area_um2,11775.2
 duc,core_area_um2,85991.4
 duc,die_area_um2,87931.2
 duc,excepted_endpoints,1997
 duc,exceptions,27
-duc,hold_slack_ns,0.00515
+duc,hold_slack_ns,0.005425
 duc,max_delays_ns,14.2414
 duc,period_ns,0.8138
-duc,power_mw,97.6625
-duc,setup_slack_ns,0.002893
+duc,power_mw,97.6554
+duc,setup_slack_ns,0.001844
 duc,synth_cells,83707
 duc,timed_endpoints,83549
-duc,wire_length_um,503628
+duc,wire_length_um,503657

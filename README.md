@@ -9,63 +9,62 @@ fakeram7_2048x39 macros, to be signed off at SS and FF in the modes
 `func_w`, `func_n` and `shift` on one placement and one clock tree.
 
 **The design is not signed off.** The third full pass ran as one `make
-signoff` in a clean clone (run record Third full pass). On its routed and
-ECO-repaired database every mode meets setup and hold at SS, TT and FF
-(worst setup +2.9 ps, worst hold +5.2 ps), the clock tree meets both of its
-targets in both modes (insertion 352.5 ps in W and 348.8 ps in N against
-350 +- 17.5 ps, skew 74.0 ps against 80 ps), the netlist proves equal to the
-synthesized one and to the RTL, and the gate-level bench, power (97.7 mW)
-and IR drop (0.83%) pass, as do all of the project's own checks. Sign-off
-still ended SIGNOFF FAIL, on faults of the flow's last steps that are fixed
-in the scripts but not yet in a signed-off database: the ECO sessions
-extracted parasitics in place and saved, which dropped every min-area
-patch of the router (routing and drc) and reordered the wires so that the
-GDS lost 14 wire ends (lvs); the clock stage released the taps, so
-legalization moved some (placement); and the committed hand-off views are
-those of the second pass (rebuilt). A fourth run with both fixes, from the
-clock stage on the same placement, was still running when this README was
-written.
+signoff` in a clean clone and then, after fixes to the clock stage and the
+ECO stage, once more from the clock stage on the same placement (run
+record Third full pass). On that second run's database, 26 sign-off checks
+pass: every mode meets setup and hold at SS, TT and FF (worst setup
++1.8 ps, worst hold +5.4 ps), placement, LVS, equivalence, the RTL proof,
+the gate-level bench, power (97.7 mW), IR drop (0.83%), clocks and
+electrical all pass, the clock tree meets both of its targets in both
+modes (insertion 351.7 ps in W and 348.0 ps in N against 350 +- 17.5 ps,
+skew 73.8 ps against 80 ps), and the project's own checks that were run on
+it pass. Sign-off ended SIGNOFF FAIL on routing and drc: 59 router-rule
+misses and 30 corner-spacing markers where the hold ECO routed new nets
+beside nets that it held as fixed wiring (the full route before the ECO
+had none). The hand-off views were open in that run (written by the same
+command) and compare equal once committed.
 
-![routed block](runs/2026-12-25-third-route.png)
+![routed block](runs/2026-12-25-fourth-route.png)
 
-The routed block of the third pass (GDS of its first clean run): the ten
-macros along the north edge, the engine in the centre gap under the clock
+The routed block of the third pass's second run (its GDS): the ten macros
+along the north edge, the engine in the centre gap under the clock
 corridor, and the logic band over the full width below the macros.
 
 ## Targets and results
 
-Figures from the third full pass (run record Third full pass): `make
-signoff` in a clean clone, flow through detailed routing at commit c3216a2,
-the ECO stage, finish, views, sign-off and own checks at commit 2bef1b6
-(variant base). Sign-off ended SIGNOFF FAIL: 16 checks passed; placement,
-routing, drc, lvs and rebuilt failed on the faults above; gatesim, equiv,
-rtl, power, ir, slack, clocks and electrical failed only because their
-pending rows had nothing left under them (the rows are removed). Its
-figures are in runs/signoff.csv.
+Figures from the second run of the third full pass (run record Third full
+pass): `make signoff` in a fresh clone whose build folder held the first
+run's results up to placement (flow to placement at commit c3216a2), so it
+ran from the clock stage on, the clock stage at commit ff64014 and the ECO
+stage, finish, views, sign-off and own checks at commit ae62f14 (variant
+base). Sign-off ended SIGNOFF
+FAIL: 26 checks passed, routing and drc failed, rebuilt was open (the views
+it compares were committed after the run; `signoff run --only rebuilt` then
+passes every view). Its figures are in runs/signoff.csv.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +2.9 ps at SS in func_w; func_n and shift +327.8 ps | signoff slack, third pass |
-| hold, every mode | at SS, TT and FF | +5.2 ps at FF (shift), +5.6 ps (func_w), +6.0 ps (func_n); +20.6 ps at SS | signoff slack, third pass |
-| skew, core and sample flops | 80 ps, each mode | 74.0 ps (W), 74.0 ps (N) | make clock-report, third pass |
-| insertion delay | 350 ps, each mode | 352.5 ps (W), 348.8 ps (N) | make clock-report, third pass |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +1.8 ps at SS in func_w; func_n and shift +328.6 ps | signoff slack, third pass |
+| hold, every mode | at SS, TT and FF | +5.4 ps at FF (shift), +5.7 ps (func_w), +6.0 ps (func_n); +20.3 ps at SS | signoff slack, third pass |
+| skew, core and sample flops | 80 ps, each mode | 73.8 ps (W), 73.8 ps (N) | make clock-report, third pass |
+| insertion delay | 350 ps, each mode | 351.7 ps (W), 348.0 ps (N) | make clock-report, third pass |
 | clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | passes (signoff clocks, every item) | signoff clocks, third pass |
 | starting utilization | 52% | 52.5% at the floorplan, 53.1% final | make layout-checks, third pass |
 | outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks, third pass |
 | SLVT share | at most 25% of cells | 9.2% | make layout-checks, third pass |
 | signal layers | M1 to M7 | nothing above M7 | make layout-checks, third pass |
-| static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.25 mV) | signoff ir, third pass |
-| DRC, LVS | no class of error beyond a stock block's | fail: 45,290 markers, from the min-area patches that the ECO's in-place extraction dropped, and 14 wire ends missing from the GDS (fixed in the scripts, commit ae62f14) | signoff drc, lvs, routing, third pass |
-| power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW) | signoff power, third pass |
-| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 79,258 placed cells | signoff size, third pass |
+| static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.26 mV) | signoff ir, third pass |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC fails on 30 corner-spacing markers (M2.S.6, M3.S.6) and routing on 59 router-rule misses, where the hold ECO routed beside held nets | signoff drc, lvs, routing, third pass |
+| power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW, leakage 2.4 mW) | signoff power, third pass |
+| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 79,261 placed cells | signoff size, third pass |
 | equivalence | final netlist equal to the synthesized one | every register, output, clock, reset and macro input proved | signoff equiv, third pass |
-| RTL proof | every register proved against the RTL | every register proved or matched by the random runs; 15 RTL registers without a partner (constant low bits of u_window's products and ramp sum) rest on the random runs | signoff rtl, third pass |
-| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, third pass |
-| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, third pass |
-| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, third pass |
-| shift timing, scan_en free | no hold or setup miss | SS hold +20.6 ps, FF hold +6.0 ps, setup +327.8 ps | make shift-timing, third pass |
+| RTL proof | every register proved against the RTL | passes; 15 RTL registers without a partner (constant low bits of u_window's products and ramp sum) rest on the random runs | signoff rtl, third pass |
+| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered (first run of the third pass) | make scan-shift, third pass |
+| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch (first run of the third pass) | make clock-switch-sim, third pass |
+| reset | no control output unknown after reset | pass (Icarus, four-state; first run of the third pass) | make reset-x, third pass |
+| shift timing, scan_en free | no hold or setup miss | SS hold +20.3 ps, FF hold +6.0 ps, setup +328.6 ps | make shift-timing, third pass |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30 |
-| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL (28.9 s), 16 of 16 items on the synthesized and final netlists | signoff bench, gatesim, third pass |
+| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL (29.1 s), 16 of 16 items on the synthesized and final netlists | signoff bench, gatesim, third pass |
 | mutants | 26 of 30, 14 of 20 | pass (93.3% and 95.0%) | signoff mutants, third pass |
 | coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, third pass |
 | schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
@@ -73,20 +72,18 @@ figures are in runs/signoff.csv.
 
 ## Open items
 
-- Routing, DRC and LVS of the signed-off database: the third pass's ECO
-  sessions extracted parasitics in place and then saved the database;
-  `extract_parasitics` drops the router's patch records and reorders every
-  wire, so the saved database lost all min-area patches (29,951 Min_Area
-  misses on M2, 42,080 V1 enclosures at the deck) and the GDS lost 14 wire
-  ends. The ECO stage now extracts in a session of its own
-  (`flow/eco_extract.tcl`, commit ae62f14).
-- Taps: the clock stage released every locked cell after the tree, the
-  taps and end caps with it, so legalization moved taps between rows and
-  39 cells ended up to 37.4 um from a tap against 30 (sign-off placement).
-  The clock stage now releases only its own cells (commit ff64014).
-- The hand-off views in views/ are those of the second pass; `make
-  handoff-commit` takes in the views of the signed-off run (pending row
-  duc:rebuilt).
+- Routing and DRC after the hold ECO: 59 router-rule misses (corner
+  spacing on M2 and M3, end-of-line on M3) and 30 corner-spacing markers at
+  the deck, most by the south pins where the ECO put hold buffers on the
+  input ports' paths. The ECO routes new and changed nets while every other
+  net is held as fixed special wiring (to keep the router's memory down),
+  and the router likely does not keep these rules to special wiring. Not
+  yet tried: routing the nets of each marker again with their neighbours
+  free, or a final detailed route of the whole block over the ECO's guides.
+- The scan shift, four-state reset and clock-switch simulations and the
+  hand-off read-back ran on the first run of the third pass; on the second
+  run's database they were still running in `make signoff` when this
+  README was written.
 - The Liberty models do not read back within 5 ps: `write_timing_model`
   gives each output only its late clock-to-output arc and leaves the
   block's derate out of the input constraints (run record Hand-off views).
@@ -97,9 +94,12 @@ figures are in runs/signoff.csv.
   splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
   because wider splits miss at some placements across it (Bernau-DUC
   schedule, section Margins).
-- The setup slack of func_w at SS is 2.9 ps, inside the flow's 5 ps setup
+- The setup slack of func_w at SS is 1.8 ps, inside the flow's 5 ps setup
   margin: global-route repair ended at -22.8 ps on estimates, and detailed
   routing and extraction came out better.
+- The second run of the third pass started from the first run's placement
+  (copied with its stamps), not from an empty build folder; `make signoff`
+  from a clean checkout at the present commit has not run end to end.
 - The accumulators are placed partly in the centre gap. A placement region
   for each accumulator's flops under its own macros stopped global placement
   (GPL-0307), and was not tried again.
