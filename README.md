@@ -59,9 +59,9 @@ passes every view). Its figures are in runs/signoff.csv.
 | size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 79,261 placed cells | signoff size, third pass |
 | equivalence | final netlist equal to the synthesized one | every register, output, clock, reset and macro input proved | signoff equiv, third pass |
 | RTL proof | every register proved against the RTL | passes; 15 RTL registers without a partner (constant low bits of u_window's products and ramp sum) rest on the random runs | signoff rtl, third pass |
-| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered (first run of the third pass) | make scan-shift, third pass |
-| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch (first run of the third pass) | make clock-switch-sim, third pass |
-| reset | no control output unknown after reset | pass (Icarus, four-state; first run of the third pass) | make reset-x, third pass |
+| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, third pass |
+| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, third pass |
+| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, third pass |
 | shift timing, scan_en free | no hold or setup miss | SS hold +20.3 ps, FF hold +6.0 ps, setup +328.6 ps | make shift-timing, third pass |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30 |
 | testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL (29.1 s), 16 of 16 items on the synthesized and final netlists | signoff bench, gatesim, third pass |
@@ -80,10 +80,10 @@ passes every view). Its figures are in runs/signoff.csv.
   and the router likely does not keep these rules to special wiring. Not
   yet tried: routing the nets of each marker again with their neighbours
   free, or a final detailed route of the whole block over the ECO's guides.
-- The scan shift, four-state reset and clock-switch simulations and the
-  hand-off read-back ran on the first run of the third pass; on the second
-  run's database they were still running in `make signoff` when this
-  README was written.
+- The hand-off read-back (`make handoff-check`) failed on the first run of
+  the third pass and was still running on the second run's views when this
+  README was written; the scan shift, four-state reset and clock-switch
+  simulations pass on the second run's netlist.
 - The Liberty models do not read back within 5 ps: `write_timing_model`
   gives each output only its late clock-to-output arc and leaves the
   block's derate out of the input constraints (run record Hand-off views).
