@@ -333,6 +333,10 @@ The routed and filled database then goes through a hold ECO
 (``flow/eco.tcl``, ``make eco``), one OpenROAD session a mode and pass, on
 the database extracted with the kit's RC rules and both corners loaded:
 
+#. *clock*: in func_w (whose tree below the switches mode N shares), a
+   BUFx2 SLVT in front of each leaf buffer whose earliest flop lies more
+   than 74 ps under the latest flop, which took the skew from 84.7 to
+   73.8 ps in the third pass;
 #. *repair*: ``repair_timing -hold`` with a 6 ps margin in each of func_w,
    func_n and shift (``scan_en`` free) whose hold lies under it;
 #. *mend*: a BUFx2 delay buffer in front of each endpoint that is still
@@ -342,10 +346,14 @@ the database extracted with the kit's RC rules and both corners loaded:
 #. *report*: setup and hold of every mode at SS and FF on the result.
 
 After each change the new and moved cells are legalized with everything
-else locked, the nets on their pins and the small nets with M1 or M2
+else locked, the nets on their pins and the signal nets with M1 or M2
 wires over them lose their wires and are routed again by the global
 router's incremental mode and the detailed router, while every other net
-is held as fixed wiring for the route. A timing miss left after the
+is held as fixed wiring for the route. Extraction runs in a session of its
+own on the saved database (``flow/eco_extract.tcl``), because
+``extract_parasitics`` drops the router's patch records from the wires it
+reads. The route beside held wiring left 59 router-rule misses and 30
+corner-spacing markers in the third pass (README, open items). A timing miss left after the
 report pass is sign-off's to judge; the stage fails on an error or a
 routing violation. ``make place`` also
 writes ``build/flow/reports/asap7/duc/base/modes.rpt`` with the setup and
