@@ -353,7 +353,7 @@ is held as fixed wiring for the route. Extraction runs in a session of its
 own on the saved database (``flow/eco_extract.tcl``), because
 ``extract_parasitics`` drops the router's patch records from the wires it
 reads. The route beside held wiring left 59 router-rule misses and 30
-corner-spacing markers in the third pass (README, open items). A timing miss left after the
+corner-spacing markers in the third pass (run record Third full pass). A timing miss left after the
 report pass is sign-off's to judge; the stage fails on an error or a
 routing violation. ``make place`` also
 writes ``build/flow/reports/asap7/duc/base/modes.rpt`` with the setup and
