@@ -80,10 +80,11 @@ passes every view). Its figures are in runs/signoff.csv.
   and the router likely does not keep these rules to special wiring. Not
   yet tried: routing the nets of each marker again with their neighbours
   free, or a final detailed route of the whole block over the ECO's guides.
-- The hand-off read-back (`make handoff-check`) failed on the first run of
-  the third pass and was still running on the second run's views when this
-  README was written; the scan shift, four-state reset and clock-switch
-  simulations pass on the second run's netlist.
+- The hand-off read-back (`make handoff-check`) fails on the second run's
+  views: the pin order and the LEF read back exactly, the Liberty models
+  miss flat timing by more than 5 ps on 321 (SS) and 327 (FF) of 434
+  figures in func_w and func_n and on 26 of 44 in shift. `make signoff`
+  ended with "failed: signoff handoff-check".
 - The Liberty models do not read back within 5 ps: `write_timing_model`
   gives each output only its late clock-to-output arc and leaves the
   block's derate out of the input constraints (run record Hand-off views).
