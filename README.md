@@ -68,7 +68,7 @@ passes every view). Its figures are in runs/signoff.csv.
 | mutants | 26 of 30, 14 of 20 | pass (93.3% and 95.0%) | signoff mutants, third pass |
 | coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, third pass |
 | schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
-| CI | under 20 minutes | 810 s (13.5 min) on a clean clone with an empty HOME, pinned to 6 of the 15 cores while the ECO stage ran beside it (commit 344d6bd) | .ci/run |
+| CI | under 20 minutes | 666 s (11.1 min) on a clean clone with an empty HOME on the 15 cores (commit c9703d8); 810 s pinned to 6 cores beside the ECO stage (commit 344d6bd) | .ci/run |
 
 ## Open items
 
