@@ -5,7 +5,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend clock}}]
+set repair [expr {$pass in {repair mend clock setup}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -375,6 +375,57 @@ proc clock_lift {lifts} {
   }
 }
 
+# Setup pass
+#
+# The whole-block route after the hold passes moves wires, and with them
+# setup at SS by a few picoseconds (-3.2 ps in func_w on the third pass's
+# database, from +1.8 ps before). Cells on the paths under the aim move one
+# threshold voltage faster (R to L, L to SL), which keeps their footprint
+# and pins, so the routing stands as it is. A cell whose hold slack at FF
+# would come within 4 ps of the hold margin stays as it is.
+set setup_aim 2.0
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc speed_up {} {
+  global mode setup_aim hold_margin setup_worst
+  set swaps 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_aim -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set chosen {}
+    foreach path $paths {
+      # get_property on the points of a path crashed the timer here
+      foreach pin [[$path path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} continue
+        set inst [$term getInst]
+        if {[dict exists $chosen [$inst getName]] || [faster_master [[$inst getMaster] getName]] eq "NULL"} continue
+        set hold_paths [find_timing_paths -path_delay min -through $pin -scenes fast -group_path_count 1]
+        if {[llength $hold_paths] > 0 && [get_property [lindex $hold_paths 0] slack] < $hold_margin + 4.0} continue
+        dict set chosen [$inst getName] $inst
+      }
+    }
+    if {[dict size $chosen] == 0} break
+    dict for {name inst} $chosen {
+      set master [faster_master [[$inst getMaster] getName]]
+      puts "ECO $mode: $name [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      incr swaps
+    }
+    set worst [worst_slack max slow]
+    puts [format "ECO %s: setup round %d, %d paths under %.1f ps, %d cells swapped, worst setup %.1f ps" \
+      $mode $round [llength $paths] $setup_aim [dict size $chosen] $worst]
+  }
+  return $swaps
+}
+
 set hold_before [report_mode before]
 if {$pass eq "clock"} {
   set lifts {}
@@ -384,6 +435,8 @@ if {$pass eq "clock"} {
   set needed [expr {[llength $lifts] > 0}]
 } elseif {$pass eq "mend"} {
   set needed [expr {$hold_before < $mend_margin}]
+} elseif {$pass eq "setup"} {
+  set needed [expr {$setup_worst < $setup_aim}]
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }
@@ -398,6 +451,21 @@ if {!$needed} {
   if {$hold_before < 0 || $setup_worst < 0} {
     puts [format "ECO %s: misses left after the ECO (hold %.1f ps, setup %.1f ps)" $mode $hold_before $setup_worst]
   }
+  finish 0
+}
+
+# Setup pass: Vt swaps
+if {$pass eq "setup"} {
+  set swaps [speed_up]
+  if {$swaps == 0} {
+    error "ECO $mode: setup [format %.1f $setup_worst] ps under the aim and no cell to swap"
+  }
+  write_db $database
+  set hold_after [report_mode after]
+  if {$hold_after < 0 || $setup_worst < 0} {
+    puts [format "ECO %s: misses left after the ECO (hold %.1f ps, setup %.1f ps)" $mode $hold_after $setup_worst]
+  }
+  file delete $stem.spef
   finish 0
 }
 

@@ -93,13 +93,18 @@ $(FILLED_ODB): $(GRT_ODB)
 # tree below the switches mode N shares), a repair of each mode below the hold margin with
 # its own incremental route, then a mend pass that puts a delay buffer in
 # front of each endpoint still under 2 ps once extracted, then a report of
-# every mode on the result. Timing misses left are sign-off's to judge; the
-# stage fails on an error or a routing violation. Finish reads the result
-# as 5_route.odb, and 5_3_fillcell.odb stays as the database before the ECO.
+# every mode on the result. Between mend and report the whole block is
+# routed again from its guides (flow/eco_route.tcl), since the passes'
+# routes beside held nets broke corner and end-of-line spacing, and a setup
+# pass in func_w then swaps cells on paths under 2 ps at SS to a faster
+# threshold voltage, which leaves the routing as it is. Timing
+# misses left are sign-off's to judge; the stage fails on an error or a
+# routing violation. Finish reads the result as 5_route.odb, and
+# 5_3_fillcell.odb stays as the database before the ECO.
 ECO_MODES := func_w func_n shift
-ECO_STEPS := clock:func_w $(foreach pass,repair mend report,$(addprefix $(pass):,$(ECO_MODES)))
+ECO_STEPS := clock:func_w $(foreach pass,repair mend,$(addprefix $(pass):,$(ECO_MODES))) route:block setup:func_w $(addprefix report:,$(ECO_MODES))
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
-$(eval $(call flow_stamp,eco,cat flow/eco.tcl $(MODE_SDC) constraints/shift_free.sdc))
+$(eval $(call flow_stamp,eco,cat flow/eco.tcl flow/eco_route.tcl $(MODE_SDC) constraints/shift_free.sdc))
 
 .PHONY: eco
 eco: $(ROUTED_ODB)
@@ -107,7 +112,8 @@ eco: $(ROUTED_ODB)
 $(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha
 	cp $(FILLED_ODB) $(ECO_ODB)
 	for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
-	  $(call FLOW_RUN,flow/eco.tcl,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
+	  script=flow/eco.tcl; [ $$pass = route ] && script=flow/eco_route.tcl; \
+	  $(call FLOW_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
 	  status=$$?; \
 	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
 	done
