@@ -343,19 +343,33 @@ the database extracted with the kit's RC rules and both corners loaded:
    under 2 ps once extracted, where setup at SS keeps 40 ps after it
    (``repair_timing`` judges its changes on estimated wires, on which such
    an endpoint already reads above the margin);
+#. *route*: every net loses its wires and the whole block is routed
+   again from its guides with the flow's router settings
+   (``flow/eco_route.tcl``);
+#. *setup*: in func_w, the cells on each path under 2 ps at SS move one
+   threshold voltage faster (RVT to LVT, LVT to SLVT), unless their hold
+   at FF would come within 4 ps of the hold margin;
 #. *report*: setup and hold of every mode at SS and FF on the result.
 
-After each change the new and moved cells are legalized with everything
-else locked, the nets on their pins and the signal nets with M1 or M2
-wires over them lose their wires and are routed again by the global
-router's incremental mode and the detailed router, while every other net
-is held as fixed wiring for the route. Extraction runs in a session of its
-own on the saved database (``flow/eco_extract.tcl``), because
+After each change of the clock, repair and mend passes, the new and moved
+cells are legalized with everything else locked, and the nets on their
+pins and the signal nets with M1 or M2 wires over them lose their wires
+and are routed again by the global router's incremental mode and the
+detailed router, while every other net is held as fixed wiring for the
+route. That keeps each pass's route to a few minutes and the extracted
+timing of the next pass exact, but the router keeps only plain spacing to
+held wiring: in the third pass these routes left 59 router-rule misses and
+30 corner-spacing markers (run record Third full pass). The *route* pass
+therefore routes the block once more as a whole, from the global route's
+guides and those of the passes' incremental global routes. In a trial on the
+third pass's second-run database this took 37 minutes at 32.5 GB and left no
+violation, and it moved setup at SS in func_w from +1.8 to -3.2 ps, which is why the
+*setup* pass follows it. A threshold-voltage swap keeps the cell's
+footprint and pins, so the routing stands. Extraction runs in a session of
+its own on the saved database (``flow/eco_extract.tcl``), because
 ``extract_parasitics`` drops the router's patch records from the wires it
-reads. The route beside held wiring left 59 router-rule misses and 30
-corner-spacing markers in the third pass (run record Third full pass). A timing miss left after the
-report pass is sign-off's to judge; the stage fails on an error or a
-routing violation. ``make place`` also
+reads. A timing miss left after the report pass is sign-off's to judge; the
+stage fails on an error or a routing violation. ``make place`` also
 writes ``build/flow/reports/asap7/duc/base/modes.rpt`` with the setup and
 hold slack of every mode, the failing paths by unit, the global routing
 overflow and a wire density (RUDY) map, and a picture of the placement.
