@@ -35,11 +35,13 @@ handoff: $(HANDOFF_DEPENDS)
 	  $(HANDOFF_RUN) scripts/handoff_layout.tcl > $(HANDOFF_OUT)/layout.log 2>&1 || { tail -5 $(HANDOFF_OUT)/layout.log; exit 1; }
 	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  if [ $$corner = SS ]; then liberty='$(call handoff_liberty,SS)'; else liberty='$(call handoff_liberty,FF)'; fi; \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBERTY="$$liberty" HANDOFF_ODB=$(HANDOFF_ODB) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
-	  HANDOFF_NOTE='Written by make handoff at commit $(handoff_commit) from $(HANDOFF_ODB_NAME)' \
-	    $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_OUT)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBERTY="$$liberty" HANDOFF_ODB=$(HANDOFF_ODB) \
+	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
+	    HANDOFF_NOTE='Written by make handoff at commit $(handoff_commit) from $(HANDOFF_ODB_NAME)'; \
+	  $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log 2>&1 \
+	    || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log; exit 1; }; \
+	  $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_model.log 2>&1 \
+	    || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_model.log; exit 1; }; \
 	done; done
 	{ echo "# Hand-off views of duc, written by make handoff"; \
 	  echo "commit	$(handoff_commit)"; \

@@ -117,21 +117,8 @@ if {$side eq "flat"} {
 
   # Budgets from the clock edge at the pin on both sides, since the model
   # has no registers to refer to
-  foreach command {set_input_delay set_output_delay} {
-    rename $command readback_$command
-    proc $command {args} [string map [list COMMAND readback_$command] {
-      set index [lsearch -exact $args -reference_pin]
-      if {$index >= 0} {
-        set args [lreplace $args $index [expr {$index + 1}]]
-      }
-      COMMAND {*}$args
-    }]
-  }
+  set handoff_edge_budgets 1
   source [file join [file dirname [info script]] handoff_constraints.tcl]
-  foreach command {set_input_delay set_output_delay} {
-    rename $command ""
-    rename readback_$command $command
-  }
   read_spef $views/duc.spef
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
@@ -200,9 +187,11 @@ if {$side eq "flat"} {
   exit 0
 }
 
-# Model side. The port constraints bring the mode's OCV derate, which
-# applies to the model's arcs as a top applies it to every cell.
-read_liberty $views/duc_${mode}_${corner}.lib
+# Model side, with the late model for the latest arrivals and the early
+# one for the earliest. The port constraints bring the mode's OCV derate,
+# which applies to the model's arcs as a top applies it to every cell.
+read_liberty -max $views/duc_${mode}_${corner}.lib
+read_liberty -min $views/duc_${mode}_${corner}_early.lib
 read_verilog $wrapper
 link_design duc_view
 source $boundary_sdc

@@ -1,4 +1,4 @@
-# Liberty model of one mode at one corner, and at SS the mode's SDC
+# Liberty models of one mode at one corner, a late one and an early one
 
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -13,40 +13,250 @@ foreach library $::env(HANDOFF_LIBERTY) {
 }
 read_db $::env(HANDOFF_ODB)
 
-# Parasitics before the constraints, since the port budgets measure the tree
-# while the SDC is read, and again after them, since a load set after
-# read_spef is timed only once the SPEF is read again
+# The mode's constraints without driving cells, with the slews that the
+# drivers give at the inputs (measured by handoff_sdc.tcl) instead. The
+# budgets count from the clock edge at the pin, so that an input's arrival
+# does not move with the derate below. The SPEF is read again after them,
+# since a load set after read_spef is timed only once the SPEF is read
+# again.
 read_spef $::env(HANDOFF_SPEF)
+set handoff_input_drivers 0
+set handoff_edge_budgets 1
 source [file join [file dirname [info script]] handoff_constraints.tcl]
+source $out/${mode}_${corner}_input_slews.tcl
 read_spef $::env(HANDOFF_SPEF)
 
-if {$corner eq "SS"} {
-  write_sdc -no_timestamp $out/duc_$mode.sdc
-}
-
-# In shift, scan_en is released after the SDC is written. Held at 1 it holds
-# every clock gate's test enable, OpenSTA then passes no scan_clk edge to the
+# In shift, scan_en is released for the model. Held at 1 it holds every
+# clock gate's test enable, OpenSTA then passes no scan_clk edge to the
 # registers behind the gates, and the chains that end there would lose their
 # scan_in and scan_out arcs.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# The model's input arcs include the BUFx4 driver and its output arcs the
-# 10 fF load that the port budgets assume.
+# write_timing_model leaves the timing derate out, so the late model is
+# written with nominal delays and its input constraints are corrected below.
 set library duc_${mode}_${corner}
-set model $out/$library.lib
-write_timing_model -library_name $library -cell_name duc $model
+set late_model $out/$library.lib
+set early_model $out/${library}_early.lib
+write_timing_model -library_name $library -cell_name duc $late_model
+set stream [open $late_model]
+set lines [split [read $stream] \n]
+close $stream
 
-# Provenance in the library's comment, which the rebuilt check leaves out
-set stream [open $model]
-set text [read $stream]
-close $stream
-set note "$::env(HANDOFF_NOTE), mode $mode at $corner"
-if {![regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$note\";" text]} {
-  error "$model has no comment attribute"
+# write_timing_model leaves the last load of its sweep in the reduced
+# parasitics of the output nets, so the SPEF is read again before the block
+# is timed at the budgets' loads below.
+read_spef $::env(HANDOFF_SPEF)
+
+# Every values line of a pin's timing groups: line number, pin, related pin,
+# timing type, table, the table's loads and the pin's capacitance
+set tables {}
+set number 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+    set related ""
+    set type ""
+    set capacitance 0
+  } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+);} $line -> capacitance]} {
+  } elseif {[regexp {^\s*related_pin\s*:\s*"(.+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table]} {
+    set loads {}
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> loads]} {
+    set loads [lmap load [split $loads ,] {string trim $load}]
+  } elseif {[regexp {^\s*values\(} $line] && $related ne ""} {
+    lappend tables [list $number $pin $related $type $table $loads $capacitance]
+  }
+  incr number
 }
-set stream [open $model w]
-puts -nonewline $stream $text
-close $stream
-puts "$model written"
+
+proc port_clocks {port} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        lappend clocks $clock
+      }
+    }
+  }
+  if {![llength $clocks]} {
+    error "no clock on $port"
+  }
+  return $clocks
+}
+
+# Every value of a table line moved by an amount
+proc shift_values {line amount} {
+  regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail
+  set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $amount}]}]
+  return $head[join $shifted ,]$tail
+}
+
+# Worst slack of the checks that a constraint of the model stands for. A
+# pin with a single group of constraints for setup or for hold takes its own
+# slack, which is the same figure and much faster to read.
+proc constraint_slack {pin related type table} {
+  global constraint_groups
+  if {![regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $type -> check clock_edge]} {
+    error "$pin: constraint of timing type $type"
+  }
+  set side [expr {$check in {setup recovery} ? "max" : "min"}]
+  set clock_edge [expr {$clock_edge eq "rising" ? "rise" : "fall"}]
+  set data_edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+  if {[llength [dict get $constraint_groups "$pin $side"]] == 1} {
+    return [get_property [get_ports $pin] slack_${side}_$data_edge]
+  }
+  set paths [find_timing_paths -${data_edge}_from [get_ports $pin] -${clock_edge}_to [port_clocks $related] \
+    -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    error "$pin: no path behind the $type $table against $related"
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+# Constraint groups of each pin, for setup and for hold
+set constraint_groups {}
+foreach row $tables {
+  lassign $row number pin related type table
+  if {[regexp {^(setup|recovery|hold|removal)_} $type -> check]} {
+    set side [expr {$check in {setup recovery} ? "max" : "min"}]
+    if {![dict exists $constraint_groups "$pin $side"] || "$related $type" ni [dict get $constraint_groups "$pin $side"]} {
+      dict lappend constraint_groups "$pin $side" "$related $type"
+    }
+  }
+}
+
+# Input constraints with and without the derate. A constraint is the worst
+# data delay less clock delay plus the library's check (its negative for
+# hold), so the derate moves it by what it takes from the worst check's
+# slack. A top's derate cannot reach inside a check arc, so the model must
+# carry the block's own.
+set derated {}
+foreach row $tables {
+  lassign $row number pin related type table
+  if {$table in {rise_constraint fall_constraint}} {
+    dict set derated $number [constraint_slack $pin $related $type $table]
+  }
+}
+unset_timing_derate
+set corrections {}
+foreach row $tables {
+  lassign $row number pin related type table
+  if {[dict exists $derated $number]} {
+    dict set corrections $number [expr {[constraint_slack $pin $related $type $table] - [dict get $derated $number]}]
+  }
+}
+
+dict for {number correction} $corrections {
+  lset lines $number [shift_values [lindex $lines $number] $correction]
+}
+puts [format "%d input constraints corrected for the derate, by %.2f to %.2f ps" [dict size $corrections] \
+  [tcl::mathfunc::min {*}[dict values $corrections]] [tcl::mathfunc::max {*}[dict values $corrections]]]
+
+# Latest and earliest arrival at an output after an edge of a clock (ps)
+proc output_arrivals {port edge clocks clock_edge} {
+  set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  set names [lmap clock $clocks {get_name $clock}]
+  set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
+  set found {}
+  foreach side {max min} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock launch]} {
+        continue
+      }
+      if {$clock ni $names || $launch ne $mark} {
+        continue
+      }
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e12}]
+      if {[dict exists $found $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $side]]
+      }
+      dict set found $side $time
+    }
+    $paths finish
+  }
+  if {![dict exists $found max] || ![dict exists $found min]} {
+    error "$port: no $edge arrival after a $clock_edge edge of $names"
+  }
+  return $found
+}
+
+# Table value at a load, linear between and beyond the table's loads as
+# OpenSTA reads it
+proc table_value {line loads load} {
+  regexp {values\("([^"]*)"\)} $line -> values
+  set values [split $values ,]
+  set last [expr {[llength $loads] - 2}]
+  set i 0
+  while {$i < $last && $load > [lindex $loads [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $loads $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Clock to output tables, late and early. write_timing_model times the
+# port's net as a lumped load on the last buffer, so its tables leave out
+# most of the wire's own delay and slew between the buffer and the pin
+# (up to 6 ps of delay and 42 ps of slew at FF), and it gives each
+# output its latest arrival only. Each table is moved so that at the load
+# that a top sees with the budgets' set_load (the port's load and the pin's
+# capacitance) it gives the latest, or in the early model the earliest,
+# arrival and slew at the pin, without derate. Elsewhere it keeps
+# write_timing_model's slope, since OpenSTA times a port load set after
+# read_spef only once the SPEF is read again, and a sweep would cost a SPEF
+# read a load. The path iterators need the arrivals brought up to date.
+sta::worst_slack_cmd max
+set early_lines $lines
+set moves {}
+foreach row $tables {
+  lassign $row number pin related type table loads capacitance
+  if {$table ni {cell_rise cell_fall rise_transition fall_transition}} {
+    continue
+  }
+  if {![regexp {^(rising|falling)_edge$} $type -> clock_edge]} {
+    error "$pin: clock to output arc of timing type $type"
+  }
+  set clock_edge [expr {$clock_edge eq "rising" ? "rise" : "fall"}]
+  set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  set port [get_ports $pin]
+  if {[string match cell_* $table]} {
+    set targets [output_arrivals $pin $edge [port_clocks $related] $clock_edge]
+  } else {
+    set targets [dict create max [get_property $port slew_max_$edge] min [get_property $port slew_min_$edge]]
+  }
+  set load [expr {[sta::port_ext_pin_cap $port max] * 1e15 + $capacitance}]
+  set value [table_value [lindex $lines $number] $loads $load]
+  set late [expr {[dict get $targets max] - $value}]
+  set early [expr {[dict get $targets min] - $value}]
+  lset lines $number [shift_values [lindex $lines $number] $late]
+  lset early_lines $number [shift_values [lindex $early_lines $number] $early]
+  dict lappend moves "late $table" $late
+  dict lappend moves "early $table" $early
+}
+dict for {kind shifts} $moves {
+  puts [format "%d %s tables moved by %.2f to %.2f ps" [llength $shifts] $kind \
+    [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+}
+
+# Provenance in each library's comment, which the rebuilt check leaves out
+proc write_model {path name lines note} {
+  set text [join $lines \n]
+  if {![regsub {library \(\S+\)} $text "library ($name)" text]} {
+    error "$path has no library name"
+  }
+  if {![regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$note\";" text]} {
+    error "$path has no comment attribute"
+  }
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "$path written"
+}
+set note "$::env(HANDOFF_NOTE), mode $mode at $corner"
+write_model $late_model $library $lines "$note, late"
+write_model $early_model ${library}_early $early_lines "$note, early"
