@@ -125,96 +125,109 @@ database into ``build/handoff`` (``HANDOFF_OUT``). It brings the flow up to
 date first, and ``make handoff HANDOFF_DEPENDS=`` writes the views from the
 database as it stands.
 
-=========================  ====================================================
-file                       contents
-=========================  ====================================================
-``duc.gds``                the final GDS with metal fill, the file that
-                           sign-off's DRC and LVS judge; the macros are empty
-                           cells, to be merged with their own layout
-``duc.lef``                abstract: the outline, every signal pin on its edge
-                           and layer, the supply pins on M7, and the whole
-                           outline obstructed on M1 to M7 and nothing above
-``duc.v``                  netlist of the logic cells and macros
-``duc_lvs.v``              the same with fill, decap, taps and the supply
-                           connections, for the top's LVS
-``duc.spef``               parasitics of the final layout, for SS and FF
-``duc_MODE_CORNER.lib``    timing model of ``func_w``, ``func_n`` and
-                           ``shift`` at SS and at FF
-``duc_MODE.sdc``           each mode's constraints, as the models read them
-``duc_pin_order.tsv``      the pin order read back from the final database
-``manifest.txt``           commit, database and a checksum of every file
-=========================  ====================================================
+=============================  ================================================
+file                           contents
+=============================  ================================================
+``duc.gds``                    the final GDS with metal fill, the file that
+                               sign-off's DRC and LVS judge; the macros are empty
+                               cells, to be merged with their own layout
+``duc.lef``                    abstract: the outline, every signal pin on its edge
+                               and layer, the supply pins on M7, and the whole
+                               outline obstructed on M1 to M7 and nothing above
+``duc.v``                      netlist of the logic cells and macros
+``duc_lvs.v``                  the same with fill, decap, taps and the supply
+                               connections, for the top's LVS
+``duc.spef``                   parasitics of the final layout, for SS and FF
+``duc_MODE_CORNER.lib``        late timing model of ``func_w``, ``func_n`` and
+                               ``shift`` at SS and at FF
+``duc_MODE_CORNER_early.lib``  early timing model of the same mode and corner
+``duc_MODE.sdc``               each mode's constraints with its port budgets
+``duc_pin_order.tsv``          the pin order read back from the final database
+``manifest.txt``               commit, database and a checksum of every file
+=============================  ================================================
 
 ASAP7's extraction rules hold a single RC corner, so one SPEF serves both
 corners. Sign-off's own extractions for SS and FF give the same file apart
 from its date line.
 
-Each model is written in a session with only its own corner loaded, so that
-a fast model never carries slow delays. Its input arcs include the BUFx4
-driver and its output arcs the 10 fF load of the port budgets, and each
-clock pin carries the tree's insertion to the registers and macros as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The models are written
-from the mode's SDC with three changes, which the SDC files above also
-carry except the last:
+Each mode and corner has a late model and an early model. A top reads the
+late one for its latest arrivals and the early one for its earliest (in
+OpenSTA ``read_liberty -max`` and ``read_liberty -min``). The two have the
+same input constraints and clock pins and differ only in their clock to
+output tables. Both are written in a session with only their own corner
+loaded, so that a fast model never carries slow delays. Each clock pin
+carries the tree's insertion to the registers and macros as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-* The clock ports have no driving cell. ``write_timing_model`` counts a
-  clock port's driver into every arc (about 10 ps on the insertion here),
-  and the top's own tree drives these pins. OpenSTA cannot remove a driving
-  cell once it is set, so the driver is left off the clock ports while the
-  SDC is read.
+The models are written from the mode's SDC with three changes:
+
+* No port has a driving cell. ``write_timing_model`` counts a port's driver
+  into every arc that starts there, into the insertion at a clock port
+  (about 10 ps here) and into the setup and hold constraints at a data
+  input (3 to 4 ps), and a top then adds its own driver again. OpenSTA
+  cannot remove a driving cell once it is set, so a session of its own
+  reads the SDC with the driver and measures the slew that it gives at each
+  input, and the model's session sets that slew with
+  ``set_input_transition`` instead. The slew alone moves a constraint by up
+  to 6 ps, so the constraints hold at the budgets' BUFx4, as the output
+  tables do at the budgets' 10 fF. The SDC files above keep the driver on
+  every data input and leave it off the clock ports, which the top's tree
+  drives.
 * ``scan_mode`` is held at 0 on the output gates of the three clock
   switches instead of at its port. From the port the constant reaches the
   enable of the AHB switch's clock gate, OpenSTA then passes no rising
   ``hclk`` edge through that gate, and the models had no AHB arc at all. In
   the functional models ``scan_mode`` therefore carries the clock gates'
-  enable checks, which go away when the top holds it at 0.
+  enable checks, which go away when the top holds it at 0. The SDC files
+  carry this change too.
 * In ``shift``, ``scan_en`` is released for the model. Held at 1 it holds
   every clock gate's test enable, OpenSTA passes no ``scan_clk`` edge to the
   registers behind the gates, and four of the eight ``scan_out`` ports had
   no arc.
 
-The models carry nominal delays, without the block's OCV derate. A top
-applies its own 5% derate to the model as to any cell, and then the clock
-to output delays agree with flat timing. Two limits of
-``write_timing_model`` remain, and ``make handoff-check`` shows them in
-every mode and corner:
+The block's 5% OCV derate goes wherever a top cannot apply it. A top
+derates the model's clock to output and insertion arcs as it derates any
+cell, so those hold nominal delays. It cannot reach inside a setup or hold
+constraint, which is a data delay less a clock delay, so the input
+constraints carry the block's derate. ``write_timing_model`` writes them
+nominal, and each is then moved by what the derate takes from the slack of
+its worst check in the same session (up to 35 ps at SS and 20 ps at FF in
+the functional modes, 68 ps and 46 ps on ``scan_en`` in ``shift``).
+The top must therefore not derate the model's check arcs again
+(``set_timing_derate -cell_check``).
 
-* The setup and hold constraints at the inputs leave out the derate on the
-  data path and the tree inside the block, so through the model they are
-  optimistic by about 5% of that delay.
-* Each output has a single clock to output arc, the late one, so the early
-  arrival at an output comes out as late as the late one, and output hold
-  through the model is optimistic.
+``write_timing_model`` gives each output its latest arrival only, and it
+times the port's net as a lumped load on the last buffer, which leaves out
+most of the wire's delay and slew between that buffer and the pin (up to
+6 ps and 42 ps at FF). Each clock to output table is
+therefore moved so that, at the load a top sees with the budgets' 10 fF
+(the port load and the pin's capacitance), it gives the block's latest
+arrival and slew at the pin in the late model and the earliest in the early
+model. Away from that load the tables keep the slope that
+``write_timing_model`` found. At ``hrdata[15]`` that slope and flat timing's
+differ by 0.2 ps over 5.76 fF. A sweep of flat timing over the table's
+loads was not done, because OpenSTA times a port load set after
+``read_spef`` only once the SPEF is read again.
 
-Until the models carry these, the top must leave the following margins on
-the block's boundary paths, or time them flat with ``duc.v`` and
-``duc.spef``:
-
-==================  ======  ======  ==========
-path                SS      FF      mode
-==================  ======  ======  ==========
-input setup         33 ps   18 ps   functional
-input hold          31 ps   19 ps   functional
-output setup        10 ps   14 ps   functional
-output hold         406 ps  205 ps  functional
-input setup         75 ps   47 ps   shift
-input hold          52 ps   30 ps   shift
-output setup        43 ps   44 ps   shift
-==================  ======  ======  ==========
-
-In ``shift`` the output differences come from the long wires between the
-last flop of some chains and their ``scan_out`` pins, which a model holds
-only as a pin capacitance.
+Two limits remain in the models. An input pin is a lumped capacitance to
+the top's driver, while flat timing drives the port's own wire, which
+differs by up to 4.9 ps on ``scan_mode``, whose port net holds 7.2 fF.
+The input constraints are single values at the BUFx4's slew, so a top with
+a different driver sees them as if driven by a BUFx4.
 
 ``make handoff-check`` reads the views back. It compares the final database
 with ``flow/pin_order.tsv`` and with the pin order written back, reads the
 LEF beside the final DEF (outline, every pin's layer and shapes,
-obstructions), and times each model in OpenSTA against the final netlist
-with its SPEF, port by port: clock insertion, input setup and hold, and
-clock to output at both ends. Every figure must agree within 5 ps. Both
+obstructions), and times each pair of models in OpenSTA against the final
+netlist with its SPEF, port by port: clock insertion, input setup and hold,
+and clock to output at both ends. Every figure must agree within 5 ps. Both
 sides count the budgets from the clock edge at the pin, because the model
 has no register to refer to, and ports that only a timing exception bounds
-(``scan_in`` and ``scan_out`` in the functional modes) are left out.
+(``scan_in`` and ``scan_out`` in the functional modes) are left out. Since
+the clock to output tables are set at the budgets' load, the output figures
+agree there by construction, and for them the comparison tests the derate
+that the top applies, the pairing of the late and early models and the load
+that the top sees.
 
 ``make handoff-commit`` copies the LEF, the models and the manifest into
 ``views/``, and sign-off's rebuilt check holds those copies, and

@@ -30,6 +30,9 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             signoff                                                                                              with the clock and hold ECO
 2026-12-25  base, second run     GDS, sign-off    +1.8      0           +5.4       0          0      .           Third full pass: clean make signoff
             from clock stage                                                                                     with the clock and hold ECO
+2026-12-26  second run's         hand-off views   .         .           .          .          .      .           Hand-off models against flat timing
+            database, models
+            written again
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

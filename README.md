@@ -85,9 +85,12 @@ passes every view). Its figures are in runs/signoff.csv.
   miss flat timing by more than 5 ps on 321 (SS) and 327 (FF) of 434
   figures in func_w and func_n and on 26 of 44 in shift. `make signoff`
   ended with "failed: signoff handoff-check".
-- The Liberty models do not read back within 5 ps: `write_timing_model`
-  gives each output only its late clock-to-output arc and leaves the
-  block's derate out of the input constraints (run record Hand-off views).
+- The Liberty models in `views/` still come from that run and do not read
+  back within 5 ps. The hand-off scripts have since been changed (commit
+  eaa3ba1, run record Hand-off models against flat timing): written again
+  from the second run's final database, every mode and corner reads back
+  within 5 ps, worst 4.9 ps on `scan_mode`. The next `make signoff` writes
+  the views again.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
   schedule with four transform macros and one bus: two wide loads and the
   engine need at least 4,612 of the 4,384 sample periods of a symbol period.
@@ -121,7 +124,7 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 | `make model` | the schedule model and the Murphi model of the macro hand-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
 | `make signoff` | the whole rebuild to GDS, the hand-off views, `signoff run --record` on the variant built (`FLOW_VARIANT`, default base) and the project's own checks: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
-| `make handoff` | GDS, abstract LEF, a Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ |
+| `make handoff` | GDS, abstract LEF, a late and an early Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ |
 
 Build results go to `build/`, which may be a link to a folder outside the
 checkout.
