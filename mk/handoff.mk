@@ -5,7 +5,7 @@ HANDOFF_DEF ?= $(FLOW_RESULTS)/6_final.def
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 HANDOFF_OUT ?= $(BUILD)/handoff
-HANDOFF_CORES ?= 4
+HANDOFF_CORES ?= 2
 HANDOFF_TIMEOUT ?= 3600
 HANDOFF_MODES := func_w func_n shift
 HANDOFF_CORNERS := SS FF
@@ -33,16 +33,17 @@ handoff: $(HANDOFF_DEPENDS)
 	cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/duc.spef
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
 	  $(HANDOFF_RUN) scripts/handoff_layout.tcl > $(HANDOFF_OUT)/layout.log 2>&1 || { tail -5 $(HANDOFF_OUT)/layout.log; exit 1; }
-	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	jobs=""; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  if [ $$corner = SS ]; then liberty='$(call handoff_liberty,SS)'; else liberty='$(call handoff_liberty,FF)'; fi; \
-	  export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBERTY="$$liberty" HANDOFF_ODB=$(HANDOFF_ODB) \
-	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
-	    HANDOFF_NOTE='Written by make handoff at commit $(handoff_commit) from $(HANDOFF_ODB_NAME)'; \
-	  $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log 2>&1 \
-	    || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log; exit 1; }; \
-	  $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_model.log 2>&1 \
-	    || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_model.log; exit 1; }; \
-	done; done
+	  ( export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBERTY="$$liberty" HANDOFF_ODB=$(HANDOFF_ODB) \
+	      HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
+	      HANDOFF_NOTE='Written by make handoff at commit $(handoff_commit) from $(HANDOFF_ODB_NAME)'; \
+	    $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log 2>&1 \
+	      || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log; exit 1; }; \
+	    $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_model.log 2>&1 \
+	      || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_model.log; exit 1; } ) & jobs="$$jobs $$!"; \
+	done; done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed = 0 ]
 	{ echo "# Hand-off views of duc, written by make handoff"; \
 	  echo "commit	$(handoff_commit)"; \
 	  echo "database	$(HANDOFF_ODB_NAME), $$(date -u -r $(HANDOFF_ODB) '+%Y-%m-%d %H:%M UTC')"; \
@@ -67,17 +68,20 @@ handoff-check:
 	READBACK_LEFS='$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)' \
 	  $(HANDOFF_RUN) scripts/check_handoff_lef.tcl > $(HANDOFF_READBACK)/lef.log 2>&1 || failed="$$failed lef"; \
 	grep -E '^(differs|lef read-back)' $(HANDOFF_READBACK)/lef.log || tail -3 $(HANDOFF_READBACK)/lef.log; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	jobs=""; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  if [ $$corner = SS ]; then liberty='$(call handoff_liberty,SS)'; else liberty='$(call handoff_liberty,FF)'; fi; \
-	  for side in flat model; do \
-	    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_SIDE=$$side READBACK_LIBERTY="$$liberty" \
-	    READBACK_VIEWS=$(HANDOFF_OUT) READBACK_OUT=$(HANDOFF_READBACK) READBACK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-	      $(HANDOFF_STA) scripts/check_handoff_liberty.tcl > $(HANDOFF_READBACK)/$${mode}_$${corner}_$$side.log 2>&1 \
-	      || { failed="$$failed $${mode}_$$corner"; break; }; \
-	  done; \
+	  ( for side in flat model; do \
+	      READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_SIDE=$$side READBACK_LIBERTY="$$liberty" \
+	      READBACK_VIEWS=$(HANDOFF_OUT) READBACK_OUT=$(HANDOFF_READBACK) READBACK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	        $(HANDOFF_STA) scripts/check_handoff_liberty.tcl > $(HANDOFF_READBACK)/$${mode}_$${corner}_$$side.log 2>&1 \
+	        || exit 1; \
+	    done ) & jobs="$$jobs $$mode:$$corner:$$!"; \
+	done; done; \
+	for job in $$jobs; do mode=$${job%%:*}; rest=$${job#*:}; corner=$${rest%%:*}; \
+	  wait $${rest#*:} || failed="$$failed $${mode}_$$corner"; \
 	  grep -E '^(WORST|OVER|MISS|liberty read-back)' $(HANDOFF_READBACK)/$${mode}_$${corner}_model.log \
 	    || tail -3 $(HANDOFF_READBACK)/$${mode}_$${corner}_flat.log; \
-	done; done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "make handoff-check: every view read back"
 
