@@ -7,11 +7,11 @@ duc,core_area_um2,85991.4
 duc,die_area_um2,87931.2
 duc,excepted_endpoints,1997
 duc,exceptions,27
-duc,hold_slack_ns,0.005425
+duc,hold_slack_ns,0.004795
 duc,max_delays_ns,14.2414
 duc,period_ns,0.8138
-duc,power_mw,97.6554
-duc,setup_slack_ns,0.001844
+duc,power_mw,97.6617
+duc,setup_slack_ns,0.014878
 duc,synth_cells,83707
 duc,timed_endpoints,83549
-duc,wire_length_um,503657
+duc,wire_length_um,503643
