@@ -14,8 +14,9 @@ model and the early sign-off checks have been run for every row that names
 them. The rows that need a routed database (R8, R10 and S3) were run on the
 first routed database (run record First full pass to GDS and the whole
 sign-off), where R10 missed its target and R8 and S3 showed hold misses of
-up to 8 ps at FF, and again on the third pass (run record Third full pass),
-where all three meet their targets. The schedule case of R3 and S5 stays
+up to 8 ps at FF, again on the third pass (run record Third full pass),
+where all three met their targets, and on the fourth pass (run record
+Fourth full pass), the signed-off database, where they meet them again. The schedule case of R3 and S5 stays
 open with its figure in Bernau-DUC schedule.
 
 First round
@@ -113,7 +114,8 @@ First round
        routed database: -8.0 ps at FF on macro data inputs. On the third
        pass's second run, after the hold ECO with ``scan_en`` free: +5.4 ps
        at FF in shift, +5.7 ps in func_w, +6.0 ps in func_n (sign-off
-       slack).
+       slack). On the fourth pass, after the ECO's whole-block route:
+       +4.8 ps at FF in shift and func_w, +4.9 ps in func_n. Passes.
    * - R9
      - ``hresetn`` alone asserts during a configuration transfer and the core
        captures reset values or a torn word, or a cleared mode bit switches
@@ -134,7 +136,8 @@ First round
        tree, root delay aimed at the routed figure, leaves lifted by the
        ECO stage's clock pass) reads 351.7 ps (W) and 348.0 ps (N) with
        73.8 ps of skew in both modes in its second run, inside 350 +- 17.5
-       ps and 80 ps.
+       ps and 80 ps. The fourth pass reads 352.0 ps (W) and 348.2 ps (N)
+       with 74.8 ps of skew in both modes. Passes.
    * - R11
      - The macros have only a typical view and need a 10% derate.
      - minor
@@ -187,7 +190,8 @@ Second round
        gates missing hold by 2.9 ps at SS and 32.9 ps at FF, which the
        signed-off shift mode does not see. On the final database of the
        third pass's second run it passes: hold +20.3 ps at SS and +6.0 ps
-       at FF, no unclocked scan flop.
+       at FF, no unclocked scan flop. On the fourth pass: +20.9 ps at SS,
+       +4.8 ps at FF, no unclocked scan flop. Passes.
    * - S4
      - A change from 30 to 15 kHz applied at an odd 30 kHz boundary puts the
        carrier 2,192 samples off the 15 kHz grid.

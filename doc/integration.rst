@@ -232,5 +232,31 @@ that the top sees.
 ``make handoff-commit`` copies the LEF, the models and the manifest into
 ``views/``, and sign-off's rebuilt check holds those copies, and
 ``flow/pin_order.tsv``, to the files that ``make handoff`` has just
-written. The copies in ``views/`` now come from the first routed database
-and are written again from the final one.
+written. The copies in ``views/`` come from the final database of the
+fourth pass, the released one (views written at commit 7011ba8).
+
+Sign-off status
+---------------
+
+Release 1.0 is signed off: SIGNOFF PASS at ``duc`` on the fourth pass
+(run record Fourth full pass), with every mode at SS, TT and FF, and every
+own check of ``make signoff`` passing. The figures that matter at the top:
+
+=============================  ================================================
+figure                         fourth pass
+=============================  ================================================
+setup, worst                   +14.9 ps (func_w, SS)
+hold, worst                    +4.8 ps (func_w and shift, FF)
+clock insertion at the pins    352.0 ps (W), 348.2 ps (N), mean at SS
+skew, core and sample flops    74.8 ps in each mode
+static IR drop                 0.83% of the 2% budget, so the top keeps 1.17%
+power                          97.7 mW in the mode W workload
+=============================  ================================================
+
+Hold inside the block is 4.8 ps at FF. Timed flat in a top, hold inside a
+block has read 4 to 6 ps worse than alone, so the top should time the
+block's boundary flat or with the early models, and keep that margin on
+the paths that enter it. Open: the 90 + 10 MHz split (45 + 5 MHz in mode
+N) does not meet the load schedule, and splits wider than 1,800 + 1,500
+subcarriers are supported only where no carrier crosses bin N/2
+(Bernau-DUC schedule, section Margins).

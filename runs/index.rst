@@ -33,15 +33,17 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-26  second run's         hand-off views   .         .           .          .          .      .           Hand-off models against flat timing
             database, models
             written again
+2026-12-26  base, clean make     GDS, sign-off    +14.9     0           +4.8       0          0      .           Fourth full pass: whole-block route
+            route and signoff                                                                                    after the hold ECO
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of
 slack in every run before the clock tree). Up to placement, hold is at FF
 before any hold repair. From the clock tree on, WNS, TNS and hold are the
-flow's own figures on placement estimates after repair, and for the last
-run they are sign-off's on extracted parasitics (worst of every mode at
-SS and FF; the hold figure leaves out the mode N switch path that the run
-record describes). Overflow is that of global routing. DRC is the router's
+flow's own figures on placement estimates after repair, and for the rows
+that reach sign-off they are sign-off's on extracted parasitics (worst of
+every mode at SS, TT and FF; in the first of them the hold figure leaves out
+the mode N switch path that its run record describes). Overflow is that of global routing. DRC is the router's
 count after detailed routing (sign-off's deck judged no class beyond a stock
 block's). Area is the synthesized area with the ten macros (33,870 um2 of
 it) up to placement, and the flow's design area at the end.
