@@ -118,6 +118,13 @@ for the whole ``make signoff``)::
     liberty read-back shift FF: PASS, 44 figures within 5 ps, 0 bounded by exceptions
     make handoff-check: every view read back
 
+With the figures recorded and the views replaced, ``signoff run
+signoff/duc.toml --release -j 8`` on the same database at commit 318c0d7
+applied the release bars, under which an open item fails, and ended::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS duc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Hold at FF is 4.8 ps, under the ECO's 6 ps margin that allows for the top
 (hold inside a block read 4 to 6 ps worse when timed flat in a top): the
 whole-block route moved it from 5.4 ps, and no hold pass follows the

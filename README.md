@@ -18,8 +18,9 @@ and found 5 not applicable (frozen, antenna, levels, faults, record), and
 every own check passed: the clock report in both modes, scan shift, the
 four-state reset simulation, the netlist simulation of the clock switches,
 shift timing with `scan_en` free, the layout targets and the read-back of
-every hand-off view. `signoff run --release` on the same database, with the
-release bars, is in the run record.
+every hand-off view. `signoff run --release` on the same database at
+commit 318c0d7, with the release bars and nothing open, also ended SIGNOFF
+PASS (30 checks, record included).
 
 ![routed block](runs/2026-12-26-fourth-route.png)
 
