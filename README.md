@@ -61,7 +61,7 @@ sign-off figures are in runs/signoff.csv.
 | mutants | 26 of 30, 14 of 20 | pass (93.3% and 95.0%) | signoff mutants, fourth pass, 7011ba8 |
 | coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, fourth pass, 7011ba8 |
 | schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
-| CI | under 20 minutes | 928 s (15.5 min) on a clean clone with an empty HOME on 15 cores, beside the fourth pass's ECO route (commit b4aa34a) | .ci/run |
+| CI | under 20 minutes | 856 s (14.3 min) on a clean clone with an empty HOME on 15 cores, beside the release sign-off run (commit e20bba9) | .ci/run |
 
 ## Hand-off views
 
