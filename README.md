@@ -12,8 +12,9 @@ fakeram7_2048x39 macros, signed off at SS and FF in the modes `func_w`,
 fourth full pass (run record Fourth full pass) built the block from an
 empty build folder in a clean clone: `make route` at commit bba888a, then
 `make signoff` from the ECO stage on at commit 250c0bd, with the views and
-sign-off at 7011ba8 (the commits in between change the ECO stage, the
-hand-off scripts and the committed views only). Sign-off passed 29 checks
+sign-off at 7011ba8 (the commits in between change only the ECO stage,
+the hand-off scripts, the committed views, the pending list and the
+documents). Sign-off passed 29 checks
 and found 5 not applicable (frozen, antenna, levels, faults, record), and
 every own check passed: the clock report in both modes, scan shift, the
 four-state reset simulation, the netlist simulation of the clock switches,
