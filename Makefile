@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all ci unit signoff-quick signoff help
+.PHONY: all ci unit signoff signoff-1.0 help
 all: ci
 
 include $(sort $(wildcard mk/*.mk))
@@ -22,14 +22,14 @@ CI_CORES ?= $(shell nproc)
 CI_FLOW_CORES ?= $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
 CI_LOGS := $(BUILD)/ci
 
-.PHONY: ci-lanes ci-placed ci-flow-checks ci-early ci-function ci-unit
+.PHONY: ci-lanes ci-placed ci-flow-checks ci-early ci-function ci-unit ci-eco
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_CORES) --keep-going --output-sync=target ci-lanes
 
 # The placement lane comes first, so that the unit tests' many small jobs
 # cannot hold it back.
-ci-lanes: ci-flow-checks ci-early ci-function ci-unit
+ci-lanes: ci-flow-checks ci-early ci-function ci-unit ci-eco
 
 # The ORFS steps are goals of one make call and must run in order, so the
 # flow's own make is held to one job, without output sync, and its log is
@@ -53,25 +53,50 @@ ci-function:
 ci-unit:
 	nice -n 10 $(MAKE) --no-print-directory unit
 
-# Full rebuild to GDS, the whole sign-off and the project's own checks. Every
-# step runs even when one before it failed, and the target fails at the end.
-OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks handoff-check
+# Release 1.1's patched RTL: the control unit tests and the testbench
+ci-eco:
+	nice -n 10 $(MAKE) --no-print-directory eco-unit
+	nice -n 10 $(SIGNOFF) run signoff/duc_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci-eco
 
-# The hand-off views come first, since sign-off compares them with the
-# committed ones. Sign-off runs eight checks at a time, which keeps its
-# largest ones (drc, lvs, gate simulation) inside the machine's memory.
+# Every step of a sign-off runs even when one before it failed, and the
+# target fails at the end. The hand-off views come first, since sign-off
+# compares them with the committed ones. Sign-off runs eight checks at a
+# time, which keeps its largest ones (drc, lvs, gate simulation) inside the
+# machine's memory.
+OWN_CHECKS := clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks handoff-check
 SIGNOFF_JOBS ?= 8
-signoff: final
-	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
+
+# signoff_steps: configuration, output folder, make variables of the checks
+define signoff_steps
 	@failed=""; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(SIGNOFF) run signoff/duc.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/duc || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory handoff $(3) || failed="$$failed handoff"; \
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --record --out $(2) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(3) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+endef
+
+# The released design: release 1.0's database rebuilt to GDS from a clean
+# checkout, the ECO of release 1.1 on it (mk/release_eco.mk), and the ECO's
+# sign-off and own checks on its final database. The checks read the ECO's
+# variant and its extra constraints.
+ECO_CHECK_VARS = FLOW_RESULTS=$(ECO_RESULTS) FINAL_GDS=$(ECO_FINAL_GDS) HANDOFF_DEPENDS= \
+	HANDOFF_OUT=$(BUILD)/handoff_eco HANDOFF_VIEWS=eco/views EXTRA_SDC=eco/switches.sdc \
+	LAYOUT_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb OWN_CHECK_DIR=$(BUILD)/own_checks_eco \
+	CLOCK_OUT=$(BUILD)/own/clock_eco CLOCK_SWITCH_BUILD=$(BUILD)/clock_switch_eco
+
+signoff: final eco-final
+	FLOW_RESULTS=$(ECO_RESULTS) POWER_ODB=$(ECO_FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
+	$(call signoff_steps,signoff/duc_eco.toml,$(BUILD)/signoff/duc_eco,$(ECO_CHECK_VARS))
+
+# Release 1.0 alone: its sign-off, views and own checks on its own database
+signoff-1.0: final
+	FLOW_RESULTS=$(FLOW_RESULTS) POWER_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/power_sources.tcl
+	$(call signoff_steps,signoff/duc.toml -D variant=$(FLOW_VARIANT),$(BUILD)/signoff/duc,)
 
 help:
 	@echo "make ci        unit tests, signoff lock/design/bench, flow to global placement, early sign-off"
 	@echo "make model     schedule model and Murphi model (outside CI)"
-	@echo "make signoff   full rebuild to GDS, full sign-off and the project's own checks (hours)"
+	@echo "make signoff   release 1.0 rebuilt to GDS, the release 1.1 ECO on it, its sign-off and own checks (hours)"
+	@echo "make signoff-1.0  release 1.0's own sign-off and checks on its database"
 	@echo "make handoff   GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC"

@@ -105,11 +105,17 @@ at least 20 ns.
 ``hreadyout`` take it as a synchronous clear, and the constraints time it as
 an AHB input with 2.2 ns of input delay.
 ``rst_n`` returns the radio to idle in mode W and clears its settings.
-The N clocks may stop while ``rst_n`` is low, since the block leaves reset on
-the W clocks alone, which must run (see Clocks). The hreset run of Bernau-DUC
-verification (section Runs) stops both N clocks 32.6 ns into a reset in mode
-N, once both switches are on W, and a stop earlier in the reset is not
-simulated.
+The N clocks may stop while ``rst_n`` is low, but only low, since the block
+leaves reset on the W clocks alone, which must run (see Clocks). A switch
+clears its N enable on the next edges of a running N clock, or six W edges
+into the reset if that N clock has stopped (Bernau-DUC plan, section
+Resets). An N clock that is stopped in a reset may start again only after
+``core_w`` has run for seven periods (5.7 ns) and ``smp_w`` for seven
+periods (57.0 ns) in that reset. This holds at power-up too: start
+``core_n`` and ``smp_n`` at least that long after ``core_w`` and ``smp_w``
+while ``rst_n`` is low, or after ``rst_n`` has risen. The hreset run of Bernau-DUC verification (section Runs) stops both
+N clocks 32.6 ns into a reset in mode N, and the netlist simulation of the
+switches stops the N input at the fall of ``rst_n``.
 ``hresetn`` alone never disturbs the radio. After ``rst_n`` rises, software
 writes ``PLACE_c`` and ``CFG_c`` for every carrier it uses, waits for
 ``STATUS.cfg_busy`` to clear, and sets ``CTRL.run`` (with ``CTRL.mode`` for

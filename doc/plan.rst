@@ -211,14 +211,23 @@ data phase is extended until the register file is out of reset.
 
 While ``rst_n`` is low the core and sample roots keep running on the W
 clocks, because the registers behind the synchronizers clear only on a clock
-edge. In mode N, or during a mode switch, ``rst_n`` hands each switch to its
-W input in the same way as a switch to mode W (see Clocks). The sample root
-then has no edge for up to three ``smp_w`` periods (24.4 ns) and the core
-root for up to three ``core_w`` periods (2.4 ns). The core clears
-``mode_sel`` at its first edge in reset, so both switches stay on W when
-``rst_n`` rises. The 100 ns minimum of ``rst_n`` covers that pause and two
-sample edges in reset after it (32.6 ns in all) with a wide margin. Five hclk
-cycles cover ``hresetn``.
+edge, so ``core_w`` and ``smp_w`` must run for the whole reset. In mode N,
+or during a mode switch, ``rst_n`` hands each switch to its W input in the
+same way as a switch to mode W (see Clocks). A switch whose N input runs
+clears its N enable within two N periods, and its first W edge comes at most
+three W periods later: 5.7 ns after ``rst_n`` reaches the switch at the core
+root and 57.0 ns at the sample root. An N input may also stop, low, at any
+time in a reset. Its switch then clears the N enable six W edges into the
+reset, and the first W edge comes within nine W periods and the cells' own
+delay, under 7.7 ns (core) or 73.6 ns (sample) after ``rst_n`` reaches the
+switch. The reset tree of ``rst_n`` adds about 0.3 ns to these at SS. The
+core clears ``mode_sel`` at its first edge in reset, so both switches stay
+on W when ``rst_n`` rises. The 100 ns minimum of ``rst_n`` covers the later
+of these and two sample edges in reset after it (about 90 ns in all), but it
+counts only while both W clocks run: at power-up, hold ``rst_n`` low for
+100 ns after the later W clock has started. A W clock that starts later, or
+a reset that ends before the switches have moved to W, can leave a root on
+a stopped N input until the next reset. Five hclk cycles cover ``hresetn``.
 
 Clocks
 ------
@@ -244,15 +253,40 @@ switch by case analysis, so a mode sees exactly one core clock and one
 sample clock.
 
 ``rst_n`` acts on a switch like a select of its W input, whatever the select
-and the state of the handshake. It clears the N side at once, and the N
-side's ICG lets a running pulse end in full. The W side has no reset of its
-own and starts after two of its own edges, as in a switch to W, so the
-break between the last N pulse and the first W pulse is at least one W
-period. For example, a reset just after a rising ``core_n`` edge lets that
-pulse end 814 ps later, and the first ``core_w`` pulse comes 1.6 to 2.4 ns
-after the reset. The select is ignored while ``rst_n`` is low. The W-side
-flops need no start value at power-up, because the N side is held off from
-the start.
+and the state of the handshake. It clears the first stage of the N side at
+once, and the N side's enable falls on the next rising edge of the N input,
+right after the ICG has let that edge's pulse through. The enable of either
+ICG therefore changes only on an edge of its own clock while that clock
+runs, also in reset, and never inside the latch's setup and hold window.
+In the routed block the path from the ``rst_n`` pin through the reset tree
+and the first stage to the enable flop takes about 0.7 ns at SS and 0.45 ns
+at FF, so a reset that reaches the pin less than that before a rising N edge
+leaves the enable set for that edge, and it falls one N edge later. The W
+side starts after two of its own edges once the N enable has fallen, as in a
+switch to W, so the break between the last N pulse and the first W pulse is
+at least one W period. For example, in mode N a reset 1 ns before a rising
+``core_n`` edge lets that edge's pulse through in full (814 ps), and the
+first ``core_w`` pulse comes two to three ``core_w`` periods (1.6 to 2.4 ns)
+and about 0.1 ns of cell delay after the edge. The select is ignored while
+``rst_n`` is low.
+
+An N input that has stopped cannot clear its enable, so the W side counts
+six of its own edges in reset and then clears the N enable asynchronously.
+A running N input has cleared it by then (two N periods at most, against at
+least five W periods, two and a half N periods), so the clear changes nothing, and with the N input stopped low the ICG's
+latch is open and its output stays low. N inputs must therefore stop low,
+and an N input that is stopped in a reset, the one at power-up included,
+may start again only after its switch's W input has given seven rising
+edges in that reset (5.7 ns of ``core_w``, 57.0 ns of ``smp_w``). A start
+in that time can meet the asynchronous clear inside the ICG's setup and hold
+window, as a reset could in release 1.0. A start after ``rst_n`` has risen
+is free, since the N enable is then clear and the select is on W.
+
+Every flop of a switch may power up at either value. While ``rst_n`` is low
+and the N enable is set, the W side's flops are held clear, so the two
+inputs are never enabled together. A switch that powers up with its N enable
+set passes at most one N pulse before it moves to W, or none if its N input
+does not run.
 
 Core-to-sample and sample-to-core transfers are timed at one core period in
 both modes. The core learns of each sample edge from a flop in the sample

@@ -42,6 +42,12 @@ if {$::env(CLOCK_SPEF) eq "placement"} {
 set mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1
 source constraints/$mode.sdc
+# Constraints that an ECO adds to the mode's own
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file $::env(EXTRA_SDC) {
+    source $file
+  }
+}
 set_propagated_clock [all_clocks]
 switch $mode {
   func_w { set roots {core_w smp_w} }

@@ -81,6 +81,12 @@ proc set_case_analysis {value objects} {
 
 set ::clock_tree_built 1
 source constraints/$mode.sdc
+# Constraints that an ECO adds to the mode's own
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file $::env(EXTRA_SDC) {
+    source $file
+  }
+}
 set_propagated_clock [all_clocks]
 
 foreach command {set_driving_cell set_input_delay set_output_delay set_case_analysis} {

@@ -35,6 +35,12 @@ load_parasitics
 # Propagated clocks, and port budgets from the mean arrival of the tree
 set clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
+# Constraints that an ECO adds to the mode's own
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file $::env(EXTRA_SDC) {
+    source $file
+  }
+}
 set_propagated_clock [all_clocks]
 load_parasitics
 

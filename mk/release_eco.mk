@@ -1,0 +1,135 @@
+# Release 1.1: a functional ECO on release 1.0's final database
+#
+# Release 1.0's RTL, constraints and scripts stay as they are, so that the
+# base variant still rebuilds its database. The change is a patch that make
+# applies to a copy of the sources, which the ECO's synthesis, its sign-off
+# configuration and its tests read.
+
+ECO_PATCH := eco/release-1.1.patch
+ECO_SRC := $(BUILD)/eco/src
+ECO_VARIANT := eco
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv)) design.json
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/duc/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/duc/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/duc/$(ECO_VARIANT)
+ECO_STAMPS := $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+
+.PHONY: eco-src eco-synth
+
+# The patched copy is made again only when the patch or a source changes.
+eco-src: $(ECO_SRC)/.patched
+
+$(eval $(call flow_stamp,eco_src,cat $(ECO_PATCH) $(ECO_SOURCES)))
+
+$(ECO_SRC)/.patched: $(FLOW_STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -i 's#"rtl/#"$(ECO_SRC)/rtl/#' $(ECO_SRC)/design.json
+	touch $@
+
+# Synthesis of the patched RTL with the block's own settings
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(patsubst %,$(abspath $(ECO_SRC))/%,$(sort $(wildcard rtl/*.sv)))'
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(eval $(call flow_stamp,eco_synth,cat $(ECO_SRC)/rtl/*.sv $(FLOW_SYNTH_TCL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
+$(FLOW_STAMPS)/eco_synth.sha: $(ECO_SRC)/.patched
+
+$(ECO_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/eco_synth.sha
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+
+# The ECO stage on release 1.0's final database (flow/eco_release.tcl)
+#
+# Synthesis of the patched RTL names the registers whose logic changed, and
+# scripts/eco_cones.py writes their new cells and cones. The timing pass of
+# each mode lists the hold endpoints at FF under the aim on 1.0's database,
+# one patch session makes the functional change and puts a delay buffer at
+# each listed endpoint, and the nets that changed are routed again. The
+# result is extracted and timed in every mode, and a second round of delay
+# buffers follows where hold at FF reads under ECO_HOLD_AGAIN. Finish and
+# GDS then run on the ECO's own variant.
+ECO_START := $(FLOW_RESULTS)/6_final.odb
+ECO_START_SPEF := $(FLOW_RESULTS)/6_final.spef
+ECO_SCOPE := u_core_switch. u_smp_switch. u_ahb_switch.
+ECO_CONES := $(ECO_RESULTS)/eco_cones.tcl
+ECO_MODES := func_w func_n shift
+ECO_HOLD_AIM ?= 8.0
+ECO_HOLD_AGAIN ?= 6.5
+ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
+ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_release.tcl) RUN_LOG_NAME_STEM=$(1)
+ECO_EXTRACT = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(1)
+
+$(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v scripts/eco_cones.py
+	set -o pipefail; $(PYTHON) scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  $(addprefix --scope ,$(ECO_SCOPE)) --tcl $@ | tee $(ECO_RESULTS)/eco_cones.log
+
+$(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN)))
+
+# Timing of every mode side by side: round, database, parasitics
+define eco_timing
+	for mode in $(ECO_MODES); do \
+	  $(call ECO_RUN,eco_timing$(1)_$$mode) ECO_PASS=timing ECO_MODE=$$mode ECO_LABEL=timing$(1)_$$mode \
+	    ECO_DB_IN=$(2) ECO_SPEF=$(3) ECO_LIST=$(ECO_RESULTS)/eco_hold$(1)_$$mode.txt ECO_HOLD_AIM=$(ECO_HOLD_AIM) NUM_CORES=4 \
+	    > /dev/null 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(ECO_MODES); do grep -h '^ECO timing' $(ECO_LOGS)/eco_timing$(1)_$$mode.log || status=1; done; \
+	[ $$status = 0 ] || { echo "eco: a timing pass of round $(1) failed"; exit 1; }
+endef
+
+# Worst hold at FF over the modes of a round
+eco_worst_hold = $$(sed -n 's/^ECO timing .* fast: .* hold WNS \([-0-9.]*\) ps.*/\1/p' $(ECO_LOGS)/eco_timing$(1)_*.log | sort -g | head -1)
+
+.PHONY: eco-release eco-final
+eco-release: $(ECO_ROUTED)
+eco-final: $(ECO_FINAL_GDS)
+
+$(ECO_ROUTED): $(ECO_START) $(ECO_CONES) $(FLOW_STAMPS)/eco_release.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	set -o pipefail; \
+	$(call eco_timing,0,$(ECO_START),$(ECO_START_SPEF)); \
+	$(call ECO_RUN,eco_patch1) ECO_PASS=patch ECO_LABEL=patch1 ECO_ROUND=1 ECO_DB_IN=$(ECO_START) \
+	  ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco1.odb ECO_CONES=$(ECO_CONES) \
+	  ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold0_%.txt)" > /dev/null 2>&1 \
+	  || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch1.log; exit 1; }; \
+	grep -E '^ECO' $(ECO_LOGS)/eco_patch1.log; \
+	ECO_EXTRACT_DB=$(ECO_RESULTS)/5_4_eco1.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco1.spef \
+	  $(call ECO_EXTRACT,eco_extract1) > /dev/null 2>&1; \
+	$(call eco_timing,1,$(ECO_RESULTS)/5_4_eco1.odb,$(ECO_RESULTS)/5_4_eco1.spef); \
+	result=$(ECO_RESULTS)/5_4_eco1.odb; worst=$(call eco_worst_hold,1); \
+	if [ "$$(echo "$$worst < $(ECO_HOLD_AGAIN)" | bc)" = 1 ]; then \
+	  echo "eco: hold at FF $$worst ps after round 1, under $(ECO_HOLD_AGAIN) ps: round 2"; \
+	  $(call ECO_RUN,eco_patch2) ECO_PASS=patch ECO_LABEL=patch2 ECO_ROUND=2 ECO_DB_IN=$$result \
+	    ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco2.odb ECO_CONES= \
+	    ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold1_%.txt)" > /dev/null 2>&1 \
+	    || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch2.log; exit 1; }; \
+	  grep -E '^ECO' $(ECO_LOGS)/eco_patch2.log; \
+	  ECO_EXTRACT_DB=$(ECO_RESULTS)/5_4_eco2.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco2.spef \
+	    $(call ECO_EXTRACT,eco_extract2) > /dev/null 2>&1; \
+	  $(call eco_timing,2,$(ECO_RESULTS)/5_4_eco2.odb,$(ECO_RESULTS)/5_4_eco2.spef); \
+	  result=$(ECO_RESULTS)/5_4_eco2.odb; worst=$(call eco_worst_hold,2); \
+	fi; \
+	echo "eco: hold at FF $$worst ps over every mode"; \
+	cp $$result $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_FINAL_GDS): $(ECO_ROUTED)
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+
+# The control unit tests on the patched RTL
+ECO_CTRL_SYSTEM = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CTRL_SYSTEM))
+
+.PHONY: eco-unit
+eco-unit: eco-src
+	$(MAKE) --no-print-directory ctrl-unit CTRL_BUILD=$(BUILD)/eco/ctrl \
+	  CTRL_SOURCES_tb_ctrl_system='$(ECO_CTRL_SYSTEM)' \
+	  CTRL_SOURCES_tb_clock_switch='$(ECO_SRC)/rtl/duc_clock_switch.sv $(CTRL_CELLS)'
