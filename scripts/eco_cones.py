@@ -221,8 +221,9 @@ def main():
                 sys.exit(f"eco_cones: constant {net} at {cell}/{pin}; map ties first")
             elif net in new.ports:
                 reference = f"port {net}"
-            elif net in new.driver and SEQUENTIAL.match(new.cells[new.driver[net][0]][0]) \
-                    and new.driver[net][0] not in cone_cells:
+            elif net in new.driver and register_name(new.driver[net][0]) in added:
+                reference = f"net {net}"
+            elif net in new.driver and SEQUENTIAL.match(new.cells[new.driver[net][0]][0]):
                 driver, driver_pin = new.driver[net]
                 reference = f"register {register_name(driver)} {driver_pin}"
             else:
