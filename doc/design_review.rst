@@ -246,10 +246,11 @@ still open.
        them. The specification must state the exception. Clearing
        ``b_enable`` on the next ``clk_b`` edge would remove it, but the N
        clocks would then have to run during every reset.
-     - Open. Icarus performs no timing checks and the sweep's delay file
-       holds delays only, so the sweep passes such resets. With the monitor,
-       4 of the 1,024 resets of the core switch and one of the sample switch
-       fell in the window, and the sweep still passed.
+     - Closed in release 1.1, where the N enable falls on an edge of its own
+       clock (section Release 1.1). ``make clock-switch-sim`` now counts
+       every reset whose enable change falls in an ICG's window and fails
+       on any. Release 1.0's netlist fails it (run record Release 1.1 ECO),
+       the ECO's netlist passes it.
    * - C2
      - ``scan_mode`` changes while ``core_w`` or ``core_n`` runs. The gate
        enables follow it without a synchronizer, and 18 of the 768
@@ -357,3 +358,150 @@ still open.
      - The first clock tree run on the netlist with the new RTL removed 45
        buffers on the sample root and one on the core root (``FLW-0746`` in
        its log). No check fails on a clock buffer without loads.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the clock switches (C1) by an ECO on release 1.0's
+database. Two review rounds read the requirements, the changed sections
+Resets and Clocks of the plan and the integration notes, and the patched
+switch. The first round took the switch with the N enable cleared on its own
+edge and a W-side clear at power-up (D1 to D6). Its fixes added the count of
+six W edges for a stopped N input and the parameter of the AHB root, and the
+second round took that revision (E1 to E6). The reviewers ran zero-delay
+RTL simulations, the switches cut out of synthesized and routed netlists in
+Icarus with SDF at SS and FF, and OpenSTA on the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - The AHB root's b input and select are tied to 0. Without the
+       asynchronous clear, its ``b_enable`` is clocked by nothing and keeps
+       its power-up value, and synthesis tied the root's gate enable low, so
+       the hclk root never ran.
+     - serious
+     - ``duc_clock_switch`` has a parameter ``HAS_B``, and the AHB root is
+       built with ``HAS_B = 0``, which holds its b side off. Synthesis then
+       reduces its a flops to constants, as in release 1.0.
+     - ``make clock-switch-sim`` on the ECO's netlist, AHB switch at SS and
+       FF; the switch synthesis copies each instance's parameters from the
+       block.
+   * - D2
+     - A switch powers up with ``b_enable`` set while its N input does not
+       run. Nothing clears ``b_enable``, the W side is held clear, and the
+       root has no edge for the whole reset. A later N start put both
+       inputs on the root for one N period (a 106.9 ps low pulse).
+     - serious
+     - The W side counts six of its edges in reset (``a_wait``) and then
+       clears ``b_enable`` asynchronously, which a stopped N input allows
+       (plan, Clocks).
+     - Netlist sweep, power-up cases with the N input started only after
+       ``rst_n`` has risen.
+   * - D3
+     - The plan said that a stopped N input restarted after ``rst_n`` rose
+       hands over after one more pulse. ``mode_sel`` is cleared by then, so
+       both inputs were enabled for one N period.
+     - minor
+     - With the count of D2, ``b_enable`` is clear before ``rst_n`` rises,
+       so a later start meets a switch on W. The plan states it.
+     - Netlist sweep, N stopped at the fall of ``rst_n`` and restarted after
+       its rise.
+   * - D4
+     - The plan's example (a reset 30 ps before a rising ``core_n`` edge)
+       ignored the path from ``rst_n`` to the enable flop, 61 to 84 ps at SS
+       in the switch alone, so that edge's enable stays set and two N pulses
+       pass. The netlist sweep's SDF had every asynchronous clear arc at
+       zero.
+     - minor
+     - The plan gives the routed figure (about 0.7 ns at SS) and an example
+       1 ns ahead of the edge. The extraction writes the clear arcs and
+       fails if one is zero.
+     - Netlist sweep at SS and FF with the clear arcs.
+   * - D5
+     - The plan's figures summed rounded parts (73.3 ns for 73.2) and called
+       a bound on the first W edge a time without any edge.
+     - minor
+     - Reworded as bounds on the first W edge after ``rst_n`` reaches the
+       switch.
+     - Arithmetic.
+   * - D6
+     - The netlist sweep forced the power-up state while the W-side clear
+       was still unknown, and counted the fall of the last pulse as a
+       change of clock.
+     - minor
+     - The power-up state is loaded twice, and only rising edges count.
+     - Netlist sweep.
+   * - E1
+     - An N input stopped in a reset restarts 104 to 124 ps after the sixth
+       W edge (SS). The count's asynchronous clear of ``b_enable`` then falls
+       inside the ICG's window. No RTL can time an asynchronous clear
+       against a clock that may come back at any time.
+     - serious
+     - The plan (Clocks) and the integration notes let a stopped N input
+       start again only after eight W periods of the reset, the one at
+       power-up included, or after ``rst_n`` has risen.
+     - Netlist sweep: restarts eight W periods or more into the reset count;
+       earlier restarts run as a labelled group outside the specification
+       and are reported, not counted.
+   * - E2
+     - Power-up with an N input already running and ``a_wait`` near full at
+       random: the clear can meet the running N input's enable in its
+       window.
+     - minor
+     - Covered by the start rule of E1, which holds at power-up: the N
+       clocks start at least eight W periods after the W clocks while
+       ``rst_n`` is low.
+     - Netlist sweep: power-up with N started by the rule counts; N running
+       from power-up runs as a labelled group and is reported.
+   * - E3
+     - In the routed block the path from the ``rst_n`` pin to the enable
+       flop's input is 695 ps at SS and 440 ps at FF, against 85 ps in the
+       plan's text, so its example let two N pulses through.
+     - minor
+     - The plan gives the routed figures and an example 1 ns ahead of the
+       edge.
+     - Timing of the path on the ECO's database (run record Release 1.1
+       ECO).
+   * - E4
+     - As D4: the sweep's SDF zeroed every clear arc.
+     - minor
+     - As D4.
+     - As D4.
+   * - E5
+     - The bounds for a stopped N input (7.3 and 73.2 ns) left out the
+       cells' delay and the reset tree.
+     - minor
+     - The plan bounds the first W edge at 7.7 ns and 73.6 ns after
+       ``rst_n`` reaches the switch, and names the reset tree's 0.3 ns.
+     - Netlist sweep, stopped cases, against the plan's bounds.
+   * - E6
+     - At power-up a W clock that starts late, or a reset shorter than six
+       W edges of a running W clock, leaves ``b_enable`` set when ``rst_n``
+       rises, and the root stays on a stopped N input.
+     - minor
+     - The plan asks for ``rst_n`` to stay low 100 ns after the later W clock
+       has started, and states what a shorter reset leaves.
+     - A rule for the top; no run.
+   * - E7
+     - Found by the netlist sweep after E1's first fix, which let a stopped
+       N input start from the seventh W edge of the reset. A W edge that
+       comes within about 32 ps (SS) of ``rst_n`` reaching the switch is
+       not counted, so the clear acts up to seven W periods and 0.15 ns
+       after the fall. Restarts 174 to 190 ps after the seventh edge met it
+       inside the ICG's window (SS, both switches), and one 12.7 ps after
+       it passed an N pulse.
+     - serious
+     - The rule counts eight W periods of the reset (6.5 ns and 65.1 ns)
+       from the later of the fall of ``rst_n`` and the start of the W input.
+     - Netlist sweep, restarts and power-up starts from eight W periods.
+
+Of release 1.0's rows, C1 is closed by this release (row C1 above names the
+run), C2 stays open as a rule for the top, and C5 and C6 still lack a
+top-level run.

@@ -110,8 +110,8 @@ leaves reset on the W clocks alone, which must run (see Clocks). A switch
 clears its N enable on the next edges of a running N clock, or six W edges
 into the reset if that N clock has stopped (Bernau-DUC plan, section
 Resets). An N clock that is stopped in a reset may start again only after
-``core_w`` has run for seven periods (5.7 ns) and ``smp_w`` for seven
-periods (57.0 ns) in that reset. This holds at power-up too: start
+``core_w`` has run for eight periods (6.5 ns) and ``smp_w`` for eight
+periods (65.1 ns) in that reset. This holds at power-up too: start
 ``core_n`` and ``smp_n`` at least that long after ``core_w`` and ``smp_w``
 while ``rst_n`` is low, or after ``rst_n`` has risen. The hreset run of Bernau-DUC verification (section Runs) stops both
 N clocks 32.6 ns into a reset in mode N, and the netlist simulation of the

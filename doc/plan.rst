@@ -271,16 +271,20 @@ and about 0.1 ns of cell delay after the edge. The select is ignored while
 ``rst_n`` is low.
 
 An N input that has stopped cannot clear its enable, so the W side counts
-six of its own edges in reset and then clears the N enable asynchronously.
-A running N input has cleared it by then (two N periods at most, against at
-least five W periods, two and a half N periods), so the clear changes nothing, and with the N input stopped low the ICG's
-latch is open and its output stays low. N inputs must therefore stop low,
-and an N input that is stopped in a reset, the one at power-up included,
-may start again only after its switch's W input has given seven rising
-edges in that reset (5.7 ns of ``core_w``, 57.0 ns of ``smp_w``). A start
-in that time can meet the asynchronous clear inside the ICG's setup and hold
-window, as a reset could in release 1.0. A start after ``rst_n`` has risen
-is free, since the N enable is then clear and the select is on W.
+six of its own edges in reset and then clears the N enable asynchronously. A
+running N input has cleared it by then (two N periods at most, against at
+least five W periods, two and a half N periods), so the clear changes
+nothing, and with the N input stopped low the ICG's latch is open and its
+output stays low. The first W edge after ``rst_n`` reaches the switch can
+come too early to be counted, so the clear acts up to seven W periods and
+about 0.15 ns (SS) after that. N inputs must therefore stop low, and an N
+input that is stopped in a reset, the one at power-up included, may start
+again only after its switch's W input has run for eight periods in that
+reset (6.5 ns of ``core_w``, 65.1 ns of ``smp_w``, counted from the later of
+the fall of ``rst_n`` and the start of the W input). A start in that time
+can meet the asynchronous clear inside the ICG's setup and hold window, as a
+reset could in release 1.0. A start after ``rst_n`` has risen is free, since
+the N enable is then clear and the select is on W.
 
 Every flop of a switch may power up at either value. While ``rst_n`` is low
 and the N enable is set, the W side's flops are held clear, so the two

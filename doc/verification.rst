@@ -333,64 +333,130 @@ fails.
 Clock switch simulation (``make clock-switch-sim``). A script cuts each of
 the three switches out of the final netlist, with every buffer and gate in
 front of it and the register that holds the select, and writes the cells'
-SS delays from the libraries. Icarus runs 64 copies of each switch at once,
-each with its own phase between the inputs, at the real periods (813.8 and
+delays from the libraries without wires, once at SS and once at FF. OpenSTA
+writes the preset and clear arcs of a flop as zero unless
+``sta_preset_clear_arcs_enabled`` is set, which would make the switch's own
+clear of ``b_enable`` instant. The script sets it and fails if a RESETN or
+SETN arc of a DFFASRHQN flop in the SDF is zero or missing. Icarus runs 64
+copies of each switch at each corner, four simulations at a time (under
+two minutes in all), each copy with its own phase between the inputs, at
+the real periods (813.8 and
 1,627.6 ps for the core switch, 8,138 and 16,276 ps for the sample switch,
 4 ns for hclk). About 1,500 select changes in both directions are made on
 the core and sample switches, some as soon as ``sel_b_active`` allows, and
 scan mode is entered and left several hundred times with a 10 ns
 ``scan_clk`` that is held low around each ``scan_mode`` change.
 
-Every copy also starts from power-up with ``arst_n`` low and each of its
-flops (the switch's own and the select register) at a random 0 or 1, never
-X. The values are forced through the cell models' data and clock nets before
-any input runs. The ICG latches need none, because both inputs start low and
-the latches are open. Each copy then asserts ``arst_n`` for its minimum of
-100 ns four times in each of four cases: in mode W, in mode N, and up to
-five periods of the slower input after a select change from W to N or from
-N to W, a quarter to a half of them before ``sel_b_active`` has followed.
-The assertions of a case are spread over the slower input's period, and the
-run fails unless they fall into all 16 sixteenths of the period of each
-input. During the
-reset the select returns to W at a random time, as the core's clear of
-``mode_sel`` does, and from four W periods and one N period after the
-assertion the output must follow the W input.
+Every power-up holds ``arst_n`` low, until 100 ns after the W input has
+started, and starts each flop of the copy (the switch's own and the select
+register) at a random 0 or 1, never X. The
+values are forced through the cell models' data and clock nets before any
+input runs. The ICG latches need none, because both inputs start low and
+the latches are open. Resets last the minimum of 100 ns, and the select
+returns to W at a random time in each, as the core's clear of ``mode_sel``
+does. Bernau-DUC specification, section Clocks, lets an N input that is
+stopped in a reset, at power-up too, start only after the W input has run
+for eight periods in that reset, counted from the later of the fall of
+``rst_n`` and the start of the W input (6.5 ns on the core switch, 65.1 ns
+on the sample switch). The cases follow that rule, and two more that break
+it are kept to show what it excludes. Each core and sample switch runs, at
+each corner:
 
-Every high and low pulse at the output cell is measured, and the summary
-gives the shortest of each reset case. The run fails on a pulse
-shorter than half the faster input's period less 10 ps, the resolution of
-the models' delays, on an output that stops for ten periods of the slower
-clock, or on edges that do not follow the selected input once a change has
-settled. ``make clock-switch-sim-bad`` runs the same check on a netlist whose
-gate enables follow the select directly, and it must fail (shortest pulse
-30.8 ps on the core switch). A ``scan_mode`` change under a running scan
-clock is not simulated, because it can cut a pulse and the integration notes
-forbid it. Neither is an input that is high at power-up, where the ICG
-latch's own start value could pass the rest of a pulse before the switch
-acts.
+=========================================================  =========  =======
+case                                                       count      counted
+=========================================================  =========  =======
+power-up, N starts from eight W periods                    320        yes
+power-up, N starts after ``rst_n`` rises                   128        yes
+reset in mode W, mode N, from W to N, from N to W          512 each   yes
+N stopped at the fall, restart from eight W periods        256        yes
+N stopped at the fall, restart after ``rst_n`` rises       128        yes
+power-up, N running before eight W periods                 640        no
+N stopped at the fall, restart before eight W periods      128        no
+=========================================================  =========  =======
 
-The reset sweep failed on the final netlist of the first full pass, whose
-switch set its W side asynchronously, and passes on the present RTL with the
-switches synthesized alone (``make clock-switch-sim-synth``, the block's
-cells and SS libraries, the same SDF from the libraries without wires, but
-none of the flow's buffers). The table gives the shortest low pulse in ps.
-The shortest high pulse is half a period in every case, and the hclk switch
-gives 2,000 ps in both runs.
+The hclk switch runs 576 power-ups and 512 resets in mode W. In the counted
+cases half of the N starts fall within 500 ps after the earliest allowed
+time and the rest over two N periods. The four mode resets are asserted
+against a rising N edge, half of them from 400 ps before to 100 ps after it
+and half over the N period, and the two switch cases up to four N periods
+after the select change, so that a quarter to a half of them come before
+``sel_b_active`` has followed. The run fails unless each reset case has 64
+or more assertion phases over the N period and falls into all 16 sixteenths
+of each input's period, and each start case has 64 or more start times. In
+the stopped cases the N input stands low from the fall of ``rst_n``, which
+comes in its low phase, in half of them within 400 ps of the rising edge
+that does not come. The early power-ups put the first N edge 50 to 250 ps
+after the first W edge in half of the cases, where a clear of ``b_enable``
+from ``a_wait`` at its power-up value can land, and the others anywhere
+before eight W periods. Half of the early restarts come from 300 ps before
+to 700 ps after the sixth or the seventh W edge in reset, where the switch
+clears ``b_enable`` itself, and the others anywhere before eight W periods.
+The switch clears at the seventh edge only when the first W edge comes
+less than about 30 ps (SS) after the fall of ``rst_n`` and goes uncounted.
 
-=====================  ===========  ===========  ===========  ===========
-case                   first pass   first pass   present RTL  present RTL
-                       core         sample       core         sample
-=====================  ===========  ===========  ===========  ===========
-power-up               406.9        4,069        406.9        4,069
-reset in mode W        406.9        4,069        406.9        4,069
-reset in mode N        44.3         105.6        406.9        4,069
-reset during W to N    53.0         135.9        406.9        4,069
-reset during N to W    44.3         105.6        406.9        4,069
-limit                  396.9        4,059        396.9        4,059
-=====================  ===========  ===========  ===========  ===========
+Every high and low pulse at the output cell is measured. In every case the
+run fails on a pulse shorter than half the faster input's period less 10
+ps, the resolution of the models' delays, on an unknown output, on an
+output that stops for ten periods of the slower clock, or on edges that do
+not follow the selected input once a change has settled. It also records
+each change of an ICG enable inside that gate's setup and hold window from
+the SDF (a window hit). In the counted cases a window hit fails the run, as
+do an N pulse after a stopped N input starts and a first W edge at the
+switch output later than the figures of Bernau-DUC specification, section
+Resets: 5.7 ns (core) and 57.0 ns (sample) after ``rst_n`` reaches the
+switch with the N input running, and 7.7 ns and 73.6 ns with it stopped,
+also taken from the first W edge at power-up. The testbench counts from the
+cut-out's ``arst_n`` port, so on a routed netlist the check also carries
+the reset tree (about 0.3 ns at SS) and is that much stricter than the
+text. An N input that starts late in a counted power-up can start just
+before ``rst_n`` rises, so its N pulses are counted until it has run for two
+N periods and three W periods. The two cases outside the specification
+report their window hits and first W edges on lines of their own, marked as
+outside the specification, and do not fail the run on them. Their pulse
+checks still apply, with at most one N pulse after a power-up and two after
+an early restart, and none once the W input has started.
 
-``make clock-switch-sim`` reads the final netlist, so it fails on the first
-pass's database until the next full flow has rebuilt it.
+``make clock-switch-sim-bad`` runs the check on two bad netlists, and both
+must fail. In one the gate enables follow the select directly (shortest
+pulse 33.7 ps on the core switch at SS). In the other ``arst_n`` also clears
+the b gate's enable directly (17 and 15 counted window hits on the core and
+sample switches at SS, 12 and 9 at FF). The counted restarts were also seen
+to fail once, with the earliest N start moved from eight to six W periods in
+the testbench: release 1.1 then gave two window hits and six restarts with
+an N pulse on the core switch at SS, and three restarts with an N pulse on
+the sample switch. A ``scan_mode`` change under a
+running scan clock is not simulated, because it can cut a pulse and the
+integration notes forbid it. Neither is an input that is high at power-up,
+where the ICG latch's own start value could pass the rest of a pulse
+before the switch acts.
+
+The table gives the results on release 1.0's final netlist and on release
+1.1's RTL synthesized alone (``make clock-switch-sim-synth``, the block's
+cells and libraries, the same SDF from the libraries, but none of the
+flow's buffers). Release 1.0 fails and release 1.1 passes at both corners.
+The hclk switch passes in both, and no pulse is shorter than the limit in
+any run.
+
+====================================================  =======  =======  =======  =======
+figure                                                core SS  core FF  smp SS   smp FF
+====================================================  =======  =======  =======  =======
+release 1.0, counted window hits                      16       12       11       10
+release 1.1, counted window hits                      0        0        0        0
+release 1.1, counted restarts with an N pulse         0        0        0        0
+release 1.1, latest first W edge with N stopped (ns)  7.43     7.38     73.31    73.28
+figure for the first W edge with N stopped (ns)       7.7      7.7      73.6     73.6
+release 1.1, window hits outside the specification    8        2        5        4
+====================================================  =======  =======  =======  =======
+
+On release 1.0 every counted hit comes from a reset with the N input
+running, asserted 268 to 280 ps (SS) before a rising N edge on the core
+switch. On release 1.1 every counted case passes, and the first W edge
+stays within the figures. Its hits outside the specification come from
+power-ups whose N input started 89 to 194 ps after the first W edge with
+``b_enable`` set at power-up, and from one early restart in each of three
+runs, 90 to 185 ps after the sixth W edge in reset, where the switch's own
+clear met the restarted N input. No early restart near the seventh W edge
+met the clear in these runs.
 
 Shift timing with ``scan_en`` free (``make shift-timing``). The signed-off
 shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising

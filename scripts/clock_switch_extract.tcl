@@ -5,26 +5,25 @@ set out_dir $::env(CLOCK_SWITCH_OUT)
 set mutant $::env(CLOCK_SWITCH_MUTANT)
 file mkdir $out_dir
 
-# SS libraries of all three Vt, and the macro
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                  OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
-                  SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-read_liberty $lib_dir/fakeram7_2048x39.lib
-
-read_verilog $netlist
-link_design $::env(CLOCK_SWITCH_TOP)
-
 proc fail {message} {
   puts "clock-switch-sim: $message"
   exit 1
 }
 
-if {$mutant ni {"" bypass}} {
+# Libraries of the corner, as the flow lists them
+set corner $::env(CLOCK_SWITCH_CORNER)
+set libraries $::env(CLOCK_SWITCH_LIBERTY)
+if {[llength $libraries] == 0} {
+  fail "no libraries for corner $corner"
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+read_verilog $netlist
+link_design $::env(CLOCK_SWITCH_TOP)
+
+if {$mutant ni {"" bypass async_clear}} {
   fail "unknown variant $mutant"
 }
 
@@ -260,6 +259,8 @@ dict for {instance port_roles} $switch_ports {
   }
   if {$mutant eq "bypass"} {
     puts $stream "  wire bypass_select_true, bypass_enable_a, bypass_enable_b;"
+  } elseif {$mutant eq "async_clear"} {
+    puts $stream "  wire async_clear_enable_b;"
   }
   puts $stream ""
 
@@ -291,6 +292,13 @@ dict for {instance port_roles} $switch_ports {
           set net bypass_enable_b
         }
       }
+
+      # Bad variant: arst_n also clears the b gate's enable directly, so
+      # that enable falls at any phase of clk_b.
+      if {$mutant eq "async_clear" && $pin_name eq "ENA" && $cell_name eq "$instance.u_gate_b"} {
+        set enable_b $net
+        set net async_clear_enable_b
+      }
       lappend connections ".$pin_name\($net\)"
     }
     puts $stream "  [get_property $cell ref_name] [legal_name $cell_name] ([join $connections {, }]);"
@@ -300,6 +308,12 @@ dict for {instance port_roles} $switch_ports {
     puts $stream "  INVx1_ASAP7_75t_R bypass_select (.A($select_inverted), .Y(bypass_select_true));"
     puts $stream "  NOR2x1_ASAP7_75t_R bypass_gate_a (.A(bypass_select_true), .B(scan_mode), .Y(bypass_enable_a));"
     puts $stream "  NOR2x1_ASAP7_75t_R bypass_gate_b (.A($select_inverted), .B(scan_mode), .Y(bypass_enable_b));"
+  } elseif {$mutant eq "async_clear"} {
+    if {![info exists enable_b]} {
+      fail "$instance has no cell $instance.u_gate_b"
+    }
+    puts $stream "  AND2x2_ASAP7_75t_R async_clear_gate_b (.A($enable_b), .B(arst_n), .Y(async_clear_enable_b));"
+    unset enable_b
   }
   puts $stream "endmodule"
   close $stream
@@ -323,8 +337,11 @@ dict for {instance port_roles} $switch_ports {
   lappend written $instance
 }
 
-# Delays at SS from the libraries, without wires. The cell models carry
-# zero delays of their own.
+# Delays at the corner from the libraries, without wires. The cell models
+# carry zero delays of their own. OpenSTA leaves preset and clear arcs out
+# unless told otherwise and then writes them as zero, which would make the
+# switch's asynchronous clears instant in the simulation.
+set sta_preset_clear_arcs_enabled 1
 foreach instance $written {
   set module clock_switch_$instance
   read_verilog $out_dir/$module.v
@@ -332,12 +349,50 @@ foreach instance $written {
   set_input_transition 20 [all_inputs]
   set_load 5 [all_outputs]
   write_sdf -divider . -digits 3 -include_typ -no_timestamp $out_dir/$module.full.sdf
+
+  # Clear and preset arcs of the set/reset flops, none of them zero
+  set stream [open $out_dir/$module.v]
+  set flops [regexp -all -line -inline {^\s+DFFASRHQN\S+ (\S+) \(} [read $stream]]
+  close $stream
+  set stream [open $out_dir/$module.full.sdf]
+  set cell_type ""
+  set arcs {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
+      continue
+    }
+    if {[regexp {\(INSTANCE ([^)]+)\)} $line -> cell]} {
+      continue
+    }
+    if {![string match DFFASRHQN* $cell_type] || ![regexp {\(IOPATH (RESETN|SETN) QN (.*)\)} $line -> pin values]} {
+      continue
+    }
+    foreach number [regexp -all -inline {[-0-9.]+} $values] {
+      if {$number <= 0} {
+        close $stream
+        fail "$module.full.sdf has a zero arc $pin to QN at $cell: $values"
+      }
+    }
+    dict lappend arcs $cell $pin
+  }
+  close $stream
+  set arc_count 0
+  foreach {match flop} $flops {
+    foreach pin {RESETN SETN} {
+      if {![dict exists $arcs $flop] || $pin ni [dict get $arcs $flop]} {
+        fail "$module.full.sdf has no arc $pin to QN at $flop"
+      }
+    }
+    incr arc_count [llength [dict get $arcs $flop]]
+  }
+  puts "$instance: [expr {[llength $flops] / 2}] set/reset flops with $arc_count clear and preset arcs, none zero"
 }
 
 # The simulation copies use the RVT models for every Vt and one module
 # name. Icarus reads only plain IOPATH entries, and it takes SDF values in
 # the time unit of the cell models (1 ns) whatever the TIMESCALE says, so
-# the picoseconds of the libraries are converted here.
+# the library values are converted here. The setup and hold of each ICG's
+# ENA against its rising CLK go to the testbench's window monitor.
 proc sim_cell_type {name} {
   return [regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R]
 }
@@ -357,7 +412,12 @@ foreach instance $written {
   set input [open $out_dir/$module.full.sdf]
   set cells {}
   set arc_count 0
+  set unit ""
   while {[gets $input line] >= 0} {
+    if {[regexp {\(TIMESCALE ([0-9.]+) *(ps|ns)\)} $line -> scale scale_unit]} {
+      set unit [expr {$scale * ($scale_unit eq "ns" ? 1000.0 : 1.0)}]
+      continue
+    }
     if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
       continue
     }
@@ -367,7 +427,19 @@ foreach instance $written {
       continue
     }
 
-    # Conditional arcs repeat an unconditional one, so they are left out.
+    # Conditional checks and arcs repeat an unconditional one, so they are
+    # left out. The window takes the widest of the three values.
+    if {[regexp {^\s*\((SETUP|HOLD) \((posedge|negedge) ENA\) \(posedge CLK\) \(([-0-9.:]+)\)\)} $line -> check edge triple]} {
+      if {$unit eq ""} {
+        fail "$module.full.sdf has no TIMESCALE ahead of its checks"
+      }
+      set values {}
+      foreach number [split $triple :] {
+        lappend values [expr {$number * $unit}]
+      }
+      dict set cells $cell window $check$edge [tcl::mathfunc::max {*}$values]
+      continue
+    }
     if {[regexp {^\s*\(COND} $line]} {
       gets $input line
       continue
@@ -375,11 +447,14 @@ foreach instance $written {
     if {![regexp {^\s*\(IOPATH (\S+) (\S+) (.*)\)$} $line -> from to values] || [string match *()* $values]} {
       continue
     }
+    if {$unit eq ""} {
+      fail "$module.full.sdf has no TIMESCALE ahead of its delays"
+    }
     set converted {}
     foreach triple [regexp -all -inline {\([-0-9.:]+\)} $values] {
       set numbers {}
       foreach number [split [string trim $triple ()] :] {
-        lappend numbers [format %.6f [expr {$number / 1000.0}]]
+        lappend numbers [format %.6f [expr {$number * $unit / 1000.0}]]
       }
       lappend converted ([join $numbers :])
     }
@@ -404,5 +479,35 @@ foreach instance $written {
   }
   puts $output ")"
   close $output
+
+  # ENA windows of the clock gates, in ps
+  set stream [open $out_dir/$module.gates.svh w]
+  puts $stream "// Clock gates of $module at $corner: side, setup of rising and falling ENA, then hold"
+  set index 0
+  dict for {cell entry} $cells {
+    if {![string match ICG* [dict get $entry type]]} {
+      continue
+    }
+    set window {}
+    foreach check {SETUPposedge SETUPnegedge HOLDposedge HOLDnegedge} {
+      if {![dict exists $entry window $check]} {
+        fail "$cell of $module has no $check check of ENA in the SDF"
+      }
+      lappend window [format %.3f [dict get $entry window $check]]
+    }
+    set side NONE
+    if {[string match *_u_gate_a $cell]} {
+      set side CLOCK_A
+    } elseif {[string match *_u_gate_b $cell]} {
+      set side CLOCK_B
+    }
+    puts $stream "`CLOCK_SWITCH_GATE($index, $cell, \"$cell\", $side, [join $window {, }])"
+    incr index
+  }
+  close $stream
+  set gate_count [llength [regexp -all -line -inline {^\s+ICG\S+ \S+ \(} $text]]
+  if {$index == 0 || $index != $gate_count} {
+    fail "$module has $gate_count clock gates, $index of them with ENA checks in the SDF"
+  }
   puts "$instance: $arc_count delay arcs"
 }

@@ -2,17 +2,30 @@
 yosys -import
 
 set out_dir $::env(CLOCK_SWITCH_OUT)
+set rtl_dir $::env(CLOCK_SWITCH_RTL)
 set dont_use {}
 foreach cell $::env(CLOCK_SWITCH_DONT_USE) {
   lappend dont_use -dont_use $cell
 }
 file mkdir $out_dir
 
+# Parameters of each switch as duc sets them
+set stream [open $rtl_dir/duc.sv]
+set top_text [read $stream]
+close $stream
+foreach instance {u_core_switch u_smp_switch u_ahb_switch} {
+  if {![regexp "duc_clock_switch\\s*(#\\s*\\((?:\[^()\]|\\(\[^()\]*\\))*\\))?\\s*$instance\\s*\\(" $top_text -> overrides]} {
+    puts "clock-switch-synth: no $instance in $rtl_dir/duc.sv"
+    exit 1
+  }
+  set parameters($instance) [regsub -all {\s+} $overrides { }]
+}
+
 # The three switches connected as in duc, with the mode register and the
 # flops that take sel_b_active into the core, under the block's own names
 set wrapper $out_dir/clock_roots.sv
 set stream [open $wrapper w]
-puts $stream {module clock_roots (
+puts $stream [subst -nobackslashes -nocommands {module clock_roots (
   input  logic core_w,
   input  logic core_n,
   input  logic smp_w,
@@ -34,11 +47,11 @@ puts $stream {module clock_roots (
   logic smp_sel_b_active;
   logic ahb_sel_b_active;
 
-  duc_clock_switch u_core_switch (.clk_a(core_w), .clk_b(core_n), .clk_scan(scan_clk), .sel_b(mode_sel),
+  duc_clock_switch $parameters(u_core_switch) u_core_switch (.clk_a(core_w), .clk_b(core_n), .clk_scan(scan_clk), .sel_b(mode_sel),
     .scan_mode(scan_mode), .arst_n(rst_n), .clk_out(clk_core), .sel_b_active(core_sel_b_active));
-  duc_clock_switch u_smp_switch (.clk_a(smp_w), .clk_b(smp_n), .clk_scan(scan_clk), .sel_b(mode_sel),
+  duc_clock_switch $parameters(u_smp_switch) u_smp_switch (.clk_a(smp_w), .clk_b(smp_n), .clk_scan(scan_clk), .sel_b(mode_sel),
     .scan_mode(scan_mode), .arst_n(rst_n), .clk_out(clk_smp), .sel_b_active(smp_sel_b_active));
-  duc_clock_switch u_ahb_switch (.clk_a(hclk), .clk_b(1'b0), .clk_scan(scan_clk), .sel_b(1'b0),
+  duc_clock_switch $parameters(u_ahb_switch) u_ahb_switch (.clk_a(hclk), .clk_b(1'b0), .clk_scan(scan_clk), .sel_b(1'b0),
     .scan_mode(scan_mode), .arst_n(hresetn), .clk_out(clk_ahb), .sel_b_active(ahb_sel_b_active));
 
   always_ff @(posedge clk_core) begin
@@ -46,7 +59,7 @@ puts $stream {module clock_roots (
     core_active <= core_sel_b_active;
     smp_active  <= smp_sel_b_active;
   end
-endmodule}
+endmodule}]
 close $stream
 
 # SS libraries, LVT first as in the block
@@ -61,7 +74,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
-read_slang --top clock_roots rtl/duc_clock_switch.sv $wrapper
+read_slang --top clock_roots $rtl_dir/duc_clock_switch.sv $wrapper
 synth -top clock_roots -flatten
 yosys rename -wire
 
