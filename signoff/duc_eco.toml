@@ -33,8 +33,29 @@ sdc = ["constraints/shift.sdc", "eco/switches.sdc"]
 [frozen]
 start = "build/flow/results/asap7/duc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be written from the first run"
+# The cells that the patch removes, as the ECO stage's log lists them (the
+# replaced flops of both switches, the logic in front of them and the
+# buffer chains that fed only them), then the flops that it adds to the
+# switches' clocks.
+except = [
+  "_126964_", "_126965_", "_126971_", "_126972_", "_134265_", "_134271_", "_134276_",
+  "u_core_switch.a_enable$_DFF_P_", "u_core_switch.a_stage0$_DFF_P_",
+  "u_smp_switch.sel_b_active$_DFF_PN0__79", "u_core_switch.sel_b_active$_DFF_PN0__74",
+  "u_smp_switch.a_enable$_DFF_P_", "u_smp_switch.a_stage0$_DFF_P_", "wire12537", "wire12538",
+  "wire12539", "wire12540", "wire12601", "wire12602", "wire12603", "wire12604", "wire12609",
+  "wire12610", "wire12611", "wire12612", "wire12624", "wire12625", "wire12626", "wire12627",
+  "wire12628", "wire12629", "wire12636", "wire12637", "wire12638", "wire12639", "wire12640",
+  "wire12641",
+  "u_core_switch.a_enable$_DFF_PN0_", "u_core_switch.a_stage0$_DFF_PN0_",
+  "u_smp_switch.a_enable$_DFF_PN0_", "u_smp_switch.a_stage0$_DFF_PN0_",
+  "u_core_switch.a_wait[0]$_DFF_PP0_", "u_core_switch.a_wait[1]$_DFF_PP0_",
+  "u_core_switch.a_wait[2]$_DFF_PP0_", "u_core_switch.a_wait[3]$_DFF_PP0_",
+  "u_core_switch.a_wait[4]$_DFF_PP0_", "u_core_switch.a_wait[5]$_DFF_PP0_",
+  "u_smp_switch.a_wait[0]$_DFF_PP0_", "u_smp_switch.a_wait[1]$_DFF_PP0_",
+  "u_smp_switch.a_wait[2]$_DFF_PP0_", "u_smp_switch.a_wait[3]$_DFF_PP0_",
+  "u_smp_switch.a_wait[4]$_DFF_PP0_", "u_smp_switch.a_wait[5]$_DFF_PP0_"
+]
+reason = "release 1.1 changes the reset of the core and sample clock switches (review case C1): a_stage0 and a_enable of each switch are replaced by flops with an asynchronous clear and a_wait[0] to a_wait[5] are added, all on the switch's own clk_a net, as the patched RTL synthesizes them; their old cones, tie cells and the buffers that drove only them are removed. Every other cell keeps its place, and the delay buffers of the hold repair are added cells"
 
 [[rebuilt]]
 committed = "eco/views/duc.lef"
@@ -60,3 +81,10 @@ scheme = "other"
 from = ["u_core_switch.a_wait", "u_smp_switch.a_wait"]
 to = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
 reason = "a_wait[5] clears b_enable (sel_b_active) asynchronously six clk_a edges into a reset. A running b input has cleared b_enable on its own edges before that, so the clear changes nothing, and a b input that has stopped, low, gives no edge for the clear to meet. The specification (plan, Clocks) lets a stopped b input start again only after seven clk_a edges of the reset, when the clear has acted, and the clear is released when rst_n rises, while b_enable's input b_stage0 is held at 0. The netlist simulation of the switches covers both the stopped and the running b input"
+
+# Release 1.1's hold-off of the a side
+[[crossing]]
+scheme = "reset"
+from = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
+to = ["u_core_switch.a_stage0", "u_core_switch.a_enable", "u_smp_switch.a_stage0", "u_smp_switch.a_enable"]
+reason = "while rst_n is low, b_enable (sel_b_active) clears a_stage0 and a_enable asynchronously through a_clear_n, the OR of rst_n and the inverted b_enable, so that the two sides are never enabled together after power-up. In any reachable state both a flops are 0 already while b_enable is set, so the clear changes nothing. It is released when b_enable falls, while a_enable's input is 0 and a_stage0, the first stage of the a side's two-stage chain, takes the new request. The switch constraints of the release bound the recovery at one core period"
