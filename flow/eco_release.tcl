@@ -131,9 +131,13 @@ set touched {}
 
 # Hold
 #
-# One delay buffer in front of each endpoint that the timing passes listed
-# under the aim in any mode, where setup at SS keeps 40 ps after it.
-# A BUFx2 adds 7 to 9 ps at FF.
+# A chain of delay buffers in front of each endpoint that the timing passes
+# listed under the aim in any mode, long enough to lift it to the aim, where
+# setup at SS keeps 40 ps after it. A BUFx2 adds 7 to 9 ps at FF and about
+# 15 ps at SS, counted as 6 and 20 ps. The port budgets follow the mean
+# clock arrival of each clock's registers, so the flops that the patch adds
+# beside a clock pin move the input and output paths of that clock by up to
+# 12 ps, more than one buffer mends.
 set endpoints {}
 foreach list [split $::env(ECO_LISTS)] {
   set stream [open $list]
@@ -174,28 +178,33 @@ proc db_pin {name} {
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set serial 0
+set hold_aim $::env(ECO_HOLD_AIM)
 dict for {name entry} $endpoints {
   lassign $entry slack setup
-  if {$setup < 40.0} {
-    puts [format "ECO patch: %s left at hold %.1f ps, setup %.1f ps too small for a buffer" $name $slack $setup]
+  set count [expr {max(1, int(ceil(($hold_aim - $slack) / 6.0)))}]
+  if {$setup < 40.0 + 20.0 * $count} {
+    puts [format "ECO patch: %s left at hold %.1f ps, setup %.1f ps too small for %d buffers" $name $slack $setup $count]
     continue
   }
   set term [db_pin $name]
-  set net [$term getNet]
   lassign [$term getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master eco_hold${round}_$serial]
-  set buffered [odb::dbNet_create $block eco_hold${round}_${serial}_net]
-  $term disconnect
-  $term connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
-  dict set touched [$net getName] $net
-  dict set touched [$buffered getName] $buffered
-  incr serial
-  puts [format "ECO patch: delay buffer [$buffer getName] at %s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$term getNet]
+    set buffer [odb::dbInst_create $block $buffer_master eco_hold${round}_$serial]
+    set buffered [odb::dbNet_create $block eco_hold${round}_${serial}_net]
+    $term disconnect
+    $term connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set touched [$net getName] $net
+    dict set touched [$buffered getName] $buffered
+    set term [$buffer findITerm A]
+    incr serial
+  }
+  puts [format "ECO patch: %d delay buffers at %s (hold %.1f ps, setup %.1f ps)" $count $name $slack $setup]
 }
 
 # Functional patch

@@ -96,7 +96,7 @@ $(ECO_ROUTED): $(ECO_START) $(ECO_CONES) $(FLOW_STAMPS)/eco_release.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; \
 	$(call eco_timing,0,$(ECO_START),$(ECO_START_SPEF)); \
-	$(call ECO_RUN,eco_patch1) ECO_PASS=patch ECO_LABEL=patch1 ECO_ROUND=1 ECO_DB_IN=$(ECO_START) \
+	$(call ECO_RUN,eco_patch1) ECO_PASS=patch ECO_LABEL=patch1 ECO_ROUND=1 ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_DB_IN=$(ECO_START) \
 	  ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco1.odb ECO_CONES=$(ECO_CONES) \
 	  ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold0_%.txt)" > /dev/null 2>&1 \
 	  || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch1.log; exit 1; }; \
@@ -107,7 +107,7 @@ $(ECO_ROUTED): $(ECO_START) $(ECO_CONES) $(FLOW_STAMPS)/eco_release.sha
 	result=$(ECO_RESULTS)/5_4_eco1.odb; worst=$(call eco_worst_hold,1); \
 	if [ "$$(echo "$$worst < $(ECO_HOLD_AGAIN)" | bc)" = 1 ]; then \
 	  echo "eco: hold at FF $$worst ps after round 1, under $(ECO_HOLD_AGAIN) ps: round 2"; \
-	  $(call ECO_RUN,eco_patch2) ECO_PASS=patch ECO_LABEL=patch2 ECO_ROUND=2 ECO_DB_IN=$$result \
+	  $(call ECO_RUN,eco_patch2) ECO_PASS=patch ECO_LABEL=patch2 ECO_ROUND=2 ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_DB_IN=$$result \
 	    ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco2.odb ECO_CONES= \
 	    ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold1_%.txt)" > /dev/null 2>&1 \
 	    || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch2.log; exit 1; }; \
