@@ -73,52 +73,71 @@ $(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v scripts/eco
 
 $(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN)))
 
-# Timing of every mode side by side: round, database, parasitics
-define eco_timing
-	for mode in $(ECO_MODES); do \
-	  $(call ECO_RUN,eco_timing$(1)_$$mode) ECO_PASS=timing ECO_MODE=$$mode ECO_LABEL=timing$(1)_$$mode \
-	    ECO_DB_IN=$(2) ECO_SPEF=$(3) ECO_LIST=$(ECO_RESULTS)/eco_hold$(1)_$$mode.txt ECO_HOLD_AIM=$(ECO_HOLD_AIM) NUM_CORES=4 \
-	    > /dev/null 2>&1 & \
-	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for mode in $(ECO_MODES); do grep -h '^ECO timing' $(ECO_LOGS)/eco_timing$(1)_$$mode.log || status=1; done; \
-	[ $$status = 0 ] || { echo "eco: a timing pass of round $(1) failed"; exit 1; }
-endef
+# Each round is a database and the hold endpoints that its timing lists,
+# saved, so that a later round starts from the last one that is up to date.
+# Round 0 is release 1.0's database. Round 1 makes the functional change
+# and puts delay buffers at round 0's endpoints. Each later round puts
+# buffers at the endpoints that the round before left, if hold at FF there
+# is under ECO_HOLD_AGAIN in any mode, and is otherwise that round's
+# database again.
+ECO_ROUNDS := 1 2 3
+eco_list = $(ECO_MODES:%=$(ECO_RESULTS)/eco_hold$(1)_%.txt)
+eco_db = $(if $(filter 0,$(1)),$(ECO_START),$(ECO_RESULTS)/5_4_eco$(1).odb)
+eco_spef = $(if $(filter 0,$(1)),$(ECO_START_SPEF),$(ECO_RESULTS)/5_4_eco$(1).spef)
 
 # Worst hold at FF over the modes of a round
-eco_worst_hold = $$(sed -n 's/^ECO timing .* fast: .* hold WNS \([-0-9.]*\) ps.*/\1/p' $(ECO_LOGS)/eco_timing$(1)_*.log | sort -g | head -1)
+eco_worst_hold = `sed -n 's/^ECO timing .* fast: .* hold WNS \([-0-9.]*\) ps.*/\1/p' $(ECO_LOGS)/eco_timing$(1)_*.log | sort -g | head -1`
+
+# Timing of every mode side by side, with the round's lists: round
+define eco_timing_rule
+$(call eco_list,$(1)) &: $(call eco_db,$(1)) $(FLOW_STAMPS)/eco_release.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(if $(filter 0,$(1)),,ECO_EXTRACT_DB=$(call eco_db,$(1)) ECO_EXTRACT_SPEF=$(call eco_spef,$(1)) \
+	  $(call ECO_EXTRACT,eco_extract$(1)) > /dev/null 2>&1 || { echo "eco: extraction of round $(1) failed"; exit 1; })
+	for mode in $(ECO_MODES); do \
+	  $(call ECO_RUN,eco_timing$(1)_$$$$mode) ECO_PASS=timing ECO_MODE=$$$$mode ECO_LABEL=timing$(1)_$$$$mode \
+	    ECO_DB_IN=$(call eco_db,$(1)) ECO_SPEF=$(call eco_spef,$(1)) ECO_LIST=$(ECO_RESULTS)/eco_hold$(1)_$$$$mode.txt \
+	    ECO_HOLD_AIM=$(ECO_HOLD_AIM) NUM_CORES=4 > /dev/null 2>&1 & \
+	done; \
+	status=0; for job in $$$$(jobs -p); do wait $$$$job || status=1; done; \
+	for mode in $(ECO_MODES); do grep -h '^ECO timing' $(ECO_LOGS)/eco_timing$(1)_$$$$mode.log || status=1; done; \
+	[ $$$$status = 0 ] || { echo "eco: a timing pass of round $(1) failed"; exit 1; }
+endef
+
+# One round of the patch: round, round before
+define eco_round_rule
+$(call eco_db,$(1)): $(call eco_db,$(2)) $(call eco_list,$(2)) $(if $(filter 1,$(1)),$(ECO_CONES)) $(FLOW_STAMPS)/eco_release.sha
+	@worst=$(call eco_worst_hold,$(2)); \
+	if [ $(1) != 1 ] && [ "$$$$(echo "$$$$worst >= $(ECO_HOLD_AGAIN)" | bc)" = 1 ]; then \
+	  echo "eco: hold at FF $$$$worst ps after round $(2), round $(1) changes nothing"; \
+	  cp $(call eco_db,$(2)) $$@; cp $(call eco_spef,$(2)) $(call eco_spef,$(1)); \
+	  for mode in $(ECO_MODES); do cp $(ECO_LOGS)/eco_timing$(2)_$$$$mode.log $(ECO_LOGS)/eco_timing$(1)_$$$$mode.log; \
+	    cp $(ECO_RESULTS)/eco_hold$(2)_$$$$mode.txt $(ECO_RESULTS)/eco_hold$(1)_$$$$mode.txt; done; \
+	else \
+	  echo "eco: hold at FF $$$$worst ps after round $(2): round $(1)"; \
+	  $(call ECO_RUN,eco_patch$(1)) ECO_PASS=patch ECO_LABEL=patch$(1) ECO_ROUND=$(1) ECO_HOLD_AIM=$(ECO_HOLD_AIM) \
+	    ECO_DB_IN=$(call eco_db,$(2)) ECO_DB_OUT=$$@ ECO_CONES=$(if $(filter 1,$(1)),$(ECO_CONES)) \
+	    ECO_LISTS="$(call eco_list,$(2))" > /dev/null 2>&1 \
+	    || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch$(1).log; exit 1; }; \
+	  grep -E '^ECO' $(ECO_LOGS)/eco_patch$(1).log; \
+	fi
+endef
+
+$(foreach round,0 $(ECO_ROUNDS),$(eval $(call eco_timing_rule,$(round))))
+$(eval $(call eco_round_rule,1,0))
+$(eval $(call eco_round_rule,2,1))
+$(eval $(call eco_round_rule,3,2))
+
+ECO_LAST := $(lastword $(ECO_ROUNDS))
 
 .PHONY: eco-release eco-final
 eco-release: $(ECO_ROUTED)
 eco-final: $(ECO_FINAL_GDS)
 
-$(ECO_ROUTED): $(ECO_START) $(ECO_CONES) $(FLOW_STAMPS)/eco_release.sha
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	set -o pipefail; \
-	$(call eco_timing,0,$(ECO_START),$(ECO_START_SPEF)); \
-	$(call ECO_RUN,eco_patch1) ECO_PASS=patch ECO_LABEL=patch1 ECO_ROUND=1 ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_DB_IN=$(ECO_START) \
-	  ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco1.odb ECO_CONES=$(ECO_CONES) \
-	  ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold0_%.txt)" > /dev/null 2>&1 \
-	  || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch1.log; exit 1; }; \
-	grep -E '^ECO' $(ECO_LOGS)/eco_patch1.log; \
-	ECO_EXTRACT_DB=$(ECO_RESULTS)/5_4_eco1.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco1.spef \
-	  $(call ECO_EXTRACT,eco_extract1) > /dev/null 2>&1; \
-	$(call eco_timing,1,$(ECO_RESULTS)/5_4_eco1.odb,$(ECO_RESULTS)/5_4_eco1.spef); \
-	result=$(ECO_RESULTS)/5_4_eco1.odb; worst=$(call eco_worst_hold,1); \
-	if [ "$$(echo "$$worst < $(ECO_HOLD_AGAIN)" | bc)" = 1 ]; then \
-	  echo "eco: hold at FF $$worst ps after round 1, under $(ECO_HOLD_AGAIN) ps: round 2"; \
-	  $(call ECO_RUN,eco_patch2) ECO_PASS=patch ECO_LABEL=patch2 ECO_ROUND=2 ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_DB_IN=$$result \
-	    ECO_DB_OUT=$(ECO_RESULTS)/5_4_eco2.odb ECO_CONES= \
-	    ECO_LISTS="$(ECO_MODES:%=$(ECO_RESULTS)/eco_hold1_%.txt)" > /dev/null 2>&1 \
-	    || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch2.log; exit 1; }; \
-	  grep -E '^ECO' $(ECO_LOGS)/eco_patch2.log; \
-	  ECO_EXTRACT_DB=$(ECO_RESULTS)/5_4_eco2.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco2.spef \
-	    $(call ECO_EXTRACT,eco_extract2) > /dev/null 2>&1; \
-	  $(call eco_timing,2,$(ECO_RESULTS)/5_4_eco2.odb,$(ECO_RESULTS)/5_4_eco2.spef); \
-	  result=$(ECO_RESULTS)/5_4_eco2.odb; worst=$(call eco_worst_hold,2); \
-	fi; \
-	echo "eco: hold at FF $$worst ps over every mode"; \
-	cp $$result $@
+# The last round's timing decides nothing more: its figures are the ECO's.
+$(ECO_ROUTED): $(call eco_list,$(ECO_LAST))
+	@echo "eco: hold at FF $(call eco_worst_hold,$(ECO_LAST)) ps over every mode after round $(ECO_LAST)"
+	cp $(call eco_db,$(ECO_LAST)) $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_FINAL_GDS): $(ECO_ROUTED)
