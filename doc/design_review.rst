@@ -401,7 +401,7 @@ Icarus with SDF at SS and FF, and OpenSTA on the routed block.
      - serious
      - The W side counts six of its edges in reset (``a_wait``) and then
        clears ``b_enable`` asynchronously, which a stopped N input allows
-       (plan, Clocks).
+       (Bernau-DUC specification, section Clocks).
      - Netlist sweep, power-up cases with the N input started only after
        ``rst_n`` has risen.
    * - D3
@@ -444,9 +444,9 @@ Icarus with SDF at SS and FF, and OpenSTA on the routed block.
        inside the ICG's window. No RTL can time an asynchronous clear
        against a clock that may come back at any time.
      - serious
-     - The plan (Clocks) and the integration notes let a stopped N input
-       start again only after eight W periods of the reset, the one at
-       power-up included, or after ``rst_n`` has risen.
+     - The specification (Clocks) and the integration notes let a stopped
+       N input start again only after eight W periods of the reset, the
+       one at power-up included, or after ``rst_n`` has risen.
      - Netlist sweep: restarts eight W periods or more into the reset count;
        earlier restarts run as a labelled group outside the specification
        and are reported, not counted.

@@ -108,7 +108,7 @@ an AHB input with 2.2 ns of input delay.
 The N clocks may stop while ``rst_n`` is low, but only low, since the block
 leaves reset on the W clocks alone, which must run (see Clocks). A switch
 clears its N enable on the next edges of a running N clock, or six W edges
-into the reset if that N clock has stopped (Bernau-DUC plan, section
+into the reset if that N clock has stopped (Bernau-DUC specification, section
 Resets). An N clock that is stopped in a reset may start again only after
 ``core_w`` has run for eight periods (6.5 ns) and ``smp_w`` for eight
 periods (65.1 ns) in that reset. This holds at power-up too: start

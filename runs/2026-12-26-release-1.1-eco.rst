@@ -45,7 +45,7 @@ power-up. An N input that has stopped cannot clear its enable, so the W side
 counts six of its edges in reset (``a_wait``) and then clears it. That last
 clear is asynchronous, which is safe only while the N input is stopped:
 the specification therefore lets a stopped N input start again only after
-eight W periods of the reset (Bernau-DUC plan, section Clocks). The AHB
+eight W periods of the reset (Bernau-DUC specification, section Clocks). The AHB
 root, whose N input never runs, is built without the N side. Two review
 rounds and the sweep found the cases behind these choices (Bernau-DUC design
 review, section Release 1.1).
@@ -72,3 +72,41 @@ buffer chains that fed only them). Every other cell is locked while the
 new ones are legalized, with fill taken out only around them, and the nets
 whose pins changed are routed again by an incremental global and detailed
 route.
+
+Each round is a patch session, an extraction and a timing session for
+each mode, and saves its database and its hold lists. The first round
+takes the hold endpoints under 8 ps at FF on release 1.0's database (59 in
+func_w, 58 in func_n, 55 in shift, 77 endpoints in all, each 4.8 to 7.9 ps)
+and puts a delay buffer in front of each, beside the functional change.
+Its timing then showed a fault of its own making::
+
+    ECO timing func_w fast: setup WNS 228.6 ps, hold WNS -11.7 ps, 76 hold endpoints under 8.0 ps
+    ECO timing func_w slow: setup WNS 7.2 ps, hold WNS 7.3 ps, 2 hold endpoints under 8.0 ps
+
+The port budgets follow the mean clock arrival of each clock's registers
+(``at_mean_arrival`` in the constraints). The six ``a_wait`` flops of the
+sample switch sit beside the ``smp_w`` pin at 17 ps of latency, among 140
+sample flops at about 350 ps, so they moved the mean at SS from 352.0 to
+340.6 ps and every ``sc_*`` and ``tx_*`` budget with it. The loader's beat
+registers, timed from the ``sc_*`` inputs, lost 11 to 12 ps of hold at FF,
+and setup at SS in func_w lost 7.7 ps on a port path. The second round
+sizes a chain of delay buffers to each endpoint's deficit (6 ps a BUFx2 at
+FF, counted low): 163 buffers on 76 endpoints, up to four on a beat
+register. It left one macro pin, ``u_obuf1_2.u_macro/addr_in[2]``, at
+5.9 ps, moved by the route of its neighbours, and a third round put one
+buffer there. That route moved another pin of the same macro to 6.0 ps,
+where the stage stops after its third round::
+
+    ECO timing func_w fast: setup WNS 228.6 ps, hold WNS 6.0 ps, 1 hold endpoints under 8.0 ps
+    ECO timing func_n fast: setup WNS 488.7 ps, hold WNS 6.0 ps, 1 hold endpoints under 8.0 ps
+    ECO timing shift fast: setup WNS 488.7 ps, hold WNS 6.0 ps, 1 hold endpoints under 8.0 ps
+    eco: hold at FF 6.0 ps over every mode after round 3
+
+=====  ===================  =================  ===============  ============  ==========
+round  endpoints (buffers)  nets rerouted      route violations wall time     peak memory
+=====  ===================  =================  ===============  ============  ==========
+1      77 (77), and the     195                0                26:47         35.7 GB
+       functional patch
+2      76 (163)             239                0                28:57         35.0 GB
+3      1 (1)                2                  0                27:44         35.1 GB
+=====  ===================  =================  ===============  ============  ==========

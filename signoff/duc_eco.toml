@@ -80,7 +80,7 @@ reason = "rst_n drives the asynchronous clears of the reset synchronizers of the
 scheme = "other"
 from = ["u_core_switch.a_wait", "u_smp_switch.a_wait"]
 to = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
-reason = "a_wait[5] clears b_enable (sel_b_active) asynchronously six clk_a edges into a reset. A running b input has cleared b_enable on its own edges before that, so the clear changes nothing, and a b input that has stopped, low, gives no edge for the clear to meet. The specification (plan, Clocks) lets a stopped b input start again only after seven clk_a edges of the reset, when the clear has acted, and the clear is released when rst_n rises, while b_enable's input b_stage0 is held at 0. The netlist simulation of the switches covers both the stopped and the running b input"
+reason = "a_wait[5] clears b_enable (sel_b_active) asynchronously six clk_a edges into a reset. A running b input has cleared b_enable on its own edges before that, so the clear changes nothing, and a b input that has stopped, low, gives no edge for the clear to meet. The specification (Bernau-DUC specification, section Clocks) lets a stopped b input start again only after eight clk_a periods of the reset, when the clear has acted, and the clear is released when rst_n rises, while b_enable's input b_stage0 is held at 0. The netlist simulation of the switches covers both the stopped and the running b input"
 
 # Release 1.1's hold-off of the a side
 [[crossing]]
