@@ -18,7 +18,9 @@ foreach {flops own_clock} {u_core_switch.a_enable* core_w u_smp_switch.a_enable*
 # cleared b_enable two of its edges after rst_n fell, before that, and a
 # stopped one gives no edge to time against. The clear is released when
 # rst_n rises, while b_enable's input (b_stage0, held clear by rst_n) is 0.
-# Neither recovery nor removal is therefore checked.
+# No removal check is therefore needed, and one period of the fastest clock
+# bounds the path, as for the other switch crossings.
 foreach switch {u_core_switch u_smp_switch} {
-  set_false_path -from [get_cells $switch.a_wait*] -to [get_cells $switch.sel_b_active*]
+  set_max_delay $core_w_period -ignore_clock_latency -from [get_cells $switch.a_wait*] -to [get_cells $switch.sel_b_active*]
+  set_false_path -hold -from [get_cells $switch.a_wait*] -to [get_cells $switch.sel_b_active*]
 }

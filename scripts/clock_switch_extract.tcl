@@ -409,6 +409,23 @@ foreach instance $written {
   puts -nonewline $stream $text
   close $stream
 
+  # Pins held by a tie cell never switch, and Icarus cannot match an arc
+  # from one where the cell model's paths depend on another held pin (SETN
+  # of a_wait[0], whose D is tied high too), so their arcs are left out.
+  set tie_nets {}
+  foreach {match net} [regexp -all -inline {TIE(?:HI|LO)x\S+ \S+ \(\.[HL]\((\S+)\)\)} $text] {
+    dict set tie_nets $net 1
+  }
+  set tied {}
+  foreach {match cell pins} [regexp -all -line -inline {^\s+\S+ (\S+) \((.*)\);$} $text] {
+    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+      if {[dict exists $tie_nets $net]} {
+        dict set tied $cell $pin 1
+      }
+    }
+  }
+  set tied_arcs 0
+
   set input [open $out_dir/$module.full.sdf]
   set cells {}
   set arc_count 0
@@ -449,6 +466,10 @@ foreach instance $written {
     }
     if {$unit eq ""} {
       fail "$module.full.sdf has no TIMESCALE ahead of its delays"
+    }
+    if {[dict exists $tied $cell $from]} {
+      incr tied_arcs
+      continue
     }
     set converted {}
     foreach triple [regexp -all -inline {\([-0-9.:]+\)} $values] {
@@ -509,5 +530,5 @@ foreach instance $written {
   if {$index == 0 || $index != $gate_count} {
     fail "$module has $gate_count clock gates, $index of them with ENA checks in the SDF"
   }
-  puts "$instance: $arc_count delay arcs"
+  puts "$instance: $arc_count delay arcs, $tied_arcs from pins held by a tie cell left out"
 }
