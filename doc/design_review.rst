@@ -16,8 +16,11 @@ first routed database (run record First full pass to GDS and the whole
 sign-off), where R10 missed its target and R8 and S3 showed hold misses of
 up to 8 ps at FF, again on the third pass (run record Third full pass),
 where all three met their targets, and on the fourth pass (run record
-Fourth full pass), the signed-off database, where they meet them again. The schedule case of R3 and S5 stays
-open with its figure in Bernau-DUC schedule.
+Fourth full pass), the signed-off database, where they meet them again.
+The schedule case of R3 and S5 stays open with its figure in Bernau-DUC
+schedule. Release 1.1's change to the clock switches had two review rounds
+of its own (section Release 1.1), and R8, S3 and C1 were run again on the
+ECO's database (run record Release 1.1 ECO).
 
 First round
 -----------

@@ -239,30 +239,45 @@ that the top sees.
 ``views/``, and sign-off's rebuilt check holds those copies, and
 ``flow/pin_order.tsv``, to the files that ``make handoff`` has just
 written. The copies in ``views/`` come from the final database of the
-fourth pass, the released one (views written at commit 7011ba8).
+fourth pass, release 1.0 (views written at commit 7011ba8). Release 1.1's
+views come from the ECO's final database and are committed in
+``eco/views/``, where the ECO's own sign-off configuration holds them.
+
+The port budgets are set against the mean clock arrival of each clock's
+registers. Release 1.1 adds six flops beside each of the ``core_w`` and
+``smp_w`` pins (the switches' count of W edges in reset), which moved the
+mean of ``smp_w`` by 11.4 ps at SS. A top that integrates release 1.1 must
+take the port budgets from release 1.1's views and constraints.
 
 Sign-off status
 ---------------
 
 Release 1.0 is signed off: SIGNOFF PASS at ``duc`` on the fourth pass
-(run record Fourth full pass), with every mode at SS, TT and FF, and every
-own check of ``make signoff`` passing. The figures that matter at the top:
+(run record Fourth full pass). Release 1.1, its ECO, is not signed off:
+its sign-off ended SIGNOFF FAIL on slew at SS on one net (9 pins, worst
+0.407 ns against 0.32 ns) and on an unbounded crossing that its
+constraints now bound (run record Release 1.1 ECO). The figures that
+matter at the top:
 
-=============================  ================================================
-figure                         fourth pass
-=============================  ================================================
-setup, worst                   +14.9 ps (func_w, SS)
-hold, worst                    +4.8 ps (func_w and shift, FF)
-clock insertion at the pins    352.0 ps (W), 348.2 ps (N), mean at SS
-skew, core and sample flops    74.8 ps in each mode
-static IR drop                 0.83% of the 2% budget, so the top keeps 1.17%
-power                          97.7 mW in the mode W workload
-=============================  ================================================
+=============================  ======================  ======================
+figure                         release 1.0             release 1.1
+=============================  ======================  ======================
+setup, worst                   +14.9 ps (func_w, SS)   +7.2 ps (func_w, SS)
+hold, worst                    +4.8 ps (FF)            +6.0 ps (FF, every mode)
+clock insertion at the pins    352.0 / 348.2 ps        354.3 / 347.8 ps
+                               (W / N), mean at SS     (W / N), mean at SS
+skew, core and sample flops    74.8 ps in each mode    74.9 ps in each mode
+static IR drop                 0.83% of the 2% budget  0.83% of the 2% budget
+power                          97.7 mW (mode W)        97.7 mW (mode W)
+=============================  ======================  ======================
 
-Hold inside the block is 4.8 ps at FF. Timed flat in a top, hold inside a
-block has read 4 to 6 ps worse than alone, so the top should time the
-block's boundary flat or with the early models, and keep that margin on
-the paths that enter it. Open: the 90 + 10 MHz split (45 + 5 MHz in mode
-N) does not meet the load schedule, and splits wider than 1,800 + 1,500
-subcarriers are supported only where no carrier crosses bin N/2
-(Bernau-DUC schedule, section Margins).
+Release 1.1 keeps 6.0 ps of hold at FF inside the block in every mode,
+the margin that flat timing in a top needs: hold inside a block has read
+4 to 6 ps worse there than alone. Release 1.0 keeps 4.8 ps, so a top that
+uses it should time the block's boundary flat or with the early models,
+and keep that margin on the paths that enter it.
+
+Open: the 90 + 10 MHz split (45 + 5 MHz in mode N) does not meet the load
+schedule, and splits wider than 1,800 + 1,500 subcarriers are supported
+only where no carrier crosses bin N/2 (Bernau-DUC schedule, section
+Margins).

@@ -337,7 +337,10 @@ delays from the libraries without wires, once at SS and once at FF. OpenSTA
 writes the preset and clear arcs of a flop as zero unless
 ``sta_preset_clear_arcs_enabled`` is set, which would make the switch's own
 clear of ``b_enable`` instant. The script sets it and fails if a RESETN or
-SETN arc of a DFFASRHQN flop in the SDF is zero or missing. Icarus runs 64
+SETN arc of a DFFASRHQN flop in the SDF is zero or missing. Arcs from pins
+that a tie cell holds never switch, and they are left out of the
+simulation's SDF, since Icarus cannot match one where the cell model's paths
+depend on another held pin (SETN of ``a_wait[0]``, whose D is tied high). Icarus runs 64
 copies of each switch at each corner, four simulations at a time (under
 two minutes in all), each copy with its own phase between the inputs, at
 the real periods (813.8 and
@@ -456,7 +459,9 @@ power-ups whose N input started 89 to 194 ps after the first W edge with
 ``b_enable`` set at power-up, and from one early restart in each of three
 runs, 90 to 185 ps after the sixth W edge in reset, where the switch's own
 clear met the restarted N input. No early restart near the seventh W edge
-met the clear in these runs.
+met the clear in these runs. On release 1.1's final netlist (run record
+Release 1.1 ECO) every counted case passes at both corners too, with the
+same shortest pulses.
 
 Shift timing with ``scan_en`` free (``make shift-timing``). The signed-off
 shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising

@@ -35,6 +35,8 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             written again
 2026-12-26  base, clean make     GDS, sign-off    +14.9     0           +4.8       0          0      .           Fourth full pass: whole-block route
             route and signoff                                                                                    after the hold ECO
+2026-12-26  eco, ECO on the      GDS, sign-off    +7.2      0           +6.0       0          0      .           Release 1.1 ECO: the clock switches'
+            fourth pass                                                                                          reset and hold at FF
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

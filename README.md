@@ -8,81 +8,176 @@ sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
 fakeram7_2048x39 macros, signed off at SS and FF in the modes `func_w`,
 `func_n` and `shift` on one placement and one clock tree.
 
-**Release 1.0. The design is signed off: SIGNOFF PASS at `duc`.** The
-fourth full pass (run record Fourth full pass) built the block from an
-empty build folder in a clean clone: `make route` at commit bba888a, then
-`make signoff` from the ECO stage on at commit 250c0bd, with the views and
-sign-off at 7011ba8 (the commits in between change only the ECO stage,
-the hand-off scripts, the committed views, the pending list and the
-documents). Sign-off passed 29 checks
-and found 5 not applicable (frozen, antenna, levels, faults, record), and
-every own check passed: the clock report in both modes, scan shift, the
-four-state reset simulation, the netlist simulation of the clock switches,
-shift timing with `scan_en` free, the layout targets and the read-back of
-every hand-off view. `signoff run --release` on the same database at
-commit 318c0d7, with the release bars and nothing open, also ended SIGNOFF
-PASS (30 checks, record included).
+**Release 1.1. Not signed off: the deciding sign-off run ended SIGNOFF
+FAIL at `duc-eco` on two checks.** Release 1.1 is release 1.0 changed by an
+ECO on its final database, for two reasons:
 
-![routed block](runs/2026-12-26-fourth-route.png)
+- Review case C1. Release 1.0's clock switches cleared the N side's enable
+  asynchronously with `rst_n`, so a reset shortly before a rising N edge
+  could change a clock gate's enable inside its latch's setup and hold
+  window and cut a pulse on the core or sample root, which also clocks the
+  ten macros. In 1.1 each enable changes only on an edge of its own clock
+  while it runs, a stopped N input is cleared by a count of six W edges,
+  and the specification states which clocks must run in a reset
+  (Bernau-DUC specification, sections Resets and Clocks).
+- Hold at FF was +4.8 ps, under the 6 ps that a top needs when it times
+  the block flat. 1.1 adds delay buffers until every mode keeps at least
+  6 ps.
 
-The routed block of the fourth pass (its GDS): the ten macros along the
-north edge, the engine in the centre gap under the clock corridor, and the
-logic band over the full width below the macros.
+The RTL change is a patch in eco/ that make applies to a copy of the
+sources, so `make` still rebuilds release 1.0 as it was. `make signoff`
+rebuilds release 1.0's database to GDS, runs the ECO stage on it
+(mk/release_eco.mk) and signs off the result with signoff/duc_eco.toml,
+which has release 1.0's locked limits, a `[frozen]` table that holds
+placement, clock tree, pins and outline to release 1.0's database, and the
+patched RTL's synthesis as `files.synth`.
+
+The deciding run, in one build folder on release 1.0's released database: `make eco-release` rounds 1 and 2 at commit c826fe9,
+round 3 and `make eco-final` at 9a8dd7f, and `make signoff` at 9b2e734
+(views, sign-off, own checks; 55 minutes). Sign-off passed 28 checks, among
+them frozen, equiv, rtl, crossings, slack, clocks, routing, drc, lvs, ir and
+gatesim, and failed two. *electrical*: 9 pins over the 0.32 ns slew limit
+at SS, worst 0.407 ns, all on the net of `u_ctrl.mode_sel`, which the ECO's
+new switch logic now reads about 130 um away without a buffer; this stays
+open in signoff/pending. *constrained*: the new clear of `b_enable` from
+`a_wait` was cut by a false path and not bounded; eco/switches.sdc bounds
+it now, and a rerun of that check on the same database passes. Of the own
+checks, the clock switch simulation failed only because Icarus could not
+match one delay arc of a pin held by a tie cell; with that arc left out
+(scripts/clock_switch_extract.tcl, after the run) it passes on the ECO's
+netlist. Every other own check passed. Release 1.0 (signoff/duc.toml,
+views/) stays the signed-off release until 1.1 passes.
+
+![layout of release 1.1](runs/2026-12-26-release-1.1.png)
+
+Release 1.1's layout, drawn by `make release-image` from the ECO's final
+database: the ten fakeram7_2048x39 macros along the north edge, the
+standard cells coloured by unit (most cells lost their unit names in flat
+synthesis, so their colour follows their connections), and the core
+(black), sample (magenta) and AHB (blue) clock trunks with their tree and
+tap buffers. The die is 352.5 by 249.5 um.
 
 ## Targets and results
 
-Figures from the fourth full pass (variant base; commits as above). The
-sign-off figures are in runs/signoff.csv.
+Figures of release 1.1 from the ECO's database (variant `eco`), with
+`make signoff` at commit 9b2e734 and sign-off's figures in runs/signoff.csv
+(name duc-eco). Release 1.0's figures stay in the run table (runs/index.rst)
+and its run records.
 
-| target | requirement | measured | run, commit |
-|---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +14.9 ps at SS in func_w; func_n and shift +333.0 ps | signoff slack, fourth pass, 7011ba8 |
-| hold, every mode | at SS, TT and FF | +4.8 ps at FF (func_w, shift), +4.9 ps (func_n); +13.6 ps at TT, +20.9 ps at SS | signoff slack, fourth pass, 7011ba8 |
-| skew, core and sample flops | 80 ps, each mode | 74.8 ps (W), 74.8 ps (N) | make clock-report, fourth pass, 7011ba8 |
-| insertion delay | 350 ps, each mode | 352.0 ps (W), 348.2 ps (N) | make clock-report, fourth pass, 7011ba8 |
-| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 53.1 ps | signoff clocks, fourth pass, 7011ba8 |
-| starting utilization | 52% | 52.5% at the floorplan, 53.1% final | make layout-checks, fourth pass, 7011ba8 |
-| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | make layout-checks, fourth pass, 7011ba8 |
-| SLVT share | at most 25% of cells | 9.2% | make layout-checks, fourth pass, 7011ba8 |
-| signal layers | M1 to M7 | nothing above M7 | make layout-checks, fourth pass, 7011ba8 |
-| static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.26 mV) | signoff ir, fourth pass, 7011ba8 |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing on the whole block, the deck nothing beyond a stock block's rules on sign-off's 180 of 900 windows | signoff lvs, routing, drc, fourth pass, 7011ba8 |
-| power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW, leakage 2.4 mW) | signoff power, fourth pass, 7011ba8 |
-| size | about 82,500 cells at IQ_BITS = 18, the engine about 35,000 (first estimate 50,000) | 83,707 synthesized, 79,261 placed cells | signoff size, fourth pass, 7011ba8 |
-| equivalence | final netlist equal to the synthesized one | every register, output, clock, reset and macro input proved | signoff equiv, fourth pass, 7011ba8 |
-| RTL proof | every register proved against the RTL | passes; 15 RTL registers without a partner (constant low bits of u_window's products and ramp sum) rest on the random runs | signoff rtl, fourth pass, 7011ba8 |
-| scan | eight chains, every chain shifts | 8 chains, 0 errors, every port buffered | make scan-shift, fourth pass, 7011ba8 |
-| clock switches | no pulse under half the faster input's period, with rst_n at 16 phases in W, N and both switches, and power-up from random state | 406.9 ps shortest on the core switch (limit 396.9 ps with model rounding), 4,069 ps on the sample switch | make clock-switch-sim, fourth pass, 7011ba8 |
-| mode switch under traffic | first valid sample of the new mode within two symbol periods (8,768 samples) | passes, W to N to W in mid-symbol with an unequal split (testbench run switch) | signoff bench, fourth pass, 7011ba8 |
-| reset | no control output unknown after reset | pass (Icarus, four-state) | make reset-x, fourth pass, 7011ba8 |
-| shift timing, scan_en free | no hold or setup miss | SS hold +20.9 ps, FF hold +4.8 ps, setup +333.0 ps | make shift-timing, fourth pass, 7011ba8 |
-| hand-off views | read back against the final database | pin order and LEF exact; every Liberty model within 5 ps of flat timing (434 figures in func_w and func_n, 44 in shift, at SS and FF) | make handoff-check, fourth pass, 7011ba8 |
-| engine cycles per point | at most 2.1 | 2.0585 (mode W workload), 2.0820 (four 30 kHz carriers) | testbench runs workload, four30 |
-| testbench | every run passes, under 40 s together | 8 of 8 runs pass bit-exactly on the RTL (36.3 s), 16 of 16 items on the synthesized and final netlists | signoff bench, gatesim, fourth pass, 7011ba8 |
-| mutants | 26 of 30, 14 of 20 | pass (93.3% and 95.0%) | signoff mutants, fourth pass, 7011ba8 |
-| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | signoff coverage, fourth pass, 7011ba8 |
-| schedule | positive margin for the listed splits | at least 229 samples; splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2 (647 samples); 90 + 10 MHz is open | make model (Bernau-DUC schedule, section Margins) |
-| CI | under 20 minutes | 856 s (14.3 min) on a clean clone with an empty HOME on 15 cores, beside the release sign-off run (commit e20bba9) | .ci/run |
+| target | requirement | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +7.2 ps at SS in func_w, on the select path from `u_ctrl.mode_sel` into the core switch, which the ECO lengthened (see electrical); func_n and shift +181.3 ps | +14.9 ps (func_w, SS) | signoff slack |
+| hold, every mode | at SS, TT and FF; at least 6 ps at FF for flat timing in a top | +6.0 ps at FF in func_w, func_n and shift (6.016 ps), +13.6 ps at TT, +22.2 ps at SS | +4.8 ps at FF (func_w, shift), +4.9 ps (func_n) | signoff slack |
+| clock switches, reset | no enable change inside an ICG's setup or hold window, rst_n at 512 phases over the N period in W, N and both switch directions, power-up from random state, at SS and FF | 0 in every case at SS and FF, on the ECO's netlist (counted cases; starts outside the specification's rule are reported apart, 2 and 3 on the core switch, 1 on the sample switch) | 16 and 11 resets in the window at SS (core, sample), 12 and 10 at FF | make clock-switch-sim |
+| clock switches, pulses | no pulse under half the faster input's period | 405.2 ps shortest on the core switch (limit 396.9 ps), 4,067.3 ps on the sample switch | 405.2 ps shortest (limit 396.9 ps with model rounding) | make clock-switch-sim |
+| electrical | slew, capacitance and fanout within the limits | fails: 9 pins over the 0.32 ns slew limit at SS in every mode, worst 0.407 ns, all on `u_ctrl.mode_sel`'s net (open, signoff/pending) | passes | signoff electrical |
+| constraints | every crossing bounded | failed in the deciding run (the clear of `b_enable` from `a_wait` cut by a false path); bounded in eco/switches.sdc since, and constrained, sdc, exceptions and slack pass on the same database in a rerun | passes | signoff constrained |
+| skew, core and sample flops | 80 ps, each mode | 74.9 ps (W), 74.9 ps (N) | 74.8 ps (W), 74.8 ps (N) | make clock-report |
+| insertion delay | 350 ps, each mode | 354.3 ps (W), 347.8 ps (N) | 352.0 ps (W), 348.2 ps (N) | make clock-report |
+| clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 53.1 ps | 53.1 ps | signoff clocks |
+| frozen | release 1.0's ports, pins, pin order, outline, placement and clock tree, except the listed cells | passes: 277 cells added, 37 removed, none resized or moved, 505 nets rerouted; ports, pins, pin order and outline unchanged | . | signoff frozen |
+| starting utilization | 52% | 52.5% at the floorplan, 53.1% final | 52.5% at the floorplan, 53.1% final | make layout-checks |
+| outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | the same | make layout-checks |
+| SLVT share | at most 25% of cells | 9.2% | 9.2% | make layout-checks |
+| signal layers | M1 to M7 | nothing above M7 | nothing above M7 | make layout-checks |
+| static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.26 mV) | 0.83% | signoff ir |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules on its sample of windows | LVS passes, routing and deck clean | signoff lvs, routing, drc |
+| power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW, leakage 2.4 mW) | 97.7 mW | signoff power |
+| size | about 82,500 cells at IQ_BITS = 18 | 83,714 synthesized, 79,501 placed cells | 79,261 placed cells | signoff size |
+| equivalence | final netlist equal to the patched RTL's synthesis | every register, output, clock, reset and macro input proved | passes against 1.0's synthesis | signoff equiv |
+| RTL proof | every register proved against the patched RTL | passes | passes (15 constant registers on random runs) | signoff rtl |
+| crossings | every crossing listed with its scheme | passes (890 crossings), with entries for the new clears of the switches | passes | signoff crossings |
+| scan | eight chains, every chain shifts | 8 chains, 0 errors | 8 chains, 0 errors | make scan-shift |
+| reset | no control output unknown after reset | pass | pass | make reset-x |
+| shift timing, scan_en free | no hold or setup miss, hold at least 6 ps at FF | SS hold +22.2 ps, FF hold +6.0 ps, setup +181.3 ps | SS hold +20.9 ps, FF hold +4.8 ps | make shift-timing |
+| hand-off views | read back against the final database | pin order and LEF exact; every Liberty model within 5 ps of flat timing | every figure within 5 ps | make handoff-check |
+| testbench | every run passes, under 40 s together | 8 of 8 runs on the patched RTL, 16 of 16 items on the RTL and netlists | 8 of 8 runs on the RTL, 16 of 16 items on the netlists | signoff bench, gatesim |
+| mutants, coverage | 26 of 30, 14 of 20; 90% lines and branches | 93.3% and 95.0%; 99.9% lines and branches | pass | signoff mutants, coverage |
+| engine cycles per point | at most 2.1 | 2.0585 (mode W workload) | the same | testbench run workload |
+| schedule | positive margin for the listed splits | unchanged: splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2; 90 + 10 MHz is open | the same | make model |
+| ECO stage | minutes, no whole-block route after the last hold change | three rounds, 98 minutes, each with an incremental route of the changed nets (26 to 29 minutes, 35.7 GB); no whole-block route | . | make eco-release |
+| CI | under 20 minutes | 831 s (13.9 min) on a clean clone with an empty HOME on 10 cores, beside the ECO's third round (commit 9a8dd7f) | 856 s | .ci/run |
+
+## Release 1.1 ECO
+
+The ECO stage (run record Release 1.1 ECO) works in saved rounds on
+release 1.0's final database. Round 1 replaces the six changed flops of the
+core and sample switches, adds the twelve `a_wait` flops and 20 logic cells
+from the patched RTL's synthesis, removes 37 cells that then drive nothing,
+and puts delay buffers at the hold endpoints under 8 ps at FF. The flops
+added beside the `smp_w` pin moved the port budgets of the sample clock by
+11.4 ps, which rounds 2 and 3 made up with 164 more delay buffers. Every
+other cell keeps its place. Each round routes only the nets whose pins
+changed (incremental global and detailed route), and no whole-block route
+follows. The frozen figures: 277 cells added, 37 removed, none resized or
+moved, 505 nets rerouted.
 
 ## Hand-off views
 
-`make handoff` writes them from the final database into `build/handoff`;
-the LEF, the Liberty models and the manifest are committed in views/, and
-sign-off's rebuilt check finds them equal to the ones just built. The
-integration notes describe their use.
+`make handoff` writes them from a final database into a build folder, and
+`make signoff` writes release 1.1's from the ECO's database into
+`build/handoff_eco`. The LEF, the Liberty models and the manifest of
+release 1.1 are committed in eco/views/, release 1.0's in views/, and each
+sign-off configuration's rebuilt check compares its own. The integration
+notes describe their use.
 
-| view | file | read back |
+| view | file | read back (release 1.1) |
 |---|---|---|
 | GDS with fill | duc.gds | the GDS that sign-off's drc and lvs judged |
-| abstract LEF | duc.lef (views/) | into OpenROAD beside the final DEF: 247 signal and 2 supply pins agree, obstructions on M1 to M7 |
-| Liberty, late and early, each mode at SS and FF | duc_MODE_CORNER.lib, duc_MODE_CORNER_early.lib (views/) | into OpenSTA in a wrapper, against flat timing of the final netlist with SPEF: every figure within 5 ps |
-| constraints of each mode | duc_func_w.sdc, duc_func_n.sdc, duc_shift.sdc | written by OpenSTA from the mode's constraints with the port budgets; not read back on their own |
+| abstract LEF | duc.lef (eco/views/) | into OpenROAD beside the final DEF: 247 signal and 2 supply pins agree, obstructions on M1 to M7 |
+| Liberty, late and early, each mode at SS and FF | duc_MODE_CORNER.lib, duc_MODE_CORNER_early.lib (eco/views/) | into OpenSTA in a wrapper, against flat timing of the final netlist with SPEF: every figure within 5 ps (worst 4.93 ps, scan_mode at SS) |
+| constraints of each mode | duc_func_w.sdc, duc_func_n.sdc, duc_shift.sdc | written by OpenSTA from the mode's constraints, with release 1.1's switch constraints, and the port budgets; not read back on their own |
 | pin order | duc_pin_order.tsv, equal to flow/pin_order.tsv | against the final database: 247 pins in order |
 | netlists | duc.v, duc_lvs.v (with physical-only cells) | written from the final database; duc.v is the netlist of the read-back's flat timing, duc_lvs.v is not read back |
 | parasitics | duc.spef | one SPEF serves SS and FF, since the kit has one set of RC rules; read by the read-back's flat timing |
 
 ## Open items
 
+- Release 1.1's slew miss (row duc-eco:electrical in signoff/pending): the
+  ECO placed the switches' new input logic beside the switches, so
+  `u_ctrl.mode_sel`, an SDFHx1, drives about 130 um of wire to it; 9 pins
+  of that net read up to 0.407 ns at SS against 0.32 ns. The same wire is
+  the worst setup path (+7.2 ps at SS). A buffer beside the flop, or the new
+  cells placed where the cone they replace stood, would mend it in the
+  ECO's first round; that change, its three rounds and a new sign-off did
+  not fit in this run.
+- After the deciding run, eco/switches.sdc (read by the ECO stage's timing
+  passes and by sign-off) bounds the new crossing from `a_wait` to
+  `b_enable` instead of cutting it, and scripts/clock_switch_extract.tcl
+  leaves out the delay arcs of pins held by tie cells. The constrained
+  check and the clock switch simulation were run again on the same
+  database; the ECO stage was not run again with the new constraints.
+- Review case C2: `scan_mode` changes reach the switches' clock gate
+  enables without a synchronizer, so a change while a functional clock runs
+  can put a short pulse on a root. The integration notes ask the top to
+  hold `rst_n` low around every change; it is a rule for the top and is
+  not simulated.
+- Review cases C5 and C6: the order of tied loads after a count change, and
+  the loading of odd counts and of a count of 1, are covered by the
+  scheduler's unit tests only. No top-level run changes a count between
+  tied loads or writes an odd count.
+- The switches' rule for a stopped N clock: it may start again in a reset
+  only after eight W periods (Bernau-DUC specification, section Clocks).
+  An earlier start can meet the switch's own asynchronous clear inside a
+  clock gate's window, as the netlist sweep shows in groups kept outside
+  the specification. The rule binds the top's clock generator at power-up.
+- Hold at FF is +6.0 ps in every mode, at the margin that a top needs
+  and no more: each round's route moved a neighbouring macro pin, and the
+  stage stops after three rounds.
+- The ECO stage took 98 minutes, not a few: each round's
+  detailed route on the routed block, though it reroutes only the changed
+  nets, passes over the whole die twice (26 to 29 minutes and 35 GB a
+  round), and a route moved a neighbouring macro pin under the margin
+  twice, so three rounds ran. With release 1.0's flow at about 3.6 hours,
+  one `make signoff` from a clean checkout then takes about 6.9
+  hours, over the six that it should. Routing only the regions around the
+  changed nets, and predicting the port budgets' move so that one round
+  suffices, were not tried.
+- One `make signoff` from an empty build folder at the release commit has
+  not run in full. The deciding run took release 1.0's released database
+  (the fourth pass's, whose figures a single clean `make signoff` of
+  release 1.0's commit repeated) and ran the ECO stage, its sign-off and
+  the own checks on it.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
   schedule with four transform macros and one bus: two wide loads and the
   engine need at least 4,612 of the 4,384 sample periods of a symbol period.
@@ -90,15 +185,7 @@ integration notes describe their use.
   splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
   because wider splits miss at some placements across it (Bernau-DUC
   schedule, section Margins). Row schedule_split in signoff/pending.
-- Hold at FF is +4.8 ps inside the block, under the ECO's 6 ps margin for
-  a top that times the block flat (hold inside a block read 4 to 6 ps worse
-  there). The whole-block route after the hold passes moved it from
-  +5.4 ps, and no hold pass follows that route.
-- The deciding run was two make calls in one clean clone (`make route`,
-  then `make signoff` after the ECO stage's commit); one `make signoff`
-  from an empty build folder at the release commit has not run end to end.
-  The release commit changes no input of any stage.
-- Sign-off's deck ran on 180 of the die's 900 windows, its own sample.
+- Sign-off's deck ran on its own sample of the die's windows.
 - The hand-off models carry the block's derate in the input constraints
   and set the clock-to-output tables at the port budgets' load; their
   remaining limits are in the integration notes (run record Hand-off
@@ -117,19 +204,24 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then the flow's checks, the floorplan and scan check and `signoff run --early` on the placed database; cores from `nproc` |
+| `make ci` | the test command: unit tests and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then the flow's checks, the floorplan and scan check and `signoff run --early` on the placed database, and the unit tests and testbench on release 1.1's patched RTL; cores from `nproc` |
 | `make bench` | every testbench run in Verilator outside `signoff` |
 | `make vectors` | regenerates the testbench vectors in tests/cases from the model |
 | `make model` | the schedule model and the Murphi model of the macro hand-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
-| `make signoff` | the whole rebuild to GDS, the hand-off views, `signoff run --record` on the variant built (`FLOW_VARIANT`, default base) and the project's own checks: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
-| `make handoff` | GDS, abstract LEF, a late and an early Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ |
+| `make signoff` | the release: release 1.0's flow to GDS (each stage reruns only when its inputs' content changes), the release 1.1 ECO on its database (`make eco-release`, `make eco-final`), the hand-off views of 1.1, `signoff run signoff/duc_eco.toml --record` and the project's own checks on the ECO's database: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
+| `make signoff-1.0` | the same for release 1.0 alone, with signoff/duc.toml on its own database; its clock switch simulation fails on review case C1 |
+| `make eco-src`, `make eco-synth`, `make eco-release`, `make eco-final` | the patched sources in build/eco/src, their synthesis, the ECO stage in rounds (each round's database and hold lists are kept, and a later round starts from the last one up to date), finish and GDS of the ECO's variant `eco` |
+| `make eco-unit` | the control unit tests on the patched RTL (CI runs them, and the testbench through `signoff run signoff/duc_eco.toml --only lock,design,bench`) |
+| `make release-image` | the README's picture from a database (`RELEASE_IMAGE_ODB`) |
+| `make handoff` | GDS, abstract LEF, a late and an early Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ (release 1.0) or, with the ECO's variables of the Makefile, into eco/views/ (release 1.1) |
 
 Build results go to `build/`, which may be a link to a folder outside the
-checkout. In the fourth pass the flow took 79 minutes from an empty build
-folder to routing and `make signoff` 145 minutes from there (ECO stage 87,
-sign-off 39), on eight threads with a peak of 34.5 GB of memory in
-detailed routing.
+checkout. Release 1.0's flow took 79 minutes from an empty build folder to
+routing and 87 for its ECO stage in the fourth pass, on eight threads with
+a peak of 34.5 GB of memory in detailed routing. Release 1.1's ECO stage
+took 98 minutes (35.7 GB), finish and GDS 6, and its sign-off with
+the views and own checks 55 minutes.
 
 ## Documents
 
