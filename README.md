@@ -32,18 +32,19 @@ which has release 1.0's locked limits, a `[frozen]` table that holds
 placement, clock tree, pins and outline to release 1.0's database, and the
 patched RTL's synthesis as `files.synth`.
 
-The deciding run, in one build folder on release 1.0's released database: `make eco-release` rounds 1 and 2 at commit c826fe9,
-round 3 and `make eco-final` at 9a8dd7f, and `make signoff` at 9b2e734
-(views, sign-off, own checks; 55 minutes). Sign-off passed 28 checks, among
-them frozen, equiv, rtl, crossings, slack, clocks, routing, drc, lvs, ir and
-gatesim, and failed two. *electrical*: 9 pins over the 0.32 ns slew limit
-at SS, worst 0.407 ns, all on the net of `u_ctrl.mode_sel`, which the ECO's
-new switch logic now reads about 130 um away without a buffer; this stays
-open in signoff/pending. *constrained*: the new clear of `b_enable` from
-`a_wait` was cut by a false path and not bounded; eco/switches.sdc bounds
-it now, and a rerun of that check on the same database passes. Of the own
-checks, the clock switch simulation failed only because Icarus could not
-match one delay arc of a pin held by a tie cell; with that arc left out
+The deciding run, in one build folder on release 1.0's released database:
+`make eco-release` rounds 1 and 2 at commit c826fe9, round 3 and `make
+eco-final` at 9a8dd7f, and `make signoff` at 9b2e734 (views, sign-off, own
+checks; 55 minutes). Sign-off passed 28 checks, among them frozen, equiv,
+rtl, crossings, slack, clocks, routing, drc, lvs, ir and gatesim, and failed
+two. *electrical*: 9 pins over the 0.32 ns slew limit at SS, worst 0.407 ns,
+all on the net of `u_ctrl.mode_sel`, which the ECO's new switch logic now
+reads about 130 um away without a buffer; this stays open in
+signoff/pending. *constrained*: the new clear of `b_enable` from `a_wait`
+was cut by a false path and not bounded; eco/switches.sdc bounds it now, and
+a rerun of that check on the same database passes. Of the own checks, the
+clock switch simulation failed only because Icarus could not match one delay
+arc of a pin held by a tie cell; with that arc left out
 (scripts/clock_switch_extract.tcl, after the run) it passes on the ECO's
 netlist. Every other own check passed. Release 1.0 (signoff/duc.toml,
 views/) stays the signed-off release until 1.1 passes.
