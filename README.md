@@ -97,7 +97,7 @@ and its run records.
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload) | the same | testbench run workload |
 | schedule | positive margin for the listed splits | unchanged: splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2; 90 + 10 MHz is open | the same | make model |
 | ECO stage | minutes, no whole-block route after the last hold change | three rounds, 98 minutes, each with an incremental route of the changed nets (26 to 29 minutes, 35.7 GB); no whole-block route | . | make eco-release |
-| CI | under 20 minutes | 831 s (13.9 min) on a clean clone with an empty HOME on 10 cores, beside the ECO's third round (commit 9a8dd7f) | 856 s | .ci/run |
+| CI | under 20 minutes | 807 s (13.5 min) on a clean clone with an empty HOME on 15 cores at commit c8e88b2 (831 s on 10 cores at 9a8dd7f); later commits change the README only | 856 s | .ci/run |
 
 ## Release 1.1 ECO
 
