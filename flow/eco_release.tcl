@@ -81,6 +81,14 @@ if {$pass eq "timing"} {
     }
   }
 
+  # Slew and capacitance against Liberty's and the constraints' limits, at
+  # either corner (the timer's fanout count crashed this session)
+  puts [format "ECO timing %s: %d slew, %d capacitance violations" $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  if {[sta::max_slew_violation_count] > 0} {
+    report_check_types -max_slew -violators
+  }
+
   # Setup at SS of each listed endpoint, which a delay buffer must keep
   set stream [open $::env(ECO_LIST) w]
   dict for {name entry} $endpoints {
@@ -444,6 +452,112 @@ foreach inst $added {
   }
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   $inst setPlacementStatus PLACED
+}
+
+# Long wires into the new logic
+#
+# A new cell that reads a signal of the database from far away hangs a long
+# wire on a driver that repair sized for its old loads: release 1.0 kept the
+# switches' select logic 40 um from u_ctrl.mode_sel, the first ECO placed it
+# beside the switches, and the flop's net then broke the slew limit at SS
+# over 180 um. Where a new cell stands further than ECO_REACH um from the
+# database cell that drives its input, a chain of buffers runs from beside
+# that driver to the new loads, each driving at most ECO_REACH um of wire.
+# Port nets are left alone: the port's own buffer chain is read from its
+# nearest copy. The path from u_ctrl.mode_sel leaves a tree leaf at about
+# 390 ps and ends at a switch flop clocked at the root: four BUFx4f_R at
+# 60 um took 201 ps of it and missed setup at SS by 43 ps in a trial, and
+# three BUFx12f_L at 90 um read 116 ps faster in a placement estimate.
+set reach [expr {$::env(ECO_REACH) * $dbu}]
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set new_cells {}
+foreach inst [lrange $added $first_cell end] {
+  dict set new_cells [$inst getName] 1
+}
+set long_nets {}
+foreach inst [lrange $added $first_cell end] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set long_nets [$net getName] $net
+  }
+}
+set chain_serial 0
+set chained 0
+dict for {net_name net} $long_nets {
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $new_cells [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![dict exists $new_cells [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr sum_x $x
+    incr sum_y $y
+    lappend loads $term
+  }
+  if {$far <= $reach} continue
+  set target_x [expr {$sum_x / [llength $loads]}]
+  set target_y [expr {$sum_y / [llength $loads]}]
+  set count [expr {int(ceil(double($far) / $reach))}]
+  set from $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $chain_master eco_reach${round}_$chain_serial]
+    set to [odb::dbNet_create $block eco_reach${round}_${chain_serial}_net]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    $buffer setLocation [expr {$driver_x + ($target_x - $driver_x) * $index / $count}] \
+      [expr {$driver_y + ($target_y - $driver_y) * $index / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set touched [$to getName] $to
+    set from $to
+    incr chain_serial
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $from
+  }
+  dict set touched $net_name $net
+  incr chained
+  puts [format "ECO patch: %d buffers from %s to %d new loads over %.1f um" $count [$driver getName] \
+    [llength $loads] [expr {double($far) / $dbu}]]
+}
+puts "ECO patch: $chained long nets into the new logic buffered"
+
+# Synthesis sizes the new cells without wires. A new logic cell that drives
+# more than eight pins takes the x3 size of its cell where the library has
+# one: the patched reset's inverter (INVx1, 14 pins at both switches) read
+# 306 ps of slew at SS in a trial, against the 320 ps limit.
+set resized_new 0
+foreach inst [lrange $added $first_cell end] {
+  if {[is_register $inst] || ![regexp {^(.*)x1_(ASAP7_75t_.)$} [[$inst getMaster] getName] -> base flavour]} continue
+  set pins 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr pins
+      }
+    }
+  }
+  set bigger [[ord::get_db] findMaster ${base}x3_$flavour]
+  if {$pins > 8 && $bigger ne "NULL"} {
+    puts "ECO patch: [$inst getName] drives $pins pins, [[$inst getMaster] getName] -> [$bigger getName]"
+    $inst swapMaster $bigger
+    incr resized_new
+  }
 }
 
 # Placement

@@ -58,8 +58,13 @@ ECO_START_SPEF := $(FLOW_RESULTS)/6_final.spef
 ECO_SCOPE := u_core_switch. u_smp_switch. u_ahb_switch.
 ECO_CONES := $(ECO_RESULTS)/eco_cones.tcl
 ECO_MODES := func_w func_n shift
-ECO_HOLD_AIM ?= 8.0
-ECO_HOLD_AGAIN ?= 6.5
+ECO_HOLD_AIM ?= 10.0
+ECO_HOLD_AGAIN ?= 7.0
+ECO_REACH ?= 90
+# Threads of a patch session: its detailed route walks the whole die twice
+# (about 12 minutes an iteration at 8 threads, 35 GB), and nothing else
+# runs beside it.
+ECO_ROUTE_CORES ?= 12
 ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
 ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
@@ -71,7 +76,7 @@ $(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v scripts/eco
 	set -o pipefail; $(PYTHON) scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  $(addprefix --scope ,$(ECO_SCOPE)) --tcl $@ | tee $(ECO_RESULTS)/eco_cones.log
 
-$(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN)))
+$(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN) $(ECO_REACH) $(ECO_ROUTE_CORES)))
 
 # Each round is a database and the hold endpoints that its timing lists,
 # saved, so that a later round starts from the last one that is up to date.
@@ -116,6 +121,7 @@ $(call eco_db,$(1)): $(call eco_db,$(2)) $(call eco_list,$(2)) $(if $(filter 1,$
 	else \
 	  echo "eco: hold at FF $$$$worst ps after round $(2): round $(1)"; \
 	  $(call ECO_RUN,eco_patch$(1)) ECO_PASS=patch ECO_LABEL=patch$(1) ECO_ROUND=$(1) ECO_HOLD_AIM=$(ECO_HOLD_AIM) \
+	    ECO_REACH=$(ECO_REACH) NUM_CORES=$(ECO_ROUTE_CORES) \
 	    ECO_DB_IN=$(call eco_db,$(2)) ECO_DB_OUT=$$@ ECO_CONES=$(if $(filter 1,$(1)),$(ECO_CONES)) \
 	    ECO_LISTS="$(call eco_list,$(2))" > /dev/null 2>&1 \
 	    || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_patch$(1).log; exit 1; }; \
@@ -135,8 +141,15 @@ eco-release: $(ECO_ROUTED)
 eco-final: $(ECO_FINAL_GDS)
 
 # The last round's timing decides nothing more: its figures are the ECO's.
+# A slew or capacitance violation that the ECO left stops the stage here.
 $(ECO_ROUTED): $(call eco_list,$(ECO_LAST))
 	@echo "eco: hold at FF $(call eco_worst_hold,$(ECO_LAST)) ps over every mode after round $(ECO_LAST)"
+	@lines=`grep -h '^ECO timing [a-z_]*: [0-9]* slew, [0-9]* capacitance violations' $(ECO_LOGS)/eco_timing$(ECO_LAST)_*.log`; \
+	echo "$$lines"; \
+	[ `echo "$$lines" | grep -c .` = $(words $(ECO_MODES)) ] \
+	  || { echo "eco: a mode of round $(ECO_LAST) has no slew and capacitance count"; exit 1; }; \
+	if echo "$$lines" | grep -qv ': 0 slew, 0 capacitance'; then \
+	  echo "eco: slew or capacitance violations after round $(ECO_LAST)"; exit 1; fi
 	cp $(call eco_db,$(ECO_LAST)) $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
