@@ -20,7 +20,9 @@ Fourth full pass), the signed-off database, where they meet them again.
 The schedule case of R3 and S5 stays open with its figure in Bernau-DUC
 schedule. Release 1.1's change to the clock switches had two review rounds
 of its own (section Release 1.1), and R8, S3 and C1 were run again on the
-ECO's database (run record Release 1.1 ECO).
+ECO's database (run record Release 1.1 ECO) and on the second run's, the
+signed-off release 1.1 (run record Release 1.1 ECO, second run: hold at FF
+with ``scan_en`` free +8.9 ps, window count 0 at SS and FF).
 
 First round
 -----------
@@ -118,7 +120,10 @@ First round
        pass's second run, after the hold ECO with ``scan_en`` free: +5.4 ps
        at FF in shift, +5.7 ps in func_w, +6.0 ps in func_n (sign-off
        slack). On the fourth pass, after the ECO's whole-block route:
-       +4.8 ps at FF in shift and func_w, +4.9 ps in func_n. Passes.
+       +4.8 ps at FF in shift and func_w, +4.9 ps in func_n. On release
+       1.1's signed-off database (run record Release 1.1 ECO, second run):
+       +8.9 ps at FF in shift, +9.7 ps in func_w, +9.8 ps in func_n.
+       Passes.
    * - R9
      - ``hresetn`` alone asserts during a configuration transfer and the core
        captures reset values or a torn word, or a cleared mode bit switches
@@ -194,7 +199,9 @@ Second round
        signed-off shift mode does not see. On the final database of the
        third pass's second run it passes: hold +20.3 ps at SS and +6.0 ps
        at FF, no unclocked scan flop. On the fourth pass: +20.9 ps at SS,
-       +4.8 ps at FF, no unclocked scan flop. Passes.
+       +4.8 ps at FF, no unclocked scan flop. On release 1.1's signed-off
+       database: +22.9 ps at SS, +8.9 ps at FF, no unclocked scan flop.
+       Passes.
    * - S4
      - A change from 30 to 15 kHz applied at an odd 30 kHz boundary puts the
        carrier 2,192 samples off the 15 kHz grid.
@@ -253,7 +260,8 @@ still open.
        clock (section Release 1.1). ``make clock-switch-sim`` now counts
        every reset whose enable change falls in an ICG's window and fails
        on any. Release 1.0's netlist fails it (run record Release 1.1 ECO),
-       the ECO's netlist passes it.
+       the ECO's netlist passes it, and so does the netlist of the signed-off
+       release 1.1 (run record Release 1.1 ECO, second run).
    * - C2
      - ``scan_mode`` changes while ``core_w`` or ``core_n`` runs. The gate
        enables follow it without a synchronizer, and 18 of the 768

@@ -246,24 +246,26 @@ views come from the ECO's final database and are committed in
 The port budgets are set against the mean clock arrival of each clock's
 registers. Release 1.1 adds six flops beside each of the ``core_w`` and
 ``smp_w`` pins (the switches' count of W edges in reset), which moved the
-mean of ``smp_w`` by 11.4 ps at SS. A top that integrates release 1.1 must
+mean of ``smp_w`` by about 11 ps at SS (to 340.9 ps in release 1.1's
+sign-off). A top that integrates release 1.1 must
 take the port budgets from release 1.1's views and constraints.
 
 Sign-off status
 ---------------
 
 Release 1.0 is signed off: SIGNOFF PASS at ``duc`` on the fourth pass
-(run record Fourth full pass). Release 1.1, its ECO, is not signed off:
-its sign-off ended SIGNOFF FAIL on slew at SS on one net (9 pins, worst
-0.407 ns against 0.32 ns) and on an unbounded crossing that its
-constraints now bound (run record Release 1.1 ECO). The figures that
-matter at the top:
+(run record Fourth full pass). Release 1.1, its ECO, is signed off too:
+SIGNOFF PASS at ``duc-eco`` on the ECO's second run, with every own check
+passed (run record Release 1.1 ECO, second run). The figures that matter
+at the top:
 
 =============================  ======================  ======================
 figure                         release 1.0             release 1.1
 =============================  ======================  ======================
-setup, worst                   +14.9 ps (func_w, SS)   +7.2 ps (func_w, SS)
-hold, worst                    +4.8 ps (FF)            +6.0 ps (FF, every mode)
+setup, worst                   +14.9 ps (func_w, SS)   +14.9 ps (func_w, SS)
+hold, worst                    +4.8 ps (FF)            +8.9 ps (FF, shift),
+                                                       +9.7 ps (func_w),
+                                                       +9.8 ps (func_n)
 clock insertion at the pins    352.0 / 348.2 ps        354.3 / 347.8 ps
                                (W / N), mean at SS     (W / N), mean at SS
 skew, core and sample flops    74.8 ps in each mode    74.9 ps in each mode
@@ -271,11 +273,11 @@ static IR drop                 0.83% of the 2% budget  0.83% of the 2% budget
 power                          97.7 mW (mode W)        97.7 mW (mode W)
 =============================  ======================  ======================
 
-Release 1.1 keeps 6.0 ps of hold at FF inside the block in every mode,
-the margin that flat timing in a top needs: hold inside a block has read
-4 to 6 ps worse there than alone. Release 1.0 keeps 4.8 ps, so a top that
-uses it should time the block's boundary flat or with the early models,
-and keep that margin on the paths that enter it.
+Release 1.1 keeps at least 8.9 ps of hold at FF inside the block in every
+mode, over the 6 ps that flat timing in a top needs: hold inside a block
+has read 4 to 6 ps worse there than alone. Release 1.0 keeps 4.8 ps, so a
+top that uses it should time the block's boundary flat or with the early
+models, and keep that margin on the paths that enter it.
 
 Open: the 90 + 10 MHz split (45 + 5 MHz in mode N) does not meet the load
 schedule, and splits wider than 1,800 + 1,500 subcarriers are supported

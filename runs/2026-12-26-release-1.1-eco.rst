@@ -9,7 +9,9 @@ The RTL change is a patch in eco/ that ``make eco-src`` applies to a copy
 of the sources, and ``make eco-release`` is the scripted ECO stage
 (mk/release_eco.mk, flow/eco_release.tcl). Its sign-off configuration is
 signoff/duc_eco.toml, with release 1.0's locked limits and a ``[frozen]``
-table whose start is release 1.0's database.
+table whose start is release 1.0's database. This run ended SIGNOFF FAIL;
+the ECO stage was changed and run again, and that run is signed off (record
+Release 1.1 ECO, second run).
 
 The failing case on release 1.0
 -------------------------------

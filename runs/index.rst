@@ -37,6 +37,9 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             route and signoff                                                                                    after the hold ECO
 2026-12-26  eco, ECO on the      GDS, sign-off    +7.2      0           +6.0       0          0      .           Release 1.1 ECO: the clock switches'
             fourth pass                                                                                          reset and hold at FF
+2026-12-26  eco, second run      GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 ECO, second run: the
+            (buffer chain,                                                                                       select path's wire and the hold
+            hold aim 10 ps)                                                                                      margin
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

@@ -18,16 +18,16 @@ duc,wire_length_um,503643
 duc-eco,bench_cycles_per_point,2.0585
 duc-eco,bench_steady_from_ns,104998
 duc-eco,bench_steady_to_ns,607204
-duc-eco,cell_area_um2,11793.3
+duc-eco,cell_area_um2,11807.8
 duc-eco,core_area_um2,85991.4
 duc-eco,die_area_um2,87931.2
-duc-eco,excepted_endpoints,2111
-duc-eco,exceptions,30
-duc-eco,hold_slack_ns,0.006016
+duc-eco,excepted_endpoints,2117
+duc-eco,exceptions,31
+duc-eco,hold_slack_ns,0.00887
 duc-eco,max_delays_ns,14.2414
 duc-eco,period_ns,0.8138
-duc-eco,power_mw,97.6757
-duc-eco,setup_slack_ns,0.007156
+duc-eco,power_mw,97.6837
+duc-eco,setup_slack_ns,0.014878
 duc-eco,synth_cells,83714
-duc-eco,timed_endpoints,83621
-duc-eco,wire_length_um,502338
+duc-eco,timed_endpoints,83627
+duc-eco,wire_length_um,502562

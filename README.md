@@ -8,9 +8,10 @@ sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
 fakeram7_2048x39 macros, signed off at SS and FF in the modes `func_w`,
 `func_n` and `shift` on one placement and one clock tree.
 
-**Release 1.1. Not signed off: the deciding sign-off run ended SIGNOFF
-FAIL at `duc-eco` on two checks.** Release 1.1 is release 1.0 changed by an
-ECO on its final database, for two reasons:
+**Release 1.1, signed off: SIGNOFF PASS at `duc-eco` (30 checks passed,
+4 not applicable) and every own check passed, in `make signoff` at commit
+7971b5b.** Release 1.1 is release 1.0 changed by an ECO on its final
+database, for two reasons:
 
 - Review case C1. Release 1.0's clock switches cleared the N side's enable
   asynchronously with `rst_n`, so a reset shortly before a rising N edge
@@ -32,22 +33,19 @@ which has release 1.0's locked limits, a `[frozen]` table that holds
 placement, clock tree, pins and outline to release 1.0's database, and the
 patched RTL's synthesis as `files.synth`.
 
-The deciding run, in one build folder on release 1.0's released database:
-`make eco-release` rounds 1 and 2 at commit c826fe9, round 3 and `make
-eco-final` at 9a8dd7f, and `make signoff` at 9b2e734 (views, sign-off, own
-checks; 55 minutes). Sign-off passed 28 checks, among them frozen, equiv,
-rtl, crossings, slack, clocks, routing, drc, lvs, ir and gatesim, and failed
-two. *electrical*: 9 pins over the 0.32 ns slew limit at SS, worst 0.407 ns,
-all on the net of `u_ctrl.mode_sel`, which the ECO's new switch logic now
-reads about 130 um away without a buffer; this stays open in
-signoff/pending. *constrained*: the new clear of `b_enable` from `a_wait`
-was cut by a false path and not bounded; eco/switches.sdc bounds it now, and
-a rerun of that check on the same database passes. Of the own checks, the
-clock switch simulation failed only because Icarus could not match one delay
-arc of a pin held by a tie cell; with that arc left out
-(scripts/clock_switch_extract.tcl, after the run) it passes on the ECO's
-netlist. Every other own check passed. Release 1.0 (signoff/duc.toml,
-views/) stays the signed-off release until 1.1 passes.
+The deciding run, in the build folder that held release 1.0's released
+database: `make eco-release` and `make eco-final` at commit 98bf585 (52 and
+5 minutes), then `make signoff` at 7971b5b (views, sign-off and own checks,
+55 minutes; the commit between them takes the first run's slew row out of
+signoff/pending). Sign-off passed every check, among them frozen, equiv,
+rtl, crossings, electrical, slack, clocks, routing, drc, lvs, ir and
+gatesim, and `make signoff` ended "every step passed" (run record Release
+1.1 ECO, second run). The first run of the ECO (run record Release 1.1
+ECO) had failed on slew: its new select logic hung 180 um of wire on
+`u_ctrl.mode_sel`. The ECO stage now runs a buffer chain from a far
+driver into the new logic and counts slew in each of its timing passes.
+Release 1.0 (signoff/duc.toml, views/) stays reproducible with `make
+signoff-1.0`.
 
 ![layout of release 1.1](runs/2026-12-26-release-1.1.png)
 
@@ -61,22 +59,22 @@ tap buffers. The die is 352.5 by 249.5 um.
 ## Targets and results
 
 Figures of release 1.1 from the ECO's database (variant `eco`), with
-`make signoff` at commit 9b2e734 and sign-off's figures in runs/signoff.csv
+`make signoff` at commit 7971b5b and sign-off's figures in runs/signoff.csv
 (name duc-eco). Release 1.0's figures stay in the run table (runs/index.rst)
 and its run records.
 
 | target | requirement | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +7.2 ps at SS in func_w, on the select path from `u_ctrl.mode_sel` into the core switch, which the ECO lengthened (see electrical); func_n and shift +181.3 ps | +14.9 ps (func_w, SS) | signoff slack |
-| hold, every mode | at SS, TT and FF; at least 6 ps at FF for flat timing in a top | +6.0 ps at FF in func_w, func_n and shift (6.016 ps), +13.6 ps at TT, +22.2 ps at SS | +4.8 ps at FF (func_w, shift), +4.9 ps (func_n) | signoff slack |
-| clock switches, reset | no enable change inside an ICG's setup or hold window, rst_n at 512 phases over the N period in W, N and both switch directions, power-up from random state, at SS and FF | 0 in every case at SS and FF, on the ECO's netlist (counted cases; starts outside the specification's rule are reported apart, 2 and 3 on the core switch, 1 on the sample switch) | 16 and 11 resets in the window at SS (core, sample), 12 and 10 at FF | make clock-switch-sim |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +14.9 ps at SS in func_w (release 1.0's own scheduler path); func_n and shift +320.9 ps | +14.9 ps (func_w, SS) | signoff slack |
+| hold, every mode | at SS, TT and FF; at least 6 ps at FF for flat timing in a top | +9.7 ps at FF in func_w, +9.8 ps in func_n, +8.9 ps in shift; +16.2 ps at TT, +22.9 ps at SS | +4.8 ps at FF (func_w, shift), +4.9 ps (func_n) | signoff slack |
+| clock switches, reset | no enable change inside an ICG's setup or hold window, rst_n at 512 phases over the N period in W, N and both switch directions, power-up from random state, at SS and FF | 0 in every case at SS and FF, on the ECO's netlist (counted cases; starts outside the specification's rule are reported apart, 1 on the core switch at SS and FF, 1 on the sample switch at FF) | 16 and 11 resets in the window at SS (core, sample), 12 and 10 at FF | make clock-switch-sim |
 | clock switches, pulses | no pulse under half the faster input's period | 405.2 ps shortest on the core switch (limit 396.9 ps), 4,067.3 ps on the sample switch | 405.2 ps shortest (limit 396.9 ps with model rounding) | make clock-switch-sim |
-| electrical | slew, capacitance and fanout within the limits | fails: 9 pins over the 0.32 ns slew limit at SS in every mode, worst 0.407 ns, all on `u_ctrl.mode_sel`'s net (open, signoff/pending) | passes | signoff electrical |
-| constraints | every crossing bounded | failed in the deciding run (the clear of `b_enable` from `a_wait` cut by a false path); bounded in eco/switches.sdc since, and constrained, sdc, exceptions and slack pass on the same database in a rerun | passes | signoff constrained |
+| electrical | slew, capacitance and fanout within the limits | passes | passes | signoff electrical |
+| constraints | every crossing bounded | passes (the clear of `b_enable` from `a_wait` bounded at one core period) | passes | signoff constrained |
 | skew, core and sample flops | 80 ps, each mode | 74.9 ps (W), 74.9 ps (N) | 74.8 ps (W), 74.8 ps (N) | make clock-report |
 | insertion delay | 350 ps, each mode | 354.3 ps (W), 347.8 ps (N) | 352.0 ps (W), 348.2 ps (N) | make clock-report |
 | clock-pin slew | 60 ps at TT (sign-off's ASAP7 limit) | 53.1 ps | 53.1 ps | signoff clocks |
-| frozen | release 1.0's ports, pins, pin order, outline, placement and clock tree, except the listed cells | passes: 277 cells added, 37 removed, none resized or moved, 505 nets rerouted; ports, pins, pin order and outline unchanged | . | signoff frozen |
+| frozen | release 1.0's ports, pins, pin order, outline, placement and clock tree, except the listed cells | passes: 468 cells added, 37 removed, none resized or moved, 878 nets rerouted; ports, pins, pin order and outline unchanged | . | signoff frozen |
 | starting utilization | 52% | 52.5% at the floorplan, 53.1% final | 52.5% at the floorplan, 53.1% final | make layout-checks |
 | outline | rectangle, long side south, aspect 1.2 to 1.5 | 352.458 x 249.48 um die (87,931 um2), aspect 1.413 | the same | make layout-checks |
 | SLVT share | at most 25% of cells | 9.2% | 9.2% | make layout-checks |
@@ -84,34 +82,38 @@ and its run records.
 | static IR drop | 2% per rail at SS, macros at 3 mW | 0.83% (5.26 mV) | 0.83% | signoff ir |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules on its sample of windows | LVS passes, routing and deck clean | signoff lvs, routing, drc |
 | power | workload in mode W | 97.7 mW (macros 64.7 mW, clock 9.8 mW, leakage 2.4 mW) | 97.7 mW | signoff power |
-| size | about 82,500 cells at IQ_BITS = 18 | 83,714 synthesized, 79,501 placed cells | 79,261 placed cells | signoff size |
+| size | about 82,500 cells at IQ_BITS = 18 | 83,714 synthesized, 79,692 placed cells | 79,261 placed cells | signoff size |
 | equivalence | final netlist equal to the patched RTL's synthesis | every register, output, clock, reset and macro input proved | passes against 1.0's synthesis | signoff equiv |
 | RTL proof | every register proved against the patched RTL | passes | passes (15 constant registers on random runs) | signoff rtl |
 | crossings | every crossing listed with its scheme | passes (890 crossings), with entries for the new clears of the switches | passes | signoff crossings |
 | scan | eight chains, every chain shifts | 8 chains, 0 errors | 8 chains, 0 errors | make scan-shift |
 | reset | no control output unknown after reset | pass | pass | make reset-x |
-| shift timing, scan_en free | no hold or setup miss, hold at least 6 ps at FF | SS hold +22.2 ps, FF hold +6.0 ps, setup +181.3 ps | SS hold +20.9 ps, FF hold +4.8 ps | make shift-timing |
+| shift timing, scan_en free | no hold or setup miss, hold at least 6 ps at FF | SS hold +22.9 ps, FF hold +8.9 ps, setup +320.9 ps | SS hold +20.9 ps, FF hold +4.8 ps | make shift-timing |
 | hand-off views | read back against the final database | pin order and LEF exact; every Liberty model within 5 ps of flat timing | every figure within 5 ps | make handoff-check |
 | testbench | every run passes, under 40 s together | 8 of 8 runs on the patched RTL, 16 of 16 items on the RTL and netlists | 8 of 8 runs on the RTL, 16 of 16 items on the netlists | signoff bench, gatesim |
 | mutants, coverage | 26 of 30, 14 of 20; 90% lines and branches | 93.3% and 95.0%; 99.9% lines and branches | pass | signoff mutants, coverage |
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload) | the same | testbench run workload |
 | schedule | positive margin for the listed splits | unchanged: splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2; 90 + 10 MHz is open | the same | make model |
-| ECO stage | minutes, no whole-block route after the last hold change | three rounds, 98 minutes, each with an incremental route of the changed nets (26 to 29 minutes, 35.7 GB); no whole-block route | . | make eco-release |
+| ECO stage | minutes, no whole-block route after the last hold change | two routed rounds, 52 minutes, each with an incremental route of the changed nets (about 20 minutes and 36.7 GB at 12 threads); no whole-block route | . | make eco-release |
 | CI | under 20 minutes | 807 s (13.5 min) on a clean clone with an empty HOME on 15 cores at commit c8e88b2 (831 s on 10 cores at 9a8dd7f); later commits change the README only | 856 s | .ci/run |
 
 ## Release 1.1 ECO
 
-The ECO stage (run record Release 1.1 ECO) works in saved rounds on
-release 1.0's final database. Round 1 replaces the six changed flops of the
-core and sample switches, adds the twelve `a_wait` flops and 20 logic cells
-from the patched RTL's synthesis, removes 37 cells that then drive nothing,
-and puts delay buffers at the hold endpoints under 8 ps at FF. The flops
-added beside the `smp_w` pin moved the port budgets of the sample clock by
-11.4 ps, which rounds 2 and 3 made up with 164 more delay buffers. Every
-other cell keeps its place. Each round routes only the nets whose pins
-changed (incremental global and detailed route), and no whole-block route
-follows. The frozen figures: 277 cells added, 37 removed, none resized or
-moved, 505 nets rerouted.
+The ECO stage (run records Release 1.1 ECO and Release 1.1 ECO, second
+run) works in saved rounds on release 1.0's final database. Round 1
+replaces the six changed flops of the core and sample switches, adds the
+twelve `a_wait` flops and 20 logic cells from the patched RTL's synthesis,
+removes 37 cells that then drive nothing, runs a chain of three buffers
+from `u_ctrl.mode_sel` to the new select logic 182 um away, and puts delay
+buffers at the 236 hold endpoints under 10 ps at FF. The flops added beside
+the `smp_w` pin move the port budgets of the sample clock by about 11 ps,
+which round 2 makes up with 193 more delay buffers; a third round runs only
+where hold at FF reads under 7 ps, and did not. Every other cell keeps its
+place. Each round routes only the nets whose pins changed (incremental
+global and detailed route), and no whole-block route follows. Each timing
+pass also counts slew and capacitance violations, and the stage stops if
+its last round leaves any. The frozen figures: 468 cells added, 37 removed,
+none resized or moved, 878 nets rerouted.
 
 ## Hand-off views
 
@@ -134,20 +136,6 @@ notes describe their use.
 
 ## Open items
 
-- Release 1.1's slew miss (row duc-eco:electrical in signoff/pending): the
-  ECO placed the switches' new input logic beside the switches, so
-  `u_ctrl.mode_sel`, an SDFHx1, drives about 130 um of wire to it; 9 pins
-  of that net read up to 0.407 ns at SS against 0.32 ns. The same wire is
-  the worst setup path (+7.2 ps at SS). A buffer beside the flop, or the new
-  cells placed where the cone they replace stood, would mend it in the
-  ECO's first round; that change, its three rounds and a new sign-off did
-  not fit in this run.
-- After the deciding run, eco/switches.sdc (read by the ECO stage's timing
-  passes and by sign-off) bounds the new crossing from `a_wait` to
-  `b_enable` instead of cutting it, and scripts/clock_switch_extract.tcl
-  leaves out the delay arcs of pins held by tie cells. The constrained
-  check and the clock switch simulation were run again on the same
-  database; the ECO stage was not run again with the new constraints.
 - Review case C2: `scan_mode` changes reach the switches' clock gate
   enables without a synchronizer, so a change while a functional clock runs
   can put a short pulse on a root. The integration notes ask the top to
@@ -162,23 +150,24 @@ notes describe their use.
   An earlier start can meet the switch's own asynchronous clear inside a
   clock gate's window, as the netlist sweep shows in groups kept outside
   the specification. The rule binds the top's clock generator at power-up.
-- Hold at FF is +6.0 ps in every mode, at the margin that a top needs
-  and no more: each round's route moved a neighbouring macro pin, and the
-  stage stops after three rounds.
-- The ECO stage took 98 minutes, not a few: each round's
-  detailed route on the routed block, though it reroutes only the changed
-  nets, passes over the whole die twice (26 to 29 minutes and 35 GB a
-  round), and a route moved a neighbouring macro pin under the margin
-  twice, so three rounds ran. With release 1.0's flow at about 3.6 hours,
-  one `make signoff` from a clean checkout then takes about 6.9
-  hours, over the six that it should. Routing only the regions around the
-  changed nets, and predicting the port budgets' move so that one round
-  suffices, were not tried.
+- The ECO stage takes 52 minutes, not a few: each round's detailed route
+  on the routed block, though it reroutes only the changed nets, passes
+  over the whole die twice (about 20 minutes and 36.7 GB a round at 12
+  threads), and the port budgets' move costs a second round. Routing only
+  the regions around the changed nets, and predicting the budgets' move so
+  that one round suffices, were not tried.
 - One `make signoff` from an empty build folder at the release commit has
   not run in full. The deciding run took release 1.0's released database
   (the fourth pass's, whose figures a single clean `make signoff` of
   release 1.0's commit repeated) and ran the ECO stage, its sign-off and
-  the own checks on it.
+  the own checks on it. From the parts timed, a run from a clean checkout
+  takes about 5.5 hours: release 1.0's flow to its final database about
+  3.6 hours, the ECO stage 52 minutes, finish 5, views, sign-off and own
+  checks 55.
+- The port budgets follow the mean clock arrival of each clock's
+  registers, and release 1.1's `a_wait` flops sit at the switches: a top
+  that integrates release 1.1 takes its budgets from release 1.1's views
+  and constraints.
 - The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
   schedule with four transform macros and one bus: two wide loads and the
   engine need at least 4,612 of the 4,384 sample periods of a symbol period.
@@ -221,8 +210,8 @@ Build results go to `build/`, which may be a link to a folder outside the
 checkout. Release 1.0's flow took 79 minutes from an empty build folder to
 routing and 87 for its ECO stage in the fourth pass, on eight threads with
 a peak of 34.5 GB of memory in detailed routing. Release 1.1's ECO stage
-took 98 minutes (35.7 GB), finish and GDS 6, and its sign-off with
-the views and own checks 55 minutes.
+took 52 minutes (36.7 GB, detailed routes on 12 threads), finish and GDS 5,
+and its sign-off with the views and own checks 55 minutes.
 
 ## Documents
 
