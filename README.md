@@ -95,7 +95,7 @@ and its run records.
 | engine cycles per point | at most 2.1 | 2.0585 (mode W workload) | the same | testbench run workload |
 | schedule | positive margin for the listed splits | unchanged: splits up to 1,800 + 1,500 at any placement, up to 2,100 + 1,200 when no carrier crosses bin N/2; 90 + 10 MHz is open | the same | make model |
 | ECO stage | minutes, no whole-block route after the last hold change | two routed rounds, 52 minutes, each with an incremental route of the changed nets (about 20 minutes and 36.7 GB at 12 threads); no whole-block route | . | make eco-release |
-| CI | under 20 minutes | 807 s (13.5 min) on a clean clone with an empty HOME on 15 cores at commit c8e88b2 (831 s on 10 cores at 9a8dd7f); later commits change the README only | 856 s | .ci/run |
+| CI | under 20 minutes | 1,026 s (17.1 min) on a clean clone with an empty HOME at commit dfff8f3, on 15 cores shared with an eight-thread flow run (807 s alone at c8e88b2, before the ECO stage's change) | 856 s | .ci/run |
 
 ## Release 1.1 ECO
 
