@@ -40,6 +40,10 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-26  eco, second run      GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 ECO, second run: the
             (buffer chain,                                                                                       select path's wire and the hold
             hold aim 10 ps)                                                                                      margin
+2026-12-27  base and eco, one     GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 from an empty build
+            make signoff from                                                                                    folder: one make signoff
+            an empty build
+            folder
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

@@ -44,8 +44,12 @@ gatesim, and `make signoff` ended "every step passed" (run record Release
 ECO) had failed on slew: its new select logic hung 180 um of wire on
 `u_ctrl.mode_sel`. The ECO stage now runs a buffer chain from a far
 driver into the new logic and counts slew in each of its timing passes.
-Release 1.0 (signoff/duc.toml, views/) stays reproducible with `make
-signoff-1.0`.
+One `make signoff` from an empty build folder at commit dfff8f3 (the same
+scripts and inputs) then rebuilt release 1.0 to GDS, ran the ECO stage and
+sign-off again: SIGNOFF PASS at `duc-eco` with every own check passed and
+every figure the same, in 6 hours 15 minutes (run record Release 1.1 from
+an empty build folder). Release 1.0 (signoff/duc.toml, views/) stays
+reproducible with `make signoff-1.0`.
 
 ![layout of release 1.1](runs/2026-12-26-release-1.1.png)
 
@@ -156,14 +160,13 @@ notes describe their use.
   threads), and the port budgets' move costs a second round. Routing only
   the regions around the changed nets, and predicting the budgets' move so
   that one round suffices, were not tried.
-- One `make signoff` from an empty build folder at the release commit has
-  not run in full. The deciding run took release 1.0's released database
-  (the fourth pass's, whose figures a single clean `make signoff` of
-  release 1.0's commit repeated) and ran the ECO stage, its sign-off and
-  the own checks on it. From the parts timed, a run from a clean checkout
-  takes about 5.5 hours: release 1.0's flow to its final database about
-  3.6 hours, the ECO stage 52 minutes, finish 5, views, sign-off and own
-  checks 55.
+- One `make signoff` from an empty build folder takes 6 hours 15 minutes
+  (run record Release 1.1 from an empty build folder), over the six hours
+  that it should: release 1.0's flow to its final database 3 hours 40
+  minutes, the ECO stage 68 minutes, finish 8, views, sign-off and own
+  checks 79. In that run sign-off found no locked limits beside the clone
+  and reported lock as not applicable; lock alone passed in the project's
+  checkout.
 - The port budgets follow the mean clock arrival of each clock's
   registers, and release 1.1's `a_wait` flops sit at the switches: a top
   that integrates release 1.1 takes its budgets from release 1.1's views
@@ -211,7 +214,9 @@ checkout. Release 1.0's flow took 79 minutes from an empty build folder to
 routing and 87 for its ECO stage in the fourth pass, on eight threads with
 a peak of 34.5 GB of memory in detailed routing. Release 1.1's ECO stage
 took 52 minutes (36.7 GB, detailed routes on 12 threads), finish and GDS 5,
-and its sign-off with the views and own checks 55 minutes.
+and its sign-off with the views and own checks 55 minutes. One `make
+signoff` from an empty build folder took 6 hours 15 minutes (run record
+Release 1.1 from an empty build folder).
 
 ## Documents
 
