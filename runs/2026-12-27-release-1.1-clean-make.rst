@@ -54,7 +54,7 @@ locked limits beside it and reported lock as not applicable; the lock
 check alone, run in the project's checkout at the same content (``signoff
 run signoff/duc_eco.toml --only lock``), passed (1 of 1). The run's lines::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [its reason, shortened here: no locked limits beside the clone]
     PASS  rebuilt      14 of 14 items passed, 2 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 63 s
