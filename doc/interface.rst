@@ -56,6 +56,16 @@ cycle. ``sc_ready`` never depends on ``sc_valid``, and the front end may hold
 beat that is taken. ``sc_ready`` is low while ``rst_n`` is low, while the
 radio is idle, during a mode switch, and whenever no load is open.
 
+In release 2.0 the beats of a symbol enter the staging store before its
+load opens, so ``sc_ready`` can be high while no load is open. It is low
+instead while no admitted symbol has beats left, for one sample period
+before the bus moves on to the next symbol, and while the staging store
+would pass its bound of 1,536 subcarriers (Bernau-DUC release 2.0: staging
+store, section Bus side). The order of the loads, and so of
+``sc_carrier``, is the same in both releases, but release 2.0 fixes a
+symbol's place and settings at its admission, which can come up to one
+symbol before release 1.1 would have opened its load.
+
 The loader takes each symbol's beats as one load, and ``sc_carrier``
 decides whose symbol that is. The front end must follow it. The order can
 also be derived from the registers. The loads come in the order of the
@@ -196,3 +206,5 @@ Bernau-DUC schedule, section Margins, supports. In particular, when the
 larger of an antenna's two carriers has more than 1,800 subcarriers, neither
 carrier may hold bins on both sides of bin N/2 (bin 2,048 at 4,096 points),
 or its symbols can underrun.
+Release 2.0's supported splits are those of Bernau-DUC release 2.0:
+staging store, section Supported splits.

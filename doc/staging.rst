@@ -57,28 +57,38 @@ ahead of the drain, and fewer than ``ADMIT_DEPTH`` = 2 admitted symbols may
 be waiting for their load. Silent symbols are passed over without an
 admission, as before.
 
+The decision rests on the selection registered in the cycle before and on
+count ranks from two cycles before, so two admissions are at least four
+core cycles apart. Without that spacing, four aligned carriers that reach
+the horizon together would admit the first carrier's symbol and then, on
+the stale selection, the same carrier again.
+
 Admission is the moment of decision that release 1.1 had at the opening of
 a load. The symbol's place in the order and its settings (``F``, ``K``,
 ``W``, spacing) are fixed there, and a settings transfer that lands in the
 deciding cycle or later applies to the carrier's next symbol. Because a
 symbol can now be admitted while the previous load is still open, a
 symbol's settings can be fixed up to one symbol earlier than in release
-1.1. A transfer that lands at least ``HORIZON`` samples before a symbol's
-start reaches that symbol in both releases. A later one may still reach it
-in release 1.1 and miss it in release 2.0.
+1.1. A transfer that lands more than ``HORIZON`` samples and three core
+cycles before a symbol's start reaches that symbol in both releases, except
+an odd 30 kHz symbol that a change to 15 kHz holds back (Bernau-DUC
+schedule, section Symbols and load order). A later transfer may still
+reach the symbol in release 1.1 and miss it in release 2.0.
 
 Bus side
 --------
 
-The bus serves the admitted symbols in order. The symbol whose beats are
-asked for is the oldest admitted symbol, with its load open or not, whose
-``K/2`` beats have not all been asked for. ``sc_carrier`` names its
-carrier. As in release 1.1, ``sc_ready`` for the sample period after the
-next edge is decided on each ``smp_tick``, and a beat may still arrive at
-the next edge under the present ``sc_ready``. ``sc_ready`` is high when all
-of these hold:
+The bus serves the admitted symbols in order. A symbol of count ``K``
+takes ``floor(K/2)`` beats, so an odd count such as 1,651 takes 825 beats
+and 1,650 words. The symbol on the bus is the oldest admitted symbol, with
+its load open or not, whose beats have not all been taken. ``sc_carrier``
+names its carrier. As in release 1.1, ``sc_ready`` for the sample period
+after the next edge is decided on each ``smp_tick``, and a beat may still
+arrive at the next edge under the present ``sc_ready``. ``sc_ready`` is high
+when all of these hold:
 
-* a symbol has beats left, counting the beat that may still arrive;
+* the symbol on the bus has beats left after the one that may still
+  arrive;
 * the ring would hold at most ``RING_BOUND`` = 1,536 words (three quarters
   of the ring) if every beat asked for so far and the one now asked for
   arrived;
@@ -89,10 +99,14 @@ The bound counts every word in the ring, those that the open load may copy
 too (review case F2). It keeps the bus from running ahead of the readout,
 so that a wide load of four aligned carriers of 1,650 cannot fill the ring
 before its pair frees, and it never makes the bus later than in release
-1.1, whose bus stopped after four beats. When the last beat of a symbol has
-been asked for, the next admitted symbol is asked for from the next sample
-period on, so the bus has no idle period between symbols whose admission
-is already decided.
+1.1, whose bus stopped after four beats.
+
+The bus moves to the next admitted symbol only once every beat of the
+present one has been taken. When the only beat left is the one that may
+still arrive, ``sc_ready`` is low for one sample period, as in release 1.1.
+If the bus moved on while that beat was in flight and the front end then
+held ``sc_valid`` low, the symbol would lose its last beat and the next
+symbol's first two words would be copied as its last two bins.
 
 Each beat taken is written into the ring as two words in the two core
 cycles after ``smp_tick`` (the even subcarrier first). These writes have
@@ -126,13 +140,18 @@ bits         content
 Pointers, idle and mode switch
 ------------------------------
 
-The ring's write and read pointers, its word count, the admitted symbols
-and the bus's beat counts are core-domain state. They are cleared by
-``rst_n``, by every entry to idle (``CTRL.run`` cleared) and by the mode
-switch sequence, which all raise ``run_clear`` (review case F3). A stop
-with words waiting therefore leaves nothing for the next start to take as
-its bins. The ring's words need no reset, since the read pointer never
-passes the write pointer.
+The ring's write and read pointers, its word count, the admitted symbols,
+the bus's beat counts, the copy's prefetch queue and its reads in flight
+are core-domain state. They are cleared by ``rst_n``, and held clear while
+``run_clear`` is high, which it is from every entry to idle (``CTRL.run``
+cleared) and through the mode switch sequence until the radio runs again
+(review case F3). Every beat taken while ``run_clear`` is high is dropped,
+and no ring write or copy read is started then, so a beat that arrives
+under the last ``sc_ready`` of a stop, or the second word of a beat cut in
+half by the clear, never reaches the ring. A stop with words waiting
+therefore leaves nothing for the next start to take as its bins. The
+ring's words need no reset, since the read pointer never passes the write
+pointer.
 
 The bound is checked by an assertion in the RTL: the word count never
 exceeds 1,536, and no word is written to a full ring.
@@ -140,14 +159,18 @@ exceeds 1,536, and no word is written to a full ring.
 Supported splits
 ----------------
 
-Release 2.0 supports every split ``A + B`` per antenna with ``A + B`` at
-most 3,300 subcarriers in mode W, and at most 3,300 for 15 kHz carriers or
-1,650 for 30 kHz carriers in mode N, at every placement, with both antennas
-loaded alike or differently. The schedule model (Bernau-DUC schedule,
-section Margins) checks these with the ring, and its table below gives the
-least margin against the drain and the ring's peak word count of each
-case. A case passes when its margin is positive and its peak is at most
-1,536 words.
+Release 2.0 is to support every split ``A + B`` per antenna with ``A +
+B`` at most 3,300 subcarriers in mode W, and in mode N with ``A15 + 2 B30``
+at most 3,300, where ``A15`` counts the antenna's 15 kHz subcarriers and
+``B30`` its 30 kHz ones (a 30 kHz carrier sends two symbols in each 15 kHz
+symbol time), at every placement, with both antennas loaded alike or
+differently. The ring does not remove the wait of each copied word on the
+readout of the earlier transform, which made some placements across bin
+N/2 miss in release 1.1, so only the schedule model's table settles which
+splits are supported. The model (Bernau-DUC schedule, section Margins)
+runs them with the ring, and its table below gives the least margin
+against the drain and the ring's peak word count of each case. A case
+passes when its margin is positive and its peak is at most 1,536 words.
 
 The table is written by ``make model`` from the schedule model.
 
