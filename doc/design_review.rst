@@ -516,3 +516,130 @@ Icarus with SDF at SS and FF, and OpenSTA on the routed block.
 Of release 1.0's rows, C1 is closed by this release (row C1 above names the
 run), C2 stays open as a rule for the top, and C5 and C6 still lack a
 top-level run.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the staging store (Bernau-DUC release 2.0: staging
+store), taking up R3's limit with an eleventh macro. The plan's section on
+it was reviewed in one round against the requirements for all three kinds
+of fault, working cases through the bus, ring, copy, transform macros,
+engine, readout and drain (F1 to F5). The written specification of the
+ring, admission, bus side and copy then went to a reviewer with no part in
+it, who had only the requirements, the plan and the specification, and
+worked cases through it without RTL or models (G1 to G7). The
+specification was changed for every row before the RTL was finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - F1
+     - A 2,940- or 3,300-subcarrier symbol does not fit in the 2,048-word
+       ring, so a copy that waits for its whole symbol never starts,
+       ``sc_ready`` stays low and the block hangs.
+     - serious
+     - Every copy follows the bus: it starts when its pair frees and stalls
+       on an empty ring. A pair is then held for about (2,940 - R)/2 sample
+       periods, R being the symbol's words already in the ring.
+     - Schedule model with 3,300 + 0 and 90 + 10 MHz in both modes;
+       testbench runs wide_w (90 + 10 MHz and 3,300) and wide_n.
+   * - F2
+     - Four aligned carriers of 1,650 in mode W with W = 128: with the bus
+       limited only by ring space, 1,530 to 2,355 words wait before the
+       pair frees, so the ring fills in the commonest case.
+     - serious
+     - A beat is asked for only while the ring, counting every beat that
+       may still arrive, stays within 1,536 words.
+     - Schedule model, ring peak of every case; assertion on the bound in
+       the loader.
+   * - F3
+     - ``CTRL.run`` falls with 1,650 words waiting. At the next start the
+       copy of symbol 0 reads the stale words as its bins, and every later
+       symbol is shifted.
+     - serious
+     - The ring's pointers clear on every entry to idle, besides ``rst_n``
+       and the mode switch sequence.
+     - Testbench run restart (a stop with the ring near its bound, then a
+       restart, bit-exact).
+   * - F4
+     - Release 1.1's limits with their outline goal of 87,000 to 88,900
+       um² fail every run, since eleven macros need about 97,900 um².
+     - serious
+     - Release 2.0's limits are release 1.1's without the outline goal and
+       with the same ceiling of 100,000 cells; the new outline goal follows
+       the RTL freeze. The outline and pin positions change, the pin order
+       does not.
+     - ``signoff validate`` on the limits; ``signoff run`` of level
+       ``duc2`` at the first full pass.
+   * - F5
+     - ``make signoff`` over both releases would take about 11 hours, and
+       the two cannot run side by side in the machine's memory.
+     - minor
+     - ``make signoff`` builds and signs off release 2.0 alone;
+       ``make signoff-1.1`` rebuilds release 1.1 with its own target.
+     - One ``make signoff`` of release 2.0 from an empty build folder,
+       with its time in the run record.
+   * - G1
+     - The bus moved on once a symbol's last beat had been asked for. If
+       the front end held ``sc_valid`` low at that edge, the beat was never
+       asked for again, and the copy took the next symbol's first two words
+       as the last two bins.
+     - serious
+     - The bus moves on only once every beat has been taken, with
+       ``sc_ready`` low for one period while the last beat may still
+       arrive, as in release 1.1.
+     - Testbench run in which the front end holds ``sc_valid`` low on last
+       beats.
+   * - G2
+     - A beat taken under the last ``sc_ready`` of a stop, the second word
+       of a beat cut by the clear, or words in the copy's prefetch queue
+       survived the clear and became the first bins after a restart.
+     - serious
+     - Every beat taken while ``run_clear`` is high is dropped, no ring
+       write or copy read starts then, and the prefetch queue and reads in
+       flight are cleared too.
+     - Testbench run restart.
+   * - G3
+     - Admission reuses release 1.1's decision on a selection registered
+       one cycle earlier and ranks two cycles earlier. With two admissions
+       in consecutive cycles, four aligned carriers reaching the horizon
+       together admit carrier 0 twice.
+     - serious
+     - Admissions are at least four core cycles apart.
+     - Every testbench run with aligned carriers (workload, wide_w, counts).
+   * - G4
+     - The interface document still said that ``sc_ready`` is low whenever
+       no load is open, and gave release 1.1's split limits.
+     - serious
+     - The interface states release 2.0's ``sc_ready`` and order, and
+       points to release 2.0's supported splits, which only the schedule
+       model's table settles.
+     - Reading of the interface; the testbench runs are written from it.
+   * - G5
+     - The split rule for mode N accepted 1,650 at 15 kHz plus 1,650 at
+       30 kHz on one antenna, which needs 113% of the bus.
+     - minor
+     - Mode N's rule is ``A15 + 2 B30`` at most 3,300 per antenna.
+     - Schedule model, mixed cases of mode N.
+   * - G6
+     - "A transfer at least ``HORIZON`` ahead reaches the symbol" failed at
+       exactly ``HORIZON`` and for an odd 30 kHz symbol held back by a
+       change to 15 kHz.
+     - minor
+     - The specification says more than ``HORIZON`` and three core cycles,
+       with the held-back symbol as the exception.
+     - A statement; no run.
+   * - G7
+     - The model's check of the ring's peak can never fail, since the bus
+       rule enforces it, and ``K/2`` was undefined for odd counts.
+     - minor
+     - The model also checks that each symbol's last beat is no later than
+       in release 1.1, and is seen to fail with the bound removed; a
+       symbol takes ``floor(K/2)`` beats.
+     - ``make model``.
