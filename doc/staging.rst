@@ -82,7 +82,8 @@ The bus serves the admitted symbols in order. A symbol of count ``K``
 takes ``floor(K/2)`` beats, so an odd count such as 1,651 takes 825 beats
 and 1,650 words. The symbol on the bus is the oldest admitted symbol, with
 its load open or not, whose beats have not all been taken. ``sc_carrier``
-names its carrier. As in release 1.1, ``sc_ready`` for the sample period
+names its carrier, and keeps its last value while no symbol is on the
+bus. As in release 1.1, ``sc_ready`` for the sample period
 after the next edge is decided on each ``smp_tick``, and a beat may still
 arrive at the next edge under the present ``sc_ready``. ``sc_ready`` is high
 when all of these hold:
