@@ -1,9 +1,11 @@
 # Schedule model, layout check, Murphi model of the macro hand-off, scheduler unit test
 
 MODEL_BUILD := $(BUILD)/model
+MODEL_JOBS ?= 4
 RUMUR ?= rumur
 MURPHI_THREADS ?= 3
-HANDOFF_VARIANTS := FREE_AT_REQUEST START_ON_LOAD CHECK_ONCE
+HANDOFF_VARIANTS := FREE_AT_REQUEST START_ON_LOAD CHECK_ONCE KEEP_RING COPY_NO_STALL BOUND_IN_RING \
+  LATE_BEAT WHOLE_SYMBOL
 
 .PHONY: model model-layout model-schedule model-placement model-handoff sched-unit
 
@@ -12,14 +14,26 @@ model: model-layout model-schedule model-placement model-handoff
 model-layout:
 	$(PYTHON) model/layout.py
 
+# Release 2.0 with the staging ring; --release 1.1 gives release 1.1's table.
+# The run with the bus bound at the ring's size must fail on the ring's peak.
 model-schedule:
-	$(PYTHON) model/schedule.py
+	@mkdir -p $(MODEL_BUILD)
+	@$(PYTHON) model/schedule.py --jobs $(MODEL_JOBS) --case "W 1650+1650 at" --ring-bound 2048 \
+	  > $(MODEL_BUILD)/schedule_bound.txt 2>&1; \
+	if test $$? -ne 0 && grep -q "0 passed, 1 failed" $(MODEL_BUILD)/schedule_bound.txt; then \
+	  echo "schedule model: a bound of 2048 words fails, as expected"; \
+	else echo "schedule model: a bound of 2048 words was not caught"; exit 1; fi
+	$(PYTHON) model/schedule.py --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/schedule.txt 2>&1; \
+	  status=$$?; cat $(MODEL_BUILD)/schedule.txt; exit $$status
 
-# About 500 placements of the listed splits, some two minutes on four processes
+# 1,408 placements of the listed splits, about nine minutes on four processes
 model-placement:
-	$(PYTHON) model/schedule.py --sweep --jobs 4
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/schedule.py --sweep --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/placement.txt 2>&1; \
+	  status=$$?; cat $(MODEL_BUILD)/placement.txt; exit $$status
 
-# The model as designed must pass; each variant that weakens one rule must fail.
+# The model as designed must pass; each variant that weakens one rule must give
+# a counterexample (an assertion, an invariant or a deadlock).
 model-handoff:
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MURPHI_THREADS) model/handoff.m --output $(MODEL_BUILD)/handoff.c
@@ -28,11 +42,12 @@ model-handoff:
 	  status=$$?; tail -4 $(MODEL_BUILD)/handoff.log; \
 	  test $$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/handoff.log
 	@for v in $(HANDOFF_VARIANTS); do \
+	  grep -q "^  $$v: false;" model/handoff.m || { echo "handoff variant $$v: no such switch"; exit 1; }; \
 	  sed "s/^  $$v: false;/  $$v: true;/" model/handoff.m > $(MODEL_BUILD)/handoff_$$v.m; \
 	  $(RUMUR) --threads $(MURPHI_THREADS) $(MODEL_BUILD)/handoff_$$v.m --output $(MODEL_BUILD)/handoff_$$v.c || exit 1; \
 	  $(CC) -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/handoff_$$v $(MODEL_BUILD)/handoff_$$v.c -lpthread || exit 1; \
 	  timeout 300 $(MODEL_BUILD)/handoff_$$v > $(MODEL_BUILD)/handoff_$$v.log 2>&1; \
-	  if grep -q "Assertion failed" $(MODEL_BUILD)/handoff_$$v.log; then \
+	  if grep -qE "Assertion failed|invariant .* failed|^\s*deadlock" $(MODEL_BUILD)/handoff_$$v.log; then \
 	    echo "handoff variant $$v: counterexample found, as expected"; \
 	  else echo "handoff variant $$v: no counterexample"; exit 1; fi; \
 	done

@@ -5,10 +5,12 @@ over the word-level occupancy of the four transform macros. It uses the address
 maps of model/layout.py, so a load stalls on exactly the undrained words that
 the RTL stalls on. `python3 model/schedule.py` runs the listed cases and prints
 the margins; it fails when a supported case has no positive margin. With
---sweep it runs the placement sweep instead.
+--sweep it runs the placement sweep instead. Release 2.0's staging ring is the
+default, and --release 1.1 runs release 1.1's direct load and its cases.
 """
 
 import argparse
+import itertools
 import math
 import sys
 from multiprocessing import Pool
@@ -27,6 +29,14 @@ TAIL_LIMIT = 2048         # a transform ends at most this far ahead of its windo
 SLOTS = 5                 # symbols in flight (loading, queued, running or read)
 OPEN_SAMPLES = 3          # from one load's end to the opening of the next
 WINDOW_GUARD = 4          # the readout writes at most to drain_time + 6140
+
+# staging ring of release 2.0
+RING_BOUND = 1536         # words in the ring, beats asked for included
+RING_LIMIT = 1536         # peak that a case may reach
+ADMIT_DEPTH = 2           # admitted symbols waiting for their load
+COPY_READS = 8            # ring reads a sample, two cycles being the bus's
+PREFETCH = 4              # copy words read from the ring and not yet written
+BUS_LATENCY = 2           # from the ask on smp_tick to the words in the ring
 
 NUMEROLOGY = {
     # (mode, 15 kHz): (N, long prefix, normal prefix, symbols a half subframe)
@@ -114,6 +124,12 @@ class Transform:
         self.bin_addr = None
         self.slot_end = None
         self.readable = False
+        self.position_macro = None
+        # ring of release 2.0, in words
+        self.words = 2 * (sym.count // 2)
+        self.asked = 0
+        self.arrived = 0
+        self.fetched = 0
 
 
 class Model:
@@ -121,15 +137,18 @@ class Model:
     same order of events; each sample takes up to ten readout reads."""
 
     def __init__(self, mode, carriers, periods=1.25, horizon=HORIZON,
-                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT):
+                 start_delay=START_DELAY, tail_limit=TAIL_LIMIT, release='2.0',
+                 ring_bound=RING_BOUND):
         self.mode = mode
+        self.release = release
         self.horizon = horizon
         self.start_delay = start_delay
         self.tail_limit = tail_limit
+        self.ring_bound = ring_bound
         self.end_time = int(HALF_SUBFRAME[mode] * periods)
         syms = []
         for car in carriers:
-            if car['enable']:
+            if car['enable'] and car['count'] >= 2:
                 syms += symbols_for(mode, car, self.end_time + 8000)
         syms.sort(key=Symbol.key)
         self.transforms = [Transform(i, s) for i, s in enumerate(syms)]
@@ -147,11 +166,19 @@ class Model:
         self.loading = None
         self.next_open = -start_delay
         self.live = 0
+        self.in_flight = []
         self.active = []
         self.slack = {}
         self.load_slack = {}
         self.underruns = 0
         self.engine_busy_samples = 0
+        # ring
+        self.waiting = []               # admitted, load not open
+        self.bus_order = []             # admitted, beats left to ask for
+        self.bus_beats = []             # (arrival, transform) of beats asked for
+        self.ring_count = 0
+        self.ring_peak = 0
+        self.readout_reads = [0] * 4
 
     # a word holds an unread sample of the macro's earlier transform
     def word_free(self, macro, addr):
@@ -244,19 +271,34 @@ class Model:
             self.owner[mc] = tr.tid
         k = (sym.first + np.arange(sym.count)) % sym.n
         tr.bin_lm, tr.bin_addr = job.addr(job.bin_word(k))
+        if self.release != '1.1':
+            tr.bin_lm = tr.bin_lm.tolist()
+            tr.bin_addr = tr.bin_addr.tolist()
         return True
 
-    def step(self, t):
-        # queue_end follows the drain once it is behind
-        self.queue_end = latest(self.queue_end, t)
-        # loader: one beat of two subcarriers a sample
+    def take_slot(self, tr, t):
+        if tr.slot_end is None:
+            tr.slot_end = t
+            self.live += 1
+            self.in_flight.append(tr)
 
+    def finish_load(self, tr, t):
+        tr.load_end = t + 1
+        sym = tr.sym
+        due = sym.location - PIPE_SAMPLES - run_samples(sym.n)
+        self.load_slack[(sym.carrier, sym.index)] = due - tr.load_end
+        tr.slot_end = latest(self.queue_end, t) + run_samples(sym.n)
+        self.queue_end = tr.slot_end
+        self.engine_queue.append(tr)
+        self.loading = None
+        self.next_open = t + OPEN_SAMPLES
+
+    # release 1.1: the load opens on its slot and pair, then takes one beat a sample
+    def load_direct(self, t):
         if self.loading is None and self.load_queue and t >= self.next_open and self.live < SLOTS:
             nxt = self.load_queue[0]
             if nxt.sym.start - t <= self.horizon:
-                if nxt.slot_end is None:
-                    nxt.slot_end = t
-                    self.live += 1
+                self.take_slot(nxt, t)
                 if self.assign(nxt, t):
                     self.loading = nxt
                     nxt.load_start = t
@@ -270,17 +312,76 @@ class Model:
                     ok = False
             if ok:
                 tr.loaded += 2
-
                 if tr.loaded >= tr.sym.count:
-                    tr.load_end = t + 1
-                    sym = tr.sym
-                    due = sym.location - PIPE_SAMPLES - run_samples(sym.n)
-                    self.load_slack[(sym.carrier, sym.index)] = due - tr.load_end
-                    tr.slot_end = latest(self.queue_end, t) + run_samples(sym.n)
-                    self.queue_end = tr.slot_end
-                    self.engine_queue.append(tr)
-                    self.loading = None
-                    self.next_open = t + OPEN_SAMPLES
+                    self.finish_load(tr, t)
+
+    # release 2.0: admission, bus into the ring, load opening and copy
+    def load_staged(self, t):
+        while self.bus_beats and self.bus_beats[0][0] <= t:
+            _, tr = self.bus_beats.pop(0)
+            tr.arrived += 2
+            self.ring_count += 2
+        self.ring_peak = max(self.ring_peak, self.ring_count)
+
+        while self.load_queue and len(self.waiting) < ADMIT_DEPTH:
+            nxt = self.load_queue[0]
+            if nxt.sym.start - t > self.horizon:
+                break
+            self.load_queue.pop(0)
+            self.waiting.append(nxt)
+            self.bus_order.append(nxt)
+
+        if self.loading is None and self.waiting and t >= self.next_open and self.live < SLOTS:
+            nxt = self.waiting[0]
+            self.take_slot(nxt, t)
+            if self.assign(nxt, t):
+                self.loading = nxt
+                nxt.load_start = t
+                self.waiting.pop(0)
+
+        # sc_ready: the words asked for so far and this beat must fit under the
+        # bound, and the bus moves to the next symbol once the last beat of the
+        # one before has arrived
+        if self.bus_order and (not self.bus_beats or self.bus_beats[-1][1] is self.bus_order[0]):
+            if self.ring_count + 2 * len(self.bus_beats) + 2 <= self.ring_bound:
+                tr = self.bus_order[0]
+                tr.asked += 1
+                self.bus_beats.append((t + BUS_LATENCY, tr))
+                if 2 * tr.asked >= tr.words:
+                    self.bus_order.pop(0)
+
+        tr = self.loading
+        if tr is None or t < tr.load_start + 2:
+            return
+        # copy: bins in order, each once its word is in the ring and its
+        # transform word is read out; the readout's reads of the last sample
+        # keep their cycles on each macro
+        in_ring = tr.arrived - tr.fetched
+        reach = min(tr.fetched + min(COPY_READS, in_ring), tr.words)
+        queued = tr.fetched - tr.loaded
+        cycles = [CYCLES - reads for reads in self.readout_reads]
+        written = 0
+        while tr.loaded < reach and written < CYCLES:
+            b = tr.loaded
+            mc = tr.macros[tr.bin_lm[b]]
+            if cycles[mc] <= 0 or self.engine_holds(mc, t) or not self.word_free(mc, tr.bin_addr[b]):
+                break
+            cycles[mc] -= 1
+            written += 1
+            tr.loaded += 1
+        reads = min(COPY_READS, in_ring, PREFETCH - queued + written)
+        tr.fetched += reads
+        self.ring_count -= reads
+        if tr.loaded >= tr.words:
+            self.finish_load(tr, t)
+
+    def step(self, t):
+        # queue_end follows the drain once it is behind
+        self.queue_end = latest(self.queue_end, t)
+        if self.release == '1.1':
+            self.load_direct(t)
+        else:
+            self.load_staged(t)
         # engine: in load order, once the earlier samples in both macros are read
         if self.engine_queue and t >= self.engine_until:
             if self.engine_tr is not None and not self.engine_tr.readable:
@@ -307,6 +408,7 @@ class Model:
         # loader, the oldest readable transform first
         capacity = CYCLES - 2
         used = 0
+        macro_reads = [0] * 4
         for tr in list(self.active):
             sym = tr.sym
             limit = min(sym.span, t + OUTPUT_DEPTH - WINDOW_GUARD - sym.location)
@@ -322,27 +424,30 @@ class Model:
             self.slack[key] = min(self.slack.get(key, math.inf), slack)
             if slack < 0:
                 self.underruns += 1
+            if tr.position_macro is not None:
+                for j in range(tr.read_pos, tr.read_pos + count):
+                    macro_reads[tr.position_macro[j]] += 1
             tr.read_pos += count
             used += count
             tr.free_ptr = max(0, tr.read_pos - sym.free_base)
             if tr.read_pos >= sym.span:
                 tr.done_reading = True
                 self.active.remove(tr)
+                self.in_flight.remove(tr)
                 self.live -= 1
                 for mc in range(4):
                     if self.occupant[mc] == tr.tid:
                         self.occupant[mc] = None
+        self.readout_reads = macro_reads
         # drain: a sample that is due and unwritten is an underrun
-        for tr in self.transforms:
-            if tr.slot_end is None or tr.done_reading:
-                continue
+        for tr in self.in_flight:
             sym = tr.sym
             late = sym.location + tr.read_pos - t
             if late < 0:
                 self.underruns += 1
                 key = (sym.carrier, sym.index)
                 self.slack[key] = min(self.slack.get(key, math.inf), late)
-        for tr in self.load_queue[:4]:
+        for tr in itertools.islice(itertools.chain(self.waiting, self.load_queue), 4):
             if tr.sym.location < t:
                 self.underruns += 1
                 key = (tr.sym.carrier, tr.sym.index)
@@ -362,6 +467,9 @@ class Model:
             self.occupant[mc] = tr.tid
             self.occupant_top[mc] = int(m[sel].max())
             self.owner[mc] = None
+        if self.release != '1.1':
+            sample = (np.arange(sym.span) - sym.free_base) % sym.n
+            tr.position_macro = np.array(tr.macros)[lm[sample]].tolist()
 
     def run(self):
         for t in range(-self.start_delay, self.end_time):
@@ -376,7 +484,8 @@ class Model:
         return dict(start=min(first) if first else math.inf,
                     steady=min(later) if later else math.inf,
                     load=min(loads) if loads else math.inf,
-                    underruns=self.underruns, engine=util)
+                    underruns=self.underruns, engine=util,
+                    ring_peak=self.ring_peak)
 
 
 def carrier(index, enable=1, count=1650, first=0, window=128, khz15=0):
@@ -458,6 +567,66 @@ CASES = [
 PERIODS = {'W': 2.25, 'N': 4.25}
 
 
+def antennas(first, second, khz15=(0, 0)):
+    """Carriers 0 and 1 from the first (larger, smaller) split, 2 and 3 from
+    the second, each split around DC at its own spacing."""
+    cars = []
+    for antenna, (big, small) in enumerate((first, second)):
+        cars.append(carrier(2 * antenna, count=big, first=-(big // 2) % 4096, khz15=khz15[antenna]))
+        cars.append(carrier(2 * antenna + 1, enable=int(small > 0), count=small, first=big // 2 + 10,
+                            khz15=khz15[antenna]))
+    return cars
+
+
+def mixed(wide, narrow, swap_second=False):
+    """Mode N, a 15 kHz carrier of `wide` bins from the band's lower edge and
+    a 30 kHz carrier of `narrow` bins 10 bins (15 kHz) above it, on both antennas."""
+    low = -1650
+    first15 = low % 4096
+    first30 = ((low + wide + 11) // 2) % 2048
+    cars = []
+    for antenna in (0, 1):
+        pair = [carrier(0, count=wide, first=first15, khz15=1), carrier(0, count=narrow, first=first30)]
+        if swap_second and antenna:
+            pair.reverse()
+        for offset, car in enumerate(pair):
+            car['index'] = 2 * antenna + offset
+            cars.append(car)
+    return cars
+
+
+# Release 2.0: every case of release 1.1, the 45 + 5 MHz form at 30 kHz, the
+# split sweep, antennas loaded differently and mixed spacings. All must pass.
+SPLIT_STEP = 100
+
+CASES_STAGED = [(name, mode, cars, True) for name, mode, cars, _ in CASES]
+CASES_STAGED.append(('N 30 kHz 1470+144 (45+5 MHz)', 'N', split('N', 1470, 144), True))
+for mode, khz15, widest, label in (('W', 0, 3300, 'W'), ('N', 1, 3300, 'N 15 kHz'), ('N', 0, 1650, 'N 30 kHz')):
+    step = SPLIT_STEP * widest // 3300
+    for big in range(widest, widest // 2, -step):
+        cars = antennas((big, widest - big), (big, widest - big), (khz15, khz15))
+        CASES_STAGED.append((f'{label} {big}+{widest - big}', mode, cars, True))
+for mode, khz15, label in (('W', 0, 'W'), ('N', 1, 'N 15 kHz')):
+    for first, second in (((2940, 288), (3300, 0)), ((2940, 288), (1650, 1650)), ((3300, 0), (1650, 1650)),
+                          ((2150, 1150), (3300, 0)), ((2150, 1150), (1650, 1650)), ((2940, 288), (2150, 1150)),
+                          ((2940, 288), (1800, 1500))):
+        name = f'{label} ' + ', '.join(f'{a}+{b}' if b else f'{a}' for a, b in (first, second))
+        CASES_STAGED.append((name, mode, antennas(first, second, (khz15, khz15)), True))
+CASES_STAGED += [
+    ('N 30 kHz 1470+144, 1650', 'N', antennas((1470, 144), (1650, 0)), True),
+    ('N 30 kHz 1470+144, 824+824', 'N', antennas((1470, 144), (824, 824)), True),
+    ('N 3300 at 15, 1650 at 30 kHz', 'N', antennas((3300, 0), (1650, 0), (1, 0)), True),
+    ('N 2940+288 at 15, 1470+144 at 30', 'N', antennas((2940, 288), (1470, 144), (1, 0)), True),
+    ('N 3300 at 15, 1470+144 at 30', 'N', antennas((3300, 0), (1470, 144), (1, 0)), True),
+    ('N 1470+144 at 30, 2940+288 at 15', 'N', antennas((1470, 144), (2940, 288), (0, 1)), True),
+]
+for wide in range(3000, 0, -300):
+    narrow = 2 * ((3300 - wide - 10) // 4)
+    CASES_STAGED.append((f'N {wide} at 15 + {narrow} at 30', 'N', mixed(wide, narrow), True))
+CASES_STAGED.append(('N 2940 at 15 + 174 at 30, swapped', 'N', mixed(2940, 174, swap_second=True), True))
+CASES_STAGED.append(('N 300 at 15 + 1494 at 30, swapped', 'N', mixed(300, 1494, swap_second=True), True))
+
+
 # Placement sweep. Each split is a pair of neighbouring carriers, SWEEP_GAP
 # bins apart and the same on both antennas, with its first bin in steps of
 # SWEEP_STEP. A split whose larger carrier has at most ANY_PLACEMENT
@@ -484,6 +653,15 @@ SWEEP = [
     ('N', 0, 824, 824, True),
 ]
 
+# Release 2.0 supports every placement, so every split runs at all of them.
+SWEEP_STAGED = [(mode, khz15, big, small, True)
+                for mode, khz15 in (('W', 0), ('N', 1))
+                for big, small in ((3300, 0), (3200, 100), (3100, 200), (2940, 288), (2700, 600),
+                                   (2400, 900), (2150, 1150), (1800, 1500), (1650, 1650))]
+SWEEP_STAGED += [('N', 0, big, small, True)
+                 for big, small in ((1650, 0), (1550, 100), (1470, 144), (1350, 300), (1200, 450),
+                                    (1074, 576), (900, 750), (824, 824))]
+
 
 def crosses_half(first, count, n):
     # the carrier holds bins on both sides of the boundary between N/2 - 1 and N/2
@@ -494,40 +672,78 @@ def placements(mode, khz15, big, small):
     n = NUMEROLOGY[(mode, khz15 if mode == 'N' else 0)][0]
     for first in range(0, n, SWEEP_STEP):
         second = (first + big + SWEEP_GAP) % n
-        across = crosses_half(first, big, n) or crosses_half(second, small, n)
-        cars = [carrier(0, count=big, first=first, khz15=khz15), carrier(1, count=small, first=second, khz15=khz15),
-                carrier(2, count=big, first=first, khz15=khz15), carrier(3, count=small, first=second, khz15=khz15)]
+        across = crosses_half(first, big, n) or (small > 0 and crosses_half(second, small, n))
+        cars = [carrier(0, count=big, first=first, khz15=khz15),
+                carrier(1, enable=int(small > 0), count=small, first=second, khz15=khz15),
+                carrier(2, count=big, first=first, khz15=khz15),
+                carrier(3, enable=int(small > 0), count=small, first=second, khz15=khz15)]
         yield first, across, cars
 
 
+def bins(firsts):
+    if len(firsts) <= 8:
+        return str(firsts)
+    return f'{firsts[0]} to {firsts[-1]} ({len(firsts)} placements)'
+
+
 def run_case(args):
-    name, mode, cars, scale = args
-    model = Model(mode, cars, periods=PERIODS[mode] * scale)
+    name, mode, cars, scale, options = args
+    model = Model(mode, cars, periods=PERIODS[mode] * scale, **options)
     return name, model.run().summary()
 
 
-def sweep(jobs, scale):
+def passes(r, staged):
+    ok = r['underruns'] == 0 and min(r['start'], r['steady']) > 0
+    if staged:
+        ok = ok and r['load'] > 0 and r['ring_peak'] <= RING_LIMIT
+    return ok
+
+
+def failure(r):
+    reasons = []
+    if r['underruns'] or min(r['start'], r['steady'], r['load']) <= 0:
+        reasons.append('margin')
+    if r['ring_peak'] > RING_LIMIT:
+        reasons.append('ring')
+    return 'FAIL (' + ', '.join(reasons) + ')'
+
+
+def run_all(todo, jobs):
+    with Pool(jobs) as pool:
+        return dict(pool.imap_unordered(run_case, todo, chunksize=1))
+
+
+def sweep(jobs, scale, options):
+    staged = options['release'] != '1.1'
+    splits = SWEEP_STAGED if staged else SWEEP
     todo = []
-    for mode, khz15, big, small, run_across in SWEEP:
+    for mode, khz15, big, small, run_across in splits:
         for first, across, cars in placements(mode, khz15, big, small):
             if run_across or not across:
-                todo.append(((mode, khz15, big, small, first, across), mode, cars, scale))
-    with Pool(jobs) as pool:
-        results = pool.map(run_case, todo)
+                todo.append(((mode, khz15, big, small, first, across), mode, cars, scale, options))
+    results = run_all(todo, jobs).items()
     print(f'placement sweep, first bin in steps of {SWEEP_STEP}, carriers {SWEEP_GAP} bins apart')
-    print(f"{'split':24s} {'inside':>7s} {'across':>7s} {'least':>7s}  verdict")
+    if staged:
+        print(f"{'split':24s} {'inside':>7s} {'across':>7s} {'least':>7s} {'where':>6s} {'ring':>6s}  verdict")
+    else:
+        print(f"{'split':24s} {'inside':>7s} {'across':>7s} {'least':>7s}  verdict")
     bad = 0
-    for mode, khz15, big, small, _ in SWEEP:
+    for mode, khz15, big, small, _ in splits:
         rows = [(key, r) for key, r in results if key[:4] == (mode, khz15, big, small)]
+        rows.sort()
         least = math.inf
+        where = None
+        peak = 0
         missed = []
         failed = []
         for key, r in rows:
             margin = min(r['start'], r['steady'])
-            ok = r['underruns'] == 0 and margin > 0
-            supported = big <= ANY_PLACEMENT or not key[5]
+            ok = passes(r, staged)
+            supported = staged or big <= ANY_PLACEMENT or not key[5]
+            peak = max(peak, r['ring_peak'])
             if supported:
-                least = min(least, margin)
+                if margin < least:
+                    least, where = margin, key[4]
                 if not ok:
                     failed.append(key[4])
             elif not ok:
@@ -535,11 +751,14 @@ def sweep(jobs, scale):
         inside = sum(1 for key, _ in rows if not key[5])
         spacing = '15 kHz ' if mode == 'N' and khz15 else ('30 kHz ' if mode == 'N' else '')
         name = f'{mode} {spacing}{big}+{small}'
-        verdict = 'ok' if not failed else f'FAIL at first bin {failed}'
+        verdict = 'ok' if not failed else f'FAIL at first bin {bins(failed)}'
         if missed:
-            verdict += f', open across N/2 at first bin {missed}'
+            verdict += f', open across N/2 at first bin {bins(missed)}'
         bad += len(failed)
-        print(f'{name:24s} {inside:7d} {len(rows) - inside:7d} {least:7.1f}  {verdict}')
+        if staged:
+            print(f'{name:24s} {inside:7d} {len(rows) - inside:7d} {least:7.1f} {where:6d} {peak:6d}  {verdict}')
+        else:
+            print(f'{name:24s} {inside:7d} {len(rows) - inside:7d} {least:7.1f}  {verdict}')
     print()
     print(f'placement sweep: {len(todo)} placements, {bad} supported ones missed')
     return 1 if bad else 0
@@ -551,23 +770,35 @@ def main():
     parser.add_argument('--scale', type=float, default=1.0, help='run length relative to the default')
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--sweep', action='store_true', help='run the placement sweep instead of the cases')
+    parser.add_argument('--release', choices=('1.1', '2.0'), default='2.0')
+    parser.add_argument('--ring-bound', type=int, default=RING_BOUND)
+    parser.add_argument('--horizon', type=int, default=HORIZON)
     args = parser.parse_args()
+    options = dict(release=args.release, ring_bound=args.ring_bound, horizon=args.horizon)
     if args.sweep:
-        return sweep(args.jobs, args.scale)
-    cases = [c for c in CASES if not args.case or args.case in c[0]]
-    todo = [(name, mode, cars, args.scale) for name, mode, cars, _ in cases]
-    with Pool(args.jobs) as pool:
-        results = dict(pool.map(run_case, todo))
+        return sweep(args.jobs, args.scale, options)
+    staged = args.release != '1.1'
+    cases = [c for c in (CASES_STAGED if staged else CASES) if not args.case or args.case in c[0]]
+    todo = [(name, mode, cars, args.scale, options) for name, mode, cars, _ in cases]
+    results = run_all(todo, args.jobs)
     bad = 0
     print('load order by start time, ties to the larger count, then the lower carrier index')
-    print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
+    if staged:
+        print(f'staging ring: bound {args.ring_bound} words, pass at a peak of {RING_LIMIT} words or less')
+        print(f"{'case':36s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s} {'ring':>6s}  verdict")
+    else:
+        print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")
     for name, _, _, supported in cases:
         s = results[name]
-        ok = s['underruns'] == 0 and min(s['start'], s['steady']) > 0
-        verdict = ('ok' if ok else 'FAIL') if supported else ('fits' if ok else 'open')
+        ok = passes(s, staged)
+        verdict = ('ok' if ok else failure(s)) if supported else ('fits' if ok else 'open')
         if supported and not ok:
             bad += 1
-        print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
+        if staged:
+            print(f"{name:36s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%} "
+                  f"{s['ring_peak']:6d}  {verdict}")
+        else:
+            print(f"{name:32s} {s['start']:8.1f} {s['steady']:8.1f} {s['load']:8.1f} {s['engine']:7.0%}  {verdict}")
     print()
     print(f'schedule model: {len(todo) - bad} passed, {bad} failed')
     return 1 if bad else 0
