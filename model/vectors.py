@@ -20,6 +20,7 @@ OP = {
     "WAIT_CHECKED": 0x2A,
     "RST": 0x30, "HRST": 0x31,
     "FIGURE": 0x40, "MARK": 0x41,
+    "ORDER_FREE": 0x2B, "WAIT_BUS_HELD": 0x2C,
 }
 
 # register map
@@ -616,6 +617,137 @@ def run_split():
     return s
 
 
+# runs of release 2.0's staging store
+
+# a symbol is admitted at most this many samples before its start
+HORIZON = 6144
+
+# the front end holds back each load's last beat the first time it is asked for
+CONFIG_LAST_GAPS = 4
+
+
+def loaded_count(count):
+    """The count a carrier is loaded and ordered with: bit 0 ignored, and silent below 2."""
+    return count & ~1 if count >= 2 else 0
+
+
+def configure_written(s, c, settings):
+    """Configure a carrier with a count that the model takes as loaded_count(). The interface does not
+    say whether PLACE reads back bit 0 of an odd count, so that bit is not compared."""
+    s.write(PLACE(c), settings.place_word())
+    s.write(CFG(c), settings.cfg_word())
+    s.poll(STATUS, 0, 1 << (4 + c), CFG_TIMEOUT)
+    s.read(PLACE(c), settings.place_word(), 0x1FFE0FFF if settings.count & 1 else 0x1FFF0FFF)
+    s.read(CFG(c), settings.cfg_word(), 0xFF03)
+    s.held[c] = replace(settings, count=loaded_count(settings.count))
+
+
+def run_wide_w():
+    """Mode W through the long-prefix symbol at t = 61440, with 90 + 10 MHz on antenna 0 and one carrier
+    of the whole band on antenna 1, whose other carrier is silent. Then 90 + 10 MHz on both antennas
+    for two symbols."""
+    s = Script("wide_w", seed=10, amplitude_shift=2)
+
+    # Both wide carriers hold bins on both sides of bin N/2 (600 to 3539 and 400 to 3699), and every
+    # symbol time loads carriers 2, 1, 0.
+    carriers = [carrier(3550, 288, 64), carrier(600, 2940), carrier(400, 3300),
+                Settings(first=100, count=1650, enable=False, window=128)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(61440 + 4448 + 256)
+    s.figure(2.0, 2.5, limit_size=4096, show=False)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
+
+    # One wide carrier an antenna fits in release 1.1 too. With two, each symbol time needs 4,612
+    # samples there, and carrier 3 is late from symbol 1 on. This is the schedule model's listed
+    # case W 2940+288, around DC.
+    for c, settings in enumerate((carrier(2626, 2940), carrier(1480, 288, 64), carrier(2626, 2940),
+                                  carrier(1480, 288, 32))):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(4448 + 1024)
+    s.finish()
+    return s
+
+
+def run_wide_n():
+    """Mode N at 15 kHz through the long-prefix symbol at t = 30720, with 45 + 5 MHz on each antenna."""
+    s = Script("wide_n", seed=11, amplitude_shift=2)
+    s.set_mode("N")
+
+    # Carrier 0 holds bins 700 to 3639 across N/2 and carrier 3 bins 2626 to 1469 across DC. Every
+    # symbol time loads carriers 0, 3, 1, 2.
+    carriers = [carrier(700, 2940, 128, True), carrier(3650, 288, 96, True), carrier(1480, 288, 32, True),
+                carrier(2626, 2940, 128, True)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(30720 + 4416 + 256)
+    s.figure(2.0, 2.5, limit_size=4096, show=False)
+    s.finish()
+    return s
+
+
+def run_restart():
+    """A stop while the staging ring is near its bound and the bus takes beats, then a start that must
+    not take the words left in the ring as its bins."""
+    s = Script("restart", seed=12, amplitude_shift=2)
+
+    # Four aligned carriers of 1,650 fill the ring to its bound in the first symbol time, while the
+    # third load's copy trails the readout of the first and the fourth waits for its macros. sc_ready
+    # low in mid-load means that the ring holds at least 1,535 words. After 64 such sample periods
+    # and then eight beats taken in a row, the ring holds at least 1,480 words, and the stop lands
+    # some 3,000 samples before t = 0 with a beat in flight and the copy running.
+    carriers = [carrier(2438, 1650), carrier(8, 1650), carrier(2500, 1650, 96), carrier(54, 1650, 64)]
+    for c, settings in enumerate(carriers):
+        s.configure(c, settings)
+    s.start()
+    s.op("WAIT_BUS_HELD", 64, 60000, 8)
+    s.stop()
+
+    s.start()
+    s.wait_out(4448 + 256)
+    s.finish()
+    return s
+
+
+def run_counts():
+    """A count of 1, odd counts, and a count change that lands between the decisions of two tied loads.
+    The front end holds back every last beat once."""
+    s = Script("counts", seed=13, amplitude_shift=2, flags=CONFIG_LAST_GAPS)
+
+    # Carrier 0 is silent with a count of 1. Carrier 2's 1,651 loads 825 beats and ties with carrier 1's
+    # 1,650 on the carrier index, so every symbol time loads carriers 1, 2, 3.
+    for c, settings in enumerate((carrier(100, 1, 64), carrier(8, 1650), carrier(2438, 1651),
+                                  carrier(60, 1650, 96))):
+        configure_written(s, c, settings)
+    s.start()
+
+    # Carrier 3's count goes to 1,701 while the last beat of its symbol 1 is held. Until that beat
+    # arrives the load of symbol 1 cannot end and at most two admitted symbols wait behind it, so
+    # carrier 3's symbol 2, the third behind it, is admitted after the change. The hold lasts until
+    # the horizon has passed t = 8832, so carriers 1 and 2 may already have been admitted for that
+    # start with the old ranks, and the order of its three loads is free.
+    raised = carrier(60, 1701, 96)
+    s.segment.change(3, 1, replace(raised, count=loaded_count(raised.count)))
+    s.op("ORDER_FREE", s.segment.index, 8832)
+    s.hold_load(3, 1)
+    s.wait_out(8832 - HORIZON + 40)
+    s.write(PLACE(3), raised.place_word())
+    s.write(CFG(3), raised.cfg_word())
+    s.poll(STATUS, 0, 1 << 7, CFG_TIMEOUT)
+    s.op("RELEASE")
+    s.held[3] = replace(raised, count=loaded_count(raised.count))
+
+    # Symbol 3's loads, carrier 3's first, are all asked for by t = 10000, and the output is compared
+    # up to there, 1,200 samples into carrier 3's raised symbol.
+    s.wait_out(10000)
+    s.finish()
+    return s
+
+
 RUNS = {
     "workload": run_workload,
     "mixed": run_mixed,
@@ -625,6 +757,10 @@ RUNS = {
     "hreset": run_hreset,
     "settings": run_settings,
     "split": run_split,
+    "wide_w": run_wide_w,
+    "wide_n": run_wide_n,
+    "restart": run_restart,
+    "counts": run_counts,
 }
 
 

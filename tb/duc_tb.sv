@@ -32,6 +32,8 @@ module duc_tb;
   localparam logic [7:0] OP_CLOSE = 8'h28;
   localparam logic [7:0] OP_EXPECT_CLOSED = 8'h29;
   localparam logic [7:0] OP_WAIT_CHECKED = 8'h2a;
+  localparam logic [7:0] OP_ORDER_FREE = 8'h2b;
+  localparam logic [7:0] OP_WAIT_BUS_HELD = 8'h2c;
   localparam logic [7:0] OP_RST = 8'h30;
   localparam logic [7:0] OP_HRST = 8'h31;
   localparam logic [7:0] OP_FIGURE = 8'h40;
@@ -126,6 +128,7 @@ module duc_tb;
   int amplitude_shift;
   bit bus_gaps;
   bit other_traffic;
+  bit last_gaps;
   int errors = 0;
   bit checks_on = 0;
   int unsigned random_state = 32'h1234_5678;
@@ -492,6 +495,9 @@ module duc_tb;
   int hold_beat;
   longint fe_points_loaded;
   event fe_tick;
+  int order_free_segment = -1;
+  int order_free_start;
+  int last_gap_load [4] = '{-1, -1, -1, -1};
 
   function automatic int load_carrier(int index);
     return loads[index][127:120];
@@ -542,6 +548,27 @@ module duc_tb;
       end
     end
     return head;
+  endfunction
+
+  // A count change that lands between the decisions of tied loads may reorder them, so at that
+  // start time the front end follows sc_carrier among the loads that start there.
+  function automatic bit order_free_at(int head);
+    int named;
+    if (fe_segment != order_free_segment || load_start(head) != order_free_start) begin
+      return 0;
+    end
+    named = fe_next[sc_carrier];
+    return named >= 0 && load_start(named) == order_free_start;
+  endfunction
+
+  // the carrier whose load has beats taken and beats left
+  function automatic int fe_partial();
+    for (int c = 0; c < 4; c++) begin
+      if (fe_segment >= 0 && fe_next[c] >= 0 && fe_beat[c] > 0) begin
+        return c;
+      end
+    end
+    return -1;
   endfunction
 
   task automatic fe_set_segment(int segment);
@@ -611,6 +638,11 @@ module duc_tb;
     end else begin
       sc_valid = bus_gaps && random32() % 2 == 0;
     end
+    // the first time a load's last beat is asked for, it is held back for one sample period
+    if (last_gaps && sc_ready === 1'b1 && beat == load_beats(index) - 1 && last_gap_load[carrier] != index) begin
+      sc_valid = 0;
+      last_gap_load[carrier] = index;
+    end
     fe_presented = carrier;
   endtask
 
@@ -640,6 +672,14 @@ module duc_tb;
     if (head < 0) begin
       fail("the loader asks for a beat beyond the generated loads");
       return;
+    end
+    if (sc_carrier != load_carrier(head) && order_free_at(head)) begin
+      head = fe_next[sc_carrier];
+    end
+    if (fe_segment == order_free_segment && load_start(head) == order_free_start && sc_valid
+        && fe_beat[sc_carrier] == 0 && fe_presented == sc_carrier) begin
+      $display("loads starting at t=%0d: carrier %0d symbol %0d begins", order_free_start, sc_carrier,
+               load_number(head));
     end
     if (sc_carrier != load_carrier(head)) begin
       fail($sformatf("sc_carrier names carrier %0d, but the next load in load order is carrier %0d symbol %0d",
@@ -997,6 +1037,54 @@ module duc_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Bus held in mid-load
+
+  // Waits until sc_ready has stayed low for `periods` sample periods in a row while a load has beats
+  // taken and beats left, with the front end presenting them, and then for `beats` beats taken in a
+  // row.
+  task automatic wait_bus_held(int periods, realtime timeout, int beats);
+    realtime start;
+    int count;
+    int carrier;
+    start = $realtime;
+    count = 0;
+    carrier = -1;
+    while (count < periods) begin
+      @(fe_tick);
+      carrier = fe_partial();
+      if (sc_ready !== 1'b1 && carrier >= 0 && !fe_stall && hold_carrier < 0) begin
+        count++;
+      end else begin
+        count = 0;
+      end
+      if (count < periods && $realtime - start > timeout) begin
+        fail($sformatf("sc_ready never stayed low for %0d sample periods in mid-load", periods));
+        return;
+      end
+    end
+    $display("sc_ready low for %0d sample periods in mid-load of carrier %0d symbol %0d, %0d of %0d beats taken",
+             periods, carrier, load_number(fe_next[carrier]), fe_beat[carrier], load_beats(fe_next[carrier]));
+    count = 0;
+    while (count < beats) begin
+      @(fe_tick);
+      if (sc_ready === 1'b1 && sc_valid && fe_partial() >= 0) begin
+        count++;
+      end else begin
+        count = 0;
+      end
+      if (count < beats && $realtime - start > timeout) begin
+        fail($sformatf("the bus never took %0d beats in a row after it was held", beats));
+        return;
+      end
+    end
+    if (beats > 0) begin
+      carrier = fe_partial();
+      $display("then %0d beats in a row, up to beat %0d of carrier %0d symbol %0d", beats, fe_beat[carrier],
+               carrier, load_number(fe_next[carrier]));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Script
 
   task automatic read_vectors();
@@ -1074,6 +1162,7 @@ module duc_tb;
           seed = b;
           bus_gaps = d[0];
           other_traffic = d[1];
+          last_gaps = d[2];
         end
         OP_SEGMENT: begin
           seg_first_sample[a[7:0]] = b;
@@ -1156,6 +1245,13 @@ module duc_tb;
           while (chk_ignore || chk_ignore_armed || chk_resume_armed) begin
             @(fe_tick);
           end
+        end
+        OP_ORDER_FREE: begin
+          order_free_segment = a;
+          order_free_start = $signed(b);
+        end
+        OP_WAIT_BUS_HELD: begin
+          wait_bus_held(a, b * 1.0, c);
         end
         OP_ARM: begin
           if (!chk_open || !chk_started) begin
