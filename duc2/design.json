@@ -98,7 +98,11 @@
       "+test=reset",
       "+test=hreset",
       "+test=settings",
-      "+test=split"
+      "+test=split",
+      "+test=wide_w",
+      "+test=wide_n",
+      "+test=restart",
+      "+test=counts"
     ]
   },
   "spec": "doc/staging.rst",
