@@ -241,7 +241,10 @@ four-carrier case its events fall within ten samples of the RTL's. It runs
 about 30 symbols of each case (two long-prefix symbols) and reports the least
 slack of any output sample, ``location - write time - 4``, at the start
 (symbol 0) and afterwards, and the least slack of any load against
-the latest end that would still let its transform meet its window.
+the latest end that would still let its transform meet its window. The
+table below is release 1.1's, which ``model/schedule.py --release 1.1``
+prints. ``make model`` runs release 2.0's model with the staging store
+(Bernau-DUC release 2.0: staging store, section Supported splits).
 
 ==============================  ======  ======  ======  ======  =======
 case (per antenna)              start   steady  load    engine  verdict
@@ -391,7 +394,9 @@ Hand-off model
 --------------
 
 ``model/handoff.m`` is a Murphi model of the hand-off of words between the
-loader, the engine, the readout and the drain. It has three macros of two
+loader, the engine, the readout and the drain. Release 2.0 added the staging
+store to it, and its figures are given in Bernau-DUC release 2.0: staging
+store, section Hand-off model; this section describes release 1.1's part. It has three macros of two
 words, transforms of four words (two in each macro) with two or four bins in
 range, and three slots reused in turn, which is the smallest size at which a
 load, an engine run and a readout meet in one macro. Any two unowned macros

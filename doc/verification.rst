@@ -220,6 +220,54 @@ split     W, N  The widest supported unequal split, 2,100 and 1,200           R3
                 enables carrier 3 with a count of zero.
 ========  ====  ============================================================  ==========  =====
 
+Release 2.0 runs
+~~~~~~~~~~~~~~~~
+
+Release 2.0 (Bernau-DUC release 2.0: staging store) runs the eight runs
+above unchanged and four more, which release 2.0's bench lists after them.
+Their margins come from the schedule model with the ring. The front end in
+these runs can hold back each symbol's last beat once, and a run can wait
+until ``sc_ready`` has been low for a given number of sample periods in
+mid-load.
+
+========  ====  ============================================================  ==========
+run       mode  what it shows                                                 review
+========  ====  ============================================================  ==========
+wide_w    W     Antenna 0 with 2,940 + 288 subcarriers (90 + 10 MHz) and      F1, G3
+                antenna 1 with one carrier of 3,300, both wide carriers
+                across bin N/2, to ``t`` = 66,144, past the second
+                long-prefix symbol (model margin 948 samples). A second
+                segment carries 90 + 10 MHz on both antennas to ``t`` =
+                5,472 (margin 258). Release 1.1's RTL passes the first
+                segment and fails the second at ``t`` = 4,432, where
+                carrier 3 is late.
+wide_n    N     2,940 + 288 subcarriers at 15 kHz (45 + 5 MHz) on each        F1
+                antenna, one carrier across bin N/2 and one across DC, to
+                ``t`` = 35,392, past the second long-prefix symbol (margin
+                311). Release 1.1's RTL fails it at ``t`` = 4,400.
+restart   W     Four aligned carriers of 1,650. The run waits until           F3, G2
+                ``sc_ready`` has been low for 64 sample periods in mid-load
+                and beats flow again for eight periods, so the ring holds
+                about 1,480 words, a beat is in flight and a copy runs, and
+                then stops the radio. After the restart the output is
+                compared bit-exact to ``t`` = 4,704.
+counts    W     Carrier 0 with a count of 1 (silent), carrier 2 with 1,651    C5, C6, G1
+                (825 beats, tied with carrier 1's 1,650 and loaded after it
+                on the index), and every last beat held back once. While
+                carrier 3's last beat of symbol 1 is held past the horizon
+                of symbol 2, its count goes to 1,701, so the order of that
+                symbol time is free and the front end follows
+                ``sc_carrier``; from symbol 3 on carrier 3 loads first.
+                Release 2.0 loads 1, 2, 3 there and release 1.1 3, 1, 2.
+========  ====  ============================================================  ==========
+
+On release 2.0's RTL all twelve runs pass. ``make duc2-testbench-1.1`` runs
+the twelve on release 1.1's RTL and requires wide_w and wide_n to fail
+there. The twelve take about 41 s together on a loaded machine (the four new
+runs about 14 s when scaled to the 27.2 s of the eight), at or just over
+signoff's budget of 40 s. No run has been seen to fail on an RTL whose bus
+moves on before a held-back last beat arrives (G1).
+
 Between them the settings, hreset and reset runs check every even window
 length from 2 to 128 on at least one symbol whose output is compared, so
 every entry of the window step table and every reachable entry of the ramp
@@ -544,5 +592,5 @@ takes to catch up after an underrun, so the reset run allows 3,000 samples
 (the present RTL needs about 2,200), and a slower recovery would fail it.
 Two corners of the load order are not run: a settings transfer that lands in
 the one core cycle in which the order is decided, which the asynchronous hclk
-does not let a script place, and an odd count, which the interface does not
-allow.
+does not let a script place, and, in release 1.1's runs, an odd count, which
+release 2.0's counts run covers.
