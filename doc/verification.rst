@@ -265,8 +265,10 @@ On release 2.0's RTL all twelve runs pass. ``make duc2-testbench-1.1`` runs
 the twelve on release 1.1's RTL and requires wide_w and wide_n to fail
 there. The twelve take about 41 s together on a loaded machine (the four new
 runs about 14 s when scaled to the 27.2 s of the eight), at or just over
-signoff's budget of 40 s. No run has been seen to fail on an RTL whose bus
-moves on before a held-back last beat arrives (G1).
+signoff's budget of 40 s. The restart run was seen to fail on a copy of the
+RTL whose ring pointers survive ``run_clear`` (an assertion in the loader
+stops it after the restart). No run has been seen to fail on an RTL whose
+bus moves on before a held-back last beat arrives (G1).
 
 Between them the settings, hreset and reset runs check every even window
 length from 2 to 128 on at least one symbol whose output is compared, so
