@@ -21,20 +21,30 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 # has a scan twin (SDFH).
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
+# The settings, sources and scripts below are release 1.x's unless a
+# release's own targets give others (mk/duc2.mk).
+FLOW_CONFIG ?= flow/config.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 # The constraints that the flow reads (flow.sdc and what it sources), and
 # those of every mode, which only the reports read
-FLOW_SDC = $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
-MODE_SDC = $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
-FLOW_SYNTH_TCL = $(sort $(wildcard flow/synth*.tcl))
-FLOW_FLOORPLAN_TCL = flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_order.tsv
-FLOW_PLACE_TCL = flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
-FLOW_CTS_TCL = flow/clock.tcl flow/clock_tree.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+FLOW_SDC ?= $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
+MODE_SDC ?= $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
+FLOW_SYNTH_TCL ?= $(sort $(wildcard flow/synth*.tcl))
+FLOW_FLOORPLAN_TCL ?= flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_order.tsv
+FLOW_PLACE_TCL ?= flow/setup.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
+FLOW_CTS_TCL ?= flow/clock.tcl flow/clock_tree.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+# Scripts that the make rules below name themselves
+FLOW_ECO_TCL ?= flow/eco.tcl
+FLOW_ECO_ROUTE_TCL ?= flow/eco_route.tcl
+FLOW_REPORT_TCL ?= flow/report.tcl
+FLOW_PLACE_CHECKS_TCL ?= flow/place_checks.tcl
+FLOW_FLOORPLAN_CHECK_TCL ?= scripts/check_floorplan.tcl
 
 .PHONY: synth floorplan place cts grt route final ci-place flow-report FORCE
 
@@ -58,11 +68,11 @@ endef
 
 # Synthesis reads the RTL, its own scripts and the settings above the
 # floorplan section.
-$(eval $(call flow_stamp,synth,cat $(FLOW_RTL) $(FLOW_SYNTH_TCL); sed '/^# Floorplan/q' flow/config.mk; echo '$(FLOW_DONT_USE)'))
-$(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' flow/config.mk; cat $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
-$(eval $(call flow_stamp,place,sed '/^# Clock tree/Q' flow/config.mk | sed '$$$${/^$$$$/d}'; cat $(FLOW_SDC) $(FLOW_PLACE_TCL)))
-$(eval $(call flow_stamp,cts,sed -n '/^# Clock tree/$(comma)/^# Routing/p' flow/config.mk; cat $(FLOW_SDC) $(FLOW_CTS_TCL)))
-$(eval $(call flow_stamp,route,sed -n '/^# Routing/$(comma)$$$$p' flow/config.mk))
+$(eval $(call flow_stamp,synth,cat $(FLOW_RTL) $(FLOW_SYNTH_TCL); sed '/^# Floorplan/q' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'))
+$(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' $(FLOW_CONFIG); cat $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)))
+$(eval $(call flow_stamp,place,sed '/^# Clock tree/Q' $(FLOW_CONFIG) | sed '$$$${/^$$$$/d}'; cat $(FLOW_SDC) $(FLOW_PLACE_TCL)))
+$(eval $(call flow_stamp,cts,sed -n '/^# Clock tree/$(comma)/^# Routing/p' $(FLOW_CONFIG); cat $(FLOW_SDC) $(FLOW_CTS_TCL)))
+$(eval $(call flow_stamp,route,sed -n '/^# Routing/$(comma)$$$$p' $(FLOW_CONFIG)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -104,7 +114,7 @@ $(FILLED_ODB): $(GRT_ODB)
 ECO_MODES := func_w func_n shift
 ECO_STEPS := clock:func_w $(foreach pass,repair mend,$(addprefix $(pass):,$(ECO_MODES))) route:block setup:func_w $(addprefix report:,$(ECO_MODES))
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
-$(eval $(call flow_stamp,eco,cat flow/eco.tcl flow/eco_route.tcl $(MODE_SDC) constraints/shift_free.sdc))
+$(eval $(call flow_stamp,eco,cat $(FLOW_ECO_TCL) $(FLOW_ECO_ROUTE_TCL) $(MODE_SDC) constraints/shift_free.sdc))
 
 .PHONY: eco
 eco: $(ROUTED_ODB)
@@ -112,7 +122,7 @@ eco: $(ROUTED_ODB)
 $(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha
 	cp $(FILLED_ODB) $(ECO_ODB)
 	for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
-	  script=flow/eco.tcl; [ $$pass = route ] && script=flow/eco_route.tcl; \
+	  script=$(FLOW_ECO_TCL); [ $$pass = route ] && script=$(FLOW_ECO_ROUTE_TCL); \
 	  $(call FLOW_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
 	  status=$$?; \
 	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
@@ -128,8 +138,8 @@ $(FINAL_GDS): $(ROUTED_ODB)
 FLOW_MODES := func_w func_n shift flow
 FLOW_RUN = set -o pipefail; $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-$(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(MODE_SDC) flow/report.tcl flow/congestion.tcl flow/layout_image.py
-	for mode in $(FLOW_MODES); do $(call FLOW_RUN,flow/report.tcl,report_$$mode) FLOW_MODE=$$mode > /dev/null || exit 1; done
+$(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(MODE_SDC) $(FLOW_REPORT_TCL) flow/congestion.tcl flow/layout_image.py
+	for mode in $(FLOW_MODES); do $(call FLOW_RUN,$(FLOW_REPORT_TCL),report_$$mode) FLOW_MODE=$$mode > /dev/null || exit 1; done
 	$(call FLOW_RUN,flow/congestion.tcl,congestion) > /dev/null
 	IMAGE_DBU=0.001 IMAGE_RECTS=$(FLOW_REPORTS)/place_rects.txt IMAGE_PNG=$(FLOW_REPORTS)/place.png \
 	  klayout -b -nc -rx -r flow/layout_image.py
@@ -140,8 +150,8 @@ $(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(MODE_SDC) flow/report.tcl flow/conges
 # What CI runs: the flow through placement, its checks for constraints,
 # macros and supplies, then the floorplan and scan check
 ci-place: $(PLACED_ODB)
-	$(call FLOW_RUN,flow/place_checks.tcl,place_checks)
-	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+	$(call FLOW_RUN,$(FLOW_PLACE_CHECKS_TCL),place_checks)
+	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_RUN) $(FLOW_FLOORPLAN_CHECK_TCL) 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
 
 # Picture of the routed block
 ROUTE_PNG := $(FLOW_REPORTS)/route.png

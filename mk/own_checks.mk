@@ -11,6 +11,8 @@ SHIFT_SPEF ?= $(wildcard $(basename $(SHIFT_ODB)).spef)
 SHIFT_SDC ?= constraints/shift_free.sdc
 LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 LAYOUT_FLOORPLAN_ODB ?= $(dir $(LAYOUT_ODB))2_floorplan.odb
+LAYOUT_CHECK_TCL ?= scripts/check_layout.tcl
+LAYOUT_PIN_ORDER ?= flow/pin_order.tsv
 
 # A setting of the ORFS configuration, as its make file resolves it
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -34,5 +36,5 @@ shift-timing:
 layout-checks:
 	@mkdir -p $(OWN_CHECK_DIR)
 	set -o pipefail; LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_FLOORPLAN_ODB=$(LAYOUT_FLOORPLAN_ODB) \
-	  $(OWN_CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(OWN_CHECK_DIR)/check_layout.log
-	set -o pipefail; PIN_ORDER_ODB=$(LAYOUT_ODB) PIN_ORDER_FILE=flow/pin_order.tsv $(OWN_CHECK_RUN) scripts/check_pin_order.tcl 2>&1 | tee $(OWN_CHECK_DIR)/check_pin_order.log
+	  $(OWN_CHECK_RUN) $(LAYOUT_CHECK_TCL) 2>&1 | tee $(OWN_CHECK_DIR)/check_layout.log
+	set -o pipefail; PIN_ORDER_ODB=$(LAYOUT_ODB) PIN_ORDER_FILE=$(LAYOUT_PIN_ORDER) $(OWN_CHECK_RUN) scripts/check_pin_order.tcl 2>&1 | tee $(OWN_CHECK_DIR)/check_pin_order.log

@@ -1,0 +1,80 @@
+# Release 2.0: the derivative with a staging store, built beside release 1.1
+#
+# The flow is release 1.x's (mk/flow.mk) with release 2.0's settings, sources
+# and scripts. A file under duc2/ replaces the one of the same name outside
+# it, so each list of the flow's inputs is mapped through duc2_files.
+
+DUC2_VARIANT := duc2
+DUC2_DESIGN := duc2/design.json
+DUC2_RTL := $(if $(wildcard $(DUC2_DESIGN)),$(shell jq -r '.files | join(" ")' $(DUC2_DESIGN)))
+duc2_files = $(foreach file,$(1),$(if $(wildcard duc2/$(file)),duc2/$(file),$(file)))
+
+DUC2_RESULTS = $(FLOW_WORK)/results/asap7/duc/$(DUC2_VARIANT)
+DUC2_PLACED_ODB = $(DUC2_RESULTS)/3_place.odb
+DUC2_FINAL_ODB = $(DUC2_RESULTS)/6_final.odb
+
+# Release 2.0's own scripts that release 1.x has no counterpart of
+DUC2_PLACE_TCL := duc2/flow/regions.tcl
+
+# The make variables of release 2.0's flow, on the command line of a
+# recursive make. The modes read release 1.1's switch constraints too,
+# because release 2.0's RTL has release 1.1's clock switches.
+DUC2_FLOW_VARS = FLOW_VARIANT=$(DUC2_VARIANT) FLOW_CONFIG=duc2/flow/config.mk VERILOG_FILES='$(DUC2_RTL)' \
+	FLOW_SDC='$(call duc2_files,$(FLOW_SDC))' MODE_SDC='$(call duc2_files,$(MODE_SDC)) eco/switches.sdc' \
+	FLOW_SYNTH_TCL='$(call duc2_files,$(FLOW_SYNTH_TCL))' \
+	FLOW_FLOORPLAN_TCL='$(call duc2_files,$(FLOW_FLOORPLAN_TCL))' \
+	FLOW_PLACE_TCL='$(call duc2_files,$(FLOW_PLACE_TCL)) $(DUC2_PLACE_TCL)' FLOW_CTS_TCL='$(call duc2_files,$(FLOW_CTS_TCL))' \
+	FLOW_ECO_TCL=$(call duc2_files,$(FLOW_ECO_TCL)) FLOW_ECO_ROUTE_TCL=$(call duc2_files,$(FLOW_ECO_ROUTE_TCL)) \
+	FLOW_REPORT_TCL=$(call duc2_files,$(FLOW_REPORT_TCL)) \
+	FLOW_PLACE_CHECKS_TCL=$(call duc2_files,$(FLOW_PLACE_CHECKS_TCL)) \
+	FLOW_FLOORPLAN_CHECK_TCL=$(call duc2_files,$(FLOW_FLOORPLAN_CHECK_TCL)) \
+	ECO_STEPS='$(DUC2_ECO_STEPS)'
+
+# The first full pass takes the routed block as it is: release 1.x's clock,
+# hold and mend passes and its whole-block route (about 90 minutes) are left
+# to closure, and only the report of each mode runs.
+DUC2_ECO_STEPS ?= $(addprefix report:,$(ECO_MODES))
+
+DUC2_STAGES := synth floorplan place cts grt route final
+.PHONY: $(DUC2_STAGES:%=duc2-%) duc2-ci-place duc2-placed duc2-sources
+
+duc2-sources:
+	@test -n "$(DUC2_RTL)" || { echo "duc2: no sources in $(DUC2_DESIGN)"; exit 1; }
+	@missing=""; for file in $(DUC2_RTL); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	[ -z "$$missing" ] || { echo "duc2: $(DUC2_DESIGN) lists missing files:$$missing"; exit 1; }
+
+# The ORFS steps must run in order, so each stage is one make call.
+$(DUC2_STAGES:%=duc2-%) duc2-ci-place: duc2-%: duc2-sources
+	$(MAKE) --no-print-directory $* $(DUC2_FLOW_VARS)
+
+# The placed database alone, without the placement reports
+duc2-placed: duc2-sources
+	$(MAKE) --no-print-directory $(DUC2_PLACED_ODB) $(DUC2_FLOW_VARS)
+
+# Own checks on the final database
+#
+# The clock report counts the eleven macro clock pins, and the layout check
+# holds the pins to the order of flow/pin_order.tsv at the positions that
+# the floorplan gave them.
+DUC2_OWN_DIR := $(BUILD)/signoff/duc2-own
+DUC2_OWN_CHECKS := duc2-clock-report scan-shift reset-x clock-switch-sim shift-timing layout-checks
+DUC2_CHECK_VARS = $(DUC2_FLOW_VARS) EXTRA_SDC=eco/switches.sdc OWN_CHECK_DIR=$(DUC2_OWN_DIR) \
+	NETLIST_SIMS=$(DUC2_OWN_DIR)/netlist_sims CLOCK_SWITCH_BUILD=$(DUC2_OWN_DIR)/clock_switch \
+	LAYOUT_CHECK_TCL=duc2/scripts/check_layout.tcl LAYOUT_PIN_ORDER=$(DUC2_RESULTS)/pin_order.tsv
+
+.PHONY: duc2-clock-report duc2-power-sources
+DUC2_CLOCK_ODB ?= $(DUC2_FINAL_ODB)
+DUC2_CLOCK_SPEF ?= $(DUC2_RESULTS)/6_final.spef
+
+duc2-clock-report:
+	@mkdir -p $(DUC2_OWN_DIR)/clock
+	set -o pipefail; failed=0; for mode in func_w func_n; do \
+	  CLOCK_ODB=$(DUC2_CLOCK_ODB) CLOCK_SPEF=$(DUC2_CLOCK_SPEF) CLOCK_MODE=$$mode CLOCK_REPORT=$(DUC2_OWN_DIR)/clock/$$mode.rpt \
+	  EXTRA_SDC=eco/switches.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD_RUN) duc2/scripts/clock_report.tcl > $(DUC2_OWN_DIR)/clock/$$mode.log 2>&1 || failed=1; \
+	  cat $(DUC2_OWN_DIR)/clock/$$mode.rpt 2>/dev/null || { tail -5 $(DUC2_OWN_DIR)/clock/$$mode.log; failed=1; }; \
+	done; exit $$failed
+
+# Sign-off's feed points, from the grid of the final database
+duc2-power-sources:
+	POWER_ODB=$(DUC2_FINAL_ODB) $(OPENROAD_RUN) duc2/scripts/power_sources.tcl

@@ -1,0 +1,50 @@
+# Release 2.0: the derivative with the staging store (duc2/)
+include = ["signoff/duc2.limits.toml", "signoff/duc2.power.toml", "signoff/duc.shared.toml"]
+design = "duc2/design.json"
+
+# Each sample clock rises with every tenth edge of its core clock, from one source.
+related_clocks = [["core_w", "smp_w"], ["core_n", "smp_n"]]
+
+# variant and stage name the flow's database that the layout checks read
+[vars]
+variant = "duc2"
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/duc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/duc/$variant/$stage.odb"
+gds = "build/flow/results/asap7/duc/$variant/6_final.gds"
+
+# Release 2.0 has release 1.1's clock switches, so each mode reads their
+# constraints too.
+[[mode]]
+name = "func_w"
+sdc = ["constraints/func_w.sdc", "eco/switches.sdc"]
+
+[[mode]]
+name = "func_n"
+sdc = ["constraints/func_n.sdc", "eco/switches.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "eco/switches.sdc"]
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "rst_n drives the asynchronous clears of the reset synchronizers of the core, sample and AHB radio domains, of b_stage0, the first stage of the b side of the core and sample clock switches, whose b_enable (sel_b_active) follows it on the next clk_b edge, and, inverted, of the six flops of a_wait on each switch's a side, which count clk_a edges in reset as a two-stage chain and more. In each of these two switches it also reaches, as a level through reset_request, the D input of a_stage0, the first stage of the a side's two-stage chain, and through a_clear_n, the OR of rst_n and the inverted b_enable, the asynchronous clears of a_stage0 and a_enable. That clear only holds the a side off while b_enable is set, when both flops are 0 already after any reachable state, and it is released when b_enable falls, while a_enable's input is 0. The crossing constraints bound every path from rst_n at one core period. Apart from the capture stage of duc_regs, hresetn clears only u_ahb_reset and the AHB root switch, which is built without a b side and whose a flops synthesis reduces to constants. Every other register uses a synchronized release"
+
+# Clear of a stopped b input
+[[crossing]]
+scheme = "other"
+from = ["u_core_switch.a_wait", "u_smp_switch.a_wait"]
+to = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
+reason = "a_wait[5] clears b_enable (sel_b_active) asynchronously six clk_a edges into a reset. A running b input has cleared b_enable on its own edges before that, so the clear changes nothing, and a b input that has stopped, low, gives no edge for the clear to meet. The specification (Bernau-DUC specification, section Clocks) lets a stopped b input start again only after eight clk_a periods of the reset, when the clear has acted, and the clear is released when rst_n rises, while b_enable's input b_stage0 is held at 0. The netlist simulation of the switches covers both the stopped and the running b input"
+
+# Hold-off of the a side
+[[crossing]]
+scheme = "reset"
+from = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
+to = ["u_core_switch.a_stage0", "u_core_switch.a_enable", "u_smp_switch.a_stage0", "u_smp_switch.a_enable"]
+reason = "while rst_n is low, b_enable (sel_b_active) clears a_stage0 and a_enable asynchronously through a_clear_n, the OR of rst_n and the inverted b_enable, so that the two sides are never enabled together after power-up. In any reachable state both a flops are 0 already while b_enable is set, so the clear changes nothing. It is released when b_enable falls, while a_enable's input is 0 and a_stage0, the first stage of the a side's two-stage chain, takes the new request. The switch constraints of release 1.1 bound the recovery at one core period"
