@@ -4,13 +4,56 @@ Bernau-DUC is the transmit digital upconverter of a 2T2R NR small-cell radio.
 It takes each carrier's frequency-domain symbol from the digital front end,
 transforms it with a row-column inverse FFT, puts raised-cosine edges on its
 cyclic extension and overlap-adds the carriers of each antenna into one
-sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, with ten
-fakeram7_2048x39 macros, signed off at SS and FF in the modes `func_w`,
-`func_n` and `shift` on one placement and one clock tree.
+sample stream. It is one flat block, `duc`, on ASAP7 at 1228.8 MHz, signed
+off at SS and FF in the modes `func_w`, `func_n` and `shift` on one
+placement and one clock tree.
+
+| release | macros | state | built by |
+|---|---|---|---|
+| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` | `make signoff-1.1` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen, first full pass; not signed off | `make signoff` |
+
+Both releases build from this checkout side by side. Release 1.x's sources
+stay where they were (rtl/, flow/, constraints/, eco/, views/, with
+signoff/duc.toml and signoff/duc_eco.toml), and `make signoff-1.1` rebuilds
+release 1.1 exactly as released. Release 2.0's own files are in duc2/,
+which mirrors the root tree: a file in duc2/rtl/ or duc2/flow/ replaces the
+file of the same name in rtl/ or flow/, and duc2/design.json lists release
+2.0's sources. The testbench, the models and the documents serve both.
+
+## Release 2.0
+
+Release 1.1 carries carrier splits up to 1,800 + 1,500 subcarriers per
+antenna at any placement, but not 90 + 10 MHz (2,940 + 288 subcarriers),
+because a wide load held its two transform macros for the whole 1,470
+sample periods that the bus needs. Release 2.0 writes every beat into a
+staging store, a ring of 2,048 subcarriers in an eleventh macro (`u_stage`),
+and copies each symbol into its transform macros once they free, so beats
+enter while the macros are still busy (Bernau-DUC release 2.0: staging
+store). The port list, the pin order and the protocol are release 1.1's;
+the outline grows, so the south pins move with it. Release 1.1's clock
+switch fix is part of the RTL.
+
+**RTL freeze.** Release 2.0's RTL is frozen at commit 2d08d6f: the files
+of duc2/rtl/ and the release 1.x files that duc2/design.json lists, none
+changed since. Its first synthesis (`make duc2-synth`) has 84,171 cells
+and 47,882 um² with the eleven macros, against the planned 85,000. The
+die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long side south),
+derived from that synthesis at 52% (doc/floorplan2.rst). At the floorplan
+the cells take 11,350 um² and the macros 37,257 um² of the 93,988 um²
+core, a starting utilization of 51.7%, and placement leaves 73,730 cells
+beside 11,301 tap cells. Later changes to the RTL need a reason from a
+report, a review or a failing test; the six open splits of the schedule
+model are one (row schedule_split in signoff/pending).
+
+The first full pass of release 2.0 is running from this freeze.
+
+## Release 1.1
 
 **Release 1.1, signed off: SIGNOFF PASS at `duc-eco` (30 checks passed,
 4 not applicable) and every own check passed, in `make signoff` at commit
-7971b5b.** Release 1.1 is release 1.0 changed by an ECO on its final
+7971b5b** (the target is named `make signoff-1.1` since release 2.0 took
+`make signoff`). Release 1.1 is release 1.0 changed by an ECO on its final
 database, for two reasons:
 
 - Review case C1. Release 1.0's clock switches cleared the N side's enable
@@ -26,7 +69,7 @@ database, for two reasons:
   6 ps.
 
 The RTL change is a patch in eco/ that make applies to a copy of the
-sources, so `make` still rebuilds release 1.0 as it was. `make signoff`
+sources, so `make` still rebuilds release 1.0 as it was. `make signoff-1.1`
 rebuilds release 1.0's database to GDS, runs the ECO stage on it
 (mk/release_eco.mk) and signs off the result with signoff/duc_eco.toml,
 which has release 1.0's locked limits, a `[frozen]` table that holds
@@ -60,7 +103,7 @@ synthesis, so their colour follows their connections), and the core
 (black), sample (magenta) and AHB (blue) clock trunks with their tree and
 tap buffers. The die is 352.5 by 249.5 um.
 
-## Targets and results
+### Targets and results of release 1.1
 
 Figures of release 1.1 from the ECO's database (variant `eco`), with
 `make signoff` at commit 7971b5b and sign-off's figures in runs/signoff.csv
@@ -101,7 +144,7 @@ and its run records.
 | ECO stage | minutes, no whole-block route after the last hold change | two routed rounds, 52 minutes, each with an incremental route of the changed nets (about 20 minutes and 36.7 GB at 12 threads); no whole-block route | . | make eco-release |
 | CI | under 20 minutes | 1,026 s (17.1 min) on a clean clone with an empty HOME at commit dfff8f3, on 15 cores shared with an eight-thread flow run (807 s alone at c8e88b2, before the ECO stage's change) | 856 s | .ci/run |
 
-## Release 1.1 ECO
+### Release 1.1 ECO
 
 The ECO stage (run records Release 1.1 ECO and Release 1.1 ECO, second
 run) works in saved rounds on release 1.0's final database. Round 1
@@ -119,10 +162,10 @@ pass also counts slew and capacitance violations, and the stage stops if
 its last round leaves any. The frozen figures: 468 cells added, 37 removed,
 none resized or moved, 878 nets rerouted.
 
-## Hand-off views
+### Hand-off views of release 1.1
 
 `make handoff` writes them from a final database into a build folder, and
-`make signoff` writes release 1.1's from the ECO's database into
+`make signoff-1.1` writes release 1.1's from the ECO's database into
 `build/handoff_eco`. The LEF, the Liberty models and the manifest of
 release 1.1 are committed in eco/views/, release 1.0's in views/, and each
 sign-off configuration's rebuilt check compares its own. The integration
@@ -145,10 +188,10 @@ notes describe their use.
   can put a short pulse on a root. The integration notes ask the top to
   hold `rst_n` low around every change; it is a rule for the top and is
   not simulated.
-- Review cases C5 and C6: the order of tied loads after a count change, and
-  the loading of odd counts and of a count of 1, are covered by the
-  scheduler's unit tests only. No top-level run changes a count between
-  tied loads or writes an odd count.
+- Review cases C5 and C6: release 2.0's testbench run counts changes a
+  count between tied loads and writes 1,651 and a count of 1, and passes.
+  In release 1.1 they stay covered by the scheduler's unit tests only,
+  since its bench is kept as released.
 - The switches' rule for a stopped N clock: it may start again in a reset
   only after eight W periods (Bernau-DUC specification, section Clocks).
   An earlier start can meet the switch's own asynchronous clear inside a
@@ -171,13 +214,20 @@ notes describe their use.
   registers, and release 1.1's `a_wait` flops sit at the switches: a top
   that integrates release 1.1 takes its budgets from release 1.1's views
   and constraints.
-- The 90 + 10 MHz split (and 45 + 5 MHz in mode N) cannot meet the load
-  schedule with four transform macros and one bus: two wide loads and the
-  engine need at least 4,612 of the 4,384 sample periods of a symbol period.
-  Splits up to 1,800 + 1,500 subcarriers are supported at any placement, and
-  splits up to 2,100 + 1,200 only when neither carrier crosses bin N/2,
-  because wider splits miss at some placements across it (Bernau-DUC
-  schedule, section Margins). Row schedule_split in signoff/pending.
+- Release 1.1 cannot carry the 90 + 10 MHz split (or 45 + 5 MHz in mode
+  N) with four transform macros and one bus: two wide loads and the engine
+  need at least 4,612 of the 4,384 sample periods of a symbol period. It
+  supports splits up to 1,800 + 1,500 subcarriers at any placement, and up
+  to 2,100 + 1,200 only when neither carrier crosses bin N/2 (Bernau-DUC
+  schedule, section Margins). Release 2.0 carries 90 + 10 MHz (258 samples
+  of margin in mode W) and 45 + 5 MHz (263 in mode N), and every split up
+  to 3,000 + 300 at every placement of the model's sweep, but 3,100 + 200
+  and 3,200 + 100 miss in both modes, as do two mixes of a 15 kHz carrier
+  of about 3,000 with a small 30 kHz one in mode N: the ring reaches its
+  bound of 1,536 words while the first wide copy of a symbol time waits on
+  its macros (Bernau-DUC release 2.0: staging store, section Supported
+  splits). `make model` fails on them. Row schedule_split in
+  signoff/pending.
 - Sign-off's deck ran on its own sample of the die's windows.
 - The hand-off models carry the block's derate in the input constraints
   and set the clock-to-output tables at the port budgets' load; their
@@ -197,12 +247,16 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement, then the flow's checks, the floorplan and scan check and `signoff run --early` on the placed database, and the unit tests and testbench on release 1.1's patched RTL; cores from `nproc` |
+| `make ci` | the test command: release 2.0's unit tests and `signoff run signoff/duc2.toml --only lock,design,bench,mutants,coverage` beside release 2.0's flow through placement, then the flow's checks, the floorplan and scan check and `signoff run --early` on the placed database, and release 1.1's unit tests and testbench on its patched RTL; cores from `nproc` |
 | `make bench` | every testbench run in Verilator outside `signoff` |
 | `make vectors` | regenerates the testbench vectors in tests/cases from the model |
-| `make model` | the schedule model and the Murphi model of the macro hand-off |
+| `make model` | release 2.0's schedule model with the staging store (`model/schedule.py --release 1.1` gives release 1.1's) and the Murphi model of the macro hand-off with ring and copy; fails while a listed split misses |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
-| `make signoff` | the release: release 1.0's flow to GDS (each stage reruns only when its inputs' content changes), the release 1.1 ECO on its database (`make eco-release`, `make eco-final`), the hand-off views of 1.1, `signoff run signoff/duc_eco.toml --record` and the project's own checks on the ECO's database: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
+| `make signoff` | release 2.0: its flow from synthesis to GDS (each stage reruns only when its inputs' content changes), `signoff run signoff/duc2.toml --record` and the own checks on its final database: clock report with the eleven macro clock pins, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets; no hand-off views yet |
+| `make duc2-synth`, `make duc2-floorplan`, `make duc2-place`, `make duc2-cts`, `make duc2-grt`, `make duc2-route`, `make duc2-final` | release 2.0's flow stages (variant `duc2`) |
+| `make duc2-testbench`, `make duc2-testbench-1.1` | the twelve testbench runs on release 2.0's RTL, and on release 1.1's, where wide_w and wide_n must fail |
+| `make duc2-rtl-ring`, `make duc2-rtl-sched` | release 2.0's unit tests of the ring and of loader and scheduler, each seen to fail on broken copies of the RTL |
+| `make signoff-1.1` | release 1.1, as released: release 1.0's flow to GDS, the release 1.1 ECO on its database (`make eco-release`, `make eco-final`), the hand-off views of 1.1, `signoff run signoff/duc_eco.toml --record` and the project's own checks on the ECO's database: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
 | `make signoff-1.0` | the same for release 1.0 alone, with signoff/duc.toml on its own database; its clock switch simulation fails on review case C1 |
 | `make eco-src`, `make eco-synth`, `make eco-release`, `make eco-final` | the patched sources in build/eco/src, their synthesis, the ECO stage in rounds (each round's database and hold lists are kept, and a later round starts from the last one up to date), finish and GDS of the ECO's variant `eco` |
 | `make eco-unit` | the control unit tests on the patched RTL (CI runs them, and the testbench through `signoff run signoff/duc_eco.toml --only lock,design,bench`) |
@@ -225,8 +279,10 @@ Release 1.1 from an empty build folder).
 | doc/plan.rst | the specification |
 | doc/engine.rst | the engine and its exact arithmetic |
 | doc/schedule.rst | load order, macro ownership, buffer layouts and margins |
+| doc/staging.rst | release 2.0's staging store: admission, bus side, copy, supported splits, hand-off model |
 | doc/interface.rst | ports and registers |
 | doc/floorplan.rst | outline, macros, pins, power grid and clocking |
+| doc/floorplan2.rst | release 2.0's outline, macro row, placement regions and clock tree |
 | doc/integration.rst | integration notes |
 | doc/verification.rst | the test plan |
 | doc/design_review.rst | the design review table |
