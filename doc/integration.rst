@@ -283,3 +283,26 @@ Open: the 90 + 10 MHz split (45 + 5 MHz in mode N) does not meet the load
 schedule, and splits wider than 1,800 + 1,500 subcarriers are supported
 only where no carrier crosses bin N/2 (Bernau-DUC schedule, section
 Margins).
+
+Release 2.0
+-----------
+
+Release 2.0 (Bernau-DUC release 2.0: staging store) keeps the port list,
+the pin order and the protocol of release 1.1, so a front end built for
+release 1.1 works unchanged. Three things differ for the top:
+
+* The outline grows to 372.384 by 257.85 um (Bernau-DUC release 2.0
+  floorplan and clock tree), and the pins keep their order but move with
+  the edges. A top takes release 2.0's own LEF and floorplan; release
+  1.1's views do not fit it.
+* ``sc_ready`` can be high while no load is open, because beats enter the
+  staging store ahead of their transform macros, and it falls for one
+  sample period before each change of ``sc_carrier``. A front end that
+  follows ``sc_carrier`` and ``sc_ready`` as the interface defines them
+  needs no change.
+* A symbol's settings are fixed at its admission, which can come up to one
+  symbol earlier than release 1.1 opened its load. A settings transfer
+  that lands more than ``HORIZON`` samples (6,144) and three core cycles
+  before a symbol's start reaches it in both releases.
+
+Release 2.0 has no hand-off views yet. They follow its closure.
