@@ -78,3 +78,12 @@ duc2-clock-report:
 # Sign-off's feed points, from the grid of the final database
 duc2-power-sources:
 	POWER_ODB=$(DUC2_FINAL_ODB) $(OPENROAD_RUN) duc2/scripts/power_sources.tcl
+
+# The own checks alone on release 2.0's final database, each run even when
+# one before it failed
+.PHONY: duc2-own-checks
+duc2-own-checks:
+	@failed=""; \
+	for check in $(DUC2_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(DUC2_CHECK_VARS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "duc2 own checks: failed:$$failed"; exit 1; fi; \
+	echo "duc2 own checks: every one passed"
