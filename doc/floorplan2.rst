@@ -210,3 +210,57 @@ and a stage reruns when the content of its inputs changes. ``make
 duc2-ci-place`` runs the placement checks and ``duc2/scripts/check_floorplan.tcl``.
 The modes' constraints are release 1.x's with release 1.1's
 ``eco/switches.sdc``, because release 2.0 has release 1.1's clock switches.
+
+First full pass
+---------------
+
+The first pass ran the flow from synthesis to GDS on eight threads, with
+release 2.0's RTL as of its first full synthesis. The routed block went to
+finish as it was: the stage after routing ran only its report of each mode,
+without release 1.x's clock, hold, mend and setup passes or their
+whole-block route, which are left to closure. Timing at SS is setup of
+func_w; func_n and shift keep over 329 ps in every stage.
+
+=========  ========  ==========================================================
+stage      time      result
+=========  ========  ==========================================================
+synthesis  4:33      84,171 cells, 47,881.8 um2 with the macros
+floorplan  2:16      51.7% utilization, 76,362 cells
+placement  11:05     73,634 cells; setup +0.1 ps (func_w), +330.0 ps (func_n),
+                     +329.7 ps (shift); hold -8.4 ps at FF before the tree
+clock      15:00     setup +5.1 ps, hold +10.0 ps (flow constraints, placement
+tree                 parasitics)
+global     15:27     no overflow; setup +5.3 ps, hold +10.0 ps after repair
+route
+detailed   79:50     0 violations after seven iterations, 34.5 GB at the peak
+route
+reports,   22:33     extracted: setup -60.8 ps in func_w, 31 endpoints; hold at
+finish               FF +3.6 ps (func_w, func_n), -1.3 ps (shift)
+=========  ========  ==========================================================
+
+Every placement figure above is from ``make duc2-place`` (``modes.rpt``), with
+placement parasitics and ideal clocks, 5% OCV and the setup uncertainty.
+The routed misses start at the transform macros' read data: u_tbuf0's
+``rd_out`` to ``u_sched.u_readout.ro_data`` (-60.8 ps) and to ``u_fft.in_re``
+(-51.3 ps), where 240 ps of the macro's clock to output and about 150 um of
+wire down the channel leave no room for the four-way select before the
+first register.
+
+The clock report on the extracted final database:
+
+==========  ==============  =========================  ========================
+mode        insertion (ps)  skew, flops and macros     u_stage clock pin
+==========  ==============  =========================  ========================
+func_w      342.9           83.1 ps                    -40.2 ps from the mean
+func_n      336.7           84.9 ps                    -40.2 ps from the mean
+==========  ==============  =========================  ========================
+
+Insertion is within 350 ps +- 5% in both modes, and skew misses 80 ps by
+3 to 5 ps, as in release 1.x before the clock pass of its ECO stage, which
+took the skew from 84.7 to 73.8 ps there.
+
+On the same database the scan shift through all eight chains, the
+four-state reset, the clock switch sweep at SS and FF and the layout checks
+pass (``make duc2-own-checks``). Shift timing with ``scan_en`` free misses
+hold at FF by 0.1 ps on one scan hop, which the hold passes after routing
+are there to repair. Sign-off itself was not run on this pass.
