@@ -122,8 +122,8 @@ Sign-off
 --------
 
 ``signoff run signoff/duc2.toml -j 10 --record`` on the final database,
-and ``make duc2-own-checks`` beside it. It started at 07:33 UTC. When this record was written, 55
-minutes in, these had ended::
+and ``make duc2-own-checks`` beside it. It started at 07:33 UTC and ended at 08:34 (drc 3,456 s, mutants 3,390
+s, ir 3,158 s, gatesim 2,712 s). Its lines::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
@@ -152,13 +152,29 @@ minutes in, these had ended::
     PASS  rtl          6 of 6 items passed, 2368 s
     PASS  gatesim      24 of 24 items passed, 2712 s
     PASS  routing      6 of 6 items passed, 2738 s
+    PASS  ir           2 of 2 items passed, 3158 s
+    PASS  mutants      2 of 2 items passed, 3390 s
+    PASS  drc          3 of 3 items passed, 3456 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL duc2 (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The verdict is SIGNOFF FAIL on slack and electrical, whatever the rest
-gives. The deck (drc, 114 of its 198 windows done), mutants and ir were
-still running, and levels, goals, faults and record follow them, so their
-results and the run's figures (runs/signoff.csv) are not in this record.
-The bench's twelve runs took 80 s on the loaded machine, against the 40 s
-that sign-off advises, which makes gatesim (45 minutes) and mutants slow.
+The failing items::
+
+    slack setup/func_w/SS -0.060808 ns (at least 0), u_tbuf0.u_macro/rd_out[3] to u_sched.u_readout.ro_data[3]$_DFF_P_/D; 31 of 27970 endpoints miss, by 0.4568 ns in all
+    slack hold/shift/FF -0.000907 ns (at least 0), scan_in[0] to u_regs.busy_value[30]$_SDFFE_PN0P_/SI; 1 of 27895 endpoints miss, by 0.000907 ns in all
+    electrical slew/func_w/SS 24 pins over; worst _069355_/A 0.3379 ns (at most 0.32), _125137_/B 0.3307 ns (at most 0.32)
+    electrical slew/func_w/FF 21 pins over; worst _125519_/B 0.3268 ns (at most 0.32), _123297_/B 0.3267 ns (at most 0.32)
+
+The same slew items fail in func_n and shift. Sign-off's figures (written to
+runs/signoff.csv under duc2): power 105.3 mW in the workload (macros 71.3
+mW, clock 9.6 mW, leakage 2.5 mW), IR drop 0.77% (4.87 mV), clock-pin slew
+49.2 ps, 77,249 placed cells, utilization 52.5% by its count, no deck
+marker beyond a stock block's rules (69,424 there, not judged), no router
+violation. The bench's twelve runs took 80 s on the loaded machine, against
+the 40 s that sign-off advises, which makes gatesim and mutants slow.
 
 The worst setup path at SS in func_w, from signoff's report (times in
 ns)::
@@ -199,7 +215,7 @@ pass put delay buffers on such paths; it did not run here. Hold at FF is
 +4.9 ps in func_w and func_n, under the 6 ps that the specification asks
 of the first closure.
 
-Slew at SS: 25 pins up to 0.338 ns against 0.32 ns, in every mode, on two
+Slew at SS: 24 pins up to 0.338 ns against 0.32 ns, in every mode, on two
 nets: a placement buffer's net of 69 loads (``place4875``) and the long
 wire of ``u_sched.tbuf_wdata[47]``. Repair before routing had met them
 with release 1.x's 20% margin.
@@ -245,9 +261,10 @@ setup, SS, func_w                        +14.9 ps         -60.8 ps
 hold, FF (func_w, func_n, shift)         9.7, 9.8, 8.9    4.9, 4.9, -0.9 ps
 insertion W / N                          354.3 / 347.8    342.9 / 336.7 ps
 skew W / N                               74.9 / 74.9      83.1 / 84.9 ps
-slew over the limit                      none             25 pins, 0.338 ns
+slew over the limit                      none             24 pins, 0.338 ns
 detailed route violations                0                0
-IR drop                                  0.83%            0.94% (flow)
+IR drop                                  0.83%            0.77%
+power, workload in mode W                97.7 mW          105.3 mW
 SLVT share                               9.2%             10.3%
 =======================================  ===============  ==================
 
@@ -259,12 +276,9 @@ What failed or was not run
 
 * Sign-off fails on slack and electrical, and the own checks on clock
   skew and on the shift timing at FF. Each stands in signoff/pending.
-* The deck, mutants and ir had not finished when this record was written,
-  so their results and the run's recorded figures are not here.
 * Release 1.x's clock, hold, mend and setup passes and their whole-block
   route did not run; they are the first step of closure.
 * The six splits that the schedule model misses (row schedule_split).
-* IR drop above is the flow's own analysis in finish, not sign-off's.
 * ``make signoff`` of release 2.0 from an empty build folder (review case
   F5) has not run; this pass ran its stages one make call at a time.
 * No hand-off views are written for release 2.0 yet.

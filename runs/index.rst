@@ -44,7 +44,7 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             make signoff from                                                                                    folder: one make signoff
             an empty build
             folder
-2026-12-27  duc2, first full     GDS, sign-off    -60.8     .           -0.9       0          0      49,302      Release 2.0, first full pass
+2026-12-27  duc2, first full     GDS, sign-off    -60.8     -456.8      -0.9       0          0      49,302      Release 2.0, first full pass
             pass (ECO stage
             reports only)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================

@@ -50,19 +50,18 @@ model are one (row schedule_split in signoff/pending).
 floorplan, placement, clock tree, routing and GDS in 2 hours 34 minutes of
 stages, with only the report of each mode in the ECO stage (run record
 Release 2.0, first full pass). The first sign-off of level `duc2` (`signoff run
-signoff/duc2.toml --record` on that database) fails on slack and
-electrical: setup at SS in func_w misses by 60.8 ps on the transform
-macros' read data, hold at FF in shift by 0.9 ps on one scan input, and 25
-pins are over the slew limit. Every other check that had ended when this
-was written passed (lock, size, structure, placement, design, grid, equiv,
-rtl, crossings, bench, coverage, gatesim, lvs, routing, parasitics,
-corners, macros, power, constrained, clocks, exceptions, sdc); drc,
-mutants and ir were still running (run record). Of the own checks, scan
-shift, the four-state reset, the clock switch sweep and the layout checks
-pass, and the clock report (skew 83.1 ps against 80) and the shift timing
-with `scan_en` free (-0.1 ps at FF) fail. Each miss stands in
-signoff/pending with its cause; release 1.x's clock, hold and mend passes,
-which closed the same kinds of miss there, are left to closure.
+signoff/duc2.toml --record` on that database) ends SIGNOFF FAIL with 26
+checks passed and two failed, slack and electrical: setup at SS in func_w
+misses by 60.8 ps on 31 endpoints of the transform macros' read data (-456.8
+ps in all), hold at FF in shift by 0.9 ps on one scan input, and 24 pins at
+SS are over the slew limit. Every other check passed, among them equiv,
+rtl, crossings, bench, coverage, mutants, gatesim, lvs, drc, routing, ir
+(0.77%), power (105.3 mW in the workload), clocks and constrained (run
+record Release 2.0, first full pass). Of the own checks, scan shift, the
+four-state reset, the clock switch sweep and the layout checks pass, and
+the clock report (skew 83.1 ps against 80) and the shift timing with
+`scan_en` free (-0.1 ps at FF) fail. Each miss stands in signoff/pending
+with its cause; release 1.x's clock, hold and mend passes, which closed the same kinds of miss there, are left to closure.
 
 ![layout of release 2.0's first full pass](runs/2026-12-27-release-2.0.png)
 
@@ -77,7 +76,7 @@ with their tree and tap buffers. The die is 372.4 by 257.9 um.
 |---|---|---|---|
 | setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | -60.8 ps at SS in func_w (31 endpoints, transform macro read data to the readout); +336.8 ps in func_n and shift | signoff slack |
 | hold, every mode | at SS, TT and FF; at least 6 ps at FF | +4.9 ps at FF in func_w and func_n, -0.9 ps in shift (`scan_in[0]` to the first flop of chain 0); +16.4 ps at TT and +27.8 ps at SS in func_w, +5.0 ps at TT in shift | signoff slack |
-| electrical | slew, capacitance and fanout within the limits | 25 pins over the slew limit at SS (0.338 ns against 0.32 ns) | signoff electrical |
+| electrical | slew, capacitance and fanout within the limits | 24 pins over the slew limit at SS (0.338 ns against 0.32 ns), 21 at FF | signoff electrical |
 | skew, core and sample flops | 80 ps, each mode | 83.1 ps (W), 84.9 ps (N) | make duc2-clock-report |
 | insertion delay | 350 ps, each mode | 342.9 ps (W), 336.7 ps (N) | make duc2-clock-report |
 | clock switches | no enable change inside an ICG's window, no short pulse | window count 0 at SS and FF on every switch, shortest pulse 405.2 ps on the core switch | make clock-switch-sim |
@@ -86,13 +85,15 @@ with their tree and tap buffers. The die is 372.4 by 257.9 um.
 | starting utilization | 52% | 51.7% at the floorplan, 52.1% final | make layout-checks |
 | outline | rectangle, long side south, aspect 1.2 to 1.5 | 372.384 x 257.85 um (96,019 um²), aspect 1.444 | make layout-checks |
 | SLVT share, layers | at most 25%, signals on M1 to M7 | 10.3%, nothing above M7 | make layout-checks |
-| size | about 85,000 cells planned | 84,171 synthesized, 73,730 placed | make duc2-synth |
+| size | about 85,000 cells planned | 84,160 synthesized, 77,249 placed cells by sign-off's count | signoff size |
 | schedule | every split up to 3,300 subcarriers an antenna | 90 + 10 MHz (258 samples), 45 + 5 MHz (263) and every split up to 3,000 + 300 pass; 3,100 + 200, 3,200 + 100 and two mode N mixes miss | make model |
 | testbench | every run passes | 12 of 12 runs, release 1.1's eight bit-exact and unchanged | signoff bench |
 | engine cycles per point | at most 2.1 | 2.0585 | testbench run workload |
-| mutants, coverage | release 1.1's bars | 93.3% and 95.0%; coverage passes | signoff mutants, coverage |
-| routing, LVS | clean | no router violation after seven iterations; LVS passes; the deck had not finished | signoff routing, lvs, drc |
-| first sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical | signoff run signoff/duc2.toml |
+| mutants, coverage | release 1.1's bars | 93.3% and 95.0%; 99.9% lines and branches | signoff mutants, coverage |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules on its sample of windows | signoff lvs, routing, drc |
+| static IR drop | 2% per rail at SS | 0.77% (4.87 mV) | signoff ir |
+| power | workload in mode W | 105.3 mW (macros 71.3 mW, clock 9.6 mW, leakage 2.5 mW) | signoff power |
+| first sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, slack and electrical failed | signoff run signoff/duc2.toml |
 
 ## Release 1.1
 
