@@ -555,9 +555,13 @@ specification was changed for every row before the RTL was finished.
        pair frees, so the ring fills in the commonest case.
      - serious
      - A beat is asked for only while the ring, counting every beat that
-       may still arrive, stays within 1,536 words.
+       may still arrive, stays within 2,042 words, the 2,048 of the macro
+       less the three beats that can be in flight. The first bound of
+       1,536 stopped the widest splits in the schedule model, and 2,042
+       keeps every case of release 1.1 at its margin.
      - Schedule model, ring peak of every case; assertion on the bound in
-       the loader.
+       the loader; ring unit test, whose peak must be exactly 2,042 words
+       and which fails on a copy with a bound of 2,044.
    * - F3
      - ``CTRL.run`` falls with 1,650 words waiting. At the next start the
        copy of symbol 0 reads the stale words as its bins, and every later
@@ -565,8 +569,9 @@ specification was changed for every row before the RTL was finished.
      - serious
      - The ring's pointers clear on every entry to idle, besides ``rst_n``
        and the mode switch sequence.
-     - Testbench run restart (a stop with the ring near its bound, then a
-       restart, bit-exact).
+     - Testbench run restart: the radio stops with the ring within 64
+       words of its bound, which the testbench bounds from ``sc_ready``
+       (at least 1,978 words), then restarts, bit-exact.
    * - F4
      - Release 1.1's limits with their outline goal of 87,000 to 88,900
        um² fail every run, since eleven macros need about 97,900 um².
@@ -594,8 +599,11 @@ specification was changed for every row before the RTL was finished.
      - The bus moves on only once every beat has been taken, with
        ``sc_ready`` low for one period while the last beat may still
        arrive, as in release 1.1.
-     - Testbench run in which the front end holds ``sc_valid`` low on last
-       beats.
+     - Testbench run counts, whose front end holds back every last beat
+       once, fails on a copy of the loader whose bus moves to the next
+       symbol once the last beat has been asked for
+       (``make duc2-testbench-g1``). The ring unit test fails on the same
+       copy on ``sc_carrier``.
    * - G2
      - A beat taken under the last ``sc_ready`` of a stop, the second word
        of a beat cut by the clear, or words in the copy's prefetch queue

@@ -417,31 +417,46 @@ Hand-off model
 --------------
 
 The Murphi model of the hand-off (``model/handoff.m``, Bernau-DUC schedule,
-section Hand-off model) carries the ring. Besides release 1.1's three
-macros of two words, transforms of four words and three slots, it has a
-ring of two words with a bound of one word, one admitted symbol waiting for
-its load, a copy register of one word, and one stop (``run_clear``) that
-may come in any state. A symbol is admitted with two or four bins, and the
-bus asks for its words in order. Each word arrives in the ring in a later
-step and counts against the bound from the ask. The load opens for the
+section Hand-off model) carries the ring with two admitted symbols waiting,
+as in the RTL. Besides release 1.1's three macros of two words, transforms
+of four words and three slots, it has an admission queue of two symbols, a
+bus that serves the open load and the two queued symbols in order, a ring
+of five words, a copy register of one word, and one stop (``run_clear``)
+that may come in any state. The sizes are scaled down from the RTL's. A
+word stands for a beat, at most two words can be asked for and not yet be
+in the ring (three beats, six words, in the RTL), and the bound is the
+ring's size less those two, three words, as 2,042 is 2,048 less six. A
+symbol is admitted with two or four bins, so a two-word symbol and one word
+of the next fit within the bound, and the bus can reach the third symbol
+while the open load waits on its macros.
+
+The bus asks for its symbol's words in order. Each word counts against the
+bound from the ask and arrives in the ring in a later step. The front end
+may hold back a symbol's last word (review case G1). The bus asks for a
+last word alone, asks for it again when it was held back, and moves on to
+the next symbol only once it is in the ring. The load opens for the oldest
 admitted symbol on any two unowned macros, and the copy takes the oldest
 ring word only while the ring holds one. The stop clears the admitted
-symbol, the bus, the words in flight, the copy and the ring's count, but
-not the ring's words. Besides release 1.1's checks the model checks that
-the copy takes only its own symbol's next word (order), that every bin
-holds its own word when the engine starts (data), that the ring stays
-within its bound and no word is written to a full ring, and deadlock after
-the stop. With the macros as a scalarset, ``make model`` explores 8,572,860
-states in about 90 seconds on three threads.
+symbols, the bus, the words in flight, the copy and the ring's count, but
+not the ring's words.
 
-It leaves out a second waiting symbol (``ADMIT_DEPTH`` is 1 in the model,
-which keeps it under five minutes), beats of two words, a prefetch queue
-deeper than one word, a front end that holds ``sc_valid`` low (every word
-asked for arrives, so the bus's move to the next symbol is not checked),
-the horizon and the settings, the port priorities and time, ``rst_n`` and
-the mode switch apart from the clear that they share with the stop, and
-what release 1.1's model leaves out. Each variant below weakens one rule
-and must give a counterexample, as release 1.1's three still do:
+Besides release 1.1's checks the model checks that the copy takes only its
+own symbol's next word (order), that every bin holds its own word when the
+engine starts (data), that the ring stays within its bound and no word is
+written to a full ring, that an admission never takes the place of a symbol
+still on the bus, and deadlock after the stop. With the macros as a
+scalarset, ``make model-handoff`` explores 27,518,328 states in about 250
+seconds on four threads, on a machine shared with other jobs (the model
+with one admitted symbol and a bound of one word had 8,572,860). The
+target therefore runs four threads with a time-out of 900 seconds.
+
+It leaves out beats of two words, a prefetch queue deeper than one word, a
+front end that holds back a beat other than a last one (the bus moves on
+only after a last beat, so any other beat held back is only later), the
+horizon and the settings, the port priorities and time, ``rst_n`` and the
+mode switch apart from the clear that they share with the stop, and what
+release 1.1's model leaves out. Each variant below weakens one rule and
+must give a counterexample, as release 1.1's three still do:
 
 =============  =====================================  =========================================
 variant        counterexample                         testbench case
@@ -456,9 +471,17 @@ COPY_NO_STALL  the first copy reads the ring before   wide_w (F1)
                its first word has arrived
 WHOLE_SYMBOL   the copy waits for its whole symbol,   wide_w (F1)
                the bus stops at the bound, deadlock
-BOUND_IN_RING  two words asked for in turn both       assertion in the loader (F2)
-               arrive, two words against a bound of
-               one
+BOUND_IN_RING  with two words in the ring, two more   assertion in the loader (F2)
+               asked for in turn both arrive, four
+               words against a bound of three
+MOVE_ON_ASK    the bus moves on when it asks for the  counts, every last beat held back once
+               last word, the front end holds that    (G1); no run has yet been seen to fail
+               word back, and the copy takes the      on this fault
+               next symbol's first word as the last
+               bin
+ADMIT_THIRD    a third symbol is admitted while a     assertion in the loader (bus depth)
+               load is open, and takes the place of
+               the open load's symbol
 =============  =====================================  =========================================
 
 Tests

@@ -59,3 +59,30 @@ $(DUC2_BENCH_ECO)/obj_dir/duc_tb: tb/duc_tb.sv $(BUILD)/eco/src/.patched $(DUC2_
 
 duc2-testbench-1.1: $(DUC2_BENCH_ECO)/obj_dir/duc_tb
 	$(call duc2_bench_runs,$(DUC2_BENCH_ECO)/obj_dir,$(DUC2_BENCH_ECO),wide_w wide_n)
+
+# Review case G1 on a copy of the loader whose bus moves to the next symbol as
+# soon as a symbol's last beat has been asked for (RTL2_MUTATE_last). The counts
+# run holds every last beat back once, so it must fail on that copy.
+DUC2_BENCH_G1 := $(DUC2_BENCH_BUILD)/bus-moves-on
+
+.PHONY: duc2-testbench-g1
+
+$(DUC2_BENCH_G1)/duc_loader.sv: duc2/rtl/duc_loader.sv
+	@mkdir -p $(@D)
+	$(RTL2_MUTATE_last) $< > $@
+	@[ $$(diff $< $@ | grep -c '^>') -eq 3 ] \
+	  || { echo "duc2-testbench-g1: the change no longer applies to the loader"; rm -f $@; exit 1; }
+
+$(DUC2_BENCH_G1)/design.json: duc2/design.json $(DUC2_BENCH_G1)/duc_loader.sv
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  assert "duc2/rtl/duc_loader.sv" in d["files"]; \
+	  d["files"] = [sys.argv[2] if f == "duc2/rtl/duc_loader.sv" else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(DUC2_BENCH_G1)/duc_loader.sv $@
+
+$(DUC2_BENCH_G1)/obj_dir/duc_tb: tb/duc_tb.sv $(DUC2_BENCH_G1)/design.json $(wildcard rtl/*.sv duc2/rtl/*.sv) \
+  $(DUC2_BENCH_CELLS)
+	$(call duc2_bench_build,$(DUC2_BENCH_G1)/design.json,$(DUC2_BENCH_G1)/obj_dir)
+
+duc2-testbench-g1: DUC2_BENCH_RUNS := counts
+duc2-testbench-g1: $(DUC2_BENCH_G1)/obj_dir/duc_tb
+	$(call duc2_bench_runs,$(DUC2_BENCH_G1)/obj_dir,$(DUC2_BENCH_G1),counts)

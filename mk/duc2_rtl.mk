@@ -50,17 +50,22 @@ duc2-rtl-bench-base: eco-src
 	$(MAKE) --no-print-directory $(RTL2_BUILD)/release1/obj_dir/duc_tb SOURCES='$(RTL2_BASE_SOURCES)'
 	$(call rtl2_runs,release1)
 
-# Unit test of the staging store, on the loader and on four broken copies of
-# it (bound, stall on an empty ring, clear by run_clear, word order), each of
-# which must fail the test's own checks. The copies are built without
-# assertions, so that the loader's own assertion cannot stand in for them.
+# Unit test of the staging store, on the loader and on five broken copies of
+# it (bound, stall on an empty ring, clear by run_clear, word order, and a bus
+# that moves to the next symbol once the last beat has been asked for, review
+# case G1), each of which must fail the test's own checks. The copies are built
+# without assertions, so that the loader's own assertion cannot stand in for
+# them.
 RTL2_RING_BUILD := $(RTL2_BUILD)/ring
 RTL2_RING_TB := duc2/tb/unit/ring/ring_tb.sv
-RTL2_RING_MUTANTS := bound stall clear order
-RTL2_MUTATE_bound := perl -pe "s/RING_BOUND = 11'd1536/RING_BOUND = 11'd1600/"
+RTL2_RING_MUTANTS := bound stall clear order last
+RTL2_MUTATE_bound := perl -pe "s/RING_BOUND = 11'd2042/RING_BOUND = 11'd2044/"
 RTL2_MUTATE_stall := perl -pe "s/\(ring_words != 11'd0\) && //"
 RTL2_MUTATE_clear := perl -0pe 's/if \(!rst_n \|\| run_clear\) begin\n(\s+)write_second/if (!rst_n) begin\n$$1write_second/'
 RTL2_MUTATE_order := perl -pe 's/push \? beat_data\[31:0\] : beat_data\[63:32\]/push ? beat_data[63:32] : beat_data[31:0]/'
+RTL2_MUTATE_last := perl -pe "s/assign head_next = bus_pop \?/assign head_next = (bus_left[0] <= {10'd0, owed}) ?/; \
+  s/assign beats_left = .*;/assign beats_left = 1'b1;/; \
+  s/next_carrier <= bus_pop \?/next_carrier <= (bus_left[0] <= {10'd0, owed}) ?/"
 
 define rtl2_ring_build
 	verilator --binary --timing $(3) -Wno-fatal -j 4 --top-module ring_tb rtl/duc_pkg.sv $(1) \
@@ -81,6 +86,7 @@ duc2-rtl-ring:
 	    stall) $(RTL2_MUTATE_stall) duc2/rtl/duc_loader.sv ;; \
 	    clear) $(RTL2_MUTATE_clear) duc2/rtl/duc_loader.sv ;; \
 	    order) $(RTL2_MUTATE_order) duc2/rtl/duc_loader.sv ;; \
+	    last) $(RTL2_MUTATE_last) duc2/rtl/duc_loader.sv ;; \
 	  esac > $(RTL2_RING_BUILD)/loader_$$m.sv; \
 	  if cmp -s duc2/rtl/duc_loader.sv $(RTL2_RING_BUILD)/loader_$$m.sv; then \
 	    echo "duc2-rtl-ring: mutant $$m changes nothing"; exit 1; fi; \
@@ -89,6 +95,7 @@ duc2-rtl-ring:
 	$(call rtl2_ring_build,$(RTL2_RING_BUILD)/loader_stall.sv,stall,--no-assert)
 	$(call rtl2_ring_build,$(RTL2_RING_BUILD)/loader_clear.sv,clear,--no-assert)
 	$(call rtl2_ring_build,$(RTL2_RING_BUILD)/loader_order.sv,order,--no-assert)
+	$(call rtl2_ring_build,$(RTL2_RING_BUILD)/loader_last.sv,last,--no-assert)
 	@for m in $(RTL2_RING_MUTANTS); do \
 	  $(RTL2_RING_BUILD)/$$m/ring_tb > $(RTL2_RING_BUILD)/$$m.log 2>&1; \
 	  if grep -q '^RING FAIL' $(RTL2_RING_BUILD)/$$m.log; then \

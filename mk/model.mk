@@ -3,26 +3,28 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_JOBS ?= 4
 RUMUR ?= rumur
-MURPHI_THREADS ?= 3
+MURPHI_THREADS ?= 4
 HANDOFF_VARIANTS := FREE_AT_REQUEST START_ON_LOAD CHECK_ONCE KEEP_RING COPY_NO_STALL BOUND_IN_RING \
-  LATE_BEAT WHOLE_SYMBOL
+  LATE_BEAT WHOLE_SYMBOL MOVE_ON_ASK ADMIT_THIRD
 
-.PHONY: model model-layout model-schedule model-placement model-handoff sched-unit
+.PHONY: model model-layout model-schedule model-placement model-nr model-handoff sched-unit
 
-model: model-layout model-schedule model-placement model-handoff
+model: model-layout model-schedule model-placement model-nr model-handoff
 
 model-layout:
 	$(PYTHON) model/layout.py
 
 # Release 2.0 with the staging ring; --release 1.1 gives release 1.1's table.
-# The run with the bus bound at the ring's size must fail on the ring's peak.
+# A bus bound of 2,050 words lets the ring take more than the store's 2,048
+# words, so that run must fail on the ring's peak (an overwritten word).
 model-schedule:
 	@mkdir -p $(MODEL_BUILD)
-	@$(PYTHON) model/schedule.py --jobs $(MODEL_JOBS) --case "W 1650+1650 at" --ring-bound 2048 \
+	@$(PYTHON) model/schedule.py --jobs $(MODEL_JOBS) --case "W 1650+1650 at" --ring-bound 2050 \
 	  > $(MODEL_BUILD)/schedule_bound.txt 2>&1; \
-	if test $$? -ne 0 && grep -q "0 passed, 1 failed" $(MODEL_BUILD)/schedule_bound.txt; then \
-	  echo "schedule model: a bound of 2048 words fails, as expected"; \
-	else echo "schedule model: a bound of 2048 words was not caught"; exit 1; fi
+	if test $$? -ne 0 && grep -q "0 passed, 1 failed" $(MODEL_BUILD)/schedule_bound.txt && \
+	  grep -q "FAIL (ring overwritten)" $(MODEL_BUILD)/schedule_bound.txt; then \
+	  echo "schedule model: a bound of 2050 words overwrites a word and fails, as expected"; \
+	else echo "schedule model: a bound of 2050 words was not caught"; exit 1; fi
 	$(PYTHON) model/schedule.py --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/schedule.txt 2>&1; \
 	  status=$$?; cat $(MODEL_BUILD)/schedule.txt; exit $$status
 
@@ -32,13 +34,22 @@ model-placement:
 	$(PYTHON) model/schedule.py --sweep --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/placement.txt 2>&1; \
 	  status=$$?; cat $(MODEL_BUILD)/placement.txt; exit $$status
 
+# Every NR carrier configuration of the requirements at every placement of
+# the sweep: 19,200 runs, about 13 hours of one core (2.5 s a run)
+model-nr:
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/schedule.py --sweep-nr --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/nr.txt 2>&1; \
+	  status=$$?; cat $(MODEL_BUILD)/nr.txt; exit $$status
+
 # The model as designed must pass; each variant that weakens one rule must give
-# a counterexample (an assertion, an invariant or a deadlock).
+# a counterexample (an assertion, an invariant or a deadlock). With two admitted
+# symbols the search takes about four minutes on four threads, so the time-out
+# is 900 seconds.
 model-handoff:
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MURPHI_THREADS) model/handoff.m --output $(MODEL_BUILD)/handoff.c
 	$(CC) -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/handoff $(MODEL_BUILD)/handoff.c -lpthread
-	timeout 300 $(MODEL_BUILD)/handoff > $(MODEL_BUILD)/handoff.log 2>&1; \
+	timeout 900 $(MODEL_BUILD)/handoff > $(MODEL_BUILD)/handoff.log 2>&1; \
 	  status=$$?; tail -4 $(MODEL_BUILD)/handoff.log; \
 	  test $$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/handoff.log
 	@for v in $(HANDOFF_VARIANTS); do \
@@ -46,7 +57,7 @@ model-handoff:
 	  sed "s/^  $$v: false;/  $$v: true;/" model/handoff.m > $(MODEL_BUILD)/handoff_$$v.m; \
 	  $(RUMUR) --threads $(MURPHI_THREADS) $(MODEL_BUILD)/handoff_$$v.m --output $(MODEL_BUILD)/handoff_$$v.c || exit 1; \
 	  $(CC) -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/handoff_$$v $(MODEL_BUILD)/handoff_$$v.c -lpthread || exit 1; \
-	  timeout 300 $(MODEL_BUILD)/handoff_$$v > $(MODEL_BUILD)/handoff_$$v.log 2>&1; \
+	  timeout 900 $(MODEL_BUILD)/handoff_$$v > $(MODEL_BUILD)/handoff_$$v.log 2>&1; \
 	  if grep -qE "Assertion failed|invariant .* failed|^\s*deadlock" $(MODEL_BUILD)/handoff_$$v.log; then \
 	    echo "handoff variant $$v: counterexample found, as expected"; \
 	  else echo "handoff variant $$v: no counterexample"; exit 1; fi; \

@@ -2,28 +2,33 @@
 -- Bernau-DUC transform buffer, at the smallest size where a load, an engine
 -- run and a readout meet in one macro: three macros of two words, transforms
 -- of four words (two a macro), three transform slots reused in turn, and a
--- ring of three words whose bound (two) is below a symbol's four words.
+-- staging ring with two admitted symbols waiting, as in the RTL. The ring's
+-- bound (three words) is below a symbol's four words, but it holds a whole
+-- two-word symbol and a word of the next, so the bus can reach the third
+-- symbol on it while the open load waits.
 --
 -- A word holds nothing (free), a bin of its owner, or a time sample of the
 -- transform that last ran there. The bus asks for the words of the admitted
--- symbols in order and each arrives in the ring a step later. The copy takes
--- the oldest ring word into its register, checks the bin's word and writes it
--- in later steps. The readout requests a word and reads it when granted, and
--- the drain lets each transform's tail (samples 2 and 3) be read at any later
--- time. A carrier fills two or all four bins; the engine reads no word
--- outside the range and writes every word. One stop (run_clear) may come at
--- any point. The switches below select the rules that the RTL does not use;
--- each one, set, gives a counterexample.
+-- symbols in order and each arrives in the ring a step later. The front end
+-- may hold back a symbol's last word, which the bus then asks for again. The
+-- copy takes the oldest ring word into its register, checks the bin's word
+-- and writes it in later steps. The readout requests a word and reads it when
+-- granted, and the drain lets each transform's tail (samples 2 and 3) be read
+-- at any later time. A carrier fills two or all four bins; the engine reads
+-- no word outside the range and writes every word. One stop (run_clear) may
+-- come at any point. The switches below select the rules that the RTL does
+-- not use; each one, set, gives a counterexample.
 
 const
   NM: 3;
   NW: 2;
   NT: 3;
   NS: 4;
-  RING_WORDS: 2;
-  RING_BOUND: 1;
-  ADMIT_DEPTH: 1;
-  NSYM: 2;                    -- the open load and the admitted symbols
+  FLIGHT_WORDS: 2;            -- asked for and not yet in the ring
+  RING_BOUND: 3;
+  RING_WORDS: RING_BOUND + FLIGHT_WORDS;   -- as 2,042 = 2,048 - 6 in the RTL
+  ADMIT_DEPTH: 2;
+  NSYM: ADMIT_DEPTH + 1;      -- the open load and the admitted symbols
   FREE_AT_REQUEST: false;     -- readout frees a word when it asks for it
   START_ON_LOAD: false;       -- engine starts when its load is complete
   CHECK_ONCE: false;          -- loader checks a macro once and then writes blind
@@ -32,6 +37,8 @@ const
   BOUND_IN_RING: false;       -- bound counts the words in the ring only
   LATE_BEAT: false;           -- a beat in flight at run_clear is still written
   WHOLE_SYMBOL: false;        -- copy starts once its symbol is all in the ring
+  MOVE_ON_ASK: false;         -- bus moves on when it asks for a last word
+  ADMIT_THIRD: false;         -- admission queue takes a third symbol
 
 type
   macro_t: scalarset(NM);
@@ -42,7 +49,7 @@ type
   sym_t: 0..NSYM-1;
   ring_t: 0..RING_WORDS-1;
   ring_count_t: 0..RING_WORDS;
-  flight_t: 0..1;
+  flight_t: 0..FLIGHT_WORDS-1;
   kind_t: enum {Free, Bin, Sample};
   content_t: record
     kind: kind_t;
@@ -83,11 +90,11 @@ var
   -- admission and bus
   sym_count: array[sym_t] of count_t;     -- 0: not admitted
   next_sym: sym_t;
-  waiting: 0..ADMIT_DEPTH;
+  waiting: 0..ADMIT_DEPTH+1;
   bus_sym: sym_t;
   bus_idx: count_t;
   flight: array[flight_t] of staged_t;
-  flight_count: 0..2;
+  flight_count: 0..FLIGHT_WORDS;
   -- ring and copy
   ring: array[ring_t] of staged_t;       -- oldest word first
   ring_count: ring_count_t;
@@ -157,9 +164,10 @@ end;
 -- admission: the next symbol in load order takes its settings (its count)
 ruleset k: 1..2 do
   rule "admit"
-    waiting < ADMIT_DEPTH
+    waiting < ADMIT_DEPTH | (ADMIT_THIRD & waiting = ADMIT_DEPTH)
   ==>
   begin
+    assert sym_count[next_sym] = 0 "admission takes the place of a symbol on the bus";
     sym_count[next_sym] := 2 * k;
     next_sym := (next_sym + 1) % NSYM;
     waiting := waiting + 1;
@@ -167,9 +175,10 @@ ruleset k: 1..2 do
 endruleset;
 
 -- bus: the oldest admitted symbol with words left; a word asked for now
--- arrives in a later step, and the bound counts it from the ask
+-- arrives in a later step, and the bound counts it from the ask. The last
+-- word is asked for alone, and the bus moves on once it is in the ring.
 rule "bus ask"
-  sym_count[bus_sym] != 0 & bus_idx < sym_count[bus_sym] & flight_count < 2 &
+  sym_count[bus_sym] != 0 & bus_idx < sym_count[bus_sym] & flight_count < FLIGHT_WORDS &
   (ring_count + flight_count + 1 <= RING_BOUND |
    (BOUND_IN_RING & ring_count + 1 <= RING_BOUND))
 ==>
@@ -179,7 +188,7 @@ begin
   flight[flight_count].idx := bus_idx;
   flight_count := flight_count + 1;
   bus_idx := bus_idx + 1;
-  if bus_idx = sym_count[bus_sym] then
+  if MOVE_ON_ASK & bus_idx = sym_count[bus_sym] then
     bus_sym := (bus_sym + 1) % NSYM;
     bus_idx := 0;
   endif;
@@ -192,10 +201,42 @@ begin
   assert ring_count < RING_WORDS "word written into a full ring";
   ring[ring_count] := flight[0];
   ring_count := ring_count + 1;
-  flight[0] := flight[1];
-  undefine flight[1];
+  if !MOVE_ON_ASK & flight[0].kind = Live & flight[0].sym = bus_sym &
+     flight[0].idx + 1 = sym_count[bus_sym] then
+    bus_sym := (bus_sym + 1) % NSYM;
+    bus_idx := 0;
+  endif;
+  for f: flight_t do
+    if f + 1 < FLIGHT_WORDS then
+      flight[f] := flight[f + 1];
+    endif;
+  endfor;
+  undefine flight[FLIGHT_WORDS - 1];
   flight_count := flight_count - 1;
 endrule;
+
+-- front end: a symbol's last word asked for may be held back (sc_valid low
+-- under sc_ready); the bus asks for it again
+ruleset h: flight_t do
+  rule "hold last word"
+    h < flight_count & flight[h].kind = Live &
+    flight[h].idx + 1 = sym_count[flight[h].sym]
+  ==>
+  begin
+    if !MOVE_ON_ASK then
+      assert flight[h].sym = bus_sym & bus_idx = sym_count[bus_sym]
+             "a word asked for after a last word";
+      bus_idx := bus_idx - 1;
+    endif;
+    for f: flight_t do
+      if f >= h & f + 1 < FLIGHT_WORDS then
+        flight[f] := flight[f + 1];
+      endif;
+    endfor;
+    undefine flight[FLIGHT_WORDS - 1];
+    flight_count := flight_count - 1;
+  endrule;
+endruleset;
 
 -- load opening: the oldest admitted symbol takes the next slot and two
 -- macros that no load or queued run owns

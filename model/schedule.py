@@ -31,8 +31,8 @@ OPEN_SAMPLES = 3          # from one load's end to the opening of the next
 WINDOW_GUARD = 4          # the readout writes at most to drain_time + 6140
 
 # staging ring of release 2.0
-RING_BOUND = 1536         # words in the ring, beats asked for included
-RING_LIMIT = 1536         # peak that a case may reach
+RING_BOUND = 2042         # words in the ring, beats asked for included
+RING_WORDS = 2048         # the staging macro's words: a higher peak overwrites a word
 ADMIT_DEPTH = 2           # admitted symbols waiting for their load
 COPY_READS = 8            # ring reads a sample, two cycles being the bus's
 PREFETCH = 4              # copy words read from the ring and not yet written
@@ -627,6 +627,115 @@ CASES_STAGED.append(('N 2940 at 15 + 174 at 30, swapped', 'N', mixed(2940, 174, 
 CASES_STAGED.append(('N 300 at 15 + 1494 at 30, swapped', 'N', mixed(300, 1494, swap_second=True), True))
 
 
+# NR carriers (the requirements: 100 MHz in mode W, up to 50 MHz in mode N,
+# two carriers an antenna). Each carrier has the subcarriers of the maximum
+# transmission bandwidth configuration, 12 a resource block, from 3GPP TS
+# 38.104 (NR base station radio transmission and reception), Table 5.3.2-1,
+# N_RB by subcarrier spacing and channel bandwidth.
+NR_RB = {
+    15: {5: 25, 10: 52, 15: 79, 20: 106, 25: 133, 30: 160, 35: 188, 40: 216, 45: 242, 50: 270},
+    30: {5: 11, 10: 24, 15: 38, 20: 51, 25: 65, 30: 78, 35: 92, 40: 106, 45: 119, 50: 133,
+         60: 162, 70: 189, 80: 217, 90: 245, 100: 273},
+}
+NR_TOTAL = {'W': 100, 'N': 50}
+NR_GAP = 10               # grid bins between an antenna's two carriers
+
+
+def nr_count(khz, mhz):
+    return 12 * NR_RB[khz][mhz]
+
+
+def nr_configs(mode):
+    """Every configuration of one antenna: (first carrier, second carrier or None),
+    each carrier (kHz, MHz), in both carrier orders. Mode W: 30 kHz carriers of 5 to
+    90 MHz summing to at most 100 MHz, and 100 MHz alone. Mode N: 15 and 30 kHz
+    carriers in any mix summing to at most 50 MHz, and 50 MHz alone at each spacing."""
+    total = NR_TOTAL[mode]
+    spacings = (30,) if mode == 'W' else (15, 30)
+    widths = [(k, m) for k in spacings for m in NR_RB[k] if m <= total - 5]
+    alone = [((k, total), None) for k in spacings]
+    return alone + [(a, b) for a in widths for b in widths if a[1] + b[1] <= total]
+
+
+def nr_name(mode, config):
+    def one(c):
+        return f'{c[1]}' if mode == 'W' else f'{c[1]}@{c[0]}'
+    return ' + '.join(one(c) for c in config if c is not None)
+
+
+def nr_grid(mode, config):
+    """(bin spacing in kHz, bins in the band) of the placement grid: 15 kHz in
+    mode N where a 15 kHz carrier is present, the 30 kHz bins otherwise."""
+    if mode == 'W':
+        return 30, 4096
+    if any(c is not None and c[0] == 15 for c in config):
+        return 15, 4096
+    return 30, 2048
+
+
+def nr_span(mode, config):
+    unit, _ = nr_grid(mode, config)
+    cars = [c for c in config if c is not None]
+    return sum(nr_count(*c) * (c[0] // unit) for c in cars) + NR_GAP * (len(cars) - 1)
+
+
+def nr_antenna(mode, config, lower, antenna):
+    """Carriers 2 antenna and 2 antenna + 1: the first from grid bin `lower` up,
+    the second NR_GAP grid bins above it (a 30 kHz carrier on a 15 kHz grid
+    starts on the next even bin)."""
+    unit, _ = nr_grid(mode, config)
+    cars = []
+    pos = lower
+    for offset, c in enumerate(config):
+        index = 2 * antenna + offset
+        if c is None:
+            cars.append(carrier(index, enable=0))
+            continue
+        khz, mhz = c
+        ratio = khz // unit
+        n = 4096 if mode == 'W' or khz == 15 else 2048
+        start = -(-pos // ratio)
+        count = nr_count(khz, mhz)
+        cars.append(carrier(index, count=count, first=start % n, khz15=int(mode == 'N' and khz == 15)))
+        pos = (start + count) * ratio + NR_GAP
+    return cars
+
+
+def nr_case(mode, first, second=None, lower=None):
+    """Both antennas, the second with its own configuration if given; around DC
+    unless `lower` gives the first grid bin."""
+    cars = []
+    for antenna, config in enumerate((first, second or first)):
+        _, size = nr_grid(mode, config)
+        at = (-(nr_span(mode, config) // 2)) % size if lower is None else lower
+        cars += nr_antenna(mode, config, at, antenna)
+    return cars
+
+
+def nr_widest(mode):
+    return [c for c in nr_configs(mode) if sum(x[1] for x in c if x is not None) == NR_TOTAL[mode]]
+
+
+# the widest configurations of mode N that antenna 1 takes beside each of antenna 0's
+NR_SECOND_N = [((15, 50), None), ((30, 50), None), ((15, 45), (30, 5)), ((30, 5), (15, 45)),
+               ((30, 45), (15, 5)), ((15, 25), (30, 25))]
+
+CASES_NR = []
+for mode in ('W', 'N'):
+    for config in nr_configs(mode):
+        CASES_NR.append((f'{mode} NR {nr_name(mode, config)}', mode, nr_case(mode, config), True))
+for first in nr_widest('W'):
+    for second in nr_widest('W'):
+        if second != first:
+            CASES_NR.append((f'W NR {nr_name("W", first)}, {nr_name("W", second)}', 'W',
+                             nr_case('W', first, second), True))
+for first in nr_widest('N'):
+    for second in NR_SECOND_N:
+        if second != first:
+            CASES_NR.append((f'N NR {nr_name("N", first)}, {nr_name("N", second)}', 'N',
+                             nr_case('N', first, second), True))
+CASES_STAGED += CASES_NR
+
 # Placement sweep. Each split is a pair of neighbouring carriers, SWEEP_GAP
 # bins apart and the same on both antennas, with its first bin in steps of
 # SWEEP_STEP. A split whose larger carrier has at most ANY_PLACEMENT
@@ -695,7 +804,7 @@ def run_case(args):
 def passes(r, staged):
     ok = r['underruns'] == 0 and min(r['start'], r['steady']) > 0
     if staged:
-        ok = ok and r['load'] > 0 and r['ring_peak'] <= RING_LIMIT
+        ok = ok and r['load'] > 0 and r['ring_peak'] <= RING_WORDS
     return ok
 
 
@@ -703,8 +812,8 @@ def failure(r):
     reasons = []
     if r['underruns'] or min(r['start'], r['steady'], r['load']) <= 0:
         reasons.append('margin')
-    if r['ring_peak'] > RING_LIMIT:
-        reasons.append('ring')
+    if r['ring_peak'] > RING_WORDS:
+        reasons.append('ring overwritten')
     return 'FAIL (' + ', '.join(reasons) + ')'
 
 
@@ -764,12 +873,56 @@ def sweep(jobs, scale, options):
     return 1 if bad else 0
 
 
+def nr_sweep(jobs, scale, options):
+    """Every NR configuration at every placement of the sweep, both antennas
+    alike: the first carrier's lowest bin in steps of SWEEP_STEP grid bins."""
+    todo = []
+    for mode in ('W', 'N'):
+        for config in nr_configs(mode):
+            _, size = nr_grid(mode, config)
+            name = f'{mode} NR {nr_name(mode, config)}'
+            for lower in range(0, size, SWEEP_STEP):
+                cars = nr_case(mode, config, lower=lower)
+                todo.append(((name, lower), mode, cars, scale, options))
+    results = run_all(todo, jobs)
+    print(f'NR configurations, first bin in steps of {SWEEP_STEP}, carriers {NR_GAP} bins apart')
+    print(f"{'configuration':36s} {'runs':>5s} {'least':>7s} {'where':>6s} {'ring':>6s}  verdict")
+    bad = 0
+    least_by_mode = {}
+    names = []
+    for (name, _), *_ in todo:
+        if name not in names:
+            names.append(name)
+    for name in names:
+        rows = sorted((key[1], r) for key, r in results.items() if key[0] == name)
+        least, where, peak, failed = math.inf, None, 0, []
+        for lower, r in rows:
+            margin = min(r['start'], r['steady'])
+            if margin < least:
+                least, where = margin, lower
+            peak = max(peak, r['ring_peak'])
+            if not passes(r, True):
+                failed.append(lower)
+        mode = name.split()[0]
+        if least < least_by_mode.get(mode, (math.inf,))[0]:
+            least_by_mode[mode] = (least, name, where)
+        verdict = 'ok' if not failed else f'FAIL at first bin {bins(failed)}'
+        bad += len(failed)
+        print(f'{name:36s} {len(rows):5d} {least:7.1f} {where:6d} {peak:6d}  {verdict}')
+    print()
+    for mode, (least, name, where) in sorted(least_by_mode.items()):
+        print(f'least margin in mode {mode}: {least:.1f} samples, {name} at first bin {where}')
+    print(f'NR sweep: {len(todo)} runs, {bad} missed')
+    return 1 if bad else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--case', default=None)
     parser.add_argument('--scale', type=float, default=1.0, help='run length relative to the default')
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--sweep', action='store_true', help='run the placement sweep instead of the cases')
+    parser.add_argument('--sweep-nr', action='store_true', help='run every NR configuration at every placement')
     parser.add_argument('--release', choices=('1.1', '2.0'), default='2.0')
     parser.add_argument('--ring-bound', type=int, default=RING_BOUND)
     parser.add_argument('--horizon', type=int, default=HORIZON)
@@ -777,6 +930,8 @@ def main():
     options = dict(release=args.release, ring_bound=args.ring_bound, horizon=args.horizon)
     if args.sweep:
         return sweep(args.jobs, args.scale, options)
+    if args.sweep_nr:
+        return nr_sweep(args.jobs, args.scale, options)
     staged = args.release != '1.1'
     cases = [c for c in (CASES_STAGED if staged else CASES) if not args.case or args.case in c[0]]
     todo = [(name, mode, cars, args.scale, options) for name, mode, cars, _ in cases]
@@ -784,7 +939,8 @@ def main():
     bad = 0
     print('load order by start time, ties to the larger count, then the lower carrier index')
     if staged:
-        print(f'staging ring: bound {args.ring_bound} words, pass at a peak of {RING_LIMIT} words or less')
+        print(f'staging ring: bound {args.ring_bound} words; a peak over the store\'s {RING_WORDS} words '
+              'overwrites a word and fails')
         print(f"{'case':36s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s} {'ring':>6s}  verdict")
     else:
         print(f"{'case':32s} {'start':>8s} {'steady':>8s} {'load':>8s} {'engine':>7s}  verdict")

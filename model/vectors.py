@@ -20,7 +20,7 @@ OP = {
     "WAIT_CHECKED": 0x2A,
     "RST": 0x30, "HRST": 0x31,
     "FIGURE": 0x40, "MARK": 0x41,
-    "ORDER_FREE": 0x2B, "WAIT_BUS_HELD": 0x2C,
+    "ORDER_FREE": 0x2B, "WAIT_BUS_HELD": 0x2C, "RING_STOP": 0x2D, "RING_CHECK": 0x2E,
 }
 
 # register map
@@ -622,6 +622,10 @@ def run_split():
 # a symbol is admitted at most this many samples before its start
 HORIZON = 6144
 
+# words that the staging ring may hold, and how close to that a stop must land
+RING_BOUND = 2042
+RING_NEAR = 64
+
 # the front end holds back each load's last beat the first time it is asked for
 CONFIG_LAST_GAPS = 4
 
@@ -696,16 +700,19 @@ def run_restart():
     s = Script("restart", seed=12, amplitude_shift=2)
 
     # Four aligned carriers of 1,650 fill the ring to its bound in the first symbol time, while the
-    # third load's copy trails the readout of the first and the fourth waits for its macros. sc_ready
-    # low in mid-load means that the ring holds at least 1,535 words. After 64 such sample periods
-    # and then eight beats taken in a row, the ring holds at least 1,480 words, and the stop lands
-    # some 3,000 samples before t = 0 with a beat in flight and the copy running.
+    # third load's copy trails the readout of the first and the fourth waits for its macros. After 64
+    # sample periods of sc_ready low in mid-load, the stop is written once the copy has made room for
+    # two beats in a row, so it lands some 3,000 samples before t = 0 with a beat in flight, the copy
+    # running and the ring within RING_NEAR words of its bound, which the testbench checks from
+    # sc_ready. Four beats in a row already leave the testbench's floor of the ring below that.
     carriers = [carrier(2438, 1650), carrier(8, 1650), carrier(2500, 1650, 96), carrier(54, 1650, 64)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
     s.start()
-    s.op("WAIT_BUS_HELD", 64, 60000, 8)
+    s.op("WAIT_BUS_HELD", 64, 60000, 2)
+    s.op("RING_STOP")
     s.stop()
+    s.op("RING_CHECK", RING_BOUND - RING_NEAR)
 
     s.start()
     s.wait_out(4448 + 256)

@@ -34,6 +34,8 @@ module duc_tb;
   localparam logic [7:0] OP_WAIT_CHECKED = 8'h2a;
   localparam logic [7:0] OP_ORDER_FREE = 8'h2b;
   localparam logic [7:0] OP_WAIT_BUS_HELD = 8'h2c;
+  localparam logic [7:0] OP_RING_STOP = 8'h2d;
+  localparam logic [7:0] OP_RING_CHECK = 8'h2e;
   localparam logic [7:0] OP_RST = 8'h30;
   localparam logic [7:0] OP_HRST = 8'h31;
   localparam logic [7:0] OP_FIGURE = 8'h40;
@@ -820,6 +822,7 @@ module duc_tb;
       fe_drive();
       #(sample_period(fe_mode_n) - 2.0 * SKEW);
       if (checks_on) begin
+        ring_sample();
         fe_sample();
         chk_sample();
       end
@@ -1085,6 +1088,81 @@ module duc_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Staging store fill at a stop
+
+  // The testbench cannot see the ring, so it keeps a floor under its word count from the bus rule
+  // of release 2.0. sc_ready low in mid-load means that at the tick a period earlier the ring held
+  // at least RING_BOUND - 1 words less the beat that could still arrive; one word less again allows
+  // for a compare made a cycle early. From tick to tick the ring loses at most ten words (one read
+  // a core cycle) and gains two for each beat taken.
+  localparam int RING_BOUND = 2042;
+
+  bit ring_known = 0;
+  int ring_floor = 0;
+  bit ring_ready_before = 0;
+  bit ring_beat_before = 0;
+  bit ring_stopping = 0;
+  bit ring_stop_known = 0;
+  int ring_at_stop = 0;
+
+  // Called at the end of each sample period, before fe_sample takes its beat. After the stop is
+  // issued, a low sc_ready may come from the stop itself, which lands at an unknown tick. Each low
+  // period then gives a candidate, the floor as it stood before that period's decision, in case
+  // the stop landed before it; beats are no longer counted, since they may be dropped.
+  task automatic ring_sample();
+    int carrier;
+    int held_at;
+    bit low;
+    bit on_bus;
+    low = sc_ready !== 1'b1;
+    held_at = RING_BOUND - 2 - (ring_ready_before ? 2 : 0);
+    carrier = fe_partial();
+    on_bus = carrier >= 0;
+    if (on_bus) begin
+      on_bus = fe_beat[carrier] >= 2 && load_beats(fe_next[carrier]) - fe_beat[carrier] >= 2;
+    end
+    if (fe_segment < 0) begin
+      ring_known = 0;
+    end
+    if (ring_stopping && low) begin
+      if (!ring_known) begin
+        ring_stop_known = 0;
+      end else if (ring_floor < ring_at_stop) begin
+        ring_at_stop = ring_floor;
+      end
+    end
+    if (low && on_bus) begin
+      if (!ring_known || ring_floor < held_at) begin
+        ring_floor = held_at;
+      end
+      ring_known = 1;
+    end
+    ring_floor -= (ring_beat_before && !ring_stopping) ? 6 : 10;
+    ring_beat_before = sc_ready === 1'b1 && sc_valid;
+    ring_ready_before = sc_ready === 1'b1;
+  endtask
+
+  task automatic ring_stop_begin();
+    ring_stopping = 1;
+    ring_stop_known = ring_known;
+    ring_at_stop = ring_floor;
+  endtask
+
+  // Lows decided up to the stop's STATUS read are seen within three periods of it.
+  task automatic ring_stop_check(int least);
+    repeat (3) @(fe_tick);
+    ring_stopping = 0;
+    if (!ring_stop_known) begin
+      fail("the staging store's fill at the stop is unknown: sc_ready was never held by its bound");
+    end else begin
+      $display("the staging store holds at least %0d words when the radio stops", ring_at_stop);
+      if (ring_at_stop < least) begin
+        fail($sformatf("the staging store may hold only %0d words at the stop, %0d wanted", ring_at_stop, least));
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Script
 
   task automatic read_vectors();
@@ -1252,6 +1330,12 @@ module duc_tb;
         end
         OP_WAIT_BUS_HELD: begin
           wait_bus_held(a, b * 1.0, c);
+        end
+        OP_RING_STOP: begin
+          ring_stop_begin();
+        end
+        OP_RING_CHECK: begin
+          ring_stop_check(a);
         end
         OP_ARM: begin
           if (!chk_open || !chk_started) begin

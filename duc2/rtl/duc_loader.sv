@@ -64,7 +64,7 @@ module duc_loader
   localparam int AHEAD = 4;
   localparam int PREFETCH = 4;
   localparam int BUS_DEPTH = 3;
-  localparam logic [10:0] RING_BOUND = 11'd1536;
+  localparam logic [10:0] RING_BOUND = 11'd2042;
 
   // Sample-domain port flops
   logic        ready_q;

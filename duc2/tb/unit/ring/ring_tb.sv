@@ -3,9 +3,9 @@ module ring_tb;
   import duc_pkg::*;
 
   localparam int IQ_BITS = 18;
-  localparam int BOUND = 1536;
+  localparam int BOUND = 2042;
   localparam int SYMBOLS = 48;
-  localparam int FILL_AT = 4;
+  localparam int FILL_AT = 5;
   localparam int CLEAR_AT = 30;
   localparam int EARLY_FROM = 12;
   localparam int EARLY_TO = 20;
