@@ -5,7 +5,8 @@
 
 source flow/clock.tcl
 source flow/clock_tree.tcl
-source flow/setup.tcl
+# a derivative's row geometry replaces release 1.x's
+source [expr {[info exists ::env(FLOW_SETUP_TCL)] ? $::env(FLOW_SETUP_TCL) : "flow/setup.tcl"}]
 
 set tree_cell BUFx24_ASAP7_75t_SL
 set ungated_cell BUFx8_ASAP7_75t_SL

@@ -48,6 +48,10 @@ extract $stem.spef
 # hold check.
 set clock_tree_built 1
 read_sdc constraints/[dict get {func_w func_w.sdc func_n func_n.sdc shift shift_free.sdc} $mode]
+# a derivative's constraints that sign-off reads in every mode
+if {[info exists ::env(MODE_SDC_EXTRA)]} {
+  foreach sdc $::env(MODE_SDC_EXTRA) { read_sdc $sdc }
+}
 set_propagated_clock [all_clocks]
 load_parasitics $stem.spef
 

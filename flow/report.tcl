@@ -6,6 +6,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "3_place.odb"}]
 set mode $::env(FLOW_MODE)
 read_sdc constraints/$mode.sdc
+if {[info exists ::env(MODE_SDC_EXTRA)]} {
+  foreach sdc $::env(MODE_SDC_EXTRA) { read_sdc $sdc }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

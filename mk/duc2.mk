@@ -17,23 +17,26 @@ DUC2_FINAL_ODB = $(DUC2_RESULTS)/6_final.odb
 DUC2_PLACE_TCL := duc2/flow/regions.tcl
 
 # The make variables of release 2.0's flow, on the command line of a
-# recursive make. The modes read release 1.1's switch constraints too,
-# because release 2.0's RTL has release 1.1's clock switches.
+# recursive make. Every stage and mode reads release 1.1's switch
+# constraints too, as sign-off does, because release 2.0's RTL has release
+# 1.1's clock switches: the stages through duc2/constraints/flow.sdc, the
+# ECO passes and the mode reports through MODE_SDC_EXTRA.
 DUC2_FLOW_VARS = FLOW_VARIANT=$(DUC2_VARIANT) FLOW_CONFIG=duc2/flow/config.mk VERILOG_FILES='$(DUC2_RTL)' \
-	FLOW_SDC='$(call duc2_files,$(FLOW_SDC))' MODE_SDC='$(call duc2_files,$(MODE_SDC)) eco/switches.sdc' \
+	FLOW_SDC='$(call duc2_files,$(FLOW_SDC)) constraints/flow.sdc eco/switches.sdc' FLOW_MAIN_SDC=duc2/constraints/flow.sdc \
+	MODE_SDC='$(call duc2_files,$(MODE_SDC)) eco/switches.sdc' MODE_SDC_EXTRA=eco/switches.sdc \
 	FLOW_SYNTH_TCL='$(call duc2_files,$(FLOW_SYNTH_TCL))' \
 	FLOW_FLOORPLAN_TCL='$(call duc2_files,$(FLOW_FLOORPLAN_TCL))' \
-	FLOW_PLACE_TCL='$(call duc2_files,$(FLOW_PLACE_TCL)) $(DUC2_PLACE_TCL)' FLOW_CTS_TCL='$(call duc2_files,$(FLOW_CTS_TCL))' \
+	FLOW_PLACE_TCL='$(call duc2_files,$(FLOW_PLACE_TCL)) $(DUC2_PLACE_TCL)' FLOW_CTS_TCL='$(call duc2_files,$(FLOW_CTS_TCL)) duc2/flow/setup.tcl' \
 	FLOW_ECO_TCL=$(call duc2_files,$(FLOW_ECO_TCL)) FLOW_ECO_ROUTE_TCL=$(call duc2_files,$(FLOW_ECO_ROUTE_TCL)) \
 	FLOW_REPORT_TCL=$(call duc2_files,$(FLOW_REPORT_TCL)) \
 	FLOW_PLACE_CHECKS_TCL=$(call duc2_files,$(FLOW_PLACE_CHECKS_TCL)) \
 	FLOW_FLOORPLAN_CHECK_TCL=$(call duc2_files,$(FLOW_FLOORPLAN_CHECK_TCL)) \
 	ECO_STEPS='$(DUC2_ECO_STEPS)'
 
-# The first full pass takes the routed block as it is: release 1.x's clock,
-# hold and mend passes and its whole-block route (about 90 minutes) are left
-# to closure, and only the report of each mode runs.
-DUC2_ECO_STEPS ?= $(addprefix report:,$(ECO_MODES))
+# Release 1.x's ECO passes on release 2.0's routed block: clock, hold repair
+# and mend in each mode, the whole-block route, the setup pass and the
+# reports (mk/flow.mk). The first full pass ran the reports alone.
+DUC2_ECO_STEPS ?= $(ECO_STEPS)
 
 DUC2_STAGES := synth floorplan place cts grt route final
 .PHONY: $(DUC2_STAGES:%=duc2-%) duc2-ci-place duc2-placed duc2-sources

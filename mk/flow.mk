@@ -34,6 +34,8 @@ FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 # The constraints that the flow reads (flow.sdc and what it sources), and
 # those of every mode, which only the reports read
 FLOW_SDC ?= $(addprefix constraints/,clocks.sdc crossings.sdc flow.sdc ports.sdc)
+# The SDC that the floorplan hands to every later stage
+FLOW_MAIN_SDC ?= constraints/flow.sdc
 MODE_SDC ?= $(FLOW_SDC) $(addprefix constraints/,func_n.sdc func_w.sdc scan_functional.sdc shift.sdc switches.sdc)
 FLOW_SYNTH_TCL ?= $(sort $(wildcard flow/synth*.tcl))
 FLOW_FLOORPLAN_TCL ?= flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_order.tsv
@@ -81,7 +83,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 # restarts here and not at synthesis. The flops are swapped for scan flops
 # before the constraints are read, so that these name the scan flops.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floorplan.sha
-	printf 'source flow/scan_swap.tcl\nsource constraints/flow.sdc\n' > $(FLOW_RESULTS)/1_2_yosys.sdc
+	printf 'source flow/scan_swap.tcl\nsource $(FLOW_MAIN_SDC)\n' > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 

@@ -46,19 +46,22 @@ export POST_DETAIL_PLACE_TCL  = flow/place_detail.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# Every repair_design keeps 20% of the slew limit in hand: routed, the
+# Every repair_design keeps 30% of the slew limit in hand: routed, the
 # enable of a clock gate whose copies spread across the band reached
 # 394.7 ps against 320 ps in release 1.0's second pass, 23% over the
-# global-route estimate that repair had met.
-export SLEW_MARGIN = 20
+# global-route estimate that repair had met, and release 2.0's first pass,
+# with 20% in hand, left 24 pins up to 337.9 ps.
+export SLEW_MARGIN = 30
 
-# Clock tree: the structure above the leaves is built in duc2/flow/cts_pre.tcl,
-# which hands the tree builder its leaf nets and settings (CTS_ARGS). Roots
-# are delayed to the insertion target, then setup and hold are repaired with
-# the port budgets counted from the built tree (flow/cts_post.tcl).
-export PRE_CTS_TCL            = duc2/flow/cts_pre.tcl
+# Clock tree: the structure above the leaves is built in flow/cts_pre.tcl on
+# release 2.0's row geometry (FLOW_SETUP_TCL), and it hands the tree builder
+# its leaf nets and settings (CTS_ARGS). Roots are delayed to the insertion
+# target, then setup and hold are repaired with the port budgets counted
+# from the built tree (flow/cts_post.tcl).
+export FLOW_SETUP_TCL         = duc2/flow/setup.tcl
+export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
-export DUC_FLOW_SDC           = constraints/flow.sdc
+export DUC_FLOW_SDC           = duc2/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10

@@ -19,7 +19,7 @@ foreach {prefix facing} $macro_row {
   if {$name eq ""} {
     utl::error FLW 702 "no [$macro_master getName] under $prefix"
   }
-  set orientation [expr {$facing eq "east" ? "R180" : "MX"}]
-  place_macro -macro_name $name -location [list [dict get $macro_x $prefix] $macro_y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list [dict get $macro_x $prefix] [macro_y_of $prefix]] \
+    -orientation [macro_orientation $prefix $facing] -exact
   [$block findInst $name] setPlacementStatus FIRM
 }

@@ -34,6 +34,23 @@ set macro_row_east {
 }
 set macro_row [concat $macro_row_west $macro_row_east]
 
+# Macros turned with their read data to the band. Their read data pins lie
+# at the south end, next to the logic, and their clock, address and control
+# pins at the north end: R0 for pins facing west, MY for pins facing east.
+# u_tbuf0's read data reached the readout and the engine 99 to 166 um up a
+# channel, on Metal3 at up to 7 kOhm, and missed setup by 61 ps once routed.
+# u_stage and u_tbuf2 had the earliest macro clock pins (40 and 28 ps before
+# the flops' mean), which the longer clock wire up the channel delays.
+set ::macro_read_south {u_tbuf0 u_stage u_tbuf2}
+
+proc macro_orientation {prefix facing} {
+  set south [expr {$prefix in $::macro_read_south}]
+  if {$facing eq "east"} {
+    return [expr {$south ? "MY" : "R180"}]
+  }
+  return [expr {$south ? "R0" : "MX"}]
+}
+
 # Each macro edge is snapped to the site grid, outwards from its corner, so
 # no row keeps a sliver of a few sites beside a macro.
 set macro_x {}
@@ -75,14 +92,25 @@ set macro_top [$core yMax]
 set pin_y [expr {$macro_top - $pin_centre}]
 set macro_top [expr {$macro_top - (($pin_y - $m4_origin) % $m4_step)}]
 set macro_y [expr {($macro_top - [$macro_master getHeight]) / double($dbu)}]
-set band_top $macro_y
+# A macro not mirrored has its pins at the same offsets from its south edge,
+# so it stands lower by less than one M4 pitch, to put them on their tracks.
+set macro_bottom [expr {round($macro_y * $dbu)}]
+set macro_y_south [expr {($macro_bottom - (($macro_bottom + $pin_centre - $m4_origin) % $m4_step)) / double($dbu)}]
+set band_top [expr {min($macro_y, $macro_y_south)}]
+# read by the procedures below, since a hook sources this file inside a procedure
+set ::macro_y $macro_y
+set ::macro_y_south $macro_y_south
+
+proc macro_y_of {prefix} {
+  expr {$prefix in $::macro_read_south ? $::macro_y_south : $::macro_y}
+}
 
 # Top of the rows under the macro row, which end at the macros' halo once
 # the floorplan has cut them
 set rows_top 0
 foreach row [$block getRows] {
   set top [[$row getBBox] yMax]
-  if {$top <= round($macro_y * $dbu) && $top > $rows_top} {
+  if {$top <= round($band_top * $dbu) && $top > $rows_top} {
     set rows_top $top
   }
 }

@@ -35,13 +35,16 @@ if {$placed_utilization > 0.65} {
 }
 
 # Macro row: west to east, upright against the north core edge, pins facing
-# the shared channels with the clock end to the south, the halves in the
-# corners and the staging macro closing the west half
+# the shared channels with the clock end to the south, or the read data end
+# for the macros turned that way, the halves in the corners and the staging
+# macro closing the west half
 set row {
   u_obuf0_0 east  u_obuf0_1 west  u_obuf0_2 east  u_tbuf0 west  u_tbuf1 east  u_stage west
   u_tbuf2   west  u_tbuf3   east  u_obuf1_0 west  u_obuf1_1 east  u_obuf1_2 west
 }
 set channel_width 12.0
+# turned with their read data pins to the band, not mirrored
+set read_south {u_tbuf0 u_stage u_tbuf2}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
@@ -63,15 +66,20 @@ foreach inst $macros {prefix facing} $row {
   if {![string match "$prefix.*" $name]} {
     fail "$name stands where the row has $prefix"
   }
-  set orientation [expr {$facing eq "east" ? "R180" : "MX"}]
+  if {$prefix in $read_south} {
+    set orientation [expr {$facing eq "east" ? "MY" : "R0"}]
+  } else {
+    set orientation [expr {$facing eq "east" ? "R180" : "MX"}]
+  }
   if {[$inst getOrient] ne $orientation} {
-    fail "$name is [$inst getOrient], its pins face $facing only as $orientation"
+    fail "$name is [$inst getOrient], its pins face $facing with the planned end to the band only as $orientation"
   }
   # Flush with the north core edge, less the part of one M4 pitch that puts
-  # the macro pins on their tracks
+  # the macro pins on their tracks (of two for a macro not mirrored)
   set m4_grid [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
   set m4_step [expr {[lindex $m4_grid 1] - [lindex $m4_grid 0]}]
-  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $m4_step} {
+  set drop [expr {$prefix in $read_south ? 2 * $m4_step : $m4_step}]
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $drop} {
     fail "$name is not flush with the north core edge"
   }
   if {$previous ne ""} {

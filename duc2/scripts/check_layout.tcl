@@ -126,16 +126,17 @@ foreach {prefix facing} $macro_row {
   }
   incr found
   set inst [lindex $matches 0]
-  set orientation [expr {$facing eq "east" ? "R180" : "MX"}]
+  set orientation [macro_orientation $prefix $facing]
   if {[$inst getOrient] ne $orientation} {
-    puts "  [$inst getName] is [$inst getOrient], its pins face $facing only as $orientation"
+    puts "  [$inst getName] is [$inst getOrient], planned $orientation"
     incr misoriented
   }
   set box [$inst getBBox]
   set x [expr {[$box xMin] / double($dbu)}]
   set y [expr {[$box yMin] / double($dbu)}]
-  if {abs($x - [dict get $macro_x $prefix]) > 0.001 || abs($y - $macro_y) > 0.001} {
-    puts [format "  %s stands at %.3f %.3f, planned %.3f %.3f" [$inst getName] $x $y [dict get $macro_x $prefix] $macro_y]
+  set planned_y [macro_y_of $prefix]
+  if {abs($x - [dict get $macro_x $prefix]) > 0.001 || abs($y - $planned_y) > 0.001} {
+    puts [format "  %s stands at %.3f %.3f, planned %.3f %.3f" [$inst getName] $x $y [dict get $macro_x $prefix] $planned_y]
     incr moved
   }
 }
