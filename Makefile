@@ -84,12 +84,14 @@ $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --record --out $(2) || failed="$$failed s
 	echo "make signoff: every step passed"
 endef
 
-# Release 2.0: its flow from synthesis to GDS, its sign-off and the own
-# checks on its final database. It has no hand-off views yet.
+# Release 2.0: its flow from synthesis to GDS, its hand-off views, its
+# sign-off and the own checks on its final database, the views' read-back
+# among them.
 signoff: duc2-final
 	$(MAKE) --no-print-directory duc2-power-sources $(DUC2_FLOW_VARS)
 	@failed=""; \
-	$(call signoff_checks,signoff/duc2.toml,$(BUILD)/signoff/duc2,$(DUC2_CHECK_VARS),$(DUC2_OWN_CHECKS))
+	$(MAKE) --no-print-directory duc2-handoff HANDOFF_DEPENDS= || failed="$$failed duc2-handoff"; \
+	$(call signoff_checks,signoff/duc2.toml,$(BUILD)/signoff/duc2,$(DUC2_CHECK_VARS),$(DUC2_OWN_CHECKS) duc2-handoff-check)
 
 # Release 1.1, as released: release 1.0's database rebuilt to GDS from a clean
 # checkout, the ECO of release 1.1 on it (mk/release_eco.mk), and the ECO's

@@ -10,6 +10,7 @@ HANDOFF_TIMEOUT ?= 3600
 HANDOFF_MODES := func_w func_n shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_VIEWS := views
+HANDOFF_PIN_ORDER ?= flow/pin_order.tsv
 HANDOFF_RUN = timeout $(HANDOFF_TIMEOUT) openroad -no_splash -no_init -threads $(HANDOFF_CORES) -exit
 HANDOFF_STA = timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit
 
@@ -60,10 +61,10 @@ HANDOFF_TOLERANCE_PS ?= 5
 handoff-check:
 	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)
 	@failed=""; \
-	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_FILE=flow/pin_order.tsv $(HANDOFF_RUN) scripts/check_pin_order.tcl \
+	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_FILE=$(HANDOFF_PIN_ORDER) $(HANDOFF_RUN) scripts/check_pin_order.tcl \
 	  > $(HANDOFF_READBACK)/pin_order.log 2>&1 || failed="$$failed pin_order"; \
 	grep -E '^(differs|pin order)' $(HANDOFF_READBACK)/pin_order.log || tail -3 $(HANDOFF_READBACK)/pin_order.log; \
-	cmp -s flow/pin_order.tsv $(HANDOFF_OUT)/duc_pin_order.tsv || { echo "$(HANDOFF_OUT)/duc_pin_order.tsv differs from flow/pin_order.tsv"; failed="$$failed pin_order_view"; }; \
+	cmp -s $(HANDOFF_PIN_ORDER) $(HANDOFF_OUT)/duc_pin_order.tsv || { echo "$(HANDOFF_OUT)/duc_pin_order.tsv differs from $(HANDOFF_PIN_ORDER)"; failed="$$failed pin_order_view"; }; \
 	READBACK_LEF=$(HANDOFF_OUT)/duc.lef READBACK_DEF=$(HANDOFF_DEF) \
 	READBACK_LEFS='$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)' \
 	  $(HANDOFF_RUN) scripts/check_handoff_lef.tcl > $(HANDOFF_READBACK)/lef.log 2>&1 || failed="$$failed lef"; \

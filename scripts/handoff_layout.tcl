@@ -21,7 +21,24 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $out/duc.v
 write_verilog -include_pwr_gnd $out/duc_lvs.v
 
-# Pin order as placed, for the comparison with flow/pin_order.tsv
+# Pin order as placed, for the comparison with the recorded one. Where the
+# flow writes its own record of the positions (HANDOFF_PIN_ORDER), the view
+# takes that record's header, so that the two are equal line for line.
+if {[info exists ::env(HANDOFF_PIN_ORDER)]} {
+  set stream [open $::env(HANDOFF_PIN_ORDER)]
+  set header {}
+  foreach line [split [read $stream] \n] {
+    lappend header $line
+    if {[string match name\t* $line]} {
+      break
+    }
+  }
+  close $stream
+  if {![string match name\t* [lindex $header end]]} {
+    error "$::env(HANDOFF_PIN_ORDER) has no column line"
+  }
+  set pin_order_header [join $header \n]
+}
 pin_order_write [pin_order_from_block $block] $out/duc_pin_order.tsv
 
 # Abstract LEF. write_abstract_lef obstructs the implant layers as well,
@@ -51,8 +68,12 @@ if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
   error "write_abstract_lef gave no obstructions"
 }
 
+set manifest views/manifest.txt
+if {[info exists ::env(HANDOFF_MANIFEST)]} {
+  set manifest $::env(HANDOFF_MANIFEST)
+}
 set header "# Abstract of duc, written by make handoff (scripts/handoff_layout.tcl) from\n"
-append header "# the final database. The commit and database are in views/manifest.txt.\n"
+append header "# the final database. The commit and database are in $manifest.\n"
 set stream [open $out/duc.lef w]
 puts -nonewline $stream $header$text
 close $stream

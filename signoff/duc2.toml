@@ -5,10 +5,12 @@ design = "duc2/design.json"
 # Each sample clock rises with every tenth edge of its core clock, from one source.
 related_clocks = [["core_w", "smp_w"], ["core_n", "smp_n"]]
 
-# variant and stage name the flow's database that the layout checks read
+# variant and stage name the flow's database that the layout checks read,
+# and handoff the folder that make duc2-handoff writes the views into
 [vars]
 variant = "duc2"
 stage = "6_final"
+handoff = "build/handoff_duc2"
 
 [files]
 synth = "build/flow/results/asap7/duc/$variant/1_2_yosys.v"
@@ -28,6 +30,23 @@ sdc = ["constraints/func_n.sdc", "eco/switches.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "eco/switches.sdc"]
+
+# Committed hand-off views against the ones make duc2-handoff writes from
+# the final database. The pins keep the order of flow/pin_order.tsv at
+# positions that follow release 2.0's outline, so the committed pin order is
+# the flow's record of those positions, here against the order read back
+# from the layout.
+[[rebuilt]]
+committed = "duc2/views/duc.lef"
+built = "$handoff/duc.lef"
+
+[[rebuilt]]
+committed = "duc2/views/duc_*_*.lib"
+built = "$handoff/duc_*_*.lib"
+
+[[rebuilt]]
+committed = "duc2/views/duc_pin_order.tsv"
+built = "$handoff/duc_pin_order.tsv"
 
 # Reset synchronizers
 [[crossing]]
