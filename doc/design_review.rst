@@ -559,9 +559,10 @@ specification was changed for every row before the RTL was finished.
        less the three beats that can be in flight. The first bound of
        1,536 stopped the widest splits in the schedule model, and 2,042
        keeps every case of release 1.1 at its margin.
-     - Schedule model, ring peak of every case; assertion on the bound in
-       the loader; ring unit test, whose peak must be exactly 2,042 words
-       and which fails on a copy with a bound of 2,044.
+     - Schedule model, ring peak of every case, and a run with a bound of
+       2,050 words that must fail on an overwritten word; assertion on the
+       bound in the loader; ring unit test, whose peak must be exactly
+       2,042 words and which fails on a copy with a bound of 2,044.
    * - F3
      - ``CTRL.run`` falls with 1,650 words waiting. At the next start the
        copy of symbol 0 reads the stale words as its bins, and every later
@@ -647,7 +648,9 @@ specification was changed for every row before the RTL was finished.
      - The model's check of the ring's peak can never fail, since the bus
        rule enforces it, and ``K/2`` was undefined for odd counts.
      - minor
-     - The model also checks that each symbol's last beat is no later than
-       in release 1.1, and is seen to fail with the bound removed; a
-       symbol takes ``floor(K/2)`` beats.
+     - The model checks that the ring never holds more than the store's
+       2,048 words, which a bus bound over 2,048 less the words in flight
+       would break; ``make model-schedule`` runs the bound at 2,050 words and
+       requires that run to fail on an overwritten word. A symbol takes
+       ``floor(K/2)`` beats.
      - ``make model``.

@@ -55,29 +55,43 @@ bus side runs at a tenth of the core rate, but its copy into the transform
 macros runs at the core rate, and from there the copy reaches u_tbuf0 and
 u_tbuf1 within 55 um and u_tbuf2 across the centre gap.
 
-===========  ======  ======  ===================================
-macro        pins    orient  neighbour to the east
-===========  ======  ======  ===================================
-u_obuf0_0    east    R180    12 um channel
-u_obuf0_1    west    MX      abutting
-u_obuf0_2    east    R180    12 um channel
-u_tbuf0      west    MX      abutting
-u_tbuf1      east    R180    12 um channel
-u_stage      west    MX      centre gap
-u_tbuf2      west    MX      abutting
-u_tbuf3      east    R180    12 um channel
-u_obuf1_0    west    MX      abutting
-u_obuf1_1    east    R180    12 um channel
-u_obuf1_2    west    MX      core edge
-===========  ======  ======  ===================================
+===========  ======  ======  =========  ===================================
+macro        pins    orient  band end   neighbour to the east
+===========  ======  ======  =========  ===================================
+u_obuf0_0    east    R180    clock      12 um channel
+u_obuf0_1    west    MX      clock      abutting
+u_obuf0_2    east    R180    clock      12 um channel
+u_tbuf0      west    R0      read data  abutting
+u_tbuf1      east    R180    clock      12 um channel
+u_stage      west    R0      read data  centre gap
+u_tbuf2      west    R0      read data  abutting
+u_tbuf3      east    R180    clock      12 um channel
+u_obuf1_0    west    MX      clock      abutting
+u_obuf1_1    east    R180    clock      12 um channel
+u_obuf1_2    west    MX      clock      core edge
+===========  ======  ======  =========  ===================================
 
 The west half is six macros and three channels, 158.08 um wide, the east
 half five macros and two channels, 125.77 um wide, and the centre gap
 between u_stage and u_tbuf2 is 85.29 um. Its middle, at x = 202.35 um,
 carries the clock corridor and the clock and reset pins, 16.2 um east of the
-die's centre. Only u_tbuf2 faces the gap now. The macro's read data pins
-lie at its north end, 99 to 166 um above the band, and its clock, address
-and write data pins at its south end, next to the band.
+die's centre. Only u_tbuf2 faces the gap now.
+
+The master has its read data pins at its south end (0 to 68 um up its
+pin edge), then its write data, and its address, control and clock pins at
+its north end (141 to 165 um). A mirrored macro (MX, R180) turns its clock
+end to the band, and one standing R0 its read data end. Release 1.x
+mirrored all of them. In release 2.0's first pass u_tbuf0's read data ran
+99 to 166 um up its channel, largely on Metal3, to the readout and the
+engine 55 um east of the channel's mouth: up to 7 kOhm and 48.8 fF a net,
+and setup missed by 60.8 ps once routed, while placement's estimate had it
+at +41 ps on the same database. So u_tbuf0, u_stage and u_tbuf2 stand R0.
+Their clock pins move to the north end, which suits u_stage and u_tbuf2,
+whose clock pins were the earliest of the eleven (40 and 28 ps before the
+flops' mean). A macro not mirrored has its pins at the same offsets from
+its south edge, so these three stand 32 nm lower than the others, which
+keeps their pins on the M4 tracks (``duc2/flow/setup.tcl``,
+``macro_read_south``).
 
 Keep-outs
 ---------
@@ -187,8 +201,9 @@ tree), built by the same procedures on the new outline: the switches under
 the clock pins at the top of the corridor, one trunk buffer, eight-way
 nodes to 64 taps, the gate level, leaves of 16 registers and a buffer for
 each macro clock pin, fed by the nearest tap. The staging macro's clock pin
-is a core sink like the other ten. ``duc2/flow/cts_pre.tcl`` differs from
-release 1.x's only in reading release 2.0's row geometry. The root delay
+is a core sink like the other ten. ``flow/cts_pre.tcl`` reads release
+2.0's row geometry from ``FLOW_SETUP_TCL``, which ``duc2/flow/config.mk``
+sets to ``duc2/flow/setup.tcl``. The root delay
 loop of ``flow/cts_post.tcl`` aims at 350 ps routed with release 1.x's
 estimate offsets (40 ps on the core root, 56 ps on the sample root).
 
@@ -208,8 +223,11 @@ sources of ``duc2/design.json``, into
 mapped so that a file under ``duc2/`` replaces the one of the same name,
 and a stage reruns when the content of its inputs changes. ``make
 duc2-ci-place`` runs the placement checks and ``duc2/scripts/check_floorplan.tcl``.
-The modes' constraints are release 1.x's with release 1.1's
-``eco/switches.sdc``, because release 2.0 has release 1.1's clock switches.
+Every stage reads release 1.1's ``eco/switches.sdc`` beside release 1.x's
+constraints, as sign-off does in every mode, because release 2.0 has
+release 1.1's clock switches: the stages through
+``duc2/constraints/flow.sdc``, the ECO passes and the mode reports through
+``MODE_SDC_EXTRA``.
 
 First full pass
 ---------------

@@ -287,22 +287,181 @@ Margins).
 Release 2.0
 -----------
 
-Release 2.0 (Bernau-DUC release 2.0: staging store) keeps the port list,
-the pin order and the protocol of release 1.1, so a front end built for
-release 1.1 works unchanged. Three things differ for the top:
+Release 2.0 (Bernau-DUC release 2.0: staging store) puts an eleventh
+fakeram7_2048x39 macro, the staging store, between the subcarrier bus and
+the transform buffer, so that a carrier's beats can enter before the
+transform macros of its load are free. It keeps the port list, the pin
+order, the bus protocol and the clock switches of release 1.1, so a front
+end built for release 1.1 works unchanged. The outline and the pin
+positions do change, and a top takes release 2.0's own views. None of
+release 1.1's views fit it.
 
-* The outline grows to 372.384 by 257.85 um (Bernau-DUC release 2.0
-  floorplan and clock tree), and the pins keep their order but move with
-  the edges. A top takes release 2.0's own LEF and floorplan; release
-  1.1's views do not fit it.
-* ``sc_ready`` can be high while no load is open, because beats enter the
-  staging store ahead of their transform macros, and it falls for one
-  sample period before each change of ``sc_carrier``. A front end that
-  follows ``sc_carrier`` and ``sc_ready`` as the interface defines them
-  needs no change.
-* A symbol's settings are fixed at its admission, which can come up to one
-  symbol earlier than release 1.1 opened its load. A settings transfer
-  that lands more than ``HORIZON`` samples (6,144) and three core cycles
-  before a symbol's start reaches it in both releases.
+Outline and pins
+~~~~~~~~~~~~~~~~
 
-Release 2.0 has no hand-off views yet. They follow its closure.
+The die measures 372.384 by 257.85 um with its long side to the south
+(Bernau-DUC release 2.0 floorplan and clock tree, sections Outline and
+Pins). Every pin keeps its edge, its layer and its place in the order of
+``flow/pin_order.tsv`` (section Pins above). Each group is spread evenly
+over its stretch of the edge and snapped to a track, so the gaps within a
+group differ by up to one track (0.048 um) around the pitch below.
+Positions are pin centres in um from the south-west corner of the die,
+along the edge.
+
+=====  =====  ======================================  ===================  ==========
+edge   layer  pins, in order                          first to last        pitch (um)
+=====  =====  ======================================  ===================  ==========
+south  M5     ``tx_data[0]`` to ``tx_data[31]``,      4.668 to 73.596      2.09
+              ``tx_valid``, ``tx_sync``
+south  M5     ``sc_data[0]`` to ``sc_data[63]``,      88.092 to 284.268    2.88
+              ``sc_valid``, ``sc_last``,
+              ``sc_ready``, ``sc_carrier[0]``,
+              ``sc_carrier[1]``
+south  M5     ``tx_data[32]`` to ``tx_data[63]``      298.812 to 367.644   2.22
+west   M4     AHB-Lite and scan, 104 pins from        87.180 to 4.044      0.81
+              ``hsel`` (north) to ``scan_out[7]``
+              (south)
+north  M5     the six clocks and both resets          195.372 to 209.340   2.00
+=====  =====  ======================================  ===================  ==========
+
+The clock and reset pins lie over the middle of the macro row's centre gap,
+16.2 um east of the die's centre. The figures above are those of the first
+full pass. The closing pass keeps the outline and the pin script, so its
+positions are expected to be the same.
+
+The exact positions are in ``duc2/views/duc_pin_order.tsv``, committed with
+the views from the closing pass, and that file is the authority for a top.
+Its rows keep the order of ``flow/pin_order.tsv``. The flow writes the
+positions as placed into its results folder (``pin_order.tsv``), the layout
+check holds the final database to that record, and the hand-off check
+requires the pin order written back from the final database to equal it.
+
+Subcarrier bus
+~~~~~~~~~~~~~~
+
+The beats of an admitted symbol enter the staging store ahead of its load,
+so ``sc_ready`` can be high while no load is open. The store counts every
+beat that has been asked for and may still arrive, and ``sc_ready`` stays
+low while one more beat would take it past its bound of 2,042 words, one
+subcarrier a word. The bound is the macro's 2,048 words less the six words
+of the three beats that can be in flight. ``sc_ready`` is also low while no
+admitted symbol has beats left, and, as in release 1.1, while ``rst_n`` is
+low, while the radio is idle and during a mode switch. ``sc_carrier`` names
+the carrier of the oldest admitted symbol that still has beats to take, and
+keeps its last value while there is none. The loads, and so the values of
+``sc_carrier``, come in the same order as in release 1.1 (Bernau-DUC
+interface, section Subcarrier port).
+
+The bus moves on to the next symbol only after every beat of the present
+one has arrived. A symbol's last beat is asked for alone, with ``sc_ready``
+low for one sample period after it, so ``sc_ready`` is low for one sample
+period before each change of ``sc_carrier``. A front end may hold back a
+last beat like any other. ``sc_ready`` then rises again for that beat, and
+``sc_carrier`` keeps its value until the beat has been taken (Bernau-DUC
+release 2.0: staging store, section Bus side).
+
+A symbol is admitted, and its place in the order and its settings (``F``,
+``K``, ``W`` and spacing) are fixed, up to ``HORIZON`` = 6,144 samples
+before its start. ``HORIZON`` is unchanged from release 1.1 (Bernau-DUC
+schedule, section Symbols and load order), but admission can come up to one
+symbol earlier than release 1.1 opened the load. A settings transfer that
+lands more than 6,144 samples and three core cycles before a symbol's start
+(50 us in mode W, 100 us in mode N) reaches that symbol in both releases.
+The exception is an odd 30 kHz symbol that a change to 15 kHz holds back
+(same section). A later transfer may reach the symbol in release 1.1 and
+miss it in release 2.0.
+
+Supported carriers
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries the pairs of NR channel bandwidths that each mode
+allows, two carriers an antenna. In mode W these are two 30 kHz carriers of
+5 to 90 MHz with a sum of at most 100 MHz, and 100 MHz alone. In mode N
+they are 15 and 30 kHz carriers in any mix with a sum of at most 50 MHz,
+and 50 MHz alone at either spacing. Each carrier has the subcarriers of its
+maximum transmission bandwidth configuration, 12 for each resource block,
+from 3GPP TS 38.104, Base Station (BS) radio transmission and reception,
+Table 5.3.2-1:
+
+=========  ============  ============
+bandwidth  15 kHz        30 kHz
+(MHz)      subcarriers   subcarriers
+=========  ============  ============
+5          300           132
+10         624           288
+15         948           456
+20         1,272         612
+25         1,596         780
+30         1,920         936
+35         2,256         1,104
+40         2,592         1,272
+45         2,904         1,428
+50         3,240         1,596
+60         none          1,944
+70         none          2,268
+80         none          2,604
+90         none          2,940
+100        none          3,276
+=========  ============  ============
+
+In the schedule model every such pair passes with its carriers placed
+around DC, with both antennas loaded alike, and the widest pairs also with
+the antennas loaded differently. The least
+margin is 258 samples in mode W (5 + 90 MHz), and 185 samples in mode N,
+where antenna 0 carries 5 + 45 MHz at 15 kHz and antenna 1 45 MHz at 15 kHz
+with 5 MHz at 30 kHz. The sweep of every NR configuration over every
+placement (``make model-nr``) is reported in Bernau-DUC release 2.0:
+staging store, section NR carriers, which a top should read before it
+places a carrier away from DC. Of the splits that the model runs beyond the
+NR configurations, as the design's envelope, W 3,200 + 100 misses by 2
+samples and is open (same document, section Supported splits). It is not an
+NR configuration.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clock switches are release 1.1's, and so are the rules for the top in
+sections Clocks and Reset and mode switch above. These hold for release 2.0
+(Bernau-DUC design review, case C2 of section Third round and cases E1 and
+E7 of section Release 1.1):
+
+* ``scan_mode`` is static. Hold ``scan_clk`` low from four periods of the
+  slower functional clock before a change of ``scan_mode`` until four
+  periods after it, and hold ``rst_n`` low from before the change until at
+  least 100 ns after it.
+* ``core_w`` and ``smp_w`` must run whenever ``rst_n`` is low, also after
+  the block has been in mode N with the W clocks stopped. At power-up,
+  ``rst_n`` stays low for at least 100 ns after the later W clock has
+  started.
+* The N clocks may stop only low, while ``rst_n`` is low or once a switch
+  to mode W has completed (``STATUS.mode_n`` shows the active mode). The W
+  clocks may stop once a switch to mode N has completed. All four run
+  during a switch.
+* An N clock stopped in a reset, the one at power-up included, may start
+  again only after its switch's W clock has run for eight periods in that
+  reset (6.5 ns of ``core_w``, 65.1 ns of ``smp_w``), counted from the
+  later of the fall of ``rst_n`` and the start of the W clock, or else
+  after ``rst_n`` has risen.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Release 2.0's views are the same set as release 1.1's (section Views
+above), written by the same scripts from release 2.0's final database, with
+the modes' constraints and release 1.1's switch constraints as sign-off
+reads them: the GDS, the LEF, a late and an early Liberty model for each of
+``func_w``, ``func_n`` and ``shift`` at SS and FF, the netlist and the
+netlist for LVS, the SPEF, each mode's SDC, the pin order with its
+positions, and a manifest.
+
+``make duc2-handoff`` writes them into ``build/handoff_duc2``, bringing
+release 2.0's flow up to date first. ``make duc2-handoff-check`` reads them
+back as ``make handoff-check`` does, holding the pins to the flow's record,
+the LEF to the final DEF and each model to flat timing of the netlist with
+its SPEF within 5 ps. It also requires the pin order view to keep the
+names, edges, layers and sequence of ``flow/pin_order.tsv``. ``make
+duc2-handoff-commit`` copies the LEF, the Liberty models, the manifest and
+``duc_pin_order.tsv`` into ``duc2/views/``. These copies are made from the
+closing pass. The GDS, the netlists, the SPEF and the SDC files are not
+committed, and a top takes them from ``make duc2-handoff`` at the commit
+that the manifest names.

@@ -60,7 +60,7 @@ In release 2.0 the beats of a symbol enter the staging store before its
 load opens, so ``sc_ready`` can be high while no load is open. It is low
 instead while no admitted symbol has beats left, for one sample period
 before the bus moves on to the next symbol, and while the staging store
-would pass its bound of 1,536 subcarriers (Bernau-DUC release 2.0: staging
+would pass its bound of 2,042 subcarriers (Bernau-DUC release 2.0: staging
 store, section Bus side). The order of the loads, and so of
 ``sc_carrier``, is the same in both releases, but release 2.0 fixes a
 symbol's place and settings at its admission, which can come up to one

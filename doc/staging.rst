@@ -90,17 +90,20 @@ when all of these hold:
 
 * the symbol on the bus has beats left after the one that may still
   arrive;
-* the ring would hold at most ``RING_BOUND`` = 1,536 words (three quarters
-  of the ring) if every beat asked for so far and the one now asked for
-  arrived;
+* the ring would hold at most ``RING_BOUND`` = 2,042 words if every beat
+  asked for so far and the one now asked for arrived;
 * the radio is running, no mode switch is under way and ``rst_n`` does not
   hold the sample domain in reset, as before.
 
 The bound counts every word in the ring, those that the open load may copy
-too (review case F2). It keeps the bus from running ahead of the readout,
-so that a wide load of four aligned carriers of 1,650 cannot fill the ring
-before its pair frees, and it never makes the bus later than in release
-1.1, whose bus stopped after four beats.
+too (review case F2). It is the store's 2,048 words less the six words of
+the three beats that can be in flight, so the ring never overwrites a word
+that has not been copied. The first bound was 1,536 words, three quarters
+of the ring, and the schedule model showed that it stopped the splits of
+3,100 + 200 and wider and the widest mixes of mode N, such as 45 MHz at 15
+kHz with 5 MHz at 30 kHz. At 2,042 words every case of release 1.1 keeps
+at least its release 1.1 margin and no word is overwritten (section
+Supported splits).
 
 The bus moves to the next admitted symbol only once every beat of the
 present one has been taken. When the only beat left is the one that may
@@ -154,30 +157,31 @@ therefore leaves nothing for the next start to take as its bins. The
 ring's words need no reset, since the read pointer never passes the write
 pointer.
 
-The bound is checked by an assertion in the RTL: the word count never
-exceeds 1,536, and no word is written to a full ring.
+The bound is checked by assertions in the RTL. The word count never
+exceeds 2,042, and no word is written while the ring holds 2,042 words.
 
 Supported splits
 ----------------
 
-Release 2.0 is to support every split ``A + B`` per antenna with ``A +
-B`` at most 3,300 subcarriers in mode W, and in mode N with ``A15 + 2 B30``
-at most 3,300, where ``A15`` counts the antenna's 15 kHz subcarriers and
-``B30`` its 30 kHz ones (a 30 kHz carrier sends two symbols in each 15 kHz
-symbol time), at every placement, with both antennas loaded alike or
-differently. The ring does not remove the wait of each copied word on the
-readout of the earlier transform, which made some placements across bin
-N/2 miss in release 1.1, so only the schedule model's table settles which
-splits are supported. The model (Bernau-DUC schedule, section Margins)
-runs them with the ring, and its table below gives the least margin
-against the drain and the ring's peak word count of each case. A case
-passes when its margin is positive and its peak is at most 1,536 words.
+Release 2.0 must carry every pair of NR carriers that its modes allow
+(section NR carriers), and every case of release 1.1 with at least its
+release 1.1 margin. Beyond these, the schedule model runs the splits ``A +
+B`` per antenna with ``A + B`` at most 3,300 subcarriers in mode W, and in
+mode N with ``A15 + 2 B30`` at most 3,300, where ``A15`` counts the
+antenna's 15 kHz subcarriers and ``B30`` its 30 kHz ones (a 30 kHz carrier
+sends two symbols in each 15 kHz symbol time), with both antennas loaded
+alike or differently. These splits are the envelope of the design, and
+those that miss stay in the tables as open. The ring does not remove the
+wait of each copied word on the readout of the earlier transform, which
+made some placements across bin N/2 miss in release 1.1, so only the
+schedule model's tables settle which splits are supported. The model
+(Bernau-DUC schedule, section Margins) gives the least margin against the
+drain and the ring's peak word count of each case.
 
-The tables below are written from the run of ``make model`` by the schedule
-model (``model/schedule.py``). It models release 2.0, and with
-``--release 1.1`` it gives release 1.1's table again. The model keeps
-release 1.1's scheduler, engine, readout and drain, and puts the ring in
-place of the direct load:
+The schedule model (``model/schedule.py``) models release 2.0, and with
+``--release 1.1`` it gives release 1.1's table again. It keeps release
+1.1's scheduler, engine, readout and drain, and puts the ring in place of
+the direct load:
 
 * a symbol is admitted under the conditions of section Admission;
 * the bus asks for one beat a sample period for the symbol on the bus while
@@ -196,222 +200,194 @@ place of the direct load:
 
 The ring column is the most words that the ring held in any sample period.
 A case passes when its start, steady and load margins (as in Bernau-DUC
-schedule, section Margins) are positive, no sample is late and the peak is
-at most 1,536 words. ``make model`` fails otherwise. It first runs the
-aligned case at plus and minus 25 MHz with ``RING_BOUND`` set to 2,048 and
-requires that run to fail, which it does on a peak of 2,048 words with its
-margins intact.
+schedule, section Margins) are positive, no sample is late and the ring
+never held more than the store's 2,048 words, since a higher peak
+overwrites a word. ``make model-schedule`` fails otherwise. It first runs
+the aligned case at plus and minus 25 MHz with ``RING_BOUND`` at 2,050
+words and requires that run to fail, which it does on an overwritten word
+with its margins intact:
 
-============================  ======  ======  ======  ======  =====  =============
-case (per antenna)            start   steady  load    engine  ring   verdict
-============================  ======  ======  ======  ======  =====  =============
-W 1650+1650 at +-25 MHz       721     721     1353    75%     1536   ok
-W 1650+1650 around DC         645     645     1004    75%     1536   ok
-W 1650+1650 straddling        663     663     1079    75%     1536   ok
-W 1650+1650 W = 0             849     849     1486    75%     1536   ok
-W 3300 one an antenna         1936    1936    1935    38%     8      ok
-W 1800+1500                   703     703     1277    75%     1536   ok
-W 1500+1800                   721     721     1230    75%     1453   ok
-W 1850+1450                   706     706     1282    75%     1535   ok
-W 1950+1350                   712     712     1293    75%     1535   ok
-W 2050+1250                   718     718     1304    75%     1535   ok
-W 2100+1200                   721     721     1310    75%     1536   ok
-W 1200+2100                   721     721     1488    75%     851    ok
-W 2100+1200 off N/2           721     721     1347    75%     1536   ok
-W 1200+2100 off N/2           721     721     1347    75%     1536   ok
-W 2150+1150                   721     721     1315    75%     1535   ok
-W 2940+288 (90+10 MHz)        258     258     2005    74%     1280   ok
-N 15 kHz 1650+1650            753     753     1390    75%     1536   ok
-N 15 kHz 3300 one an antenna  1936    1936    1935    37%     8      ok
-N 15 kHz 1800+1500            739     739     1314    75%     1536   ok
-N 15 kHz 1850+1450            743     743     1319    75%     1535   ok
-N 15 kHz 1950+1350            749     749     1330    75%     1535   ok
-N 15 kHz 2050+1250            753     753     1341    75%     1535   ok
-N 15 kHz 2100+1200            753     753     1347    75%     1536   ok
-N 15 kHz 1200+2100            753     753     1520    75%     779    ok
-N 15 kHz 2100+1200 off N/2    753     753     1384    75%     1536   ok
-N 15 kHz 1200+2100 off N/2    753     753     1384    75%     1536   ok
-N 15 kHz 2150+1150            753     753     1352    75%     1535   ok
-N 15 kHz 2940+288 (45+5 MHz)  263     263     2005    75%     1280   ok
-N 30 kHz 824+824              3355    3355    3990    77%     1133   ok
-N 30 kHz 1650 one an antenna  3996    3996    3995    38%     8      ok
-N mixed 15/15/30/30           1163    1163    1880    75%     1536   ok
-N mixed 30/15/15/30           1163    1163    1880    75%     1536   ok
-N mixed 30/30/15/15           1163    1163    1880    75%     1536   ok
-N mixed 15/30/15/30           1163    1163    1880    75%     1536   ok
-N mixed 15/30/30/15           1163    1163    1881    75%     1536   ok
-N 30 kHz 1470+144 (45+5 MHz)  3130    3130    3531    76%     968    ok
-============================  ======  ======  ======  ======  =====  =============
+.. include:: staging_tables.rst
+   :start-after: begin bound-check
+   :end-before: end bound-check
 
-===================  ======  ======  ======  ======  =====  =============
-split (per antenna)  start   steady  load    engine  ring   verdict
-===================  ======  ======  ======  ======  =====  =============
-W 3300+0             1936    1936    1935    38%     8      ok
-W 3200+100           -2      -188    822     74%     1536   FAIL (margin)
-W 3100+200           98      -135    886     74%     1536   FAIL (margin)
-W 3000+300           198     198     1933    74%     1402   ok
-W 2900+400           298     298     1933    74%     1204   ok
-W 2800+500           398     398     1933    74%     1003   ok
-W 2700+600           498     498     1933    75%     809    ok
-W 2600+700           598     598     1933    75%     604    ok
-W 2500+800           698     698     1308    75%     1536   ok
-W 2400+900           721     721     1343    75%     1536   ok
-W 2300+1000          721     721     1331    75%     1536   ok
-W 2200+1100          721     721     1321    75%     1536   ok
-W 2100+1200          721     721     1310    75%     1536   ok
-W 2000+1300          715     715     1299    75%     1536   ok
-W 1900+1400          709     709     1288    75%     1536   ok
-W 1800+1500          703     703     1277    75%     1536   ok
-W 1700+1600          696     696     1236    75%     1536   ok
-N 15 kHz 3300+0      1936    1936    1935    37%     8      ok
-N 15 kHz 3200+100    3       -98     856     74%     1536   FAIL (margin)
-N 15 kHz 3100+200    103     -164    885     74%     1536   FAIL (margin)
-N 15 kHz 3000+300    203     203     1933    74%     1402   ok
-N 15 kHz 2900+400    303     303     1933    75%     1204   ok
-N 15 kHz 2800+500    403     403     1933    75%     1003   ok
-N 15 kHz 2700+600    503     503     1933    75%     809    ok
-N 15 kHz 2600+700    603     603     1933    75%     604    ok
-N 15 kHz 2500+800    703     703     1309    75%     1536   ok
-N 15 kHz 2400+900    753     753     1380    75%     1536   ok
-N 15 kHz 2300+1000   753     753     1369    75%     1536   ok
-N 15 kHz 2200+1100   753     753     1357    75%     1536   ok
-N 15 kHz 2100+1200   753     753     1347    75%     1536   ok
-N 15 kHz 2000+1300   752     752     1336    75%     1536   ok
-N 15 kHz 1900+1400   746     746     1325    75%     1536   ok
-N 15 kHz 1800+1500   739     739     1314    75%     1536   ok
-N 15 kHz 1700+1600   733     733     1273    75%     1536   ok
-N 30 kHz 1650+0      3996    3996    3995    38%     8      ok
-N 30 kHz 1600+50     3000    3000    3416    76%     1226   ok
-N 30 kHz 1550+100    3050    3050    3459    76%     1129   ok
-N 30 kHz 1500+150    3100    3100    3499    76%     1025   ok
-N 30 kHz 1450+200    3150    3150    3542    76%     928    ok
-N 30 kHz 1400+250    3200    3200    3585    76%     823    ok
-N 30 kHz 1350+300    3250    3250    3624    76%     726    ok
-N 30 kHz 1300+350    3300    3300    3667    76%     696    ok
-N 30 kHz 1250+400    3350    3350    3706    77%     795    ok
-N 30 kHz 1200+450    3355    3355    3750    77%     896    ok
-N 30 kHz 1150+500    3355    3355    3793    77%     937    ok
-N 30 kHz 1100+550    3355    3355    3838    77%     942    ok
-N 30 kHz 1050+600    3355    3355    3885    77%     939    ok
-N 30 kHz 1000+650    3355    3355    3928    77%     944    ok
-N 30 kHz 950+700     3355    3355    3976    77%     941    ok
-N 30 kHz 900+750     3355    3355    3993    77%     984    ok
-N 30 kHz 850+800     3355    3355    3991    77%     1089   ok
-===================  ======  ======  ======  ======  =====  =============
+The tables of this section and of section NR carriers are generated by
+``model/tables.py`` (``make model-tables``) from the outputs of ``make
+model-schedule``, ``model-placement`` and ``model-nr``. Margins are in
+samples. The column release 1.1 gives the lower of the case's start and
+steady margins in release 1.1.
 
-=============================  ======  ======  ======  ======  =====  =============
-antenna 0, antenna 1           start   steady  load    engine  ring   verdict
-=============================  ======  ======  ======  ======  =====  =============
-W 2940+288, 3300               916     916     1970    56%     8      ok
-W 2940+288, 1650+1650          693     693     1490    75%     1489   ok
-W 3300, 1650+1650              1506    1506    1505    57%     1201   ok
-W 2150+1150, 3300              1300    1300    1299    56%     951    ok
-W 2150+1150, 1650+1650         693     693     1303    75%     1535   ok
-W 2940+288, 2150+1150          642     642     1439    75%     1239   ok
-W 2940+288, 1800+1500          703     703     1500    75%     1414   ok
-N 15 kHz 2940+288, 3300        921     921     1970    56%     8      ok
-N 15 kHz 2940+288, 1650+1650   730     730     1527    75%     1489   ok
-N 15 kHz 3300, 1650+1650       1511    1511    1510    56%     1201   ok
-N 15 kHz 2150+1150, 3300       1304    1304    1303    56%     951    ok
-N 15 kHz 2150+1150, 1650+1650  730     730     1340    75%     1535   ok
-N 15 kHz 2940+288, 2150+1150   646     646     1443    75%     1239   ok
-N 15 kHz 2940+288, 1800+1500   739     739     1536    75%     1414   ok
-N 30 kHz 1470+144, 1650        3468    3468    3587    57%     139    ok
-N 30 kHz 1470+144, 824+824     3355    3355    3839    76%     964    ok
-=============================  ======  ======  ======  ======  =====  =============
+.. include:: staging_tables.rst
+   :start-after: begin cases-release
+   :end-before: end cases-release
 
-=================================  ======  ======  ======  ======  =====  =============
-spacings in mode N                 start   steady  load    engine  ring   verdict
-=================================  ======  ======  ======  ======  =====  =============
-N 3300 at 15, 1650 at 30 kHz       3159    3159    3170    38%     961    ok
-N 2940+288 at 15, 1470+144 at 30   1403    1403    1665    75%     1536   ok
-N 3300 at 15, 1470+144 at 30       2541    2541    2660    57%     1536   ok
-N 1470+144 at 30, 2940+288 at 15   1403    1403    1665    75%     1536   ok
-N 3000 at 15 + 144 at 30           1023    -3421   -3052   72%     1536   FAIL (margin)
-N 2700 at 15 + 294 at 30           1163    735     949     75%     1536   ok
-N 2400 at 15 + 444 at 30           1201    1163    1310    75%     1536   ok
-N 2100 at 15 + 594 at 30           1163    1163    1917    75%     1536   ok
-N 1800 at 15 + 744 at 30           1163    1163    1894    75%     1536   ok
-N 1500 at 15 + 894 at 30           1163    1163    1867    75%     1536   ok
-N 1200 at 15 + 1044 at 30          1163    1163    1844    75%     1536   ok
-N 900 at 15 + 1194 at 30           2583    2583    3139    76%     1535   ok
-N 600 at 15 + 1344 at 30           2436    2436    3172    75%     1535   ok
-N 300 at 15 + 1494 at 30           2286    2286    3072    75%     1536   ok
-N 2940 at 15 + 174 at 30, swapped  1083    -1920   -1439   74%     1536   FAIL (margin)
-N 300 at 15 + 1494 at 30, swapped  2286    2286    3072    75%     1536   ok
-=================================  ======  ======  ======  ======  =====  =============
+.. include:: staging_tables.rst
+   :start-after: begin cases-split
+   :end-before: end cases-split
 
-Margins are in samples. The cases of release 1.1 keep their carriers and
-placements. The split sweep puts the larger carrier of each antenna around
-DC and the smaller one 10 bins above it, with the counts halved at 30 kHz.
-Where two splits are given, the first is antenna 0's (carriers 0 and 1) and
-the second antenna 1's. The mixes of spacings put a 15 kHz carrier from bin
--1,650 (of 15 kHz) and a 30 kHz carrier 10 of those bins above it on each
-antenna, so that ``A15 + 2 B30`` is about 3,290. In the rows marked
-swapped, antenna 1 carries the 30 kHz carrier on carrier 2.
+.. include:: staging_tables.rst
+   :start-after: begin cases-antennas
+   :end-before: end cases-antennas
 
-Every case of release 1.1 passes with at least its release 1.1 margin, and
-90 + 10 MHz keeps 258 samples in mode W (263 for 45 + 5 MHz at 15 kHz in
-mode N, 3,130 at 30 kHz). At 2,940 + 288 the ring gains mainly while a copy
-waits on its pair: the load opens on two macros that the engine or the
-readout still uses, as in release 1.1, and the bus goes on into the ring
-(1,280 words at the peak) where release 1.1's bus waited with the load. Six
-cases miss and are open: 3,100 + 200 and 3,200 + 100 in both modes, and a
-15 kHz carrier of 3,000 or 2,940 with a 30 kHz carrier of 144 or 174 in
-mode N. In each of them the ring reaches the bound while the first wide
-copy of a symbol time waits on its pair. The bus then stops, so the rest of
-that symbol and the whole of the second wide one follow the bus at two
-words a sample period, and the last transforms of the symbol time run late.
-A separate run of the same model (not part of ``make model``) found the
-edge between 3,060 + 240 (138 samples, peak 1,525 words) and 3,080 + 220
-(misses by 133) in mode W, and between 2,700 and 2,800 subcarriers at 15
-kHz in the mixes. With ``RING_BOUND`` at 2,040 words the steady margins of
-all six are positive (98 samples at 3,100 + 200, 334 for the 3,000 mix)
-with peaks up to 2,040 words, except 3,200 + 100 in mode W, which still
-misses by 2 samples. With ``HORIZON`` at 8,192 as well, the least margin of
-the six is 333.
+.. include:: staging_tables.rst
+   :start-after: begin cases-spacings
+   :end-before: end cases-spacings
 
-The placement sweep (``model/schedule.py --sweep``) runs each split below
-as two neighbouring carriers 10 bins apart, the same on both antennas, with
-the first bin at every multiple of 64 (64 placements at 4,096 points, 32 at
-2,048), across bin N/2 or not. The least margin is the lowest start or
-steady margin over the placements, at the first bin given.
+The cases of release 1.1 keep their carriers and placements. The split
+sweep puts the larger carrier of each antenna around DC and the smaller one
+10 bins above it, with the counts halved at 30 kHz. Where two splits are
+given, the first is antenna 0's (carriers 0 and 1) and the second antenna
+1's. The mixes of spacings put a 15 kHz carrier from bin -1,650 (of 15 kHz)
+and a 30 kHz carrier 10 of those bins above it on each antenna, so that
+``A15 + 2 B30`` is about 3,290. In the rows marked swapped, antenna 1
+carries the 30 kHz carrier on carrier 2.
 
-===================  ==========  =====  ============  =====  ===========
-split (per antenna)  placements  least  at first bin  ring   verdict
-===================  ==========  =====  ============  =====  ===========
-W 3300+0             64          1936   0             8      ok
-W 3200+100           64          -189   128           1536   FAIL at all 64
-W 3100+200           64          -166   320           1536   FAIL at all 64
-W 2940+288           64          258    0             1286   ok
-W 2700+600           64          498    0             1154   ok
-W 2400+900           64          721    0             1536   ok
-W 2150+1150          64          702    1152          1536   ok
-W 1800+1500          64          662    1472          1536   ok
-W 1650+1650          64          646    1216          1536   ok
-N 15 kHz 3300+0      64          1936   0             8      ok
-N 15 kHz 3200+100    64          -100   128           1536   FAIL at all 64
-N 15 kHz 3100+200    64          -164   128           1536   FAIL at all 64
-N 15 kHz 2940+288    64          263    0             1286   ok
-N 15 kHz 2700+600    64          503    0             1154   ok
-N 15 kHz 2400+900    64          753    0             1536   ok
-N 15 kHz 2150+1150   64          739    1152          1536   ok
-N 15 kHz 1800+1500   64          699    1472          1536   ok
-N 15 kHz 1650+1650   64          682    1216          1536   ok
-N 30 kHz 1650+0      32          3996   0             8      ok
-N 30 kHz 1550+100    32          3050   0             1130   ok
-N 30 kHz 1470+144    32          3130   0             970    ok
-N 30 kHz 1350+300    32          3250   0             730    ok
-N 30 kHz 1200+450    32          3355   0             896    ok
-N 30 kHz 1074+576    32          3355   0             944    ok
-N 30 kHz 900+750     32          3355   0             984    ok
-N 30 kHz 824+824     32          3355   0             1142   ok
-===================  ==========  =====  ============  =====  ===========
+Of the 754 cases of ``make model-schedule``, the NR configurations
+included, 753 pass. Every case of release 1.1 keeps at least its release
+1.1 margin, and 90 + 10 MHz keeps 258 samples in mode W (263 for 45 + 5 MHz
+at 15 kHz in mode N, 3,130 at 30 kHz). At 2,940 + 288 the ring gains
+mainly while a copy waits on its pair. The load opens on two macros that
+the engine or the readout still uses, as in release 1.1, and the bus goes
+on into the ring (1,280 words at the peak) where release 1.1's bus waited
+with the load. In the aligned cases the ring reaches its bound of 2,042
+words, and no case passes the store's 2,048.
 
-The splits of 3,100 + 200 and wider miss at every placement, for the reason
-above. Every other split keeps at least 258 samples at every placement, and
-its ring peaks at 1,536 words at most. The sweep and the case table take
-about ten minutes together on four processes.
+One case misses and is open. At W 3,200 + 100, carrier 3 (100 subcarriers
+on antenna 1) is late by 2 samples on its long-prefix symbol at the start
+of each half subframe. The same split keeps 3 samples at 15 kHz in mode N.
+It is not an NR configuration. The widest NR pair of mode W is 90 + 10 MHz
+(2,940 + 288), and 100 MHz (3,276 subcarriers) is a single carrier.
+
+With the first bound of 1,536 words, 14 cases missed: 3,100 + 200 and
+3,200 + 100 in both modes, a 15 kHz carrier of 3,000 or 2,940 with a 30
+kHz carrier of 144 or 174 in mode N, and eight NR configurations of mode N
+with 45 MHz at 15 kHz and 5 MHz at 30 kHz on one antenna, these by up to
+1,168 samples. In each of them the ring reached the bound while the first
+wide copy of a symbol time waited on its pair. The bus then stopped, so the
+rest of that symbol and the whole of the second wide one followed the bus
+at two words a sample period, and the last transforms of the symbol time
+ran late. Review case F2 needs only that no uncopied word is overwritten
+and that release 1.1's cases keep their margins, so the bound became the
+largest that the store allows, 2,042 words, with which the model shows
+both.
+
+The placement sweep (``model/schedule.py --sweep``, ``make
+model-placement``) runs each split below as two neighbouring carriers 10
+bins apart, the same on both antennas, with the first bin at every multiple
+of 64 (64 placements at 4,096 points, 32 at 2,048), across bin N/2 or not.
+The least margin is the lowest start or steady margin over the placements,
+at the first bin given.
+
+.. include:: staging_tables.rst
+   :start-after: begin placement-sweep
+   :end-before: end placement-sweep
+
+Only W 3,200 + 100 misses, at all 64 placements and by 2 samples at most.
+The same split keeps 3 samples at 15 kHz, 3,100 + 200 keeps 98 in mode W
+and 103 in mode N, and every other split keeps at least 258 samples at
+every placement. The ring peaks at 2,042 words at most. The case table and
+the sweep took about 6 and 11 minutes on three processes.
+
+NR carriers
+-----------
+
+The configurations that release 2.0 must carry are the pairs of NR
+channel bandwidths that each mode allows, two carriers an antenna. Each
+carrier has the subcarriers of its maximum transmission bandwidth
+configuration, 12 for each of its N_RB resource blocks, from 3GPP TS
+38.104, Base Station (BS) radio transmission and reception, Table
+5.3.2-1. The model (``NR_RB`` in ``model/schedule.py``) uses these counts:
+
+=========  ==================  ==================
+bandwidth  15 kHz subcarriers  30 kHz subcarriers
+(MHz)      (N_RB)              (N_RB)
+=========  ==================  ==================
+5          300 (25)            132 (11)
+10         624 (52)            288 (24)
+15         948 (79)            456 (38)
+20         1,272 (106)         612 (51)
+25         1,596 (133)         780 (65)
+30         1,920 (160)         936 (78)
+35         2,256 (188)         1,104 (92)
+40         2,592 (216)         1,272 (106)
+45         2,904 (242)         1,428 (119)
+50         3,240 (270)         1,596 (133)
+60         none                1,944 (162)
+70         none                2,268 (189)
+80         none                2,604 (217)
+90         none                2,940 (245)
+100        none                3,276 (273)
+=========  ==================  ==================
+
+Mode W runs every pair of 30 kHz carriers from 5 to 90 MHz with a sum of
+at most 100 MHz, in both orders, and 100 MHz alone (141 configurations).
+Mode N runs every pair of 15 and 30 kHz carriers in any mix and both orders
+with a sum of at most 50 MHz, and 50 MHz alone at each spacing (182). The
+widest configurations, those of 100 or 50 MHz, are also loaded differently
+on the two antennas. In mode W each of them meets every other (90 cases),
+and in mode N each meets six on antenna 1 (222 cases): 50 MHz at either
+spacing, 45 MHz at 15 kHz with 5 MHz at 30 kHz in both orders, 45 MHz at
+30 kHz with 5 MHz at 15 kHz, and 25 MHz at each spacing.
+
+``nr_antenna`` places an antenna's carriers on a grid of bins. The grid is
+that of the 30 kHz bins in mode W (4,096 points), and in mode N that of
+the 15 kHz bins (4,096 points) where a 15 kHz carrier is present and of
+the 30 kHz bins (2,048 points) otherwise. The first carrier starts at the
+given bin and the second 10 grid bins above the first one's end, a 30 kHz
+carrier on the 15 kHz grid starting on the next even bin. ``nr_case``
+centres each antenna's span on DC, and the NR sweep (``model/schedule.py
+--sweep-nr``, ``make model-nr``) runs every configuration on both antennas
+alike with the first carrier's lowest bin at every multiple of 64 grid
+bins, 64 placements on 4,096 bins and 32 on 2,048.
+
+In the tables a configuration gives its carriers' bandwidths in MHz, the
+first carrier first, and in mode N the spacing in kHz after @ (45@15 is
+45 MHz at 15 kHz). Where two are given, the first is antenna 0's.
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-summary
+   :end-before: end nr-summary
+
+Every NR configuration passes around DC and at every placement of the sweep
+(19,200 runs), and so do the widest with the antennas loaded differently.
+In mode W the least margin is 258 samples, at 90 MHz beside 5 or 10 MHz,
+and the configurations with 80 MHz keep 594. In mode N it is 299 samples
+with both antennas alike (5 and 45 MHz, both at 15 kHz), and 185 with the
+antennas loaded differently (5 + 45 MHz at 15 kHz on antenna 0, and 45 MHz
+at 15 kHz with 5 MHz at 30 kHz on antenna 1). Over every placement the
+sweep finds the same least margins, 258 and 299 samples. Some balanced
+pairs keep less away from DC than around it, the least of them 50 + 50 MHz
+in mode W with 652 samples. The ring peaks at its bound of 2,042 words in
+both modes, and at 1,695 with the antennas of mode W loaded differently.
+``HORIZON`` stays at 6,144 samples, since no NR configuration needs more.
+The second table lists every configuration of the sweep that keeps less
+than 600 samples at some placement. The sweep took 86 minutes on six
+processes.
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-sweep
+   :end-before: end nr-sweep
+
+The tables below give every configuration around DC, in mode W and then
+in mode N.
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-mode-w
+   :end-before: end nr-mode-w
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-mode-n
+   :end-before: end nr-mode-n
+
+The widest configurations with the antennas loaded differently:
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-antennas-w
+   :end-before: end nr-antennas-w
+
+.. include:: staging_tables.rst
+   :start-after: begin nr-antennas-n
+   :end-before: end nr-antennas-n
 
 Hand-off model
 --------------
@@ -475,9 +451,9 @@ BOUND_IN_RING  with two words in the ring, two more   assertion in the loader (F
                asked for in turn both arrive, four
                words against a bound of three
 MOVE_ON_ASK    the bus moves on when it asks for the  counts, every last beat held back once
-               last word, the front end holds that    (G1); no run has yet been seen to fail
-               word back, and the copy takes the      on this fault
-               next symbol's first word as the last
+               last word, the front end holds that    (G1); on the same fault in the loader,
+               word back, and the copy takes the      counts, mixed and settings fail
+               next symbol's first word as the last   (make duc2-testbench-g1)
                bin
 ADMIT_THIRD    a third symbol is admitted while a     assertion in the loader (bus depth)
                load is open, and takes the place of
@@ -492,7 +468,10 @@ test                            covers
 ==============================  ==========================================
 schedule model, listed cases    every release 1.1 case, 90 + 10 MHz (W),
                                 45 + 5 MHz (N), the split sweep and the
-                                placement sweep, margins and ring peak
+                                NR configurations, margins and ring peak
+                                (F2), and a bound of 2,050 that must fail
+schedule model, sweeps          the placement sweep, and every NR
+                                configuration at every placement
 Murphi model of the hand-off    ring, admission and copy with the macro
                                 hand-off (ownership, order, deadlock)
 assertion in the loader         ring bound (F2)

@@ -247,10 +247,12 @@ wide_n    N     2,940 + 288 subcarriers at 15 kHz (45 + 5 MHz) on each        F1
                 311). Release 1.1's RTL fails it at ``t`` = 4,400.
 restart   W     Four aligned carriers of 1,650. The run waits until           F3, G2
                 ``sc_ready`` has been low for 64 sample periods in mid-load
-                and beats flow again for eight periods, so the ring holds
-                about 1,480 words, a beat is in flight and a copy runs, and
-                then stops the radio. After the restart the output is
-                compared bit-exact to ``t`` = 4,704.
+                and two beats in a row have been taken, so the ring holds
+                about 2,031 words, a beat is in flight and a copy runs, and
+                then stops the radio. From the ports the testbench bounds
+                the fill at the stop and requires at least 1,978 words, 64
+                below the bound. After the restart the output is compared
+                bit-exact to ``t`` = 4,704.
 counts    W     Carrier 0 with a count of 1 (silent), carrier 2 with 1,651    C5, C6, G1
                 (825 beats, tied with carrier 1's 1,650 and loaded after it
                 on the index), and every last beat held back once. While
@@ -267,8 +269,12 @@ there. The twelve take about 41 s together on a loaded machine (the four new
 runs about 14 s when scaled to the 27.2 s of the eight), at or just over
 signoff's budget of 40 s. The restart run was seen to fail on a copy of the
 RTL whose ring pointers survive ``run_clear`` (an assertion in the loader
-stops it after the restart). No run has been seen to fail on an RTL whose
-bus moves on before a held-back last beat arrives (G1).
+stops it after the restart). ``make duc2-testbench-g1`` runs counts on a
+copy of the loader whose bus moves on once a symbol's last beat has been
+asked for (G1) and requires it to fail, which it does. Of the twelve runs
+on that copy, counts, mixed and settings fail, each where ``sc_carrier``
+names a carrier out of load order, and so does the ring unit test
+(``make duc2-rtl-ring``).
 
 Between them the settings, hreset and reset runs check every even window
 length from 2 to 128 on at least one symbol whose output is compared, so

@@ -35,11 +35,22 @@ model-placement:
 	  status=$$?; cat $(MODEL_BUILD)/placement.txt; exit $$status
 
 # Every NR carrier configuration of the requirements at every placement of
-# the sweep: 19,200 runs, about 13 hours of one core (2.5 s a run)
+# the sweep: 19,200 runs, about 8.6 hours of one core (86 minutes on six)
 model-nr:
 	@mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/schedule.py --sweep-nr --jobs $(MODEL_JOBS) > $(MODEL_BUILD)/nr.txt 2>&1; \
 	  status=$$?; cat $(MODEL_BUILD)/nr.txt; exit $$status
+
+# Tables of doc/staging.rst from the outputs of model-schedule, model-placement
+# and model-nr, which must have run first; release 1.1's table is run here.
+.PHONY: model-tables
+
+$(MODEL_BUILD)/schedule_1.1.txt: model/schedule.py model/layout.py
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/schedule.py --release 1.1 --jobs $(MODEL_JOBS) > $@.part 2>&1 && mv $@.part $@
+
+model-tables: $(MODEL_BUILD)/schedule_1.1.txt
+	$(PYTHON) model/tables.py --model $(MODEL_BUILD) --out doc/staging_tables.rst
 
 # The model as designed must pass; each variant that weakens one rule must give
 # a counterexample (an assertion, an invariant or a deadlock). With two admitted
