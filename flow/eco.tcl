@@ -402,19 +402,28 @@ proc speed_up {} {
   for {set round 1} {$round <= 20} {incr round} {
     set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_aim -group_path_count 100 -endpoint_path_count 1]
     if {[llength $paths] == 0} break
-    set chosen {}
+    # The output pins of every path first: each search frees the paths of
+    # the one before, so the hold searches below would leave the later
+    # setup paths dangling (the timer aborted on them in release 2.0's
+    # second pass). get_property on the points of a path crashed the timer
+    # too.
+    set outputs {}
     foreach path $paths {
-      # get_property on the points of a path crashed the timer here
       foreach pin [[$path path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        set term [sta::sta_to_db_pin $pin]
-        if {$term eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} continue
-        set inst [$term getInst]
-        if {[dict exists $chosen [$inst getName]] || [faster_master [[$inst getMaster] getName]] eq "NULL"} continue
-        set hold_paths [find_timing_paths -path_delay min -through $pin -scenes fast -group_path_count 1]
-        if {[llength $hold_paths] > 0 && [get_property [lindex $hold_paths 0] slack] < $hold_margin + 4.0} continue
-        dict set chosen [$inst getName] $inst
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
+        }
       }
+    }
+    set chosen {}
+    foreach pin $outputs {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} continue
+      set inst [$term getInst]
+      if {[dict exists $chosen [$inst getName]] || [faster_master [[$inst getMaster] getName]] eq "NULL"} continue
+      set hold_paths [find_timing_paths -path_delay min -through $pin -scenes fast -group_path_count 1]
+      if {[llength $hold_paths] > 0 && [get_property [lindex $hold_paths 0] slack] < $hold_margin + 4.0} continue
+      dict set chosen [$inst getName] $inst
     }
     if {[dict size $chosen] == 0} break
     dict for {name inst} $chosen {
