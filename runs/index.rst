@@ -40,13 +40,16 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-26  eco, second run      GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 ECO, second run: the
             (buffer chain,                                                                                       select path's wire and the hold
             hold aim 10 ps)                                                                                      margin
-2026-12-27  base and eco, one     GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 from an empty build
+2026-12-27  base and eco, one    GDS, sign-off    +14.9     0           +8.9       0          0      .           Release 1.1 from an empty build
             make signoff from                                                                                    folder: one make signoff
             an empty build
             folder
 2026-12-27  duc2, first full     GDS, sign-off    -60.8     -456.8      -0.9       0          0      49,302      Release 2.0, first full pass
             pass (ECO stage
             reports only)
+2026-12-27  duc2, second pass    ECO stage        +2.7      0           +6.4       0          0      .           Release 2.0, second pass
+            (bound 2,042, read   (flow's timing)
+            data to the band)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

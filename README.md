@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` | `make signoff-1.1` |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen, first full pass; not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words; second pass to GDS; not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -35,16 +35,27 @@ the outline grows, so the south pins move with it. Release 1.1's clock
 switch fix is part of the RTL.
 
 **RTL freeze.** Release 2.0's RTL is frozen at commit 2d08d6f: the files
-of duc2/rtl/ and the release 1.x files that duc2/design.json lists, none
-changed since. Its first synthesis (`make duc2-synth`) has 84,171 cells
-and 47,882 um² with the eleven macros, against the planned 85,000. The
-die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long side south),
-derived from that synthesis at 52% (doc/floorplan2.rst). At the floorplan
-the cells take 11,350 um² and the macros 37,257 um² of the 93,988 um²
-core, a starting utilization of 51.7%, and placement leaves 73,730 cells
-beside 11,301 tap cells. Later changes to the RTL need a reason from a
-report, a review or a failing test; the six open splits of the schedule
-model are one (row schedule_split in signoff/pending).
+of duc2/rtl/ and the release 1.x files that duc2/design.json lists. One
+change followed, at commit 3832e3d: the ring's bound `RING_BOUND` in
+duc2/rtl/duc_loader.sv went from 1,536 to 2,042 words, the staging store's
+2,048 less the six words of the three beats that can be in flight. Its
+reason is the schedule model's report (Bernau-DUC release 2.0: staging
+store, sections Supported splits and NR carriers): 1,536 stopped the splits
+of 3,100 + 200 and wider and the widest mode N mixes, while at 2,042 every
+case of release 1.1 keeps at least its release 1.1 margin, the ring never
+holds more than the store's 2,048 words (the model's run at a bound of
+2,050 fails on an overwritten word, as it must) and every NR carrier
+configuration of the requirements passes at every placement (`make
+model-nr`: 19,200 runs, least margin 258 samples in mode W and 299 in mode
+N). The RTL assertion bounds the ring at `RING_BOUND`, the restart run now
+stops with the ring at about 2,031 words, and mutants (93.3% and 95.0%) and
+coverage (99.9% of lines and branches) stay at release 1.1's bars
+(`signoff run signoff/duc2.toml --only lock,design,bench,mutants,coverage`
+at 27a98cc: 5 passed). The first synthesis had 84,171 cells and 47,882 um²
+with the eleven macros, against the planned 85,000; with the new bound it
+has 83,971. The die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long
+side south), derived from the first synthesis at 52% (doc/floorplan2.rst),
+and 51.7% at the floorplan.
 
 **First full pass, not signed off.** The frozen RTL went through synthesis,
 floorplan, placement, clock tree, routing and GDS in 2 hours 34 minutes of
@@ -62,6 +73,22 @@ four-state reset, the clock switch sweep and the layout checks pass, and
 the clock report (skew 83.1 ps against 80) and the shift timing with
 `scan_en` free (-0.1 ps at FF) fail. Each miss stands in signoff/pending
 with its cause; release 1.x's clock, hold and mend passes, which closed the same kinds of miss there, are left to closure.
+
+**Second pass, closure.** The second pass (run record Release 2.0, second
+pass) ran the new RTL from synthesis with four changes, each made where its
+miss arose. u_tbuf0, u_stage and u_tbuf2 stand R0, with their read data
+pins at the band's end of their channels: u_tbuf0's read data to the
+readout went from -30.9 ps routed (placement's estimate +41.1 ps) to +114.7
+ps (estimate +124.2 ps). Every stage reads `eco/switches.sdc` as sign-off
+does. repair_design keeps 30% of the slew limit in hand. The ECO stage runs
+release 1.x's clock, hold, mend, whole-block route and setup passes. Routed,
+setup at SS in func_w missed by 21.0 ps on 62 endpoints of the scheduler's
+wide control nets; the ECO's setup pass moved 222 cells to a faster
+threshold voltage and left +2.7 ps, with hold at FF +6.4 ps in func_w,
+func_n and shift (the ECO stage's own timing). The setup pass first aborted
+in the timer on paths that a search had freed; its fix (commit 938f3f0)
+ran by hand on the saved database for this pass. Sign-off of this pass is
+in its run record.
 
 ![layout of release 2.0's first full pass](runs/2026-12-27-release-2.0.png)
 
@@ -266,14 +293,14 @@ notes describe their use.
   need at least 4,612 of the 4,384 sample periods of a symbol period. It
   supports splits up to 1,800 + 1,500 subcarriers at any placement, and up
   to 2,100 + 1,200 only when neither carrier crosses bin N/2 (Bernau-DUC
-  schedule, section Margins). Release 2.0 carries 90 + 10 MHz (258 samples
-  of margin in mode W) and 45 + 5 MHz (263 in mode N), and every split up
-  to 3,000 + 300 at every placement of the model's sweep, but 3,100 + 200
-  and 3,200 + 100 miss in both modes, as do two mixes of a 15 kHz carrier
-  of about 3,000 with a small 30 kHz one in mode N: the ring reaches its
-  bound of 1,536 words while the first wide copy of a symbol time waits on
-  its macros (Bernau-DUC release 2.0: staging store, section Supported
-  splits). `make model` fails on them. Row schedule_split in
+  schedule, section Margins). Release 2.0 carries every NR carrier
+  configuration of the requirements at every placement of the model's
+  sweep, 90 + 10 MHz and 45 + 5 MHz among them (least margin 258 samples
+  in mode W and 299 in mode N, 185 in mode N with the antennas loaded
+  differently), and every split of the design's envelope but W 3,200 +
+  100, which misses by 2 samples at the start of each half subframe
+  (Bernau-DUC release 2.0: staging store, sections Supported splits and NR
+  carriers). `make model` fails on it. Row schedule_envelope in
   signoff/pending.
 - Sign-off's deck ran on its own sample of the die's windows.
 - The hand-off models carry the block's derate in the input constraints
