@@ -5,7 +5,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend clock setup}}]
+set repair [expr {$pass in {repair mend clock setup slew}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -439,6 +439,64 @@ proc speed_up {} {
   return $swaps
 }
 
+# Slew pass
+#
+# A pin over its slew limit once routed gets the driver of its net one
+# threshold voltage faster, which keeps its footprint and pins, so the
+# routing stands. Release 2.0's second pass left three pins at SS up to
+# 332 ps against 320 ps, all on one net whose INVx1 stood 70 um from two of
+# its loads; repair before routing had met it with 30% in hand. A driver
+# whose hold slack at FF would come within 4 ps of the hold margin stays.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+proc mend_slews {} {
+  global mode hold_margin
+  set swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set names [slew_violators]
+    if {[llength $names] == 0} break
+    set chosen {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[dict exists $chosen [$inst getName]] || [faster_master [[$inst getMaster] getName]] eq "NULL"} continue
+        set output [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        set hold_paths [find_timing_paths -path_delay min -through $output -scenes fast -group_path_count 1]
+        if {[llength $hold_paths] > 0 && [get_property [lindex $hold_paths 0] slack] < $hold_margin + 4.0} continue
+        dict set chosen [$inst getName] $inst
+      }
+    }
+    if {[dict size $chosen] == 0} break
+    dict for {name inst} $chosen {
+      set master [faster_master [[$inst getMaster] getName]]
+      puts "ECO $mode: $name [[$inst getMaster] getName] to [$master getName] (slew)"
+      $inst swapMaster $master
+      incr swaps
+    }
+    puts [format "ECO %s: slew round %d, %d pins over the limit, %d drivers swapped" $mode $round [llength $names] [dict size $chosen]]
+  }
+  set left [llength [slew_violators]]
+  puts "ECO $mode: $left pins over the slew limit after the pass"
+  return $swaps
+}
+
 set hold_before [report_mode before]
 if {$pass eq "clock"} {
   set lifts {}
@@ -450,6 +508,8 @@ if {$pass eq "clock"} {
   set needed [expr {$hold_before < $mend_margin}]
 } elseif {$pass eq "setup"} {
   set needed [expr {$setup_worst < $setup_aim}]
+} elseif {$pass eq "slew"} {
+  set needed [expr {[llength [slew_violators]] > 0}]
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }
@@ -464,6 +524,17 @@ if {!$needed} {
   if {$hold_before < 0 || $setup_worst < 0} {
     puts [format "ECO %s: misses left after the ECO (hold %.1f ps, setup %.1f ps)" $mode $hold_before $setup_worst]
   }
+  finish 0
+}
+
+# Slew pass: Vt swaps of the drivers
+if {$pass eq "slew"} {
+  if {[mend_slews] == 0} {
+    error "ECO $mode: pins over the slew limit and no driver to swap"
+  }
+  write_db $database
+  set hold_after [report_mode after]
+  file delete $stem.spef
   finish 0
 }
 

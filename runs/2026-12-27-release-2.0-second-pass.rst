@@ -83,12 +83,18 @@ detailed route (0 violations, 34.6 GB)              11:27        69
 ECO: clock, hold repair and mend of each mode       12:29        50
 ECO: whole-block route (0 violations, 32.4 GB)      13:57        71
 ECO: setup pass (aborted; by hand after the fix)    14:13        5
-ECO: report of each mode                            14:26        13
-finish and GDS                                      (running)
+ECO: report of each mode                            14:24        11
+finish and GDS                                      14:34        9
+hand-off views (six sessions of two threads)        14:42        8
+sign-off (``-j 10``) and own checks beside it       15:25        43
 ==================================================  ===========  ========
 
 The flow started at 09:10 UTC; the ECO stage started at 11:39, twelve
-minutes after detailed routing ended.
+minutes after detailed routing ended, and the setup pass aborted at 14:03.
+The stages add up to 4 hours 45 minutes, and with the views and sign-off to
+5 hours 36 minutes, which leaves little room in the six hours that a clean
+``make signoff`` of release 2.0 is to take (review case F5): the two
+detailed routes (69 and 71 minutes on eight threads) are most of it.
 
 Placement: setup at SS -3.5 ps in func_w (one endpoint, from the loader's
 prefetch head to the scheduler's write data), +319.4 ps in func_n and
@@ -129,6 +135,119 @@ have run them::
 Sign-off
 --------
 
-Sign-off (``signoff run signoff/duc2.toml -j 10 --record``), the hand-off
-views and the own checks were running on the final database when this
-record was first written; their results follow in this section.
+``make duc2-power-sources``, ``make duc2-handoff`` and ``make
+duc2-handoff-commit``, then ``signoff run signoff/duc2.toml -j 10 --record``
+with ``make duc2-own-checks`` and ``make duc2-handoff-check`` beside it, on
+the final database of 14:25 UTC. Sign-off's lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 107 s
+    PASS  bench        20 of 20 items passed, 125 s
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  coverage     9 of 9 items passed, 164 s
+    PASS  lvs          7 of 7 items passed, 371 s
+    PASS  macros       7 of 7 items passed, 627 s
+    PASS  parasitics   3 of 3 items passed, 741 s
+    OPEN  electrical   16 of 19 items passed, 741 s
+    PASS  corners      14 of 14 items passed, 746 s
+    FAIL  slack        63 of 64 items passed, 746 s
+    PASS  power        7 of 7 items passed, 1110 s
+    PASS  constrained  26 of 26 items passed, 1512 s
+    PASS  clocks       21 of 21 items passed, 1512 s
+    PASS  exceptions   3 of 3 items passed, 1512 s
+    PASS  sdc          34 of 34 items passed, 1512 s
+    PASS  crossings    16 of 16 items passed, 1562 s
+    PASS  ir           2 of 2 items passed, 1947 s
+    FAIL  gatesim      22 of 24 items passed, 2131 s
+    PASS  rtl          6 of 6 items passed, 2146 s
+    PASS  routing      6 of 6 items passed, 2149 s
+    PASS  mutants      2 of 2 items passed, 2513 s
+    PASS  drc          3 of 3 items passed, 2552 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL duc2 (not signed off): 26 passed; failed: gatesim, slack; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The failing and open items::
+
+    slack pending/* nothing fails under the pending row duc2:slack: remove the row
+    gatesim synth/test=restart fails from seed1, seed3, ones: BENCH FAIL: sc_ready never stayed low for 64 sample periods in mid-load (at 62116.540 ns)
+    gatesim final/test=restart fails from ones: (the same)
+    electrical slew/func_w/SS 3 pins over; worst place6300/A 0.3322 ns (at most 0.32), _124834_/A1 0.3297 ns (at most 0.32)
+
+(and the same slew item in func_n and shift). Every timing item passed:
+setup +2.7 ps at SS in func_w, +258.9 ps in func_n, +252.9 ps in shift;
+hold +6.4 ps at FF, +13.8 ps at TT and +24.5 ps at SS in every mode. The
+slack check failed only on the row duc2:slack of the first pass, which has
+since left signoff/pending. The restart run, whose check of the ring's fill
+at the stop came with the bound of 2,042 words, fails on the netlists for
+some initial values, while every run passes on the RTL; the three slew
+pins are one net, whose INVx1 stands in the centre gap 70 um from two of
+its loads. Both stand in signoff/pending. Sign-off's figures (runs/signoff.csv,
+duc2): power 104.9 mW in the workload (macros 71.2 mW, clock 9.3 mW,
+leakage 2.5 mW), IR drop 1.07% (6.76 mV), 78,482 placed cells, utilization
+52.6% by its count, 571,737 um of wire, no router violation and no deck
+marker beyond a stock block's rules; the outline goal (95,000 to 97,000
+um²) passed at 96,019 um².
+
+The worst setup path at SS in func_w, from sign-off's report (ns; the clock
+paths shortened)::
+
+    Startpoint: u_core_reset.rst_n$_DFF_PN0_
+    Endpoint: u_sched.slot_layout[21]$_DFFE_PN_
+       0.3810 ^ u_core_reset.rst_n$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_L)
+       0.4685 v u_core_reset.rst_n$_DFF_PN0_/QN
+       0.8440 ^ load_slew10291/Y (BUFx16f_ASAP7_75t_R)      82 loads
+       0.9535 v place4970/Y (BUFx10_ASAP7_75t_L)            29 loads
+       1.1023 ^ u_sched.slot_layout[21]$_DFFE_PN_/D
+       1.1180 ^ u_sched.slot_layout[21]$_DFFE_PN_/CLK (capture edge 0.8138)
+       1.1050   data required time
+       0.0027   slack (MET)
+
+The core reset's synchronized release fans out through a tree of buffers to
+the scheduler's slot registers, whose clock comes 37 ps earlier than the
+reset flop's. The worst hold path at FF (the same in every mode)::
+
+    Startpoint: u_fft.u_s2.delay_re[1][9]$_DFF_P_
+    Endpoint: u_fft.u_s2.delay_re[2][9]$_DFF_P_
+       0.2395 ^ u_fft.u_s2.delay_re[1][9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       0.2715 ^ u_fft.u_s2.delay_re[1][9]$_DFF_P_/QN
+       0.2796 v u_fft.u_s2.delay_re[2][9]$_DFF_P_/D
+       0.2777 ^ u_fft.u_s2.delay_re[2][9]$_DFF_P_/CLK
+       0.2732   data required time
+       0.0064   slack (MET)
+
+Own checks (``make duc2-own-checks``): every one passed. Clock report:
+skew 71.1 ps in func_w and func_n over 13,183 flops and the eleven macro
+clock pins (first pass 83.1 and 84.9 ps), insertion 347.8 and 341.7 ps;
+u_stage's clock pin now 6.4 ps after the flops' mean (first pass -40.2 ps),
+u_tbuf2's -18.0 ps (-27.9 ps), u_tbuf1's the earliest at -34.8 ps. Scan
+shift through the eight chains, the four-state reset, the clock switch
+sweep (window count 0 at SS and FF on every switch, shortest pulse 405.2
+ps), shift timing with ``scan_en`` free (hold +24.5 ps at SS, +6.4 ps at
+FF, scan hop +8.3 ps) and the layout checks (51.7% at the floorplan, 52.3%
+final, aspect 1.444, SLVT 9.2%, nothing above M7, macros as planned, pins
+in order at their recorded positions) passed.
+
+Hand-off read-back (``make duc2-handoff-check``): LEF, pin order and pin
+sequence exact; the Liberty models of shift at SS and FF and of every mode
+at FF within 5 ps; func_w and func_n at SS each miss on scan_mode, setup by
+6.25 ps and hold by 5.77 ps against 5 ps (release 1.1's worst was 4.93 ps
+on the same input). The views are committed in duc2/views/ with their
+manifest.
+
+After the run, a slew pass for the ECO stage (flow/eco.tcl, pass slew, after
+the setup pass in release 2.0's steps) swaps the driver of each net with a
+pin over the slew limit one threshold voltage faster. On a copy of this
+pass's final database it swapped the one INVx1 to LVT and left no pin over
+the limit in the flow's extraction, with setup and hold unchanged (+2.7 ps,
++6.4 ps)::
+
+    ECO func_w: _069180_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L (slew)
+    ECO func_w: slew round 1, 3 pins over the limit, 1 drivers swapped
+    ECO func_w: 0 pins over the slew limit after the pass
+
+The layout picture of this pass is runs/2026-12-27-release-2.0-second-pass.png.

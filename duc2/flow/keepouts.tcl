@@ -2,8 +2,10 @@
 #
 # The channels between facing macros carry the macros' pin wiring, their
 # repair buffers and later their hold buffers, but no logic. A soft blockage
-# alone let logic into the channel tops beside the read data pins, so global
-# placement gets a hard one, which turns soft after it (flow/place_global.tcl).
+# alone let logic into the channel tops beside the far pins, so during
+# global placement each keep-out stands as an exclusive region
+# (duc2/flow/regions.tcl), and after it as a soft blockage again
+# (duc2/flow/place_global.tcl).
 
 source duc2/flow/setup.tcl
 

@@ -15,8 +15,8 @@
 # placement diverges (GPL-0307 in release 1.0, GPL-0305 here). The keep-outs
 # are therefore regions themselves while global placement runs, each with a
 # tap cell as its only member, since a region without members stops it
-# (GPL-0304). flow/place_global.tcl of release 2.0 turns them back into
-# blockages and takes every region away again.
+# (GPL-0304). duc2/flow/place_global.tcl turns them back into blockages
+# and takes every region away again.
 
 source duc2/flow/setup.tcl
 

@@ -87,40 +87,58 @@ wide control nets; the ECO's setup pass moved 222 cells to a faster
 threshold voltage and left +2.7 ps, with hold at FF +6.4 ps in func_w,
 func_n and shift (the ECO stage's own timing). The setup pass first aborted
 in the timer on paths that a search had freed; its fix (commit 938f3f0)
-ran by hand on the saved database for this pass. Sign-off of this pass is
-in its run record.
+ran by hand on the saved database for this pass. Sign-off of this pass
+(`signoff run signoff/duc2.toml -j 10 --record`) ends SIGNOFF FAIL with 26
+checks passed: every timing item passed (setup +2.7 ps at SS, hold +6.4 ps
+at FF in every mode), and slack failed only on the first pass's row
+duc2:slack, under which nothing failed any more. gatesim failed on the
+restart run, whose new check of the ring's fill at the stop does not hold
+on the netlists for some initial values, and three pins of one net are
+over the slew limit (electrical, open). Every own check passed, the clock
+report among them (skew 71.1 ps, insertion 347.8 and 341.7 ps), and every
+view read back but two Liberty figures of scan_mode at SS (6.25 and 5.77
+ps against 5). Each open item stands in signoff/pending with its cause; a
+slew pass for the ECO stage followed (flow/eco.tcl).
 
-![layout of release 2.0's first full pass](runs/2026-12-27-release-2.0.png)
+![layout of release 2.0's second pass](runs/2026-12-27-release-2.0-second-pass.png)
 
-Release 2.0's layout after its first full pass, drawn by `make
-release-image` from its final database: the eleven macros along the north
-edge with the staging macro (STAGE) beside the transform macros, the
-standard cells coloured by unit, each accumulator under its own output
-macros, and the core (black), sample (magenta) and AHB (blue) clock trunks
-with their tree and tap buffers. The die is 372.4 by 257.9 um.
+Release 2.0's layout after its second pass, drawn by `make release-image`
+from its final database: the eleven macros along the north edge with the
+staging macro (STAGE) beside the transform macros, u_tbuf0, u_stage and
+u_tbuf2 turned with their read data to the band, the standard cells
+coloured by unit, each accumulator under its own output macros, and the
+core (black), sample (magenta) and AHB (blue) clock trunks with their tree
+and tap buffers. The die is 372.4 by 257.9 um. The first pass's picture is
+runs/2026-12-27-release-2.0.png.
 
-| target | requirement | release 2.0, first pass | run |
+| target | requirement | release 2.0, second pass | run |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | -60.8 ps at SS in func_w (31 endpoints, transform macro read data to the readout); +336.8 ps in func_n and shift | signoff slack |
-| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +4.9 ps at FF in func_w and func_n, -0.9 ps in shift (`scan_in[0]` to the first flop of chain 0); +16.4 ps at TT and +27.8 ps at SS in func_w, +5.0 ps at TT in shift | signoff slack |
-| electrical | slew, capacitance and fanout within the limits | 24 pins over the slew limit at SS (0.338 ns against 0.32 ns), 21 at FF | signoff electrical |
-| skew, core and sample flops | 80 ps, each mode | 83.1 ps (W), 84.9 ps (N) | make duc2-clock-report |
-| insertion delay | 350 ps, each mode | 342.9 ps (W), 336.7 ps (N) | make duc2-clock-report |
-| clock switches | no enable change inside an ICG's window, no short pulse | window count 0 at SS and FF on every switch, shortest pulse 405.2 ps on the core switch | make clock-switch-sim |
-| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | SS hold +16.0 ps; FF hold -0.1 ps (one endpoint) | make shift-timing |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +2.7 ps at SS in func_w, +258.9 ps in func_n, +252.9 ps in shift | signoff slack |
+| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +6.4 ps at FF in every mode, +13.8 ps at TT, +24.5 ps at SS | signoff slack |
+| electrical | slew, capacitance and fanout within the limits | 3 pins over the slew limit at SS, up to 0.332 ns against 0.32 ns, on one net (open, signoff/pending) | signoff electrical |
+| skew, core and sample flops and macro clock pins | 80 ps, each mode | 71.1 ps (W), 71.1 ps (N) | make duc2-clock-report |
+| insertion delay | 350 ps +- 5%, each mode | 347.8 ps (W), 341.7 ps (N) | make duc2-clock-report |
+| clock switches | no enable change inside an ICG's window, no short pulse | window count 0 at SS and FF on every switch, shortest pulse 405.2 ps | make clock-switch-sim |
+| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | hold +24.5 ps at SS, +6.4 ps at FF (scan hop +8.3 ps) | make shift-timing |
 | scan, reset | every chain shifts, no control output unknown | 8 chains pass, reset passes | make scan-shift, make reset-x |
-| starting utilization | 52% | 51.7% at the floorplan, 52.1% final | make layout-checks |
-| outline | rectangle, long side south, aspect 1.2 to 1.5 | 372.384 x 257.85 um (96,019 um²), aspect 1.444 | make layout-checks |
-| SLVT share, layers | at most 25%, signals on M1 to M7 | 10.3%, nothing above M7 | make layout-checks |
-| size | about 85,000 cells planned | 84,160 synthesized, 77,249 placed cells by sign-off's count | signoff size |
-| schedule | every split up to 3,300 subcarriers an antenna | 90 + 10 MHz (258 samples), 45 + 5 MHz (263) and every split up to 3,000 + 300 pass; 3,100 + 200, 3,200 + 100 and two mode N mixes miss | make model |
-| testbench | every run passes | 12 of 12 runs, release 1.1's eight bit-exact and unchanged | signoff bench |
+| starting utilization | 52% | 51.7% at the floorplan, 52.3% final | make layout-checks |
+| outline | long side south, aspect 1.2 to 1.5; 95,000 to 97,000 um² | 372.384 x 257.85 um (96,019 um²), aspect 1.444 | make layout-checks, signoff goals |
+| SLVT share, layers | at most 25%, signals on M1 to M7 | 9.2%, nothing above M7 | make layout-checks |
+| size | about 85,000 cells planned | 83,960 synthesized, 78,482 placed cells by sign-off's count | signoff size |
+| schedule | the NR carrier pairs of the requirements at every placement | every one passes (19,200 runs; least margin 258 samples in W, 299 in N); the envelope split W 3,200 + 100 misses by 2 | make model |
+| testbench | every run passes | 12 of 12 runs on the RTL; the restart run fails on the netlists (open, signoff/pending) | signoff bench, gatesim |
 | engine cycles per point | at most 2.1 | 2.0585 | testbench run workload |
-| mutants, coverage | release 1.1's bars | 93.3% and 95.0%; 99.9% lines and branches | signoff mutants, coverage |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules on its sample of windows | signoff lvs, routing, drc |
-| static IR drop | 2% per rail at SS | 0.77% (4.87 mV) | signoff ir |
-| power | workload in mode W | 105.3 mW (macros 71.3 mW, clock 9.6 mW, leakage 2.5 mW) | signoff power |
-| first sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, slack and electrical failed | signoff run signoff/duc2.toml |
+| mutants, coverage | release 1.1's bars | 93.3% and 95.0%; 99.9% of lines and branches | signoff mutants, coverage |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules | signoff lvs, routing, drc |
+| static IR drop | 2% per rail at SS | 1.07% (6.76 mV) | signoff ir |
+| power | workload in mode W | 104.9 mW (macros 71.2 mW, clock 9.3 mW, leakage 2.5 mW) | signoff power |
+| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | all but scan_mode at SS in func_w and func_n (6.25 and 5.77 ps; open, signoff/pending) | make duc2-handoff-check |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; gatesim failed (restart run), slack failed only on a pending row under which nothing failed (removed since); electrical open | signoff run signoff/duc2.toml |
+
+Every figure in this table is from the second pass (run record Release 2.0,
+second pass) at commit 258fbb7, whose flow inputs are those of 1a11cf4 with
+the ECO setup pass of 938f3f0; the first pass's figures are in its own
+record.
 
 ## Release 1.1
 
