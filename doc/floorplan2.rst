@@ -282,3 +282,23 @@ four-state reset, the clock switch sweep at SS and FF and the layout checks
 pass (``make duc2-own-checks``). Shift timing with ``scan_en`` free misses
 hold at FF by 0.1 ps on one scan hop, which the hold passes after routing
 are there to repair. Sign-off itself was not run on this pass.
+
+Second pass
+-----------
+
+The second pass (run record Release 2.0, second pass) stood u_tbuf0,
+u_stage and u_tbuf2 R0 and ran release 1.x's ECO passes. u_tbuf0's read
+data then met setup at SS with 114.7 ps once routed, against -30.9 ps in the
+first pass, and the clock report on the extracted final database:
+
+==========  ==============  =========================  ========================
+mode        insertion (ps)  skew, flops and macros     u_stage clock pin
+==========  ==============  =========================  ========================
+func_w      347.8           71.1 ps                    +6.4 ps from the mean
+func_n      341.7           71.1 ps                    +6.4 ps from the mean
+==========  ==============  =========================  ========================
+
+The ECO's clock pass found nothing to lift (the flops spread over 70.0 ps
+against its aim of 74 ps). u_tbuf1's clock pin is now the earliest of the
+eleven, 34.8 ps before the flops' mean, and the latest are u_obuf0_0's
+(+20.1 ps).
