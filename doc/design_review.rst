@@ -654,3 +654,20 @@ specification was changed for every row before the RTL was finished.
        requires that run to fail on an overwritten word. A symbol takes
        ``floor(K/2)`` beats.
      - ``make model``.
+   * - G8
+     - Found by the restart run on the netlists, not by a reviewer: the
+       engine's launch check compares the time with ``head_earliest``, which
+       follows the head of the queue two cycles late, so the first push into
+       an empty queue is checked against the slot that was there before.
+       After a reset from a random state the first transform started about
+       800 samples before the rule of ``TAIL_LIMIT`` allows; from an all-zero
+       state the stale slot happens to be the right one. The output stayed
+       correct in every run seen. The same logic is in release 1.1.
+     - open
+     - Not yet decided: whether it can occur in steady state (a push into an
+       empty queue whose stale head slot has passed its earliest time), and
+       the RTL change (reset of the queue, or no launch in the two cycles
+       after a push into an empty queue). The restart run now waits long
+       enough for the ring to reach its bound from any start state seen.
+     - restart on the netlists (sign-off gatesim), from the initial values
+       ones, seed1 and seed3.

@@ -699,17 +699,25 @@ def run_restart():
     not take the words left in the ring as its bins."""
     s = Script("restart", seed=12, amplitude_shift=2)
 
-    # Four aligned carriers of 1,650 fill the ring to its bound in the first symbol time, while the
-    # third load's copy trails the readout of the first and the fourth waits for its macros. After 64
-    # sample periods of sc_ready low in mid-load, the stop is written once the copy has made room for
-    # two beats in a row, so it lands some 3,000 samples before t = 0 with a beat in flight, the copy
-    # running and the ring within RING_NEAR words of its bound, which the testbench checks from
-    # sc_ready. Four beats in a row already leave the testbench's floor of the ring below that.
+    # Four aligned carriers of 1,650 fill the ring to its bound in a symbol time where the third load's
+    # copy trails the readout of the first and the fourth waits for its macros. After 64 sample periods
+    # of sc_ready low in mid-load, the stop is written once the copy has made room for two beats in a
+    # row, so it lands with a beat in flight, the copy running and the ring within RING_NEAR words of
+    # its bound, which the testbench checks from sc_ready. Four beats in a row already leave the
+    # testbench's floor of the ring below that.
     carriers = [carrier(2438, 1650), carrier(8, 1650), carrier(2500, 1650, 96), carrier(54, 1650, 64)]
     for c, settings in enumerate(carriers):
         s.configure(c, settings)
-    s.start()
-    s.op("WAIT_BUS_HELD", 64, 60000, 2)
+    segment = s.start()
+
+    # From a start state of zeros the ring fills in the first symbol time, some 3,000 samples before
+    # t = 0. From other start states the first transform can launch early and the fourth load then
+    # finds its macros free, so we wait for the held bus over several symbol times and compare the
+    # output up to wherever the stop lands.
+    held_ns = 180000
+    # mode W samples in the wait, less the earliest first sample
+    segment.length = held_ns * 12288 // 100000 + 1 - START_EARLIEST
+    s.op("WAIT_BUS_HELD", 64, held_ns, 2)
     s.op("RING_STOP")
     s.stop()
     s.op("RING_CHECK", RING_BOUND - RING_NEAR)

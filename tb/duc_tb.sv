@@ -1121,7 +1121,8 @@ module duc_tb;
     if (on_bus) begin
       on_bus = fe_beat[carrier] >= 2 && load_beats(fe_next[carrier]) - fe_beat[carrier] >= 2;
     end
-    if (fe_segment < 0) begin
+    // The output can end within the stop's own periods, which must not lose the floor at the stop.
+    if (fe_segment < 0 && !ring_stopping) begin
       ring_known = 0;
     end
     if (ring_stopping && low) begin

@@ -275,6 +275,17 @@ notes describe their use.
 
 ## Open items
 
+- Release 2.0's closure is not signed off: its second pass left the
+  restart run failing on the netlists (gatesim; fixed in the bench since,
+  not yet run through sign-off), three slew pins on one net (the new ECO
+  slew pass has not run through sign-off) and two Liberty figures of
+  `scan_mode` at SS over the 5 ps of the views' read-back. The clean `make
+  signoff` of release 2.0 (review case F5), its release run and the fresh
+  review of the hand-off have not run.
+- Review case G8 (doc/design_review.rst): the engine's launch check reads
+  the queue's head two cycles late, so the first push into an empty queue
+  can launch on the earliest time of the slot that was there before. Seen
+  only after a reset from a random state; in release 1.1 too; not decided.
 - Review case C2: `scan_mode` changes reach the switches' clock gate
   enables without a synchronizer, so a change while a functional clock runs
   can put a short pulse on a root. The integration notes ask the top to
