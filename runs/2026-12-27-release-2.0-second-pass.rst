@@ -251,3 +251,9 @@ the limit in the flow's extraction, with setup and hold unchanged (+2.7 ps,
     ECO func_w: 0 pins over the slew limit after the pass
 
 The layout picture of this pass is runs/2026-12-27-release-2.0-second-pass.png.
+
+After the run, the restart run's failure on the netlists was traced to an
+early first launch after a reset from a random state (review case G8): the
+ring reached its bound only after the run's wait of 60 us. The run now
+waits up to 180 us and passes, rerun by hand, on both netlists from ones
+and seeds 1 to 3 and on the RTL; sign-off's gatesim has not run on it.
