@@ -256,4 +256,7 @@ After the run, the restart run's failure on the netlists was traced to an
 early first launch after a reset from a random state (review case G8): the
 ring reached its bound only after the run's wait of 60 us. The run now
 waits up to 180 us and passes, rerun by hand, on both netlists from ones
-and seeds 1 to 3 and on the RTL; sign-off's gatesim has not run on it.
+and seeds 1 to 3 and on the RTL. ``signoff run signoff/duc2.toml --only
+gatesim -j 12`` on the same final database at commit fa9ff48 then passed
+all 24 runs on both netlists (898 s), and row duc2:gatesim left
+signoff/pending.

@@ -276,9 +276,10 @@ notes describe their use.
 ## Open items
 
 - Release 2.0's closure is not signed off: its second pass left the
-  restart run failing on the netlists (gatesim; fixed in the bench since,
-  not yet run through sign-off), three slew pins on one net (the new ECO
-  slew pass has not run through sign-off) and two Liberty figures of
+  restart run failing on the netlists (gatesim; with the bench's longer wait
+  sign-off's gatesim passed, 24 of 24 runs, on the same database), three
+  slew pins on one net (the new ECO slew pass has not run through
+  sign-off) and two Liberty figures of
   `scan_mode` at SS over the 5 ps of the views' read-back. The clean `make
   signoff` of release 2.0 (review case F5), its release run and the fresh
   review of the hand-off have not run.
