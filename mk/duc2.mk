@@ -31,7 +31,14 @@ DUC2_FLOW_VARS = FLOW_VARIANT=$(DUC2_VARIANT) FLOW_CONFIG=duc2/flow/config.mk VE
 	FLOW_REPORT_TCL=$(call duc2_files,$(FLOW_REPORT_TCL)) \
 	FLOW_PLACE_CHECKS_TCL=$(call duc2_files,$(FLOW_PLACE_CHECKS_TCL)) \
 	FLOW_FLOORPLAN_CHECK_TCL=$(call duc2_files,$(FLOW_FLOORPLAN_CHECK_TCL)) \
-	ECO_STEPS='$(DUC2_ECO_STEPS)'
+	ECO_STEPS='$(DUC2_ECO_STEPS)' FLOW_ROUTE_CORES=$(DUC2_ROUTE_CORES)
+
+# Release 2.0's detailed routes run at 12 threads, as release 1.1's patch
+# route did. At 8 the flow's route took 69 minutes and the ECO stage's
+# whole-block route 65 of its 71, at 29 to 34 GB of the machine's 47, most
+# of it taken in the first iteration whatever the threads; the whole
+# make signoff then took about six hours (review case F5).
+DUC2_ROUTE_CORES ?= 12
 
 # Release 1.x's ECO passes on release 2.0's routed block: clock, hold repair
 # and mend in each mode, the whole-block route, the setup pass and the

@@ -3,6 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
+# Threads of the detailed routes (the flow's and the ECO stage's). Release
+# 1.x routes at FLOW_CORES; a release may route wider, since the router's
+# memory grows little with its threads. The count is an input of the route
+# and ECO stages, because results repeat exactly only at a fixed count.
+FLOW_ROUTE_CORES ?= $(FLOW_CORES)
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/duc/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/duc/$(FLOW_VARIANT)
@@ -28,6 +33,7 @@ FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES)
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
@@ -75,6 +81,9 @@ $(eval $(call flow_stamp,floorplan,sed '/^# Placement/q' $(FLOW_CONFIG); cat $(F
 $(eval $(call flow_stamp,place,sed '/^# Clock tree/Q' $(FLOW_CONFIG) | sed '$$$${/^$$$$/d}'; cat $(FLOW_SDC) $(FLOW_PLACE_TCL)))
 $(eval $(call flow_stamp,cts,sed -n '/^# Clock tree/$(comma)/^# Routing/p' $(FLOW_CONFIG); cat $(FLOW_SDC) $(FLOW_CTS_TCL)))
 $(eval $(call flow_stamp,route,sed -n '/^# Routing/$(comma)$$$$p' $(FLOW_CONFIG)))
+# The route's thread count, where it differs from the other stages'
+FLOW_ROUTE_STAMP = $(if $(filter-out $(FLOW_CORES),$(FLOW_ROUTE_CORES)),$(FLOW_STAMPS)/route_cores.sha)
+$(eval $(call flow_stamp,route_cores,echo $(FLOW_ROUTE_CORES)))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -96,8 +105,8 @@ $(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha
 $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
-$(FILLED_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route do-5_3_fillcell
+$(FILLED_ODB): $(GRT_ODB) $(FLOW_ROUTE_STAMP)
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
 # Clock and hold ECO on the routed and filled database (flow/eco.tcl), one
 # openroad session a mode and pass: a delay buffer in front of each leaf of
@@ -121,11 +130,11 @@ $(eval $(call flow_stamp,eco,cat $(FLOW_ECO_TCL) $(FLOW_ECO_ROUTE_TCL) $(MODE_SD
 .PHONY: eco
 eco: $(ROUTED_ODB)
 
-$(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha
+$(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha $(FLOW_ROUTE_STAMP)
 	cp $(FILLED_ODB) $(ECO_ODB)
 	for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
 	  script=$(FLOW_ECO_TCL); [ $$pass = route ] && script=$(FLOW_ECO_ROUTE_TCL); \
-	  $(call FLOW_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
+	  $(call FLOW_ROUTE_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
 	  status=$$?; \
 	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
 	done
@@ -139,6 +148,7 @@ $(FINAL_GDS): $(ROUTED_ODB)
 # Timing of every mode, congestion, and a picture of the placement
 FLOW_MODES := func_w func_n shift flow
 FLOW_RUN = set -o pipefail; $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+FLOW_ROUTE_RUN = set -o pipefail; $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(FLOW_REPORTS)/modes.rpt: $(PLACED_ODB) $(MODE_SDC) $(FLOW_REPORT_TCL) flow/congestion.tcl flow/layout_image.py
 	for mode in $(FLOW_MODES); do $(call FLOW_RUN,$(FLOW_REPORT_TCL),report_$$mode) FLOW_MODE=$$mode > /dev/null || exit 1; done
