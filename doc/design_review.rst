@@ -671,3 +671,128 @@ specification was changed for every row before the RTL was finished.
        enough for the ring to reach its bound from any start state seen.
      - restart on the netlists (sign-off gatesim), from the initial values
        ones, seed1 and seed3.
+
+Hand-off review of release 2.0
+------------------------------
+
+The README, the integration notes, the interface document and the second
+pass's views went to a reviewer with no part in the design, who read them as
+the integrator of a top would. The reviewer loaded the LEF and each Liberty
+model in OpenROAD and OpenSTA, compared the pins across RTL, LEF, Liberty,
+pin order and notes, timed a trial top with the models in every mode at SS
+and FF and routed a top to the LEF (H1 to H12). The views agreed with the
+RTL and the notes in every pin, loaded without warnings and routed clean;
+the findings are in the documents around them. The reviewer did not read the
+specification, the test plan or the run records, and ran no flow stage,
+simulation or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - H1
+     - The README named neither release 2.0's views nor their make targets,
+       clocks or budgets, and said ``make signoff`` wrote no views.
+     - serious
+     - README, section Hand-off views of release 2.0, and the commands
+       table.
+     - Reading.
+   * - H2
+     - The integration notes did not say that release 2.0 is not signed
+       off, left out review case G8, gave release 1.1's 90 + 10 MHz miss
+       without its release, and took the GDS, netlists, SPEF and SDC from a
+       commit whose flow does not reproduce them.
+     - serious
+     - A sign-off status paragraph opens the notes' section Release 2.0;
+       the miss is marked as release 1.1's; the notes say that a top takes
+       every view from the deciding run.
+     - Reading; the deciding run writes every view from one run of the
+       flow.
+   * - H3
+     - No port budgets, no reference point for them, no insertion for
+       ``hclk`` or at FF, and no word on where the front end's registers may
+       sit; the trial top at FF met hold only with the front end's tree at
+       250 ps, not at 200 ps.
+     - serious
+     - Integration notes, section Release 2.0, Clock pins and port budgets:
+       the budgets of every port group with their reference, the clock
+       tree paths of each clock at SS and FF, and the windows that a trial
+       top timed with the views gives for each clock.
+     - Trial top timed with the late and early models in every mode at SS
+       and FF (described in the notes so that a top can repeat it).
+   * - H4
+     - ``smp_w`` must rise with ``core_w`` "within the skew that the top
+       allots", with no figure, and the models carry no arc between the two
+       pins, so a top's timing cannot see an offset.
+     - serious
+     - The notes give the rule and the figures that the block was closed
+       with; the block's worst slack covers an offset of 2.7 ps either way,
+       and the top checks the offset in its own clock report. The bound is
+       taken from the block's worst paths overall, not from its crossings
+       alone, which were not timed for it.
+     - A statement; no run.
+   * - H5
+     - The notes called both clock tree paths of a clock pin "the tree's
+       insertion", while the min figure (about 20 ps) is the clock switch's
+       flops beside the pin, which a top's tree builder reads by default.
+     - minor
+     - Integration notes, section Views: what each figure is, and that a
+       top's tree builder should not read them as the insertion.
+     - Reading of the models; no tree built in a top.
+   * - H6
+     - ``rst_n`` has setup arcs to five clock pins and no word on how a top
+       constrains it; ``hresp`` has no arc and stays unconstrained.
+     - minor
+     - The notes give ``rst_n``'s input delay and hold rule and the
+       figures of the trial top, and say that ``hresp`` is tied low.
+     - Trial top with an input delay on ``rst_n``.
+   * - H7
+     - The Liberty models have ``VDD`` and ``VSS`` as plain inputs, no
+       ``max_transition`` or ``max_capacitance``, and an area that is the
+       cells' only; the LEF marks clock pins USE SIGNAL and has no antenna
+       data.
+     - minor
+     - Stated in the integration notes, section Views, with what a top
+       does about each. The views are unchanged.
+     - Reading of the views.
+   * - H8
+     - Nothing said that the block's origin must lie on the 0.048 um track
+       grid; at y = 62.0 um the west pins had no router access.
+     - minor
+     - Integration notes, section Release 2.0, Outline and pins.
+     - Route trial at y = 62.0 um (DRT-0073) and 61.92 um (no violation).
+   * - H9
+     - Release 1.x's pin rows and pin script were given without their
+       release, and the notes still expected the positions to match.
+     - minor
+     - Marked as release 1.x's; the positions are stated as those of the
+       views.
+     - Reading against ``duc2/views/duc_pin_order.tsv``.
+   * - H10
+     - The interface document gave release 1.1's split limit without its
+       release, and the notes left out the model's fixed 10-bin gap between
+       carriers and that the antennas are loaded differently only around
+       DC.
+     - minor
+     - Interface document, PLACE_c and CFG_c, and the notes' section
+       Supported carriers.
+     - Reading.
+   * - H11
+     - ``ID`` reads 0x0DC0_0001 in release 1.1 and 2.0 alike, so software
+       cannot tell the releases apart.
+     - minor
+     - Open: release 2.0's RTL is frozen; the interface document states it.
+     - Reading of the register map.
+   * - H12
+     - ``make -n signoff``, ``make -n ci`` and ``make -n`` of the flow
+       stages are not dry runs: their recipes put the nested make and
+       ``signoff run`` on one shell line, which make runs even under -n.
+     - minor
+     - Open: the recipes are those of the deciding run; the README warns
+       of it.
+     - Reading of the Makefile.

@@ -28,7 +28,8 @@ groups of macros.
 The pin order is recorded in ``flow/pin_order.tsv``, one row a pin with its
 edge, layer and position (the centre of the pin along its edge, in um). The
 rows of each edge are in order, the south and north edges from west to east
-and the west edge from north to south. A few of its rows::
+and the west edge from north to south. A few of its rows, with release
+1.x's positions::
 
     tx_data[0]     south  M5    4.668
     sc_data[0]     south  M5   87.948
@@ -36,27 +37,33 @@ and the west edge from north to south. A few of its rows::
     hsel           west   M4   78.876
     core_w         north  M5  169.212
 
-``flow/pins.tcl`` places every pin from this file and from nothing else,
-and ``scripts/check_pin_order.tcl`` holds a database to it. The check fails
-when a pin is missing or extra or lies on another edge, layer or position,
-and when the file is out of order. The layout checks run it on the final
-database, and the hand-off writes the order back from the final database,
-which must give the file again. A change of the pin order is therefore a
-change of this file, and the front end's order is kept by construction.
+In release 1.x, ``flow/pins.tcl`` places every pin from this file and from
+nothing else, and ``scripts/check_pin_order.tcl`` holds a database to it.
+The check fails when a pin is missing or extra or lies on another edge,
+layer or position, and when the file is out of order. The layout checks run
+it on the final database, and the hand-off writes the order back from the
+final database, which must give the file again. A change of the pin order
+is therefore a change of this file, and the front end's order is kept by
+construction. Release 2.0 takes the order, edges and layers from this file
+and sets its own positions (section Release 2.0, Outline and pins).
 
 Clocks
 ------
 
 Each clock must reach its pin as a clean square wave. ``smp_w`` must rise
-together with every tenth rising edge of ``core_w``, and ``smp_n`` with every
-tenth of ``core_n``, within the skew that the top allots to these pins. The
-block's own tree brings the core and sample clocks to a mean insertion delay
-of 350 ps from the pins, to match the front end's sample-clock tree. Each
-clock pin drives one BUFx12 inside the block, 4 um from the pin, so the top
-sees one buffer input on every clock pin. The top
-must therefore deliver ``smp_w``/``smp_n`` to the front end's sample
-registers with the same insertion as it delivers them to this block's pins,
-so that the port budgets hold. ``hclk`` is asynchronous to all other clocks.
+at its pin with every tenth rising edge of ``core_w`` at its pin, and
+``smp_n`` with every tenth of ``core_n``. The block is timed with these
+edges exactly together, so an offset between the two pins comes out of the
+slack of every transfer between the core and the sample clock, and the
+views cannot show it (release 2.0's figures are in section Release 2.0,
+Clock pins and port budgets). The block's own tree brings the core and
+sample clocks to a mean insertion delay of 350 ps from the pins, to match
+the front end's sample-clock tree. Each clock pin drives one BUFx12 inside
+the block, 4 um from the pin, so the top sees one buffer input on every
+clock pin. The port budgets count from the mean arrival of each clock at
+the block's registers. The top must therefore clock the front end's sample
+registers at that time, which is its own delay to the block's pin plus the
+block's mean insertion. ``hclk`` is asynchronous to all other clocks.
 ``scan_clk`` runs only in mode shift. ``scan_mode`` is a static test pin
 and must not change while ``scan_clk`` runs. Hold ``scan_clk`` low while
 ``scan_mode`` changes, and for four periods of the slower functional clock
@@ -161,9 +168,19 @@ late one for its latest arrivals and the early one for its earliest (in
 OpenSTA ``read_liberty -max`` and ``read_liberty -min``). The two have the
 same input constraints and clock pins and differ only in their clock to
 output tables. Both are written in a session with only their own corner
-loaded, so that a fast model never carries slow delays. Each clock pin
-carries the tree's insertion to the registers and macros as
-``min_clock_tree_path`` and ``max_clock_tree_path``.
+loaded, so that a fast model never carries slow delays.
+
+Each clock pin carries a ``min_clock_tree_path`` and a
+``max_clock_tree_path``. The max figure is the latest register or macro
+clock pin behind it. The min figure is the earliest sink, which for the
+four core and sample clocks is a flop of the clock switch beside the pin
+(about 20 ps at SS), not the tree. Neither figure is the mean arrival that
+the port budgets count from. A top's clock tree tool reads them as the
+pin's insertion (OpenROAD's ``clock_tree_synthesis`` does unless it is
+given ``-no_insertion_delay``), so we suggest switching that off and
+placing the pin in the top's tree by the mean insertion and the windows of
+section Release 2.0, Clock pins and port budgets. This holds for the views
+of every release.
 
 The models are written from the mode's SDC with three changes:
 
@@ -216,10 +233,26 @@ loads was not done, because OpenSTA times a port load set after
 ``read_spef`` only once the SPEF is read again.
 
 Two limits remain in the models. An input pin is a lumped capacitance to
-the top's driver, while flat timing drives the port's own wire, which
-differs by up to 4.9 ps on ``scan_mode``, whose port net holds 7.2 fF.
-The input constraints are single values at the BUFx4's slew, so a top with
-a different driver sees them as if driven by a BUFx4.
+the top's driver, while flat timing drives the port's own wire. In release
+1.x's views that differs by up to 4.9 ps on ``scan_mode``, whose port net
+holds 7.2 fF, and in release 2.0's by up to 6.25 ps (section Release 2.0,
+Hand-off views). The input constraints are single values at the BUFx4's
+slew, so a top with a different driver sees them as if driven by a BUFx4.
+
+The views of every release also leave out some things that a top's tools
+may look for. The Liberty models list ``VDD`` and ``VSS`` as plain inputs
+without capacitance, while the LEF has them as INOUT pins of use POWER and
+GROUND on M7. A top's timing netlist leaves these two pins unconnected, and
+its grid connects the supply through the LEF pins (section Power). The
+Liberty area (48,771 um² in release 2.0) counts only the cells and macros,
+and the block's area is the LEF outline (96,019 um² in release 2.0). The
+models set no ``max_transition`` or ``max_capacitance``, so a top's
+electrical check sees no limit at the block's pins, and the top should stay
+near the budgets' BUFx4 at every input and 10 fF on every output. The LEF
+marks the clock pins USE SIGNAL, so a top names its clock nets itself. It
+carries no antenna data either, so a top's antenna check sees neither gate
+nor diffusion area behind a pin, and the top must protect its wire to each
+input pin by its own rule.
 
 ``make handoff-check`` reads the views back. It compares the final database
 with ``flow/pin_order.tsv`` and with the pin order written back, reads the
@@ -253,6 +286,9 @@ take the port budgets from release 1.1's views and constraints.
 Sign-off status
 ---------------
 
+This section covers release 1.x. Release 2.0's state is given at the
+start of section Release 2.0.
+
 Release 1.0 is signed off: SIGNOFF PASS at ``duc`` on the fourth pass
 (run record Fourth full pass). Release 1.1, its ECO, is signed off too:
 SIGNOFF PASS at ``duc-eco`` on the ECO's second run, with every own check
@@ -279,13 +315,28 @@ has read 4 to 6 ps worse there than alone. Release 1.0 keeps 4.8 ps, so a
 top that uses it should time the block's boundary flat or with the early
 models, and keep that margin on the paths that enter it.
 
-Open: the 90 + 10 MHz split (45 + 5 MHz in mode N) does not meet the load
-schedule, and splits wider than 1,800 + 1,500 subcarriers are supported
-only where no carrier crosses bin N/2 (Bernau-DUC schedule, section
-Margins).
+Open in release 1.1: the 90 + 10 MHz split (45 + 5 MHz in mode N) does
+not meet the load schedule, and splits wider than 1,800 + 1,500
+subcarriers are supported only where no carrier crosses bin N/2
+(Bernau-DUC schedule, section Margins). Release 2.0 carries these splits
+and every other NR carrier pair of its modes at every placement of the
+schedule model's sweep (section Release 2.0, Supported carriers).
 
 Release 2.0
 -----------
+
+**Sign-off status.** Release 2.0 is not yet signed off. Its deciding run,
+one ``make signoff`` from an empty build folder, is running. The second
+pass (run record Release 2.0, second pass) left three items open: the
+testbench's restart run failed on the netlists, which a longer wait in the
+bench has fixed since; three pins of one net were over the slew limit at
+SS, for which the ECO stage has had a slew pass since; and the Liberty
+figures of ``scan_mode`` at SS differed from flat timing by 6.25 ps in
+``func_w`` and 5.77 ps in ``func_n``, against the 5 ps that the read-back
+allows. Review case G8, in which the engine's launch check reads the head
+of its queue two cycles late and can start the first transform early after
+a reset from a random state, is also open (Bernau-DUC design review,
+section Release 2.0).
 
 Release 2.0 (Bernau-DUC release 2.0: staging store) puts an eleventh
 fakeram7_2048x39 macro, the staging store, between the subcarrier bus and
@@ -325,16 +376,25 @@ north  M5     the six clocks and both resets          195.372 to 209.340   2.00
 =====  =====  ======================================  ===================  ==========
 
 The clock and reset pins lie over the middle of the macro row's centre gap,
-16.2 um east of the die's centre. The figures above are those of the first
-full pass. The closing pass keeps the outline and the pin script, so its
-positions are expected to be the same.
+16.2 um east of the die's centre. The figures above agree with the second
+pass's views, its LEF and ``duc2/views/duc_pin_order.tsv``.
 
 The exact positions are in ``duc2/views/duc_pin_order.tsv``, committed with
-the views from the closing pass, and that file is the authority for a top.
+the second pass's views, and that file is the authority for a top.
 Its rows keep the order of ``flow/pin_order.tsv``. The flow writes the
 positions as placed into its results folder (``pin_order.tsv``), the layout
 check holds the final database to that record, and the hand-off check
 requires the pin order written back from the final database to equal it.
+
+The pins lie on ASAP7's M4 and M5 tracks, which are 0.048 um apart and
+0.012 um from the block's origin. A top places the block in R0, the
+orientation that the pin edges and order assume, with its origin on a
+multiple of 0.048 um in x and in y, so that every pin meets the top's own
+tracks. In a route trial, with the block alone in a 480 by 380 um top and
+the top's pins facing its edges (OpenROAD's ``place_pins``,
+``global_route`` and ``detailed_route`` on M2 to M7), the origin at y =
+62.0 um left the router without access to the west pins (DRT-0073 on
+``haddr[0]``), while at y = 61.92 um every net routed without a violation.
 
 Subcarrier bus
 ~~~~~~~~~~~~~~
@@ -404,15 +464,17 @@ bandwidth  15 kHz        30 kHz
 100        none          3,276
 =========  ============  ============
 
-In the schedule model every such pair passes with its carriers placed
-around DC, with both antennas loaded alike, and the widest pairs also with
-the antennas loaded differently. The least
-margin is 258 samples in mode W (5 + 90 MHz), and 185 samples in mode N,
-where antenna 0 carries 5 + 45 MHz at 15 kHz and antenna 1 45 MHz at 15 kHz
-with 5 MHz at 30 kHz. The sweep of every NR configuration over every
-placement (``make model-nr``) is reported in Bernau-DUC release 2.0:
-staging store, section NR carriers, which a top should read before it
-places a carrier away from DC. Of the splits that the model runs beyond the
+In the schedule model every such pair passes around DC with both antennas
+loaded alike, and the widest pairs also with the antennas loaded
+differently. The least margin is 258 samples in mode W (5 + 90 MHz), and
+185 samples in mode N, where antenna 0 carries 5 + 45 MHz at 15 kHz and
+antenna 1 45 MHz at 15 kHz with 5 MHz at 30 kHz. The sweep of every NR
+configuration over every placement (``make model-nr``) finds no miss
+either (Bernau-DUC release 2.0: staging store, section NR carriers). The
+model puts an antenna's second carrier 10 bins above the end of its first,
+and it loads the two antennas differently only around DC. Other gaps
+between the carriers, and antennas loaded differently away from DC, have
+not been run. Of the splits that the model runs beyond the
 NR configurations, as the design's envelope, W 3,200 + 100 misses by 2
 samples and is open (same document, section Supported splits). It is not an
 NR configuration.
@@ -443,6 +505,141 @@ E7 of section Release 1.1):
   later of the fall of ``rst_n`` and the start of the W clock, or else
   after ``rst_n`` has risen.
 
+Clock pins and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of this section that comes from a model is from the second
+pass's views in ``duc2/views`` (commit 258fbb7), and the deciding run's
+views replace them. For each clock that a mode runs, the models give these
+clock tree paths (section Views) for the rising edge, in ps:
+
+==========  ==============  ======  ======  ======  ======
+clock       modes           SS min  SS max  FF min  FF max
+==========  ==============  ======  ======  ======  ======
+``core_w``  func_w          20.4    387.2   14.4    289.2
+``smp_w``   func_w          20.0    378.1   13.8    273.8
+``core_n``  func_n          19.0    381.5   13.2    285.1
+``smp_n``   func_n          18.7    374.5   12.9    271.3
+``hclk``    func_w, func_n  256.7   291.9   183.9   211.4
+scan_clk    shift           248.4   371.5   180.0   280.5
+==========  ==============  ======  ======  ======  ======
+
+The clocks that a mode does not run reach only their switch's flops beside
+the pin, with 13 to 22 ps for both figures. The falling edge reads up to
+38 ps later at SS. The mean arrival that the budgets count from is each
+clock's own and is not in the committed views. The clock report on the
+second pass's final database gives 347.8 ps in mode W and 341.7 ps in mode
+N at SS over the core and sample flops together (Bernau-DUC release 2.0
+floorplan and clock tree, section Second pass).
+
+The port budgets are those of ``constraints/ports.sdc`` in the functional
+modes and ``constraints/shift.sdc`` in shift, with the periods of
+``constraints/clocks.sdc``. Every budget counts from the mean arrival of
+its clock at the block's registers in the corner that is timed
+(``at_mean_arrival`` in those files, which sign-off's SDC library measures
+on the layout). Every input is driven by a BUFx4_ASAP7_75t_R, and every
+output carries 10 fF. The delays are in ps, and a min of 0 lets an input
+change at the reference edge and asks an output to hold until it.
+
+=============================  ====  =============  ==========  ==========  ====
+ports                          dir   clock, W / N   max, W      max, N      min
+=============================  ====  =============  ==========  ==========  ====
+``sc_data``, ``sc_valid``,     in    smp_w / smp_n  3,255.2     6,510.4     0
+``sc_last``
+``sc_ready``, ``sc_carrier``   out   smp_w / smp_n  3,255.2     6,510.4     0
+``tx_data``, ``tx_valid``,     out   smp_w / smp_n  3,662.1     7,324.2     0
+``tx_sync``
+``hsel``, ``haddr``,           in    hclk           2,200       2,200       0
+``htrans``, ``hwrite``,
+``hsize``, ``hwdata``,
+``hready``
+``hresetn``                    in    hclk           2,200       2,200       none
+``hreadyout``, ``hrdata``,     out   hclk           2,000       2,000       0
+``hresp``
+=============================  ====  =============  ==========  ==========  ====
+
+In shift, ``scan_en``, ``scan_mode`` and ``scan_in`` have 4,000 ps of
+input delay and ``scan_out`` 4,000 ps of output delay on scan_clk, min 0,
+and every functional port is bounded at one scan period (10,000 ps) with no
+hold check. In the functional modes ``scan_mode`` and ``scan_en`` are held
+at 0, and ``scan_in`` and ``scan_out`` carry nothing and are bounded at one
+scan period with no hold check (``constraints/scan_functional.sdc``).
+
+``rst_n`` asserts asynchronously and is released through a synchronizer in
+every domain, so the block bounds it from its pin at one core period (813.8
+ps in mode W, 1,627.6 ps in mode N, one scan period in shift) with no hold
+check (``constraints/crossings.sdc``). The models carry this as setup arcs
+to five clock pins. At SS in func_w they are 192.1 ps (rise) and 216.6 ps
+(fall) to ``core_w``, 228.7 and 263.9 ps to ``smp_w``, about 75 ps to the N
+clocks and -38.0 ps to ``hclk``. A top gives ``rst_n`` an input delay
+against the mode's core clock, equal to its own delay from the reset source
+to the pin, and cuts hold from the port (``set_false_path -hold``), so that
+the models check it. The arc to ``hclk`` lies between asynchronous clocks
+and is not timed. In the trial top below, with that input delay at 0, the
+tightest arc leaves 542.8 ps at SS in mode W (to ``smp_w``) and 590.1 ps in
+mode N. ``hresetn`` takes the AHB inputs' 2,200 ps on ``hclk`` with no hold
+check, and its arcs go to ``hclk`` alone (53.5 and 73.5 ps at SS).
+``hresp`` is tied low inside the block, so the models give it no arc, and a
+top sees it as an unconstrained endpoint that needs no timing.
+
+The block was closed with the edges of ``core_w`` and ``smp_w`` (and of
+``core_n`` and ``smp_n``) exactly together at its pins. Inside, the core
+and sample flops and the macro clock pins spread over 71.1 ps in each mode
+against the requirements' 80 ps, at a mean insertion of 347.8 ps (W) and
+341.7 ps (N) at SS (the README's table of release 2.0). The block's worst
+paths keep +2.7 ps of setup at SS and +6.4 ps of hold at FF. An offset
+between the two pins moves every core-to-sample and sample-to-core
+transfer by its size, towards setup in one direction and towards hold in
+the other, so the block's figures cover an offset of no more than 2.7 ps
+either way. A wider offset needs the block's crossings timed again with
+it. The views carry no arc between a core and a sample clock pin, so a
+top's timing with the models cannot see such an offset. The top checks it
+in its own clock report instead, as the arrival of each rising edge at the
+``smp_w`` pin against that at the ``core_w`` pin, and at ``smp_n`` against
+``core_n``, at SS and at FF.
+
+The budgets put the front end's registers at the block's mean arrival. How
+far they may move from it was found with a trial top timed with the views.
+The trial holds ``duc`` alone with every pin on a port of its own and times
+it in OpenSTA (``sta``) with ASAP7's RVT INVBUF library of the corner and
+the mode's late and early models (``read_liberty -max`` and ``read_liberty
+-min``). The six clocks are created on the top's ports with the periods of
+``constraints/clocks.sdc`` and propagated, so each clock pin of the block
+sees its edge at time 0. These six clocks get 8 ps of hold uncertainty, the
+cells 5% OCV (``set_timing_derate -early 0.95`` and ``-late 1.05``) and the
+models' checks none (``set_timing_derate -cell_check`` at 1.0). The
+registers of the front end, of the AHB master and of the scan tester are
+virtual clocks of the same periods with an ideal latency L
+(``set_clock_latency``), in three asynchronous groups as in the
+requirements, and the budgets of the table above are set against them, with
+the BUFx4 drivers and the 10 fF loads. ``scan_mode`` and ``scan_en`` are
+held at 1 in shift and at 0 otherwise. One run with L at 0 gives both ends
+of each window, since every input check gains what L adds and every output
+check loses it (``report_checks -path_delay min -group_path_count 1 -format
+end``, and the same for max). L is thus the arrival at the far registers
+after the same edge at the block's clock pin:
+
+==========  ==============  ==============  ==============  ===================
+clock       modes           SS (ps)         FF (ps)         ends set by hold of
+==========  ==============  ==============  ==============  ===================
+``smp_w``   func_w          270.2 to 454.7  212.9 to 305.0  ``sc_data``,
+                                                            ``tx_data``
+``smp_n``   func_n          266.4 to 450.2  210.3 to 301.8  ``sc_data``,
+                                                            ``tx_data``
+``hclk``    func_w, func_n  202.1 to 385.6  169.9 to 252.6  ``hwdata``,
+                                                            ``hrdata``
+scan_clk    shift           258.4 to 420.9  213.3 to 270.3  ``scan_in``,
+                                                            ``scan_out``
+==========  ==============  ==============  ==============  ===================
+
+Setup keeps more than a nanosecond at every port across these windows.
+Under these assumptions one tree must meet both corners, so in mode W the
+front end's sample registers must sit 270 to 455 ps after the block's
+``smp_w`` pin at SS and 213 to 305 ps after it at FF. These windows are the
+trial's result, not a guarantee. A top's own wires and drivers, OCV on its
+tree and clock uncertainty between the two ends narrow them, and a top must
+time its own netlist.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -461,7 +658,18 @@ the LEF to the final DEF and each model to flat timing of the netlist with
 its SPEF within 5 ps. It also requires the pin order view to keep the
 names, edges, layers and sequence of ``flow/pin_order.tsv``. ``make
 duc2-handoff-commit`` copies the LEF, the Liberty models, the manifest and
-``duc_pin_order.tsv`` into ``duc2/views/``. These copies are made from the
-closing pass. The GDS, the netlists, the SPEF and the SDC files are not
-committed, and a top takes them from ``make duc2-handoff`` at the commit
-that the manifest names.
+``duc_pin_order.tsv`` into ``duc2/views/``. ``make signoff`` writes the
+views and reads them back as two of its steps.
+
+The copies in ``duc2/views/`` are the second pass's, and their manifest
+names commit 258fbb7 and that pass's final database. The flow has changed
+since (a slew pass in the ECO stage and the detailed route's thread count),
+and the deciding run's views replace them. The second pass's read-back held
+every figure within 5 ps but two of ``scan_mode`` at SS, 6.25 ps in
+func_w and 5.77 ps in func_n, for the reason given in section Views. That
+pass's GDS, netlists, SPEF and SDC files are not committed. Part of its ECO
+stage ran by hand on a saved database (run record Release 2.0, second
+pass), so ``make duc2-handoff`` at 258fbb7 is not known to give the
+checksums of its manifest. A top takes these files from the deciding run,
+whose ``make signoff`` writes every view from one run of the flow and lists
+their checksums in the manifest in ``build/handoff_duc2``.

@@ -125,6 +125,9 @@ address     name     type   reset
 0x104+16c   CFG_c    RW     0 (hresetn)
 ==========  =======  =====  ==============================================
 
+``ID`` reads 0x0DC0_0001 in release 1.1 and in release 2.0 alike, so
+software cannot tell the two releases apart by it.
+
 CTRL
 ~~~~
 
@@ -201,10 +204,16 @@ silent. Otherwise bit 0 of ``count`` is ignored, and an odd count is loaded
 and ordered as the even count below it (1,651 takes 825 beats and ties with
 1,650 on the carrier index).
 
-Every deadline is met only for the carrier splits and placements that
-Bernau-DUC schedule, section Margins, supports. In particular, when the
-larger of an antenna's two carriers has more than 1,800 subcarriers, neither
-carrier may hold bins on both sides of bin N/2 (bin 2,048 at 4,096 points),
-or its symbols can underrun.
-Release 2.0's supported splits are those of Bernau-DUC release 2.0:
-staging store, section Supported splits.
+In release 1.1 every deadline is met only for the carrier splits and
+placements that Bernau-DUC schedule, section Margins, supports. In
+particular, when the larger of an antenna's two carriers has more than
+1,800 subcarriers, neither carrier may hold bins on both sides of bin N/2
+(bin 2,048 at 4,096 points), or its symbols can underrun.
+
+Release 2.0 has no such limit for the NR carrier pairs of its modes. Each
+of them meets every deadline at every placement of the schedule model's
+sweep (Bernau-DUC release 2.0: staging store, section NR carriers). The
+sweep puts an antenna's second carrier 10 bins above the end of its first
+and loads the two antennas differently only around DC, so other gaps, and
+antennas loaded differently away from DC, have not been run. Splits that
+are not NR pairs are in section Supported splits of the same document.

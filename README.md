@@ -140,6 +140,25 @@ second pass) at commit 258fbb7, whose flow inputs are those of 1a11cf4 with
 the ECO setup pass of 938f3f0; the first pass's figures are in its own
 record.
 
+### Hand-off views of release 2.0
+
+`make signoff` writes release 2.0's views from its final database into
+`build/handoff_duc2` (`make duc2-handoff`) and reads them back (`make
+duc2-handoff-check`); `make duc2-handoff-commit` copies the LEF, the
+Liberty models, the pin order and the manifest into duc2/views/, which
+sign-off's rebuilt check compares with the views just built. The views are
+those of release 1.1 (section Hand-off views of release 1.1): GDS, abstract
+LEF, a late and an early Liberty model for each mode (`func_w`, `func_n`,
+`shift`) at SS and FF, the constraints of each mode, the netlists, one SPEF
+and the pin order. The block has six clocks: `core_w` at 1228.8 MHz
+(813.8 ps) in mode W and `core_n` at 614.4 MHz in mode N, the sample
+clocks `smp_w` and `smp_n` at a tenth of them, rising with every tenth
+core edge, `hclk` at 250 MHz for the registers, asynchronous to the rest,
+and `scan_clk` at 100 MHz in shift. The port budgets, the clock pins'
+insertion figures, the windows for the front end's registers, the reset
+rules and the outline and pin positions are in the integration notes,
+section Release 2.0.
+
 ## Release 1.1
 
 **Release 1.1, signed off: SIGNOFF PASS at `duc-eco` (30 checks passed,
@@ -356,7 +375,8 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 | `make vectors` | regenerates the testbench vectors in tests/cases from the model |
 | `make model` | release 2.0's schedule model with the staging store (`model/schedule.py --release 1.1` gives release 1.1's) and the Murphi model of the macro hand-off with ring and copy; fails while a listed split misses |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
-| `make signoff` | release 2.0: its flow from synthesis to GDS (each stage reruns only when its inputs' content changes), `signoff run signoff/duc2.toml --record` and the own checks on its final database: clock report with the eleven macro clock pins, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets; no hand-off views yet |
+| `make signoff` | release 2.0: its flow from synthesis to GDS (each stage reruns only when its inputs' content changes), its hand-off views (`make duc2-handoff`), `signoff run signoff/duc2.toml --record` and the own checks on its final database: clock report with the eleven macro clock pins, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, the views' read-back (`make duc2-handoff-check`) |
+| `make duc2-handoff`, `make duc2-handoff-check`, `make duc2-handoff-commit` | release 2.0's hand-off views from its final database into build/handoff_duc2, their read-back against the database and flat timing, and the copy of the LEF, the Liberty models, the pin order and the manifest into duc2/views/ |
 | `make duc2-synth`, `make duc2-floorplan`, `make duc2-place`, `make duc2-cts`, `make duc2-grt`, `make duc2-route`, `make duc2-final` | release 2.0's flow stages (variant `duc2`) |
 | `make duc2-testbench`, `make duc2-testbench-1.1` | the twelve testbench runs on release 2.0's RTL, and on release 1.1's, where wide_w and wide_n must fail |
 | `make duc2-rtl-ring`, `make duc2-rtl-sched` | release 2.0's unit tests of the ring and of loader and scheduler, each seen to fail on broken copies of the RTL |
@@ -366,6 +386,10 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 | `make eco-unit` | the control unit tests on the patched RTL (CI runs them, and the testbench through `signoff run signoff/duc_eco.toml --only lock,design,bench`) |
 | `make release-image` | the README's picture from a database (`RELEASE_IMAGE_ODB`) |
 | `make handoff` | GDS, abstract LEF, a late and an early Liberty model for each mode and corner, netlist, SPEF, constraints and the pin order; `make handoff-check` reads them back, `make handoff-commit` copies the LEF and the models into views/ (release 1.0) or, with the ECO's variables of the Makefile, into eco/views/ (release 1.1) |
+
+`make -n` is no dry run for `make signoff`, `make ci` and the flow stages:
+their recipes call make again on the same shell line as other commands,
+and make runs such lines even under -n (review case H12).
 
 Build results go to `build/`, which may be a link to a folder outside the
 checkout. Release 1.0's flow took 79 minutes from an empty build folder to
