@@ -464,10 +464,15 @@ module duc_sched
   logic [15:0]     head_run;
   logic [15:0]     queue_end_next;
   logic [15:0]     queued_end;
+  logic            push_empty_q;
+  logic            push_empty_qq;
 
   // The head may start once the earlier samples in both its macros are read
   // and it would not end more than TAIL_LIMIT ahead of its window. The check
-  // takes three registers, so a launch blocks the next three cycles.
+  // takes three registers, so a launch blocks the next three cycles. A push
+  // into an empty queue changes the head too, and head_earliest still holds
+  // the slot that stood at the queue's head before it for two cycles, so
+  // the push blocks the check for those two.
   assign head_slot = queue[queue_head];
   assign head_wait = now - head_earliest;
 
@@ -487,9 +492,14 @@ module duc_sched
       launch_q <= 1'b0;
       launch_qq <= 1'b0;
       launch_qqq <= 1'b0;
+      push_empty_q <= 1'b0;
+      push_empty_qq <= 1'b0;
     end else begin
       head_ready <= (queue_count != 3'd0) && clear[slot_macro0[head_slot]] && clear[slot_macro1[head_slot]] &&
-                    !head_wait[15] && !launch && !launch_q && !launch_qq && !launch_qqq;
+                    !head_wait[15] && !launch && !launch_q && !launch_qq && !launch_qqq &&
+                    !push_empty_q && !push_empty_qq;
+      push_empty_q <= load_state == L_QUEUE && queue_count == 3'd0;
+      push_empty_qq <= push_empty_q;
       launch_q <= launch;
       launch_qq <= launch_q;
       launch_qqq <= launch_qq;
