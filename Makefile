@@ -13,7 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # Unit tests of each area; release 2.0's ring and scheduler tests replace
 # release 1.x's scheduler test, which ci-eco's release keeps in its bench
-unit: fft-unit ctrl-unit datapath-unit duc2-rtl-ring duc2-rtl-sched
+unit: fft-unit ctrl-unit datapath-unit duc2-rtl-ring duc2-rtl-sched duc2-launch-probe duc2-launch-probe-bad
 
 # What CI runs on every landing. Release 2.0's flow through placement is the
 # longest lane and keeps only two or three cores busy, so the unit tests and

@@ -659,18 +659,24 @@ specification was changed for every row before the RTL was finished.
        engine's launch check compares the time with ``head_earliest``, which
        follows the head of the queue two cycles late, so the first push into
        an empty queue is checked against the slot that was there before.
-       After a reset from a random state the first transform started about
-       800 samples before the rule of ``TAIL_LIMIT`` allows; from an all-zero
-       state the stale slot happens to be the right one. The output stayed
-       correct in every run seen. The same logic is in release 1.1.
-     - open
-     - Not yet decided: whether it can occur in steady state (a push into an
-       empty queue whose stale head slot has passed its earliest time), and
-       the RTL change (reset of the queue, or no launch in the two cycles
-       after a push into an empty queue). The restart run now waits long
-       enough for the ring to reach its bound from any start state seen.
-     - restart on the netlists (sign-off gatesim), from the initial values
-       ones, seed1 and seed3.
+       That slot has been launched already, so its earliest time has passed,
+       and with the engine idle the new head launched up to 1,044 samples
+       before the rule of ``TAIL_LIMIT`` allows, from the bench's own reset
+       in 6 of its 12 runs (29 launches) and after a reset from a random
+       state. The output stayed bit-exact in every run. The same logic is in
+       release 1.1.
+     - serious
+     - Release 2.0: the check is blocked for the two cycles after a push
+       into an empty queue (two flops in ``duc_sched``), so a launch
+       straight after such a push comes two core cycles later. Release 1.1
+       keeps the logic as released: open there.
+     - ``make duc2-launch-probe``: a probe bound into the scheduler checks
+       every launch against the earliest time of the slot at the head in
+       that cycle, in the 12 testbench runs and from random starts (seeds 3
+       and 4); none is early. ``make duc2-launch-probe-bad`` catches early
+       launches in mixed, split and counts on a copy without the block.
+       Release 1.1's patched RTL with the probe launched early in hreset,
+       split and counts (run by hand).
 
 Hand-off review of release 2.0
 ------------------------------

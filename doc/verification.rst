@@ -276,6 +276,22 @@ on that copy, counts, mixed and settings fail, each where ``sc_carrier``
 names a carrier out of load order, and so does the ring unit test
 (``make duc2-rtl-ring``).
 
+The output of a run cannot show when the engine starts a transform, as
+long as the readout's and the macros' interlocks hold, so ``make
+duc2-launch-probe`` runs the twelve again with a probe bound into the
+scheduler (``duc2/tb/launch_probe.sv``). At every launch it computes the
+earliest time that the ``TAIL_LIMIT`` rule allows for the slot at the head
+in that cycle, and fails the run on a launch before it; its own sum taken
+two cycles back must equal the scheduler's ``head_earliest`` in every
+cycle. It also runs restart from random initial values (seeds 3 and 4;
+seeds 1, 2 and 5 stop at time 0 on an assertion of the drain, a sample tick
+with a read outstanding, and are not run). Before review case G8 was fixed,
+the probe found 29 early launches in 6 of the twelve runs, up to 1,044
+samples early, each two cycles after a push into an empty queue; after it,
+none. ``make duc2-launch-probe-bad`` requires the probe to catch early
+launches in mixed, split and counts on a copy of the scheduler without the
+fix. CI runs both.
+
 Between them the settings, hreset and reset runs check every even window
 length from 2 to 128 on at least one symbol whose output is compared, so
 every entry of the window step table and every reachable entry of the ramp

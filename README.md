@@ -51,7 +51,14 @@ N). The RTL assertion bounds the ring at `RING_BOUND`, the restart run now
 stops with the ring at about 2,031 words, and mutants (93.3% and 95.0%) and
 coverage (99.9% of lines and branches) stay at release 1.1's bars
 (`signoff run signoff/duc2.toml --only lock,design,bench,mutants,coverage`
-at 27a98cc: 5 passed). The first synthesis had 84,171 cells and 47,882 um²
+at 27a98cc: 5 passed). A second change followed at commit 1ab2524, for review
+case G8: the scheduler's launch check read the earliest time of the slot
+that stood at the head of its queue before a push into an empty queue, for
+two cycles, and with the engine idle it launched a transform up to 1,044
+samples before the `TAIL_LIMIT` rule of the specification allows, in 6 of
+the 12 testbench runs (the output stayed bit-exact). Two flops now block
+the check for those two cycles; `make duc2-launch-probe` checks every
+launch of the twelve runs against the rule and finds none early. The first synthesis had 84,171 cells and 47,882 um²
 with the eleven macros, against the planned 85,000; with the new bound it
 has 83,971. The die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long
 side south), derived from the first synthesis at 52% (doc/floorplan2.rst),
@@ -302,10 +309,11 @@ notes describe their use.
   `scan_mode` at SS over the 5 ps of the views' read-back. The clean `make
   signoff` of release 2.0 (review case F5), its release run and the fresh
   review of the hand-off have not run.
-- Review case G8 (doc/design_review.rst): the engine's launch check reads
-  the queue's head two cycles late, so the first push into an empty queue
-  can launch on the earliest time of the slot that was there before. Seen
-  only after a reset from a random state; in release 1.1 too; not decided.
+- Review case G8 (doc/design_review.rst) stays open in release 1.1, which
+  is kept as released: its engine can launch a transform up to about 1,040
+  samples before the `TAIL_LIMIT` rule after a push into an empty queue
+  (the probe on release 1.1's patched RTL, run by hand, found it in hreset,
+  split and counts; the output stayed bit-exact). Release 2.0 has the fix.
 - Review case C2: `scan_mode` changes reach the switches' clock gate
   enables without a synchronizer, so a change while a functional clock runs
   can put a short pulse on a root. The integration notes ask the top to
