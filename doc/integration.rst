@@ -233,11 +233,20 @@ loads was not done, because OpenSTA times a port load set after
 ``read_spef`` only once the SPEF is read again.
 
 Two limits remain in the models. An input pin is a lumped capacitance to
-the top's driver, while flat timing drives the port's own wire. In release
-1.x's views that differs by up to 4.9 ps on ``scan_mode``, whose port net
-holds 7.2 fF, and in release 2.0's by up to 6.25 ps (section Release 2.0,
-Hand-off views). The input constraints are single values at the BUFx4's
-slew, so a top with a different driver sees them as if driven by a BUFx4.
+the top's driver, while flat timing drives the port's own wire, whose
+resistance the lumped pin hides. In release 1.x's views that differs by up
+to 4.9 ps on ``scan_mode``, whose port net holds 7.2 fF. Release 2.0's
+``scan_mode`` wire runs 68 um from its pin to the first buffer (2.1 kOhm,
+7.1 fF), which read 6.25 ps off at SS in the second pass's views. Release
+2.0's models therefore move each input constraint by the difference
+between the slack that a top computes with the budgets' BUFx4 driving the
+lumped pin and flat timing's slack with the BUFx4 on the wire
+(``HANDOFF_INPUT_DRIVERS``, set for release 2.0 only). With the budgets'
+driver the models then agree with flat timing to within 1 ps on every
+input; a top with another driver keeps an error of up to about 6 ps on
+``scan_mode`` and under 5 ps elsewhere. In the same way, the input
+constraints are single values at the BUFx4's slew, so a top with a
+different driver sees them as if driven by a BUFx4.
 
 The views of every release also leave out some things that a top's tools
 may look for. The Liberty models list ``VDD`` and ``VSS`` as plain inputs
@@ -666,7 +675,10 @@ names commit 258fbb7 and that pass's final database. The flow has changed
 since (a slew pass in the ECO stage and the detailed route's thread count),
 and the deciding run's views replace them. The second pass's read-back held
 every figure within 5 ps but two of ``scan_mode`` at SS, 6.25 ps in
-func_w and 5.77 ps in func_n, for the reason given in section Views. That
+func_w and 5.77 ps in func_n, for the reason given in section Views. With
+the input correction of that section, run by hand one session at a time on
+the same database, all six models read back within 5 ps, ``scan_mode``
+within 1 ps (setup -0.01 ps, hold +0.97 ps at SS). That
 pass's GDS, netlists, SPEF and SDC files are not committed. Part of its ECO
 stage ran by hand on a saved database (run record Release 2.0, second
 pass), so ``make duc2-handoff`` at 258fbb7 is not known to give the

@@ -12,8 +12,11 @@ DUC2_HANDOFF_PIN_ORDER = $(call duc2_handoff_setting,HANDOFF_PIN_ORDER,$(DUC2_RE
 # libraries. Every mode reads release 1.1's switch constraints after its
 # own, as sign-off does. The pins move with the outline, so they are held
 # to the positions that the flow records at the floorplan, and the view of
-# the pin order takes that record's header.
-DUC2_HANDOFF_VARS = $(DUC2_FLOW_VARS) EXTRA_SDC=eco/switches.sdc \
+# the pin order takes that record's header. The input constraints are
+# moved to flat timing with the budgets' driver on each pin's wire:
+# scan_mode's wire runs 68 um from its pin (2.1 kOhm, 7.1 fF), and the
+# lumped pin of the second pass's models read it 6.25 ps off at SS.
+DUC2_HANDOFF_VARS = $(DUC2_FLOW_VARS) EXTRA_SDC=eco/switches.sdc HANDOFF_INPUT_DRIVERS=1 \
 	HANDOFF_OUT=$(DUC2_HANDOFF_OUT) HANDOFF_VIEWS=$(DUC2_HANDOFF_VIEWS) \
 	HANDOFF_PIN_ORDER=$(DUC2_HANDOFF_PIN_ORDER) HANDOFF_MANIFEST=$(DUC2_HANDOFF_VIEWS)/manifest.txt \
 	HANDOFF_SOURCES='constraints eco/switches.sdc scripts/handoff*.tcl scripts/*pin_order.tcl mk/handoff.mk mk/duc2_handoff.mk'

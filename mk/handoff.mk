@@ -11,6 +11,10 @@ HANDOFF_MODES := func_w func_n shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_VIEWS := views
 HANDOFF_PIN_ORDER ?= flow/pin_order.tsv
+# 1 moves each model's input constraints to flat timing with the budgets'
+# driver on the pin's own wire (scripts/handoff.tcl); release 1.x's views
+# were written at 0.
+HANDOFF_INPUT_DRIVERS ?= 0
 HANDOFF_RUN = timeout $(HANDOFF_TIMEOUT) openroad -no_splash -no_init -threads $(HANDOFF_CORES) -exit
 HANDOFF_STA = timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit
 
@@ -37,7 +41,7 @@ handoff: $(HANDOFF_DEPENDS)
 	jobs=""; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  if [ $$corner = SS ]; then liberty='$(call handoff_liberty,SS)'; else liberty='$(call handoff_liberty,FF)'; fi; \
 	  ( export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBERTY="$$liberty" HANDOFF_ODB=$(HANDOFF_ODB) \
-	      HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
+	      HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_INPUT_DRIVERS=$(HANDOFF_INPUT_DRIVERS) \
 	      HANDOFF_NOTE='Written by make handoff at commit $(handoff_commit) from $(HANDOFF_ODB_NAME)'; \
 	    $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log 2>&1 \
 	      || { tail -5 $(HANDOFF_OUT)/$${mode}_$${corner}_sdc.log; exit 1; }; \

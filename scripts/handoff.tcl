@@ -20,9 +20,36 @@ read_db $::env(HANDOFF_ODB)
 # since a load set after read_spef is timed only once the SPEF is read
 # again.
 read_spef $::env(HANDOFF_SPEF)
-set handoff_input_drivers 0
 set handoff_edge_budgets 1
-source [file join [file dirname [info script]] handoff_constraints.tcl]
+# HANDOFF_INPUT_DRIVERS at 1 moves each input constraint to flat timing with
+# the budgets' driver on the pin's wire (below); release 1.x's views leave it
+# at 0. The drivers and derates of the SDC are then kept while the
+# constraints are read: with handoff_input_drivers at 1 the constraints hand
+# each data input's driver to the command that they renamed, which here
+# records it without setting it.
+set input_driver_fix [expr {[info exists ::env(HANDOFF_INPUT_DRIVERS)] && $::env(HANDOFF_INPUT_DRIVERS)}]
+if {$input_driver_fix} {
+  set input_drivers {}
+  set derates {}
+  rename set_driving_cell sta_set_driving_cell
+  proc set_driving_cell {args} {
+    lappend ::input_drivers $args
+  }
+  rename set_timing_derate sta_set_timing_derate
+  proc set_timing_derate {args} {
+    lappend ::derates $args
+    sta_set_timing_derate {*}$args
+  }
+  set handoff_input_drivers 1
+  source [file join [file dirname [info script]] handoff_constraints.tcl]
+  foreach command {set_driving_cell set_timing_derate} {
+    rename $command ""
+    rename sta_$command $command
+  }
+} else {
+  set handoff_input_drivers 0
+  source [file join [file dirname [info script]] handoff_constraints.tcl]
+}
 source $out/${mode}_${corner}_input_slews.tcl
 read_spef $::env(HANDOFF_SPEF)
 
@@ -147,12 +174,78 @@ foreach row $tables {
     dict set corrections $number [expr {[constraint_slack $pin $related $type $table] - [dict get $derated $number]}]
   }
 }
+set derate_corrections $corrections
+
+# Delay from the input delay to the first load of a pin, for each key of
+# pin, edge and side. The port's own arrival is the input delay alone, since
+# OpenSTA puts the driver's delay on the port's net.
+proc input_delays {keys} {
+  set delays {}
+  foreach key $keys {
+    lassign $key pin edge side
+    set port_pin [sta::get_port_pin [get_ports $pin]]
+    set loads [lmap load [get_pins -of_objects [[$port_pin term] net]] {expr {[$load is_load] ? $load : [continue]}}]
+    if {![llength $loads]} {
+      error "$pin: constraint on an input without a load"
+    }
+    set property arrival_${side}_$edge
+    dict set delays $key [expr {[get_property [lindex $loads 0] $property] - [get_property $port_pin $property]}]
+  }
+  return $delays
+}
+
+# Input constraints at the budgets' drivers. A top drives the model's pin
+# as a lumped capacitance, which the driver charges faster than the pin's
+# wire, and the constraint then adds the wire's delay from an ideal ramp at
+# the pin. On a long input wire (scan_mode's 2.1 kOhm and 7.1 fF) the sum
+# is 6 ps slower than flat timing, which gives the driver the wire's
+# resistance. Each constraint is therefore moved by the difference, with the
+# derate: its slack from the pin as the top times it, less flat timing's
+# slack with the driver on the wire. OpenSTA keeps a driving cell once it
+# is set, so this comes after the constraints' own slacks. The lumped
+# delay calculator gives the driver's delay into the pin's capacitance.
+if {$input_driver_fix} {
+  foreach driver $input_drivers {
+    set_driving_cell {*}$driver
+  }
+  foreach derate $derates {
+    set_timing_derate {*}$derate
+  }
+  set keys {}
+  foreach row $tables {
+    lassign $row number pin related type table
+    if {[dict exists $derated $number]} {
+      set side [expr {[regexp {^(setup|recovery)_} $type] ? "max" : "min"}]
+      set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+      dict set keys $number [list $pin $edge $side]
+    }
+  }
+  set_delay_calculator lumped_cap
+  set lumped_delays [input_delays [lsort -unique [dict values $keys]]]
+  set_delay_calculator dmp_ceff_elmore
+  set driven {}
+  foreach row $tables {
+    lassign $row number pin related type table
+    if {![dict exists $keys $number]} {
+      continue
+    }
+    set side [lindex [dict get $keys $number] 2]
+    set driver [dict get $lumped_delays [dict get $keys $number]]
+    set top [expr {[dict get $derated $number] + ($side eq "max" ? -$driver : $driver)}]
+    set flat [constraint_slack $pin $related $type $table]
+    dict set driven $number [expr {$top - $flat}]
+    dict set corrections $number [expr {[dict get $corrections $number] + $top - $flat}]
+  }
+  unset_timing_derate
+  puts [format "%d input constraints corrected for the budgets' drivers, by %.2f to %.2f ps" [dict size $driven] \
+    [tcl::mathfunc::min {*}[dict values $driven]] [tcl::mathfunc::max {*}[dict values $driven]]]
+}
 
 dict for {number correction} $corrections {
   lset lines $number [shift_values [lindex $lines $number] $correction]
 }
-puts [format "%d input constraints corrected for the derate, by %.2f to %.2f ps" [dict size $corrections] \
-  [tcl::mathfunc::min {*}[dict values $corrections]] [tcl::mathfunc::max {*}[dict values $corrections]]]
+puts [format "%d input constraints corrected for the derate, by %.2f to %.2f ps" [dict size $derate_corrections] \
+  [tcl::mathfunc::min {*}[dict values $derate_corrections]] [tcl::mathfunc::max {*}[dict values $derate_corrections]]]
 
 # Latest and earliest arrival at an output after an edge of a clock (ps)
 proc output_arrivals {port edge clocks clock_edge} {
