@@ -5,7 +5,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend clock setup slew}}]
+set repair [expr {$pass in {repair mend clock setup slew hold}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -497,6 +497,91 @@ proc mend_slews {} {
   return $swaps
 }
 
+# Hold pass
+#
+# The whole-block route moves hold at FF as it moves setup at SS, and no
+# pass after it mends hold: in release 2.0's third pass it took func_w from
+# 6.2 ps to 5.4 ps on three endpoints. A cell on a path under the aim moves
+# one threshold voltage slower (SL to L, L to R), which keeps its footprint
+# and pins, so the routing stands, and the swap nearest the path's start
+# that leaves the setup slack at SS through every signal pin of the cell 15 ps
+# above the setup aim serves the path; for a flop that counts the paths
+# into it, since a slower flop needs more setup time too. The pass runs in
+# func_w, whose setup binds; hold paths in func_n and shift are mostly the
+# same flops and ports.
+set hold_aim [expr {$hold_margin + 1.0}]
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc setup_room {inst} {
+  set room 1e9
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+    if {[llength $pin] == 0} continue
+    foreach path [find_timing_paths -path_delay max -through $pin -scenes slow -group_path_count 1] {
+      set room [expr {min($room, [get_property $path slack])}]
+    }
+  }
+  return $room
+}
+proc slow_down {} {
+  global mode hold_aim setup_aim
+  set swaps 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_aim -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    # Each path's output pins, from the start on, before any other search
+    # frees the paths (see the setup pass). A path lists its pins from the
+    # endpoint back to the clock's port, or to the input port that starts
+    # it.
+    set path_outputs {}
+    foreach path $paths {
+      set outputs {}
+      set pins [[$path path] pins]
+      set start [get_full_name [lindex $pins end]]
+      set end [get_full_name [lindex $pins 0]]
+      puts [format "ECO %s: hold %.1f ps from %s to %s" $mode [get_property $path slack] $start $end]
+      foreach pin $pins {
+        if {[get_property $pin direction] eq "output"} {
+          set outputs [linsert $outputs 0 $pin]
+        }
+      }
+      lappend path_outputs $outputs
+    }
+    set chosen {}
+    foreach outputs $path_outputs {
+      foreach pin $outputs {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} continue
+        set inst [$term getInst]
+        if {[dict exists $chosen [$inst getName]]} break
+        if {[slower_master [[$inst getMaster] getName]] eq "NULL"} continue
+        if {[setup_room $inst] < $setup_aim + 15.0} continue
+        dict set chosen [$inst getName] $inst
+        break
+      }
+    }
+    if {[dict size $chosen] == 0} break
+    dict for {name inst} $chosen {
+      set master [slower_master [[$inst getMaster] getName]]
+      puts "ECO $mode: $name [[$inst getMaster] getName] to [$master getName] (hold)"
+      $inst swapMaster $master
+      incr swaps
+    }
+    puts [format "ECO %s: hold round %d, %d paths under %.1f ps, %d cells swapped, worst hold %.1f ps, worst setup %.1f ps" \
+      $mode $round [llength $paths] $hold_aim [dict size $chosen] [worst_slack min fast] [worst_slack max slow]]
+  }
+  return $swaps
+}
+
 set hold_before [report_mode before]
 if {$pass eq "clock"} {
   set lifts {}
@@ -510,6 +595,8 @@ if {$pass eq "clock"} {
   set needed [expr {$setup_worst < $setup_aim}]
 } elseif {$pass eq "slew"} {
   set needed [expr {[llength [slew_violators]] > 0}]
+} elseif {$pass eq "hold"} {
+  set needed [expr {$hold_before < $hold_aim}]
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }
@@ -534,6 +621,22 @@ if {$pass eq "slew"} {
   }
   write_db $database
   set hold_after [report_mode after]
+  file delete $stem.spef
+  finish 0
+}
+
+# Hold pass: Vt swaps
+if {$pass eq "hold"} {
+  if {[slow_down] == 0} {
+    puts [format "ECO %s: hold %.1f ps, no cell to swap on the paths under the aim, database unchanged" $mode $hold_before]
+    file delete $stem.spef
+    finish 0
+  }
+  write_db $database
+  set hold_after [report_mode after]
+  if {$hold_after < 0 || $setup_worst < 0} {
+    puts [format "ECO %s: misses left after the ECO (hold %.1f ps, setup %.1f ps)" $mode $hold_after $setup_worst]
+  }
   file delete $stem.spef
   finish 0
 }
