@@ -334,18 +334,17 @@ schedule model's sweep (section Release 2.0, Supported carriers).
 Release 2.0
 -----------
 
-**Sign-off status.** Release 2.0 is not yet signed off. Its deciding run,
-one ``make signoff`` from an empty build folder, is running. The second
-pass (run record Release 2.0, second pass) left three items open: the
-testbench's restart run failed on the netlists, which a longer wait in the
-bench has fixed since; three pins of one net were over the slew limit at
-SS, for which the ECO stage has had a slew pass since; and the Liberty
-figures of ``scan_mode`` at SS differed from flat timing by 6.25 ps in
-``func_w`` and 5.77 ps in ``func_n``, against the 5 ps that the read-back
-allows. Review case G8, in which the engine's launch check reads the head
-of its queue two cycles late and can start the first transform early after
-a reset from a random state, is also open (Bernau-DUC design review,
-section Release 2.0).
+**Sign-off status.** Release 2.0 is not yet signed off. Its third pass,
+one ``make signoff`` from an empty build folder with the fix of review case
+G8 in the RTL (run record Release 2.0, third pass), ended SIGNOFF FAIL with
+every timing item met: its views differ from the committed ones, which are
+the second pass's, and a pending row of the second pass was stale. Hold at
+FF came out at 5.4 ps there, under the 6 ps that a top timing the block
+flat needs, on u_tbuf2's address and two ``sc_data`` inputs; the ECO stage
+has had a hold pass since, which swaps six of ``sc_data``'s input buffers
+to RVT and so moves their hold constraints. The views that a top takes
+come from the run that follows, and a top should not take them from an
+earlier pass.
 
 Release 2.0 (Bernau-DUC release 2.0: staging store) puts an eleventh
 fakeram7_2048x39 macro, the staging store, between the subcarrier bus and

@@ -50,6 +50,11 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-27  duc2, second pass    ECO stage        +2.7      0           +6.4       0          0      .           Release 2.0, second pass
             (bound 2,042, read   (flow's timing)
             data to the band)
+2026-12-27  duc2, third pass     GDS, sign-off    +3.1      0           +5.4       0          0      .           Release 2.0, third pass
+            (G8 fixed, one
+            make signoff from
+            an empty build
+            folder)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` | `make signoff-1.1` |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words; second pass to GDS; not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words and the fix of review case G8; third pass, one `make signoff` from an empty build folder, meets every timing item; not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -107,45 +107,69 @@ view read back but two Liberty figures of scan_mode at SS (6.25 and 5.77
 ps against 5). Each open item stands in signoff/pending with its cause; a
 slew pass for the ECO stage followed (flow/eco.tcl).
 
-![layout of release 2.0's second pass](runs/2026-12-27-release-2.0-second-pass.png)
+**Third pass, one `make signoff` from an empty build folder.** With the
+G8 fix in the RTL, the slew pass in the ECO stage and both detailed routes
+on twelve threads, `make signoff` at commit 1ab2524 ran in a clean clone
+from an empty build folder (run record Release 2.0, third pass). The flow
+took 2 hours 25 minutes to GDS (the detailed routes 33 and 34 minutes,
+against 69 and 71 on eight threads), and the whole `make signoff` 3 hours
+52 minutes, the last 76 of them beside another run. Sign-off
+ends SIGNOFF FAIL with 26 checks passed and two failed: rebuilt, because
+the committed views were the second pass's, and electrical only on the
+second pass's stale row (no pin is over a limit; the row is gone). Every
+timing item passed (setup +3.1 ps at SS in func_w, hold +5.4 ps at FF), and
+gatesim passed all 24 runs. Every own check passed but the views' read-back
+(scan_mode at SS 7.02 and 6.43 ps against 5), whose models this commit
+still wrote without the input correction of commit d785c97 (clock report: skew 63.4 and 65.3 ps, insertion 339.5 and 333.3
+ps). Hold at FF came out at 5.4 ps, under the 6 ps that a top timing the
+block flat needs, because the ECO's whole-block route moves hold after the
+hold passes; the ECO stage now ends with a hold pass (commit e5520b0),
+which on a copy of this run's database left +7.3 ps at FF in func_w and
++7.6 ps in func_n and shift, setup unchanged. Its swaps move six input
+buffers of `sc_data`, so the views change once more: a fourth pass at
+e5520b0 writes the views that the deciding run is to reproduce.
 
-Release 2.0's layout after its second pass, drawn by `make release-image`
+![layout of release 2.0's third pass](runs/2026-12-27-release-2.0-third-pass.png)
+
+Release 2.0's layout after its third pass, drawn by `make release-image`
 from its final database: the eleven macros along the north edge with the
 staging macro (STAGE) beside the transform macros, u_tbuf0, u_stage and
 u_tbuf2 turned with their read data to the band, the standard cells
 coloured by unit, each accumulator under its own output macros, and the
 core (black), sample (magenta) and AHB (blue) clock trunks with their tree
-and tap buffers. The die is 372.4 by 257.9 um. The first pass's picture is
-runs/2026-12-27-release-2.0.png.
+and tap buffers. The die is 372.4 by 257.9 um. The first and second passes' pictures are
+runs/2026-12-27-release-2.0.png and
+runs/2026-12-27-release-2.0-second-pass.png.
 
-| target | requirement | release 2.0, second pass | run |
+| target | requirement | release 2.0, third pass | run |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +2.7 ps at SS in func_w, +258.9 ps in func_n, +252.9 ps in shift | signoff slack |
-| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +6.4 ps at FF in every mode, +13.8 ps at TT, +24.5 ps at SS | signoff slack |
-| electrical | slew, capacitance and fanout within the limits | 3 pins over the slew limit at SS, up to 0.332 ns against 0.32 ns, on one net (open, signoff/pending) | signoff electrical |
-| skew, core and sample flops and macro clock pins | 80 ps, each mode | 71.1 ps (W), 71.1 ps (N) | make duc2-clock-report |
-| insertion delay | 350 ps +- 5%, each mode | 347.8 ps (W), 341.7 ps (N) | make duc2-clock-report |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +3.1 ps at SS in func_w, +299.7 ps in func_n, +299.3 ps in shift | signoff slack |
+| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +5.4 ps at FF in every mode (under 6 ps; the hold pass of e5520b0 gave +7.3 ps on a copy), +12.3 ps at TT, +27.3 ps at SS | signoff slack |
+| electrical | slew, capacitance and fanout within the limits | no pin over a limit | signoff electrical |
+| skew, core and sample flops and macro clock pins | 80 ps, each mode | 63.4 ps (W), 65.3 ps (N) | make duc2-clock-report |
+| insertion delay | 350 ps +- 5%, each mode | 339.5 ps (W), 333.3 ps (N) | make duc2-clock-report |
 | clock switches | no enable change inside an ICG's window, no short pulse | window count 0 at SS and FF on every switch, shortest pulse 405.2 ps | make clock-switch-sim |
-| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | hold +24.5 ps at SS, +6.4 ps at FF (scan hop +8.3 ps) | make shift-timing |
+| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | hold +27.3 ps at SS, +5.4 ps at FF (scan hop +7.6 ps) | make shift-timing |
 | scan, reset | every chain shifts, no control output unknown | 8 chains pass, reset passes | make scan-shift, make reset-x |
-| starting utilization | 52% | 51.7% at the floorplan, 52.3% final | make layout-checks |
+| starting utilization | 52% | 51.7% at the floorplan, 52.2% final | make layout-checks |
 | outline | long side south, aspect 1.2 to 1.5; 95,000 to 97,000 um² | 372.384 x 257.85 um (96,019 um²), aspect 1.444 | make layout-checks, signoff goals |
 | SLVT share, layers | at most 25%, signals on M1 to M7 | 9.2%, nothing above M7 | make layout-checks |
-| size | about 85,000 cells planned | 83,960 synthesized, 78,482 placed cells by sign-off's count | signoff size |
+| size | about 85,000 cells planned | 83,573 synthesized, 77,870 placed cells by sign-off's count | signoff size |
 | schedule | the NR carrier pairs of the requirements at every placement | every one passes (19,200 runs; least margin 258 samples in W, 299 in N); the envelope split W 3,200 + 100 misses by 2 | make model |
-| testbench | every run passes | 12 of 12 runs on the RTL; the restart run fails on the netlists (open, signoff/pending) | signoff bench, gatesim |
+| testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists; no launch before the `TAIL_LIMIT` rule (launch probe) | signoff bench, gatesim; make duc2-launch-probe |
 | engine cycles per point | at most 2.1 | 2.0585 | testbench run workload |
 | mutants, coverage | release 1.1's bars | 93.3% and 95.0%; 99.9% of lines and branches | signoff mutants, coverage |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules | signoff lvs, routing, drc |
-| static IR drop | 2% per rail at SS | 1.07% (6.76 mV) | signoff ir |
-| power | workload in mode W | 104.9 mW (macros 71.2 mW, clock 9.3 mW, leakage 2.5 mW) | signoff power |
-| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | all but scan_mode at SS in func_w and func_n (6.25 and 5.77 ps; open, signoff/pending) | make duc2-handoff-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; gatesim failed (restart run), slack failed only on a pending row under which nothing failed (removed since); electrical open | signoff run signoff/duc2.toml |
+| static IR drop | 2% per rail at SS | 1.01% (6.39 mV) | signoff ir |
+| power | workload in mode W | 104.8 mW (macros 71.2 mW, clock 9.2 mW, leakage 2.5 mW) | signoff power |
+| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; models written without the input correction (see the views' read-back in the run record) | make duc2-handoff-check |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; rebuilt failed (the committed views were the second pass's), electrical only on a stale pending row | signoff run signoff/duc2.toml |
 
-Every figure in this table is from the second pass (run record Release 2.0,
-second pass) at commit 258fbb7, whose flow inputs are those of 1a11cf4 with
-the ECO setup pass of 938f3f0; the first pass's figures are in its own
-record.
+Every figure in this table is from the third pass (run record Release 2.0,
+third pass), one `make signoff` at commit 1ab2524 from an empty build
+folder, except the launch probe (commit 1ab2524, on the RTL) and the
+schedule model (commit 3832e3d); the earlier passes' figures are in their
+own records.
 
 ### Hand-off views of release 2.0
 
@@ -301,14 +325,19 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0's closure is not signed off: its second pass left the
-  restart run failing on the netlists (gatesim; with the bench's longer wait
-  sign-off's gatesim passed, 24 of 24 runs, on the same database), three
-  slew pins on one net (the new ECO slew pass has not run through
-  sign-off) and two Liberty figures of
-  `scan_mode` at SS over the 5 ps of the views' read-back. The clean `make
-  signoff` of release 2.0 (review case F5), its release run and the fresh
-  review of the hand-off have not run.
+- Release 2.0 is not signed off. Its third pass, one `make signoff` from
+  an empty build folder in 3 hours 52 minutes, met every timing item and
+  failed only where its views differ from the committed ones (rebuilt), on
+  a stale pending row (electrical, removed since) and on scan_mode's
+  Liberty figures at SS (7.02 and 6.43 ps against 5; the input correction
+  of d785c97 came after its commit). Hold at FF was 5.4 ps there, under the
+  6 ps target, which the ECO's new hold pass raises. The fourth pass, at
+  e5520b0, writes the views to commit; the deciding run, one `make
+  signoff` that reproduces them and ends SIGNOFF PASS (review case F5), and
+  `signoff run signoff/duc2.toml --release` after it, have not run. The
+  hand-off was read by a reviewer with no part in it (review cases H1 to
+  H12); H11 (one ID for both releases) and H12 (`make -n` runs nested
+  makes) stay open.
 - Review case G8 (doc/design_review.rst) stays open in release 1.1, which
   is kept as released: its engine can launch a transform up to about 1,040
   samples before the `TAIL_LIMIT` rule after a push into an empty queue
@@ -406,7 +435,11 @@ a peak of 34.5 GB of memory in detailed routing. Release 1.1's ECO stage
 took 52 minutes (36.7 GB, detailed routes on 12 threads), finish and GDS 5,
 and its sign-off with the views and own checks 55 minutes. One `make
 signoff` from an empty build folder took 6 hours 15 minutes (run record
-Release 1.1 from an empty build folder).
+Release 1.1 from an empty build folder). Release 2.0's `make signoff` from an
+empty build folder took 3 hours 52 minutes in its third pass: 2 hours 25
+minutes to GDS with both detailed routes on 12 threads (33 and 34 minutes,
+35.4 GB at the peak), views, sign-off and own checks the rest (run record
+Release 2.0, third pass).
 
 ## Documents
 
