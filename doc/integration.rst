@@ -342,9 +342,10 @@ the second pass's, and a pending row of the second pass was stale. Hold at
 FF came out at 5.4 ps there, under the 6 ps that a top timing the block
 flat needs, on u_tbuf2's address and two ``sc_data`` inputs; the ECO stage
 has had a hold pass since, which swaps six of ``sc_data``'s input buffers
-to RVT and so moves their hold constraints. The views that a top takes
-come from the run that follows, and a top should not take them from an
-earlier pass.
+to RVT and so moves their hold constraints. The committed views are
+the fourth pass's, written with the hold pass and the input correction of
+section Views (run record Release 2.0, fourth pass); the deciding run is to
+reproduce them, and a top should not take views from an earlier pass.
 
 Release 2.0 (Bernau-DUC release 2.0: staging store) puts an eleventh
 fakeram7_2048x39 macro, the staging store, between the subcarrier bus and
@@ -384,11 +385,12 @@ north  M5     the six clocks and both resets          195.372 to 209.340   2.00
 =====  =====  ======================================  ===================  ==========
 
 The clock and reset pins lie over the middle of the macro row's centre gap,
-16.2 um east of the die's centre. The figures above agree with the second
-pass's views, its LEF and ``duc2/views/duc_pin_order.tsv``.
+16.2 um east of the die's centre. The figures above agree with the
+committed views, their LEF and ``duc2/views/duc_pin_order.tsv``, which
+have not changed since the second pass.
 
 The exact positions are in ``duc2/views/duc_pin_order.tsv``, committed with
-the second pass's views, and that file is the authority for a top.
+the views, and that file is the authority for a top.
 Its rows keep the order of ``flow/pin_order.tsv``. The flow writes the
 positions as placed into its results folder (``pin_order.tsv``), the layout
 check holds the final database to that record, and the hand-off check
@@ -517,8 +519,10 @@ Clock pins and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure of this section that comes from a model is from the second
-pass's views in ``duc2/views`` (commit 258fbb7), and the deciding run's
-views replace them. For each clock that a mode runs, the models give these
+pass's views (commit 258fbb7). The committed views are now the fourth
+pass's, whose clock tree paths differ by up to about 15 ps (``core_w``'s
+max at SS is 376.2 ps there against 387.2), and the table has not been
+read again from them. For each clock that a mode runs, the models give these
 clock tree paths (section Views) for the rising edge, in ps:
 
 ==========  ==============  ======  ======  ======  ======
@@ -669,18 +673,14 @@ duc2-handoff-commit`` copies the LEF, the Liberty models, the manifest and
 ``duc_pin_order.tsv`` into ``duc2/views/``. ``make signoff`` writes the
 views and reads them back as two of its steps.
 
-The copies in ``duc2/views/`` are the second pass's, and their manifest
-names commit 258fbb7 and that pass's final database. The flow has changed
-since (a slew pass in the ECO stage and the detailed route's thread count),
-and the deciding run's views replace them. The second pass's read-back held
-every figure within 5 ps but two of ``scan_mode`` at SS, 6.25 ps in
-func_w and 5.77 ps in func_n, for the reason given in section Views. With
-the input correction of that section, run by hand one session at a time on
-the same database, all six models read back within 5 ps, ``scan_mode``
-within 1 ps (setup -0.01 ps, hold +0.97 ps at SS). That
-pass's GDS, netlists, SPEF and SDC files are not committed. Part of its ECO
-stage ran by hand on a saved database (run record Release 2.0, second
-pass), so ``make duc2-handoff`` at 258fbb7 is not known to give the
-checksums of its manifest. A top takes these files from the deciding run,
-whose ``make signoff`` writes every view from one run of the flow and lists
-their checksums in the manifest in ``build/handoff_duc2``.
+The copies in ``duc2/views/`` are the fourth pass's, and their manifest
+names commit e5520b0 and that pass's final database (run record Release
+2.0, fourth pass). They carry the input correction of section Views, and
+they read back with every figure within 1 ps of flat timing (the worst
+0.96 ps, hold of ``sc_valid`` at SS), LEF and pin order exact. The second
+pass's read-back had missed on ``scan_mode`` at SS by 6.25 and 5.77 ps,
+for the reason given in section Views. The GDS, netlists, SPEF and SDC
+files are not committed. A top takes them from the deciding run, whose
+``make signoff`` writes every view from one run of the flow, lists their
+checksums in the manifest in ``build/handoff_duc2`` and compares the
+models with these copies.

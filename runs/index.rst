@@ -55,6 +55,9 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             make signoff from
             an empty build
             folder)
+2026-12-27  duc2, fourth pass    ECO stage,       +3.1      0           +7.3       0          0      .           Release 2.0, fourth pass
+            (hold pass, views    views
+            committed)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

@@ -162,7 +162,7 @@ runs/2026-12-27-release-2.0-second-pass.png.
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules | signoff lvs, routing, drc |
 | static IR drop | 2% per rail at SS | 1.01% (6.39 mV) | signoff ir |
 | power | workload in mode W | 104.8 mW (macros 71.2 mW, clock 9.2 mW, leakage 2.5 mW) | signoff power |
-| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; models written without the input correction (see the views' read-back in the run record) | make duc2-handoff-check |
+| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; models written without the input correction (scan_mode 7.02 ps at SS); the fourth pass's committed models, with it, within 0.96 ps | make duc2-handoff-check |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; rebuilt failed (the committed views were the second pass's), electrical only on a stale pending row | signoff run signoff/duc2.toml |
 
 Every figure in this table is from the third pass (run record Release 2.0,
@@ -332,9 +332,13 @@ notes describe their use.
   Liberty figures at SS (7.02 and 6.43 ps against 5; the input correction
   of d785c97 came after its commit). Hold at FF was 5.4 ps there, under the
   6 ps target, which the ECO's new hold pass raises. The fourth pass, at
-  e5520b0, writes the views to commit; the deciding run, one `make
-  signoff` that reproduces them and ends SIGNOFF PASS (review case F5), and
-  `signoff run signoff/duc2.toml --release` after it, have not run. The
+  e5520b0, reproduced the third pass's database up to the new hold pass
+  (+7.3 ps at FF in func_w, +7.6 ps in func_n and shift, setup +3.1 ps) and
+  wrote the committed views, which read back within 1 ps (run record
+  Release 2.0, fourth pass); its own sign-off had not ended when they were
+  committed. The deciding run, one `make signoff` that reproduces them and
+  ends SIGNOFF PASS (review case F5), and `signoff run signoff/duc2.toml
+  --release` after it, have not run. The
   hand-off was read by a reviewer with no part in it (review cases H1 to
   H12); H11 (one ID for both releases) and H12 (`make -n` runs nested
   makes) stay open.
