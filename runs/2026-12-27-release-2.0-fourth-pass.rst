@@ -70,4 +70,12 @@ manifest are committed in duc2/views/ from this run (manifest: commit
 e5520b0, final database of 23:20 UTC). This run's own sign-off compares
 them with the second pass's committed copies, so its rebuilt check fails
 by construction; its verdict and own checks were still running when the
-views were committed and are not part of this record.
+views were committed. Of its checks that had ended by then, slack passed
+(63 of 63 items), and its timing reports give setup +3.1 ps at SS in
+func_w and hold at FF +7.6 ps in func_w and func_n but +5.6 ps in shift,
+on the port path from ``scan_in[0]`` to the first flop of chain 0
+(``u_regs.points_value[31]``, SI). The ECO stage's shift report, which
+times shift with ``scan_en`` free and the flow's own port budgets, read
++7.6 ps at FF, so the hold pass did not see this path; the two budgets'
+difference on ``scan_in`` has not been looked into. This leaves the 6 ps
+target at FF missed by 0.4 ps in shift.

@@ -336,7 +336,10 @@ notes describe their use.
   (+7.3 ps at FF in func_w, +7.6 ps in func_n and shift, setup +3.1 ps) and
   wrote the committed views, which read back within 1 ps (run record
   Release 2.0, fourth pass); its own sign-off had not ended when they were
-  committed. The deciding run, one `make signoff` that reproduces them and
+  committed; its timing reports read hold at FF +5.6 ps in shift, on the
+  port path from `scan_in[0]`, which the ECO's own shift timing read at
+  +7.6 ps (0.4 ps under the 6 ps target, not looked into). The deciding
+  run, one `make signoff` that reproduces them and
   ends SIGNOFF PASS (review case F5), and `signoff run signoff/duc2.toml
   --release` after it, have not run. The
   hand-off was read by a reviewer with no part in it (review cases H1 to
