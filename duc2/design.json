@@ -18,7 +18,7 @@
     "rtl/duc_fft_bf2ii.sv",
     "duc2/rtl/duc_loader.sv",
     "rtl/duc_readout.sv",
-    "rtl/duc_regs.sv",
+    "duc2/rtl/duc_regs.sv",
     "rtl/duc_reset_sync.sv",
     "duc2/rtl/duc_sched.sv",
     "rtl/duc_sched_engine.sv",

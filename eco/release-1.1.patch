@@ -127,3 +127,61 @@
    end
  
    // Gated inputs, both off in scan mode
+--- a/rtl/duc_regs.sv
++++ b/rtl/duc_regs.sv
+@@ -92,6 +92,20 @@
+   assign hreadyout = ready;
+   assign hresp     = 1'b0;
+ 
++  // Reset levels
++  //
++  // ahb_rst_n and ahb_radio_rst_n fall asynchronously. The write strobes and
++  // the wait states see them only through these flops, so a fall inside the
++  // cycle that completes a write reaches every register behind them at one
++  // edge, and the write lands whole or not at all.
++  logic ahb_rst_level;
++  logic radio_rst_level;
++
++  always_ff @(posedge clk) begin
++    ahb_rst_level   <= ahb_rst_n;
++    radio_rst_level <= ahb_radio_rst_n;
++  end
++
+   // Write strobes
+   logic       write_done;
+   logic       capture_carrier;
+@@ -101,7 +115,7 @@
+   logic [3:0] write_place;
+   logic [3:0] write_cfg;
+ 
+-  assign write_done      = data_done & capture_write & ahb_rst_n;
++  assign write_done      = data_done & capture_write & ahb_rst_level;
+   assign capture_carrier = capture_addr[9:4] == CARRIER_BLOCK;
+   assign capture_index   = capture_addr[3:2];
+   assign write_ctrl      = write_done & (capture_addr == WORD_CTRL);
+@@ -129,7 +143,7 @@
+ 
+   // A write to CTRL or CFG_c also waits while the radio side is in reset,
+   // because the copy it loads is held cleared until then.
+-  assign next_wait = ~ahb_rst_n | (next_write & (next_is_ctrl | next_is_cfg) & (~ahb_radio_rst_n | next_target_busy));
++  assign next_wait = ~ahb_rst_level | (next_write & (next_is_ctrl | next_is_cfg) & (~radio_rst_level | next_target_busy));
+ 
+   // Shadow registers, cleared by hresetn
+   logic [3:0][11:0] place_first;
+--- a/rtl/duc_sched.sv
++++ b/rtl/duc_sched.sv
+@@ -291,8 +291,12 @@
+ 
+   // The selection is also held in the cycle that decides the load, so that the
+   // slot copies exactly the settings that made the decision. Otherwise a
+-  // transfer landing in that cycle could give the slot a count of 0.
+-  assign take = (load_state == L_IDLE && next_valid && !next_sent) || (load_state == L_ASSIGN);
++  // transfer landing in that cycle could give the slot a count of 0. Silent
++  // symbols are passed over only within HORIZON like a sent one: taken
++  // earlier, they let a silent carrier's start run ahead of the drain and its
++  // first symbol after a settings transfer miss the transfer.
++  assign take = (load_state == L_IDLE && next_valid && !next_sent && horizon_diff <= 16'sd6144) ||
++                (load_state == L_ASSIGN);
+   assign opening = (load_state == L_IDLE) ? open_ready : (load_state != L_OPEN && load_state != L_QUEUE);
+   assign pair_start = load_state == L_PAIR;
+   assign create = load_state == L_PAIR && retry == 4'd0;

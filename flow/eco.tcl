@@ -532,11 +532,82 @@ proc setup_room {inst} {
   }
   return $room
 }
+
+# Port budgets at FF as sign-off sets them
+#
+# at_mean_arrival takes the register nearest the mean at every corner that
+# is loaded. Sign-off loads one corner a session, so at FF it can take
+# another register than this session did, and hold from an input port then
+# reads worse there by the difference of the two registers' arrivals at FF.
+# The clocks are measured as the mode's SDC saw them, so in shift the caller
+# holds scan_en at 1 again while they are.
+proc port_hold_offsets {} {
+  global mode
+  set offsets {}
+  if {![array exists ::clock_arrival::chosen]} {
+    return $offsets
+  }
+  foreach key [array names ::clock_arrival::chosen] {
+    set reference $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure [lindex [split $key ,] 0]] clock pins means
+    if {![dict exists $means fast]} {
+      error "ECO $mode: no arrival of $clock at fast"
+    }
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock fast]} continue
+      set arrival [dict get $rising $clock fast]
+      lappend ranked [list [expr {abs($arrival - [dict get $means fast])}] [get_full_name $pin] $arrival]
+    }
+    if {[llength $ranked] == 0} continue
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name arrival
+    set own [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock fast]
+    set offset [expr {max(0.0, ($own - $arrival) * 1e12)}]
+    dict set offsets $clock [expr {max($offset, [dict exists $offsets $clock] ? [dict get $offsets $clock] : 0.0)}]
+    puts [format "ECO %s: %s referred to %s here and to %s at FF alone, ports' hold %.1f ps worse there" \
+      $mode $clock [get_full_name $reference] $name $offset]
+  }
+  return $offsets
+}
+
+# In shift the pass takes only paths from input ports and swaps no flop,
+# because its setup guard then reads shift timing, not func_w's.
 proc slow_down {} {
   global mode hold_aim setup_aim
+  # A sign-off miss that this leaves out still shows there, so a failure
+  # here only narrows the pass to the paths under the aim in this session.
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  if {[catch {port_hold_offsets} offsets]} {
+    puts "ECO $mode: ports' budgets at FF alone not measured ($offsets)"
+    set offsets {}
+  }
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set reach [tcl::mathfunc::max 0.0 {*}[dict values $offsets]]
   set swaps 0
   for {set round 1} {$round <= 10} {incr round} {
-    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_aim -group_path_count 100 -endpoint_path_count 1]
+    set found [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$hold_aim + $reach}] \
+      -group_path_count 100 -endpoint_path_count 1]
+    set paths {}
+    foreach path $found {
+      set start [lindex [[$path path] pins] end]
+      set offset 0.0
+      if {[$start is_top_level_port]} {
+        set clock [get_property $path startpoint_clock]
+        if {$clock ne "" && $clock ne "NULL" && [dict exists $offsets [get_name $clock]]} {
+          set offset [dict get $offsets [get_name $clock]]
+        }
+      } elseif {$mode eq "shift"} {
+        continue
+      }
+      if {[get_property $path slack] - $offset < $hold_aim} {
+        lappend paths $path
+      }
+    }
     if {[llength $paths] == 0} break
     # Each path's output pins, from the start on, before any other search
     # frees the paths (see the setup pass). A path lists its pins from the
@@ -564,6 +635,7 @@ proc slow_down {} {
         set inst [$term getInst]
         if {[dict exists $chosen [$inst getName]]} break
         if {[slower_master [[$inst getMaster] getName]] eq "NULL"} continue
+        if {$mode eq "shift" && [[$inst getMaster] isSequential]} continue
         if {[setup_room $inst] < $setup_aim + 15.0} continue
         dict set chosen [$inst getName] $inst
         break
@@ -596,7 +668,8 @@ if {$pass eq "clock"} {
 } elseif {$pass eq "slew"} {
   set needed [expr {[llength [slew_violators]] > 0}]
 } elseif {$pass eq "hold"} {
-  set needed [expr {$hold_before < $hold_aim}]
+  # port paths can be under the aim at sign-off and not here (slow_down)
+  set needed 1
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }

@@ -373,8 +373,11 @@ module duc_sched
 
   // The queue entry takes the selection at the take's own edge, so it holds
   // exactly the settings that made the decision, and the selection needs no
-  // hold. Silent symbols are passed over without an entry.
-  assign take = next_valid && (!next_sent || admit);
+  // hold. Silent symbols are passed over without an entry, but only within
+  // HORIZON like a sent one: taken earlier, they let a silent carrier's start
+  // run ahead of the drain and its first symbol after a settings transfer
+  // miss the transfer.
+  assign take = next_valid && ((!next_sent && in_horizon) || admit);
   assign pair_start = load_state == L_PAIR;
   assign create = load_state == L_PAIR && retry == 4'd0;
 
