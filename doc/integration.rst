@@ -325,11 +325,12 @@ top that uses it should time the block's boundary flat or with the early
 models, and keep that margin on the paths that enter it.
 
 Open in release 1.1: the 90 + 10 MHz split (45 + 5 MHz in mode N) does
-not meet the load schedule, and splits wider than 1,800 + 1,500
-subcarriers are supported only where no carrier crosses bin N/2
-(Bernau-DUC schedule, section Margins). Release 2.0 carries these splits
-and every other NR carrier pair of its modes at every placement of the
-schedule model's sweep (section Release 2.0, Supported carriers).
+not meet the load schedule, nor do the 30 kHz pairs of mode N with a
+carrier of 40 or 45 MHz, and splits wider than 1,800 + 1,500 subcarriers
+are supported only where no carrier crosses bin N/2 (Bernau-DUC schedule,
+section Margins). Release 2.0 carries these splits and every other NR
+carrier pair of its modes at every placement of the schedule model's sweep
+(section Release 2.0, Supported carriers).
 
 Release 2.0
 -----------

@@ -100,14 +100,23 @@ AHB-Lite slave
 
 Only word transfers are defined. ``hsize`` is not checked, and every access
 acts on the whole word at ``haddr[11:2]``. ``hresp`` is always OKAY. Reads of
-unmapped addresses return zero and writes to them are ignored. A read has no
-wait state. A write to ``CTRL`` or to a carrier's ``CFG`` while that
-register's previous transfer into the core is still in flight is held with
-``hreadyout`` low until that transfer has ended, so every write is
-transferred, in order. Such a write is also held while ``rst_n`` holds
-the core in reset, so software must not write ``CTRL`` or ``CFG_c`` while it
-holds ``rst_n`` low. ``hreadyout`` is high whenever no data phase is pending,
-and also while ``hresetn`` is low.
+unmapped addresses return zero and writes to them are ignored. ``hreadyout``
+is high from the first hclk edge of a reset (the third at power-up) while
+``hresetn`` is low, and whenever no data phase is pending.
+
+A read has no wait state, except after ``hresetn`` rises. No data phase
+completes before the fifth hclk edge at which ``hresetn`` is high, so an
+access in the first cycle after the rise has three wait states. A write to
+``CTRL`` or to a carrier's ``CFG`` while that register's previous transfer
+into the core is still in flight is held with ``hreadyout`` low until that
+transfer has ended, so every write is transferred, in order. Such a write is
+also held while ``rst_n`` is low, and completes at the earliest at the fifth
+hclk edge after ``rst_n`` rises (the sixth if it rises close to an edge).
+The register file sees the fall of ``rst_n`` one hclk edge late, so a write
+whose data phase starts at the first edge after the fall completes without
+a wait state, and the reset clears it like a write made just before.
+Software must therefore not write ``CTRL`` or ``CFG_c`` while it holds
+``rst_n`` low.
 
 Registers
 ---------
@@ -139,8 +148,22 @@ bits   name   meaning
 2      snap   1 copies the engine counters into BUSY and POINTS, reads as 0
 =====  =====  ==================================================
 
-A write to ``CTRL`` is transferred into the core at once. ``CTRL`` is held
-through ``hresetn`` and cleared by ``rst_n``.
+The writes to ``CTRL`` and ``CFG_c`` reach the core one at a time, in
+write order. Each transfer ends within 10 hclk cycles of the later of its
+write and the end of the transfer before it: one to leave the queue, one in
+``CH_LOADED``, and four each in ``CH_REQUEST`` and ``CH_RELEASE``, where
+an edge of the request enters the core through two flops and ``cfg_ack``
+(three core cycles, 4.9 ns in mode N) and the acknowledge's edge returns
+through two hclk flops before the state moves on. In mode W it takes at
+most 8 hclk cycles, and a transfer that meets the core clock's change of input in
+a mode switch can take 11. A write to ``CTRL`` acts in the core within 4
+hclk cycles once the transfers written before it have ended (behind four
+``CFG_c`` writes, within 44 hclk cycles of the write), and the ports close
+on the next sample edge after that.
+
+A write that changes ``mode`` while idle moves both clock switches and
+leaves the radio idle. ``STATUS.mode_n`` follows once they have moved.
+``CTRL`` is held through ``hresetn`` and cleared by ``rst_n``.
 
 STATUS
 ~~~~~~
@@ -153,6 +176,13 @@ bits   name         meaning
 2      ctrl_busy    a CTRL transfer is in flight
 7:4    cfg_busy     a carrier's settings transfer is in flight, one bit a carrier
 =====  ===========  ==================================================
+
+``running`` rises when the run's timing starts, 2,048 core cycles of buffer
+clear and up to one sample period after the write of ``CTRL.run`` reaches
+the core, falls two sample edges after a stop or a mode switch reaches the
+core, when both ports have closed, and after a mode switch stays 0 until
+the run restarts in the new mode. ``running`` and ``mode_n`` show the
+core's value within two hclk cycles.
 
 ERROR
 ~~~~~
@@ -174,11 +204,13 @@ BUSY and POINTS
 ~~~~~~~~~~~~~~~
 
 The core counts the core cycles in which the engine is busy and the points
-that it has transformed (4,096 or 2,048 at the end of each transform) since
-the run started. Writing ``CTRL`` with ``snap`` set copies both counts into
-``BUSY`` and ``POINTS`` through the configuration transfer, and
-``STATUS.ctrl_busy`` falls once the copy is readable. The counts wrap at
-2^32. Their ratio is the engine's cycles per point.
+that it has transformed (4,096 or 2,048 at the end of each transform). The
+counts restart from zero when the run's timing starts, after the buffer
+clear, and a snap before that copies the previous run's counts. Writing
+``CTRL`` with ``snap`` set copies both counts into ``BUSY`` and ``POINTS``
+through the configuration transfer, and ``STATUS.ctrl_busy`` falls once the
+copy is readable. The counts wrap at 2^32. Their ratio is the engine's
+cycles per point.
 
 PLACE_c and CFG_c
 ~~~~~~~~~~~~~~~~~
@@ -186,7 +218,7 @@ PLACE_c and CFG_c
 =========  ======  ======  ==================================================
 register   bits    name    meaning
 =========  ======  ======  ==================================================
-PLACE_c    11:0    first   first bin F
+PLACE_c    11:0    first   first bin F, taken modulo N
 PLACE_c    28:16   count   active subcarriers K, even, 2 to N
 CFG_c      0       en      the carrier is sent
 CFG_c      1       khz15   15 kHz spacing (mode N only, ignored in mode W)
@@ -202,7 +234,8 @@ the nearest lower even value up to 128. A ``count`` below 2 or above ``N``
 leaves the carrier silent, as if it were disabled, so a count of 1 is
 silent. Otherwise bit 0 of ``count`` is ignored, and an odd count is loaded
 and ordered as the even count below it (1,651 takes 825 beats and ties with
-1,650 on the carrier index).
+1,650 on the carrier index). Bits outside the fields read as zero, and
+``window`` reads back as written.
 
 In release 1.1 every deadline is met only for the carrier splits and
 placements that Bernau-DUC schedule, section Margins, supports. In

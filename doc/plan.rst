@@ -152,8 +152,10 @@ start of a half subframe, so the first valid sample carries ``tx_sync``.
 
 ``CTRL.run`` set to zero stops the run. The ports close on the next sample
 edge (``sc_ready`` and ``tx_valid`` low), every symbol in flight is dropped
-and the core is idle again. ``STATUS.running`` falls two sample edges after
-the run ends, when both ports are closed.
+and the core is idle again. Samples sent after a stop or mode switch write
+and before the ports close may lack the contributions of the dropped
+symbols. When a write acts and when ``STATUS.running`` falls are given in
+Bernau-DUC interface, sections CTRL and STATUS.
 
 A write that changes ``CTRL.mode`` while running performs this sequence:
 
@@ -176,9 +178,12 @@ are correct. The same holds for a start from idle, where the first valid
 sample comes 8,192 to 8,592 samples after the write of ``CTRL.run``.
 
 Which carrier splits meet every deadline is derived in Bernau-DUC schedule,
-section Margins. A late symbol is dropped with its underrun flag, and the
-samples that it should have covered are then undefined until the schedule
-has caught up.
+section Margins. A late symbol sets its carrier's underrun flag, and the
+output samples that it should have covered are undefined. Late symbols are
+still loaded, transformed and read out in order, and only their samples
+that come too late for the drain are dropped, so the schedule catches up
+only with the spare time of the bus and the engine. At 1,650 + 1,650 that
+takes about four times the length of a stall of the front end.
 
 Resets
 ------
@@ -204,10 +209,14 @@ low the AHB side stays usable and reports the radio as idle.
 ``hresetn`` alone never changes the radio. The held settings and the mode
 bit keep the values last transferred, a transfer in flight completes, and the
 hclk side waits for the acknowledge to fall before it raises the next
-request. ``hreadyout`` is high while no data phase is pending, also during
-reset. An address phase accepted in the first cycle after ``hresetn`` rises
-is held by a small capture stage that ``hresetn`` clears directly, and its
-data phase is extended until the register file is out of reset.
+request. A write to ``CTRL`` or ``CFG_c`` whose data phase ends as
+``hresetn`` falls is taken whole or not at all, because the register file
+sees both reset levels only through one hclk flop each. An address phase
+accepted in the first cycle after ``hresetn`` rises is held by a small
+capture stage that ``hresetn`` clears directly, and its data phase is
+extended until the register file is out of reset. ``hreadyout`` in reset
+and the wait states after each reset are given in Bernau-DUC interface,
+section AHB-Lite slave.
 
 While ``rst_n`` is low the core and sample roots keep running on the W
 clocks, because the registers behind the synchronizers clear only on a clock

@@ -30,7 +30,10 @@ equal counts the one with the lower carrier index. A load opens only when
 ``T`` is at most ``HORIZON`` = 6,144 samples ahead of the drain, when a slot
 is free (five slots) and when the two macros chosen for it have no owner.
 Silent symbols (disabled carrier, or a count below 2 or above ``N``) are passed
-over without a load.
+over without a load, and in both releases only once ``T`` is at most
+``HORIZON`` ahead of the drain, like a symbol that is sent. A silent
+carrier's timing therefore never runs more than ``HORIZON`` ahead of the
+drain.
 
 The count compared is the one that the symbol would be loaded with: its
 carrier's ``K`` as the core holds it (for a 30 kHz symbol held back by a change
@@ -348,9 +351,13 @@ mode   supported per antenna
 W      two carriers with at most 1,800 subcarriers on the larger one (1,800 +
        1,500) at any placement, two carriers up to 2,100 + 1,200 when neither
        crosses bin N/2 (2,048), or one carrier of 3,300
-N      at 15 kHz the same; at 30 kHz any split of 1,650; every mix of 15 and
-       30 kHz carriers, each carrier at half its antenna's band
+N      at 15 kHz the same; at 30 kHz two carriers with at most 1,160
+       subcarriers on the larger one and 1,650 in all, or one carrier of
+       1,650; every mix of 15 and 30 kHz carriers, each carrier at half its
+       antenna's band
 =====  =======================================================================
+
+The placements are those of two carriers on separate bins.
 
 Which carrier index holds the larger carrier does not matter at a given
 placement, because the loads are ordered by count before the carrier index.
@@ -384,6 +391,23 @@ at least ``2 (1470 - 836)`` samples, and 3,344 + 1,268 = 4,612 exceeds the
 4,384-sample period. Letting a small load interrupt a wide one does not change
 this bound, but a staging store for about 450 subcarriers would. The 2,150 +
 1,150 split misses by 117 samples in mode W and 85 in mode N.
+
+At 30 kHz in mode N the same bound applies at 2,048 points. A wide load of
+``A`` subcarriers holds its two macros for ``A/2`` sample periods, during
+which the engine can run at most one transform (about 426 samples) on the
+other two. Two wide loads and four transforms then need at least
+``2 (A/2 - 426) + 4 x 426`` of the 2,192 samples of a 30 kHz symbol, more
+than it for ``A`` above about 1,340, so 1,400 + 250 and every wider split,
+1,428 + 132 (45 + 5 MHz) and 1,600 + 48 miss. Below that bound,
+``make model-long`` runs the model over 12.75 half subframes with the
+carriers around DC as in the case table. Release 1.1 then loses margin in
+every half subframe at the three widest splits of that run: 14 samples a
+half subframe at 1,170 + 480, 420 at 1,200 + 450 (late from the eighth half
+subframe) and 1,400 at 1,272 + 288 (40 + 10 MHz, late from the third). At
+824 + 824, 1,104 + 456 (35 + 15 MHz) and 1,160 + 490 its margin never falls
+below 2,927 samples. Release 2.0 carries all six splits with a steady margin
+of at least 3,328 samples (Bernau-DUC release 2.0: staging store, section
+Supported splits).
 
 Start delay. With ``HORIZON`` = 6,144 the first loads open at ``t = -6144``,
 so the specification's ``START_DELAY`` of 8,192 samples is enough and 6,144

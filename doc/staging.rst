@@ -54,8 +54,9 @@ A symbol is admitted under the conditions that opened a load in release
 1.1, less the slot and the macros. It must be the next symbol in load
 order, sent (not silent), and start at most ``HORIZON`` = 6,144 samples
 ahead of the drain, and fewer than ``ADMIT_DEPTH`` = 2 admitted symbols may
-be waiting for their load. Silent symbols are passed over without an
-admission, as before.
+be waiting for their load. A silent symbol is passed over without an
+admission once it starts at most ``HORIZON`` ahead of the drain, as in
+release 1.1.
 
 The decision rests on the selection registered in the cycle before and on
 count ranks from two cycles before, so two admissions are at least four

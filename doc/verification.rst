@@ -346,6 +346,56 @@ failed that run at the symbol. A copy that orders a silent symbol by
 carrier index instead of ranking it below every sent one failed the split
 run's last segment at its first load and passed every other run.
 
+Register file and resets
+------------------------
+
+The control unit testbench (tb/unit/ctrl) also checks that a reset falling
+inside a register write never reaches the registers behind the write
+strobes in the middle of a cycle.
+
+==================  ============================================================
+test                what it shows
+==================  ============================================================
+reset_inside_write  ``hresetn`` (20 trials), then ``rst_n`` (20 trials), falls
+                    1 to 3,999 ps after the hclk edge that begins the last cycle
+                    of a write to ``CTRL`` or ``CFG_c``, at ten phases, with a
+                    write to the other register in its address phase. The write
+                    strobes (``write_done``, ``write_ctrl``, ``write_cfg``,
+                    ``write_error``, ``push``, ``push_target``), the busy terms
+                    and ``next_wait`` may change only at an hclk edge, and
+                    ``next_wait`` also 100 ps after it, when the bus moves.
+                    Right after the edge the held copy or ``CTRL`` has taken the
+                    write exactly when its pending flag is set, every target is
+                    pending exactly while it waits in the queue or is on the
+                    channel, and the next ``CTRL`` write completes within 200
+                    hclk cycles and reaches the core. ``make ctrl-unit`` runs it
+                    on release 2.0's register file, ``make eco-unit`` on release
+                    1.1's patched copy.
+ctrl-levels-bad     reset_inside_write on release 1.0's register file must fail,
+                    with strobes off the clock edge after both ``hresetn`` and
+                    ``rst_n`` (``make ctrl-unit``). A crash or a time-out does
+                    not count as caught.
+==================  ============================================================
+
+A zero-delay simulation takes every register at the clock edge, so it cannot
+show a write that is taken by some registers and not by others. The test
+checks the rule that prevents it instead: no input of a register that only
+``rst_n`` clears, and no input of the ready flop, may follow a reset level
+inside a cycle. The results of the three register files:
+
+==============================================  =============  ===========  ==========================
+register file                                   after hresetn  after rst_n  changes off an hclk edge
+==============================================  =============  ===========  ==========================
+release 2.0 (make ctrl-unit)                    20 whole       20 none      0, pass
+release 1.1, patched copy (make eco-unit)       20 whole       20 none      0, pass
+release 1.0, and release 1.1 before its patch   20 none        20 none      106 and 16, fails
+==============================================  =============  ===========  ==========================
+
+The test does not check the outcome of a write whose data phase starts at
+the first hclk edge after ``rst_n`` falls. It completes without a wait
+state and the reset clears it (Bernau-DUC interface, section AHB-Lite
+slave).
+
 Coverage and mutants
 --------------------
 

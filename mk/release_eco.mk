@@ -163,5 +163,5 @@ ECO_CTRL_SYSTEM = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CTRL_SYSTEM))
 .PHONY: eco-unit
 eco-unit: eco-src
 	$(MAKE) --no-print-directory ctrl-unit CTRL_BUILD=$(BUILD)/eco/ctrl \
-	  CTRL_SOURCES_tb_ctrl_system='$(ECO_CTRL_SYSTEM)' \
+	  CTRL_SOURCES_tb_ctrl_system='$(ECO_CTRL_SYSTEM)' CTRL_REGS='$(ECO_SRC)/rtl/duc_regs.sv' \
 	  CTRL_SOURCES_tb_clock_switch='$(ECO_SRC)/rtl/duc_clock_switch.sv $(CTRL_CELLS)'

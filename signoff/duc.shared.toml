@@ -32,13 +32,6 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is read only in mode shift, when the last flop of every chain runs on scan_clk too; in func_w and func_n the port merely follows a functional flop and nothing samples it"
 
-# AHB capture stage
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_regs.capture_valid", "u_regs.capture_write", "u_regs.capture_addr", "u_regs.hreadyout"]
-reason = "duc_regs uses the hresetn pin as the synchronous clear of its capture stage. The AMBA 3 AHB-Lite Protocol Specification (section Reset) has hresetn deasserted synchronously after a rising hclk edge, and the constraints bound the pin like an AHB input, so on release it never moves inside the setup window of these flops. On assertion u_ahb_reset clears ahb_rst_n asynchronously, which blocks write_done, so a clear that lands late can only disturb hreadyout and hrdata for one cycle"
-
 # Configuration request and acknowledge
 [[crossing]]
 scheme = "synchroniser"

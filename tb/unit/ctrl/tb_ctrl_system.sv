@@ -7,6 +7,7 @@ module tb_ctrl_system;
   localparam int CORE_W_PERIOD = 814;
   localparam int CORE_N_PERIOD = 1628;
   localparam int HCLK_PERIOD   = 4000;
+  localparam int HCLK_START    = 1777;
   localparam int START_W       = 1000;
   localparam int START_N       = 1333;
 
@@ -91,7 +92,7 @@ module tb_ctrl_system;
   end
 
   initial begin
-    #1777;
+    #(HCLK_START);
     forever begin
       hclk = 1'b1;
       #(HCLK_PERIOD / 2);
@@ -264,6 +265,8 @@ module tb_ctrl_system;
   //
   // The master issues queued transfers back to back. Bus-wide hready comes
   // from this slave during its data phases and from another slave otherwise.
+  localparam int BUS_DELAY = 100;
+
   typedef struct {
     logic        write;
     logic [11:0] addr;
@@ -290,7 +293,7 @@ module tb_ctrl_system;
       sampled_ready = bus_hready;
       sampled_rdata = hrdata;
       @(posedge hclk);
-      #100;
+      #(BUS_DELAY);
       if (master_abort) begin
         address_valid = 1'b0;
         data_valid    = 1'b0;
@@ -1170,6 +1173,218 @@ module tb_ctrl_system;
     settle_expectations();
   endtask
 
+  // Write strobes and wait states against a reset inside the cycle
+  //
+  // The strobes into the registers that only rst_n clears, and the wait state
+  // into the ready flop, may change only at an hclk edge. A fall of ahb_rst_n
+  // or ahb_radio_rst_n inside a cycle would otherwise reach those registers
+  // through different delays. next_wait also follows the bus, which the
+  // master moves BUS_DELAY after the edge, so it may change then as well.
+  bit level_monitor_on = 1'b0;
+  int off_edge_changes = 0;
+
+  task automatic strobe_moved(input string name, input bit follows_bus);
+    int phase;
+    phase = int'(($time - 64'(HCLK_START)) % 64'(HCLK_PERIOD));
+    if (level_monitor_on && phase != 0 && !(follows_bus && phase == BUS_DELAY)) begin
+      fail($sformatf("%s changed %0d ps after an hclk edge", name, phase));
+      off_edge_changes++;
+    end
+  endtask
+
+  always @(u_regs.write_done)     strobe_moved("write_done", 1'b0);
+  always @(u_regs.write_ctrl)     strobe_moved("write_ctrl", 1'b0);
+  always @(u_regs.write_cfg)      strobe_moved("write_cfg", 1'b0);
+  always @(u_regs.write_error)    strobe_moved("write_error", 1'b0);
+  always @(u_regs.push)           strobe_moved("push", 1'b0);
+  always @(u_regs.push_target)    strobe_moved("push_target", 1'b0);
+  always @(u_regs.ctrl_busy_next) strobe_moved("ctrl_busy_next", 1'b0);
+  always @(u_regs.cfg_busy_next)  strobe_moved("cfg_busy_next", 1'b0);
+  always @(u_regs.next_wait)      strobe_moved("next_wait", 1'b1);
+
+  // A target is pending exactly while it waits in the queue or rides the
+  // channel, and never twice
+  always @(negedge hclk) begin
+    if (level_monitor_on) begin
+      for (int target = 0; target < 5; target++) begin
+        int   copies;
+        logic pending;
+        copies = 0;
+        for (int slot = 0; slot < 5; slot++) begin
+          if (slot < int'(u_regs.queue_count) && int'(u_regs.queue[slot]) == target) begin
+            copies++;
+          end
+        end
+        if (int'(u_regs.channel) != 0 && int'(u_regs.cfg_target) == target) begin
+          copies++;
+        end
+        pending = (target == 4) ? u_regs.ctrl_pending : u_regs.cfg_pending[target];
+        if (copies != int'(pending)) begin
+          fail($sformatf("target %0d pending %b with %0d entries in the queue and channel", target, pending, copies));
+        end
+      end
+    end
+  end
+
+  // Expect the core to hold what it holds now
+  task automatic follow_core();
+    for (int c = 0; c < 4; c++) begin
+      expected_carrier[c].delete();
+      last_carrier[c] = carrier_word(c);
+    end
+    expected_ctrl.delete();
+    last_ctrl = {u_ctrl.mode_request, u_ctrl.run_request};
+  endtask
+
+  // hresetn, then rst_n, falls at several times inside the cycle in which a
+  // write to CTRL or CFG_c completes, with a write to the other register in
+  // its address phase. The write must land whole or not at all, and a CTRL
+  // write after the reset must complete.
+  task automatic test_reset_inside_write();
+    int phases[10] = '{1, 60, 150, 700, 1500, 1999, 2001, 2800, 3500, 3999};
+    int trial;
+
+    level_monitor_on = 1'b1;
+    start_run(1'b0);
+    trial = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      bit    use_rst_n;
+      string reset_name;
+      int    whole;
+      int    none;
+      int    changes_before;
+      use_rst_n = kind == 1;
+      if (use_rst_n) begin
+        reset_name = "rst_n";
+      end else begin
+        reset_name = "hresetn";
+      end
+      whole = 0;
+      none = 0;
+      changes_before = off_edge_changes;
+
+      for (int order = 0; order < 2; order++) begin
+        for (int p = 0; p < 10; p++) begin
+          int            c;
+          logic [7:0]    window;
+          logic [11:0]   first_addr;
+          carrier_word_t word;
+          bit            took_value;
+          bit            took_flag;
+          int unsigned   cycles;
+
+          c = trial % 4;
+          window = 8'(2 * trial + 2);
+          write_place(c, 12'(7 * trial + 1), 13'(trial + 1));
+          wait_transfers_done();
+          word = {window_even(window), 1'b0, 1'b1, place_written[c][24:0]};
+          first_addr = (order == 0) ? A_CTRL : a_cfg(c);
+          if (use_rst_n) begin
+            monitor_on = 1'b0;
+          end
+
+          fork
+            begin
+              if (order == 0) begin
+                queue_ctrl(1'b1, 1'b0, 1'b1);
+                to_issue.push_back('{write: 1'b1, addr: a_cfg(c), data: 32'h0000_2001});
+              end else begin
+                queue_cfg(c, 1'b1, 1'b0, window);
+                to_issue.push_back('{write: 1'b1, addr: A_CTRL, data: 32'h0000_0001});
+              end
+              wait_bus_idle();
+            end
+            begin
+              realtime fell;
+
+              // From the edge that takes the first address phase
+              while (!(hsel && haddr == first_addr && bus_hready)) begin
+                @(negedge hclk);
+              end
+              @(posedge hclk);
+              #(phases[p]);
+              if (!(u_regs.data_done && u_regs.capture_write && u_regs.capture_addr == first_addr[11:2])) begin
+                fail($sformatf("trial %0d: the write does not complete in the cycle of the reset", trial));
+              end
+              if (use_rst_n) begin
+                rst_n = 1'b0;
+              end else begin
+                hresetn = 1'b0;
+              end
+              fell = $realtime;
+
+              @(posedge hclk);
+              #10;
+              if (order == 0) begin
+                took_value = {u_regs.ctrl_snap, u_regs.ctrl_mode, u_regs.ctrl_run} === 3'b101;
+                took_flag  = u_regs.ctrl_pending;
+              end else begin
+                took_value = u_regs.held[c] === word;
+                took_flag  = u_regs.cfg_pending[c];
+              end
+              if (took_value != took_flag) begin
+                fail($sformatf("trial %0d: %s reset at %0d ps split the write (value %b, pending %b)",
+                               trial, reset_name, phases[p], took_value, took_flag));
+              end
+              if (took_value) begin
+                whole++;
+              end else begin
+                none++;
+              end
+
+              #((use_rst_n ? 100000 : 20000) - ($realtime - fell));
+              rst_n = 1'b1;
+              hresetn = 1'b1;
+            end
+          join
+
+          // After hresetn the second write is lost, since its address phase
+          // met the reset. After rst_n the expectation starts again from what
+          // the core holds.
+          if (use_rst_n) begin
+            wait_bus_idle();
+            wait_transfers_done();
+            repeat (40) @(posedge clk_core);
+            follow_core();
+            monitor_on = 1'b1;
+          end else begin
+            if (!took_value) begin
+              if (order == 0) begin
+                void'(expected_ctrl.pop_back());
+              end else begin
+                void'(expected_carrier[c].pop_back());
+              end
+            end
+            for (int k = 0; k < 4; k++) begin
+              place_written[k] = '0;
+            end
+          end
+
+          // The next CTRL write must complete
+          queue_ctrl(1'b1, 1'b0, 1'b0);
+          cycles = 0;
+          while (to_issue.size() > 0 || address_valid || data_valid) begin
+            @(posedge hclk);
+            cycles++;
+            if (cycles > 200) begin
+              fail($sformatf("trial %0d: CTRL write after the reset stalled", trial));
+              return;
+            end
+          end
+          settle_expectations();
+          trial++;
+        end
+      end
+      $display("reset inside a write, %s: %0d trials, %0d whole, %0d none, %0d changes off an hclk edge",
+               reset_name, whole + none, whole, none, off_edge_changes - changes_before);
+    end
+
+    wait_state(S_RUN, 20000, "run after the last trial");
+    write_ctrl(1'b0, 1'b0, 1'b0);
+    settle_expectations();
+    level_monitor_on = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "basic";
@@ -1179,12 +1394,13 @@ module tb_ctrl_system;
     end
     bring_up();
     case (test_name)
-      "basic":            test_basic();
-      "first_cycle":      test_first_cycle();
-      "hresetn_transfer": test_hresetn_transfer();
-      "resets":           test_resets();
-      "mode_switch":      test_mode_switch();
-      default:            fail({"unknown test ", test_name});
+      "basic":              test_basic();
+      "first_cycle":        test_first_cycle();
+      "hresetn_transfer":   test_hresetn_transfer();
+      "resets":             test_resets();
+      "mode_switch":        test_mode_switch();
+      "reset_inside_write": test_reset_inside_write();
+      default:              fail({"unknown test ", test_name});
     endcase
     settle_expectations();
     if (errors == 0) begin
