@@ -241,10 +241,16 @@ wide_w    W     Antenna 0 with 2,940 + 288 subcarriers (90 + 10 MHz) and      F1
                 5,472 (margin 258). Release 1.1's RTL passes the first
                 segment and fails the second at ``t`` = 4,432, where
                 carrier 3 is late.
-wide_n    N     2,940 + 288 subcarriers at 15 kHz (45 + 5 MHz) on each        F1
+wide_n    N     First 1,600 + 48 subcarriers at 30 kHz on each antenna, the   F1
+                larger carrier around DC (first bin 1,248) and the smaller
+                ten bins above its end (810), W = 128, to ``t`` = 17,824,
+                with ``ERROR`` zero (model margin 3,000 samples). Then
+                2,940 + 288 subcarriers at 15 kHz (45 + 5 MHz) on each
                 antenna, one carrier across bin N/2 and one across DC, to
                 ``t`` = 35,392, past the second long-prefix symbol (margin
-                311). Release 1.1's RTL fails it at ``t`` = 4,400.
+                311). Release 1.1's RTL fails the first segment at ``t`` =
+                15,314, where carrier 3's symbol at 15,376 is late and
+                antenna 1 differs.
 restart   W     Four aligned carriers of 1,650. The run waits until           F3, G2
                 ``sc_ready`` has been low for 64 sample periods in mid-load
                 and two beats in a row have been taken, so the ring holds
@@ -253,7 +259,7 @@ restart   W     Four aligned carriers of 1,650. The run waits until           F3
                 the fill at the stop and requires at least 1,978 words, 64
                 below the bound. After the restart the output is compared
                 bit-exact to ``t`` = 4,704.
-counts    W     Carrier 0 with a count of 1 (silent), carrier 2 with 1,651    C5, C6, G1
+counts    W, N  Carrier 0 with a count of 1 (silent), carrier 2 with 1,651    C5, C6, G1
                 (825 beats, tied with carrier 1's 1,650 and loaded after it
                 on the index), and every last beat held back once. While
                 carrier 3's last beat of symbol 1 is held past the horizon
@@ -261,13 +267,69 @@ counts    W     Carrier 0 with a count of 1 (silent), carrier 2 with 1,651    C5
                 symbol time is free and the front end follows
                 ``sc_carrier``; from symbol 3 on carrier 3 loads first.
                 Release 2.0 loads 1, 2, 3 there and release 1.1 3, 1, 2.
+                Three segments follow, each compared bit-exact with
+                ``ERROR`` zero at its end. In mode W every carrier is
+                silent (1,200 subcarriers, W = 64, disabled) and carrier 0
+                is enabled at ``t`` = 6,819, so that its transfer lands
+                about 6,390 samples before its symbol at 13,216, which must
+                be sent at its start. Then one carrier (1,200, W = 0) runs
+                alone and is disabled three times, each time for
+                ``HORIZON`` and 2.3 to 2.5 symbol periods, and enabled again
+                with the transfer landing 3,000, 5,000 and 1,000 samples
+                before a symbol start (``t`` = 21,984, 48,288 and 70,272).
+                Every symbol that starts more than ``HORIZON`` after an
+                enable is sent (from 26,368, 52,672 and 79,040), to ``t`` =
+                84,448. Each disable lands about 2,200 samples from the
+                horizon of the symbols on either side. Last, in mode N,
+                carriers 0 and 2 at 15 kHz (600 and 300) run and carrier 3
+                at 30 kHz (400, W = 96) is enabled at ``t`` = 8,360, about
+                7,000 samples before its odd symbol at 15,376, which must
+                be sent with the new settings; from 17,568 on each 15 kHz
+                boundary loads carriers 0, 3, 2. Carrier 3's silent symbol
+                at 13,184 is passed over at about ``t`` = 7,040 in release
+                2.0 and before 7,700 in release 1.1, so a transfer landing
+                between the two would reach it in release 1.1 alone; this
+                one lands after both. The RTL that passed a silent symbol
+                as soon as it was next in order, in either release, fails
+                the first of these segments, where the loader takes carrier
+                0's beats at once and asks for more loads than the schedule
+                has.
 ========  ====  ============================================================  ==========
 
 On release 2.0's RTL all twelve runs pass. ``make duc2-testbench-1.1`` runs
 the twelve on release 1.1's RTL and requires wide_w and wide_n to fail
-there. The twelve take about 41 s together on a loaded machine (the four new
-runs about 14 s when scaled to the 27.2 s of the eight), at or just over
-signoff's budget of 40 s. The restart run was seen to fail on a copy of the
+there, and release 1.1's own bench list (the eight runs of release 1.0 and
+counts) passes. The twelve take about 52 s together on a loaded machine
+(wide_n 7.0 s and counts 9.1 s of them), over signoff's budget of 40 s.
+Sign-off allows twelve runs a bench, so the cases of silent symbols and the
+horizon are segments of counts, and the 30 kHz split is a segment of
+wide_n.
+
+Results of make duc2-testbench and duc2-testbench-1.1 on the RTL that passed
+a silent symbol as soon as it was next in order (before) and on the RTL now
+(after):
+
+==========  ================  ===============  =================  ===============
+run         2.0 before        2.0 after        1.1 before         1.1 after
+==========  ================  ===============  =================  ===============
+counts      fail (segment 1)  pass             fail (segment 1)   pass
+wide_n      pass              pass             fail (t = 15,314)  fail, expected
+others      pass              pass             as now             as now
+==========  ================  ===============  =================  ===============
+
+The testbench stops a run after ten errors, so on the RTL before the change
+counts shows only its first horizon segment failing. Each of the three cases
+was also run alone, on its own vectors outside the repository, on the RTL
+before the change, and each fails there in both releases: every carrier
+silent (the loader asks for beats beyond the listed loads), the carrier
+enabled again (output zero at its first symbol after the enable; the second
+and third enables alone fail too, at ``t`` = 45,935 with samples where none
+are due and at ``t`` = 79,040 with zeros), and the 30 kHz carrier beside
+15 kHz ones (``sc_carrier`` names carrier 0 where carrier 3's symbol at
+15,376 is due). On the RTL now each passes in both releases, also with hclk
+phase seeds 1 to 3.
+
+The restart run was seen to fail on a copy of the
 RTL whose ring pointers survive ``run_clear`` (an assertion in the loader
 stops it after the restart). ``make duc2-testbench-g1`` runs counts on a
 copy of the loader whose bus moves on once a symbol's last beat has been

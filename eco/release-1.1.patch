@@ -185,3 +185,15 @@
    assign opening = (load_state == L_IDLE) ? open_ready : (load_state != L_OPEN && load_state != L_QUEUE);
    assign pair_start = load_state == L_PAIR;
    assign create = load_state == L_PAIR && retry == 4'd0;
+--- a/design.json
++++ b/design.json
+@@ -98,7 +98,8 @@
+       "+test=reset",
+       "+test=hreset",
+       "+test=settings",
+-      "+test=split"
++      "+test=split",
++      "+test=counts"
+     ]
+   },
+   "spec": "doc/plan.rst",

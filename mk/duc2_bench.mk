@@ -50,8 +50,8 @@ duc2-testbench: $(DUC2_BENCH_BUILD)/obj_dir/duc_tb
 	$(call duc2_bench_runs,$(DUC2_BENCH_BUILD)/obj_dir,$(DUC2_BENCH_BUILD),)
 
 # Release 1.1's patched sources (make eco-src). Release 1.1 cannot carry 90 + 10 MHz on both
-# antennas (wide_w's second segment) or 45 + 5 MHz (wide_n), so those two runs must fail there,
-# and the others must pass.
+# antennas (wide_w's second segment), or 1,600 + 48 at 30 kHz and 45 + 5 MHz at 15 kHz (wide_n),
+# so those two runs must fail there, and the others must pass.
 DUC2_BENCH_ECO := $(DUC2_BENCH_BUILD)/release-1.1
 
 $(DUC2_BENCH_ECO)/obj_dir/duc_tb: tb/duc_tb.sv $(BUILD)/eco/src/.patched $(DUC2_BENCH_CELLS)

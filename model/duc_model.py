@@ -10,6 +10,7 @@ import engine
 
 START_DELAY = 8192
 OUTPUT_WORDS = 6144
+HORIZON = 6144
 MODES = ("W", "N")
 
 # half subframe in samples
@@ -182,6 +183,11 @@ class Segment:
     A change (carrier, after, settings) reaches the core after load `after` of the carrier has
     started and before load `after + 1` starts. It applies to that next load, except that a change
     from 30 to 15 kHz waits for a 15 kHz boundary and the symbol before it keeps the old settings.
+    A landing (carrier, first, last, settings) is a transfer that lands somewhere between output
+    times first and last. It reaches every symbol of the carrier that starts more than HORIZON
+    after it and none that starts earlier, so it can also enable or silence a carrier in mid-run.
+    A carrier takes changes or landings, not both, and its symbols are then counted from t = 0
+    with the silent ones included.
     A sc_last misplaced on one load is given as (carrier, load) -> beat.
     """
 
@@ -194,6 +200,7 @@ class Segment:
         self.amplitude_shift = amplitude_shift
         self.iq_bits = iq_bits
         self.changes = {c: [] for c in range(4)}
+        self.landings = {c: [] for c in range(4)}
         self.last_beat = {}
         self.length = None
 
@@ -208,12 +215,29 @@ class Segment:
                 current = settings
         return current
 
+    def land(self, carrier, first, last, settings):
+        self.landings[carrier].append((first, last, settings))
+        self.landings[carrier].sort(key=lambda item: item[0])
+
+    def settings_at(self, carrier, start):
+        current = self.held[carrier]
+        for first, last, settings in self.landings[carrier]:
+            if start - last > HORIZON:
+                current = settings
+            elif start - first > HORIZON:
+                raise ValueError(f"carrier {carrier}: a transfer landing between t = {first} and {last} "
+                                 f"may or may not reach the symbol at {start}")
+        return current
+
     def carrier_symbols(self, carrier, horizon):
         mode = self.mode
-        if not self.held[carrier].sends(mode):
+        landed = bool(self.landings[carrier])
+        if landed and self.changes[carrier]:
+            raise ValueError("changes and landings on one carrier are not modelled")
+        if not landed and not self.held[carrier].sends(mode):
             for after, settings in self.changes[carrier]:
                 if settings.sends(mode):
-                    raise ValueError("enabling a carrier in mid-run is not modelled")
+                    raise ValueError("enabling a carrier by a change at a load is not modelled")
             return []
         hsf = half_subframe(mode)
         grid15 = set(boundaries("N", 15)) if mode == "N" else set()
@@ -222,20 +246,24 @@ class Segment:
         load = 0
         previous = None
         while start < horizon:
-            settings = self.settings_for_load(carrier, load)
+            if landed:
+                settings = self.settings_at(carrier, start)
+            else:
+                settings = self.settings_for_load(carrier, load)
             if previous is not None:
                 if previous.spacing(mode) == 30 and settings.spacing(mode) == 15 \
                         and start % hsf not in grid15:
                     settings = previous
-            if not settings.sends(mode):
-                raise ValueError("disabling a carrier in mid-run is not modelled")
+            if not landed and not settings.sends(mode):
+                raise ValueError("disabling a carrier by a change at a load is not modelled")
             spacing = settings.spacing(mode)
             position = start % hsf
             if position not in boundaries(mode, spacing):
                 raise ValueError(f"carrier {carrier} start {start} is off the {spacing} kHz grid")
             size, long_prefix, prefix, _ = NUMEROLOGY[(mode, spacing)]
-            symbols.append(Symbol(carrier, load, start, spacing, size,
-                                  long_prefix if position == 0 else prefix, settings))
+            if settings.sends(mode):
+                symbols.append(Symbol(carrier, load, start, spacing, size,
+                                      long_prefix if position == 0 else prefix, settings))
             start += symbol_length(mode, spacing, position)
             previous = settings
             load += 1

@@ -58,6 +58,11 @@ SWITCH_LATENCY = 2 * 4384           # two symbol periods of the new mode
 # again; the schedule needs about 2,200 there
 RESET_STALL_SKIP = 3000
 
+# A transfer written at output time t is taken to land between t - 16 and t + 48. The write and the
+# transfer take about 15 hclk cycles (eight samples in mode W), and the rest allows for the offset
+# between the scheduler's time and the output.
+LANDING = (-16, 48)
+
 # every even window length that a carrier can take, mixed; the settings run takes them from the
 # front and the hreset run from the back
 WINDOWS = [(37 * k) % 64 * 2 + 2 for k in range(64)]
@@ -234,6 +239,16 @@ class Script:
             self.wait_ns(100)
             self.poll(STATUS, 0, 1 << (4 + carrier), CFG_TIMEOUT)
         self.op("RELEASE")
+
+    def land(self, carrier, t, settings):
+        """Write new settings at output time t, without holding a load. The transfer lands within
+        LANDING samples of t and reaches the carrier's symbols that start more than HORIZON later."""
+        self.wait_out(t)
+        if settings.place_word() != self.shadow_place[carrier]:
+            self.write(PLACE(carrier), settings.place_word())
+        self.write(CFG(carrier), settings.cfg_word())
+        self.poll(STATUS, 0, 1 << (4 + carrier), CFG_TIMEOUT)
+        self.segment.land(carrier, t + LANDING[0], t + LANDING[1], settings)
 
     def hreset(self, length_ps=20000, delay=None, other_owns_data=False):
         flags = HRST_OTHER_OWNS_DATA if other_owns_data else 0
@@ -677,9 +692,20 @@ def run_wide_w():
 
 
 def run_wide_n():
-    """Mode N at 15 kHz through the long-prefix symbol at t = 30720, with 45 + 5 MHz on each antenna."""
+    """Mode N, 1,600 + 48 subcarriers at 30 kHz on each antenna, then 45 + 5 MHz at 15 kHz on each
+    antenna through the long-prefix symbol at t = 30720."""
     s = Script("wide_n", seed=11, amplitude_shift=2)
     s.set_mode("N")
+
+    # The larger carrier around DC and the smaller ten bins above it, W = 128. Release 1.1 has
+    # carrier 3 late at t = 15376, and antenna 1 differs from t = 15314 on.
+    wide, narrow = carrier(1248, 1600), carrier(810, 48)
+    for c, settings in enumerate((wide, narrow, wide, narrow)):
+        s.configure(c, settings)
+    s.start()
+    s.wait_out(15376 + 2192 + 256)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
 
     # Carrier 0 holds bins 700 to 3639 across N/2 and carrier 3 bins 2626 to 1469 across DC. Every
     # symbol time loads carriers 0, 3, 1, 2.
@@ -730,7 +756,9 @@ def run_restart():
 
 def run_counts():
     """A count of 1, odd counts, and a count change that lands between the decisions of two tied loads.
-    The front end holds back every last beat once."""
+    Then silent symbols against the horizon: every carrier silent, one carrier disabled and enabled
+    again, and a 30 kHz carrier enabled beside 15 kHz ones. The front end holds back every last beat
+    once."""
     s = Script("counts", seed=13, amplitude_shift=2, flags=CONFIG_LAST_GAPS)
 
     # Carrier 0 is silent with a count of 1. Carrier 2's 1,651 loads 825 beats and ties with carrier 1's
@@ -759,8 +787,80 @@ def run_counts():
     # Symbol 3's loads, carrier 3's first, are all asked for by t = 10000, and the output is compared
     # up to there, 1,200 samples into carrier 3's raised symbol.
     s.wait_out(10000)
-    s.finish()
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
+
+    every_carrier_silent(s)
+    carrier_reenabled(s)
+    enabled_beside_15khz(s)
+    s.op("END")
     return s
+
+
+# Segments of silent symbols and the horizon. Each configures all four carriers and starts the radio
+# from idle, and ends with the radio stopped.
+
+def every_carrier_silent(s):
+    """Mode W with every carrier silent, then carrier 0 enabled about 6,390 samples before its symbol
+    at t = 13216."""
+    if s.mode != "W":
+        s.set_mode("W")
+
+    # While every carrier is silent nothing is sent, and the carriers' symbol times must still stay
+    # with the drain, so the symbol at t = 13216 is loaded within the horizon and sent at its start.
+    quiet = [Settings(first=first, count=1200, enable=False, window=64) for first in (3496, 1000, 200, 2400)]
+    for c, settings in enumerate(quiet):
+        s.configure(c, settings)
+    s.start()
+    s.land(0, 6819, replace(quiet[0], enable=True))
+    s.wait_out(13216 + 4384 + 256)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
+
+
+def carrier_reenabled(s):
+    """Mode W, one carrier alone, disabled three times for HORIZON and two to three symbol periods
+    and enabled again 3,000, 5,000 and 1,000 samples before a symbol start."""
+    if s.mode != "W":
+        s.set_mode("W")
+
+    # Each disable lands about 2,200 samples from the horizon of the symbols on either side, and
+    # each enable reaches the first symbol that starts more than HORIZON after it: t = 26368,
+    # 52672 and 79040. Every other carrier is disabled throughout.
+    alone = carrier(3496, 1200, 0)
+    s.configure(0, alone)
+    for c, first in ((1, 1000), (2, 200), (3, 2400)):
+        s.configure(c, Settings(first=first, count=1200, enable=False, window=64))
+    s.start()
+    for disable, enable in ((2000, 21984 - 3000), (26800, 48288 - 5000), (53100, 70272 - 1000)):
+        s.land(0, disable, replace(alone, enable=False))
+        s.land(0, enable, alone)
+    s.wait_out(83424 + 1024)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
+
+
+def enabled_beside_15khz(s):
+    """Mode N, a 30 kHz carrier enabled beside two running 15 kHz carriers, about 7,000 samples before
+    its odd symbol at t = 15376."""
+    if s.mode != "N":
+        s.set_mode("N")
+
+    # Carrier 3's silent symbol at t = 13184 ranks after the sent symbols of carriers 0 and 2 that
+    # start with it. Release 2.0 passes it over once they are admitted (t = 7040), release 1.1 once
+    # both are loaded (before t = 7700), and a transfer that lands between the two reaches it in
+    # release 1.1 alone. This one lands later, still more than HORIZON before the odd symbol at
+    # t = 15376, which comes next.
+    s.configure(0, carrier(3796, 600, 128, True))
+    s.configure(1, Settings(first=400, count=200, enable=False, window=32))
+    s.configure(2, carrier(150, 300, 64, True))
+    enabled = carrier(300, 400, 96)
+    s.configure(3, replace(enabled, enable=False))
+    s.start()
+    s.land(3, 8360, enabled)
+    s.wait_out(17568 + 256)
+    s.read(ERROR, 0, 0xFF)
+    s.stop()
 
 
 RUNS = {
