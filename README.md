@@ -10,7 +10,7 @@ placement and one clock tree.
 
 | release | macros | state | built by |
 |---|---|---|---|
-| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` | `make signoff-1.1` |
+| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of two RTL defects (issue 28), whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
 | 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words and the fix of review case G8; third pass, one `make signoff` from an empty build folder, meets every timing item; not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
@@ -58,7 +58,22 @@ two cycles, and with the engine idle it launched a transform up to 1,044
 samples before the `TAIL_LIMIT` rule of the specification allows, in 6 of
 the 12 testbench runs (the output stayed bit-exact). Two flops now block
 the check for those two cycles; `make duc2-launch-probe` checks every
-launch of the twelve runs against the rule and finds none early. The first synthesis had 84,171 cells and 47,882 um²
+launch of the twelve runs against the rule and finds none early. A third
+change followed at commit b0ba166, for two defects that issue 28 reports in
+both releases. A silent symbol was passed over as soon as it was next in
+order, so with every carrier silent the carriers' starts ran ahead of the
+drain and a carrier enabled later was sent late or not at all, with no
+flag; it is now passed over only within `HORIZON`, like a sent symbol's
+admission (duc2/rtl/duc_sched.sv). And `hresetn` or `rst_n` falling inside
+the cycle that completes a `CTRL` or `CFG_c` write could commit part of it,
+since the write strobes and the wait states read the asynchronously
+cleared reset levels; the register file now takes them through a flop each
+(duc2/rtl/duc_regs.sv, release 2.0's own copy). The testbench run counts
+and the control unit test reset_inside_write fail on the RTL before the
+change and pass after it (Bernau-DUC verification, sections Release 2.0
+runs and Register file and resets); mutants (93.3% and 95.0%) and coverage
+(99.9%) stay at their bars (`signoff run signoff/duc2.toml --only
+lock,design,bench,mutants,coverage` at 4c00bff: 5 passed). The first synthesis had 84,171 cells and 47,882 um²
 with the eleven macros, against the planned 85,000; with the new bound it
 has 83,971. The die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long
 side south), derived from the first synthesis at 52% (doc/floorplan2.rst),
@@ -236,6 +251,27 @@ every figure the same, in 6 hours 15 minutes (run record Release 1.1 from
 an empty build folder). Release 1.0 (signoff/duc.toml, views/) stays
 reproducible with `make signoff-1.0`.
 
+**Mends after the release, layout open.** Release 1.1's patch now also
+carries two mends of its RTL (commit b0ba166): a silent symbol is passed
+over only within `HORIZON`, and the register file takes both reset levels
+into its write strobes and wait states through a flop each, so a reset
+inside a write's last cycle takes it whole or not at all. The testbench
+run counts (in release 1.1's bench list) and the control unit test
+reset_inside_write fail on the RTL before them and pass after. Their
+layout is not done. The ECO stage copies the cones of changed registers
+from the patched RTL's synthesis, which maps the scheduler and the register
+file afresh: for these two units it would replace 3,256 registers and
+20,598 logic cells, so they need either an ECO of the few gates that
+changed or a new run of release 1.1. At this commit `make signoff-1.1`
+stops in the ECO stage, where scripts/eco_cones.py finds registers added
+outside its scope (`u_regs.ahb_rst_level`); release 1.1 as released is
+rebuilt and signed off by `make signoff-1.1` at commit 6d085be. Release 1.1
+also misses the uneven 30 kHz splits of mode N with a larger carrier above
+1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
+schedule does not carry (Bernau-DUC schedule, section Margins; `make
+model-long`); the testbench run wide_n shows it and must fail on release
+1.1.
+
 ![layout of release 1.1](runs/2026-12-26-release-1.1.png)
 
 Release 1.1's layout, drawn by `make release-image` from the ECO's final
@@ -355,10 +391,18 @@ notes describe their use.
   can put a short pulse on a root. The integration notes ask the top to
   hold `rst_n` low around every change; it is a rule for the top and is
   not simulated.
-- Review cases C5 and C6: release 2.0's testbench run counts changes a
-  count between tied loads and writes 1,651 and a count of 1, and passes.
-  In release 1.1 they stay covered by the scheduler's unit tests only,
-  since its bench is kept as released.
+- Review cases C5 and C6: the testbench run counts changes a count
+  between tied loads and writes 1,651 and a count of 1, and passes in both
+  releases (release 1.1's bench list gained counts with the mends of issue
+  28).
+- Issue 28 in release 1.1: its patched RTL carries the mends of defects 1
+  and 2 and passes their tests, but its layout is not done (section Release
+  1.1), and `make signoff-1.1` at this commit stops in the ECO stage.
+  Defect 3, the uneven 30 kHz splits of mode N, is not mended in release
+  1.1, whose schedule cannot carry them; its documents now say so.
+- The testbench's twelve runs of release 2.0 take about 52 s, over
+  sign-off's advice of 40 s, since counts and wide_n carry the segments of
+  issue 28.
 - The switches' rule for a stopped N clock: it may start again in a reset
   only after eight W periods (Bernau-DUC specification, section Clocks).
   An earlier start can meet the switch's own asynchronous clear inside a
@@ -423,6 +467,8 @@ Only a `signoff` verdict of SIGNOFF PASS means signed off.
 | `make duc2-handoff`, `make duc2-handoff-check`, `make duc2-handoff-commit` | release 2.0's hand-off views from its final database into build/handoff_duc2, their read-back against the database and flat timing, and the copy of the LEF, the Liberty models, the pin order and the manifest into duc2/views/ |
 | `make duc2-synth`, `make duc2-floorplan`, `make duc2-place`, `make duc2-cts`, `make duc2-grt`, `make duc2-route`, `make duc2-final` | release 2.0's flow stages (variant `duc2`) |
 | `make duc2-testbench`, `make duc2-testbench-1.1` | the twelve testbench runs on release 2.0's RTL, and on release 1.1's, where wide_w and wide_n must fail |
+| `make ctrl-unit` | the control unit tests, with reset_inside_write on release 2.0's register file; `ctrl-levels-bad` requires it to fail on release 1.0's |
+| `make model-long` | long runs of the 30 kHz splits of mode N in both releases (Bernau-DUC schedule, section Margins) |
 | `make duc2-rtl-ring`, `make duc2-rtl-sched` | release 2.0's unit tests of the ring and of loader and scheduler, each seen to fail on broken copies of the RTL |
 | `make signoff-1.1` | release 1.1, as released: release 1.0's flow to GDS, the release 1.1 ECO on its database (`make eco-release`, `make eco-final`), the hand-off views of 1.1, `signoff run signoff/duc_eco.toml --record` and the project's own checks on the ECO's database: clock report, scan shift, reset simulation, clock switch simulation, shift timing with `scan_en` free, layout targets, hand-off read-back |
 | `make signoff-1.0` | the same for release 1.0 alone, with signoff/duc.toml on its own database; its clock switch simulation fails on review case C1 |
