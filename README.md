@@ -73,7 +73,7 @@ and the control unit test reset_inside_write fail on the RTL before the
 change and pass after it (Bernau-DUC verification, sections Release 2.0
 runs and Register file and resets); mutants (93.3% and 95.0%) and coverage
 (99.9%) stay at their bars (`signoff run signoff/duc2.toml --only
-lock,design,bench,mutants,coverage` at 4c00bff: 5 passed). The first synthesis had 84,171 cells and 47,882 um²
+lock,design,bench,mutants,coverage` at c066de5: 5 passed). The first synthesis had 84,171 cells and 47,882 um²
 with the eleven macros, against the planned 85,000; with the new bound it
 has 83,971. The die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long
 side south), derived from the first synthesis at 52% (doc/floorplan2.rst),
