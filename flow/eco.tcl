@@ -5,7 +5,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend clock setup slew hold}}]
+set repair [expr {$pass in {repair mend clock setup slew hold skew}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -654,6 +654,81 @@ proc slow_down {} {
   return $swaps
 }
 
+# Skew pass
+#
+# A setup miss that the setup pass leaves, on a flop whose own paths have
+# room, is met by clocking that flop later: a chain of BUFx2 between its leaf
+# net and its clock pin, shared by the flops of one leaf net. Each buffer is
+# counted at 10 ps for the chain's length (three gave 31 ps at SS on the
+# fifth pass) and at 20 ps against the setup
+# slack of the paths that the flops launch and the hold slack at FF into
+# their data pins, which must keep 5 ps and the hold aim. Hold into the scan
+# input drops by the lift too, and the mend passes after it put delay
+# buffers there.
+set skew_step 10.0
+proc skew_lifts {} {
+  global setup_aim hold_aim skew_step
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_aim -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set endpoints [get_full_name $pin] [list [get_property $path slack] [get_full_name [$pin instance]]]
+  }
+  set chains {}
+  dict for {endpoint entry} $endpoints {
+    lassign $entry slack inst
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {[llength $clock_pin] == 0} {
+      puts [format "ECO %s: %s left at setup %.1f ps, not a flop" $::mode $endpoint $slack]
+      continue
+    }
+    set count [expr {int(ceil(($setup_aim - $slack) / $skew_step))}]
+    set lift [expr {$count * 20.0}]
+    set launch 1e6
+    foreach path [find_timing_paths -path_delay max -from $clock_pin -scenes slow -group_path_count 1] {
+      set launch [expr {min($launch, [get_property $path slack])}]
+    }
+    set hold 1e6
+    foreach pin [get_pins $inst/*] {
+      if {[get_property $pin direction] ne "input" || [lindex [split [get_full_name $pin] /] end] in {CLK SE SI}} continue
+      foreach path [find_timing_paths -path_delay min -to $pin -scenes fast -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+      }
+    }
+    if {$launch < $lift + 5.0 || $hold < $hold_aim + $lift} {
+      puts [format "ECO %s: %s left at setup %.1f ps, launch %.1f ps and hold %.1f ps too small for %d BUFx2" \
+        $::mode $endpoint $slack $launch $hold $count]
+      continue
+    }
+    set leaf [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+    set entry [expr {[dict exists $chains $leaf] ? [dict get $chains $leaf] : [list 0 {}]}]
+    lassign $entry most pins
+    dict set chains $leaf [list [expr {max($most, $count)}] [linsert $pins end [get_full_name $clock_pin]]]
+    puts [format "ECO %s: %s at setup %.1f ps, launch %.1f ps, hold %.1f ps, %d BUFx2 on its clock" \
+      $::mode $endpoint $slack $launch $hold $count]
+  }
+  return $chains
+}
+proc skew_lift {chains} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set serial 0
+  dict for {leaf entry} $chains {
+    lassign $entry count pins
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set loads [get_pins $pins]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads \
+        -location $location -buffer_name eco_skew$serial -net_name eco_skew${serial}_net]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      set loads [get_pins [$buffer getName]/A]
+      incr serial
+    }
+    puts "ECO $::mode: $count BUFx2 from $leaf to [llength $pins] clock pins"
+  }
+}
+
 set hold_before [report_mode before]
 if {$pass eq "clock"} {
   set lifts {}
@@ -670,6 +745,9 @@ if {$pass eq "clock"} {
 } elseif {$pass eq "hold"} {
   # port paths can be under the aim at sign-off and not here (slow_down)
   set needed 1
+} elseif {$pass eq "skew"} {
+  set chains [skew_lifts]
+  set needed [expr {[dict size $chains] > 0}]
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }
@@ -790,6 +868,8 @@ if {$pass eq "mend"} {
   mend_holds
 } elseif {$pass eq "clock"} {
   clock_lift $lifts
+} elseif {$pass eq "skew"} {
+  skew_lift $chains
 } else {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }

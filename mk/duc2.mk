@@ -42,10 +42,12 @@ DUC2_ROUTE_CORES ?= 12
 
 # Release 1.x's ECO passes on release 2.0's routed block: clock, hold repair
 # and mend in each mode, the whole-block route, the setup pass and the
-# reports (mk/flow.mk), with a slew pass and hold passes after the setup
-# pass. The whole-block route can leave pins over the slew limit and hold at
-# FF under 6 ps; the shift hold pass covers the scan input ports.
-DUC2_ECO_STEPS ?= $(filter-out $(addprefix report:,$(ECO_MODES)),$(ECO_STEPS)) slew:func_w hold:func_w hold:shift $(addprefix report:,$(ECO_MODES))
+# reports (mk/flow.mk). After the setup pass come two skew passes, for setup
+# misses that a later clock at the capture flop can meet, the mend passes
+# for the scan inputs' hold that such a lift takes, a slew pass and the hold
+# passes; the shift hold pass covers the scan input ports.
+DUC2_ECO_STEPS ?= $(filter-out $(addprefix report:,$(ECO_MODES)),$(ECO_STEPS)) skew:func_w skew:func_w \
+	mend:func_w mend:shift slew:func_w hold:func_w hold:shift $(addprefix report:,$(ECO_MODES))
 
 DUC2_STAGES := synth floorplan place cts grt route final
 .PHONY: $(DUC2_STAGES:%=duc2-%) duc2-ci-place duc2-placed duc2-sources
