@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of two RTL defects (issue 28), whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words and the fix of review case G8; third pass, one `make signoff` from an empty build folder, meets every timing item; not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of issue 28; fifth pass, one `make signoff` from an empty build folder, misses setup by 33.1 ps, which the new skew pass meets on a copy (+4.7 ps at sign-off); not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -143,6 +143,26 @@ which on a copy of this run's database left +7.3 ps at FF in func_w and
 +7.6 ps in func_n and shift, setup unchanged. Its swaps move six input
 buffers of `sc_data`, so the views change once more: a fourth pass at
 e5520b0 writes the views that the deciding run is to reproduce.
+
+**Fifth pass, with the mends of issue 28.** `make signoff` at commit
+b0ba166, in a clean clone from an empty build folder, reached GDS in 3 hours
+22 minutes (run record Release 2.0, fifth pass). Hold now meets the target
+at sign-off in every mode (+7.0 ps at FF, +13.4 ps at TT, +23.7 ps at SS;
+the hold pass reads the port budgets that sign-off sets at FF alone, and
+`scan_in[0]` is no longer the worst). Setup at SS in func_w misses by 33.1
+ps on four endpoints, `u_sched.tbuf_addr[26,29,30,31]`, whose capture clock
+arrives 45 to 59 ps before the launch clock on paths that are SLVT
+throughout; the new RTL placed the scheduler's transform buffer logic
+differently (-44.1 ps routed, against -14.6 ps in the third pass). The ECO
+stage now has a skew pass (commit 38c6869) that clocks such a flop later
+through a chain of BUFx2 where the paths it launches and hold into its data
+pins have room, followed by the mend passes for the scan inputs. Run by
+hand on a copy of this pass's ECO database, it left sign-off's timing at
++4.7 ps setup at SS and +7.0 ps hold at FF in every mode (`signoff run
+signoff/duc2.toml --only slack,electrical,clocks` on that database: slack
+63 of 63, electrical and clocks pass). The committed sequence has not yet
+run as one ECO stage, and this pass's views were not committed, since its
+database misses setup.
 
 ![layout of release 2.0's third pass](runs/2026-12-27-release-2.0-third-pass.png)
 
@@ -361,7 +381,10 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0 is not signed off. Its third pass, one `make signoff` from
+- Release 2.0 is not signed off. Its fifth pass, with the mends of issue
+  28, misses setup at SS by 33.1 ps (section Release 2.0); the skew pass that
+  met it on a copy has to run in the next full pass, whose views the
+  deciding run must then reproduce. Its third pass, one `make signoff` from
   an empty build folder in 3 hours 52 minutes, met every timing item and
   failed only where its views differ from the committed ones (rebuilt), on
   a stale pending row (electrical, removed since) and on scan_mode's
@@ -374,7 +397,12 @@ notes describe their use.
   Release 2.0, fourth pass); its own sign-off had not ended when they were
   committed; its timing reports read hold at FF +5.6 ps in shift, on the
   port path from `scan_in[0]`, which the ECO's own shift timing read at
-  +7.6 ps (0.4 ps under the 6 ps target, not looked into). The deciding
+  +7.6 ps. The cause found since: at_mean_arrival picks the port budgets'
+  reference register over both corners in the ECO's session and over FF
+  alone at sign-off, so the two can differ (the fourth pass's database was
+  not kept, and its 2.0 ps were not measured). The hold pass now measures
+  sign-off's register (fifth pass: +7.0 ps at FF in shift at sign-off, on a
+  scan hop). The deciding
   run, one `make signoff` that reproduces them and
   ends SIGNOFF PASS (review case F5), and `signoff run signoff/duc2.toml
   --release` after it, have not run. The
