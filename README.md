@@ -520,7 +520,9 @@ Release 1.1 from an empty build folder). Release 2.0's `make signoff` from an
 empty build folder took 3 hours 52 minutes in its third pass: 2 hours 25
 minutes to GDS with both detailed routes on 12 threads (33 and 34 minutes,
 35.4 GB at the peak), views, sign-off and own checks the rest (run record
-Release 2.0, third pass).
+Release 2.0, third pass). In its fifth pass it took 4 hours 44 minutes, 3
+hours 22 minutes to GDS, with CI and other work beside it (run record
+Release 2.0, fifth pass).
 
 ## Documents
 
