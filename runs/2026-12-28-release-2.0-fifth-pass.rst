@@ -123,9 +123,17 @@ clocks pass; setup at SS +4.7 ps in func_w (now on
 ``u_sched.tbuf_addr[23]``), +371.7 ps in func_n and +368.9 ps in shift; hold
 at FF +7.0 ps, at TT +13.4 ps, at SS +23.7 ps in every mode. The first skew
 pass counted a buffer at 12 ps and gave 31 ps with three; the committed pass
-counts 10 ps, so it would have put four on the first chain, and it runs
-twice, with both mend passes after it. That sequence has not run as one
-ECO stage; the next full pass runs it.
+counts 10 ps, so it puts four on the first chain, and it runs twice, with
+both mend passes after it. The committed steps (skew, skew, mend func_w,
+mend shift, slew, hold func_w, hold shift, at commit 38c6869) then ran in
+order on another copy of the same database: four BUFx2 to the four flops
+(-1.4 ps), one more to ``tbuf_addr[28]`` (+5.1 ps), delay buffers on the
+scan inputs of ``tbuf_addr[29]`` and ``[31]`` in func_w and again in shift
+(hold at SS -15.2 ps there after the lifts, +21.6 ps after), 14 Vt swaps in
+the hold pass: setup at SS +5.1 ps, hold at FF +7.0 ps in func_w and shift
+(the ECO's own timing; its mode reports were stopped, and this copy went
+through no sign-off). The next full pass runs these steps as part of its
+ECO stage.
 
 Sign-off
 --------
