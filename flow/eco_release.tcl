@@ -218,17 +218,34 @@ dict for {name entry} $endpoints {
 # Functional patch
 #
 # scripts/eco_cones.py lists the registers whose logic the patched RTL
-# changes and the new netlist's cells in front of them. Each such register
-# is replaced by the new netlist's cell, which takes over the old one's clock
-# and output nets and its place, and the cones are built again from the new
-# netlist's cells, named eco_* beside the database's own. Ports and other
-# registers are found by name. Logic that then drives nothing is removed.
+# changes and the new netlist's cells that the change needs. A register
+# whose cell changes is replaced by the new netlist's cell, which takes over
+# the old one's clock and output nets and its place; a register whose cell
+# stays keeps it (a scan flop, with its chain) and has the inputs that
+# changed connected to new logic (eco_rewires). A few nets of the database
+# are driven by new logic from then on (eco_drives): the cell that drove
+# such a net keeps its output on a net of its own, which the new logic may
+# read. The new cells are named eco_* beside the database's own. Ports,
+# registers and the database's cells are found by name. Logic that then
+# drives nothing is removed.
 set eco_replaced {}
 set eco_added {}
 set eco_removed {}
 set eco_cells {}
+set eco_drives {}
+set eco_rewires {}
 if {$::env(ECO_CONES) ne ""} {
   source $::env(ECO_CONES)
+}
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO patch: no cell $name in the database"
+  }
+  return $inst
 }
 set registers [registers_by_name]
 set old {}
@@ -248,6 +265,25 @@ foreach name [concat $eco_replaced $eco_removed] {
   }
   lappend removed_cells "[$inst getName] [[$inst getMaster] getName]"
   odb::dbInst_destroy $inst
+}
+
+# The nets that new logic drives: each loses its driver here, which moves
+# to a net of its own.
+set driven {}
+foreach drive $eco_drives {
+  lassign $drive cell_name pin reference
+  set term [[find_cell $cell_name] findITerm $pin]
+  set net [$term getNet]
+  if {$term eq "NULL" || $net eq "NULL"} {
+    error "ECO patch: $cell_name/$pin drives no net"
+  }
+  $term disconnect
+  set was [odb::dbNet_create $block eco_was_[regsub -all {[^A-Za-z0-9_.]} [$net getName] _]]
+  $term connect $was
+  dict set lost_loads [$was getName] $was
+  dict set touched [$was getName] $was
+  dict set touched [$net getName] $net
+  lappend driven [list $net $reference]
 }
 
 # A port or a register output that the new cones read is taken from the
@@ -321,56 +357,106 @@ foreach entry $eco_cells {
     $inst setPlacementStatus PLACED
   }
 }
+# The net that a reference of scripts/eco_cones.py names
+proc reference_net {reference} {
+  global old registers eco_added block
+  lassign $reference type what what_pin
+  switch $type {
+    old {
+      if {![dict exists $old $what $what_pin]} {
+        error "ECO patch: $what had no net on $what_pin"
+      }
+      set net [dict get $old $what $what_pin]
+    }
+    clock {
+      if {[dict exists $old $what CLK]} {
+        set net [dict get $old $what CLK]
+      } else {
+        set net [[[one_register $registers $what] findITerm CLK] getNet]
+      }
+    }
+    port {
+      set bterm [$block findBTerm $what]
+      if {$bterm eq "NULL"} {
+        error "ECO patch: no port $what"
+      }
+      set net [nearest_copy [$bterm getNet]]
+    }
+    register {
+      set term [[one_register $registers $what] findITerm $what_pin]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_.]} $what _]_$what_pin]
+        $term connect $net
+      } elseif {[lsearch -exact $eco_added $what] < 0} {
+        set net [nearest_copy $net]
+      }
+    }
+    cell {
+      set net [[[find_cell $what] findITerm $what_pin] getNet]
+      if {$net eq "NULL"} {
+        error "ECO patch: $what/$what_pin drives no net"
+      }
+    }
+    net {
+      set net_name eco_[regsub -all {[^A-Za-z0-9_.]} $what _]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+      }
+    }
+    default {
+      error "ECO patch: unknown reference $reference"
+    }
+  }
+  return $net
+}
 set registers [registers_by_name]
 foreach entry $eco_cells inst [lrange $added $first_cell end] {
   lassign $entry kind cell master_name pins
   foreach {pin reference} $pins {
-    lassign $reference type what what_pin
-    switch $type {
-      old {
-        if {![dict exists $old $what $what_pin]} {
-          error "ECO patch: $what had no net on $what_pin"
-        }
-        set net [dict get $old $what $what_pin]
-      }
-      clock {
-        if {[dict exists $old $what CLK]} {
-          set net [dict get $old $what CLK]
-        } else {
-          set net [[[one_register $registers $what] findITerm CLK] getNet]
-        }
-      }
-      port {
-        set bterm [$block findBTerm $what]
-        if {$bterm eq "NULL"} {
-          error "ECO patch: no port $what"
-        }
-        set net [nearest_copy [$bterm getNet]]
-      }
-      register {
-        set term [[one_register $registers $what] findITerm $what_pin]
-        set net [$term getNet]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_.]} $what _]_$what_pin]
-          $term connect $net
-        } elseif {[lsearch -exact $eco_added $what] < 0} {
-          set net [nearest_copy $net]
-        }
-      }
-      net {
-        set net_name eco_[regsub -all {[^A-Za-z0-9_.]} $what _]
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block $net_name]
-        }
-      }
-      default {
-        error "ECO patch: unknown reference $reference"
-      }
-    }
+    set net [reference_net $reference]
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] $net
   }
+}
+
+# Rewired registers: each input that changed leaves its net for the new one.
+foreach rewire $eco_rewires {
+  lassign $rewire name pins
+  set inst [one_register $registers $name]
+  foreach {pin reference} $pins {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      error "ECO patch: $name has no pin $pin"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      $term disconnect
+      dict set lost_loads [$net getName] $net
+      dict set touched [$net getName] $net
+    }
+    set net [reference_net $reference]
+    $term connect $net
+    dict set touched [$net getName] $net
+  }
+  puts "ECO patch: rewired [$inst getName] at [dict keys $pins]"
+}
+
+# Driven nets: the new net that drives each is merged into it.
+foreach item $driven {
+  lassign $item net reference
+  set source [reference_net $reference]
+  if {[lindex $reference 0] ne "net" || [llength [$source getBTerms]] > 0} {
+    error "ECO patch: a driven net must take a new net, not $reference"
+  }
+  foreach term [$source getITerms] {
+    $term disconnect
+    $term connect $net
+  }
+  dict unset touched [$source getName]
+  odb::dbNet_destroy $source
+  puts "ECO patch: [$net getName] driven by new logic"
 }
 
 # Dead logic: a cell whose outputs drive nothing any more goes, and its

@@ -55,8 +55,19 @@ $(ECO_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/eco_synth.sha
 # GDS then run on the ECO's own variant.
 ECO_START := $(FLOW_RESULTS)/6_final.odb
 ECO_START_SPEF := $(FLOW_RESULTS)/6_final.spef
-ECO_SCOPE := u_core_switch. u_smp_switch. u_ahb_switch.
+# The units that the patch changes: the switches (review case C1), the
+# scheduler's take of a silent symbol and the register file's reset levels
+# (issue 28). scripts/eco_cones.py compares their registers' inputs by
+# function, finds the few nets of the database that new logic must drive,
+# and proves the patched netlist against the patched RTL's synthesis; the
+# database's final netlist names the cells that it may read.
+ECO_SCOPE := u_core_switch. u_smp_switch. u_ahb_switch. u_sched. u_regs.
 ECO_CONES := $(ECO_RESULTS)/eco_cones.tcl
+# The cell functions that compare the registers' inputs and prove the patch
+# (combinational cells of each threshold voltage that synthesis uses; the
+# functions do not depend on the corner)
+ECO_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF SEQ,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 ECO_MODES := func_w func_n shift
 ECO_HOLD_AIM ?= 10.0
 ECO_HOLD_AGAIN ?= 7.0
@@ -72,9 +83,11 @@ ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_release.tcl) RUN_LOG_NAME_STEM=$(1)
 ECO_EXTRACT = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=$(1)
 
-$(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v scripts/eco_cones.py
+$(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) scripts/eco_cones.py
+	@test -n "$(ECO_LIBERTY)" || { echo "eco: no Liberty files under $(FLOW_HOME)/platforms/asap7/lib/NLDM"; exit 1; }
 	set -o pipefail; $(PYTHON) scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
-	  $(addprefix --scope ,$(ECO_SCOPE)) --tcl $@ | tee $(ECO_RESULTS)/eco_cones.log
+	  $(addprefix --scope ,$(ECO_SCOPE)) $(addprefix --liberty ,$(ECO_LIBERTY)) --database $(FLOW_RESULTS)/6_final.v \
+	  --tcl $@ | tee $(ECO_RESULTS)/eco_cones.log
 
 $(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN) $(ECO_REACH) $(ECO_ROUTE_CORES)))
 

@@ -278,13 +278,26 @@ into its write strobes and wait states through a flop each, so a reset
 inside a write's last cycle takes it whole or not at all. The testbench
 run counts (in release 1.1's bench list) and the control unit test
 reset_inside_write fail on the RTL before them and pass after. Their
-layout is not done. The ECO stage copies the cones of changed registers
-from the patched RTL's synthesis, which maps the scheduler and the register
-file afresh: for these two units it would replace 3,256 registers and
-20,598 logic cells, so they need either an ECO of the few gates that
-changed or a new run of release 1.1. At this commit `make signoff-1.1`
-stops in the ECO stage, where scripts/eco_cones.py finds registers added
-outside its scope (`u_regs.ahb_rst_level`); release 1.1 as released is
+layout is not done. The ECO stage now compares each register input of the
+scheduler, the register file and the switches by its function (random
+vectors, then a yosys proof of the inputs that agree), and builds a small
+patch (scripts/eco_cones.py): new logic drives two
+nets of release 1.0's netlist, one in front of the register file's write
+strobes and one in front of the scheduler's take, three registers take a
+new input (`u_regs.hreadyout` and the switches' `sel_b_active` clears),
+the two level flops and the switches' flops are added or replaced, and
+every new cone ends where the database already has the function it needs;
+the patched netlist is then proved against the patched RTL's synthesis,
+and a failed proof's counterexamples send the search round again. On the
+synthesized netlists (release 1.0's standing in for its final netlist) it
+gives 18 register cells, 110 logic cells, 2 driven nets and 3 rewired
+registers, proved on all 4,061 register inputs and output ports that the
+patch can reach, in the fifth search (the proofs of the first four
+failed on 130, 261, 90 and 72 inputs). The ECO stage's database side of it
+(flow/eco_release.tcl: driven nets, rewired registers, reads of the
+database's cells) has not yet run on a database, and the `[frozen]` table
+of signoff/duc_eco.toml still lists only the first ECO's removed cells, so
+`make signoff-1.1` at this commit is the next run, not a result. Release 1.1 as released is
 rebuilt and signed off by `make signoff-1.1` at commit 6d085be. Release 1.1
 also misses the uneven 30 kHz splits of mode N with a larger carrier above
 1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
