@@ -48,6 +48,15 @@ built = "$handoff/duc_*_*.lib"
 committed = "duc2/views/duc_pin_order.tsv"
 built = "$handoff/duc_pin_order.tsv"
 
+# AHB capture stage (before the reset entry, which would otherwise take
+# these crossings as reset synchronizers: an earlier entry takes a crossing
+# first)
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.capture_valid", "u_regs.capture_write", "u_regs.capture_addr", "u_regs.hreadyout"]
+reason = "duc_regs uses the hresetn pin as the synchronous clear of its capture stage. The AMBA 3 AHB-Lite Protocol Specification (section Reset) has hresetn deasserted synchronously after a rising hclk edge, and the constraints bound the pin like an AHB input, so on release it never moves inside the setup window of these flops. An assertion can come at any time, and one that lands inside that window can disturb hreadyout, hrdata and the capture stage for one cycle while the bus is in reset. The write strobes into the registers that only the radio reset clears, and the wait states into the ready flop, see ahb_rst_n and ahb_radio_rst_n only through one hclk flop each (ahb_rst_level, radio_rst_level), so a write that completes in the cycle of a fall lands whole or not at all. A level flop that goes metastable there has the rest of the 4 ns hclk period to settle before those registers sample it"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -67,10 +76,3 @@ scheme = "reset"
 from = ["u_core_switch.sel_b_active", "u_smp_switch.sel_b_active"]
 to = ["u_core_switch.a_stage0", "u_core_switch.a_enable", "u_smp_switch.a_stage0", "u_smp_switch.a_enable"]
 reason = "while rst_n is low, b_enable (sel_b_active) clears a_stage0 and a_enable asynchronously through a_clear_n, the OR of rst_n and the inverted b_enable, so that the two sides are never enabled together after power-up. In any reachable state both a flops are 0 already while b_enable is set, so the clear changes nothing. It is released when b_enable falls, while a_enable's input is 0 and a_stage0, the first stage of the a side's two-stage chain, takes the new request. The switch constraints of release 1.1 bound the recovery at one core period"
-
-# AHB capture stage
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_regs.capture_valid", "u_regs.capture_write", "u_regs.capture_addr", "u_regs.hreadyout"]
-reason = "duc_regs uses the hresetn pin as the synchronous clear of its capture stage. The AMBA 3 AHB-Lite Protocol Specification (section Reset) has hresetn deasserted synchronously after a rising hclk edge, and the constraints bound the pin like an AHB input, so on release it never moves inside the setup window of these flops. An assertion can come at any time, and one that lands inside that window can disturb hreadyout, hrdata and the capture stage for one cycle while the bus is in reset. The write strobes into the registers that only the radio reset clears, and the wait states into the ready flop, see ahb_rst_n and ahb_radio_rst_n only through one hclk flop each (ahb_rst_level, radio_rst_level), so a write that completes in the cycle of a fall lands whole or not at all. A level flop that goes metastable there has the rest of the 4 ns hclk period to settle before those registers sample it"
