@@ -66,6 +66,12 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-28  duc2, fifth pass's   ECO by hand,     +4.7      0           +7.0       0          0      .           Release 2.0, fifth pass
             ECO database, skew   sign-off timing
             pass on a copy
+2026-12-29  duc2, sixth pass     GDS, sign-off    +5.1      0           +7.0       0          0 (5)  .           Release 2.0, sixth pass
+            (skew pass; views
+            build, then the
+            deciding run from
+            an empty build
+            folder)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of
@@ -76,7 +82,8 @@ that reach sign-off they are sign-off's on extracted parasitics (worst of
 every mode at SS, TT and FF; in the first of them the hold figure leaves out
 the mode N switch path that its run record describes). Overflow is that of global routing. DRC is the router's
 count after detailed routing (sign-off's deck judged no class beyond a stock
-block's). Area is the synthesized area with the ten macros (33,870 um2 of
+block's), with sign-off's count of the released wires in parentheses where
+it differs. Area is the synthesized area with the ten macros (33,870 um2 of
 it) up to placement, and the flow's design area at the end.
 
 The RTL was frozen at commit 08b845f at the first full pass (record First

@@ -34,16 +34,16 @@ duc-eco,wire_length_um,502562
 duc2,bench_cycles_per_point,2.0585
 duc2,bench_steady_from_ns,104998
 duc2,bench_steady_to_ns,607204
-duc2,cell_area_um2,11877.7
+duc2,cell_area_um2,11925
 duc2,core_area_um2,93987.8
 duc2,die_area_um2,96019.2
 duc2,excepted_endpoints,2117
 duc2,exceptions,31
-duc2,hold_slack_ns,0.006412
+duc2,hold_slack_ns,0.007017
 duc2,max_delays_ns,14.2414
 duc2,period_ns,0.8138
-duc2,power_mw,104.853
-duc2,setup_slack_ns,0.002674
-duc2,synth_cells,83960
-duc2,timed_endpoints,84332
-duc2,wire_length_um,571737
+duc2,power_mw,104.86
+duc2,setup_slack_ns,0.005061
+duc2,synth_cells,83880
+duc2,timed_endpoints,84296
+duc2,wire_length_um,581600

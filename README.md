@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of two RTL defects (issue 28), whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of issue 28; fifth pass, one `make signoff` from an empty build folder, misses setup by 33.1 ps, which the new skew pass meets on a copy (+4.7 ps at sign-off); not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of issue 28; sixth pass, the deciding run from an empty build folder, reproduces the committed views and meets every timing item (setup +5.1 ps at SS, hold +7.0 ps at FF), and fails sign-off on five corner-spacing violations that the ECO passes after the whole-block route leave; not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -160,9 +160,33 @@ pins have room, followed by the mend passes for the scan inputs. Run by
 hand on a copy of this pass's ECO database, it left sign-off's timing at
 +4.7 ps setup at SS and +7.0 ps hold at FF in every mode (`signoff run
 signoff/duc2.toml --only slack,electrical,clocks` on that database: slack
-63 of 63, electrical and clocks pass). The committed sequence has not yet
-run as one ECO stage, and this pass's views were not committed, since its
-database misses setup.
+63 of 63, electrical and clocks pass). This pass's views were not
+committed, since its database misses setup.
+
+**Sixth pass, the deciding run.** Two builds at commit b93327b, with the
+skew pass in the ECO stage (run record Release 2.0, sixth pass): the first
+ran the ECO stage again on the fifth pass's build folder and wrote the
+views committed as 2f25cb3; the deciding run (review case F5) built from
+an empty build folder (3 hours 37 minutes to the views, not counting a
+37-minute wait that kept its detailed route apart from the first build's)
+and its sign-off compared its views with those. Both builds gave the same
+routed and final databases (equal MD5 sums), and rebuilt passed. Setup
+now meets at every corner (+5.1 ps at SS in func_w, +371.7 ps in func_n,
++368.9 ps in shift), hold at FF is +7.0 ps in every mode (+13.4 ps at TT,
++23.7 ps at SS). The run's sign-off ended SIGNOFF FAIL with two checks
+failed. crossings (14 of 16) failed on the sign-off configuration: since
+commit 4c00bff the AHB capture stage's entry stood after the reset entry,
+which took its crossings first; the entry is back in front (commit 4c9f5b7),
+and crossings passes. routing failed on five corner-spacing violations on
+M2 and M3 at about (210 to 223, 156 to 158) um, beside the skew pass's
+buffers: the passes after the whole-block route (skew, mend) route their
+nets incrementally beside held nets, and the router's own count after those
+routes was 0, while sign-off's check of the released wires finds them. The
+ECO stage needs a check of the released wires after each such route and a
+route again of the nets it names (not yet written). A second sign-off of
+the same database at commit 4c9f5b7 ended SIGNOFF FAIL with 27 passed and
+routing and drc failed. Every own check passed (clock skew 79.4 ps against
+80, insertion 351.1 and 345.2 ps; the views read back within 5 ps).
 
 ![layout of release 2.0's third pass](runs/2026-12-27-release-2.0-third-pass.png)
 
@@ -394,31 +418,16 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0 is not signed off. Its fifth pass, with the mends of issue
-  28, misses setup at SS by 33.1 ps (section Release 2.0); the skew pass that
-  met it on a copy has to run in the next full pass, whose views the
-  deciding run must then reproduce. Its third pass, one `make signoff` from
-  an empty build folder in 3 hours 52 minutes, met every timing item and
-  failed only where its views differ from the committed ones (rebuilt), on
-  a stale pending row (electrical, removed since) and on scan_mode's
-  Liberty figures at SS (7.02 and 6.43 ps against 5; the input correction
-  of d785c97 came after its commit). Hold at FF was 5.4 ps there, under the
-  6 ps target, which the ECO's new hold pass raises. The fourth pass, at
-  e5520b0, reproduced the third pass's database up to the new hold pass
-  (+7.3 ps at FF in func_w, +7.6 ps in func_n and shift, setup +3.1 ps) and
-  wrote the committed views, which read back within 1 ps (run record
-  Release 2.0, fourth pass); its own sign-off had not ended when they were
-  committed; its timing reports read hold at FF +5.6 ps in shift, on the
-  port path from `scan_in[0]`, which the ECO's own shift timing read at
-  +7.6 ps. The cause found since: at_mean_arrival picks the port budgets'
-  reference register over both corners in the ECO's session and over FF
-  alone at sign-off, so the two can differ (the fourth pass's database was
-  not kept, and its 2.0 ps were not measured). The hold pass now measures
-  sign-off's register (fifth pass: +7.0 ps at FF in shift at sign-off, on a
-  scan hop). The deciding
-  run, one `make signoff` that reproduces them and
-  ends SIGNOFF PASS (review case F5), and `signoff run signoff/duc2.toml
-  --release` after it, have not run. The
+- Release 2.0 is not signed off. Its sixth pass (section Release 2.0, run
+  record Release 2.0, sixth pass) met every timing item and reproduced the
+  committed views from an empty build folder, and its sign-off fails on
+  routing alone: five corner-spacing violations on M2 and M3 beside the
+  skew pass's buffers, left by the incremental routes of the ECO passes
+  after the whole-block route. Next: a check of the released wires
+  (the router's check_drc) after each such route in the ECO stage, with a
+  route again of the nets it names; then the ECO stage again, its views,
+  and a deciding run that reproduces them and ends SIGNOFF PASS (review
+  case F5), and `signoff run signoff/duc2.toml --release` after it. The
   hand-off was read by a reviewer with no part in it (review cases H1 to
   H12); H11 (one ID for both releases) and H12 (`make -n` runs nested
   makes) stay open.
@@ -535,7 +544,10 @@ minutes to GDS with both detailed routes on 12 threads (33 and 34 minutes,
 35.4 GB at the peak), views, sign-off and own checks the rest (run record
 Release 2.0, third pass). In its fifth pass it took 4 hours 44 minutes, 3
 hours 22 minutes to GDS, with CI and other work beside it (run record
-Release 2.0, fifth pass).
+Release 2.0, fifth pass). In its sixth pass the flow took 3 hours 28
+minutes to GDS and 9 more to the views, not counting a 37-minute wait
+before its detailed route, and its sign-off 72 minutes beside another
+sign-off (run record Release 2.0, sixth pass).
 
 ## Documents
 
