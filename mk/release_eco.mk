@@ -56,8 +56,8 @@ $(ECO_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/eco_synth.sha
 ECO_START := $(FLOW_RESULTS)/6_final.odb
 ECO_START_SPEF := $(FLOW_RESULTS)/6_final.spef
 # The units that the patch changes: the switches (review case C1), the
-# scheduler's take of a silent symbol and the register file's reset levels
-# (issue 28). scripts/eco_cones.py compares their registers' inputs by
+# scheduler's take of a silent symbol and the register file's reset levels.
+# scripts/eco_cones.py compares their registers' inputs by
 # function, finds the few nets of the database that new logic must drive,
 # and proves the patched netlist against the patched RTL's synthesis; the
 # database's final netlist names the cells that it may read.

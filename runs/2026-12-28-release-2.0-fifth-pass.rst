@@ -4,7 +4,7 @@ Release 2.0, fifth pass
 One ``make signoff`` of release 2.0 from an empty build folder, in a clean
 clone of commit b0ba166 beside the project's checkout (so sign-off found the
 locked limits), on eight threads and twelve for the detailed routes. Its
-RTL has the mends of two defects of issue 28 (a silent symbol passed over
+RTL has the mends of two defects (a silent symbol passed over
 only within ``HORIZON``, and the register file's reset levels taken through
 a flop each); its ECO hold pass also measures the port budgets that
 sign-off sets at FF alone and has a step in shift. The committed views were
@@ -16,9 +16,9 @@ What changed since the fourth pass
 =============================================  ==================================================
 change                                         reason
 =============================================  ==================================================
-``take`` passes a silent symbol only within    issue 28, defect 1: a silent carrier's start ran
-``HORIZON`` (``duc_sched``)                    ahead of the drain and wrapped
-``ahb_rst_level``, ``radio_rst_level`` in      issue 28, defect 2: a reset inside a write's last
+``take`` passes a silent symbol only within    silent-symbol horizon: a silent carrier's start
+``HORIZON`` (``duc_sched``)                    ran ahead of the drain and wrapped
+``ahb_rst_level``, ``radio_rst_level`` in      reset levels: a reset inside a write's last
 front of the write strobes and wait states     cycle could commit part of it
 (``duc_regs``, release 2.0's own copy)
 hold pass: sign-off's FF reference register    fourth pass: scan_in[0] at +5.6 ps at sign-off,

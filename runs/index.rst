@@ -59,10 +59,11 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             (hold pass, views    views
             committed)
 2026-12-28  duc2, fifth pass     GDS, sign-off    -33.1     -62.7       +7.0       0          0      .           Release 2.0, fifth pass
-            (mends of issue 28,
-            one make signoff
-            from an empty build
-            folder)
+            (mends of the
+            horizon and reset
+            levels, one make
+            signoff from an
+            empty build folder)
 2026-12-28  duc2, fifth pass's   ECO by hand,     +4.7      0           +7.0       0          0      .           Release 2.0, fifth pass
             ECO database, skew   sign-off timing
             pass on a copy

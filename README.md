@@ -10,8 +10,8 @@ placement and one clock tree.
 
 | release | macros | state | built by |
 |---|---|---|---|
-| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of two RTL defects (issue 28), whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of issue 28; sixth pass, the deciding run from an empty build folder, reproduces the committed views and meets every timing item (setup +5.1 ps at SS, hold +7.0 ps at FF), and fails sign-off on five corner-spacing violations that the ECO passes after the whole-block route leave; not signed off | `make signoff` |
+| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of the silent-symbol horizon and of the register file's reset levels, whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; sixth pass, the deciding run from an empty build folder, reproduces the committed views and meets every timing item (setup +5.1 ps at SS, hold +7.0 ps at FF), and fails sign-off on five corner-spacing violations that the ECO passes after the whole-block route leave; not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -59,8 +59,7 @@ samples before the `TAIL_LIMIT` rule of the specification allows, in 6 of
 the 12 testbench runs (the output stayed bit-exact). Two flops now block
 the check for those two cycles; `make duc2-launch-probe` checks every
 launch of the twelve runs against the rule and finds none early. A third
-change followed at commit b0ba166, for two defects that issue 28 reports in
-both releases. A silent symbol was passed over as soon as it was next in
+change followed at commit b0ba166, for two defects of both releases. A silent symbol was passed over as soon as it was next in
 order, so with every carrier silent the carriers' starts ran ahead of the
 drain and a carrier enabled later was sent late or not at all, with no
 flag; it is now passed over only within `HORIZON`, like a sent symbol's
@@ -144,7 +143,7 @@ which on a copy of this run's database left +7.3 ps at FF in func_w and
 buffers of `sc_data`, so the views change once more: a fourth pass at
 e5520b0 writes the views that the deciding run is to reproduce.
 
-**Fifth pass, with the mends of issue 28.** `make signoff` at commit
+**Fifth pass, with the mends of the silent-symbol horizon and the reset levels.** `make signoff` at commit
 b0ba166, in a clean clone from an empty build folder, reached GDS in 3 hours
 22 minutes (run record Release 2.0, fifth pass). Hold now meets the target
 at sign-off in every mode (+7.0 ps at FF, +13.4 ps at TT, +23.7 ps at SS;
@@ -443,16 +442,17 @@ notes describe their use.
   not simulated.
 - Review cases C5 and C6: the testbench run counts changes a count
   between tied loads and writes 1,651 and a count of 1, and passes in both
-  releases (release 1.1's bench list gained counts with the mends of issue
-  28).
-- Issue 28 in release 1.1: its patched RTL carries the mends of defects 1
-  and 2 and passes their tests, but its layout is not done (section Release
+  releases (release 1.1's bench list gained counts with the mends of the
+  silent-symbol horizon and the reset levels).
+- Release 1.1's mends: its patched RTL carries the mends of the
+  silent-symbol horizon and of the register file's reset levels and passes
+  their tests, but its layout is not done (section Release
   1.1), and `make signoff-1.1` at this commit stops in the ECO stage.
-  Defect 3, the uneven 30 kHz splits of mode N, is not mended in release
-  1.1, whose schedule cannot carry them; its documents now say so.
+  The uneven 30 kHz splits of mode N are not mended in release 1.1,
+  whose schedule cannot carry them; its documents say so.
 - The testbench's twelve runs of release 2.0 take about 52 s, over
   sign-off's advice of 40 s, since counts and wide_n carry the segments of
-  issue 28.
+  the silent-symbol horizon and of the uneven 30 kHz splits.
 - The switches' rule for a stopped N clock: it may start again in a reset
   only after eight W periods (Bernau-DUC specification, section Clocks).
   An earlier start can meet the switch's own asynchronous clear inside a
