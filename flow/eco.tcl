@@ -1037,36 +1037,56 @@ proc route_again {nets} {
   }
 }
 
-set attempt 1
+# Route, release, and with ECO_ROUTE_CHECK at 1 the check of the released
+# wires (flow/eco_check.tcl): a marker that names a rerouted net sends the
+# nets that it names to route again, up to twice, and a marker left after
+# that counts as a routing violation.
+source [file join $eco_dir eco_check.tcl]
+set route_check [expr {[info exists ::env(ECO_ROUTE_CHECK)] && $::env(ECO_ROUTE_CHECK)}]
+set check_report $::env(REPORTS_DIR)/eco_${mode}_$::env(ECO_PASS)_check.rpt
+set check_round 0
 while {1} {
-  utl::teeStringBegin
-  set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {$stopped} {
-    set blocked [held_nets_in $route_log *DRT-1231*]
-    if {$attempt == 3 || [dict size $blocked] == 0} {
-      error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
+  set attempt 1
+  while {1} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$stopped} {
+      set blocked [held_nets_in $route_log *DRT-1231*]
+      if {$attempt == 3 || [dict size $blocked] == 0} {
+        error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
+      }
+      puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
+      dict for {name net} $blocked {
+        release $net 1
+        unwire [list $net]
+        dict set touched $name $net
+      }
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0 || $attempt == 3} break
+      set nets [violation_nets $drc_report]
+      if {[dict size $nets] == 0} break
+      puts "ECO $mode: $violations routing violations in attempt $attempt, nets routed again: [dict keys $nets]"
+      route_again $nets
     }
-    puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
-    dict for {name net} $blocked {
-      release $net 1
-      unwire [list $net]
-      dict set touched $name $net
-    }
-  } else {
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations == 0 || $attempt == 3} break
-    set nets [violation_nets $drc_report]
-    if {[dict size $nets] == 0} break
-    puts "ECO $mode: $violations routing violations in attempt $attempt, nets routed again: [dict keys $nets]"
-    route_again $nets
+    incr attempt
   }
-  incr attempt
-}
-set violations [drt::detailed_route_num_drvs]
-puts "ECO $mode: $violations routing violations after the route"
-dict for {name entry} $held {
-  release [$block findNet $name]
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO $mode: $violations routing violations after the route"
+  dict for {name entry} $held {
+    release [$block findNet $name]
+  }
+  if {!$route_check || $violations > 0} break
+  lassign [check_routes [dict values $touched] $check_report] markers nets
+  if {$markers == 0} break
+  if {$check_round == 2} {
+    set violations $markers
+    break
+  }
+  incr check_round
+  puts "ECO $mode: route check round $check_round, nets routed again: [dict keys $nets]"
+  route_again $nets
 }
 if {![design_is_routed -verbose]} {
   error "ECO $mode: the design has unrouted nets"

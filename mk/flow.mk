@@ -118,25 +118,29 @@ $(FILLED_ODB): $(GRT_ODB) $(FLOW_ROUTE_STAMP)
 # routed again from its guides (flow/eco_route.tcl), since the passes'
 # routes beside held nets broke corner and end-of-line spacing, and a setup
 # pass in func_w then swaps cells on paths under 2 ps at SS to a faster
-# threshold voltage, which leaves the routing as it is. Timing
+# threshold voltage, which leaves the routing as it is. A pass that routes
+# after the whole-block route checks its released wires and routes again
+# the nets of each marker that names one of its nets (flow/eco_check.tcl). Timing
 # misses left are sign-off's to judge; the stage fails on an error or a
 # routing violation. Finish reads the result as 5_route.odb, and
 # 5_3_fillcell.odb stays as the database before the ECO.
 ECO_MODES := func_w func_n shift
 ECO_STEPS := clock:func_w $(foreach pass,repair mend,$(addprefix $(pass):,$(ECO_MODES))) route:block setup:func_w $(addprefix report:,$(ECO_MODES))
 ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
-$(eval $(call flow_stamp,eco,cat $(FLOW_ECO_TCL) $(FLOW_ECO_ROUTE_TCL) $(MODE_SDC) constraints/shift_free.sdc))
+$(eval $(call flow_stamp,eco,cat $(FLOW_ECO_TCL) flow/eco_check.tcl $(FLOW_ECO_ROUTE_TCL) $(MODE_SDC) constraints/shift_free.sdc))
 
 .PHONY: eco
 eco: $(ROUTED_ODB)
 
 $(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha $(FLOW_ROUTE_STAMP)
 	cp $(FILLED_ODB) $(ECO_ODB)
-	for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
+	check=0; for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
 	  script=$(FLOW_ECO_TCL); [ $$pass = route ] && script=$(FLOW_ECO_ROUTE_TCL); \
-	  $(call FLOW_ROUTE_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) > /dev/null; \
+	  $(call FLOW_ROUTE_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) \
+	    ECO_ROUTE_CHECK=$$check > /dev/null; \
 	  status=$$?; \
 	  grep '^ECO ' $(FLOW_LOGS)/5_4_eco_$${mode}_$$pass.log; [ $$status = 0 ] || exit 1; \
+	  if [ $$pass = route ]; then check=1; fi; \
 	done
 	cp $(ECO_ODB) $@
 	$(ORFS) do-5_route.sdc
