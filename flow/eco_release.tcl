@@ -273,10 +273,10 @@ set driven {}
 foreach drive $eco_drives {
   lassign $drive cell_name pin reference
   set term [[find_cell $cell_name] findITerm $pin]
-  set net [$term getNet]
-  if {$term eq "NULL" || $net eq "NULL"} {
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
     error "ECO patch: $cell_name/$pin drives no net"
   }
+  set net [$term getNet]
   $term disconnect
   set was [odb::dbNet_create $block eco_was_[regsub -all {[^A-Za-z0-9_.]} [$net getName] _]]
   $term connect $was
@@ -509,8 +509,9 @@ foreach net_name [dict keys $touched] {
     odb::dbNet_destroy $net
   }
 }
-puts "ECO patch: [llength $eco_replaced] registers replaced, [llength $eco_removed] removed,\
-  [expr {[llength $eco_cells] - [llength $eco_replaced]}] logic cells added"
+puts "ECO patch: [llength $eco_replaced] registers replaced, [llength $eco_added] added, [llength $eco_removed] removed,\
+  [expr {[llength $eco_cells] - [llength $eco_replaced] - [llength $eco_added]}] logic cells added,\
+  [llength $driven] nets driven anew, [llength $eco_rewires] registers rewired"
 foreach cell $removed_cells {
   puts "ECO patch: removed $cell"
 }
