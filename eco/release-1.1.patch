@@ -170,18 +170,27 @@
    logic [3:0][11:0] place_first;
 --- a/rtl/duc_sched.sv
 +++ b/rtl/duc_sched.sv
-@@ -291,8 +291,12 @@
+@@ -289,10 +289,22 @@
  
+   assign open_ready = next_valid && next_sent && horizon_diff <= 16'sd6144 && slot_free_any;
+ 
++  // Silent symbols are passed over only within HORIZON, like a sent one's
++  // admission. The compare is registered to keep the subtract out of the
++  // take path. The flag is set only while next_valid is and falls in the
++  // cycle after a take, and one cycle old it still holds for the same symbol,
++  // since the drain only moves forward. After a stop or a reset begins it can
++  // stay set for one cycle, in which the timing ignores a take.
++  logic in_horizon;
++
++  always_ff @(posedge clk) begin
++    in_horizon <= next_valid && !take && horizon_diff <= 16'sd6144;
++  end
++
    // The selection is also held in the cycle that decides the load, so that the
    // slot copies exactly the settings that made the decision. Otherwise a
--  // transfer landing in that cycle could give the slot a count of 0.
+   // transfer landing in that cycle could give the slot a count of 0.
 -  assign take = (load_state == L_IDLE && next_valid && !next_sent) || (load_state == L_ASSIGN);
-+  // transfer landing in that cycle could give the slot a count of 0. Silent
-+  // symbols are passed over only within HORIZON like a sent one: taken
-+  // earlier, they let a silent carrier's start run ahead of the drain and its
-+  // first symbol after a settings transfer miss the transfer.
-+  assign take = (load_state == L_IDLE && next_valid && !next_sent && horizon_diff <= 16'sd6144) ||
-+                (load_state == L_ASSIGN);
++  assign take = (load_state == L_IDLE && !next_sent && in_horizon) || (load_state == L_ASSIGN);
    assign opening = (load_state == L_IDLE) ? open_ready : (load_state != L_OPEN && load_state != L_QUEUE);
    assign pair_start = load_state == L_PAIR;
    assign create = load_state == L_PAIR && retry == 4'd0;

@@ -294,33 +294,37 @@ every figure the same, in 6 hours 15 minutes (run record Release 1.1 from
 an empty build folder). Release 1.0 (signoff/duc.toml, views/) stays
 reproducible with `make signoff-1.0`.
 
-**Mends after the release, layout open.** Release 1.1's patch now also
-carries two mends of its RTL (commit b0ba166): a silent symbol is passed
-over only within `HORIZON`, and the register file takes both reset levels
-into its write strobes and wait states through a flop each, so a reset
-inside a write's last cycle takes it whole or not at all. The testbench
-run counts (in release 1.1's bench list) and the control unit test
-reset_inside_write fail on the RTL before them and pass after. Their
-layout is not done. The ECO stage now compares each register input of the
+**Mends after the release, layout open.** Release 1.1's patch also
+carries two mends of its RTL. A silent symbol is passed over only within
+`HORIZON`, read from a flag that a flop takes of the compare, so that the
+subtract stays out of the scheduler's take path; the register file takes
+both reset levels into its write strobes and wait states through a flop
+each, so a reset inside a write's last cycle takes it whole or not at all.
+The testbench run counts (in release 1.1's bench list) and the control unit
+test reset_inside_write fail on the RTL before them and pass after, and
+counts also fails when the flag is read in the cycle after a take. Their
+layout is not done. The ECO stage compares each register input of the
 scheduler, the register file and the switches by its function (random
-vectors, then a yosys proof of the inputs that agree), and builds a small
-patch (scripts/eco_cones.py): new logic drives two
-nets of release 1.0's netlist, one in front of the register file's write
-strobes and one in front of the scheduler's take, three registers take a
-new input (`u_regs.hreadyout` and the switches' `sel_b_active` clears),
-the two level flops and the switches' flops are added or replaced, and
-every new cone ends where the database already has the function it needs;
-the patched netlist is then proved against the patched RTL's synthesis,
-and a failed proof's counterexamples send the search round again. On the
-synthesized netlists (release 1.0's standing in for its final netlist) it
-gives 18 register cells, 110 logic cells, 2 driven nets and 3 rewired
-registers, proved on all 4,061 register inputs and output ports that the
-patch can reach, in the fifth search (the proofs of the first four
-failed on 130, 261, 90 and 72 inputs). The ECO stage's database side of it
-(flow/eco_release.tcl: driven nets, rewired registers, reads of the
-database's cells) has not yet run on a database, and the `[frozen]` table
-of signoff/duc_eco.toml still lists only the first ECO's removed cells, so
-`make signoff-1.1` at this commit is the next run, not a result. Release 1.1 as released is
+vectors, then a yosys proof of the inputs that agree) and builds a small
+patch (scripts/eco_cones.py) whose new cones end where the database already
+has the function they need; the patched netlist is proved against the
+patched RTL's synthesis, and a failed proof's counterexamples send the
+search round again. In a trial on release 1.0's globally routed database,
+standing in for its final one, with the patch pass stopped before its
+route, the patch had 19 register cells, 102 logic cells, 5 driven nets and
+3 rewired registers (proved on all 4,062 register inputs and output ports
+that it can reach, in the third search), and the patched database's
+netlist proved equal to the patched RTL's synthesis (4,043 of 4,043 inputs
+and ports, the scan paths 7,722 of 7,722). Its placement estimate of setup
+at SS in func_w misses by 118.3 ps on the take path, where the stand-in
+itself reads +37.6 ps (-578.9 ps with the compare in front of take): the
+flag's flop gets the clock leaf of an unrelated register and stands at the
+centre of its nets, 110 um from the take gate (beside it, on a scheduler
+leaf, the estimate reads +3.5 ps), and one driven net of the register file
+(37 loads) passes to a weaker synthesized gate, with 37 pins over the slew
+limit. Both are the ECO stage's to mend before `make signoff-1.1` at this
+commit is a result, and the `[frozen]` table of signoff/duc_eco.toml still
+lists only the first ECO's removed cells. Release 1.1 as released is
 rebuilt and signed off by `make signoff-1.1` at commit 6d085be. Release 1.1
 also misses the uneven 30 kHz splits of mode N with a larger carrier above
 1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
