@@ -5,7 +5,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set mode $::env(ECO_MODE)
 set database $::env(ECO_DB)
 set pass $::env(ECO_PASS)
-set repair [expr {$pass in {repair mend clock setup slew hold skew}}]
+set repair [expr {$pass in {repair mend clock setup slew hold skew reroute}}]
 set stem $::env(RESULTS_DIR)/eco_$mode
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,6 +13,61 @@ read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# Find, reroute and verify passes (flow/eco_check.tcl)
+#
+# The find pass runs the router's check on the wires of every net that the
+# passes after the whole-block route rerouted, and lists the nets of each
+# marker that names one of them; the reroute pass routes those nets again,
+# and the verify pass fails on any marker left. The check has a session of
+# its own: the router keeps the design that it first read for the rest of a
+# session, so a check after a route saw the nets held as special wires (and
+# none of the five corner spacings that a new session found on the same
+# database), and a route after a check worked on the check's copy (600,000
+# violations in a trial).
+source [file join $eco_dir eco_check.tcl]
+set rerouted_list $::env(RESULTS_DIR)/eco_rerouted.txt
+set marker_list $::env(RESULTS_DIR)/eco_marker_nets.txt
+proc nets_in {file} {
+  set nets {}
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach name [lsort -unique [split [string trim [read $stream]] \n]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+    close $stream
+  }
+  return $nets
+}
+if {$pass in {find verify}} {
+  set rerouted {}
+  dict for {name net} [nets_in $rerouted_list] {
+    if {[$net getWire] ne "NULL"} {
+      lappend rerouted $net
+    }
+  }
+  lassign [check_routes $rerouted $::env(REPORTS_DIR)/eco_${mode}_${pass}_check.rpt] markers check_nets
+  set stream [open $marker_list w]
+  foreach name [dict keys $check_nets] {
+    puts $stream $name
+  }
+  close $stream
+  if {$pass eq "verify" && $markers > 0} {
+    puts "ECO $mode: $markers markers left on the rerouted nets"
+    exit 1
+  }
+  exit 0
+}
+if {$pass eq "reroute"} {
+  set check_nets [nets_in $marker_list]
+  if {[dict size $check_nets] == 0} {
+    puts "ECO $mode: no net to route again"
+    exit 0
+  }
+}
 
 # Extraction
 #
@@ -748,6 +803,8 @@ if {$pass eq "clock"} {
 } elseif {$pass eq "skew"} {
   set chains [skew_lifts]
   set needed [expr {[dict size $chains] > 0}]
+} elseif {$pass eq "reroute"} {
+  set needed 1
 } else {
   set needed [expr {$repair && $hold_before < $hold_margin}]
 }
@@ -870,6 +927,9 @@ if {$pass eq "mend"} {
   clock_lift $lifts
 } elseif {$pass eq "skew"} {
   skew_lift $chains
+} elseif {$pass eq "reroute"} {
+  set reroute_boxes [check_boxes [dict values $check_nets]]
+  unwire [dict values $check_nets]
 } else {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
@@ -969,13 +1029,23 @@ foreach net [dict values $touched] {
   }
 }
 
-# Every other net with wires is held for the detailed route.
+# Every other net with wires is held for the detailed route. The router
+# does not judge corner and end-of-line spacing against a held net's
+# special wires, so in the reroute pass the nets that come near the
+# rerouted ones stay ordinary routed nets: rerouted beside held neighbours
+# in a trial, the seven nets of five corner spacings gave fourteen markers.
+set near_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$pass eq "reroute" && [boxes_meet [wire_box $net] $reroute_boxes]} {
+    incr near_nets
+    continue
+  }
   wire_to_special $net
   hold $net
 }
-puts "ECO $mode: [dict size $held] nets held, $free_nets nets over changed cells routed afresh"
+puts "ECO $mode: [dict size $held] nets held, $free_nets nets over changed cells routed afresh,\
+  $near_nets near the rerouted nets left unheld"
 set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -1037,56 +1107,44 @@ proc route_again {nets} {
   }
 }
 
-# Route, release, and with ECO_ROUTE_CHECK at 1 the check of the released
-# wires (flow/eco_check.tcl): a marker that names a rerouted net sends the
-# nets that it names to route again, up to twice, and a marker left after
-# that counts as a routing violation.
-source [file join $eco_dir eco_check.tcl]
-set route_check [expr {[info exists ::env(ECO_ROUTE_CHECK)] && $::env(ECO_ROUTE_CHECK)}]
-set check_report $::env(REPORTS_DIR)/eco_${mode}_$::env(ECO_PASS)_check.rpt
-set check_round 0
+set attempt 1
 while {1} {
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {$stopped} {
-      set blocked [held_nets_in $route_log *DRT-1231*]
-      if {$attempt == 3 || [dict size $blocked] == 0} {
-        error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
-      }
-      puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
-      dict for {name net} $blocked {
-        release $net 1
-        unwire [list $net]
-        dict set touched $name $net
-      }
-    } else {
-      set violations [drt::detailed_route_num_drvs]
-      if {$violations == 0 || $attempt == 3} break
-      set nets [violation_nets $drc_report]
-      if {[dict size $nets] == 0} break
-      puts "ECO $mode: $violations routing violations in attempt $attempt, nets routed again: [dict keys $nets]"
-      route_again $nets
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$stopped} {
+    set blocked [held_nets_in $route_log *DRT-1231*]
+    if {$attempt == 3 || [dict size $blocked] == 0} {
+      error "ECO $mode: detailed route stopped ($message) in attempt $attempt"
     }
-    incr attempt
+    puts "ECO $mode: route stopped with DRT-1231, [dict size $blocked] held nets routed again: [dict keys $blocked]"
+    dict for {name net} $blocked {
+      release $net 1
+      unwire [list $net]
+      dict set touched $name $net
+    }
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0 || $attempt == 3} break
+    set nets [violation_nets $drc_report]
+    if {[dict size $nets] == 0} break
+    puts "ECO $mode: $violations routing violations in attempt $attempt, nets routed again: [dict keys $nets]"
+    route_again $nets
   }
-  set violations [drt::detailed_route_num_drvs]
-  puts "ECO $mode: $violations routing violations after the route"
-  dict for {name entry} $held {
-    release [$block findNet $name]
+  incr attempt
+}
+set violations [drt::detailed_route_num_drvs]
+puts "ECO $mode: $violations routing violations after the route"
+dict for {name entry} $held {
+  release [$block findNet $name]
+}
+# The nets that this pass routed, for the find pass (ECO_ROUTE_CHECK at 1)
+if {([info exists ::env(ECO_ROUTE_CHECK)] && $::env(ECO_ROUTE_CHECK)) || $pass eq "reroute"} {
+  set stream [open $rerouted_list a]
+  foreach name [dict keys $touched] {
+    puts $stream $name
   }
-  if {!$route_check || $violations > 0} break
-  lassign [check_routes [dict values $touched] $check_report] markers nets
-  if {$markers == 0} break
-  if {$check_round == 2} {
-    set violations $markers
-    break
-  }
-  incr check_round
-  puts "ECO $mode: route check round $check_round, nets routed again: [dict keys $nets]"
-  route_again $nets
+  close $stream
 }
 if {![design_is_routed -verbose]} {
   error "ECO $mode: the design has unrouted nets"

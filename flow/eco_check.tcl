@@ -1,12 +1,12 @@
-# Check of an ECO pass's released wires (sourced by flow/eco.tcl)
+# Check of the rerouted nets' wires (sourced by flow/eco.tcl)
 #
 # A pass routes its nets beside held nets whose wires are special for the
 # route, and the router's own count does not see every spacing between the
 # two: release 2.0's sixth pass left five corner spacings on M2 and M3 beside
-# its skew buffers with a count of 0 in each pass. Once every net is
-# released, the router's check runs again in the box of each rerouted net's
-# wires, and a marker that names a rerouted net gives the nets to route
-# again.
+# its skew and mend buffers with a count of 0 in each pass. The router's
+# check then runs in a new session on the saved database, in the box of
+# each rerouted net's wires, and a marker that names a rerouted net gives
+# the nets to route again.
 #
 # The check runs on global-route cells of check_cell um. On the flow's own
 # cells (0.57 um) it also marks end-of-line keep-outs and spacings at cell
@@ -45,6 +45,21 @@ proc wire_box {net} {
     }
   }
   return $box
+}
+
+# Whether a box meets any box of a list
+proc boxes_meet {box boxes} {
+  if {$box eq {}} {
+    return 0
+  }
+  lassign $box x_min y_min x_max y_max
+  foreach other $boxes {
+    lassign $other o_x_min o_y_min o_x_max o_y_max
+    if {$x_min <= $o_x_max && $x_max >= $o_x_min && $y_min <= $o_y_max && $y_max >= $o_y_min} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Boxes of the nets' wires, widened by check_margin and merged where they

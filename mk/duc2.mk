@@ -45,9 +45,13 @@ DUC2_ROUTE_CORES ?= 12
 # reports (mk/flow.mk). After the setup pass come two skew passes, for setup
 # misses that a later clock at the capture flop can meet, the mend passes
 # for the scan inputs' hold that such a lift takes, a slew pass and the hold
-# passes; the shift hold pass covers the scan input ports.
+# passes; the shift hold pass covers the scan input ports. Twice a find
+# pass lists the nets of the markers that the router's check finds on the
+# wires that those passes routed, and a reroute pass routes them again; the
+# verify pass fails on any marker left.
 DUC2_ECO_STEPS ?= $(filter-out $(addprefix report:,$(ECO_MODES)),$(ECO_STEPS)) skew:func_w skew:func_w \
-	mend:func_w mend:shift slew:func_w hold:func_w hold:shift $(addprefix report:,$(ECO_MODES))
+	mend:func_w mend:shift slew:func_w hold:func_w hold:shift find:func_w reroute:func_w find:func_w reroute:func_w verify:func_w \
+	$(addprefix report:,$(ECO_MODES))
 
 DUC2_STAGES := synth floorplan place cts grt route final
 .PHONY: $(DUC2_STAGES:%=duc2-%) duc2-ci-place duc2-placed duc2-sources

@@ -119,8 +119,8 @@ $(FILLED_ODB): $(GRT_ODB) $(FLOW_ROUTE_STAMP)
 # routes beside held nets broke corner and end-of-line spacing, and a setup
 # pass in func_w then swaps cells on paths under 2 ps at SS to a faster
 # threshold voltage, which leaves the routing as it is. A pass that routes
-# after the whole-block route checks its released wires and routes again
-# the nets of each marker that names one of its nets (flow/eco_check.tcl). Timing
+# after the whole-block route lists the nets it routed, for the find and
+# verify passes of release 2.0 (flow/eco_check.tcl). Timing
 # misses left are sign-off's to judge; the stage fails on an error or a
 # routing violation. Finish reads the result as 5_route.odb, and
 # 5_3_fillcell.odb stays as the database before the ECO.
@@ -134,6 +134,7 @@ eco: $(ROUTED_ODB)
 
 $(ROUTED_ODB): $(FILLED_ODB) $(FLOW_STAMPS)/eco.sha $(FLOW_ROUTE_STAMP)
 	cp $(FILLED_ODB) $(ECO_ODB)
+	rm -f $(FLOW_RESULTS)/eco_rerouted.txt $(FLOW_RESULTS)/eco_marker_nets.txt
 	check=0; for step in $(ECO_STEPS); do pass=$${step%%:*}; mode=$${step#*:}; \
 	  script=$(FLOW_ECO_TCL); [ $$pass = route ] && script=$(FLOW_ECO_ROUTE_TCL); \
 	  $(call FLOW_ROUTE_RUN,$$script,5_4_eco_$${mode}_$$pass) ECO_MODE=$$mode ECO_PASS=$$pass ECO_DB=$(ECO_ODB) \
