@@ -73,6 +73,11 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             deciding run from
             an empty build
             folder)
+2026-12-29  duc2, seventh pass   GDS, sign-off    +4.9      0           +7.0       0          0(41)  .           Release 2.0, seventh pass
+            (find, reroute and
+            verify passes by
+            hand on the sixth
+            pass's database)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

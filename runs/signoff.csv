@@ -43,7 +43,7 @@ duc2,hold_slack_ns,0.007017
 duc2,max_delays_ns,14.2414
 duc2,period_ns,0.8138
 duc2,power_mw,104.86
-duc2,setup_slack_ns,0.005061
+duc2,setup_slack_ns,0.004928
 duc2,synth_cells,83880
 duc2,timed_endpoints,84296
-duc2,wire_length_um,581600
+duc2,wire_length_um,581607

@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of the silent-symbol horizon and of the register file's reset levels, whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; sixth pass, the deciding run from an empty build folder, reproduces the committed views and meets every timing item (setup +5.1 ps at SS, hold +7.0 ps at FF), and fails sign-off on five corner-spacing violations that the ECO passes after the whole-block route leave; not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the sixth and seventh passes meet every timing item (setup +4.9 ps at SS, hold +7.0 ps at FF) and fail sign-off on corner spacings that the ECO passes after the whole-block route leave (5, then 41); not signed off | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -78,126 +78,43 @@ has 83,971. The die is 372.384 by 257.85 um (96,019 um², aspect 1.44, long
 side south), derived from the first synthesis at 52% (doc/floorplan2.rst),
 and 51.7% at the floorplan.
 
-**First full pass, not signed off.** The frozen RTL went through synthesis,
-floorplan, placement, clock tree, routing and GDS in 2 hours 34 minutes of
-stages, with only the report of each mode in the ECO stage (run record
-Release 2.0, first full pass). The first sign-off of level `duc2` (`signoff run
-signoff/duc2.toml --record` on that database) ends SIGNOFF FAIL with 26
-checks passed and two failed, slack and electrical: setup at SS in func_w
-misses by 60.8 ps on 31 endpoints of the transform macros' read data (-456.8
-ps in all), hold at FF in shift by 0.9 ps on one scan input, and 24 pins at
-SS are over the slew limit. Every other check passed, among them equiv,
-rtl, crossings, bench, coverage, mutants, gatesim, lvs, drc, routing, ir
-(0.77%), power (105.3 mW in the workload), clocks and constrained (run
-record Release 2.0, first full pass). Of the own checks, scan shift, the
-four-state reset, the clock switch sweep and the layout checks pass, and
-the clock report (skew 83.1 ps against 80) and the shift timing with
-`scan_en` free (-0.1 ps at FF) fail. Each miss stands in signoff/pending
-with its cause; release 1.x's clock, hold and mend passes, which closed the same kinds of miss there, are left to closure.
+**Layout.** Release 2.0 runs release 1.x's flow with its own floorplan
+(Bernau-DUC release 2.0 floorplan and clock tree): u_tbuf0, u_stage and
+u_tbuf2 stand R0 with their read data toward the band, every stage reads
+the clock switches' constraints as sign-off does, repair keeps 30% of the
+slew limit in hand, and both detailed routes run on twelve threads. The ECO
+stage runs, in order, the clock pass, a hold repair and a mend pass in
+each mode, a route of the whole block from its guides, a setup pass (cells
+moved to a faster threshold voltage), two skew passes (a chain of BUFx2 in
+front of a capture flop's clock pin where the paths it launches and the
+hold into its data pins have room), mend passes for the scan inputs, a slew
+pass and hold passes (cells moved to a slower threshold voltage). The
+passes after the whole-block route route their nets beside held nets, and
+the router does not judge corner and end-of-line spacing against those, so
+the stage ends with the router's check of those nets' wires in a session of
+its own, a route again of the nets of each marker with their neighbours
+unheld, and a verify pass that fails on any marker left.
 
-**Second pass, closure.** The second pass (run record Release 2.0, second
-pass) ran the new RTL from synthesis with four changes, each made where its
-miss arose. u_tbuf0, u_stage and u_tbuf2 stand R0, with their read data
-pins at the band's end of their channels: u_tbuf0's read data to the
-readout went from -30.9 ps routed (placement's estimate +41.1 ps) to +114.7
-ps (estimate +124.2 ps). Every stage reads `eco/switches.sdc` as sign-off
-does. repair_design keeps 30% of the slew limit in hand. The ECO stage runs
-release 1.x's clock, hold, mend, whole-block route and setup passes. Routed,
-setup at SS in func_w missed by 21.0 ps on 62 endpoints of the scheduler's
-wide control nets; the ECO's setup pass moved 222 cells to a faster
-threshold voltage and left +2.7 ps, with hold at FF +6.4 ps in func_w,
-func_n and shift (the ECO stage's own timing). The setup pass first aborted
-in the timer on paths that a search had freed; its fix (commit 938f3f0)
-ran by hand on the saved database for this pass. Sign-off of this pass
-(`signoff run signoff/duc2.toml -j 10 --record`) ends SIGNOFF FAIL with 26
-checks passed: every timing item passed (setup +2.7 ps at SS, hold +6.4 ps
-at FF in every mode), and slack failed only on the first pass's row
-duc2:slack, under which nothing failed any more. gatesim failed on the
-restart run, whose new check of the ring's fill at the stop does not hold
-on the netlists for some initial values, and three pins of one net are
-over the slew limit (electrical, open). Every own check passed, the clock
-report among them (skew 71.1 ps, insertion 347.8 and 341.7 ps), and every
-view read back but two Liberty figures of scan_mode at SS (6.25 and 5.77
-ps against 5). Each open item stands in signoff/pending with its cause; a
-slew pass for the ECO stage followed (flow/eco.tcl).
+The seventh pass (run record Release 2.0, seventh pass) is the latest:
+its ECO stage's last passes, run by hand on the sixth pass's database,
+routed the five corner spacings of the sixth pass again, and sign-off
+(SIGNOFF FAIL, 27 passed) failed routing and drc on 41 new corner
+spacings along the nets that the reroute pass left unheld, which the find
+and verify passes do not check. Every timing item met (setup +4.9 ps at SS
+in func_w, hold +7.0 ps at FF in every mode), and every other check passed.
+Release 2.0 is not signed off, and duc2/views holds the sixth pass's views.
+The run table (runs/index.rst) lists every pass, and each
+pass's run record gives its changes and figures.
 
-**Third pass, one `make signoff` from an empty build folder.** With the
-G8 fix in the RTL, the slew pass in the ECO stage and both detailed routes
-on twelve threads, `make signoff` at commit 1ab2524 ran in a clean clone
-from an empty build folder (run record Release 2.0, third pass). The flow
-took 2 hours 25 minutes to GDS (the detailed routes 33 and 34 minutes,
-against 69 and 71 on eight threads), and the whole `make signoff` 3 hours
-52 minutes, the last 76 of them beside another run. Sign-off
-ends SIGNOFF FAIL with 26 checks passed and two failed: rebuilt, because
-the committed views were the second pass's, and electrical only on the
-second pass's stale row (no pin is over a limit; the row is gone). Every
-timing item passed (setup +3.1 ps at SS in func_w, hold +5.4 ps at FF), and
-gatesim passed all 24 runs. Every own check passed but the views' read-back
-(scan_mode at SS 7.02 and 6.43 ps against 5), whose models this commit
-still wrote without the input correction of commit d785c97 (clock report: skew 63.4 and 65.3 ps, insertion 339.5 and 333.3
-ps). Hold at FF came out at 5.4 ps, under the 6 ps that a top timing the
-block flat needs, because the ECO's whole-block route moves hold after the
-hold passes; the ECO stage now ends with a hold pass (commit e5520b0),
-which on a copy of this run's database left +7.3 ps at FF in func_w and
-+7.6 ps in func_n and shift, setup unchanged. Its swaps move six input
-buffers of `sc_data`, so the views change once more: a fourth pass at
-e5520b0 writes the views that the deciding run is to reproduce.
+![layout of release 2.0's seventh pass](runs/2026-12-29-release-2.0-seventh-pass.png)
 
-**Fifth pass, with the mends of the silent-symbol horizon and the reset levels.** `make signoff` at commit
-b0ba166, in a clean clone from an empty build folder, reached GDS in 3 hours
-22 minutes (run record Release 2.0, fifth pass). Hold now meets the target
-at sign-off in every mode (+7.0 ps at FF, +13.4 ps at TT, +23.7 ps at SS;
-the hold pass reads the port budgets that sign-off sets at FF alone, and
-`scan_in[0]` is no longer the worst). Setup at SS in func_w misses by 33.1
-ps on four endpoints, `u_sched.tbuf_addr[26,29,30,31]`, whose capture clock
-arrives 45 to 59 ps before the launch clock on paths that are SLVT
-throughout; the new RTL placed the scheduler's transform buffer logic
-differently (-44.1 ps routed, against -14.6 ps in the third pass). The ECO
-stage now has a skew pass (commit 38c6869) that clocks such a flop later
-through a chain of BUFx2 where the paths it launches and hold into its data
-pins have room, followed by the mend passes for the scan inputs. Run by
-hand on a copy of this pass's ECO database, it left sign-off's timing at
-+4.7 ps setup at SS and +7.0 ps hold at FF in every mode (`signoff run
-signoff/duc2.toml --only slack,electrical,clocks` on that database: slack
-63 of 63, electrical and clocks pass). This pass's views were not
-committed, since its database misses setup.
-
-**Sixth pass, the deciding run.** Two builds at commit b93327b, with the
-skew pass in the ECO stage (run record Release 2.0, sixth pass): the first
-ran the ECO stage again on the fifth pass's build folder and wrote the
-views committed as 2f25cb3; the deciding run (review case F5) built from
-an empty build folder (3 hours 37 minutes to the views, not counting a
-37-minute wait that kept its detailed route apart from the first build's)
-and its sign-off compared its views with those. Both builds gave the same
-routed and final databases (equal MD5 sums), and rebuilt passed. Setup
-now meets at every corner (+5.1 ps at SS in func_w, +371.7 ps in func_n,
-+368.9 ps in shift), hold at FF is +7.0 ps in every mode (+13.4 ps at TT,
-+23.7 ps at SS). The run's sign-off ended SIGNOFF FAIL with two checks
-failed. crossings (14 of 16) failed on the sign-off configuration: since
-commit 4c00bff the AHB capture stage's entry stood after the reset entry,
-which took its crossings first; the entry is back in front (commit 4c9f5b7),
-and crossings passes. routing failed on five corner-spacing violations on
-M2 and M3 at about (210 to 223, 156 to 158) um, beside the skew pass's
-buffers: the passes after the whole-block route (skew, mend) route their
-nets incrementally beside held nets, and the router's own count after those
-routes was 0, while sign-off's check of the released wires finds them. The
-ECO stage needs a check of the released wires after each such route and a
-route again of the nets it names (not yet written). A second sign-off of
-the same database at commit 4c9f5b7 ended SIGNOFF FAIL with 27 passed and
-routing and drc failed. Every own check passed (clock skew 79.4 ps against
-80, insertion 351.1 and 345.2 ps; the views read back within 5 ps).
-
-![layout of release 2.0's third pass](runs/2026-12-27-release-2.0-third-pass.png)
-
-Release 2.0's layout after its third pass, drawn by `make release-image`
+Release 2.0's layout after its seventh pass, drawn by `make release-image`
 from its final database: the eleven macros along the north edge with the
 staging macro (STAGE) beside the transform macros, u_tbuf0, u_stage and
 u_tbuf2 turned with their read data to the band, the standard cells
 coloured by unit, each accumulator under its own output macros, and the
 core (black), sample (magenta) and AHB (blue) clock trunks with their tree
-and tap buffers. The die is 372.4 by 257.9 um. The first and second passes' pictures are
-runs/2026-12-27-release-2.0.png and
-runs/2026-12-27-release-2.0-second-pass.png.
+and tap buffers. The die is 372.4 by 257.9 um.
 
 | target | requirement | release 2.0, third pass | run |
 |---|---|---|---|
@@ -421,19 +338,16 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0 is not signed off. Its sixth pass (section Release 2.0, run
-  record Release 2.0, sixth pass) met every timing item and reproduced the
-  committed views from an empty build folder, and its sign-off fails on
-  routing alone: five corner-spacing violations on M2 and M3 beside the
-  skew pass's buffers, left by the incremental routes of the ECO passes
-  after the whole-block route. Next: a check of the released wires
-  (the router's check_drc) after each such route in the ECO stage, with a
-  route again of the nets it names; then the ECO stage again, its views,
-  and a deciding run that reproduces them and ends SIGNOFF PASS (review
-  case F5), and `signoff run signoff/duc2.toml --release` after it. The
-  hand-off was read by a reviewer with no part in it (review cases H1 to
-  H12); H11 (one ID for both releases) and H12 (`make -n` runs nested
-  makes) stay open.
+- Release 2.0 is not signed off. Its seventh pass (run record Release
+  2.0, seventh pass) met every timing item and failed sign-off on routing
+  and drc alone: 41 corner spacings along the nets that the ECO stage's
+  reroute pass left unheld. Next: list those nets for the find and verify
+  passes, or leave unheld only nets that lie wholly near the rerouted ones;
+  then a `make signoff` from an empty build folder whose views are
+  committed and reproduced by a second one (review case F5), and `signoff
+  run signoff/duc2.toml --release`. The hand-off was read by a reviewer
+  with no part in it (review cases H1 to H12); H11 (one ID for both
+  releases) and H12 (`make -n` runs nested makes) stay open.
 - Review case G8 (doc/design_review.rst) stays open in release 1.1, which
   is kept as released: its engine can launch a transform up to about 1,040
   samples before the `TAIL_LIMIT` rule after a push into an empty queue
