@@ -18,8 +18,9 @@ set block [ord::get_db_block]
 #
 # The find pass runs the router's check on the wires of every net that the
 # passes after the whole-block route rerouted, and lists the nets of each
-# marker that names one of them; the reroute pass routes those nets again,
-# and the verify pass fails on any marker left. The check has a session of
+# marker that names one of them; the reroute pass routes those nets again
+# with no net held, and lists every net whose wires the route changed, and
+# the verify pass fails on any marker left. The check has a session of
 # its own: the router keeps the design that it first read for the rest of a
 # session, so a check after a route saw the nets held as special wires (and
 # none of the five corner spacings that a new session found on the same
@@ -928,7 +929,6 @@ if {$pass eq "mend"} {
 } elseif {$pass eq "skew"} {
   skew_lift $chains
 } elseif {$pass eq "reroute"} {
-  set reroute_boxes [check_boxes [dict values $check_nets]]
   unwire [dict values $check_nets]
 } else {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
@@ -1029,23 +1029,35 @@ foreach net [dict values $touched] {
   }
 }
 
-# Every other net with wires is held for the detailed route. The router
-# does not judge corner and end-of-line spacing against a held net's
-# special wires, so in the reroute pass the nets that come near the
-# rerouted ones stay ordinary routed nets: rerouted beside held neighbours
-# in a trial, the seven nets of five corner spacings gave fourteen markers.
-set near_nets 0
+# Every other net with wires is held for the detailed route, except in the
+# reroute pass. The router judges corner and end-of-line spacing only from
+# the shapes of the nets that it routes, not from a held net's special
+# wires: in a test of its check on the sixth pass's sign-off database, a
+# corner spacing between two nets was found with either net routed and
+# both routed, and not with the other net held. Rerouted beside held
+# neighbours, the seven nets of five corner spacings gave fourteen markers;
+# with the 3,252 nets that come near them left unheld, the router rerouted
+# all of those and sign-off found 41 corner spacings along them. In the
+# reroute pass no net is held, so the router reads every net as routed
+# and changes only what its own check needs: on the sixth pass's ECO
+# database it changed the seven nets and three more (two of them clock
+# nets) in 25 minutes at 35.7 GB of memory, with timing at 0.1 ps the same,
+# and the find pass on the result found no marker.
 foreach net [$block getNets] {
+  if {$pass eq "reroute"} break
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {$pass eq "reroute" && [boxes_meet [wire_box $net] $reroute_boxes]} {
-    incr near_nets
-    continue
-  }
   wire_to_special $net
   hold $net
 }
-puts "ECO $mode: [dict size $held] nets held, $free_nets nets over changed cells routed afresh,\
-  $near_nets near the rerouted nets left unheld"
+puts "ECO $mode: [dict size $held] nets held, $free_nets nets over changed cells routed afresh"
+if {$pass eq "reroute"} {
+  set shapes_before {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set shapes_before [$net getName] [wire_shapes $net]
+    }
+  }
+}
 set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -1092,7 +1104,7 @@ proc violation_nets {report} {
 # loses its wires, one routed here loses its wires, and every other net
 # that has wires now is held.
 proc route_again {nets} {
-  global held touched
+  global held touched pass
   dict for {name net} $nets {
     if {[dict exists $held $name]} {
       release $net
@@ -1100,6 +1112,7 @@ proc route_again {nets} {
     unwire [list $net]
     dict set touched $name $net
   }
+  if {$pass eq "reroute"} return
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     wire_to_special $net
@@ -1137,6 +1150,19 @@ set violations [drt::detailed_route_num_drvs]
 puts "ECO $mode: $violations routing violations after the route"
 dict for {name entry} $held {
   release [$block findNet $name]
+}
+# The reroute pass lists every net whose wires the route changed
+if {$pass eq "reroute"} {
+  set changed_nets 0
+  dict for {name shapes} $shapes_before {
+    if {[dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {[wire_shapes $net] ne $shapes} {
+      dict set touched $name $net
+      incr changed_nets
+    }
+  }
+  puts "ECO $mode: the route changed the wires of $changed_nets nets beside the [dict size $check_nets] rerouted"
 }
 # The nets that this pass routed, for the find pass (ECO_ROUTE_CHECK at 1)
 if {([info exists ::env(ECO_ROUTE_CHECK)] && $::env(ECO_ROUTE_CHECK)) || $pass eq "reroute"} {

@@ -47,19 +47,25 @@ proc wire_box {net} {
   return $box
 }
 
-# Whether a box meets any box of a list
-proc boxes_meet {box boxes} {
-  if {$box eq {}} {
-    return 0
+# Shapes of a net's wires as one string, to tell whether a route changed
+# them
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
   }
-  lassign $box x_min y_min x_max y_max
-  foreach other $boxes {
-    lassign $other o_x_min o_y_min o_x_max o_y_max
-    if {$x_min <= $o_x_max && $x_max >= $o_x_min && $y_min <= $o_y_max && $y_max >= $o_y_min} {
-      return 1
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend shapes [list [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  return 0
+  return $shapes
 }
 
 # Boxes of the nets' wires, widened by check_margin and merged where they
