@@ -39,11 +39,11 @@ duc2,core_area_um2,93987.8
 duc2,die_area_um2,96019.2
 duc2,excepted_endpoints,2117
 duc2,exceptions,31
-duc2,hold_slack_ns,0.007017
+duc2,hold_slack_ns,0.006902
 duc2,max_delays_ns,14.2414
 duc2,period_ns,0.8138
 duc2,power_mw,104.86
-duc2,setup_slack_ns,0.004928
+duc2,setup_slack_ns,0.005059
 duc2,synth_cells,83880
 duc2,timed_endpoints,84296
-duc2,wire_length_um,581607
+duc2,wire_length_um,581596

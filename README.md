@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of the silent-symbol horizon and of the register file's reset levels, whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the sixth and seventh passes meet every timing item (setup +4.9 ps at SS, hold +7.0 ps at FF) and fail sign-off on corner spacings that the ECO passes after the whole-block route leave (5, then 41); not signed off | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the eighth pass signs off (SIGNOFF PASS, setup +5.1 ps at SS, hold +6.9 ps at FF), with its ECO stage's last passes run by hand; the deciding run from an empty build folder has not ended | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -90,25 +90,29 @@ front of a capture flop's clock pin where the paths it launches and the
 hold into its data pins have room), mend passes for the scan inputs, a slew
 pass and hold passes (cells moved to a slower threshold voltage). The
 passes after the whole-block route route their nets beside held nets, and
-the router does not judge corner and end-of-line spacing against those, so
-the stage ends with the router's check of those nets' wires in a session of
-its own, a route again of the nets of each marker with their neighbours
-unheld, and a verify pass that fails on any marker left.
+the router does not judge the corners and line ends of held nets, so the
+stage ends with the router's check of those nets' wires in a session of
+its own, a route again of the nets of each marker with no net held (the
+router then keeps every other net's wires and changes only what its check
+needs), a check of every net whose wires that route changed, and a verify
+pass that fails on any marker left.
 
-The seventh pass (run record Release 2.0, seventh pass) is the latest:
-its ECO stage's last passes, run by hand on the sixth pass's database,
-routed the five corner spacings of the sixth pass again, and sign-off
-(SIGNOFF FAIL, 27 passed) failed routing and drc on 41 new corner
-spacings along the nets that the reroute pass left unheld, which the find
-and verify passes do not check. Every timing item met (setup +4.9 ps at SS
-in func_w, hold +7.0 ps at FF in every mode), and every other check passed.
-Release 2.0 is not signed off, and duc2/views holds the sixth pass's views.
+The eighth pass (run record Release 2.0, eighth pass) is the latest and
+is signed off: the ECO stage's find, reroute and verify passes at commit
+78d5902, run by hand on the sixth pass's ECO database, routed the seven
+nets of the five corner spacings again with no net held (three more nets
+changed beside them), and `make signoff` on the result gave SIGNOFF PASS
+(29 passed) with every own check passed: setup +5.1 ps at SS in func_w,
+hold +6.9 ps at FF, routing and drc without a marker. duc2/views holds its
+views. It is not yet the deciding run: a `make signoff` whose ECO stage runs
+whole from the committed scripts must reproduce these views (review case
+F5); one started at 78d5902 had not ended when this was written.
 The run table (runs/index.rst) lists every pass, and each
 pass's run record gives its changes and figures.
 
-![layout of release 2.0's seventh pass](runs/2026-12-29-release-2.0-seventh-pass.png)
+![layout of release 2.0's eighth pass](runs/2026-12-30-release-2.0-eighth-pass.png)
 
-Release 2.0's layout after its seventh pass, drawn by `make release-image`
+Release 2.0's layout after its eighth pass, drawn by `make release-image`
 from its final database: the eleven macros along the north edge with the
 staging macro (STAGE) beside the transform macros, u_tbuf0, u_stage and
 u_tbuf2 turned with their read data to the band, the standard cells
@@ -116,35 +120,35 @@ coloured by unit, each accumulator under its own output macros, and the
 core (black), sample (magenta) and AHB (blue) clock trunks with their tree
 and tap buffers. The die is 372.4 by 257.9 um.
 
-| target | requirement | release 2.0, third pass | run |
+| target | requirement | release 2.0, eighth pass | run |
 |---|---|---|---|
-| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +3.1 ps at SS in func_w, +299.7 ps in func_n, +299.3 ps in shift | signoff slack |
-| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +5.4 ps at FF in every mode (under 6 ps; the hold pass of e5520b0 gave +7.3 ps on a copy), +12.3 ps at TT, +27.3 ps at SS | signoff slack |
-| electrical | slew, capacitance and fanout within the limits | no pin over a limit | signoff electrical |
-| skew, core and sample flops and macro clock pins | 80 ps, each mode | 63.4 ps (W), 65.3 ps (N) | make duc2-clock-report |
-| insertion delay | 350 ps +- 5%, each mode | 339.5 ps (W), 333.3 ps (N) | make duc2-clock-report |
+| setup, every mode | 1228.8 MHz (W), 614.4 MHz (N), scan at SS | +5.1 ps at SS in func_w, +371.7 ps in func_n, +368.9 ps in shift | signoff slack |
+| hold, every mode | at SS, TT and FF; at least 6 ps at FF | +6.9 ps at FF in shift, +7.0 ps in func_w and func_n, +12.5 ps at TT, +23.7 ps at SS | signoff slack |
+| electrical | slew, capacitance and fanout within the limits | no pin over a limit (19 of 19 items) | signoff electrical |
+| skew, core and sample flops and macro clock pins | 80 ps, each mode | 79.3 ps (W), 79.3 ps (N) | make duc2-clock-report |
+| insertion delay | 350 ps +- 5%, each mode | 351.1 ps (W), 345.2 ps (N) | make duc2-clock-report |
 | clock switches | no enable change inside an ICG's window, no short pulse | window count 0 at SS and FF on every switch, shortest pulse 405.2 ps | make clock-switch-sim |
-| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | hold +27.3 ps at SS, +5.4 ps at FF (scan hop +7.6 ps) | make shift-timing |
-| scan, reset | every chain shifts, no control output unknown | 8 chains pass, reset passes | make scan-shift, make reset-x |
-| starting utilization | 52% | 51.7% at the floorplan, 52.2% final | make layout-checks |
+| shift timing, `scan_en` free | no miss, hold at least 6 ps at FF | hold +23.0 ps at SS, +5.5 ps at FF (under 6 ps; scan hop the same) | make shift-timing |
+| scan, reset | every chain shifts, no control output unknown | every chain shifts (13,615 scan flops), reset passes | make scan-shift, make reset-x |
+| starting utilization | 52% | 51.7% at the floorplan, 52.3% final | make layout-checks |
 | outline | long side south, aspect 1.2 to 1.5; 95,000 to 97,000 um² | 372.384 x 257.85 um (96,019 um²), aspect 1.444 | make layout-checks, signoff goals |
-| SLVT share, layers | at most 25%, signals on M1 to M7 | 9.2%, nothing above M7 | make layout-checks |
-| size | about 85,000 cells planned | 83,573 synthesized, 77,870 placed cells by sign-off's count | signoff size |
+| SLVT share, layers | at most 25%, signals on M1 to M7 | 8.8%, nothing above M7 | make layout-checks |
+| size | about 85,000 cells planned | 83,880 synthesized, 78,975 placed cells by sign-off's count | signoff size |
 | schedule | the NR carrier pairs of the requirements at every placement | every one passes (19,200 runs; least margin 258 samples in W, 299 in N); the envelope split W 3,200 + 100 misses by 2 | make model |
 | testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists; no launch before the `TAIL_LIMIT` rule (launch probe) | signoff bench, gatesim; make duc2-launch-probe |
 | engine cycles per point | at most 2.1 | 2.0585 | testbench run workload |
 | mutants, coverage | release 1.1's bars | 93.3% and 95.0%; 99.9% of lines and branches | signoff mutants, coverage |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; the router's rules find nothing, the deck nothing beyond a stock block's rules | signoff lvs, routing, drc |
-| static IR drop | 2% per rail at SS | 1.01% (6.39 mV) | signoff ir |
-| power | workload in mode W | 104.8 mW (macros 71.2 mW, clock 9.2 mW, leakage 2.5 mW) | signoff power |
-| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; models written without the input correction (scan_mode 7.02 ps at SS); the fourth pass's committed models, with it, within 0.96 ps | make duc2-handoff-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; rebuilt failed (the committed views were the second pass's), electrical only on a stale pending row | signoff run signoff/duc2.toml |
+| static IR drop | 2% per rail at SS | 1.02% (6.4 mV) | signoff ir |
+| power | workload in mode W | 104.9 mW (macros 71.2 mW, clock 9.2 mW, leakage 2.5 mW) | signoff power |
+| hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; every Liberty figure within 5 ps (largest difference 0.98 ps, the hold of `scan_mode` at SS) | make duc2-handoff-check |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (not yet the deciding run) | signoff run signoff/duc2.toml |
 
-Every figure in this table is from the third pass (run record Release 2.0,
-third pass), one `make signoff` at commit 1ab2524 from an empty build
-folder, except the launch probe (commit 1ab2524, on the RTL) and the
-schedule model (commit 3832e3d); the earlier passes' figures are in their
-own records.
+Every figure in this table is from the eighth pass (run record Release
+2.0, eighth pass), `make signoff` at commit 78d5902 on a database whose ECO
+stage's last passes ran by hand, except the launch probe (commit 1ab2524,
+on the RTL) and the schedule model (commit 3832e3d); the earlier passes'
+figures are in their own records.
 
 ### Hand-off views of release 2.0
 
@@ -338,14 +342,16 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0 is not signed off. Its seventh pass (run record Release
-  2.0, seventh pass) met every timing item and failed sign-off on routing
-  and drc alone: 41 corner spacings along the nets that the ECO stage's
-  reroute pass left unheld. Next: list those nets for the find and verify
-  passes, or leave unheld only nets that lie wholly near the rerouted ones;
-  then a `make signoff` from an empty build folder whose views are
-  committed and reproduced by a second one (review case F5), and `signoff
-  run signoff/duc2.toml --release`. The hand-off was read by a reviewer
+- Release 2.0's sign-off is not yet decided. Its eighth pass (run record
+  Release 2.0, eighth pass) has SIGNOFF PASS and every own check passed,
+  but its ECO stage's last passes ran by hand on the sixth pass's ECO
+  database. Next: the `make signoff` started at 78d5902, whose stages
+  before the ECO stage came from an empty build folder, must reproduce the
+  committed views and pass (review case F5); then `signoff run
+  signoff/duc2.toml --release`, which the open pending row
+  schedule_envelope stops. Shift timing's hold at FF with `scan_en` free is
+  5.5 ps, under the project's 6 ps aim, and clock skew is 79.3 ps against
+  80 ps with no skew guard in the skew pass. The hand-off was read by a reviewer
   with no part in it (review cases H1 to H12); H11 (one ID for both
   releases) and H12 (`make -n` runs nested makes) stay open.
 - Review case G8 (doc/design_review.rst) stays open in release 1.1, which
