@@ -141,8 +141,14 @@ What failed or went unchecked
   from an empty build folder (the seventh pass's second build, started at
   4f1f945; no input of those stages changed since) ran its ECO stage from
   00:00 UTC, its whole-block route held from 00:47 to 01:30 while this
-  pass's sign-off ran; it had not ended when this record was written. Its
-  sign-off, against the views committed here, decides (review case F5).
+  pass's sign-off ran. Its ECO stage ended at 03:28 UTC: the find pass,
+  on the flow's own list of 29 rerouted nets, found the same five corner
+  spacings; the reroute pass changed the wires of the same 3 nets beside
+  the 7 (27 minutes, 37.5 GB); the second find and the verify pass found no
+  marker on 37 nets; and its 5_route.odb has the MD5 of the database signed
+  off here (f1e95ce97e62d146713b058f913324fb). Its ``make signoff`` at
+  9cb359d, against the views committed here, started at 03:37 UTC and had
+  not ended when this record was last changed; its verdict decides.
 - Hold at FF in shift is 6.9 ps at sign-off and 4.2 ps in the ECO report
   pass, under the ECO's 6 ps aim: the reroute pass moved the AHB clock's
   trunk nets, and no hold pass runs after it.

@@ -106,7 +106,9 @@ changed beside them), and `make signoff` on the result gave SIGNOFF PASS
 hold +6.9 ps at FF, routing and drc without a marker. duc2/views holds its
 views. It is not yet the deciding run: a `make signoff` whose ECO stage runs
 whole from the committed scripts must reproduce these views (review case
-F5); one started at 78d5902 had not ended when this was written.
+F5). The build started for it ran its ECO stage whole at 78d5902 and
+gave a database identical to the eighth pass's (same MD5); its sign-off
+had not ended when this was written.
 The run table (runs/index.rst) lists every pass, and each
 pass's run record gives its changes and figures.
 
@@ -345,8 +347,9 @@ notes describe their use.
 - Release 2.0's sign-off is not yet decided. Its eighth pass (run record
   Release 2.0, eighth pass) has SIGNOFF PASS and every own check passed,
   but its ECO stage's last passes ran by hand on the sixth pass's ECO
-  database. Next: the `make signoff` started at 78d5902, whose stages
-  before the ECO stage came from an empty build folder, must reproduce the
+  database. A build whose stages before the ECO stage came from an empty
+  build folder ran its ECO stage whole at 78d5902 and gave the same
+  database (same MD5); its `make signoff` at 9cb359d must reproduce the
   committed views and pass (review case F5); then `signoff run
   signoff/duc2.toml --release`, which the open pending row
   schedule_envelope stops. Shift timing's hold at FF with `scan_en` free is
