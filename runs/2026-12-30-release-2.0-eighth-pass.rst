@@ -147,8 +147,12 @@ What failed or went unchecked
   the 7 (27 minutes, 37.5 GB); the second find and the verify pass found no
   marker on 37 nets; and its 5_route.odb has the MD5 of the database signed
   off here (f1e95ce97e62d146713b058f913324fb). Its ``make signoff`` at
-  9cb359d, against the views committed here, started at 03:37 UTC and had
-  not ended when this record was last changed; its verdict decides.
+  9cb359d, against the views committed here (03:37 UTC on), gave
+  ``SIGNOFF PASS duc2: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record`` at 04:49 UTC: rebuilt 14 of 14 (the views reproduced),
+  routing 6 of 6, drc 3 of 3, setup +5.1 ps at SS and hold +6.9 ps at FF,
+  runs/signoff.csv unchanged. Its own checks had not ended when this
+  record was last changed.
 - Hold at FF in shift is 6.9 ps at sign-off and 4.2 ps in the ECO report
   pass, under the ECO's 6 ps aim: the reroute pass moved the AHB clock's
   trunk nets, and no hold pass runs after it.

@@ -84,6 +84,12 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
             hand on the sixth
             pass's database;
             SIGNOFF PASS)
+2026-12-30  duc2, eighth pass,   GDS, sign-off    +5.1      0           +6.9       0          0      .           Release 2.0, eighth pass
+            deciding build
+            (ECO stage whole
+            at 78d5902; same
+            database; SIGNOFF
+            PASS)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

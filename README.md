@@ -11,7 +11,7 @@ placement and one clock tree.
 | release | macros | state | built by |
 |---|---|---|---|
 | 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of the silent-symbol horizon and of the register file's reset levels, whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
-| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the eighth pass signs off (SIGNOFF PASS, setup +5.1 ps at SS, hold +6.9 ps at FF), with its ECO stage's last passes run by hand; the deciding run from an empty build folder has not ended | `make signoff` |
+| 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the eighth pass signs off (SIGNOFF PASS, setup +5.1 ps at SS, hold +6.9 ps at FF), and its deciding build, with every stage from the committed scripts, gave the same database and SIGNOFF PASS again | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
 stay where they were (rtl/, flow/, constraints/, eco/, views/, with
@@ -107,8 +107,9 @@ hold +6.9 ps at FF, routing and drc without a marker. duc2/views holds its
 views. It is not yet the deciding run: a `make signoff` whose ECO stage runs
 whole from the committed scripts must reproduce these views (review case
 F5). The build started for it ran its ECO stage whole at 78d5902 and
-gave a database identical to the eighth pass's (same MD5); its sign-off
-had not ended when this was written.
+gave a database identical to the eighth pass's (same MD5), and its `make
+signoff` at 9cb359d gave SIGNOFF PASS against the committed views
+(rebuilt 14 of 14); its own checks had not ended when this was written.
 The run table (runs/index.rst) lists every pass, and each
 pass's run record gives its changes and figures.
 
@@ -144,7 +145,7 @@ and tap buffers. The die is 372.4 by 257.9 um.
 | static IR drop | 2% per rail at SS | 1.02% (6.4 mV) | signoff ir |
 | power | workload in mode W | 104.9 mW (macros 71.2 mW, clock 9.2 mW, leakage 2.5 mW) | signoff power |
 | hand-off views | each Liberty model within 5 ps of flat timing, LEF and pin order exact | LEF and pin order exact; every Liberty figure within 5 ps (largest difference 0.98 ps, the hold of `scan_mode` at SS) | make duc2-handoff-check |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed (not yet the deciding run) | signoff run signoff/duc2.toml |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, in the views build and in the deciding build | signoff run signoff/duc2.toml |
 
 Every figure in this table is from the eighth pass (run record Release
 2.0, eighth pass), `make signoff` at commit 78d5902 on a database whose ECO
@@ -344,13 +345,12 @@ notes describe their use.
 
 ## Open items
 
-- Release 2.0's sign-off is not yet decided. Its eighth pass (run record
-  Release 2.0, eighth pass) has SIGNOFF PASS and every own check passed,
-  but its ECO stage's last passes ran by hand on the sixth pass's ECO
-  database. A build whose stages before the ECO stage came from an empty
-  build folder ran its ECO stage whole at 78d5902 and gave the same
-  database (same MD5); its `make signoff` at 9cb359d must reproduce the
-  committed views and pass (review case F5); then `signoff run
+- Release 2.0's eighth pass (run record Release 2.0, eighth pass) has
+  SIGNOFF PASS with every own check passed, and its deciding build, whose
+  stages before the ECO stage came from an empty build folder and whose
+  ECO stage ran whole at 78d5902, gave the same database and SIGNOFF PASS
+  against the committed views at 9cb359d; that build's own checks had not
+  ended when this was written. Still to run: `signoff run
   signoff/duc2.toml --release`, which the open pending row
   schedule_envelope stops. Shift timing's hold at FF with `scan_en` free is
   5.5 ps, under the project's 6 ps aim, and clock skew is 79.3 ps against
