@@ -151,8 +151,8 @@ What failed or went unchecked
   ``SIGNOFF PASS duc2: 29 passed; not applicable: frozen, antenna, levels,
   faults, record`` at 04:49 UTC: rebuilt 14 of 14 (the views reproduced),
   routing 6 of 6, drc 3 of 3, setup +5.1 ps at SS and hold +6.9 ps at FF,
-  runs/signoff.csv unchanged. Its own checks had not ended when this
-  record was last changed.
+  runs/signoff.csv unchanged; then ``make signoff: every step passed``
+  (the own checks).
 - Hold at FF in shift is 6.9 ps at sign-off and 4.2 ps in the ECO report
   pass, under the ECO's 6 ps aim: the reroute pass moved the AHB clock's
   trunk nets, and no hold pass runs after it.

@@ -109,7 +109,7 @@ whole from the committed scripts must reproduce these views (review case
 F5). The build started for it ran its ECO stage whole at 78d5902 and
 gave a database identical to the eighth pass's (same MD5), and its `make
 signoff` at 9cb359d gave SIGNOFF PASS against the committed views
-(rebuilt 14 of 14); its own checks had not ended when this was written.
+(rebuilt 14 of 14), with every own check passed.
 The run table (runs/index.rst) lists every pass, and each
 pass's run record gives its changes and figures.
 
@@ -349,8 +349,8 @@ notes describe their use.
   SIGNOFF PASS with every own check passed, and its deciding build, whose
   stages before the ECO stage came from an empty build folder and whose
   ECO stage ran whole at 78d5902, gave the same database and SIGNOFF PASS
-  against the committed views at 9cb359d; that build's own checks had not
-  ended when this was written. Still to run: `signoff run
+  against the committed views at 9cb359d, with every own check passed.
+  Still to run: `signoff run
   signoff/duc2.toml --release`, which the open pending row
   schedule_envelope stops. Shift timing's hold at FF with `scan_en` free is
   5.5 ps, under the project's 6 ps aim, and clock skew is 79.3 ps against
