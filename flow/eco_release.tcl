@@ -516,15 +516,23 @@ foreach cell $removed_cells {
   puts "ECO patch: removed $cell"
 }
 
-# New logic cells go beside the cells they connect to.
-foreach inst $added {
-  if {[$inst getPlacementStatus] ne "NONE"} continue
+# New cells go beside the placed cells that they connect to, in rounds, so
+# that a cell whose neighbours are all new waits until they stand. A new
+# register leaves its clock net out (a leaf's sinks spread over its whole
+# cluster) and goes beside the cells that its output drives, where the
+# patch's long paths run: in_horizon feeds the take logic, and placed at
+# the mean of its neighbours with its clock leaf's sinks among them, it
+# stood 110 um from that logic in a trial. Only a round that places
+# nothing else lets a register stand by its inputs too.
+proc placed_neighbours {inst outputs_only} {
   set x 0
   set y 0
   set count 0
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[is_register $inst] && ([[$term getMTerm] getName] eq "CLK" || [$net getSigType] eq "CLOCK")} continue
+    if {$outputs_only && ![$term isOutputSignal]} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
@@ -534,11 +542,44 @@ foreach inst $added {
       incr count
     }
   }
-  if {$count == 0} {
-    error "ECO patch: [$inst getName] connects to no placed cell"
+  return [list $count $x $y]
+}
+set unplaced {}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    lappend unplaced $inst
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
+}
+set by_inputs 0
+while {[llength $unplaced] > 0} {
+  set left {}
+  set places {}
+  foreach inst $unplaced {
+    set register [is_register $inst]
+    lassign [placed_neighbours $inst $register] count x y
+    if {$count == 0 && $register && $by_inputs} {
+      lassign [placed_neighbours $inst 0] count x y
+    }
+    if {$count == 0} {
+      lappend left $inst
+    } else {
+      lappend places [list $inst [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+  if {[llength $places] == 0} {
+    if {!$by_inputs} {
+      set by_inputs 1
+      continue
+    }
+    error "ECO patch: [[lindex $left 0] getName] connects to no placed cell"
+  }
+  set by_inputs 0
+  foreach place $places {
+    lassign $place inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
 }
 
 # Long wires into the new logic
@@ -623,9 +664,12 @@ dict for {net_name net} $long_nets {
 puts "ECO patch: $chained long nets into the new logic buffered"
 
 # Synthesis sizes the new cells without wires. A new logic cell that drives
-# more than eight pins takes the x3 size of its cell where the library has
-# one: the patched reset's inverter (INVx1, 14 pins at both switches) read
-# 306 ps of slew at SS in a trial, against the 320 ps limit.
+# more than eight pins takes the x3 size of its cell, or x4 or x2 where the
+# library has no x3, and one that drives more than 24 takes x4 (x5, x3, x2):
+# the patched reset's inverter (INVx1, 14 pins at both switches) read 306 ps
+# of slew at SS in a trial, against the 320 ps limit, and an OR3x1 that came
+# to drive a write enable of the register file (37 pins; OR3 has no x3)
+# read 565 ps.
 set resized_new 0
 foreach inst [lrange $added $first_cell end] {
   if {[is_register $inst] || ![regexp {^(.*)x1_(ASAP7_75t_.)$} [[$inst getMaster] getName] -> base flavour]} continue
@@ -639,11 +683,21 @@ foreach inst [lrange $added $first_cell end] {
       }
     }
   }
-  set bigger [[ord::get_db] findMaster ${base}x3_$flavour]
-  if {$pins > 8 && $bigger ne "NULL"} {
-    puts "ECO patch: [$inst getName] drives $pins pins, [[$inst getMaster] getName] -> [$bigger getName]"
-    $inst swapMaster $bigger
-    incr resized_new
+  if {$pins > 24} {
+    set sizes {x4 x5 x3 x2}
+  } elseif {$pins > 8} {
+    set sizes {x3 x4 x2}
+  } else {
+    continue
+  }
+  foreach size $sizes {
+    set bigger [[ord::get_db] findMaster ${base}${size}_$flavour]
+    if {$bigger ne "NULL"} {
+      puts "ECO patch: [$inst getName] drives $pins pins, [[$inst getMaster] getName] -> [$bigger getName]"
+      $inst swapMaster $bigger
+      incr resized_new
+      break
+    }
   }
 }
 

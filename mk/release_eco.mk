@@ -89,7 +89,7 @@ $(ECO_CONES): $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_START
 	  $(addprefix --scope ,$(ECO_SCOPE)) $(addprefix --liberty ,$(ECO_LIBERTY)) --database $(FLOW_RESULTS)/6_final.v \
 	  --tcl $@ | tee $(ECO_RESULTS)/eco_cones.log
 
-$(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN) $(ECO_REACH) $(ECO_ROUTE_CORES)))
+$(eval $(call flow_stamp,eco_release,cat flow/eco_release.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl scripts/eco_cones.py eco/switches.sdc $(MODE_SDC) constraints/shift_free.sdc; echo $(ECO_HOLD_AIM) $(ECO_HOLD_AGAIN) $(ECO_REACH) $(ECO_ROUTE_CORES)))
 
 # Each round is a database and the hold endpoints that its timing lists,
 # saved, so that a later round starts from the last one that is up to date.
@@ -155,7 +155,16 @@ eco-final: $(ECO_FINAL_GDS)
 
 # The last round's timing decides nothing more: its figures are the ECO's.
 # A slew or capacitance violation that the ECO left stops the stage here.
-$(ECO_ROUTED): $(call eco_list,$(ECO_LAST))
+# Then the setup pass of the flow's ECO stage (flow/eco.tcl) runs in
+# func_w, whose setup binds, with the release's switch constraints: cells
+# on paths under 2 ps at SS move one threshold voltage faster, which keeps
+# the routing, where hold at FF keeps its margin. The patch's take logic
+# came in front of paths that had 37.6 ps at SS on release 1.0's placement
+# and left them 3.5 ps in a placement estimate, with the new register
+# beside that logic. The pass changes nothing where setup is above 2 ps. A
+# miss that it cannot mend (its message "no cell to swap") is sign-off's
+# to judge; any other failure stops the stage.
+$(ECO_ROUTED): $(call eco_list,$(ECO_LAST)) $(FLOW_STAMPS)/eco_release.sha
 	@echo "eco: hold at FF $(call eco_worst_hold,$(ECO_LAST)) ps over every mode after round $(ECO_LAST)"
 	@lines=`grep -h '^ECO timing [a-z_]*: [0-9]* slew, [0-9]* capacitance violations' $(ECO_LOGS)/eco_timing$(ECO_LAST)_*.log`; \
 	echo "$$lines"; \
@@ -163,7 +172,13 @@ $(ECO_ROUTED): $(call eco_list,$(ECO_LAST))
 	  || { echo "eco: a mode of round $(ECO_LAST) has no slew and capacitance count"; exit 1; }; \
 	if echo "$$lines" | grep -qv ': 0 slew, 0 capacitance'; then \
 	  echo "eco: slew or capacitance violations after round $(ECO_LAST)"; exit 1; fi
-	cp $(call eco_db,$(ECO_LAST)) $@
+	cp $(call eco_db,$(ECO_LAST)) $(ECO_RESULTS)/5_4_eco_setup.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco_setup ECO_MODE=func_w ECO_PASS=setup \
+	  ECO_DB=$(ECO_RESULTS)/5_4_eco_setup.odb MODE_SDC_EXTRA=eco/switches.sdc NUM_CORES=$(ECO_ROUTE_CORES) \
+	  > /dev/null 2>&1 || grep -q 'under the aim and no cell to swap' $(ECO_LOGS)/eco_setup.log \
+	  || { grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_setup.log; echo "eco: the setup pass failed"; exit 1; }
+	grep -E '^(ECO|\[ERROR)' $(ECO_LOGS)/eco_setup.log
+	cp $(ECO_RESULTS)/5_4_eco_setup.odb $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_FINAL_GDS): $(ECO_ROUTED)

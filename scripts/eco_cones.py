@@ -265,10 +265,43 @@ class Netlist:
 def clock_sibling(netlist, old_registers, net, cell):
     # A new register takes the clock net of a register that both netlists
     # hold and that the new netlist clocks from the same net, since the
-    # database may buffer or delay it.
-    for other, (master, connections) in sorted(netlist.cells.items()):
-        if other != cell and connections.get("CLK") == net and register_name(other) in old_registers:
-            return register_name(other)
+    # database may buffer or delay it. The registers that its output
+    # reaches through logic come first, in order of name, then those whose
+    # logic it reads, then any: the database clocks each leaf of its tree
+    # near the registers on that leaf, and the ECO stage places the new
+    # register beside the cells that its output drives. (The first register
+    # by name put release 1.1's in_horizon on a leaf of an accumulator,
+    # 115 ps late against the scheduler's registers, and placed it 110 um
+    # from the take logic that it feeds.)
+    def reached(start, forward):
+        found, seen, stack = [], set(), [start]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if forward:
+                nexts = [c for c, _ in netlist.loads.get(current, [])]
+            else:
+                nexts = [netlist.driver[current][0]] if current in netlist.driver else []
+            for other in nexts:
+                master, connections = netlist.cells[other]
+                if SEQUENTIAL.match(master):
+                    found.append(other)
+                else:
+                    stack.extend(n for p, n in connections.items() if is_output(master, p) == forward)
+        return found
+    master, connections = netlist.cells[cell]
+    outputs = [n for p, n in connections.items() if is_output(master, p)]
+    inputs = [n for p, n in connections.items() if not is_output(master, p) and p != "CLK"]
+    groups = [sorted(set(r for n in outputs for r in reached(n, True))),
+              sorted(set(r for n in inputs for r in reached(n, False))),
+              sorted(netlist.cells)]
+    for group in groups:
+        for other in group:
+            if other != cell and netlist.cells[other][1].get("CLK") == net \
+                    and register_name(other) in old_registers:
+                return register_name(other)
     sys.exit(f"eco_cones: no register of the database shares the clock of {cell}")
 
 
