@@ -10,7 +10,7 @@ placement and one clock tree.
 
 | release | macros | state | built by |
 |---|---|---|---|
-| 1.1 | ten fakeram7_2048x39 | signed off: SIGNOFF PASS at `duc-eco` as released; its RTL patch now carries the mends of the silent-symbol horizon and of the register file's reset levels, whose layout is not yet done | `make signoff-1.1` at commit 6d085be (as released) |
+| 1.1 | ten fakeram7_2048x39 | signed off as released (SIGNOFF PASS at `duc-eco`), with the silent-symbol and reset-level faults; its RTL patch carries their mends, whose layout is not finished, and the uneven 30 kHz splits of mode N are not mended | `make signoff-1.1` at commit 6d085be (as released) |
 | 2.0 | eleven, the eleventh a staging store for subcarriers | RTL frozen with the ring bound of 2,042 words, the fix of review case G8 and the mends of the silent-symbol horizon and of the register file's reset levels; the eighth pass signs off (SIGNOFF PASS, setup +5.1 ps at SS, hold +6.9 ps at FF), and its deciding build, with every stage from the committed scripts, gave the same database and SIGNOFF PASS again | `make signoff` |
 
 Both releases build from this checkout side by side. Release 1.x's sources
@@ -227,29 +227,31 @@ each, so a reset inside a write's last cycle takes it whole or not at all.
 The testbench run counts (in release 1.1's bench list) and the control unit
 test reset_inside_write fail on the RTL before them and pass after, and
 counts also fails when the flag is read in the cycle after a take. Their
-layout is not done. The ECO stage compares each register input of the
+layout is not finished, so release 1.1's last finished layout is still the
+one signed off at commit 6d085be, and that layout has both faults: a
+silent symbol is taken without the `HORIZON` compare, and a reset that
+falls in the last cycle of a CTRL or CFG write can commit part of it and
+hang the bus. The ECO stage compares each register input of the
 scheduler, the register file and the switches by its function (random
 vectors, then a yosys proof of the inputs that agree) and builds a small
 patch (scripts/eco_cones.py) whose new cones end where the database already
 has the function they need; the patched netlist is proved against the
 patched RTL's synthesis, and a failed proof's counterexamples send the
-search round again. In a trial on release 1.0's globally routed database,
-standing in for its final one, with the patch pass stopped before its
-route, the patch had 19 register cells, 102 logic cells, 5 driven nets and
-3 rewired registers (proved on all 4,062 register inputs and output ports
-that it can reach, in the third search), and the patched database's
-netlist proved equal to the patched RTL's synthesis (4,043 of 4,043 inputs
-and ports, the scan paths 7,722 of 7,722). Its placement estimate of setup
-at SS in func_w misses by 118.3 ps on the take path, where the stand-in
-itself reads +37.6 ps (-578.9 ps with the compare in front of take): the
-flag's flop gets the clock leaf of an unrelated register and stands at the
-centre of its nets, 110 um from the take gate (beside it, on a scheduler
-leaf, the estimate reads +3.5 ps), and one driven net of the register file
-(37 loads) passes to a weaker synthesized gate, with 37 pins over the slew
-limit. Both are the ECO stage's to mend before `make signoff-1.1` at this
-commit is a result, and the `[frozen]` table of signoff/duc_eco.toml still
-lists only the first ECO's removed cells. Release 1.1 as released is
-rebuilt and signed off by `make signoff-1.1` at commit 6d085be. Release 1.1
+search round again. A new register takes the clock net of a register that
+its output reaches and is placed beside the cells that it drives, and a
+new cell that drives more than 24 pins is placed at x4. In a trial on
+release 1.0's globally routed database, standing in for its final one,
+with the patch pass stopped before its route, the patch had 19 register
+cells, 102 logic cells, 5 driven nets and 3 rewired registers (proved on
+all 4,062 register inputs and output ports that it can reach), and the
+patched database's netlist proved equal to the patched RTL's synthesis.
+Its placement estimate of setup at SS in func_w reads +20.5 ps on the take
+path (the stand-in itself +37.6 ps) and +89.4 ps from the flag's flop, with
+the stand-in's own 9 slew violations. The ECO stage has not yet run on
+release 1.0's final database, the `[frozen]` table of signoff/duc_eco.toml
+lists only the first ECO's removed cells, and eco/views holds the views of
+the layout signed off at 6d085be, so `make signoff-1.1` at this commit is
+not yet a result. Release 1.1
 also misses the uneven 30 kHz splits of mode N with a larger carrier above
 1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
 schedule does not carry (Bernau-DUC schedule, section Margins; `make
@@ -373,10 +375,17 @@ notes describe their use.
   silent-symbol horizon and the reset levels).
 - Release 1.1's mends: its patched RTL carries the mends of the
   silent-symbol horizon and of the register file's reset levels and passes
-  their tests, but its layout is not done (section Release
-  1.1), and `make signoff-1.1` at this commit stops in the ECO stage.
-  The uneven 30 kHz splits of mode N are not mended in release 1.1,
-  whose schedule cannot carry them; its documents say so.
+  their tests, but their layout is not finished (section Release 1.1) and
+  `make signoff-1.1` has not run at this commit. Release 1.1's signed-off
+  layout (commit 6d085be) has both faults.
+- Release 1.1 underruns at the uneven 30 kHz splits of mode N with a
+  larger carrier above 1,160 subcarriers (the testbench run wide_n), and
+  this is not mended. A load holds its two transform macros for half its
+  count in sample periods, so two wide loads and four 2,048-point
+  transforms need about A + 852 of a symbol's 2,192 samples for a larger
+  carrier of A subcarriers, and no load order carries A above about 1,340.
+  A mend changes release 1.1's architecture (release 2.0's staging store
+  is one), which an ECO of its layout cannot do.
 - The testbench's twelve runs of release 2.0 take about 52 s, over
   sign-off's advice of 40 s, since counts and wide_n carry the segments of
   the silent-symbol horizon and of the uneven 30 kHz splits.
