@@ -1,0 +1,59 @@
+Release 1.0 rebuilt on a new machine, as the base of release 1.1's mends
+========================================================================
+
+The ECO of release 1.1's mends (the silent-symbol horizon and the register
+file's reset levels) runs on release 1.0's final database, and the build
+folder of the machine this ran on was empty. ``make final`` at commit
+ec742f3 rebuilt release 1.0 from synthesis to GDS, and ``make eco-final``
+followed it on the same machine kind as the earlier records (15 cores, 47
+GB), with nothing else running beside it but the release 1.1 unit tests
+(``make eco-unit sched-unit``, which passed) in its first 20 minutes.
+
+The flow's figures came out line for line as in the clean make of release
+1.1 (run record Release 1.1 from an empty build folder). The ECO stage of
+release 1.0 printed, before and after its setup pass::
+
+    ECO before func_w slow: setup WNS -3.2 ps, 1 failing; hold WNS 20.9 ps, 0 failing, 0 under 6 ps
+    ECO func_w: setup round 1, 1 paths under 2.0 ps, 9 cells swapped, worst setup 14.9 ps
+    ECO before func_w fast: setup WNS 228.6 ps, 0 failing; hold WNS 4.8 ps, 0 failing, 16 under 6 ps
+    ECO before func_n fast: setup WNS 533.2 ps, 0 failing; hold WNS 4.9 ps, 0 failing, 15 under 6 ps
+    ECO before shift fast: setup WNS 536.2 ps, 0 failing; hold WNS 4.8 ps, 0 failing, 12 under 6 ps
+
+and its whole-block route ended with ``ECO route: 0 routing violations
+after the route``. The final database's MD5 sum is
+964d689998c7d3dd370386115ed89c4c.
+
+Stage times
+-----------
+
+The same stages took about 1.6 times as long as in the earlier clean make,
+with the same thread counts, on a processor that reports itself as an Intel
+Xeon at 2.00 GHz. Times are from the build folder's results and logs.
+
+==========================================  ===========  =============  =====================
+stage                                       ended (UTC)  minutes here   minutes, clean make
+==========================================  ===========  =============  =====================
+synthesis and floorplan                     01:03        8              6
+placement                                   01:16        13             8
+clock tree                                  01:43        27             15
+global route                                02:06        23             14
+detailed route                              03:44        98             58
+release 1.0 ECO stage (clock, hold, mend,   06:53        189            111
+whole-block route, setup)
+finish and GDS of release 1.0               07:09        16             8
+==========================================  ===========  =============  =====================
+
+The whole-block route of the ECO stage alone took 6,155 s (93 minutes,
+peak 32.4 GB at 8 threads), against 41 minutes in the clean make.
+
+Left open
+---------
+
+- Release 1.0 alone took 6 hours 14 minutes here. At this speed release
+  1.1 from an empty build folder would take about ten hours against its
+  target of 6 hours 15 minutes, so the target is missed on this machine.
+  Nothing in the flow changed, and the cause was not looked into beyond
+  the processor's own report.
+- ``make eco-final`` started at 07:09 and did not end in this session.
+  Release 1.1's mends therefore still have no layout, and ``make
+  signoff-1.1`` was not run.
