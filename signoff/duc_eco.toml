@@ -33,29 +33,26 @@ sdc = ["constraints/shift.sdc", "eco/switches.sdc"]
 [frozen]
 start = "build/flow/results/asap7/duc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The cells that the patch removes, as the ECO stage's log lists them (the
-# replaced flops of both switches, the logic in front of them and the
-# buffer chains that fed only them), then the flops that it adds to the
-# switches' clocks.
+# The cells that the patch removes, as the ECO stage's log lists them, then
+# the registers that it adds or puts in place of removed ones.
 except = [
-  "_126964_", "_126965_", "_126971_", "_126972_", "_134265_", "_134271_", "_134276_",
   "u_core_switch.a_enable$_DFF_P_", "u_core_switch.a_stage0$_DFF_P_",
-  "u_smp_switch.sel_b_active$_DFF_PN0__79", "u_core_switch.sel_b_active$_DFF_PN0__74",
-  "u_smp_switch.a_enable$_DFF_P_", "u_smp_switch.a_stage0$_DFF_P_", "wire12537", "wire12538",
-  "wire12539", "wire12540", "wire12601", "wire12602", "wire12603", "wire12604", "wire12609",
-  "wire12610", "wire12611", "wire12612", "wire12624", "wire12625", "wire12626", "wire12627",
-  "wire12628", "wire12629", "wire12636", "wire12637", "wire12638", "wire12639", "wire12640",
-  "wire12641",
+  "u_smp_switch.a_enable$_DFF_P_", "u_smp_switch.a_stage0$_DFF_P_", "wire12609", "wire12539",
+  "wire12601", "wire12537", "_118524_", "_107307_", "_107200_", "_107229_", "_107115_", "_108908_",
+  "wire12610", "wire12540", "wire12602", "wire12538", "_108905_", "_108904_", "_108896_",
+  "_108901_", "_108902_", "_108903_", "_108891_", "_108895_", "_108899_", "_108888_", "_108890_",
+  "_108893_", "_108894_", "_108897_", "_108898_",
   "u_core_switch.a_enable$_DFF_PN0_", "u_core_switch.a_stage0$_DFF_PN0_",
   "u_smp_switch.a_enable$_DFF_PN0_", "u_smp_switch.a_stage0$_DFF_PN0_",
   "u_core_switch.a_wait[0]$_DFF_PP0_", "u_core_switch.a_wait[1]$_DFF_PP0_",
   "u_core_switch.a_wait[2]$_DFF_PP0_", "u_core_switch.a_wait[3]$_DFF_PP0_",
   "u_core_switch.a_wait[4]$_DFF_PP0_", "u_core_switch.a_wait[5]$_DFF_PP0_",
+  "u_regs.ahb_rst_level$_DFF_P_", "u_regs.radio_rst_level$_DFF_P_", "u_sched.in_horizon$_DFF_P_",
   "u_smp_switch.a_wait[0]$_DFF_PP0_", "u_smp_switch.a_wait[1]$_DFF_PP0_",
   "u_smp_switch.a_wait[2]$_DFF_PP0_", "u_smp_switch.a_wait[3]$_DFF_PP0_",
   "u_smp_switch.a_wait[4]$_DFF_PP0_", "u_smp_switch.a_wait[5]$_DFF_PP0_"
 ]
-reason = "release 1.1 changes the reset of the core and sample clock switches (review case C1): a_stage0 and a_enable of each switch are replaced by flops with an asynchronous clear and a_wait[0] to a_wait[5] are added, all on the switch's own clk_a net, as the patched RTL synthesizes them; their old cones, tie cells and the buffers that drove only them are removed. Every other cell keeps its place, and the delay buffers of the hold repair are added cells"
+reason = "release 1.1 changes the reset of the core and sample clock switches (review case C1), the scheduler's take of a silent symbol and the register file's reset levels. a_stage0 and a_enable of each switch are replaced by flops with an asynchronous clear and a_wait[0] to a_wait[5] are added, all on the switch's own clk_a net; the scheduler gains in_horizon and the register file ahb_rst_level and radio_rst_level, each on the clock net of a register that its output reaches. The patch removes the replaced flops, the logic in front of them and of the scheduler's take and the register file's write strobes that the new cones replace, and the buffers that drove only them. Every other cell keeps its place; the new logic cells, the buffer chains into it, the delay buffers of the hold repair and the setup pass's swaps are added or resized cells"
 
 [[rebuilt]]
 committed = "eco/views/duc.lef"

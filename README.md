@@ -247,11 +247,14 @@ all 4,062 register inputs and output ports that it can reach), and the
 patched database's netlist proved equal to the patched RTL's synthesis.
 Its placement estimate of setup at SS in func_w reads +20.5 ps on the take
 path (the stand-in itself +37.6 ps) and +89.4 ps from the flag's flop, with
-the stand-in's own 9 slew violations. The ECO stage has not yet run on
-release 1.0's final database, the `[frozen]` table of signoff/duc_eco.toml
-lists only the first ECO's removed cells, and eco/views holds the views of
-the layout signed off at 6d085be, so `make signoff-1.1` at this commit is
-not yet a result. Release 1.1
+the stand-in's own 9 slew violations. On release 1.0's final database, rebuilt
+at commit ec742f3 (run record Release 1.0 rebuilt on a new machine), the
+search gave the same patch and proof, and the patch pass placed 372 cells
+(with the delay buffers of the hold repair) and removed 33; the `[frozen]`
+table of signoff/duc_eco.toml lists those 33 and the 19 new registers from
+that pass's log. The stage's route and later rounds, finish, GDS and views
+did not run to their end, eco/views holds the views of the layout signed
+off at 6d085be, and `make signoff-1.1` has not run at this commit. Release 1.1
 also misses the uneven 30 kHz splits of mode N with a larger carrier above
 1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
 schedule does not carry (Bernau-DUC schedule, section Margins; `make
