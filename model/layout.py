@@ -43,7 +43,7 @@ class Job:
     """
 
     def __init__(self, n, flavour='T', swap=0, align=(0, 0), rotation=(0, 0),
-                 half=(0, 0), latency=PASS_LATENCY, shift=SHIFT):
+                 half=None, latency=PASS_LATENCY, shift=SHIFT):
         assert n in (4096, 2048)
         assert flavour in ('T', 'A')
         assert flavour == 'T' or n == 4096
@@ -55,7 +55,8 @@ class Job:
         self.swap = swap
         self.align = tuple(align)
         self.rotation = tuple(rotation)
-        self.half = tuple(half)
+        # macro half (bit 10) of each logical macro under pair sharing, 2,048 points only
+        self.half = tuple(half) if half is not None else None
         self.latency = latency
         self.shift = shift
         self.raw_bits = 11 if n == 4096 else 10
@@ -72,11 +73,18 @@ class Job:
     def physical(self, lm, raw):
         lm = np.asarray(lm, dtype=np.int64)
         raw = np.asarray(raw, dtype=np.int64)
+        out = np.empty_like(raw)
+        if self.n == 2048 and self.half is not None:
+            # pair sharing: bit 10 is the macro half, and the 10-bit raw
+            # address turns inside it, so two symbols share a macro
+            for index in range(2):
+                sel = lm == index
+                out[sel] = (self.half[index] << 10) | rotl(raw[sel], self.rotation[index], 10)
+            return out
         if self.n == 2048:
             # 2,048 points: the 10-bit raw address keeps bit 5 of the
             # 11-bit address clear, so loads trail the same way as at 4,096
             raw = ((raw >> 5) << 6) | (raw & 31)
-        out = np.empty_like(raw)
         for index in range(2):
             sel = lm == index
             out[sel] = rotl(raw[sel], self.rotation[index], 11)
@@ -283,6 +291,8 @@ def selftest(verbose=True):
                                 align=(5, 17), rotation=(5, 6)))
             configs.append(dict(n=2048, flavour='T', swap=swap, latency=latency,
                                 align=(7, 0), rotation=(2, 9)))
+            configs.append(dict(n=2048, flavour='T', swap=swap, latency=latency,
+                                align=(7, 0), rotation=(3, 8), half=(1, 0)))
     for cfg in configs:
         job = Job(**cfg)
         try:
@@ -294,8 +304,9 @@ def selftest(verbose=True):
             failures += 1
             ok = f'FAIL {exc}'
         if verbose:
+            halves = f" halves={cfg['half']}" if 'half' in cfg else ''
             print(f"layout n={cfg['n']} flavour={cfg['flavour']} swap={cfg['swap']} "
-                  f"latency={cfg['latency']}: {ok}")
+                  f"latency={cfg['latency']}{halves}: {ok}")
     # a partial load: bins outside the range are never written or read
     job = Job(4096, 'A', latency=84, align=alignment(4096, 'A', 1000), rotation=(4, 9))
     check_pass_order(job, bins=np.arange(1000, 2650))

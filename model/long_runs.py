@@ -1,5 +1,7 @@
-"""Long mode N runs of the uneven 30 kHz splits, both releases."""
+"""Long mode N runs of the uneven 30 kHz splits, both releases, and with
+--pair-sharing also release 1.1 with pair sharing on the wider splits."""
 
+import argparse
 import math
 import sys
 from multiprocessing import Pool
@@ -9,12 +11,16 @@ import schedule
 HALF_SUBFRAMES = 12.75
 SPLITS = [(824, 824), (1104, 456), (1160, 490), (1170, 480), (1200, 450), (1272, 288)]
 RELEASES = ('1.1', '2.0')
+SHARED = '1.1 with pair sharing'
+SPLITS_SHARED = SPLITS + [(1400, 250), (1428, 132), (1536, 114), (1600, 48), (1648, 2)]
 JOBS = 2
 
 
 def least_by_half_subframe(args):
     release, big, small = args
-    model = schedule.Model('N', schedule.split('N', big, small), periods=HALF_SUBFRAMES, release=release)
+    sharing = release == SHARED
+    model = schedule.Model('N', schedule.split('N', big, small), periods=HALF_SUBFRAMES,
+                           release='1.1' if sharing else release, pair_sharing=sharing)
     model.run()
 
     # least margin of the symbols that start in each half subframe
@@ -28,7 +34,12 @@ def least_by_half_subframe(args):
 
 
 def main():
-    todo = [(release, big, small) for release in RELEASES for big, small in SPLITS]
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--pair-sharing', action='store_true')
+    args = parser.parse_args()
+    releases = RELEASES + (SHARED,) if args.pair_sharing else RELEASES
+    todo = [(release, big, small) for release in releases
+            for big, small in (SPLITS_SHARED if release == SHARED else SPLITS)]
     with Pool(JOBS) as pool:
         results = pool.map(least_by_half_subframe, todo)
 
@@ -38,7 +49,7 @@ def main():
           '(as the case table places a split)')
     print('least margin in samples of the symbols that start in each half subframe, the loss a half subframe '
           f'from the 2nd to the {count - 1}th, and the first half subframe with a late symbol')
-    for release in RELEASES:
+    for release in releases:
         print()
         print(f'release {release}')
         print(f"{'split':10s}" + ''.join(f'{h + 1:>7d}' for h in range(count)) + f"{'loss':>7s}  first late")

@@ -7,6 +7,7 @@ the RTL stalls on. `python3 model/schedule.py` runs the listed cases and prints
 the margins; it fails when a supported case has no positive margin. With
 --sweep it runs the placement sweep instead. Release 2.0's staging ring is the
 default, and --release 1.1 runs release 1.1's direct load and its cases.
+--pair-sharing lets two 2,048-point symbols share each macro in release 1.1.
 """
 
 import argparse
@@ -29,6 +30,7 @@ TAIL_LIMIT = 2048         # a transform ends at most this far ahead of its windo
 SLOTS = 5                 # symbols in flight (loading, queued, running or read)
 OPEN_SAMPLES = 3          # from one load's end to the opening of the next
 WINDOW_GUARD = 4          # the readout writes at most to drain_time + 6140
+UNITS = 8                 # macro halves under pair sharing, unit 2 macro + half
 
 # staging ring of release 2.0
 RING_BOUND = 2042         # words in the ring, beats asked for included
@@ -125,6 +127,9 @@ class Transform:
         self.slot_end = None
         self.readable = False
         self.position_macro = None
+        # pair sharing: macro halves by lm, and whether the load joined the one before
+        self.units = None
+        self.followed = False
         # ring of release 2.0, in words
         self.words = 2 * (sym.count // 2)
         self.asked = 0
@@ -138,9 +143,12 @@ class Model:
 
     def __init__(self, mode, carriers, periods=1.25, horizon=HORIZON,
                  start_delay=START_DELAY, tail_limit=TAIL_LIMIT, release='2.0',
-                 ring_bound=RING_BOUND):
+                 ring_bound=RING_BOUND, pair_sharing=False):
         self.mode = mode
         self.release = release
+        # pair sharing applies in release 1.1 while every carrier sent is at 30 kHz in mode N
+        self.sharing = pair_sharing and release == '1.1' and mode == 'N' and not any(
+            car['khz15'] for car in carriers if car['enable'] and car['count'] >= 2)
         self.horizon = horizon
         self.start_delay = start_delay
         self.tail_limit = tail_limit
@@ -179,6 +187,12 @@ class Model:
         self.ring_count = 0
         self.ring_peak = 0
         self.readout_reads = [0] * 4
+        # pair sharing: owner, occupant and orientation of each macro half
+        self.unit_owner = [None] * UNITS
+        self.unit_occupant = [None] * UNITS
+        self.unit_top = [0] * UNITS
+        self.unit_rotation = [0] * UNITS
+        self.previous_load = None
 
     # a word holds an unread sample of the macro's earlier transform
     def word_free(self, macro, addr):
@@ -194,6 +208,103 @@ class Model:
             return True
         tr = self.transforms[tid]
         return tr.done_reading or tr.free_ptr > self.occupant_top[macro]
+
+    # pair sharing: a 2,048-point symbol takes one half of each of two macros
+    def unit_clear(self, unit):
+        tid = self.unit_occupant[unit]
+        if tid is None:
+            return True
+        tr = self.transforms[tid]
+        return tr.done_reading or tr.free_ptr > self.unit_top[unit]
+
+    def unit_term(self, tr, unit):
+        """(rows start to free, all free) of tr's samples in a macro half."""
+        sym = tr.sym
+        lm = 0 if unit == tr.units[0] else 1
+        low, top = (sym.n // 2, sym.n - 1) if lm == tr.tail_lm else (0, sym.n // 2 - 1)
+        first = sym.free_base + low
+        last = sym.free_base + top
+        end = tr.slot_end
+        return (latest(end + tenth(first), sym.location + first - OUTPUT_DEPTH),
+                latest(end + tenth(last), sym.location + last - OUTPUT_DEPTH))
+
+    def predict_units(self, sym, now, times, pair):
+        """(engine start, load end) of sym on the two halves of pair."""
+        macros = {unit // 2 for unit in pair}
+        begin = latest(times[pair[0]][0], times[pair[1]][0], now)
+        load_end = begin + sym.count // 2
+
+        # a run under way on either macro stalls the load, and a queued run
+        # there waits for the load's end
+        if self.engine_tr is not None and self.engine_until > begin and macros & set(self.engine_tr.macros):
+            load_end += self.engine_until - begin
+        engine_end = latest(now, self.engine_until)
+        for queued in self.engine_queue:
+            run = run_samples(queued.sym.n)
+            begin_run = latest(engine_end, queued.slot_end - run)
+            if macros & set(queued.macros) and begin_run < load_end:
+                begin_run = load_end
+            engine_end = begin_run + run
+        return latest(load_end, times[pair[0]][1], times[pair[1]][1], engine_end), load_end
+
+    def choose_units(self, sym, now):
+        times = []
+        for unit in range(UNITS):
+            first, last = now, now
+            for tid in (self.unit_owner[unit], self.unit_occupant[unit]):
+                if tid is None:
+                    continue
+                f, l = self.unit_term(self.transforms[tid], unit)
+                first, last = latest(first, f), latest(last, l)
+            times.append((first, last))
+        choices = [(a, b) for a in range(UNITS) for b in range(a + 1, UNITS) if a // 2 != b // 2]
+
+        # A load joins the macros of the load before it when one of the two
+        # lasts at most half an engine run and that load did not join another.
+        # The short load then delays the other's run a little, and the two runs
+        # give the engine work on those macros through the next wide load on
+        # the other two.
+        follow = False
+        previous = self.previous_load
+        if (previous is not None and not previous.followed
+                and min(sym.count, previous.sym.count) // 2 <= run_samples(2048) // 2):
+            free = [pair for pair in choices if {unit // 2 for unit in pair} == set(previous.macros)
+                    and all(self.unit_owner[unit] is None for unit in pair)]
+            if free:
+                choices = free
+                follow = True
+
+        best = None
+        for pair in choices:
+            start, load_end = self.predict_units(sym, now, times, pair)
+            if best is None or (start, load_end) < best[:2]:
+                best = (start, load_end, pair)
+        start, _, pair = best
+        if times[pair[0]][1] > times[pair[1]][1]:
+            pair = pair[::-1]
+        return list(pair), start, follow
+
+    def assign_units(self, tr, now):
+        sym = tr.sym
+        units, _, follow = self.choose_units(sym, now)
+        if any(self.unit_owner[unit] is not None for unit in units):
+            return False
+        rot = [(self.unit_rotation[unit] + 5) % 10 for unit in units]
+        half = [unit % 2 for unit in units]
+        for unit, r in zip(units, rot):
+            self.unit_rotation[unit] = r
+            self.unit_owner[unit] = tr.tid
+        swap = 1 ^ (layout.PASS_LATENCY & 1)
+        tr.job = Job(sym.n, 'T', swap=swap, rotation=rot, half=half,
+                     align=layout.alignment(sym.n, 'T', sym.first))
+        tr.tail_lm = (layout.PASS_LATENCY & 1) ^ swap
+        tr.macros = [unit // 2 for unit in units]
+        tr.units = units
+        tr.followed = follow
+        self.previous_load = tr
+        k = (sym.first + np.arange(sym.count)) % sym.n
+        tr.bin_lm, tr.bin_addr = tr.job.addr(tr.job.bin_word(k))
+        return True
 
     def engine_holds(self, macro, t):
         return t < self.engine_until and self.engine_tr is not None and macro in self.engine_tr.macros
@@ -299,7 +410,7 @@ class Model:
             nxt = self.load_queue[0]
             if nxt.sym.start - t <= self.horizon:
                 self.take_slot(nxt, t)
-                if self.assign(nxt, t):
+                if (self.assign_units if self.sharing else self.assign)(nxt, t):
                     self.loading = nxt
                     nxt.load_start = t
                     self.load_queue.pop(0)
@@ -391,7 +502,13 @@ class Model:
             sym = tr.sym
             run = run_samples(sym.n)
             earliest = sym.location + sym.span - OUTPUT_DEPTH - self.tail_limit - run
-            if t >= earliest and all(self.macro_clear(mc) for mc in tr.macros):
+            if self.sharing:
+                # the engine also waits while a load writes either of its macros
+                clear = all(self.unit_clear(unit) for unit in tr.units) and not (
+                    self.loading is not None and set(self.loading.macros) & set(tr.macros))
+            else:
+                clear = all(self.macro_clear(mc) for mc in tr.macros)
+            if t >= earliest and clear:
                 tr.engine_start = t
                 tr.engine_end = t + run
                 tr.slot_end = t + run
@@ -418,13 +535,21 @@ class Model:
             if avail <= 0:
                 break
             count = min(avail, limit - tr.read_pos)
+            if self.sharing and self.engine_tr is not tr and t < self.engine_until:
+                # the engine holds both its macros, so the readout of a symbol
+                # in their other halves stops at its first sample there
+                held = np.isin(tr.position_macro[tr.read_pos:tr.read_pos + count], self.engine_tr.macros)
+                if held.any():
+                    count = int(np.argmax(held))
+                if count == 0:
+                    continue
             when = t + used / CYCLES
             slack = sym.location + tr.read_pos - when - PIPE_SAMPLES
             key = (sym.carrier, sym.index)
             self.slack[key] = min(self.slack.get(key, math.inf), slack)
             if slack < 0:
                 self.underruns += 1
-            if tr.position_macro is not None:
+            if tr.position_macro is not None and not self.sharing:
                 for j in range(tr.read_pos, tr.read_pos + count):
                     macro_reads[tr.position_macro[j]] += 1
             tr.read_pos += count
@@ -438,6 +563,9 @@ class Model:
                 for mc in range(4):
                     if self.occupant[mc] == tr.tid:
                         self.occupant[mc] = None
+                for unit in range(UNITS):
+                    if self.unit_occupant[unit] == tr.tid:
+                        self.unit_occupant[unit] = None
         self.readout_reads = macro_reads
         # drain: a sample that is due and unwritten is an underrun
         for tr in self.in_flight:
@@ -467,7 +595,15 @@ class Model:
             self.occupant[mc] = tr.tid
             self.occupant_top[mc] = int(m[sel].max())
             self.owner[mc] = None
-        if self.release != '1.1':
+            if self.sharing:
+                unit = tr.units[v]
+                self.unit_owner[unit] = None
+                self.unit_occupant[unit] = tr.tid
+                self.unit_top[unit] = self.occupant_top[mc]
+        if self.sharing:
+            sample = (np.arange(sym.span) - sym.free_base) % sym.n
+            tr.position_macro = np.array(tr.macros)[lm[sample]]
+        elif self.release != '1.1':
             sample = (np.arange(sym.span) - sym.free_base) % sym.n
             tr.position_macro = np.array(tr.macros)[lm[sample]].tolist()
 
@@ -562,6 +698,16 @@ CASES = [
     ('N mixed 15/30/15/30', 'N', mix('1010'), True),
     ('N mixed 15/30/30/15', 'N', mix('1001'), True),
 ]
+
+# Release 1.1 with pair sharing: the case table and the uneven 30 kHz splits
+# of mode N, around DC unless a first bin is given
+CASES_SHARED = CASES + [
+    ('N 30 kHz 1600+48 F 1248, 810', 'N', [carrier(c, count=count, first=first)
+        for c, (count, first) in enumerate(((1600, 1248), (48, 810)) * 2)], True),
+]
+for big, small in ((1648, 2), (1600, 48), (1536, 114), (1428, 132), (1400, 250), (1272, 288),
+                   (1200, 450), (1170, 480), (1160, 490), (1104, 456)):
+    CASES_SHARED.append((f'N 30 kHz {big}+{small}', 'N', split('N', big, small), True))
 
 # about 30 symbols of 4,096 points, so each run crosses two long-prefix symbols
 PERIODS = {'W': 2.25, 'N': 4.25}
@@ -762,6 +908,12 @@ SWEEP = [
     ('N', 0, 824, 824, True),
 ]
 
+# Pair sharing changes only the 30 kHz splits of mode N, which run at every placement.
+SWEEP_SHARED = [('N', 0, big, small, True)
+                for big, small in ((1650, 0), (1648, 2), (1600, 48), (1550, 100), (1536, 114), (1500, 150),
+                                   (1428, 132), (1400, 250), (1300, 350), (1272, 288), (1222, 428),
+                                   (1220, 430), (1200, 450), (1104, 456), (1000, 650), (826, 824))]
+
 # Release 2.0 supports every placement, so every split runs at all of them.
 SWEEP_STAGED = [(mode, khz15, big, small, True)
                 for mode, khz15 in (('W', 0), ('N', 1))
@@ -824,7 +976,7 @@ def run_all(todo, jobs):
 
 def sweep(jobs, scale, options):
     staged = options['release'] != '1.1'
-    splits = SWEEP_STAGED if staged else SWEEP
+    splits = SWEEP_STAGED if staged else (SWEEP_SHARED if options.get('pair_sharing') else SWEEP)
     todo = []
     for mode, khz15, big, small, run_across in splits:
         for first, across, cars in placements(mode, khz15, big, small):
@@ -926,18 +1078,27 @@ def main():
     parser.add_argument('--release', choices=('1.1', '2.0'), default='2.0')
     parser.add_argument('--ring-bound', type=int, default=RING_BOUND)
     parser.add_argument('--horizon', type=int, default=HORIZON)
+    parser.add_argument('--pair-sharing', action='store_true',
+                        help='release 1.1 with two 2,048-point symbols on each macro')
     args = parser.parse_args()
+    if args.pair_sharing and args.release != '1.1':
+        parser.error('--pair-sharing needs --release 1.1')
     options = dict(release=args.release, ring_bound=args.ring_bound, horizon=args.horizon)
+    if args.pair_sharing:
+        options['pair_sharing'] = True
     if args.sweep:
         return sweep(args.jobs, args.scale, options)
     if args.sweep_nr:
         return nr_sweep(args.jobs, args.scale, options)
     staged = args.release != '1.1'
-    cases = [c for c in (CASES_STAGED if staged else CASES) if not args.case or args.case in c[0]]
+    table = CASES_STAGED if staged else (CASES_SHARED if args.pair_sharing else CASES)
+    cases = [c for c in table if not args.case or args.case in c[0]]
     todo = [(name, mode, cars, args.scale, options) for name, mode, cars, _ in cases]
     results = run_all(todo, args.jobs)
     bad = 0
     print('load order by start time, ties to the larger count, then the lower carrier index')
+    if args.pair_sharing:
+        print('pair sharing: two 2,048-point symbols on each macro while every carrier is at 30 kHz in mode N')
     if staged:
         print(f'staging ring: bound {args.ring_bound} words; a peak over the store\'s {RING_WORDS} words '
               'overwrites a word and fails')
