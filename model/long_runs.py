@@ -1,5 +1,5 @@
 """Long mode N runs of the uneven 30 kHz splits, both releases, and with
---pair-sharing also release 1.1 with pair sharing on the wider splits."""
+--pair-sharing also release 1.1 with its planned pair sharing on the wider splits."""
 
 import argparse
 import math

@@ -7,7 +7,9 @@ the RTL stalls on. `python3 model/schedule.py` runs the listed cases and prints
 the margins; it fails when a supported case has no positive margin. With
 --sweep it runs the placement sweep instead. Release 2.0's staging ring is the
 default, and --release 1.1 runs release 1.1's direct load and its cases.
---pair-sharing lets two 2,048-point symbols share each macro in release 1.1.
+--pair-sharing runs the schedule planned for release 1.1's mend of the uneven
+30 kHz splits of mode N, in which two 2,048-point symbols share each macro.
+Release 1.1's RTL does not have it yet.
 """
 
 import argparse
@@ -1079,7 +1081,7 @@ def main():
     parser.add_argument('--ring-bound', type=int, default=RING_BOUND)
     parser.add_argument('--horizon', type=int, default=HORIZON)
     parser.add_argument('--pair-sharing', action='store_true',
-                        help='release 1.1 with two 2,048-point symbols on each macro')
+                        help="release 1.1's planned pair sharing, two 2,048-point symbols on each macro")
     args = parser.parse_args()
     if args.pair_sharing and args.release != '1.1':
         parser.error('--pair-sharing needs --release 1.1')
@@ -1098,7 +1100,7 @@ def main():
     bad = 0
     print('load order by start time, ties to the larger count, then the lower carrier index')
     if args.pair_sharing:
-        print('pair sharing: two 2,048-point symbols on each macro while every carrier is at 30 kHz in mode N')
+        print('pair sharing (planned, not in the RTL): two 2,048-point symbols on each macro while every carrier is at 30 kHz in mode N')
     if staged:
         print(f'staging ring: bound {args.ring_bound} words; a peak over the store\'s {RING_WORDS} words '
               'overwrites a word and fails')

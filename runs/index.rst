@@ -93,6 +93,9 @@ date        run                  stage reached    WNS (ps)  TNS (ps)    hold (ps
 2026-12-31  base, rebuilt on a   GDS              +14.9     0           +4.8       0          0      .           Release 1.0 rebuilt on a new machine,
             new machine (1.1's                                                                                   as the base of release 1.1's mends
             mends not laid out)
+2026-12-31  release 1.1 pair     schedule model   .         .           .          .          .      .           Release 1.1 pair sharing in the
+            sharing (model                                                                                       schedule model
+            only)
 ==========  ===================  ===============  ========  ==========  =========  =========  =====  ==========  ====================================
 
 WNS and TNS are for mode func_w (mode func_n and shift had over 470 ps of

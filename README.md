@@ -387,8 +387,18 @@ notes describe their use.
   count in sample periods, so two wide loads and four 2,048-point
   transforms need about A + 852 of a symbol's 2,192 samples for a larger
   carrier of A subcarriers, and no load order carries A above about 1,340.
-  A mend changes release 1.1's architecture (release 2.0's staging store
-  is one), which an ECO of its layout cannot do.
+  A mend changes release 1.1's architecture, which an ECO of its layout
+  cannot do. Release 2.0's staging store is one mend but needs an eleventh
+  macro. The schedule model runs another within release 1.1's ten macros
+  (`python3 model/schedule.py --release 1.1 --pair-sharing`; run record
+  Release 1.1 pair sharing in the schedule model): while every carrier is
+  at 30 kHz in mode N, two 2,048-point symbols share a pair of macros, one
+  in each half. It carries every split tried from 1,650 + 0 to 826 + 824
+  at 32 placements (least margin 2,171 samples) and 1,272 + 288 and 1,200
+  + 450 over 12.75 half subframes with no loss. It exists only in the
+  model: no RTL, no design review, and no run of the readout held by the
+  engine near the drain or of a change between 15 and 30 kHz. Its RTL and a
+  new layout of release 1.1 are still to do.
 - The testbench's twelve runs of release 2.0 take about 52 s, over
   sign-off's advice of 40 s, since counts and wide_n carry the segments of
   the silent-symbol horizon and of the uneven 30 kHz splits.
