@@ -205,30 +205,24 @@ class Model:
         return tr.done_reading or tr.free_ptr > self.occ_m[macro, addr]
 
     def macro_clear(self, macro):
-        tid = self.occupant[macro]
+        return self.read_past(self.occupant[macro], self.occupant_top[macro])
+
+    def read_past(self, tid, top):
         if tid is None:
             return True
         tr = self.transforms[tid]
-        return tr.done_reading or tr.free_ptr > self.occupant_top[macro]
+        return tr.done_reading or tr.free_ptr > top
 
     # pair sharing: a 2,048-point symbol takes one half of each of two macros
     def unit_clear(self, unit):
-        tid = self.unit_occupant[unit]
-        if tid is None:
-            return True
-        tr = self.transforms[tid]
-        return tr.done_reading or tr.free_ptr > self.unit_top[unit]
+        return self.read_past(self.unit_occupant[unit], self.unit_top[unit])
 
     def unit_term(self, tr, unit):
         """(rows start to free, all free) of tr's samples in a macro half."""
         sym = tr.sym
         lm = 0 if unit == tr.units[0] else 1
         low, top = (sym.n // 2, sym.n - 1) if lm == tr.tail_lm else (0, sym.n // 2 - 1)
-        first = sym.free_base + low
-        last = sym.free_base + top
-        end = tr.slot_end
-        return (latest(end + tenth(first), sym.location + first - OUTPUT_DEPTH),
-                latest(end + tenth(last), sym.location + last - OUTPUT_DEPTH))
+        return self.span_times(tr, low, top)
 
     def predict_units(self, sym, now, times, pair):
         """(engine start, load end) of sym on the two halves of pair."""
@@ -250,15 +244,7 @@ class Model:
         return latest(load_end, times[pair[0]][1], times[pair[1]][1], engine_end), load_end
 
     def choose_units(self, sym, now):
-        times = []
-        for unit in range(UNITS):
-            first, last = now, now
-            for tid in (self.unit_owner[unit], self.unit_occupant[unit]):
-                if tid is None:
-                    continue
-                f, l = self.unit_term(self.transforms[tid], unit)
-                first, last = latest(first, f), latest(last, l)
-            times.append((first, last))
+        times = self.free_times(self.unit_owner, self.unit_occupant, self.unit_term, now)
         choices = [(a, b) for a in range(UNITS) for b in range(a + 1, UNITS) if a // 2 != b // 2]
 
         # A load joins the macros of the load before it when one of the two
@@ -311,6 +297,15 @@ class Model:
     def engine_holds(self, macro, t):
         return t < self.engine_until and self.engine_tr is not None and macro in self.engine_tr.macros
 
+    def span_times(self, tr, low, top):
+        """(rows start to free, all free) of tr's samples low to top."""
+        sym = tr.sym
+        first = sym.free_base + low
+        last = sym.free_base + top
+        end = tr.slot_end
+        return (latest(end + tenth(first), sym.location + first - OUTPUT_DEPTH),
+                latest(end + tenth(last), sym.location + last - OUTPUT_DEPTH))
+
     def term(self, tr, macro):
         """(rows start to free, all free) of tr's samples in a macro."""
         sym = tr.sym
@@ -324,22 +319,23 @@ class Model:
                 low, top = min(low, sym.n // 2), max(top, sym.n - 1)
             else:
                 low, top = 0, sym.n - 1
-        first = sym.free_base + low
-        last = sym.free_base + top
-        end = tr.slot_end
-        return (latest(end + tenth(first), sym.location + first - OUTPUT_DEPTH),
-                latest(end + tenth(last), sym.location + last - OUTPUT_DEPTH))
+        return self.span_times(tr, low, top)
 
-    def choose_pair(self, sym, now):
+    def free_times(self, owners, occupants, term, now):
+        """(rows start to free, all free) of each macro, or macro half."""
         times = []
-        for mc in range(4):
+        for place, tids in enumerate(zip(owners, occupants)):
             first, last = now, now
-            for tid in (self.owner[mc], self.occupant[mc]):
+            for tid in tids:
                 if tid is None:
                     continue
-                f, l = self.term(self.transforms[tid], mc)
+                f, l = term(self.transforms[tid], place)
                 first, last = latest(first, f), latest(last, l)
             times.append((first, last))
+        return times
+
+    def choose_pair(self, sym, now):
+        times = self.free_times(self.owner, self.occupant, self.term, now)
         best = None
         for a in range(4):
             for b in range(a + 1, 4):
