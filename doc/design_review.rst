@@ -802,3 +802,70 @@ simulation or sign-off.
      - Open: the recipes are those of the deciding run; the README warns
        of it.
      - Reading of the Makefile.
+
+Release 1.1 pair sharing
+------------------------
+
+Pair sharing is the schedule planned for release 1.1's uneven 30 kHz splits
+of mode N: while every carrier is at 30 kHz, two 2,048-point symbols share a
+pair of transform macros, one in each half (run record Release 1.1 pair
+sharing in the schedule model). It exists only in the schedule model. A
+reviewer with no part in it read the requirements, the schedule and that run
+record, ran the model with cases of its own (other gaps, first bins, W per
+carrier, antennas loaded differently, 137 placements between the grid
+points, 60 random mixes, the join limit at its edges, late starts) and
+recomputed the budget. Every case with fixed carriers and the
+normal start kept a margin of at least 2,171 samples. The review did not
+run carrier changes during a run, which the model cannot express, the RTL,
+the Murphi model or the full placement sweep. All three cases are open,
+since the rule has no RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The change into and out of sharing is not defined. With 1,600 + 48
+       on both antennas and carrier 1 changed to 15 kHz, no instant of
+       130,560 samples had two macros wholly free, so a 4,096-point load
+       could open only behind two occupants in each macro, which the
+       loader's occupant inputs do not carry, and the orientation of a
+       macro with two earlier transforms is not given. Stopping every load
+       took 816 to 1,101 samples to free two macros. The change from 15 to
+       30 kHz and the switch between modes W and N have the same gap.
+     - major
+     - Open: the rule must state when the flag is sampled, what the first
+       whole-macro load waits for and how the orientation carries over.
+     - A carrier change in the schedule model, and testbench runs of
+       1,600 + 48 with carrier 1 to 15 kHz and back, and W to N to W.
+   * - P2
+     - A late start is much worse with the readout held by the engine.
+       With 1,648 + 2 and the first loads 3,000 samples ahead instead of
+       8,192, carrier 3 is late in symbols 0 to 13 (838 samples at symbol
+       0), every time while its readout was held, and with 1,500 samples
+       it stays late to symbol 37. Without sharing, 824 + 824 keeps 807
+       samples at 3,000. A guard against an engine start beside a readout
+       within one run of the drain helped at 3,000 and was worse at 1,500.
+     - minor
+     - Open: a guard chosen on these cases, and the recovery after a late
+       start stated in the specification; major if a restart or a switch
+       between modes can start the schedule with less than about 3,800
+       samples of lead.
+     - The two late starts as model cases and as a testbench run.
+   * - P3
+     - The rule leaves choices that move margins: which half becomes
+       logical macro 0 (1,200 + 450 moves from 3,460.9 to 3,558), the tie
+       order of the 24 pairs of halves, which halves a join takes when
+       several are free (62 of 124 joins at 1,648 + 2 with 428 + 428),
+       the fall-back when none is free, the join limit (214 samples of a
+       428-sample run; at 213, 1,222 + 428 moves from 2,384 to 3,450.9), and
+       whether a 15 kHz carrier with a count above N counts as sent.
+     - minor
+     - Open: the rule's text gives each choice as the model makes it.
+     - Unit tests of the scheduler for the join, a join with several free
+       pairs and the limit at 428 and 430 subcarriers.

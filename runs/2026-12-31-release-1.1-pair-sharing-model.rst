@@ -104,7 +104,10 @@ Hazards and what was not run
   an index error, with or without the option, while the RTL ignores bit 0 of
   the count.
 - The hand-off Murphi model, the RTL unit tests and the flow were not run
-  for this rule, and it has not been through design review.
+  for this rule. Its design review measured the late start (review case P2)
+  and left the change into and out of sharing (P1) and the rule's unstated
+  choices (P3) open (Bernau-DUC design review, section Release 1.1 pair
+  sharing).
 
 What the RTL would need
 -----------------------

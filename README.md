@@ -396,9 +396,11 @@ notes describe their use.
   in each half. It carries every split tried from 1,650 + 0 to 826 + 824
   at 32 placements (least margin 2,171 samples) and 1,272 + 288 and 1,200
   + 450 over 12.75 half subframes with no loss. It exists only in the
-  model: no RTL, no design review, and no run of the readout held by the
-  engine near the drain or of a change between 15 and 30 kHz. Its RTL and a
-  new layout of release 1.1 are still to do.
+  model, and its design review left three cases open (review cases P1 to
+  P3): the change into and out of sharing is not defined, a start with
+  less than about 3,800 samples of lead is late for many symbols because
+  the engine holds a readout, and the rule's text leaves choices that move
+  margins. Its RTL and a new layout of release 1.1 are still to do.
 - The testbench's twelve runs of release 2.0 take about 52 s, over
   sign-off's advice of 40 s, since counts and wide_n carry the segments of
   the silent-symbol horizon and of the uneven 30 kHz splits.
