@@ -866,6 +866,8 @@ since the rule has no RTL yet.
        428-sample run; at 213, 1,222 + 428 moves from 2,384 to 3,450.9), and
        whether a 15 kHz carrier with a count above N counts as sent.
      - minor
-     - Open: the rule's text gives each choice as the model makes it.
+     - The run record now gives each choice as the model makes it. Open:
+       a count above N counts as sent in the model, and none of the
+       choices has RTL.
      - Unit tests of the scheduler for the join, a join with several free
        pairs and the limit at 428 and 430 subcarriers.

@@ -40,6 +40,22 @@ carrier sent is at 30 kHz in mode N:
   48 settles at 2,247 samples a period and is late by 278 samples after 4.25
   half subframes.
 
+The model makes these choices, which the rule's text did not give:
+
+- Of the two halves chosen, logical macro 0 is the one whose earlier
+  samples are all read first, the lower of the two half indices on a tie.
+- The 24 candidates are tried in order of the two half indices (half 0 of
+  macro 0 with half 0 of macro 1 first), and the first with the earliest
+  predicted engine start, then the earliest load end, is taken.
+- A joining load tries only the pairs of halves on the two macros of the
+  load before it that have no owner, and takes the best by the same
+  prediction. If none is free it tries all 24 and does not count as joined.
+- An engine run of 2,048 points counts as 428 samples, so the join limit is
+  214 samples, compared with half the smaller count.
+- Sharing is decided once per run, on from the start when every carrier
+  that is enabled with a count of at least 2 is at 30 kHz. A count above
+  ``N``, which the specification treats as silent, counts as sent here.
+
 With the sharing left on for mixes of 15 and 30 kHz carriers, the 2,048-point
 loads trailed 4,096-point symbols slowly and the mix 15/15/30/30 fell from 722
 to -55 samples, so the rule is off whenever a carrier sent is at 15 kHz.
