@@ -46,6 +46,17 @@ finish and GDS of release 1.0               07:09        16             8
 The whole-block route of the ECO stage alone took 6,155 s (93 minutes,
 peak 32.4 GB at 8 threads), against 41 minutes in the clean make.
 
+Second rebuild
+--------------
+
+The next session's machine was new again, of the same kind, with an empty
+build folder. ``make final`` at commit 53b4056 (release 1.0's inputs as at
+ec742f3) ran from 15:26 to 20:48 UTC, 5 hours 22 minutes, with the schedule
+model and unit tests beside it. The ECO stage of release 1.0 printed the
+same lines as above, its whole-block route took 5,113 s (peak 32.6 GB) and
+ended with 0 routing violations, and the final database has the same MD5
+sum, 964d689998c7d3dd370386115ed89c4c. ``make eco-final`` followed at 20:48.
+
 Left open
 ---------
 
