@@ -56,6 +56,20 @@ model and unit tests beside it. The ECO stage of release 1.0 printed the
 same lines as above, its whole-block route took 5,113 s (peak 32.6 GB) and
 ended with 0 routing violations, and the final database has the same MD5
 sum, 964d689998c7d3dd370386115ed89c4c. ``make eco-final`` followed at 20:48.
+Its search gave the same patch and proof as before, and its patch pass the
+same 372 placed and 33 removed cells. The first round's route of the 702
+changed nets took 55 minutes (peak 37.4 GB at 12 threads) and ended with 0
+violations, and the round's timing printed::
+
+    ECO timing func_w slow: setup WNS 0.2 ps, hold WNS 7.3 ps, 2 hold endpoints under 10.0 ps
+    ECO timing func_w fast: setup WNS 228.1 ps, hold WNS -9.4 ps, 73 hold endpoints under 10.0 ps
+    ECO timing func_n fast: setup WNS 521.2 ps, hold WNS 4.7 ps, 8 hold endpoints under 10.0 ps
+    ECO timing shift fast: setup WNS 540.7 ps, hold WNS 4.7 ps, 23 hold endpoints under 10.0 ps
+
+with 0 slew and 0 capacitance violations in each mode. The second round
+(hold at FF under the aim) started at 22:27 and did not end before the
+session stopped. The paths behind the setup figure, 14.7 ps under release
+1.0's, were not read.
 
 Left open
 ---------

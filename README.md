@@ -252,9 +252,14 @@ at commit ec742f3 (run record Release 1.0 rebuilt on a new machine), the
 search gave the same patch and proof, and the patch pass placed 372 cells
 (with the delay buffers of the hold repair) and removed 33; the `[frozen]`
 table of signoff/duc_eco.toml lists those 33 and the 19 new registers from
-that pass's log. The stage's route and later rounds, finish, GDS and views
-did not run to their end, eco/views holds the views of the layout signed
-off at 6d085be, and `make signoff-1.1` has not run at this commit. Release 1.1
+that pass's log. On a second rebuild of the same database, the first round
+also routed its 702 changed nets with 0 routing violations, and its timing
+read setup +0.2 ps at SS in func_w and hold at FF of -9.4 ps in func_w (73
+endpoints under the 10 ps aim) and 4.7 ps in func_n and shift, with no slew
+or capacitance violation. The second round's hold repair, the setup pass,
+finish, GDS and views did not run to their end, eco/views holds the views
+of the layout signed off at 6d085be, and `make signoff-1.1` has not run at
+this commit. Release 1.1
 also misses the uneven 30 kHz splits of mode N with a larger carrier above
 1,160 subcarriers (40 + 5, 40 + 10 and 45 + 5 MHz among them), which its
 schedule does not carry (Bernau-DUC schedule, section Margins; `make
