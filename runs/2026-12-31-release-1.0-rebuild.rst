@@ -68,8 +68,17 @@ violations, and the round's timing printed::
 
 with 0 slew and 0 capacitance violations in each mode. The second round
 (hold at FF under the aim) started at 22:27 and did not end before the
-session stopped. The paths behind the setup figure, 14.7 ps under release
-1.0's, were not read.
+session stopped. A timing session of its own on the first round's database
+and parasitics (func_w, slow corner) gave the setup figure's path, 14.7 ps
+under release 1.0's::
+
+    u_sched.u_timing.next_start[11] -> u_sched.u_timing.next_count[9]   slack 0.19 ps
+      place5831/Y (BUFx6f_ASAP7_75t_L)  fanout 41  42.37 fF   39.16 ps
+      _120301_/Y (OR3x1_ASAP7_75t_R)                         102.69 ps
+
+It is the scheduler's own path, through a placement buffer with 41 loads.
+Whether the patch added loads to that buffer's net, and what release 1.0's
+path through it looks like, was not read.
 
 Left open
 ---------
